@@ -1,0 +1,224 @@
+Sabine-CORR specification
+=========================
+
+Sabine-CORR correlates SPAD photon timestamps against the laser's 511-chip
+on-off-keyed m-sequence for a flash-lidar SoC. It serves 256 zones in four
+quadrants of 64. Each zone has ``TAPS`` delay taps (32 in the netlists) spaced
+a quarter chip apart around its window center. For every photon each tap
+counts up if the code chip at its delay is on and down if it is off, so
+ambient light cancels and the true return builds a peak. Counts are kept as
+signed 16-bit numbers in eight SRAM banks, read out once a frame, and each
+zone's center is moved toward its peak for the next frame.
+
+The ports, protocols and registers are in the interface notes
+(``doc/interface.rst``). This document gives the function, the units, the
+timing and the floorplan.
+
+Function
+--------
+
+Phase
+  A timestamp ``t`` counts quarter chips from the laser shot. The code
+  repeats every 2,044 quarter chips, so a photon's phase is
+  ``p = t mod 2044``. Because 2,044 = 4 x 511 this is
+  ``p = 4 ((t >> 2) mod 511) + (t & 3)``. The 15-bit chip count is folded
+  as ``(t >> 11) + ((t >> 2) & 511)``, at most 574, and 511 is subtracted
+  once when the sum is 511 or more.
+
+Taps
+  Tap ``k`` (0 to ``TAPS-1``) of a zone with center ``c`` sits at a delay of
+  ``c + k - TAPS/2`` quarter chips. For a photon at phase ``p`` its lag is
+  ``L = (p - c - k + TAPS/2) mod 2044`` and its chip is ``L >> 2``. The tap
+  adds 1 if that chip of the code is 1 and subtracts 1 if it is 0.
+
+Window
+  With ``d = (p - c + TAPS/2) mod 2044``, ``D = d >> 2`` and ``r = d & 3``,
+  tap ``k`` uses chip ``(D + floor((r - k) / 4)) mod 511``. Over 32 taps
+  these are the nine chips ``D - 8`` to ``D``. A window extractor takes the
+  nine code bits from ``(D - 8) mod 511`` upward, wrapping at 511. It first
+  selects a 32-bit stretch out of the code extended by its first eight chips
+  (16-bit blocks ``s >> 4`` and the next), then shifts by ``s & 15``. Nine
+  511-to-1 multiplexers per lane would not fit the partition.
+
+Marker
+  A word with timestamp ``0x1FFFF`` has no photon and adds nothing.
+
+The code has 256 ones and 255 zeros, so uniform ambient light adds about
+zero to every tap.
+
+Peak tracker
+~~~~~~~~~~~~
+
+For each drained record the tracker takes the lowest tap index ``k*`` that
+holds the largest count, and ``o = k* - TAPS/2``. The record is detected
+when that count, as a signed number, is at least ``THRESHOLD``. The new
+center is taken modulo 2,044.
+
+==========  ===================================  ===========================
+Lock        Detected                             Not detected
+==========  ===================================  ===========================
+0 search    center += 4 floor(o / 4), lock 1     center += ``TAPS``, lock 0
+1 acquire   center += o, lock 2                  lock 0
+2 track     center += o, lock 3                  lock 1
+3 locked    center += o, lock 3                  lock 2
+==========  ===================================  ===========================
+
+So a zone in search steps its window by its own width in whole chips until a
+peak shows, jumps to it in whole chips, and then follows it in quarter chips.
+The release that carries the new center and lock also arms the zone for the
+next frame.
+
+Partition (``corr_quad``)
+-------------------------
+
+One partition serves a quadrant of 64 zones and two lanes. It contains:
+
+- Event ingress, one per lane: a two-entry skid buffer at the port, the zone
+  position and sequence check, and the phase reduction.
+- The zone table, 64 entries in flops of an 11-bit center, a 2-bit lock
+  state and an armed bit, behind one clock gate per row.
+- The code store of 511 flops, written over ``cfg_``, and two window
+  extractors, one per lane.
+- The issue stage, which decides every cycle which lane words enter the
+  accumulator pipeline, from the slot states, the armed bits and the
+  photon counts. All stalls happen here. Behind it the pipeline has a
+  fixed depth and never stops.
+- A dual-issue tap accumulator with two slots of ``TAPS`` 12-bit signed
+  sums. Each tap of a slot adds -2 to +2 a cycle, one term from each lane.
+- The flush sender with one staging register of ``TAPS`` 12-bit sums and
+  the ``fl_`` output registers.
+
+The slot and lane rules are in the interface notes. Two consequences matter
+for the design. The lanes of a partition are never more than one zone apart,
+since a lane that would need a third open zone waits. And since every lane
+ends every zone with its own ``last`` word, neither lane can wait on a word
+that the other lane holds back.
+
+The photon limit is enforced at issue. A slot's photon count, including
+photons in flight, may not pass 2,047. A word that would pass it waits; the
+issue stage sends a copy request down the pipeline, and the zone's words
+resume once the slot has been copied and cleared.
+
+Top (``sabine_corr``)
+---------------------
+
+The top holds the four partitions and these units of its own:
+
+- Four flush link entry registers, south of their partitions.
+- A 4-to-8 crossbar with a round-robin arbiter per bank. A bank grants one
+  whole flush at a time, and its registered grant is the partition's
+  ``fl_ready``.
+- Eight bank pipelines, each beside its SRAM: request register, read data
+  registers for both ports, and the saturating add.
+- Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind ``sram_bank``.
+- The frame sequencer: bank clear after reset, arming, the zone-major drain,
+  the clear of drained records and the release.
+- The return register and the readout FIFO at the band's center, and the
+  two-entry skid buffer at the north pins.
+- The peak tracker, the register block and the ``cfg_`` arbiter, in which
+  the tracker's releases go first.
+- ``reset_sync`` and the clock gates of the bank pipelines.
+
+Records and banks
+~~~~~~~~~~~~~~~~~
+
+Global zone ``g = 64 q + z`` lives in bank ``g mod 8`` = ``z mod 8``, at
+words ``(g >> 3) TAPS/2 + w`` for ``w`` = 0 to ``TAPS/2 - 1``. Word ``w`` holds
+tap ``2w`` in bits 15:0 and tap ``2w+1`` in bits 31:16. At 32 taps the
+eight banks are full (32 records of 16 words each).
+
+A flush beat carries two words. Port 1 reads each word, the read data
+register beside the bank catches it after the falling edge, and in the next
+cycle the saturating add (16-bit count plus 12-bit sum, clamped to -32,768
+and 32,767) reaches port 0, which writes it. A word is never read in the
+cycle in which it is written, since a flush walks consecutive words and
+flushes of one zone are serialized.
+
+The drain reads two words a cycle, one on each port, which is one 64-bit
+beat. A zone's four records take ``TAPS`` cycles, and a frame
+``256 TAPS/4`` cycles (2,048 at 32 taps). After its drain a zone's four
+records are cleared by port 0, one word a cycle (``2 TAPS`` cycles).
+
+Each bank schedules its own work: the drain first, then the clear, then the
+next flush. A flush holds its bank for ``TAPS/2`` cycles. A drain or a clear
+that follows a flush waits until that flush's last write is done, because
+the flush's port 0 writes run two cycles behind its port 1 reads.
+
+Fixed latency
+~~~~~~~~~~~~~
+
+The pipeline has the same depth for every bank. Edges count from the
+register named in row 0.
+
+====  =====================================  =========================================
+Edge  Drain read                             Flush beat
+====  =====================================  =========================================
+0     sequencer address register             partition ``fl_`` output (transfer edge)
+1     bank request, beside the bank          top link entry, south of the partition
+2     SRAM samples both addresses            bank request, after arbiter and select
+3     read data registers, beside the bank   SRAM port 1 samples the first word
+4     return register, at the band's center  read data register, beside the bank
+5     readout FIFO                           port 0 writes the first word
+6     readout output register, north pins    port 0 writes the second word
+====  =====================================  =========================================
+
+Because a flush beat leaves its partition only at its bank's grant, the
+flush bound holds under contention too. The drain issues a beat only
+against a free FIFO entry, counting beats in flight, so ``ro_ready`` never
+stops an SRAM read. The skid buffer at the pins takes ``ro_ready`` straight
+into its load enables. Its registered space flag returns to the FIFO.
+
+Frame sequence
+~~~~~~~~~~~~~~
+
+After reset the sequencer clears all eight banks in parallel (512 cycles).
+Once the clear is done and ``CTRL.enable`` is set, it arms the 64 zones of
+all four partitions, one zone a cycle. From then on each zone goes through
+the same cycle, with no frame-wide stop:
+
+1. Count. Both lanes of each partition pass the zone. Its flushes are
+   written, the last with ``fl_final``, which clears its armed bit.
+2. Drain. Once all four partitions have closed zone ``z`` and the drain of
+   zone ``z - 1`` has been issued, the sequencer drains zone ``z`` of
+   quadrants 0 to 3.
+3. Clear and release. Port 0 clears the four records. The peak tracker's
+   results for the four records then go out as releases over ``cfg_``, one
+   to each partition, which sets the new center and lock and arms the zone.
+   While ``CTRL.enable`` is clear, releases wait.
+
+A zone is released about 170 cycles after its last partition closes it, and
+a lane comes back to it a whole frame later, so in steady state no lane
+waits. The lanes wait when the readout is held, or when they reach a zone
+whose release has not come back yet.
+
+Throughput
+~~~~~~~~~~
+
+In the worst case all four partitions close the same zone together, and the
+bank serves four flushes in ``4 TAPS/2`` cycles (64). A zone with at least
+72 photons per lane then keeps two photons per partition per cycle, since
+the staging register lets the lanes go on while the flush waits. A bank's
+own work per zone, four flushes, the drain and the clear (64 + 32 + 64 =
+160 cycles at 32 taps), fits in the eight zone times before the bank is
+needed again.
+
+Clocks, resets and modes
+------------------------
+
+- One clock ``clk``, 12.8 ns, at both levels. It is the TDC reference
+  divided by eight outside the block.
+- ``rst_n`` asserts asynchronously. ``reset_sync`` in the top releases it
+  two edges after the pin rises, and the partitions take that reset. In
+  shift mode ``test_mode`` passes the pin straight through.
+- A reset clears the sequencer, the zone closes, every count in flight and
+  every lane position. The SRAM contents survive, so the sequencer clears
+  the banks before it arms any zone. The TDC array is reset with the block.
+- In reset ``ev_ready``, ``fl_ready``, ``reg_ack`` and ``ro_valid`` are low.
+- Modes: ``func`` (``scan_en`` = 0, ``test_mode`` = 0, 12.8 ns) and
+  ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, 40 ns).
+- Full scan. Every flop is a scan flop. Each partition has two chains and
+  the top two of its own: ``scan_in[i]`` and ``scan_out[i]`` serve chain
+  ``i`` in ``u_quad(i/2)`` for ``i`` below 8, and chains 8 and 9 in the top.
+- Clock gates (``clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``) gate the
+  accumulator slots, the zone table rows, the code store and each bank
+  pipeline. ``scan_en`` drives their test enable.
