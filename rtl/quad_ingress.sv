@@ -1,0 +1,98 @@
+// One event lane: skid buffer at the port, zone position and photon phase.
+module quad_ingress (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        ev_valid,
+  output logic        ev_ready,
+  input  logic [23:0] ev_data,
+
+  input  logic        pop,            // head word issued this cycle
+  output logic        head_valid,
+  output logic        head_last,
+  output logic        head_photon,
+  output logic [10:0] head_phase,     // timestamp mod 2044
+  output logic [5:0]  position,       // zone the lane is in
+
+  input  logic        error_clear,
+  output logic        error_flag
+);
+
+  import corr_pkg::*;
+
+  // SKID BUFFER
+  logic        head_full;
+  logic [23:0] head_word;
+  logic        spare_full;
+  logic [23:0] spare_word;
+  logic        take;
+
+  assign take = ev_valid & ev_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_full <= 1'b0;
+      spare_full <= 1'b0;
+      ev_ready <= 1'b0;
+    end else begin
+      if (pop) begin
+        head_full <= spare_full | take;
+        spare_full <= spare_full & take;
+        ev_ready <= 1'b1;
+      end else begin
+        head_full <= head_full | take;
+        spare_full <= spare_full | (head_full & take);
+        ev_ready <= ~(spare_full | (head_full & take));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop & spare_full) begin
+      head_word <= spare_word;
+    end else if (take & (pop | ~head_full)) begin
+      head_word <= ev_data;
+    end
+    if (take & (spare_full | (head_full & ~pop))) begin
+      spare_word <= ev_data;
+    end
+  end
+
+  assign head_valid = head_full;
+  assign head_last = head_word[23];
+
+  // ZONE POSITION AND CHECK
+  logic [5:0]  word_zone;
+  logic [16:0] timestamp;
+
+  assign word_zone = head_word[22:17];
+  assign timestamp = head_word[16:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= 6'd0;
+      error_flag <= 1'b0;
+    end else begin
+      if (pop & head_last) begin
+        position <= position + 6'd1;
+      end
+      // a new mismatch wins over a clear in the same cycle
+      if (pop & (word_zone != position)) begin
+        error_flag <= 1'b1;
+      end else if (error_clear) begin
+        error_flag <= 1'b0;
+      end
+    end
+  end
+
+  // PHASE
+  // 2^9 is 1 mod 511, so the 15-bit chip count folds into one 10-bit sum.
+  logic [9:0] chip_sum;
+  logic [8:0] chip;
+
+  assign head_photon = timestamp != MARKER_TIME;
+  assign chip_sum = {4'd0, timestamp[16:11]} + {1'b0, timestamp[10:2]};
+  assign chip = (chip_sum >= 10'd511) ? 9'(chip_sum - 10'd511) : chip_sum[8:0];
+  assign head_phase = {chip, timestamp[1:0]};
+
+endmodule
