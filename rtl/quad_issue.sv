@@ -128,7 +128,7 @@ module quad_issue (
     assign photons = 2'(issued[0] & head_photon[0]) + 2'(issued[1] & head_photon[1]);
     assign opening = ~slot_open[slot] & ~slot_closed[slot] & (|issued);
     assign ended = (opening ? 2'b00 : slot_ended[slot]) | (issued & head_last);
-    assign count_sum = {1'b0, copy_now[slot] ? 11'd0 : slot_count[slot]} + 12'(photons);
+    assign count_sum = {1'b0, (opening | copy_now[slot]) ? 11'd0 : slot_count[slot]} + 12'(photons);
 
     assign restart[slot] = opening | copy_now[slot];
     assign next_moved[slot] = opening;

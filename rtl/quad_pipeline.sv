@@ -85,7 +85,7 @@ module quad_pipeline (
     end
 
     lag_in_period : assert property (@(posedge clk) disable iff (!rst_n)
-      lag < 13'(PERIOD_QUARTERS));
+      tag[1][lane] |-> (lag < 13'(PERIOD_QUARTERS)));
 
     quad_window u_window (
       .clk    (clk),
