@@ -1,0 +1,113 @@
+// Round-robin flush arbiter and scheduler of one bank.
+module top_bank_arbiter
+  import corr_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // REQUESTS FROM THE PARTITION LINKS
+  input  logic [3:0]      fl_valid,
+  input  logic [3:0][5:0] fl_zone,
+  input  logic [3:0][2:0] fl_beat,
+  input  logic [3:0]      fl_final,
+  input  logic [3:0]      fl_ready,      // grants already on the links
+  input  logic [3:0]      taken,
+
+  // BANK OWNERS OF HIGHER PRIORITY
+  input  logic            hold,          // drain pending at this bank
+  input  logic            clear_busy,
+
+  // GRANT AND SELECT
+  output logic [3:0]      grant_next,
+  output logic [1:0]      owner,
+  output logic            word_valid,    // bank request loads a flush word
+  output logic            word_half,
+  output logic            quiet,         // last flush write is done
+  output logic            flushing,      // a flush of beats holds the link
+
+  // ZONE CLOSE
+  output logic            final_event,
+  output logic [5:0]      final_zone,
+  output logic [1:0]      final_quadrant
+);
+
+  localparam int FLUSH_CYCLES = 2 * BEATS;
+  localparam int QUIET_COUNT = FLUSH_CYCLES + 2;
+
+  logic [4:0] count;                     // cycles since the grant
+  logic [1:0] last_winner;
+  logic [3:0] request;
+  logic [3:0] rotated;
+  logic [1:0] offset;
+  logic [1:0] winner;
+  logic       may_grant;
+  logic       grant;
+  logic       winner_lone;
+
+  // REQUESTS
+  // A link that is being granted or has just been served is masked for a
+  // cycle, because its output may still show the old beat.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      request[p] = fl_valid[p] && (fl_zone[p][2:0] == BANK[2:0]) && !fl_ready[p] && !taken[p];
+    end
+  end
+
+  // ROUND ROBIN
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      rotated[i] = request[2'(last_winner + 2'(i) + 2'd1)];
+    end
+    offset = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (rotated[i]) begin
+        offset = 2'(i);
+      end
+    end
+    winner = last_winner + offset + 2'd1;
+  end
+
+  assign may_grant = (count >= 5'(FLUSH_CYCLES - 1)) && !hold && !clear_busy;
+  assign grant = may_grant && (|request);
+  assign winner_lone = fl_final[winner] && (fl_beat[winner] == EMPTY_BEAT);
+
+  // GRANT STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 5'(QUIET_COUNT);
+      owner <= 2'd0;
+      last_winner <= 2'd3;
+      final_event <= 1'b0;
+      final_zone <= 6'd0;
+      final_quadrant <= 2'd0;
+    end else begin
+      final_event <= grant && fl_final[winner];
+      if (grant) begin
+        count <= winner_lone ? 5'(QUIET_COUNT - 1) : 5'd0;
+        owner <= winner;
+        last_winner <= winner;
+        final_zone <= fl_zone[winner];
+        final_quadrant <= winner;
+      end else if (count != 5'(QUIET_COUNT)) begin
+        count <= count + 5'd1;
+      end
+    end
+  end
+
+  // LINK READY AND BANK REQUEST
+  // Beat b is taken at the edge 2b + 1 after the grant, and its two words
+  // load the bank request at the two edges after that.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      grant_next[p] = (grant && (winner == 2'(p))) || (count[0] && (count <= 5'(FLUSH_CYCLES - 3)) && (owner == 2'(p)));
+    end
+  end
+
+  assign word_valid = (count >= 5'd1) && (count <= 5'(FLUSH_CYCLES));
+  assign word_half = !count[0];
+  assign quiet = (count == 5'(QUIET_COUNT));
+  assign flushing = (count < 5'(FLUSH_CYCLES));
+
+endmodule

@@ -1,0 +1,94 @@
+// Configuration port arbiter and output registers for the four partitions.
+module top_cfg_arbiter (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // PEAK TRACKER RELEASES
+  input  logic             release_lock,
+  input  logic             release_read,
+  input  logic             release_write,
+  input  logic [5:0]       release_zone,
+  input  logic [3:0][12:0] release_entry,
+
+  // SEQUENCER ARMING
+  input  logic             arm_request,
+  input  logic [5:0]       arm_zone,
+  output logic             arm_grant,
+
+  // REGISTER BLOCK
+  input  logic             register_request,
+  input  logic [3:0]       register_target,  // one bit per partition
+  input  logic             register_write,
+  input  logic [6:0]       register_addr,
+  input  logic [3:0][31:0] register_wdata,
+  output logic             register_grant,
+
+  // PARTITION PORTS
+  output logic [3:0]       cfg_valid,
+  output logic             cfg_write,
+  output logic             cfg_arm,
+  output logic [6:0]       cfg_addr,
+  output logic [3:0][31:0] cfg_wdata,
+  input  logic [3:0][31:0] cfg_rdata,
+
+  // READ DATA, TWO EDGES AFTER THE ACCESS
+  output logic [31:0]      code_rdata,     // quadrant 0
+  output logic [3:0][13:0] zone_rdata
+);
+
+  logic release_access;
+
+  assign release_access = release_read || release_write;
+  assign arm_grant = arm_request && !release_access;
+  assign register_grant = register_request && !release_lock && !arm_request;
+
+  // ACCESS REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_valid <= 4'd0;
+      cfg_write <= 1'b0;
+      cfg_arm <= 1'b0;
+    end else begin
+      if (release_access) begin
+        cfg_valid <= 4'hF;
+        cfg_write <= release_write;
+        cfg_arm <= release_write;
+      end else if (arm_grant) begin
+        cfg_valid <= 4'hF;
+        cfg_write <= 1'b0;
+        cfg_arm <= 1'b1;
+      end else if (register_grant) begin
+        cfg_valid <= register_target;
+        cfg_write <= register_write;
+        cfg_arm <= 1'b0;
+      end else begin
+        cfg_valid <= 4'd0;
+        cfg_write <= 1'b0;
+        cfg_arm <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_access) begin
+      cfg_addr <= {1'b0, release_zone};
+      for (int q = 0; q < 4; q++) begin
+        cfg_wdata[q] <= {19'd0, release_entry[q]};
+      end
+    end else if (arm_grant) begin
+      cfg_addr <= {1'b0, arm_zone};
+    end else if (register_grant) begin
+      cfg_addr <= register_addr;
+      cfg_wdata <= register_wdata;
+    end
+  end
+
+  // READ CAPTURE
+  always_ff @(posedge clk) begin
+    code_rdata <= cfg_rdata[0];
+    for (int q = 0; q < 4; q++) begin
+      zone_rdata[q] <= cfg_rdata[q][13:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,271 @@
+// Peak tracker: finds each drained record's peak and releases the zone.
+module top_peak_tracker
+  import corr_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             enable,
+  input  logic [15:0]      threshold,
+
+  // RETURN REGISTER
+  input  logic             return_valid,
+  input  logic [63:0]      return_data,
+  input  logic [1:0]       return_quadrant,
+  input  logic             return_record_last,
+
+  // SEQUENCER AND BANKS
+  input  logic             drain_start,
+  input  logic [5:0]       drain_start_zone,
+  output logic             queue_space,
+  input  logic [7:0]       clear_done,
+
+  // RELEASE OVER CFG
+  output logic             release_lock,  // no register access until the release
+  output logic             release_read,
+  output logic             release_write,
+  output logic [5:0]       release_zone,
+  output logic [3:0][12:0] release_entry, // center and lock per quadrant
+  input  logic [3:0][13:0] zone_rdata
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam int INDEX_BITS = 5;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ,
+    WAIT_DATA,
+    CAPTURE,
+    WRITE
+  } release_state_t;
+
+  // BEAT MAXIMUM
+  logic signed [15:0]  tap [4];
+  logic signed [15:0]  low_pair;
+  logic signed [15:0]  high_pair;
+  logic                low_index;
+  logic                high_index;
+  logic signed [15:0]  beat_best;
+  logic [1:0]          beat_index;
+  logic [2:0]          beat_number;
+
+  logic                stage_valid;
+  logic                stage_first;
+  logic                stage_last;
+  logic [1:0]          stage_quadrant;
+  logic signed [15:0]  stage_value;
+  logic [INDEX_BITS-1:0] stage_index;
+
+  logic signed [15:0]  best_value;
+  logic [INDEX_BITS-1:0] best_index;
+  logic                result_valid;
+  logic [1:0]          result_quadrant;
+  logic                detected;
+
+  // QUEUE
+  logic [5:0]          queue_zone [QUEUE_DEPTH];
+  logic [INDEX_BITS-1:0] queue_index [QUEUE_DEPTH][4];
+  logic [3:0]          queue_detected [QUEUE_DEPTH];
+  logic [3:0]          queue_done [QUEUE_DEPTH];
+  logic                queue_cleared [QUEUE_DEPTH];
+  logic [1:0]          write_pointer;
+  logic [1:0]          fill_pointer;
+  logic [1:0]          head_pointer;
+  logic [2:0]          queue_count;
+
+  release_state_t      state;
+  logic                head_ready;
+  logic                release_done;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_tap
+    assign tap[i] = return_data[16*i +: 16];
+  end
+
+  // Ties keep the lower tap, so every compare is strict.
+  always_comb begin
+    low_index = tap[1] > tap[0];
+    low_pair = low_index ? tap[1] : tap[0];
+    high_index = tap[3] > tap[2];
+    high_pair = high_index ? tap[3] : tap[2];
+    if (high_pair > low_pair) begin
+      beat_best = high_pair;
+      beat_index = {1'b1, high_index};
+    end else begin
+      beat_best = low_pair;
+      beat_index = {1'b0, low_index};
+    end
+  end
+
+  // BEAT STAGE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_first <= 1'b1;
+      stage_last <= 1'b0;
+      beat_number <= 3'd0;
+    end else begin
+      stage_valid <= return_valid;
+      if (return_valid) begin
+        stage_first <= (beat_number == 3'd0);
+        stage_last <= return_record_last;
+        beat_number <= return_record_last ? 3'd0 : beat_number + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_valid) begin
+      stage_value <= beat_best;
+      stage_index <= {beat_number, beat_index};
+      stage_quadrant <= return_quadrant;
+    end
+  end
+
+  // RECORD MAXIMUM
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result_quadrant <= 2'd0;
+    end else begin
+      result_valid <= stage_valid && stage_last;
+      if (stage_valid && stage_last) begin
+        result_quadrant <= stage_quadrant;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid && (stage_first || (stage_value > best_value))) begin
+      best_value <= stage_value;
+      best_index <= stage_index;
+    end
+  end
+
+  assign detected = signed'({best_value[15], best_value}) >= signed'({1'b0, threshold});
+
+  // RESULT QUEUE
+  assign queue_space = (queue_count != 3'(QUEUE_DEPTH));
+  assign head_ready = (queue_count != 3'd0) && (&queue_done[head_pointer]) && queue_cleared[head_pointer];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 2'd0;
+      fill_pointer <= 2'd0;
+      head_pointer <= 2'd0;
+      queue_count <= 3'd0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        queue_done[e] <= 4'd0;
+        queue_cleared[e] <= 1'b0;
+      end
+    end else begin
+      queue_count <= queue_count + 3'(drain_start) - 3'(release_done);
+      if (result_valid) begin
+        queue_done[fill_pointer][result_quadrant] <= 1'b1;
+        if (result_quadrant == 2'd3) begin
+          fill_pointer <= fill_pointer + 2'd1;
+        end
+      end
+      // Live entries hold consecutive zones, so each waits on its own bank.
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        if (clear_done[queue_zone[e][2:0]] && (3'(2'(e) - head_pointer) < queue_count)) begin
+          queue_cleared[e] <= 1'b1;
+        end
+      end
+      if (drain_start) begin
+        write_pointer <= write_pointer + 2'd1;
+        queue_done[write_pointer] <= 4'd0;
+        queue_cleared[write_pointer] <= 1'b0;
+      end
+      if (release_done) begin
+        head_pointer <= head_pointer + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      queue_zone[write_pointer] <= drain_start_zone;
+    end
+    if (result_valid) begin
+      queue_index[fill_pointer][result_quadrant] <= best_index;
+      queue_detected[fill_pointer][result_quadrant] <= detected;
+    end
+  end
+
+  // RELEASE SEQUENCE
+  // The entry is read, moved and written back while the register block
+  // waits, so a register write to the zone lands after the release.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (head_ready && enable) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          state <= WAIT_DATA;
+        end
+        WAIT_DATA: begin
+          state <= CAPTURE;
+        end
+        CAPTURE: begin
+          state <= WRITE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign release_lock = (state != IDLE) || (head_ready && enable);
+  assign release_read = (state == READ);
+  assign release_write = (state == WRITE);
+  assign release_done = (state == WRITE);
+  assign release_zone = queue_zone[head_pointer];
+
+  // NEW CENTER AND LOCK
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      release_entry[q] = next_entry(zone_rdata[q][12:0], queue_detected[head_pointer][q], queue_index[head_pointer][q]);
+    end
+  end
+
+  function automatic logic [12:0] next_entry(input logic [12:0] entry, input logic found, input logic [INDEX_BITS-1:0] index);
+    logic signed [12:0] center;
+    logic signed [12:0] offset;
+    logic signed [12:0] moved;
+    logic [1:0]         lock;
+    logic [1:0]         next_lock;
+    center = 13'(entry[10:0]);
+    lock = entry[12:11];
+    offset = 13'(index) - 13'(TAPS / 2);
+    if (lock == 2'd0) begin
+      if (found) begin
+        moved = center + {offset[12:2], 2'b00};
+        next_lock = 2'd1;
+      end else begin
+        moved = center + 13'(TAPS);
+        next_lock = 2'd0;
+      end
+    end else begin
+      if (found) begin
+        moved = center + offset;
+        next_lock = (lock == 2'd3) ? 2'd3 : lock + 2'd1;
+      end else begin
+        moved = center;
+        next_lock = lock - 2'd1;
+      end
+    end
+    if (moved < 0) begin
+      moved = moved + 13'(PERIOD_QUARTERS);
+    end else if (moved >= 13'(PERIOD_QUARTERS)) begin
+      moved = moved - 13'(PERIOD_QUARTERS);
+    end
+    next_entry = {next_lock, moved[10:0]};
+  endfunction
+
+endmodule
