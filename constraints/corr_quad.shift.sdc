@@ -1,0 +1,61 @@
+# CLOCK
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.38 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# MODE
+# Shift mode selects the scan input of every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode bypasses the top's reset synchronizer, so rst_n follows the top's pin.
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVE AND LOAD
+# Views for the top are written without a driver on clk, because the top's tree drives that
+# pin and the driver would be counted into every arc of the view.
+if {[info exists quad_views] && $quad_views} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
+set_load 0.015 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# scan chains
+# The top gives the tester half the shift period, and its own pins pass to ours in 0.7 ns.
+set_input_delay {*}$outside -max 20.7 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 20.7 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# functional ports
+# Their paths to and from the flops stay in shift mode. They keep the functional budgets, so
+# each port has one budget in both modes.
+set_input_delay {*}$outside -max 5.8 [get_ports {ev_valid[*] ev_data[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {ev_valid[*] ev_data[*]}]
+set_output_delay {*}$outside -max 5.8 [get_ports {ev_ready[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {ev_ready[*]}]
+set_output_delay {*}$outside -max 7.4 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
+set_input_delay {*}$outside -max 5.2 [get_ports fl_ready]
+set_input_delay {*}$outside -min 0.0 [get_ports fl_ready]
+set_input_delay {*}$outside -max 3.7 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}$outside -max 7.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]}]
+
+# RESET
+# The tester changes rst_n only between shift sequences, through the top's bypass. The top
+# bounds its pin to every flop to half the shift period, and its own path to our pin takes
+# 2.8 ns of that.
+set_max_delay 17.2 -ignore_clock_latency -from [get_ports rst_n]
+# The pin is static while the clock runs, so it has no hold requirement.
+set_false_path -hold -from [get_ports rst_n]
