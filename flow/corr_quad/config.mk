@@ -1,0 +1,34 @@
+export DESIGN_NAME = corr_quad
+export DESIGN_NICKNAME = corr_quad
+export PLATFORM = sky130hd
+
+QUAD_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+QUAD_ROOT := $(abspath $(QUAD_FLOW_DIR)/../..)
+QUAD_DIR ?= $(QUAD_ROOT)/build/corr_quad
+
+# CORNERS
+# Setup closes at the slow corner and hold at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(QUAD_DIR)/synth/corr_quad.v
+export SDC_FILE = $(QUAD_ROOT)/constraints/corr_quad.func.sdc
+
+# FLOORPLAN
+# DIE_AREA and CORE_AREA come from the synthesized area at 50% utilization.
+include $(QUAD_DIR)/outline.mk
+export FOOTPRINT_TCL = $(QUAD_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(QUAD_FLOW_DIR)/scan_swap.tcl
+export PDN_TCL = $(QUAD_FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(QUAD_FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(QUAD_FLOW_DIR)/post_detail_place.tcl
