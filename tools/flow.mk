@@ -1,0 +1,128 @@
+# SETTINGS
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+QUAD_SYNTH_TOOL := gatesyn
+QUAD_PNR_TOOL := /usr/local/bin/laypnr
+QUAD_EQUIVALENCE_TOOL := eqcheck
+
+QUAD_DIR := $(BUILD)/corr_quad
+QUAD_FLOW := $(ROOT)/flow/corr_quad
+QUAD_RTL := rtl/corr_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/quad_*.sv)) rtl/corr_quad.sv
+QUAD_SDC_FUNC := constraints/corr_quad.func.sdc
+QUAD_SDC_SHIFT := constraints/corr_quad.shift.sdc
+QUAD_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+QUAD_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+QUAD_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# Outputs that other levels and sign-off read
+QUAD_NETLIST := $(QUAD_DIR)/synth/corr_quad.v
+QUAD_GPL_DEF := $(QUAD_DIR)/results/3_3_place_gp.def
+QUAD_GPL_NETLIST := $(QUAD_DIR)/results/3_3_place_gp.v
+QUAD_PLACED_DEF := $(QUAD_DIR)/results/3_place.def
+QUAD_PLACED_NETLIST := $(QUAD_DIR)/results/3_place.v
+QUAD_EARLY_DEF := $(QUAD_DIR)/early.def
+QUAD_LEF := $(QUAD_DIR)/abstract/corr_quad.lef
+QUAD_LIBS := $(foreach corner,$(QUAD_CORNERS),$(QUAD_DIR)/abstract/corr_quad_$(corner).lib)
+
+# STAGE KEYS
+# A stage reruns when the content of its inputs or the key of the stage before it changes.
+# Dates are not compared: stamps are order-only prerequisites and carry the key in their name.
+quad_key = $(firstword $(shell cd $(ROOT) && { echo '$(2)'; cat $(1); } | sha256sum))
+QUAD_SYNTH_KEY := $(call quad_key,$(QUAD_RTL) $(QUAD_SDC_FUNC) tools/synth.tcl,$(shell $(QUAD_SYNTH_TOOL) --version))
+QUAD_FLOORPLAN_KEY := $(call quad_key,flow/corr_quad/config.mk flow/corr_quad/outline.py flow/corr_quad/pins.tcl flow/corr_quad/scan_swap.tcl flow/corr_quad/pdn.tcl,$(QUAD_SYNTH_KEY) $(shell $(QUAD_PNR_TOOL) -version))
+QUAD_GPL_KEY := $(call quad_key,flow/corr_quad/scan_stitch.tcl flow/corr_quad/post_global_place.tcl,$(QUAD_FLOORPLAN_KEY))
+QUAD_PLACE_KEY := $(call quad_key,flow/corr_quad/post_detail_place.tcl,$(QUAD_GPL_KEY))
+QUAD_EQCHECK_KEY := $(call quad_key,tools/eqcheck.yaml,$(QUAD_GPL_KEY) $(QUAD_SYNTH_KEY))
+QUAD_ABSTRACT_KEY := $(call quad_key,flow/corr_quad/abstract.tcl $(QUAD_SDC_FUNC),$(QUAD_PLACE_KEY))
+QUAD_STAMPS := $(QUAD_DIR)/stamps
+
+QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUAD_FLOW)/config.mk QUAD_DIR=$(QUAD_DIR) \
+  OPENROAD_EXE=$(QUAD_PNR_TOOL) NUM_CORES=$(THREADS) \
+  RESULTS_DIR=$(QUAD_DIR)/results LOG_DIR=$(QUAD_DIR)/logs \
+  REPORTS_DIR=$(QUAD_DIR)/reports OBJECTS_DIR=$(QUAD_DIR)/objects
+
+.PHONY: quad-synth quad-floorplan quad-gpl quad-place quad-early quad-eqcheck quad-abstract quad-check quad-check-cases
+
+quad-synth: $(QUAD_STAMPS)/synth-$(QUAD_SYNTH_KEY)
+quad-floorplan: $(QUAD_STAMPS)/floorplan-$(QUAD_FLOORPLAN_KEY)
+quad-gpl: $(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY)
+quad-place: $(QUAD_STAMPS)/place-$(QUAD_PLACE_KEY)
+quad-eqcheck: $(QUAD_STAMPS)/eqcheck-$(QUAD_EQCHECK_KEY)
+quad-abstract: $(QUAD_STAMPS)/abstract-$(QUAD_ABSTRACT_KEY)
+
+# SYNTHESIS
+$(QUAD_STAMPS)/synth-$(QUAD_SYNTH_KEY):
+	rm -rf $(QUAD_DIR)/synth && mkdir -p $(QUAD_DIR)/synth $(QUAD_STAMPS)
+	set -o pipefail; $(QUAD_SYNTH_TOOL) tools/synth.tcl corr_quad $(QUAD_DIR)/synth $(THREADS) \
+	  $(QUAD_SDC_FUNC) $(QUAD_RTL) 2>&1 | tee $(QUAD_DIR)/synth/synth.log
+	rm -f $(QUAD_STAMPS)/synth-* && touch $@
+
+# FLOORPLAN
+$(QUAD_STAMPS)/floorplan-$(QUAD_FLOORPLAN_KEY): | $(QUAD_STAMPS)/synth-$(QUAD_SYNTH_KEY)
+	rm -rf $(QUAD_DIR)/results $(QUAD_DIR)/logs $(QUAD_DIR)/reports $(QUAD_DIR)/objects
+	mkdir -p $(QUAD_DIR)/results
+	python3 flow/corr_quad/outline.py --netlist $(QUAD_NETLIST) $(addprefix --lef ,$(QUAD_LEFS)) \
+	  --output $(QUAD_DIR)/outline.mk
+	cp $(QUAD_NETLIST) $(QUAD_DIR)/results/1_2_yosys.v
+	cp $(QUAD_SDC_FUNC) $(QUAD_DIR)/results/1_2_yosys.sdc
+	$(QUAD_ORFS) do-1_synth do-floorplan
+	rm -f $(QUAD_STAMPS)/floorplan-* && touch $@
+
+# PLACEMENT
+# Global placement is where CI stops. A constraint that matches nothing is only a warning to
+# the tools, so their logs are searched for it.
+$(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY): | $(QUAD_STAMPS)/floorplan-$(QUAD_FLOORPLAN_KEY)
+	$(QUAD_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	! grep -H 'STA-0[0-9]*.*\(no \(ports\|pins\|cells\|nets\|clocks\) matched\|not found\)' \
+	  $(QUAD_DIR)/logs/1_synth.log $(QUAD_DIR)/logs/2_1_floorplan.log $(QUAD_DIR)/logs/3_3_place_gp.log
+	rm -f $(QUAD_STAMPS)/gpl-* && touch $@
+
+$(QUAD_STAMPS)/place-$(QUAD_PLACE_KEY): | $(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY)
+	$(QUAD_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	rm -f $(QUAD_STAMPS)/place-* && touch $@
+
+quad-early: quad-gpl
+	cp $(QUAD_GPL_DEF) $(QUAD_EARLY_DEF)
+
+quad-check: quad-place
+	python3 scripts/check_floorplan.py --def $(QUAD_PLACED_DEF) $(addprefix --lef ,$(QUAD_LEFS)) \
+	  --config flow/corr_quad/config.mk --outline $(QUAD_DIR)/outline.mk
+
+quad-check-cases:
+	python3 scripts/check_floorplan.py --expect-failures tests/cases/check_floorplan_bad/expected.txt \
+	  --def tests/cases/check_floorplan_bad/design.def $(addprefix --lef ,$(QUAD_LEFS)) \
+	  --config flow/corr_quad/config.mk --outline tests/cases/check_floorplan_bad/outline.mk
+
+# EQUIVALENCE
+# The last netlist of the CI flow against the RTL, with scan held off. The RTL ties scan_out
+# low and the layout drives it from the chains, so both sides lose that port. The checker
+# refuses links and inputs in its own folder, hence the real path and the in/ folder.
+$(QUAD_STAMPS)/eqcheck-$(QUAD_EQCHECK_KEY): | $(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY)
+	rm -rf $(QUAD_DIR)/eqcheck && mkdir -p $(QUAD_DIR)/eqcheck/in
+	$(QUAD_SYNTH_TOOL) ref --top corr_quad --lib $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --remove-port scan_out -o $(QUAD_DIR)/eqcheck/in/reference.v $(QUAD_RTL)
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	  text = text.replace("scan_in,\n    scan_out);", "scan_in);").replace(" output [1:0] scan_out;", " wire [1:0] scan_out;"); \
+	  open(sys.argv[2], "w").write(text)' $(QUAD_GPL_NETLIST) $(QUAD_DIR)/eqcheck/in/netlist.v
+	cp -r $(QUAD_DIR)/synth/stages $(QUAD_DIR)/eqcheck/in/stages
+	sed -e 's|@LIBERTY@|$(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck.yaml > $(QUAD_DIR)/eqcheck/job.yaml
+	cd $$(realpath $(QUAD_DIR)/eqcheck) && $(QUAD_EQUIVALENCE_TOOL) --config job.yaml
+	rm -f $(QUAD_STAMPS)/eqcheck-* && touch $@
+
+# VIEWS FOR THE TOP
+# LEF and one Liberty view for each corner, written from the placed database.
+$(QUAD_STAMPS)/abstract-$(QUAD_ABSTRACT_KEY): | $(QUAD_STAMPS)/place-$(QUAD_PLACE_KEY)
+	rm -rf $(QUAD_DIR)/abstract && mkdir -p $(QUAD_DIR)/abstract
+	set -o pipefail; for corner in $(QUAD_CORNERS); do \
+	  QUAD_VIEW_CORNER=$$corner QUAD_VIEW_LIBERTY=$(QUAD_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	  QUAD_VIEW_DB=$(QUAD_DIR)/results/3_place.odb QUAD_VIEW_SDC=$(ROOT)/$(QUAD_SDC_FUNC) \
+	  QUAD_VIEW_DIR=$(QUAD_DIR)/abstract QUAD_VIEW_LEF=$$([ $$corner = ss_100C_1v60 ] && echo 1 || echo 0) \
+	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) flow/corr_quad/abstract.tcl \
+	  2>&1 | tee $(QUAD_DIR)/abstract/$$corner.log || exit 1; \
+	done
+	rm -f $(QUAD_STAMPS)/abstract-* && touch $@
