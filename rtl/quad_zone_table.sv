@@ -59,31 +59,37 @@ module quad_zone_table (
   end
 
   // LOOKUP PORTS
-  // Port p reads the rows of parity p for slot p. A cfg read borrows the port of
-  // its row's parity, so that slot's lookup is stale for a cycle, as after a write.
+  // Port p looks up the row that slot p opens next. A cfg read of a row of that
+  // parity borrows the port, and the lookup holds its last value meanwhile. A
+  // write or arm of the looked-up row is forwarded, so no cfg access ever
+  // delays an opening.
   logic [13:0] port_data [2];
-  logic [1:0]  touched;
 
   for (genvar port = 0; port < 2; port++) begin : g_port
-    logic [4:0] pick;
+    logic       reading;
+    logic       target;
     logic [5:0] row;
 
-    assign touched[port] = (read | write | arm) & (address[0] == 1'(port));
-    assign pick = (read & (address[0] == 1'(port))) ? address[5:1] : next_zone[port];
-    assign row = {pick, 1'(port)};
+    assign reading = read & (address[0] == 1'(port));
+    assign target = (address == {next_zone[port], 1'(port)});
+    assign row = {reading ? address[5:1] : next_zone[port], 1'(port)};
     assign port_data[port] = {armed[row], entry[row]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         next_valid[port] <= 1'b0;
-      end else begin
-        next_valid[port] <= ~touched[port] & ~next_moved[port];
+      end else if (next_moved[port]) begin
+        next_valid[port] <= 1'b0;
+      end else if (!reading) begin
+        next_valid[port] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      next_armed[port] <= port_data[port][13];
-      next_center[port] <= port_data[port][10:0];
+      if (!reading) begin
+        next_armed[port] <= port_data[port][13] | (arm & target);
+        next_center[port] <= (write & target) ? write_data[10:0] : port_data[port][10:0];
+      end
     end
   end
 
