@@ -1,0 +1,3 @@
+export QUAD_CELL_AREA = 625.6
+export DIE_AREA = 0 0 57.04 38.08
+export CORE_AREA = 5.52 5.44 51.52 32.64
