@@ -1,0 +1,88 @@
+# SETTINGS
+TOP_DIR := $(BUILD)/sabine_corr
+TOP_FLOW := $(ROOT)/flow/sabine_corr
+TOP_RTL := rtl/corr_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/sram_bank.sv \
+  $(sort $(wildcard rtl/top_*.sv)) rtl/sabine_corr.sv
+TOP_SDC_FUNC := constraints/sabine_corr.func.sdc
+TOP_SDC_SHIFT := constraints/sabine_corr.shift.sdc
+TOP_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+TOP_SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_LEFS := $(QUAD_LEFS) $(TOP_VIEWS)/$(TOP_SRAM).lef $(QUAD_LEF)
+
+# Outputs that sign-off and the later stages read
+TOP_NETLIST := $(TOP_DIR)/synth/sabine_corr.v
+TOP_FLOORPLAN_DEF := $(TOP_DIR)/results/2_floorplan.def
+TOP_PLACED_DEF := $(TOP_DIR)/results/3_place.def
+TOP_PLACED_NETLIST := $(TOP_DIR)/results/3_place.v
+TOP_EARLY_DEF := $(TOP_DIR)/early.def
+TOP_POWER_SOURCES := $(TOP_DIR)/power_sources.toml
+TOP_IMAGE := $(TOP_DIR)/reports/placed.png
+
+# STAGE KEYS
+TOP_VIEWS_KEY := $(call quad_key,flow/sabine_corr/views.py,$(TOP_SRAM))
+TOP_SYNTH_KEY := $(call quad_key,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl,$(QUAD_ABSTRACT_KEY) $(TOP_VIEWS_KEY) $(shell $(QUAD_SYNTH_TOOL) --version))
+TOP_FLOORPLAN_KEY := $(call quad_key,flow/sabine_corr/config.mk flow/sabine_corr/floorplan.tcl flow/sabine_corr/pins.tcl flow/sabine_corr/tapcell.tcl flow/sabine_corr/pdn.tcl flow/corr_quad/scan_swap.tcl,$(TOP_SYNTH_KEY) $(shell $(QUAD_PNR_TOOL) -version))
+TOP_PLACE_KEY := $(call quad_key,flow/sabine_corr/post_global_place.tcl flow/corr_quad/scan_stitch.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/post_detail_place.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_STAMPS := $(TOP_DIR)/stamps
+
+TOP_ORFS = cd $(TOP_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(TOP_DIR) \
+  QUAD_LEF=$(QUAD_LEF) QUAD_LIB_SLOW=$(filter %_ss_100C_1v60.lib,$(QUAD_LIBS)) \
+  QUAD_LIB_TYPICAL=$(filter %_tt_025C_1v80.lib,$(QUAD_LIBS)) QUAD_LIB_FAST=$(filter %_ff_n40C_1v95.lib,$(QUAD_LIBS)) \
+  OPENROAD_EXE=$(QUAD_PNR_TOOL) NUM_CORES=$(THREADS) \
+  RESULTS_DIR=$(TOP_DIR)/results LOG_DIR=$(TOP_DIR)/logs \
+  REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects
+
+# Layouts leave the router's own database as DEF, which sign-off and the picture read.
+TOP_DEF = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(QUAD_PNR_TOOL) -exit $(TOP_FLOW)/write_def.tcl
+
+.PHONY: top-views top-synth top-floorplan top-place top-early top-image
+
+top-views: $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY)
+top-synth: $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
+top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
+top-place: $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
+
+# RUN-TIME VIEWS
+$(TOP_STAMPS)/views-$(TOP_VIEWS_KEY):
+	mkdir -p $(TOP_STAMPS)
+	python3 flow/sabine_corr/views.py $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib \
+	  $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef $(TOP_VIEWS)
+	rm -f $(TOP_STAMPS)/views-* && touch $@
+
+# SYNTHESIS
+# The partitions enter as their placed abstract and the SRAMs as their run-time view.
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY): | $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY) quad-abstract
+	rm -rf $(TOP_DIR)/synth && mkdir -p $(TOP_DIR)/synth
+	set -o pipefail; SYNTH_MACRO_LIBS="$(TOP_VIEWS)/$(TOP_SRAM).lib $(filter %_ss_100C_1v60.lib,$(QUAD_LIBS))" \
+	  $(QUAD_SYNTH_TOOL) tools/synth.tcl sabine_corr $(TOP_DIR)/synth $(THREADS) \
+	  $(TOP_SDC_FUNC) $(TOP_RTL) 2>&1 | tee $(TOP_DIR)/synth/synth.log
+	rm -f $(TOP_STAMPS)/synth-* && touch $@
+
+# FLOORPLAN
+$(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY): | $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
+	rm -rf $(TOP_DIR)/results $(TOP_DIR)/logs $(TOP_DIR)/reports $(TOP_DIR)/objects
+	mkdir -p $(TOP_DIR)/results
+	cp $(TOP_NETLIST) $(TOP_DIR)/results/1_2_yosys.v
+	cp $(TOP_SDC_FUNC) $(TOP_DIR)/results/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+	$(call TOP_DEF,$(TOP_DIR)/results/2_floorplan.odb,$(TOP_FLOORPLAN_DEF))
+	openroad -python -exit $(TOP_FLOW)/feed_points.py $(TOP_FLOORPLAN_DEF) $(TOP_POWER_SOURCES) $(TOP_LEFS)
+	rm -f $(TOP_STAMPS)/floorplan-* && touch $@
+
+# PLACEMENT
+$(TOP_STAMPS)/place-$(TOP_PLACE_KEY): | $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	! grep -H 'STA-0[0-9]*.*\(no \(ports\|pins\|cells\|nets\|clocks\) matched\|not found\)' \
+	  $(TOP_DIR)/logs/2_1_floorplan.log $(TOP_DIR)/logs/3_3_place_gp.log
+	$(call TOP_DEF,$(TOP_DIR)/results/3_place.odb,$(TOP_PLACED_DEF))
+	rm -f $(TOP_STAMPS)/place-* && touch $@
+
+top-early: top-place
+	cp $(TOP_PLACED_DEF) $(TOP_EARLY_DEF)
+
+top-image: top-place
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_PLACED_DEF) \
+	  LAYOUT_IMAGE=$(TOP_IMAGE) openroad -no_init -exit $(TOP_FLOW)/image.tcl
