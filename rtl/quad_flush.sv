@@ -79,7 +79,6 @@ module quad_flush (
     if (!rst_n) begin
       staged_full <= 1'b0;
       fl_valid <= 1'b0;
-      fl_data <= '0;
       fl_zone <= 6'd0;
       fl_beat <= 3'd0;
       fl_final <= 1'b0;
@@ -91,16 +90,23 @@ module quad_flush (
       end
       if (start) begin
         fl_valid <= 1'b1;
-        fl_data <= staged[0];
         fl_zone <= staged_zone;
         fl_beat <= staged_empty ? EMPTY_BEAT : 3'd0;
         fl_final <= staged_final;
       end else if (advance) begin
-        fl_data <= staged[beat_next];
         fl_beat <= beat_next;
       end else if (transfer) begin
         fl_valid <= 1'b0;
       end
+    end
+  end
+
+  // an empty zone's staged sums are zero, so its lone beat carries zeros too
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fl_data <= staged[0];
+    end else if (advance) begin
+      fl_data <= staged[beat_next];
     end
   end
 

@@ -137,15 +137,11 @@ module quad_issue (
       if (!rst_n) begin
         slot_open[slot] <= 1'b0;
         slot_closed[slot] <= 1'b0;
-        slot_ended[slot] <= 2'b00;
-        slot_count[slot] <= 11'd0;
         next_zone[slot] <= 5'd0;
       end else begin
         if (opening | slot_open[slot]) begin
           slot_open[slot] <= ~(&ended);
           slot_closed[slot] <= &ended;
-          slot_ended[slot] <= ended;
-          slot_count[slot] <= count_sum[10:0];
         end else if (copy_now[slot]) begin
           slot_closed[slot] <= 1'b0;
         end
@@ -156,6 +152,10 @@ module quad_issue (
     end
 
     always_ff @(posedge clk) begin
+      if (opening | slot_open[slot]) begin
+        slot_ended[slot] <= ended;
+        slot_count[slot] <= count_sum[10:0];
+      end
       if (opening) begin
         slot_zone[slot] <= next_zone[slot];
         slot_center[slot] <= next_center[slot];
