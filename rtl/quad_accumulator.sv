@@ -53,7 +53,6 @@ module quad_accumulator (
       logic [SUM_BITS-1:0] total;
       logic [SUM_BITS-1:0] sum;
 
-      // each lane adds +1 for an on chip and -1 for an off chip
       assign step = (use_lane[0] ? (chip_on[0][tap] ? 3'd1 : 3'b111) : 3'd0) + (use_lane[1] ? (chip_on[1][tap] ? 3'd1 : 3'b111) : 3'd0);
       assign base = add_restart[slot] ? '0 : sum;
       assign total = base + {{(SUM_BITS-3){step[2]}}, step};

@@ -95,4 +95,8 @@ module quad_ingress (
   assign chip = (chip_sum >= 10'd511) ? 9'(chip_sum - 10'd511) : chip_sum[8:0];
   assign head_phase = {chip, timestamp[1:0]};
 
+  // CHECKS
+  pop_from_head : assert property (@(posedge clk) disable iff (!rst_n)
+    pop |-> head_full);
+
 endmodule

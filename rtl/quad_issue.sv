@@ -62,6 +62,12 @@ module quad_issue (
     assign lane_hit[lane] = slot_open[side] & ~slot_ended[side][lane];
     assign lane_fresh[lane] = ~slot_open[side] & ~slot_closed[side] & next_valid[side] & next_armed[side];
     assign lane_center[lane] = slot_open[side] ? slot_center[side] : next_center[side];
+
+    hit_in_zone : assert property (@(posedge clk) disable iff (!rst_n)
+      lane_hit[lane] |-> (slot_zone[side] == position[lane][5:1]));
+
+    fresh_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+      lane_fresh[lane] |-> (next_zone[side] == position[lane][5:1]));
   end
 
   // PHOTON LIMIT AND COPY REQUESTS
@@ -177,18 +183,6 @@ module quad_issue (
 
   open_zones_adjacent : assert property (@(posedge clk) disable iff (!rst_n)
     (&(slot_open | slot_closed)) |-> ((slot_zone[0] == slot_zone[1]) | (slot_zone[0] == slot_zone[1] + 5'd1)));
-
-  hit_in_zone_0 : assert property (@(posedge clk) disable iff (!rst_n)
-    lane_hit[0] |-> (slot_zone[lane_slot[0]] == position[0][5:1]));
-
-  hit_in_zone_1 : assert property (@(posedge clk) disable iff (!rst_n)
-    lane_hit[1] |-> (slot_zone[lane_slot[1]] == position[1][5:1]));
-
-  fresh_in_order_0 : assert property (@(posedge clk) disable iff (!rst_n)
-    lane_fresh[0] |-> (next_zone[lane_slot[0]] == position[0][5:1]));
-
-  fresh_in_order_1 : assert property (@(posedge clk) disable iff (!rst_n)
-    lane_fresh[1] |-> (next_zone[lane_slot[1]] == position[1][5:1]));
 
   release_when_busy : assert property (@(posedge clk) disable iff (!rst_n)
     staging_release |-> staging_busy);

@@ -59,7 +59,7 @@ module quad_pipeline (
     logic [1:0]  residue_4;
     logic [8:0]  start_3;
 
-    // stage 1: lag of tap TAPS-1 before the modulo
+    // stage 1: window start in quarter chips, before the modulo
     always_ff @(posedge clk) begin
       phase_1 <= phase[lane];
       center_1 <= center[lane];
