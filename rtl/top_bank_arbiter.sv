@@ -37,6 +37,8 @@ module top_bank_arbiter
   localparam int QUIET_COUNT = FLUSH_CYCLES + 2;
 
   logic [4:0] count;                     // cycles since the grant
+  logic [3:0] word_index;
+  logic [1:0] grant_owner;
   logic [1:0] last_winner;
   logic [3:0] request;
   logic [3:0] rotated;
@@ -77,7 +79,7 @@ module top_bank_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 5'(QUIET_COUNT);
-      owner <= 2'd0;
+      grant_owner <= 2'd0;
       last_winner <= 2'd3;
       final_event <= 1'b0;
       final_zone <= 6'd0;
@@ -86,7 +88,7 @@ module top_bank_arbiter
       final_event <= grant && fl_final[winner];
       if (grant) begin
         count <= winner_lone ? 5'(QUIET_COUNT - 1) : 5'd0;
-        owner <= winner;
+        grant_owner <= winner;
         last_winner <= winner;
         final_zone <= fl_zone[winner];
         final_quadrant <= winner;
@@ -96,17 +98,36 @@ module top_bank_arbiter
     end
   end
 
-  // LINK READY AND BANK REQUEST
-  // Beat b is taken at the edge 2b + 1 after the grant, and its two words
-  // load the bank request at the two edges after that.
+  // LINK READY
+  // Beat b is taken at the edge 2b + 1 after the grant.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      grant_next[p] = (grant && (winner == 2'(p))) || (count[0] && (count <= 5'(FLUSH_CYCLES - 3)) && (owner == 2'(p)));
+      grant_next[p] = (grant && (winner == 2'(p))) || (count[0] && (count <= 5'(FLUSH_CYCLES - 3)) && (grant_owner == 2'(p)));
     end
   end
 
-  assign word_valid = (count >= 5'd1) && (count <= 5'(FLUSH_CYCLES));
-  assign word_half = !count[0];
+  // BANK REQUEST
+  // The words of a flush load the bank request from the edge after beat 0
+  // is taken. They have their own counter because the next grant comes
+  // before the last word is loaded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_index <= 4'd0;
+      owner <= 2'd0;
+    end else begin
+      if (count == 5'd0) begin
+        word_valid <= 1'b1;
+        word_index <= 4'd0;
+        owner <= grant_owner;
+      end else if (word_valid) begin
+        word_valid <= (word_index != 4'(FLUSH_CYCLES - 1));
+        word_index <= word_index + 4'd1;
+      end
+    end
+  end
+
+  assign word_half = word_index[0];
   assign quiet = (count == 5'(QUIET_COUNT));
   assign flushing = (count < 5'(FLUSH_CYCLES));
 

@@ -53,6 +53,7 @@ module top_registers
   } access_state_t;
 
   logic        request;
+  logic        acknowledged;
   logic        write;
   logic [7:0]  addr;
   logic [31:0] wdata;
@@ -78,8 +79,10 @@ module top_registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
+      acknowledged <= 1'b0;
     end else begin
       request <= reg_req;
+      acknowledged <= reg_ack;
     end
   end
 
@@ -90,9 +93,9 @@ module top_registers
   end
 
   // DECODE
-  // The request stays in the input registers through the acknowledge
-  // cycle, so a new access starts only after it.
-  assign start = request && !reg_ack && (state == IDLE);
+  // The input registers still show a finished access for two cycles after
+  // its acknowledge is raised, so a new access starts only after that.
+  assign start = request && !reg_ack && !acknowledged && (state == IDLE);
   assign is_code = (addr[7:4] == 4'h1);
   assign is_zone_data = (addr == ADDR_ZONE_DATA);
   assign is_lane_clear = (addr == ADDR_LANE_ERR) && write;
