@@ -61,9 +61,10 @@ if {$side >= $short_row} {
   error "outline leaves [format %.2f [expr {$core_width - $quad_row}]] um beside the partitions"
 }
 set quad_bottom [snap_down [expr {$die_top - $pin_strip - $quad_height}] $row_height $core_bottom]
+set quad_step [snap_down $quad_pitch 0.92]
 set quad_x {}
 foreach inst $quads {
-  set x [snap_down [expr {$quad_left + [llength $quad_x] * $quad_pitch}] 0.92]
+  set x [expr {$quad_left + [llength $quad_x] * $quad_step}]
   lappend quad_x $x
   place_macro -macro_name [$inst getName] -location [list $x $quad_bottom] -orientation R0 -exact
   $inst setPlacementStatus FIRM
