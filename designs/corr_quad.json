@@ -1,0 +1,86 @@
+{
+  "top": "corr_quad",
+  "files": [
+    "rtl/corr_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/quad_accumulator.sv",
+    "rtl/quad_code_store.sv",
+    "rtl/quad_config.sv",
+    "rtl/quad_flush.sv",
+    "rtl/quad_ingress.sv",
+    "rtl/quad_issue.sv",
+    "rtl/quad_pipeline.sv",
+    "rtl/quad_window.sv",
+    "rtl/quad_zone_table.sv",
+    "rtl/corr_quad.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.8,
+      "target_ns": 12.8
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "sabine_corr_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/sram_bank.sv",
+      "rtl/top_bank_arbiter.sv",
+      "rtl/top_bank_pipe.sv",
+      "rtl/top_cfg_arbiter.sv",
+      "rtl/top_link_entry.sv",
+      "rtl/top_peak_tracker.sv",
+      "rtl/top_readout_fifo.sv",
+      "rtl/top_readout_skid.sv",
+      "rtl/top_registers.sv",
+      "rtl/top_return.sv",
+      "rtl/top_sequencer.sv",
+      "rtl/sabine_corr.sv",
+      "tb/corr_score_pkg.sv",
+      "tb/sabine_corr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_quad0",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=wrap",
+      "+test=overflow",
+      "+test=reset",
+      "+test=registers",
+      "+test=short",
+      "+test=dark",
+      "+test=collide",
+      "+test=vectors"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sabine_corr.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/corr_quad/config.mk",
+    "sdc": [
+      "constraints/corr_quad.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_photons_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
