@@ -77,7 +77,7 @@ $(QUAD_STAMPS)/floorplan-$(QUAD_FLOORPLAN_KEY): | $(QUAD_STAMPS)/synth-$(QUAD_SY
 # the tools, so their logs are searched for it.
 $(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY): | $(QUAD_STAMPS)/floorplan-$(QUAD_FLOORPLAN_KEY)
 	$(QUAD_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	! grep -H 'STA-0[0-9]*.*\(no \(ports\|pins\|cells\|nets\|clocks\) matched\|not found\)' \
+	! grep -H 'STA-0[0-9]*\].*\(not found\|does nothing\|matched\)' \
 	  $(QUAD_DIR)/logs/1_synth.log $(QUAD_DIR)/logs/2_1_floorplan.log $(QUAD_DIR)/logs/3_3_place_gp.log
 	rm -f $(QUAD_STAMPS)/gpl-* && touch $@
 
