@@ -53,6 +53,7 @@ module quad_issue (
   logic [1:0] lane_hit;
   logic [1:0] lane_fresh;
   logic [1:0] hit_photon [2];         // [slot][lane]
+  logic [1:0] fresh_photon [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic side;
@@ -79,6 +80,7 @@ module quad_issue (
   for (genvar slot = 0; slot < 2; slot++) begin : g_limit
     for (genvar lane = 0; lane < 2; lane++) begin : g_hit
       assign hit_photon[slot][lane] = head_valid[lane] & head_photon[lane] & lane_hit[lane] & (lane_slot[lane] == 1'(slot));
+      assign fresh_photon[slot][lane] = head_valid[lane] & head_photon[lane] & lane_fresh[lane] & (lane_slot[lane] == 1'(slot));
     end
 
     assign over[slot] = ((slot_count[slot] == LAST_COUNT) & (|hit_photon[slot])) | ((slot_count[slot] == LAST_COUNT - 11'd1) & (&hit_photon[slot]));
@@ -124,17 +126,25 @@ module quad_issue (
   // SLOT UPDATE
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     logic [1:0]  issued;
-    logic [1:0]  photons;
     logic        opening;
     logic [1:0]  ended;
-    logic [11:0] count_sum;
+    logic [1:0]  hits;
+    logic [1:0]  fresh;
+    logic [11:0] count_up;
+    logic [10:0] count_next;
 
     assign issued[0] = pop[0] & (lane_slot[0] == 1'(slot));
     assign issued[1] = pop[1] & (lane_slot[1] == 1'(slot));
-    assign photons = 2'(issued[0] & head_photon[0]) + 2'(issued[1] & head_photon[1]);
     assign opening = ~slot_open[slot] & ~slot_closed[slot] & (|issued);
     assign ended = (opening ? 2'b00 : slot_ended[slot]) | (issued & head_last);
-    assign count_sum = {1'b0, (opening | copy_now[slot]) ? 11'd0 : slot_count[slot]} + 12'(photons);
+
+    // The count is built from the heads and chosen by the grant at the end, to
+    // keep the sum off the issue decision's path. Photons that would pass the
+    // limit all wait or all go after the copy.
+    assign hits = 2'(hit_photon[slot][0]) + 2'(hit_photon[slot][1]);
+    assign fresh = 2'(fresh_photon[slot][0]) + 2'(fresh_photon[slot][1]);
+    assign count_up = {1'b0, slot_count[slot]} + 12'(hits);
+    assign count_next = ~slot_open[slot] ? 11'(fresh) : ~over[slot] ? count_up[10:0] : copy_now[slot] ? 11'(hits) : slot_count[slot];
 
     assign restart[slot] = opening | copy_now[slot];
     assign next_moved[slot] = opening;
@@ -160,7 +170,7 @@ module quad_issue (
     always_ff @(posedge clk) begin
       if (opening | slot_open[slot]) begin
         slot_ended[slot] <= ended;
-        slot_count[slot] <= count_sum[10:0];
+        slot_count[slot] <= count_next;
       end
       if (opening) begin
         slot_zone[slot] <= next_zone[slot];
@@ -170,7 +180,7 @@ module quad_issue (
 
     // CHECKS
     no_count_overflow : assert property (@(posedge clk) disable iff (!rst_n)
-      (opening | slot_open[slot]) |-> (count_sum <= 12'(PHOTON_LIMIT)));
+      (slot_open[slot] & ~over[slot]) |-> (count_up <= 12'(PHOTON_LIMIT)));
   end
 
   // CHECKS
