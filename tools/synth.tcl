@@ -1,4 +1,3 @@
-# Run as: gatesyn tools/synth.tcl TOP OUT_DIR THREADS SDC SOURCES..
 lassign $argv top out_dir threads sdc_file
 set sources [lrange $argv 4 end]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
