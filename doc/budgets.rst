@@ -86,12 +86,13 @@ ss_100C_1v60 with ideal clocks, in ns:
 ============================  ======
 Group                         Slack
 ============================  ======
-from ``cfg_``                 0.65
-from ``fl_ready``             1.40
-from ``ev_valid``             3.52
-from ``ev_data``              4.68
-from ``rst_n`` (recovery)     2.60
-to ``fl_``                    3.43
-to ``cfg_rdata``              3.86
-to ``ev_ready``               5.00
+from ``cfg_``                 0.80
+from ``fl_ready``             1.50
+from ``ev_valid``             3.51
+from ``ev_data``              4.67
+from ``rst_n`` (recovery)     3.21
+to ``fl_``                    3.45
+to ``cfg_rdata``              3.76
+to ``ev_ready``               5.01
+to ``scan_out``               4.28
 ============================  ======

@@ -21,12 +21,12 @@ For the current RTL:
 =====================================  ==================
 Figure                                 Value
 =====================================  ==================
-Cells after synthesis                  10,350
+Cells after synthesis                  10,427
 Flops                                  3,088
-Cell area after synthesis              125,563 um2
-Cell area with scan flops              144,881 um2
-Core at 50%                            670.22 x 432.48 um
-Die                                    681.26 x 443.36 um
+Cell area after synthesis              126,002 um2
+Cell area with scan flops              145,321 um2
+Core at 50%                            667.92 x 435.20 um
+Die                                    678.96 x 446.08 um
 =====================================  ==================
 
 This is smaller than the plan's 760 x 490 um, which assumed 15,000 cells.
