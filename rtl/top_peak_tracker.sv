@@ -36,6 +36,7 @@ module top_peak_tracker
     READ,
     WAIT_DATA,
     CAPTURE,
+    MOVE,
     WRITE
   } release_state_t;
 
@@ -48,6 +49,11 @@ module top_peak_tracker
   logic signed [15:0]  beat_best;
   logic [1:0]          beat_index;
   logic [2:0]          beat_number;
+  logic                pair_valid;
+  logic                pair_first;
+  logic                pair_last;
+  logic [2:0]          pair_beat;
+  logic [1:0]          pair_quadrant;
 
   logic                stage_valid;
   logic                stage_first;
@@ -81,12 +87,37 @@ module top_peak_tracker
     assign tap[i] = return_data[16*i +: 16];
   end
 
+  // PAIR STAGE
   // Ties keep the lower tap, so every compare is strict.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_last <= 1'b0;
+      pair_first <= 1'b1;
+      beat_number <= 3'd0;
+    end else begin
+      pair_valid <= return_valid;
+      if (return_valid) begin
+        pair_last <= return_record_last;
+        pair_first <= (beat_number == 3'd0);
+        beat_number <= return_record_last ? 3'd0 : beat_number + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_valid) begin
+      low_index <= tap[1] > tap[0];
+      low_pair <= (tap[1] > tap[0]) ? tap[1] : tap[0];
+      high_index <= tap[3] > tap[2];
+      high_pair <= (tap[3] > tap[2]) ? tap[3] : tap[2];
+      pair_beat <= beat_number;
+      pair_quadrant <= return_quadrant;
+    end
+  end
+
+  // BEAT STAGE
   always_comb begin
-    low_index = tap[1] > tap[0];
-    low_pair = low_index ? tap[1] : tap[0];
-    high_index = tap[3] > tap[2];
-    high_pair = high_index ? tap[3] : tap[2];
     if (high_pair > low_pair) begin
       beat_best = high_pair;
       beat_index = {1'b1, high_index};
@@ -96,28 +127,25 @@ module top_peak_tracker
     end
   end
 
-  // BEAT STAGE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_first <= 1'b1;
       stage_last <= 1'b0;
-      beat_number <= 3'd0;
     end else begin
-      stage_valid <= return_valid;
-      if (return_valid) begin
-        stage_first <= (beat_number == 3'd0);
-        stage_last <= return_record_last;
-        beat_number <= return_record_last ? 3'd0 : beat_number + 3'd1;
+      stage_valid <= pair_valid;
+      if (pair_valid) begin
+        stage_first <= pair_first;
+        stage_last <= pair_last;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (return_valid) begin
+    if (pair_valid) begin
       stage_value <= beat_best;
-      stage_index <= {beat_number, beat_index};
-      stage_quadrant <= return_quadrant;
+      stage_index <= {pair_beat, beat_index};
+      stage_quadrant <= pair_quadrant;
     end
   end
 
@@ -212,6 +240,9 @@ module top_peak_tracker
           state <= CAPTURE;
         end
         CAPTURE: begin
+          state <= MOVE;
+        end
+        MOVE: begin
           state <= WRITE;
         end
         default: begin
@@ -227,38 +258,45 @@ module top_peak_tracker
   assign release_done = (state == WRITE);
   assign release_zone = queue_zone[head_pointer];
 
-  // NEW CENTER AND LOCK
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      release_entry[q] = next_entry(zone_rdata[q][12:0], queue_detected[head_pointer][q], queue_index[head_pointer][q]);
+  // MOVES OF THE HEAD ENTRY
+  // The two candidate moves of each record are registered while the entry
+  // is read, so the write cycle only picks one by the lock state and adds.
+  logic [3:0]             head_found;
+  logic signed [3:0][6:0] search_move;  // lock 0
+  logic signed [3:0][6:0] track_move;   // locks 1 to 3
+
+  always_ff @(posedge clk) begin
+    if (state == READ) begin
+      for (int q = 0; q < 4; q++) begin
+        automatic logic signed [6:0] offset = 7'(queue_index[head_pointer][q]) - 7'(TAPS / 2);
+        head_found[q] <= queue_detected[head_pointer][q];
+        search_move[q] <= queue_detected[head_pointer][q] ? {offset[6:2], 2'b00} : 7'(TAPS);
+        track_move[q] <= queue_detected[head_pointer][q] ? offset : 7'd0;
+      end
     end
   end
 
-  function automatic logic [12:0] next_entry(input logic [12:0] entry, input logic found, input logic [INDEX_BITS-1:0] index);
-    logic signed [12:0] center;
-    logic signed [12:0] offset;
+  // NEW CENTER AND LOCK
+  always_ff @(posedge clk) begin
+    if (state == MOVE) begin
+      for (int q = 0; q < 4; q++) begin
+        release_entry[q] <= next_entry(zone_rdata[q][12:0], head_found[q], search_move[q], track_move[q]);
+      end
+    end
+  end
+
+  function automatic logic [12:0] next_entry(input logic [12:0] entry, input logic found, input logic signed [6:0] search, input logic signed [6:0] track);
     logic signed [12:0] moved;
     logic [1:0]         lock;
     logic [1:0]         next_lock;
-    center = 13'(entry[10:0]);
     lock = entry[12:11];
-    offset = 13'(index) - 13'(TAPS / 2);
+    moved = 13'(entry[10:0]) + 13'((lock == 2'd0) ? search : track);
     if (lock == 2'd0) begin
-      if (found) begin
-        moved = center + {offset[12:2], 2'b00};
-        next_lock = 2'd1;
-      end else begin
-        moved = center + 13'(TAPS);
-        next_lock = 2'd0;
-      end
+      next_lock = found ? 2'd1 : 2'd0;
+    end else if (found) begin
+      next_lock = (lock == 2'd3) ? 2'd3 : lock + 2'd1;
     end else begin
-      if (found) begin
-        moved = center + offset;
-        next_lock = (lock == 2'd3) ? 2'd3 : lock + 2'd1;
-      end else begin
-        moved = center;
-        next_lock = lock - 2'd1;
-      end
+      next_lock = lock - 2'd1;
     end
     if (moved < 0) begin
       moved = moved + 13'(PERIOD_QUARTERS);

@@ -74,6 +74,7 @@ module top_registers
   logic [31:0] cfg_read_value;
   logic [7:0]  armed_status;
   logic [3:0]  finals;
+  logic        zone_armed;
 
   // INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,23 +204,22 @@ module top_registers
   end
 
   // STATUS COUNTERS
-  always_comb begin
-    finals = 4'd0;
-    for (int k = 0; k < 8; k++) begin
-      finals = finals + 4'(final_event[k]);
-    end
-  end
-
+  // Arms and closes are counted a cycle late to keep the eight close
+  // pulses of the banks off the counter's own path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frames <= 16'd0;
       armed_zones <= 9'd0;
       lane_errors <= 8'd0;
+      zone_armed <= 1'b0;
+      finals <= 4'd0;
     end else begin
       if (frame_taken) begin
         frames <= frames + 16'd1;
       end
-      armed_zones <= armed_zones + ((arm_grant || release_write) ? 9'd4 : 9'd0) - 9'(finals);
+      zone_armed <= arm_grant || release_write;
+      finals <= 4'(final_event[0]) + 4'(final_event[1]) + 4'(final_event[2]) + 4'(final_event[3]) + 4'(final_event[4]) + 4'(final_event[5]) + 4'(final_event[6]) + 4'(final_event[7]);
+      armed_zones <= armed_zones + (zone_armed ? 9'd4 : 9'd0) - 9'(finals);
       lane_errors <= lane_error;
     end
   end

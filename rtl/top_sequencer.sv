@@ -65,7 +65,8 @@ module top_sequencer
   logic [5:0]  issue_zone;
 
   logic [5:0]  following_zone;
-  logic        zone_closed;
+  logic        zone_closed;              // registered, closes show a cycle late
+  logic        zone_closed_now;
   logic        following_closed;
   logic [2:0]  bank;
   logic        first_beat;
@@ -75,7 +76,7 @@ module top_sequencer
 
   assign bank = zone[2:0];
   assign following_zone = zone + 6'd1;
-  assign zone_closed = &closed[zone];
+  assign zone_closed_now = &closed[zone];
   assign following_closed = &closed[following_zone];
   assign first_beat = (quadrant == 2'd0) && (beat == 3'd0);
   assign last_beat = (quadrant == 2'd3) && (beat == 3'(BEATS - 1));
@@ -135,15 +136,18 @@ module top_sequencer
           end
         end
       end
-      if (issue && last_beat) begin
-        closed[zone] <= 4'd0;
+      if (last_issued) begin
+        closed[issue_zone] <= 4'd0;
       end
     end
   end
 
   // DRAIN WALK AND CREDITS
+  // At the last beat of a zone the flag moves on to the next zone, so a
+  // closed zone follows without a gap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      zone_closed <= 1'b0;
       zone <= 6'd0;
       quadrant <= 2'd0;
       beat <= 3'd0;
@@ -152,6 +156,7 @@ module top_sequencer
       last_bank <= 3'd0;
     end else begin
       credits <= credits - 4'(issue) + 4'(fifo_pop);
+      zone_closed <= (issue && last_beat) ? following_closed : zone_closed_now;
       last_issued <= issue && last_beat;
       if (issue) begin
         last_bank <= bank;
