@@ -19,3 +19,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+# PORT BUDGETS
+# Derived from the top's paths in doc/budgets.rst. Ports that pass straight from the top's
+# north pins get the top's budget plus the wire down to the partition; ports that meet a
+# top register share the period so that both sides keep the same margin.
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 15
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = "ev_*"
+input_ns = [0.0, 5.8]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = "fl_ready"
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = "fl_*"
+output_ns = [0.0, 7.4]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 7.1]
+output_ns = [0.0, 7.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.7]
+output_ns = [0.0, 20.7]
