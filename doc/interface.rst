@@ -79,8 +79,9 @@ Lane rules:
   ``LANE_ERR``) and is counted at the lane's position all the same.
 - A lane takes at most one word per cycle. ``ev_ready`` is driven from a
   register and may be high while ``ev_valid`` is low.
-- ``ev_ready`` is low while a lane waits for a zone that is not armed, for a
-  slot (see below), or for the flush sender.
+- ``ev_ready`` falls while a lane waits for a zone that is not armed, for a
+  slot (see below), or for the flush sender. The lane's two-entry skid buffer
+  can still take up to two words after the wait begins.
 - A marker without ``last`` set is taken and ignored.
 
 After a reset every lane is at zone 0 of a new frame. The TDC array must be
@@ -103,7 +104,11 @@ Slots and zones inside a partition
 - Before a slot's photon count could pass 2,047, its sums are copied to the
   staging register without the final flag and cleared, and the zone goes on
   in the same slot. No 12-bit sum can then overflow. Words for that zone
-  wait until the copy has been made.
+  wait until the copy has been made. Where the two lanes' photons of one
+  cycle together would pass the limit, both wait, so a split flush holds
+  2,046 or 2,047 photons.
+- When both slots wait for the staging register, the older zone is copied
+  first.
 - So the two lanes of a partition are at most one zone apart, and neither
   can wait on a word that stands behind the other's blocked word.
 
@@ -134,6 +139,9 @@ Port           Width  Dir (partition)  Meaning
   the edge after each transfer.
 - Flushes leave a partition in the order in which their slots were copied,
   so every flush of a zone comes before that zone's final flush.
+- ``fl_valid`` may stay high from a flush's last transfer straight into the
+  next flush's beat 0 (or its lone empty beat). The arbiter takes that beat
+  as a new request.
 - While ``rst_n`` is low ``fl_ready`` is low.
 
 Configuration port (``cfg_``, top to partition)
@@ -151,6 +159,9 @@ Port           Width  Dir (partition)  Meaning
 =============  =====  ==============  ============================================
 
 The partition takes an access in every cycle in which ``cfg_valid`` is high.
+``cfg_rdata`` is zero in every cycle that does not follow a read. A read is
+``cfg_write`` = 0 and ``cfg_arm`` = 0, at any address. ``cfg_arm`` on a code
+or lane-error address is ignored.
 Besides these, ``cfg_lane_error[1:0]`` (out) gives the two lanes' sticky
 error flags from a register.
 
@@ -174,7 +185,9 @@ Operations on a zone entry:
 ============  ==========  ===============================================
 
 - A slot latches the center when it opens, so a center written while the
-  zone is counting acts from the zone's next opening.
+  zone is counting acts from the zone's next opening. A write acts on every
+  opening after the edge that takes it.
+- After reset every entry holds center 0 and lock 0 and is unarmed.
 - Arming a zone that is already armed changes nothing.
 - A code write takes effect at once. Photons already in the pipeline may
   see the old or the new word. The code must be written while no zone is
@@ -225,7 +238,7 @@ Address   Name          Access  Reset            Fields
 0x02      THRESHOLD     RW      32               [15:0] peak threshold, unsigned
 0x03      LANE_ERR      RW1C    0                [7:0] lane ``i`` broke the lane rule
 0x04      ZONE_SEL      RW      0                [7:0] global zone ``g``
-0x05      ZONE_DATA     RW      entry            [10:0] center, [12:11] lock, [13] armed (read only)
+0x05      ZONE_DATA     RW      0                [10:0] center, [12:11] lock, [13] armed (read only)
 0x10-1F   CODE          RW      0                code word ``addr-0x10``, as the ``cfg_`` code words
 ========  ============  ======  ===============  =============================================
 

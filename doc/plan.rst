@@ -220,5 +220,6 @@ Clocks, resets and modes
   the top two of its own: ``scan_in[i]`` and ``scan_out[i]`` serve chain
   ``i`` in ``u_quad(i/2)`` for ``i`` below 8, and chains 8 and 9 in the top.
 - Clock gates (``clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``) gate the
-  accumulator slots, the zone table rows, the code store and each bank
-  pipeline. ``scan_en`` drives their test enable.
+  accumulator slots, the staging register, the zone table rows, the code
+  store (one gate for each 32-bit word) and each bank pipeline. ``scan_en``
+  drives their test enable.
