@@ -21,18 +21,18 @@ sites) and 2.72 um in y (one row), so the core origin lies on the site, row and
 met4 track grids.
 
 From north to south the die holds these strips. The heights are for the
-present partition of 678.96 x 443.36 um.
+present partition of 678.96 x 446.08 um.
 
 ====================  ==========  ==========================================================
 Strip                 Height, um  Rule
 ====================  ==========  ==========================================================
 pin strip             22.40       at least 20 um, for the pins and their escapes
 partitions            443.36      partition height, bottom edge on the row grid
-link strip            62.20       at least 60 um, for the flush link entries and ``cfg_``
+link strip            66.38       at least 60 um, for the flush link entries and ``cfg_``
 SRAM row A            416.54      banks 0 to 3, R0, bottom edge on the 6.9 um grid
 band                  151.80      22 steps of 6.9 um, so both band edges lie on the grid
 SRAM row B            416.54      banks 4 to 7, MX
-south strip           84.44       what is left, for the port 1 read registers of row B
+south strip           77.54       what is left, for the port 1 read registers of row B
 ====================  ==========  ==========================================================
 
 The stack is built from the top down, because the pin strip and the link strip
@@ -40,7 +40,7 @@ are the margins that timing needs. The south strip takes what remains. Should
 it fall under 14 um, row B is put on the core's south edge instead, since a
 shorter row gets no tap.
 
-With the present partition the outline has about 50 um to spare in height and
+With the present partition the outline has about 55 um to spare in height and
 about 140 um on each side of the SRAM rows. We keep the first outline until the
 partition size is final, and shrink it at RTL freeze if the band and the strips
 have room.
@@ -82,7 +82,7 @@ flush with it. The column pitch is the partition step or the SRAM width plus
 centred on the spine. With a partition pitch of at least 743.1 um every column
 is centred under its partition and every gap lies under a partition channel.
 With the present partition the pitch is 743.36 um, the gaps are 60.26 um wide,
-and the two outer gaps sit 24 um west and east of their channels.
+and the two outer gaps sit about 25 um west and east of their channels.
 
 Keep-outs
 ---------
@@ -172,8 +172,9 @@ The pad ring must give at least this many supply pads on these three sides.
 Placement
 ---------
 
-The top's own logic (about 14,500 cells and 142,000 um2 as synthesized) fills
-about a tenth of the free rows. Global placement runs timing-driven at a target
+The top's own logic is about 13,400 cells and 144,000 um2 as synthesized, and
+about 26,000 cells and 258,000 um2 once placement has repaired it, which is a
+sixth of the free rows. Global placement runs timing-driven at a target
 density of 0.5, so the cells stay near the pins and macros that they serve. Most
 of the logic lands in the band, the link strip and the channels. Detailed
 placement follows, with ``conb_1`` padded by one site on each side.

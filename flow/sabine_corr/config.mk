@@ -35,7 +35,7 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
 # PLACEMENT
-# The top's own logic fills a tenth of the free rows, so a moderate density keeps it near
+# The top's own logic fills a sixth of the free rows, so a moderate density keeps it near
 # the pins and macros that it serves.
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
