@@ -16,11 +16,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # DRIVE AND LOAD
-# Views for the top are written without a driver on clk, because the top's tree drives that
-# pin and the driver would be counted into every arc of the view.
-if {[info exists quad_views] && $quad_views} {
-  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
-} else {
+# Views for the top are written with no driver on any input, because the timing model would
+# count the driver of the slow corner into every arc, the clock's too.
+if {![info exists ::quad_views] || !$::quad_views} {
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 }
 set_load 0.015 [all_outputs]

@@ -4,7 +4,7 @@
 set corner $::env(QUAD_VIEW_CORNER)
 read_liberty $::env(QUAD_VIEW_LIBERTY)
 read_db $::env(QUAD_VIEW_DB)
-set quad_views 1
+set ::quad_views 1
 read_sdc $::env(QUAD_VIEW_SDC)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 estimate_parasitics -placement

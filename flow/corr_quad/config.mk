@@ -32,3 +32,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(QUAD_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(QUAD_FLOW_DIR)/post_detail_place.tcl
+
+# CLOCK TREE
+# Repair runs in the hook, once the port budgets have been read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(QUAD_FLOW_DIR)/post_cts.tcl
+export QUAD_SDC_FILE = $(QUAD_ROOT)/constraints/corr_quad.func.sdc
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+# Antennas are repaired in the hook with a ratio margin, not by the stock pass.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(QUAD_FLOW_DIR)/post_global_route.tcl
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(QUAD_FLOW_DIR)/final_reports.tcl
