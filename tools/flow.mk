@@ -26,6 +26,11 @@ QUAD_PLACED_NETLIST := $(QUAD_DIR)/results/3_place.v
 QUAD_EARLY_DEF := $(QUAD_DIR)/early.def
 QUAD_LEF := $(QUAD_DIR)/abstract/corr_quad.lef
 QUAD_LIBS := $(foreach corner,$(QUAD_CORNERS),$(QUAD_DIR)/abstract/corr_quad_$(corner).lib)
+QUAD_FINAL_DEF := $(QUAD_DIR)/results/6_final.def
+QUAD_FINAL_NETLIST := $(QUAD_DIR)/results/6_final.v
+QUAD_GDS := $(QUAD_DIR)/results/6_final.gds
+QUAD_VIEW_LEF := $(QUAD_DIR)/views/corr_quad.lef
+QUAD_VIEW_LIBS := $(foreach corner,$(QUAD_CORNERS),$(QUAD_DIR)/views/corr_quad_$(corner).lib)
 
 # STAGE KEYS
 # A stage reruns when the content of its inputs or the key of the stage before it changes.
@@ -37,6 +42,14 @@ QUAD_GPL_KEY := $(call quad_key,flow/corr_quad/scan_stitch.tcl flow/corr_quad/po
 QUAD_PLACE_KEY := $(call quad_key,flow/corr_quad/post_detail_place.tcl,$(QUAD_GPL_KEY))
 QUAD_EQCHECK_KEY := $(call quad_key,tools/eqcheck.yaml,$(QUAD_GPL_KEY) $(QUAD_SYNTH_KEY))
 QUAD_ABSTRACT_KEY := $(call quad_key,flow/corr_quad/abstract.tcl $(QUAD_SDC_FUNC),$(QUAD_PLACE_KEY))
+# The tree builder spends skew on timing unless it is bounded.
+QUAD_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 0.15
+QUAD_CTS_KEY := $(call quad_key,flow/corr_quad/post_cts.tcl $(QUAD_SDC_FUNC),$(QUAD_PLACE_KEY) $(QUAD_CTS_ARGS))
+QUAD_GRT_KEY := $(call quad_key,flow/corr_quad/post_global_route.tcl,$(QUAD_CTS_KEY))
+QUAD_ROUTE_KEY := $(call quad_key,flow/corr_quad/config.mk,$(QUAD_GRT_KEY))
+QUAD_ECO_KEY := $(call quad_key,flow/corr_quad/eco.tcl,$(QUAD_ROUTE_KEY))
+QUAD_FINAL_KEY := $(call quad_key,flow/corr_quad/final_reports.tcl flow/corr_quad/gds_pins.py,$(QUAD_ECO_KEY))
+QUAD_VIEWS_KEY := $(call quad_key,flow/corr_quad/views.tcl $(QUAD_SDC_FUNC),$(QUAD_FINAL_KEY))
 QUAD_STAMPS := $(QUAD_DIR)/stamps
 
 QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
@@ -46,6 +59,7 @@ QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-d
   REPORTS_DIR=$(QUAD_DIR)/reports OBJECTS_DIR=$(QUAD_DIR)/objects
 
 .PHONY: quad-synth quad-floorplan quad-gpl quad-place quad-early quad-eqcheck quad-abstract quad-check quad-check-cases
+.PHONY: quad-cts quad-grt quad-route quad-eco quad-final quad-views
 
 quad-synth: $(QUAD_STAMPS)/synth-$(QUAD_SYNTH_KEY)
 quad-floorplan: $(QUAD_STAMPS)/floorplan-$(QUAD_FLOORPLAN_KEY)
@@ -53,6 +67,12 @@ quad-gpl: $(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY)
 quad-place: $(QUAD_STAMPS)/place-$(QUAD_PLACE_KEY)
 quad-eqcheck: $(QUAD_STAMPS)/eqcheck-$(QUAD_EQCHECK_KEY)
 quad-abstract: $(QUAD_STAMPS)/abstract-$(QUAD_ABSTRACT_KEY)
+quad-cts: $(QUAD_STAMPS)/cts-$(QUAD_CTS_KEY)
+quad-grt: $(QUAD_STAMPS)/grt-$(QUAD_GRT_KEY)
+quad-route: $(QUAD_STAMPS)/route-$(QUAD_ROUTE_KEY)
+quad-eco: $(QUAD_STAMPS)/eco-$(QUAD_ECO_KEY)
+quad-final: $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY)
+quad-views: $(QUAD_STAMPS)/views-$(QUAD_VIEWS_KEY)
 
 # SYNTHESIS
 $(QUAD_STAMPS)/synth-$(QUAD_SYNTH_KEY):
@@ -84,6 +104,49 @@ $(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY): | $(QUAD_STAMPS)/floorplan-$(QUAD_FLOORPLAN_
 $(QUAD_STAMPS)/place-$(QUAD_PLACE_KEY): | $(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY)
 	$(QUAD_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	rm -f $(QUAD_STAMPS)/place-* && touch $@
+
+# CLOCK TREE AND ROUTING
+$(QUAD_STAMPS)/cts-$(QUAD_CTS_KEY): | $(QUAD_STAMPS)/place-$(QUAD_PLACE_KEY)
+	$(QUAD_ORFS) CTS_ARGS="$(QUAD_CTS_ARGS)" do-4_1_cts do-4_cts
+	rm -f $(QUAD_STAMPS)/cts-* && touch $@
+
+$(QUAD_STAMPS)/grt-$(QUAD_GRT_KEY): | $(QUAD_STAMPS)/cts-$(QUAD_CTS_KEY)
+	$(QUAD_ORFS) do-5_1_grt
+	rm -f $(QUAD_STAMPS)/grt-* && touch $@
+
+$(QUAD_STAMPS)/route-$(QUAD_ROUTE_KEY): | $(QUAD_STAMPS)/grt-$(QUAD_GRT_KEY)
+	$(QUAD_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(QUAD_STAMPS)/route-* && touch $@
+
+# ECO
+# Repairs on the routed database with extracted parasitics, then the changed nets are routed again.
+$(QUAD_STAMPS)/eco-$(QUAD_ECO_KEY): | $(QUAD_STAMPS)/route-$(QUAD_ROUTE_KEY)
+	set -o pipefail; cd $(QUAD_DIR) && RESULTS_DIR=$(QUAD_DIR)/results REPORTS_DIR=$(QUAD_DIR)/reports \
+	  QUAD_SDC_FILE=$(ROOT)/$(QUAD_SDC_FUNC) QUAD_LIB_DIR=$(QUAD_LIB_DIR) THREADS=$(THREADS) \
+	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) $(QUAD_FLOW)/eco.tcl 2>&1 | tee $(QUAD_DIR)/logs/5_4_eco.log
+	rm -f $(QUAD_STAMPS)/eco-* && touch $@
+
+# FINAL
+# The ECO's database stands in for the stock fill stage, which only copies it without USE_FILL.
+$(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY): | $(QUAD_STAMPS)/eco-$(QUAD_ECO_KEY)
+	cp $(QUAD_DIR)/results/5_eco.odb $(QUAD_DIR)/results/6_1_fill.odb
+	cp $(QUAD_DIR)/results/5_route.sdc $(QUAD_DIR)/results/6_1_fill.sdc
+	$(QUAD_ORFS) do-6_final.sdc do-6_report do-gds
+	python3 flow/corr_quad/gds_pins.py $(QUAD_GDS)
+	rm -f $(QUAD_STAMPS)/final-* && touch $@
+
+# Views for the top, one session for each corner, from the final database and its extraction.
+$(QUAD_STAMPS)/views-$(QUAD_VIEWS_KEY): | $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY)
+	rm -rf $(QUAD_DIR)/views && mkdir -p $(QUAD_DIR)/views
+	set -o pipefail; for corner in $(QUAD_CORNERS); do \
+	  QUAD_VIEW_CORNER=$$corner QUAD_VIEW_LIBERTY=$(QUAD_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	  QUAD_VIEW_DB=$(QUAD_DIR)/results/6_final.odb QUAD_VIEW_SPEF=$(QUAD_DIR)/results/6_final.spef \
+	  QUAD_VIEW_SDC=$(ROOT)/$(QUAD_SDC_FUNC) QUAD_VIEW_DIR=$(QUAD_DIR)/views \
+	  QUAD_VIEW_LEF=$$([ $$corner = ss_100C_1v60 ] && echo 1 || echo 0) \
+	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) flow/corr_quad/views.tcl \
+	  2>&1 | tee $(QUAD_DIR)/views/$$corner.log || exit 1; \
+	done
+	rm -f $(QUAD_STAMPS)/views-* && touch $@
 
 quad-early: quad-gpl
 	cp $(QUAD_GPL_DEF) $(QUAD_EARLY_DEF)
