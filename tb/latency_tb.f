@@ -1,0 +1,2 @@
+tb/corr_score_pkg.sv
+tb/latency_tb.sv

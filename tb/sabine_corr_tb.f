@@ -1,0 +1,2 @@
+tb/corr_score_pkg.sv
+tb/sabine_corr_tb.sv
