@@ -186,3 +186,28 @@ The top's own flops form chains 8 and 9 (``scan_in[8]`` and ``scan_in[9]`` to
 ``scan_out[8]`` and ``scan_out[9]``). They are swapped to scan flops after the
 floorplan and stitched by location after global placement, with the same
 scripts as the partition.
+
+Routability
+-----------
+
+This floorplan does not route yet. A global route of the placed top (partition
+abstract from its placement, met1 to met5, 20% layer adjustment) leaves these
+overflows, all at 12.8 ns with the scan chains stitched.
+
+===========================================  ============  ========  ===============
+Trial                                        WNS after DP  Overflow  Die over 100%
+===========================================  ============  ========  ===============
+as planned (band 151.8 um, density 0.5)      +0.99 ns      45,053    16%
+middle SRAM gap 200 um                       +0.70 ns      37,740    13%
+link strip 110 um                            -1.17 ns      33,523    11%
+band 303.6 um, die 1,760 um high             +0.49 ns      35,241    not read
+density 0.3                                  -3.57 ns      19,020    not read
+band 303.6 um, middle gap 200 um, 0.35       +0.77 ns      14,118    5.4%
+===========================================  ============  ========  ===============
+
+The overflow is horizontal in the band and in the link strip. The four flush
+links and the ``cfg_`` ports fan out along the link strip, and the crossbar and
+the drain returns run along the band, so both strips carry several hundred
+wires past the centre. Taller strips and a lower density help, but no trial
+closes, so the strip heights and the outline stay as planned until the
+next layout round settles them.
