@@ -27,7 +27,7 @@ present partition of 678.96 x 446.08 um.
 Strip                 Height, um  Rule
 ====================  ==========  ==========================================================
 pin strip             22.40       at least 20 um, for the pins and their escapes
-partitions            443.36      partition height, bottom edge on the row grid
+partitions            446.08      partition height, bottom edge on the row grid
 link strip            66.38       at least 60 um, for the flush link entries and ``cfg_``
 SRAM row A            416.54      banks 0 to 3, R0, bottom edge on the 6.9 um grid
 band                  151.80      22 steps of 6.9 um, so both band edges lie on the grid
