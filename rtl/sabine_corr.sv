@@ -595,20 +595,20 @@ module sabine_corr
   flush_ready_held : assert property (@(posedge clk) disable iff (!rst_sync_n)
     |(fl_ready & ~fl_valid) == 1'b0);
 
-  for (genvar k = 0; k < 8; k++) begin : gen_flush_check
-    logic beat_taken;
+  logic [7:0] beat_taken;
 
-    always_comb begin
-      beat_taken = 1'b0;
-      for (int p = 0; p < 4; p++) begin
-        if (fl_valid[p] && fl_ready[p] && (fl_zone[p][2:0] == 3'(k)) && flushing[k]) begin
-          beat_taken = 1'b1;
-        end
+  always_comb begin
+    beat_taken = 8'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (fl_valid[p] && fl_ready[p] && flushing[fl_zone[p][2:0]]) begin
+        beat_taken[fl_zone[p][2:0]] = 1'b1;
       end
     end
+  end
 
+  for (genvar k = 0; k < 8; k++) begin : gen_flush_check
     flush_writes_at_edges_5_and_6 : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      (bank_port0_write[k] && !clear_busy[k]) == ($past(beat_taken, 4) || $past(beat_taken, 5)));
+      (bank_port0_write[k] && !clear_busy[k]) == ($past(beat_taken[k], 4) || $past(beat_taken[k], 5)));
   end
 
 endmodule
