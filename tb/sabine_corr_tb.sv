@@ -113,6 +113,9 @@ module sabine_corr_tb;
   int           lane_zone [LANES];
   int           lane_frame [LANES];
   int           phases [4][256][$];
+  int           open_center [4][256];
+  bit           opened [4][256];
+  bit           open_waiting [4][256];
   int           drain_frame = 0;
   int           drain_zone = 0;
   logic [64:0]  expected_beats [$];
@@ -124,6 +127,8 @@ module sabine_corr_tb;
   int           first_photon_cycle = -1;
   int           last_photon_cycle = -1;
   int           true_phase [256];
+  bit           wrap_apart_seen = 1'b0;
+  bit           overflow_apart_seen = 1'b0;
 
   task automatic clear_scoreboard();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -131,8 +136,11 @@ module sabine_corr_tb;
       lane_frame[lane] = 0;
     end
     for (int f = 0; f < 4; f++)
-      for (int g = 0; g < 256; g++)
+      for (int g = 0; g < 256; g++) begin
         phases[f][g].delete();
+        opened[f][g] = 1'b0;
+        open_waiting[f][g] = 1'b0;
+      end
     expected_beats.delete();
     file_beats.delete();
     drain_frame = 0;
@@ -145,6 +153,10 @@ module sabine_corr_tb;
     enable_set = 1'b0;
   endtask
 
+  function automatic int drained_to();
+    return 64 * drain_frame + drain_zone;
+  endfunction
+
   function automatic int lane_position(int lane);
     return 64 * lane_frame[lane] + lane_zone[lane];
   endfunction
@@ -154,7 +166,7 @@ module sabine_corr_tb;
     int sums [32];
     int in_slot;
     int center;
-    center = entry_center[zone_global];
+    center = open_center[frame % 4][zone_global];
     for (int k = 0; k < 32; k++) begin
       counts[k] = 0;
       sums[k] = 0;
@@ -175,6 +187,7 @@ module sabine_corr_tb;
     for (int k = 0; k < TAPS; k++)
       counts[k] = saturate(counts[k] + sums[k]);
     phases[frame % 4][zone_global].delete();
+    opened[frame % 4][zone_global] = 1'b0;
   endtask
 
   // drain every zone that all eight lanes have passed, zone-major
@@ -197,6 +210,10 @@ module sabine_corr_tb;
           expected_beats.push_back({drain_zone == 63 && quadrant == 3 && beat == BEATS - 1, data});
         end
         track(counts, TAPS, threshold, entry_center[zone_global], entry_lock[zone_global]);
+        if (open_waiting[(drain_frame + 1) % 4][zone_global]) begin
+          open_center[(drain_frame + 1) % 4][zone_global] = entry_center[zone_global];
+          open_waiting[(drain_frame + 1) % 4][zone_global] = 1'b0;
+        end
       end
       drain_zone++;
       if (drain_zone == 64) begin
@@ -204,6 +221,18 @@ module sabine_corr_tb;
         drain_frame++;
       end
     end
+  endtask
+
+  // A zone opens with the center in the table once its last frame's release is in.
+  // A word taken earlier waits in the lane's skid buffer, so the center is read at that release.
+  task automatic open_zone(int frame, int zone_global);
+    if (opened[frame % 4][zone_global])
+      return;
+    opened[frame % 4][zone_global] = 1'b1;
+    if (frame == 0 || drained_to() > 64 * (frame - 1) + zone_global % 64)
+      open_center[frame % 4][zone_global] = entry_center[zone_global];
+    else
+      open_waiting[frame % 4][zone_global] = 1'b1;
   endtask
 
   task automatic take_word(int lane, logic [23:0] word);
@@ -217,6 +246,11 @@ module sabine_corr_tb;
       return;
     if (zone != lane_zone[lane])
       lane_errors[lane] = 1'b1;
+    open_zone(lane_frame[lane], 64 * (lane / 2) + lane_zone[lane]);
+    if (lane_zone[lane] == 0 && lane_position(lane ^ 1) == lane_position(lane) - 1)
+      wrap_apart_seen = 1'b1;
+    if (lane == 2 && lane_zone[2] == 6 && lane_position(3) == lane_position(2) - 1)
+      overflow_apart_seen = 1'b1;
     if (timestamp != MARKER) begin
       phases[lane_frame[lane] % 4][64 * (lane / 2) + lane_zone[lane]].push_back(phase_of(timestamp));
       photons_taken++;
@@ -583,6 +617,12 @@ module sabine_corr_tb;
                      frames_out, all_released ? ", 255 armed" : ""));
     if (use_file_beats && file_beats.size() > 0)
       fail($sformatf("%0d beats of the vector file never came", file_beats.size()));
+
+    // every zone entry against the tracker's results
+    for (int g = 0; g < 256; g++) begin
+      reg_write(ZONE_SEL, g);
+      reg_expect(ZONE_DATA, entry_word(g, all_released), $sformatf("zone %0d entry", g));
+    end
   endtask
 
   task automatic finish_bench();
@@ -668,6 +708,8 @@ module sabine_corr_tb;
     allow_all();
     lanes_stopped = 1'b0;
     final_checks();
+    if (!wrap_apart_seen)
+      fail("no lane took zone 0 while its partner was still in zone 63");
   endtask
 
   task automatic run_overflow();
@@ -688,6 +730,8 @@ module sabine_corr_tb;
     allow_all();
     lanes_stopped = 1'b0;
     final_checks();
+    if (!overflow_apart_seen)
+      fail("lane 2 never ran ahead into zone 6 while lane 3 was in zone 5");
   endtask
 
   // reset with quadrants 0 and 1 in the next frame and 2 and 3 near the end of this one
@@ -774,10 +818,6 @@ module sabine_corr_tb;
     return lane_words[lane].size();
   endfunction
 
-  function automatic int drained_to();
-    return 64 * drain_frame + drain_zone;
-  endfunction
-
   task automatic run_registers();
     logic [31:0] data;
     logic [7:0] address;
@@ -819,10 +859,14 @@ module sabine_corr_tb;
     if (data !== 32'h1)
       fail($sformatf("STATUS %h after the bank clear, expected 1", data));
 
-    // two frames, lane 5 breaking the lane rule in zone 0
+    // three frames, lane 5 breaking the lane rule in zone 0, a long zone 50 in quadrant 1 of frame 1
     zone_met = 40;
-    for (int frame = 0; frame < 2; frame++)
-      add_random_frame(0, 16);
+    add_random_frame(0, 16);
+    add_random_frame(0, 16, 0, 49);
+    for (int lane = 0; lane < LANES; lane++)
+      add_zone(lane, 50, lane / 2 == 1 ? 400 : random_range(0, 16));
+    add_random_frame(0, 16, 51, 63);
+    add_random_frame(0, 16);
     lane_words[5][0] = {lane_words[5][0][23], lane_words[5][0][22:17] + 6'd1, lane_words[5][0][16:0]};
     configure(8);
     for (int lane = 0; lane < LANES; lane++)
@@ -845,8 +889,15 @@ module sabine_corr_tb;
     reg_write(LANE_ERR, 32'h20);
     reg_expect(LANE_ERR, 0, "LANE_ERR cleared");
 
+    // a write to a counting zone: the zone keeps its center, the release starts from the written entry
     allow_all();
+    while (phases[1][64 + 50].size() < 200)
+      @(posedge clk);
+    reg_write(ZONE_SEL, 64 + 50);
+    reg_write(ZONE_DATA, {19'h0, 2'd3, 11'd100});
     final_checks();
+    reg_write(ZONE_SEL, 64 + 50);
+    reg_expect(ZONE_DATA, entry_word(64 + 50, 1'b1), "release after a write to a counting zone");
   endtask
 
   // enable cleared mid-frame: lanes stop at the first unreleased zone, then a new code
