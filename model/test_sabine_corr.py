@@ -242,8 +242,10 @@ def test_register_map():
     model.write(corr.ZONE_SEL, 77)
     model.write(corr.ZONE_DATA, 0xFFFF_FFFF)
     assert model.read(corr.ZONE_DATA) == (2047 % 2044) | (3 << 11)
+    model.write(corr.CODE_BASE, 1)
     model.write(corr.CODE_BASE + 15, 0xFFFF_FFFF)
     assert model.read(corr.CODE_BASE + 15) == 0x7FFF_FFFF
+    assert model.read(corr.CODE_BASE) == 1
     model.write(0x06, 5)
     model.write(0x20, 5)
     assert model.read(0x06) == 0 and model.read(0x20) == 0 and model.read(0xFF) == 0
