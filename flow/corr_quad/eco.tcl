@@ -78,8 +78,17 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   }
   puts "ECO: $touched nets changed"
   global_route -end_incremental
-  detailed_route -output_drc $reports/5_4_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
-    -verbose 1
+  set route_args [list -output_drc $reports/5_4_eco_drc.rpt -bottom_routing_layer met1 \
+    -top_routing_layer met4 -verbose 1]
+  detailed_route {*}$route_args
+
+  # Rerouted long nets can break the antenna rule again.
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
   filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
   global_connect
   check_placement
