@@ -95,6 +95,48 @@ Global placement is timing and routability driven, at a target density of
 0.60. Ports get buffers, and the design is repaired for slew, capacitance
 and fanout before detailed placement.
 
+Clock tree
+----------
+
+The tree is built once placement is done, with its skew bounded to 150 ps so
+that the builder does not trade skew for slack. The 83 clock gates
+(``sky130_fd_sc_hd__sdlclkp``) sit inside the tree and are balanced with the
+free branches. The port budgets count from the mean clock arrival at the
+registers, which exists only once the tree is built, so the SDC is read again
+with ``::clock_tree_built`` set before any repair. Setup is then repaired at
+ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, each with 0.1 ns of
+margin over the SDC's uncertainty, because routing and sign-off extraction
+move both by a few tens of picoseconds.
+
+Routing
+-------
+
+- Signals route on met1 to met4, the clock trunks on met3 and met4.
+- Antennas are repaired after global routing with 30% of margin below the
+  rule, since detailed routing lengthens nets. The router repairs what is
+  left after detailed routing, with bridges or diodes.
+- Filler cells close every row after routing. We add no metal fill, since
+  the partition's density is judged with the top's.
+- The ECO stage times the routed database on its own extraction, with the
+  committed SDC. Only a database that misses setup, hold or a slew,
+  capacitance or fanout limit is repaired. The repair then removes the
+  fillers, resizes and buffers, legalizes, routes again the nets whose pins
+  changed or moved, and puts the fillers back.
+- The GDS draws every pin shape on the metal's drawing datatype as well as
+  on its pin datatype. Without that, a wire of the top that ends on a
+  partition pin stops short of drawn metal.
+
+Views for the top
+-----------------
+
+The top reads the partition as a LEF abstract and one Liberty view per
+corner, written from the final database and its extraction. Each view is
+written in a session of its own with one corner loaded, because with several
+loaded the fast view takes the slow corner's clock to output. The SDC is read
+without ``set_driving_cell``, which the timing model would otherwise count
+into every arc, the clock's too. The clock to ``fl_valid`` is 2.65 ns in the
+slow view and 0.99 ns in the fast one.
+
 Checks
 ------
 
@@ -185,22 +227,28 @@ and has no hold check on it.
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes and
 have no budget.
 
-Margins after placement
-~~~~~~~~~~~~~~~~~~~~~~~
+Margins
+~~~~~~~
 
-Worst setup slack of each port group after detailed placement, at
-ss_100C_1v60 with ideal clocks, in ns:
+Worst setup slack of each port group at ss_100C_1v60, in ns. After placement
+the clocks are ideal. After routing the clock is propagated, the budgets
+count from the mean clock arrival, and the parasitics are sign-off's
+extraction.
 
-============================  ======
-Group                         Slack
-============================  ======
-from ``cfg_``                 0.80
-from ``fl_ready``             1.50
-from ``ev_valid``             3.51
-from ``ev_data``              4.67
-from ``rst_n`` (recovery)     3.21
-to ``fl_``                    3.45
-to ``cfg_rdata``              3.76
-to ``ev_ready``               5.01
-to ``scan_out``               4.28
-============================  ======
+============================  ===============  =============
+Group                         After placement  After routing
+============================  ===============  =============
+from ``cfg_``                 0.80             0.86
+from ``fl_ready``             1.50             1.37
+from ``ev_valid``             3.51             3.13
+from ``ev_data``              4.67             4.43
+from ``rst_n`` (recovery)     3.21             1.76
+to ``fl_``                    3.45             3.29
+to ``cfg_rdata``              3.76             3.06
+to ``ev_ready``               5.01             4.85
+to ``scan_out``               4.28             4.08
+============================  ===============  =============
+
+The recovery margin of ``rst_n`` shrinks the most. Its minimum delay of
+0 ns needs removal margin at the fast corner, and hold repair put two delay
+cells (1.5 ns at the slow corner) ahead of its buffer tree.
