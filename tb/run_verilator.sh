@@ -9,9 +9,10 @@ kit=$PDK_ROOT/sky130A/libs.ref
 mkdir -p "$build/logs"
 
 # BUILD
-rtl=(rtl/corr_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/corr_pkg.sv ] || rtl+=("$file")
+rtl_dir=${RTL_DIR:-rtl}
+rtl=("$rtl_dir/corr_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  [ "$file" = "$rtl_dir/corr_pkg.sv" ] || rtl+=("$file")
 done
 verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL -DUNIT_DELAY= --top-module sabine_corr_tb --Mdir "$build/obj" \

@@ -55,6 +55,25 @@ module sabine_corr_tb;
     .scan_out  (scan_out)
   );
 
+  // SAMPLED OUTPUTS
+  // Outputs are taken at the falling edge, where they are steady also in a netlist whose flops change
+  // at the rising edge without delay.
+  logic [7:0]  ev_ready_s = '0;
+  logic        ro_valid_s = 1'b0;
+  logic        ro_last_s = 1'b0;
+  logic [63:0] ro_data_s = '0;
+  logic        reg_ack_s = 1'b0;
+  logic [31:0] reg_rdata_s = '0;
+
+  always @(negedge clk) begin
+    ev_ready_s <= ev_ready;
+    ro_valid_s <= ro_valid;
+    ro_last_s <= ro_last;
+    ro_data_s <= ro_data;
+    reg_ack_s <= reg_ack;
+    reg_rdata_s <= reg_rdata;
+  end
+
   // RUN SETTINGS
   string test_name = "";
   int    seed = 1;
@@ -284,7 +303,7 @@ module sabine_corr_tb;
     logic [7:0] valid_next;
     valid_next = ev_valid;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst_n && ev_valid[lane] && ev_ready[lane] === 1'b1) begin
+      if (rst_n && ev_valid[lane] && ev_ready_s[lane] === 1'b1) begin
         take_word(lane, ev_data[24 * lane +: 24]);
         valid_next[lane] = 1'b0;
         last_progress = cycle;
@@ -379,30 +398,30 @@ module sabine_corr_tb;
     end
 
     if (judge && !rst_n) begin
-      if (ev_ready !== 8'h00)
-        fail($sformatf("ev_ready %b in reset", ev_ready));
-      if (ro_valid !== 1'b0)
+      if (ev_ready_s !== 8'h00)
+        fail($sformatf("ev_ready %b in reset", ev_ready_s));
+      if (ro_valid_s !== 1'b0)
         fail("ro_valid high in reset");
-      if (reg_ack !== 1'b0)
+      if (reg_ack_s !== 1'b0)
         fail("reg_ack high in reset");
     end
 
     if (judge && rst_n) begin
-      if ($isunknown({ev_ready, ro_valid, reg_ack}))
+      if ($isunknown({ev_ready_s, ro_valid_s, reg_ack_s}))
         fail("control output unknown");
-      if ((ev_ready & ev_valid) !== 8'h00 && (!enable_set || since_reset < CLEAR_CYCLES))
-        fail($sformatf("lanes %b took a word before the bank clear and the enable", ev_ready & ev_valid));
-      if (reg_ack && !reg_req)
+      if ((ev_ready_s & ev_valid) !== 8'h00 && (!enable_set || since_reset < CLEAR_CYCLES))
+        fail($sformatf("lanes %b took a word before the bank clear and the enable", ev_ready_s & ev_valid));
+      if (reg_ack_s && !reg_req)
         fail("reg_ack without a request");
-      if (!reg_ack && reg_rdata !== 32'h0)
-        fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+      if (!reg_ack_s && reg_rdata_s !== 32'h0)
+        fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata_s));
 
-      if (ro_valid_held && (ro_valid !== 1'b1 || {ro_last, ro_data} !== ro_held))
+      if (ro_valid_held && (ro_valid_s !== 1'b1 || {ro_last_s, ro_data_s} !== ro_held))
         fail("readout beat changed or withdrawn before it was taken");
-      ro_valid_held <= ro_valid && !ro_ready;
-      ro_held <= {ro_last, ro_data};
+      ro_valid_held <= ro_valid_s && !ro_ready;
+      ro_held <= {ro_last_s, ro_data_s};
 
-      if (ro_valid && ro_ready)
+      if (ro_valid_s && ro_ready)
         check_beat();
     end else begin
       ro_valid_held <= 1'b0;
@@ -412,33 +431,33 @@ module sabine_corr_tb;
   task automatic check_beat();
     logic [64:0] expected;
     last_progress = cycle;
-    if ($isunknown({ro_last, ro_data})) begin
+    if ($isunknown({ro_last_s, ro_data_s})) begin
       fail("readout beat has unknown bits");
       return;
     end
     if (first_beat_cycle < 0)
       first_beat_cycle = cycle;
     last_beat_cycle = cycle;
-    if (ro_last)
+    if (ro_last_s)
       frames_out++;
     if (expected_beats.size() == 0) begin
-      fail($sformatf("unexpected readout beat %h last %b", ro_data, ro_last));
+      fail($sformatf("unexpected readout beat %h last %b", ro_data_s, ro_last_s));
       return;
     end
     expected = expected_beats.pop_front();
-    if ({ro_last, ro_data} !== expected)
+    if ({ro_last_s, ro_data_s} !== expected)
       fail($sformatf("beat %0d (frame %0d zone %0d quadrant %0d beat %0d): got %h last %b, expected %h last %b",
                      beats_checked, beats_checked / FRAME_BEATS, (beats_checked % FRAME_BEATS) / (4 * BEATS),
                      (beats_checked % (4 * BEATS)) / BEATS, beats_checked % BEATS,
-                     ro_data, ro_last, expected[63:0], expected[64]));
+                     ro_data_s, ro_last_s, expected[63:0], expected[64]));
     if (use_file_beats) begin
       if (file_beats.size() == 0)
         fail("readout beat past the end of the vector file");
       else begin
         expected = file_beats.pop_front();
-        if ({ro_last, ro_data} !== expected)
+        if ({ro_last_s, ro_data_s} !== expected)
           fail($sformatf("beat %0d differs from the vector file: got %h last %b, file %h last %b",
-                         beats_checked, ro_data, ro_last, expected[63:0], expected[64]));
+                         beats_checked, ro_data_s, ro_last_s, expected[63:0], expected[64]));
       end
     end
     beats_checked++;
@@ -478,7 +497,7 @@ module sabine_corr_tb;
     edges = 0;
     forever begin
       @(posedge clk);
-      if (rst_n && reg_ack === 1'b1)
+      if (rst_n && reg_ack_s === 1'b1)
         break;
       edges++;
       if (edges > 20000) begin
@@ -488,7 +507,7 @@ module sabine_corr_tb;
     end
     if (edges < 2)
       fail($sformatf("register access %h acknowledged %0d cycles after the request", address, edges));
-    rdata = reg_rdata;
+    rdata = reg_rdata_s;
     reg_busy = 1'b0;
     last_progress = cycle;
     if (write)
