@@ -12,9 +12,11 @@ POPPY := poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 --cache $(S
 
 .PHONY: bench bench-verilator latency xcheck model-test vectors
 
-$(SIM_BUILD)/design.f: $(SIM_RTL) $(MAKEFILE_LIST)
+# the design's file list, written again on every call so that SIM_RTL may name a copy or a netlist
+.PHONY: $(SIM_BUILD)/design.f
+$(SIM_BUILD)/design.f:
 	@mkdir -p $(@D)
-	printf '%s\n' $(SIM_DEFINES) $(CELL_MODELS) $(SRAM_MODEL) $(SIM_RTL) > $@
+	@printf '%s\n' $(SIM_DEFINES) $(CELL_MODELS) $(SRAM_MODEL) $(SIM_RTL) > $@
 
 # every run of tb/bench_runs.txt, each with the clock period last; the memory model's
 # access messages are left out of the logs
@@ -40,12 +42,9 @@ latency: $(SIM_BUILD)/design.f
 	  exit_code=$${PIPESTATUS[0]}; grep '^FIGURE\|^ERROR\|PASS\|FAIL' $(SIM_BUILD)/latency.log; \
 	  [ $$exit_code -eq 0 ] && grep -q '^LATENCY PASS$$' $(SIM_BUILD)/latency.log
 
-# four states from an unknown start; XCHECK_RTL takes a scratch copy or a netlist instead
-XCHECK_RTL ?= $(SIM_RTL)
-xcheck:
-	@mkdir -p $(SIM_BUILD)
-	printf '%s\n' $(SIM_DEFINES) $(CELL_MODELS) $(SRAM_MODEL) $(XCHECK_RTL) > $(SIM_BUILD)/xcheck_design.f
-	$(POPPY) -f $(SIM_BUILD)/xcheck_design.f -f tb/xcheck_tb.f --top xcheck_tb --seed $(SIM_SEED) \
+# four states from an unknown start
+xcheck: $(SIM_BUILD)/design.f
+	$(POPPY) -f $(SIM_BUILD)/design.f -f tb/xcheck_tb.f --top xcheck_tb --seed $(SIM_SEED) \
 	  +period_ns=$(PERIOD_NS) 2>&1 | $(SIM_QUIET) > $(SIM_BUILD)/xcheck.log; \
 	  grep '^ERROR\|PASS\|FAIL' $(SIM_BUILD)/xcheck.log; grep -q '^XCHECK PASS$$' $(SIM_BUILD)/xcheck.log
 
