@@ -227,6 +227,7 @@ module latency_tb;
     end
 
     for (int k = 0; k < 8; k++) begin
+      $display("bank %0d: %0d flush beats, %0d drain reads", k, flush_beats[k], drain_beats[k]);
       $display("FIGURE flush_latency_bank%0d %0d", k, flush_worst[k]);
       $display("FIGURE drain_latency_bank%0d %0d", k, drain_worst[k]);
       if (flush_beats[k] == 0 || drain_beats[k] == 0)
