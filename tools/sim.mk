@@ -39,7 +39,7 @@ bench-verilator:
 latency: $(SIM_BUILD)/design.f
 	$(POPPY) -f $(SIM_BUILD)/design.f -f tb/latency_tb.f --top latency_tb --seed $(SIM_SEED) \
 	  +period_ns=$(PERIOD_NS) 2>&1 | $(SIM_QUIET) > $(SIM_BUILD)/latency.log; \
-	  exit_code=$${PIPESTATUS[0]}; grep '^FIGURE\|^ERROR\|PASS\|FAIL' $(SIM_BUILD)/latency.log; \
+	  exit_code=$${PIPESTATUS[0]}; grep '^FIGURE\|^ERROR\|^bank\|PASS\|FAIL' $(SIM_BUILD)/latency.log; \
 	  [ $$exit_code -eq 0 ] && grep -q '^LATENCY PASS$$' $(SIM_BUILD)/latency.log
 
 # four states from an unknown start
