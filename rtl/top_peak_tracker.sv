@@ -79,6 +79,7 @@ module top_peak_tracker
   logic [1:0]          head_pointer;
   logic [2:0]          queue_count;
 
+  logic [1:0]          entry_age [QUEUE_DEPTH];  // place behind the head
   release_state_t      state;
   logic                head_ready;
   logic                release_done;
@@ -172,6 +173,12 @@ module top_peak_tracker
   assign detected = signed'({best_value[15], best_value}) >= signed'({1'b0, threshold});
 
   // RESULT QUEUE
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      entry_age[e] = 2'(e) - head_pointer;
+    end
+  end
+
   assign queue_space = (queue_count != 3'(QUEUE_DEPTH));
   assign head_ready = (queue_count != 3'd0) && (&queue_done[head_pointer]) && queue_cleared[head_pointer];
 
@@ -195,7 +202,7 @@ module top_peak_tracker
       end
       // Live entries hold consecutive zones, so each waits on its own bank.
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        if (clear_done[queue_zone[e][2:0]] && (3'(2'(e) - head_pointer) < queue_count)) begin
+        if (clear_done[queue_zone[e][2:0]] && ({1'b0, entry_age[e]} < queue_count)) begin
           queue_cleared[e] <= 1'b1;
         end
       end

@@ -67,6 +67,8 @@ module top_sequencer
   logic [5:0]  following_zone;
   logic        zone_closed;              // registered, closes show a cycle late
   logic        zone_closed_now;
+  logic        current_ready;
+  logic        following_ready;
   logic        following_closed;
   logic [2:0]  bank;
   logic        first_beat;
@@ -175,13 +177,18 @@ module top_sequencer
 
   // BANK HOLDS
   // The hold covers the drain, the next closed zone and the two cycles
-  // until the bank's own clear is busy.
+  // until the bank's own clear is busy. A zone that has no tracker entry
+  // yet holds no bank, because the flushes of other zones must go on while
+  // releases wait for the enable bit.
+  assign current_ready = zone_closed && (!first_beat || queue_space);
+  assign following_ready = following_closed && !first_beat && queue_space;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 8'd0;
     end else begin
       for (int k = 0; k < 8; k++) begin
-        hold[k] <= (phase == ARMING || phase == RUNNING) && (((bank == 3'(k)) && zone_closed) || ((following_zone[2:0] == 3'(k)) && following_closed) || (last_issued && (last_bank == 3'(k))) || clear_start[k]);
+        hold[k] <= (phase == ARMING || phase == RUNNING) && (((bank == 3'(k)) && current_ready) || ((following_zone[2:0] == 3'(k)) && following_ready) || (last_issued && (last_bank == 3'(k))) || clear_start[k]);
       end
     end
   end
