@@ -50,6 +50,7 @@ QUAD_ROUTE_KEY := $(call quad_key,flow/corr_quad/config.mk,$(QUAD_GRT_KEY))
 QUAD_ECO_KEY := $(call quad_key,flow/corr_quad/eco.tcl,$(QUAD_ROUTE_KEY))
 QUAD_FINAL_KEY := $(call quad_key,flow/corr_quad/final_reports.tcl flow/corr_quad/gds_pins.py,$(QUAD_ECO_KEY))
 QUAD_VIEWS_KEY := $(call quad_key,flow/corr_quad/views.tcl $(QUAD_SDC_FUNC),$(QUAD_FINAL_KEY))
+QUAD_EQCHECK_FINAL_KEY := $(call quad_key,tools/eqcheck.yaml,$(QUAD_FINAL_KEY) $(QUAD_SYNTH_KEY))
 QUAD_STAMPS := $(QUAD_DIR)/stamps
 
 QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
@@ -59,7 +60,7 @@ QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-d
   REPORTS_DIR=$(QUAD_DIR)/reports OBJECTS_DIR=$(QUAD_DIR)/objects
 
 .PHONY: quad-synth quad-floorplan quad-gpl quad-place quad-early quad-eqcheck quad-abstract quad-check quad-check-cases
-.PHONY: quad-cts quad-grt quad-route quad-eco quad-final quad-views
+.PHONY: quad-cts quad-grt quad-route quad-eco quad-final quad-views quad-eqcheck-final
 
 quad-synth: $(QUAD_STAMPS)/synth-$(QUAD_SYNTH_KEY)
 quad-floorplan: $(QUAD_STAMPS)/floorplan-$(QUAD_FLOORPLAN_KEY)
@@ -73,6 +74,7 @@ quad-route: $(QUAD_STAMPS)/route-$(QUAD_ROUTE_KEY)
 quad-eco: $(QUAD_STAMPS)/eco-$(QUAD_ECO_KEY)
 quad-final: $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY)
 quad-views: $(QUAD_STAMPS)/views-$(QUAD_VIEWS_KEY)
+quad-eqcheck-final: $(QUAD_STAMPS)/eqfinal-$(QUAD_EQCHECK_FINAL_KEY)
 
 # SYNTHESIS
 $(QUAD_STAMPS)/synth-$(QUAD_SYNTH_KEY):
@@ -161,21 +163,31 @@ quad-check-cases:
 	  --config flow/corr_quad/config.mk --outline tests/cases/check_floorplan_bad/outline.mk
 
 # EQUIVALENCE
-# The last netlist of the CI flow against the RTL, with scan held off. The RTL ties scan_out
-# low and the layout drives it from the chains, so both sides lose that port. The checker
-# refuses links and inputs in its own folder, hence the real path and the in/ folder.
-$(QUAD_STAMPS)/eqcheck-$(QUAD_EQCHECK_KEY): | $(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY)
-	rm -rf $(QUAD_DIR)/eqcheck && mkdir -p $(QUAD_DIR)/eqcheck/in
+# A netlist against the RTL, with scan held off. The RTL ties scan_out low and the layout drives
+# it from the chains, so both sides lose that port. The checker refuses links and inputs in its
+# own folder, hence the real path and the in/ folder. Arguments: folder, netlist.
+define quad_eqcheck
+	rm -rf $(1) && mkdir -p $(1)/in
 	$(QUAD_SYNTH_TOOL) ref --top corr_quad --lib $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	  --remove-port scan_out -o $(QUAD_DIR)/eqcheck/in/reference.v $(QUAD_RTL)
+	  --remove-port scan_out -o $(1)/in/reference.v $(QUAD_RTL)
 	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
 	  text = text.replace("scan_in,\n    scan_out);", "scan_in);").replace(" output [1:0] scan_out;", " wire [1:0] scan_out;"); \
-	  open(sys.argv[2], "w").write(text)' $(QUAD_GPL_NETLIST) $(QUAD_DIR)/eqcheck/in/netlist.v
-	cp -r $(QUAD_DIR)/synth/stages $(QUAD_DIR)/eqcheck/in/stages
+	  open(sys.argv[2], "w").write(text)' $(2) $(1)/in/netlist.v
+	cp -r $(QUAD_DIR)/synth/stages $(1)/in/stages
 	sed -e 's|@LIBERTY@|$(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib|' -e 's|@THREADS@|$(THREADS)|' \
-	  tools/eqcheck.yaml > $(QUAD_DIR)/eqcheck/job.yaml
-	cd $$(realpath $(QUAD_DIR)/eqcheck) && $(QUAD_EQUIVALENCE_TOOL) --config job.yaml
+	  tools/eqcheck.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(QUAD_EQUIVALENCE_TOOL) --config job.yaml
+endef
+
+# The last netlist of the CI flow.
+$(QUAD_STAMPS)/eqcheck-$(QUAD_EQCHECK_KEY): | $(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY)
+	$(call quad_eqcheck,$(QUAD_DIR)/eqcheck,$(QUAD_GPL_NETLIST))
 	rm -f $(QUAD_STAMPS)/eqcheck-* && touch $@
+
+# The routed netlist, after the tree, repairs, antenna cells and the ECO.
+$(QUAD_STAMPS)/eqfinal-$(QUAD_EQCHECK_FINAL_KEY): | $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY)
+	$(call quad_eqcheck,$(QUAD_DIR)/eqcheck_final,$(QUAD_FINAL_NETLIST))
+	rm -f $(QUAD_STAMPS)/eqfinal-* && touch $@
 
 # VIEWS FOR THE TOP
 # LEF and one Liberty view for each corner, written from the placed database.
