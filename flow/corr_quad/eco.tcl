@@ -1,6 +1,6 @@
 # LOAD
 # The routed database is timed as sign-off times it: the committed SDC on the built tree, the
-# slow corner for setup and both corners for hold, on extracted parasitics.
+# slow corner for setup and both corners for hold.
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
@@ -13,11 +13,16 @@ read_sdc $::env(QUAD_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# Timing sees an extraction only once it is read back as SPEF.
+# Setup is read with the kit's maximum RC and hold at the fast corner with its minimum, as
+# sign-off reads them. Timing sees an extraction only once it is read back as SPEF.
 proc extract {name} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $::env(QUAD_RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
 }
 extract 5_4_eco_before
 
