@@ -16,6 +16,7 @@ QUAD_SDC_SHIFT := constraints/corr_quad.shift.sdc
 QUAD_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 QUAD_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 QUAD_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+QUAD_RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 # Outputs that other levels and sign-off read
 QUAD_NETLIST := $(QUAD_DIR)/synth/corr_quad.v
@@ -124,7 +125,7 @@ $(QUAD_STAMPS)/route-$(QUAD_ROUTE_KEY): | $(QUAD_STAMPS)/grt-$(QUAD_GRT_KEY)
 # Repairs on the routed database with extracted parasitics, then the changed nets are routed again.
 $(QUAD_STAMPS)/eco-$(QUAD_ECO_KEY): | $(QUAD_STAMPS)/route-$(QUAD_ROUTE_KEY)
 	set -o pipefail; cd $(QUAD_DIR) && RESULTS_DIR=$(QUAD_DIR)/results REPORTS_DIR=$(QUAD_DIR)/reports \
-	  QUAD_SDC_FILE=$(ROOT)/$(QUAD_SDC_FUNC) QUAD_LIB_DIR=$(QUAD_LIB_DIR) THREADS=$(THREADS) \
+	  QUAD_SDC_FILE=$(ROOT)/$(QUAD_SDC_FUNC) QUAD_LIB_DIR=$(QUAD_LIB_DIR) QUAD_RCX_DIR=$(QUAD_RCX_DIR) \
 	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) $(QUAD_FLOW)/eco.tcl 2>&1 | tee $(QUAD_DIR)/logs/5_4_eco.log
 	rm -f $(QUAD_STAMPS)/eco-* && touch $@
 
@@ -137,12 +138,13 @@ $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY): | $(QUAD_STAMPS)/eco-$(QUAD_ECO_KEY)
 	python3 flow/corr_quad/gds_pins.py $(QUAD_GDS)
 	rm -f $(QUAD_STAMPS)/final-* && touch $@
 
-# Views for the top, one session for each corner, from the final database and its extraction.
+# Views for the top, one session for each corner, from the final database.
 $(QUAD_STAMPS)/views-$(QUAD_VIEWS_KEY): | $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY)
 	rm -rf $(QUAD_DIR)/views && mkdir -p $(QUAD_DIR)/views
 	set -o pipefail; for corner in $(QUAD_CORNERS); do \
 	  QUAD_VIEW_CORNER=$$corner QUAD_VIEW_LIBERTY=$(QUAD_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
-	  QUAD_VIEW_DB=$(QUAD_DIR)/results/6_final.odb QUAD_VIEW_SPEF=$(QUAD_DIR)/results/6_final.spef \
+	  QUAD_VIEW_DB=$(QUAD_DIR)/results/6_final.odb \
+	  QUAD_VIEW_RULES=$(QUAD_RCX_DIR)/rules.openrcx.sky130A.$$(case $$corner in ss_*) echo max;; ff_*) echo min;; *) echo nom;; esac).calibre \
 	  QUAD_VIEW_SDC=$(ROOT)/$(QUAD_SDC_FUNC) QUAD_VIEW_DIR=$(QUAD_DIR)/views \
 	  QUAD_VIEW_LEF=$$([ $$corner = ss_100C_1v60 ] && echo 1 || echo 0) \
 	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) flow/corr_quad/views.tcl \
