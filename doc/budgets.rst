@@ -117,8 +117,10 @@ Routing
   left after detailed routing, with bridges or diodes.
 - Filler cells close every row after routing. We add no metal fill, since
   the partition's density is judged with the top's.
-- The ECO stage times the routed database on its own extraction, with the
-  committed SDC. Only a database that misses setup, hold or a slew,
+- The ECO stage times the routed database with the committed SDC, on its
+  own extraction with the kit's maximum and minimum RC rules. That
+  extraction reads about 12% more wire capacitance than sign-off's, so the
+  ECO judges setup about 0.12 ns more harshly than sign-off does. Only a database that misses setup, hold or a slew,
   capacitance or fanout limit is repaired. The repair then removes the
   fillers, resizes and buffers, legalizes, routes again the nets whose pins
   changed or moved, and puts the fillers back.
@@ -130,12 +132,14 @@ Views for the top
 -----------------
 
 The top reads the partition as a LEF abstract and one Liberty view per
-corner, written from the final database and its extraction. Each view is
-written in a session of its own with one corner loaded, because with several
-loaded the fast view takes the slow corner's clock to output. The SDC is read
-without ``set_driving_cell``, which the timing model would otherwise count
-into every arc, the clock's too. The clock to ``fl_valid`` is 2.65 ns in the
-slow view and 0.99 ns in the fast one.
+corner, written from the final database. Each view is written in a session
+of its own with one corner loaded, because with several loaded the fast view
+takes the slow corner's clock to output. Each corner is extracted with the
+kit's RC rules for it (maximum at ss_100C_1v60, nominal at tt_025C_1v80,
+minimum at ff_n40C_1v95), as sign-off extracts them. The SDC is read without
+``set_driving_cell``, which the timing model would otherwise count into every
+arc, the clock's too. The clock to ``fl_valid`` is 2.71 ns in the slow view
+and 0.95 ns in the fast one, at the smallest load.
 
 Checks
 ------
