@@ -89,8 +89,10 @@ One partition serves a quadrant of 64 zones and two lanes. It contains:
   the ``fl_`` output registers.
 
 The slot and lane rules are in the interface notes. Two consequences matter
-for the design. The lanes of a partition are never more than one zone apart,
-since a lane that would need a third open zone waits. And since every lane
+for the design. The lanes of a partition never count more than one zone
+apart, since a lane that would need a third open zone waits. Their positions
+can differ by two: a lane that has ended the next zone waits at the one after,
+because its slot still holds the other lane's zone. And since every lane
 ends every zone with its own ``last`` word, neither lane can wait on a word
 that the other lane holds back.
 
@@ -176,15 +178,28 @@ Once the clear is done and ``CTRL.enable`` is set, it arms the 64 zones of
 all four partitions, one zone a cycle. From then on each zone goes through
 the same cycle, with no frame-wide stop:
 
-1. Count. Both lanes of each partition pass the zone. Its flushes are
-   written, the last with ``fl_final``, which clears its armed bit.
+1. Count. Both lanes of each partition pass the zone. When its slot closes
+   for the frame the partition clears the zone's armed bit. Its flushes are
+   written, the last with ``fl_final``. The top counts the zone as closed by
+   that partition at the transfer of the final flush's last beat, or of the
+   lone empty beat.
 2. Drain. Once all four partitions have closed zone ``z`` and the drain of
    zone ``z - 1`` has been issued, the sequencer drains zone ``z`` of
    quadrants 0 to 3.
-3. Clear and release. Port 0 clears the four records. The peak tracker's
-   results for the four records then go out as releases over ``cfg_``, one
-   to each partition, which sets the new center and lock and arms the zone.
-   While ``CTRL.enable`` is clear, releases wait.
+3. Clear and release. Port 0 clears the four records, straight after the
+   drain with no flush between. A bank keeps one clear at a time, and a
+   later drain at that bank waits for it. The peak tracker's results for the
+   four records then go out as releases over ``cfg_``, which set the new
+   center and lock and arm the zone. A release reads the zone's entry over
+   ``cfg_`` and then writes it, so register accesses to the zone table wait
+   between the two. While ``CTRL.enable`` is clear, releases wait. The
+   tracker holds results for four zones, so with ``CTRL.enable`` clear at
+   most four zones drain ahead of their releases.
+
+A zone that is already armed is never released again. The lone empty beat is
+granted like a flush, holds its bank for two cycles and uses no SRAM port. A
+photon-limit copy is made only when a photon would pass the limit, so a final
+flush after a split always holds at least one photon.
 
 A zone is released about 170 cycles after its last partition closes it, and
 a lane comes back to it a whole frame later, so in steady state no lane

@@ -4,8 +4,8 @@ Protocol models
 The zone lifecycle is the part of Sabine-CORR where most units meet: lanes
 and slots in the partition, the flush link with its grant before transfer,
 the bank arbiter, the read-add-write pipeline, and the sequencer's drain,
-clear and release. We checked it in two small Murphi models before the RTL
-was written. Both are in ``formal/`` and run with ``make model`` (rumur, C
+clear and release. We checked it in two small Murphi models, written alongside
+the first RTL. Both are in ``formal/`` and run with ``make model`` (rumur, C
 compiled with ``-O2 -mcx16``, 4 threads). They are not part of CI.
 
 ``make model-faults`` builds each model again with one known fault switched
