@@ -7,6 +7,13 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_liberty $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+
+# Macros that the design instantiates (the top's SRAMs and partitions) come after the cells,
+# which set the units.
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+  foreach lib $::env(SYNTH_MACRO_LIBS) { read_liberty $lib }
+}
+
 flow_source $platform/setRC.tcl
 
 # Probe and low-power cells are not for this design. Flops with an enable pin are left out
