@@ -53,16 +53,17 @@
     "seconds": 40,
     "instance": "dut.u_quad0",
     "plusargs": [
-      "+test=workload",
-      "+test=backpressure",
-      "+test=wrap",
-      "+test=overflow",
-      "+test=reset",
-      "+test=registers",
-      "+test=short",
-      "+test=dark",
-      "+test=collide",
-      "+test=vectors"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=wrap +seed=3",
+      "+test=overflow +seed=4",
+      "+test=reset +seed=5",
+      "+test=registers +seed=6",
+      "+test=enable +seed=11",
+      "+test=short +seed=7",
+      "+test=dark +seed=8",
+      "+test=collide +seed=9",
+      "+test=vectors +seed=10"
     ]
   },
   "spec": "doc/plan.rst",
