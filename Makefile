@@ -16,3 +16,26 @@ all: test
 
 clean:
 	rm -rf $(BUILD)/*
+
+# SIGN-OFF
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff-quad-function signoff-top-function signoff-quad-early signoff-top-early
+
+signoff-quad-function:
+	signoff run signoff/corr_quad.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_corr_quad
+
+signoff-top-function:
+	signoff run signoff/sabine_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_sabine_corr
+
+signoff-quad-early: quad-early
+	signoff run signoff/corr_quad.toml --early $(QUAD_EARLY_DEF) --out $(SIGNOFF_OUT)/early_corr_quad
+
+signoff-top-early: top-synth
+	signoff run signoff/sabine_corr.toml --early $(TOP_DIR)/synth/sabine_corr.v --out $(SIGNOFF_OUT)/early_sabine_corr
+
+# CI
+TEST_STEPS := model-test signoff-quad-function signoff-top-function latency xcheck \
+  quad-gpl quad-eqcheck signoff-quad-early quad-check quad-check-cases signoff-top-early
+
+test:
+	scripts/run_steps.sh $(TEST_STEPS)
