@@ -79,15 +79,21 @@ Lane rules:
   ``LANE_ERR``) and is counted at the lane's position all the same.
 - A lane takes at most one word per cycle. ``ev_ready`` is driven from a
   register and may be high while ``ev_valid`` is low.
-- ``ev_ready`` falls while a lane waits for a zone that is not armed, for a
-  slot (see below), or for the flush sender. The lane's two-entry skid buffer
-  can still take up to two words after the wait begins.
+- ``ev_ready`` is high only while the lane's two-entry skid buffer has room
+  and the zone of the lane's next word at the port is armed. That zone is
+  the lane's position counted over every word already taken, so a lane whose
+  next zone is not armed takes no word of it, not even into the skid buffer.
+  Because ``ev_ready`` comes from a register, it rises at the earliest one
+  cycle after the edge that arms the zone.
+- While a lane waits for a slot (see below) or for the flush sender, its
+  ``ev_ready`` falls once the skid buffer is full.
 - A marker without ``last`` set is taken and ignored.
 
-After a reset every lane is at zone 0 of a new frame. The TDC array must be
-reset with the block, so that its first word on each lane is for zone 0. A
-word left over from before the reset breaks the lane rule above and is
-reported through ``LANE_ERR``.
+After a reset every lane is at zone 0 of a new frame, and its ``ev_ready``
+stays low until the sequencer arms zone 0 after the bank clear and
+``CTRL.enable``. The TDC array must be reset with the block, so that its
+first word on each lane is for zone 0. A word left over from before the
+reset breaks the lane rule above and is reported through ``LANE_ERR``.
 
 Slots and zones inside a partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

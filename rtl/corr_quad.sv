@@ -69,6 +69,7 @@ module corr_quad (
   logic [1:0]  head_photon;
   logic [10:0] head_phase [2];
   logic [5:0]  position [2];
+  logic [63:0] armed;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     quad_ingress u_ingress (
@@ -77,6 +78,7 @@ module corr_quad (
       .ev_valid    (ev_valid[lane]),
       .ev_ready    (ev_ready[lane]),
       .ev_data     (ev_data[24*lane +: 24]),
+      .armed       (armed),
       .pop         (pop[lane]),
       .head_valid  (head_valid[lane]),
       .head_last   (head_last[lane]),
@@ -113,7 +115,8 @@ module corr_quad (
     .next_moved  (next_moved),
     .next_valid  (next_valid),
     .next_armed  (next_armed),
-    .next_center (next_center)
+    .next_center (next_center),
+    .armed       (armed)
   );
 
   // CODE STORE

@@ -6,6 +6,7 @@ module quad_ingress (
   input  logic        ev_valid,
   output logic        ev_ready,
   input  logic [23:0] ev_data,
+  input  logic [63:0] armed,          // zone table armed bits
 
   input  logic        pop,            // head word issued this cycle
   output logic        head_valid,
@@ -21,28 +22,40 @@ module quad_ingress (
   import corr_pkg::*;
 
   // SKID BUFFER
+  // ev_ready also waits for the armed bit of the next word's zone, so that no word
+  // of an unarmed zone enters the buffer. That zone is port_zone, or the one after
+  // it when a last word is taken.
   logic        head_full;
   logic [23:0] head_word;
   logic        spare_full;
   logic [23:0] spare_word;
   logic        take;
+  logic        advance;
+  logic [5:0]  port_zone;              // zone of the next word at the port
+  logic        port_armed;
 
   assign take = ev_valid & ev_ready;
+  assign advance = take & ev_data[23];
+  assign port_armed = advance ? armed[port_zone + 6'd1] : armed[port_zone];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_full <= 1'b0;
       spare_full <= 1'b0;
       ev_ready <= 1'b0;
+      port_zone <= 6'd0;
     end else begin
       if (pop) begin
         head_full <= spare_full | take;
         spare_full <= spare_full & take;
-        ev_ready <= 1'b1;
+        ev_ready <= port_armed;
       end else begin
         head_full <= head_full | take;
         spare_full <= spare_full | (head_full & take);
-        ev_ready <= ~(spare_full | (head_full & take));
+        ev_ready <= ~(spare_full | (head_full & take)) & port_armed;
+      end
+      if (advance) begin
+        port_zone <= port_zone + 6'd1;
       end
     end
   end
@@ -98,5 +111,8 @@ module quad_ingress (
   // CHECKS
   pop_from_head : assert property (@(posedge clk) disable iff (!rst_n)
     pop |-> head_full);
+
+  take_when_armed : assert property (@(posedge clk) disable iff (!rst_n)
+    take |-> armed[port_zone]);
 
 endmodule

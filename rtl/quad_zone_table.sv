@@ -18,12 +18,13 @@ module quad_zone_table (
   input  logic [1:0]  next_moved,     // next_zone changes at this edge
   output logic [1:0]  next_valid,
   output logic [1:0]  next_armed,
-  output logic [10:0] next_center [2]
+  output logic [10:0] next_center [2],
+
+  output logic [63:0] armed           // to the lanes' ev_ready
 );
 
   // ROWS
   logic [12:0] entry [64];            // {lock, center}
-  logic [63:0] armed;
 
   for (genvar row = 0; row < 64; row++) begin : g_row
     logic        row_clk;
