@@ -973,6 +973,8 @@ module sabine_corr_tb;
     allow_all();
     lanes_stopped = 1'b0;
     final_checks();
+    if (lane_errors != 8'h40)
+      fail($sformatf("lane errors %b, expected lane 6 alone", lane_errors));
   endtask
 
   // readout held for long stretches while flushes reach the banks of waiting zones
