@@ -9,7 +9,7 @@ corr_quad,exceptions,6
 corr_quad,hold_slack_ns,0.089677
 corr_quad,max_delays_ns,17.2
 corr_quad,period_ns,12.8
-corr_quad,power_mw,6.82056
+corr_quad,power_mw,6.82724
 corr_quad,setup_slack_ns,0.486131
 corr_quad,synth_cells,10427
 corr_quad,timed_endpoints,15768
