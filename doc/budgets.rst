@@ -115,15 +115,16 @@ Routing
 - Antennas are repaired after global routing with 30% of margin below the
   rule, since detailed routing lengthens nets. The router repairs what is
   left after detailed routing, with bridges or diodes.
-- Filler cells close every row after routing. We add no metal fill, since
-  the partition's density is judged with the top's.
+- Filler cells close every row after routing. We add no metal fill, and
+  the kit's density rules are not checked at this level.
 - The ECO stage times the routed database with the committed SDC, on its
   own extraction with the kit's maximum and minimum RC rules. That
   extraction reads about 12% more wire capacitance than sign-off's, so the
-  ECO judges setup about 0.12 ns more harshly than sign-off does. Only a database that misses setup, hold or a slew,
-  capacitance or fanout limit is repaired. The repair then removes the
-  fillers, resizes and buffers, legalizes, routes again the nets whose pins
-  changed or moved, and puts the fillers back.
+  ECO judges setup about 0.12 ns more harshly than sign-off does. Only a
+  database that misses setup, hold or a slew, capacitance or fanout limit
+  is repaired. The repair removes the fillers, resizes and buffers,
+  legalizes, routes again the nets whose pins changed or moved, and puts the
+  fillers back.
 - The GDS draws every pin shape on the metal's drawing datatype as well as
   on its pin datatype. Without that, a wire of the top that ends on a
   partition pin stops short of drawn metal.
