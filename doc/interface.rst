@@ -121,16 +121,16 @@ Slots and zones inside a partition
 Flush link (``fl_``, partition to top)
 --------------------------------------
 
-=============  =====  ==============  ============================================
+=============  =====  ===============  ============================================
 Port           Width  Dir (partition)  Meaning
-=============  =====  ==============  ============================================
-``fl_valid``   1      out             a beat is offered
-``fl_ready``   1      in              the top takes the beat at this edge
-``fl_data``    48     out             four 12-bit signed sums, lowest tap in 11:0
-``fl_zone``    6      out             zone within the quadrant
-``fl_beat``    3      out             beat number within the flush
-``fl_final``   1      out             this flush closes the zone for the frame
-=============  =====  ==============  ============================================
+=============  =====  ===============  ============================================
+``fl_valid``   1      out              a beat is offered
+``fl_ready``   1      in               the top takes the beat at this edge
+``fl_data``    48     out              four 12-bit signed sums, lowest tap in 11:0
+``fl_zone``    6      out              zone within the quadrant
+``fl_beat``    3      out              beat number within the flush
+``fl_final``   1      out              this flush closes the zone for the frame
+=============  =====  ===============  ============================================
 
 - A flush is ``TAPS/4`` beats, beat ``b`` carrying taps ``4b`` to ``4b+3``.
   ``fl_valid``, ``fl_zone`` and ``fl_final`` are the same on every beat.
@@ -153,16 +153,16 @@ Port           Width  Dir (partition)  Meaning
 Configuration port (``cfg_``, top to partition)
 -----------------------------------------------
 
-=============  =====  ==============  ============================================
+=============  =====  ===============  ============================================
 Port           Width  Dir (partition)  Meaning
-=============  =====  ==============  ============================================
-``cfg_valid``  1      in              an access in this cycle
-``cfg_write``  1      in              write center and lock, or a code word
-``cfg_arm``    1      in              set the zone's armed bit
-``cfg_addr``   7      in              target, see below
-``cfg_wdata``  32     in              write data
-``cfg_rdata``  32     out             read data, the cycle after a read
-=============  =====  ==============  ============================================
+=============  =====  ===============  ============================================
+``cfg_valid``  1      in               an access in this cycle
+``cfg_write``  1      in               write center and lock, or a code word
+``cfg_arm``    1      in               set the zone's armed bit
+``cfg_addr``   7      in               target, see below
+``cfg_wdata``  32     in               write data
+``cfg_rdata``  32     out              read data, the cycle after a read
+=============  =====  ===============  ============================================
 
 The partition takes an access in every cycle in which ``cfg_valid`` is high.
 ``cfg_rdata`` is zero in every cycle that does not follow a read. A read is
@@ -171,24 +171,24 @@ or lane-error address is ignored.
 Besides these, ``cfg_lane_error[1:0]`` (out) gives the two lanes' sticky
 error flags from a register.
 
-===============  ======================  =============================================
-``cfg_addr``     Target                  Data
-===============  ======================  =============================================
-0x00 to 0x3F     zone entry ``addr``     [10:0] center, [12:11] lock, [13] armed (read)
-0x40 to 0x4F     code word ``addr-0x40`` chips ``32 w`` to ``32 w + 31``, bit ``j`` is chip ``32 w + j``
-0x50             lane errors             read: [1:0] lane error flags; write: a 1 in bit ``i`` clears lane ``i``'s flag
-===============  ======================  =============================================
+===============  ========================  =============================================
+``cfg_addr``     Target                    Data
+===============  ========================  =============================================
+0x00 to 0x3F     zone entry ``addr``       [10:0] center, [12:11] lock, [13] armed (read)
+0x40 to 0x4F     code word ``addr-0x40``   chips ``32 w`` to ``32 w + 31``, bit ``j`` is chip ``32 w + j``
+0x50             lane errors               read: [1:0] lane error flags; write: a 1 in bit ``i`` clears lane ``i``'s flag
+===============  ========================  =============================================
 
 Operations on a zone entry:
 
-============  ==========  ===============================================
+=============  ===========  ===============================================
 ``cfg_write``  ``cfg_arm``  Effect
-============  ==========  ===============================================
-0             0           read the entry
-1             0           center and lock from ``cfg_wdata``
-1             1           release: center and lock, and armed set
-0             1           arm only: armed set, center and lock kept
-============  ==========  ===============================================
+=============  ===========  ===============================================
+0              0            read the entry
+1              0            center and lock from ``cfg_wdata``
+1              1            release: center and lock, and armed set
+0              1            arm only: armed set, center and lock kept
+=============  ===========  ===============================================
 
 - A slot latches the center when it opens, so a center written while the
   zone is counting acts from the zone's next opening. A write acts on every

@@ -149,26 +149,34 @@ the flush's port 0 writes run two cycles behind its port 1 reads.
 Fixed latency
 ~~~~~~~~~~~~~
 
-The pipeline has the same depth for every bank. Edges count from the
-register named in row 0.
+The pipeline has the same depth for every bank. A drain read counts from
+the edge at which the sequencer loads its address. A flush beat counts from
+the edge at which the bank's registered grant raises ``fl_ready``, and it
+leaves the partition's output register at edge 1.
 
-====  =====================================  =========================================
+====  =====================================  ===============================================
 Edge  Drain read                             Flush beat
-====  =====================================  =========================================
-0     sequencer address register             partition ``fl_`` output (transfer edge)
-1     bank request, beside the bank          top link entry, south of the partition
-2     SRAM samples both addresses            bank request, after arbiter and select
-3     read data registers, beside the bank   SRAM port 1 samples the first word
-4     return register, at the band's center  read data register, beside the bank
-5     readout FIFO                           port 0 writes the first word
-6     readout output register, north pins    port 0 writes the second word
-====  =====================================  =========================================
+====  =====================================  ===============================================
+0     sequencer address register             registered grant raises ``fl_ready``
+1     bank request, beside the bank          transfer into the link entry, south of the
+                                             partition
+2     SRAM samples both addresses            bank request takes word 0
+3     read data registers, beside the bank   port 1 samples word 0, bank request takes word 1
+4     return register, at the band's center  read data of word 0, port 1 samples word 1
+5     readout FIFO                           port 0 writes word 0
+6     readout output register, north pins    port 0 writes word 1
+====  =====================================  ===============================================
 
-Because a flush beat leaves its partition only at its bank's grant, the
-flush bound holds under contention too. The drain issues a beat only
-against a free FIFO entry, counting beats in flight, so ``ro_ready`` never
-stops an SRAM read. The skid buffer at the pins takes ``ro_ready`` straight
-into its load enables. Its registered space flag returns to the FIFO.
+So a drain read reaches the readout register 6 cycles after its address,
+and a flush beat is written 5 cycles after it leaves its partition. Both
+counts are held by assertions in the top's RTL. Because a flush beat leaves
+its partition only at its bank's grant, the flush bound holds under
+contention too.
+
+The drain issues a beat only against a free FIFO entry, counting beats in
+flight, so ``ro_ready`` never stops an SRAM read. The skid buffer at the
+pins takes ``ro_ready`` straight into its load enables. Its registered space
+flag returns to the FIFO.
 
 Frame sequence
 ~~~~~~~~~~~~~~
