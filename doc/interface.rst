@@ -171,6 +171,14 @@ or lane-error address is ignored.
 Besides these, ``cfg_lane_error[1:0]`` (out) gives the two lanes' sticky
 error flags from a register.
 
+In the top one set of registers drives ``cfg_write``, ``cfg_arm``,
+``cfg_addr`` and ``cfg_wdata`` of all four partitions, and each partition
+has its own ``cfg_valid``. Arming and ``CODE`` writes go to all four
+partitions in one cycle. A release and a ``LANE_ERR`` clear carry different
+data for each partition, so they go out one partition a cycle. A read goes
+to exactly one partition, and the top takes the OR of the four
+``cfg_rdata`` as its read data.
+
 ===============  ========================  =============================================
 ``cfg_addr``     Target                    Data
 ===============  ========================  =============================================

@@ -118,7 +118,8 @@ The top holds the four partitions and these units of its own:
 - The return register and the readout FIFO at the band's center, and the
   two-entry skid buffer at the north pins.
 - The peak tracker, the register block and the ``cfg_`` arbiter, in which
-  the tracker's releases go first.
+  the tracker's releases go first. One set of ``cfg_`` registers drives all
+  four partitions.
 - ``reset_sync`` and the clock gates of the bank pipelines.
 
 Records and banks
@@ -200,7 +201,9 @@ the same cycle, with no frame-wide stop:
    four records then go out as releases over ``cfg_``, which set the new
    center and lock and arm the zone. A release reads the zone's entry over
    ``cfg_`` and then writes it, so register accesses to the zone table wait
-   between the two. While ``CTRL.enable`` is clear, releases wait. The
+   between the two. It takes eight cycles of ``cfg_``: the four entries are
+   read one partition a cycle, and each is then written back to its own
+   partition, one a cycle. While ``CTRL.enable`` is clear, releases wait. The
    tracker holds results for four zones, so with ``CTRL.enable`` clear at
    most four zones drain ahead of their releases.
 

@@ -54,7 +54,7 @@ module sabine_corr
   logic             cfg_write;
   logic             cfg_arm;
   logic [6:0]       cfg_addr;
-  logic [3:0][31:0] cfg_wdata;
+  logic [31:0]      cfg_wdata;
   logic [3:0][31:0] cfg_rdata;
   logic [3:0][1:0]  cfg_lane_error;
 
@@ -74,7 +74,7 @@ module sabine_corr
     .cfg_write      (cfg_write),
     .cfg_arm        (cfg_arm),
     .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata[0]),
+    .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata[0]),
     .cfg_lane_error (cfg_lane_error[0]),
     .scan_en        (scan_en),
@@ -99,7 +99,7 @@ module sabine_corr
     .cfg_write      (cfg_write),
     .cfg_arm        (cfg_arm),
     .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata[1]),
+    .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata[1]),
     .cfg_lane_error (cfg_lane_error[1]),
     .scan_en        (scan_en),
@@ -124,7 +124,7 @@ module sabine_corr
     .cfg_write      (cfg_write),
     .cfg_arm        (cfg_arm),
     .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata[2]),
+    .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata[2]),
     .cfg_lane_error (cfg_lane_error[2]),
     .scan_en        (scan_en),
@@ -149,7 +149,7 @@ module sabine_corr
     .cfg_write      (cfg_write),
     .cfg_arm        (cfg_arm),
     .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata[3]),
+    .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata[3]),
     .cfg_lane_error (cfg_lane_error[3]),
     .scan_en        (scan_en),
@@ -487,13 +487,13 @@ module sabine_corr
   );
 
   // PEAK TRACKER
-  logic             release_lock;
-  logic             release_read;
-  logic             release_write;
-  logic [5:0]       release_zone;
-  logic [3:0][12:0] release_entry;
-  logic [31:0]      code_rdata;
-  logic [3:0][13:0] zone_rdata;
+  logic        release_lock;
+  logic        release_read;
+  logic        release_write;
+  logic [3:0]  release_target;
+  logic [5:0]  release_zone;
+  logic [12:0] release_entry;
+  logic [31:0] cfg_read_data;
 
   top_peak_tracker u_tracker (
     .clk                (clk),
@@ -511,18 +511,24 @@ module sabine_corr
     .release_lock       (release_lock),
     .release_read       (release_read),
     .release_write      (release_write),
+    .release_target     (release_target),
     .release_zone       (release_zone),
     .release_entry      (release_entry),
-    .zone_rdata         (zone_rdata)
+    .read_entry         (cfg_read_data[12:0])
   );
 
   // CFG ARBITER
-  logic             register_request;
-  logic [3:0]       register_target;
-  logic             register_write;
-  logic [6:0]       register_addr;
-  logic [3:0][31:0] register_wdata;
-  logic             register_grant;
+  // One set of registers drives all four partitions. Their read data are
+  // zero except after a read of their own, so they are ORed into one bus.
+  logic        register_request;
+  logic [3:0]  register_target;
+  logic        register_write;
+  logic [6:0]  register_addr;
+  logic [31:0] register_wdata;
+  logic        register_grant;
+  logic [31:0] cfg_rdata_any;
+
+  assign cfg_rdata_any = cfg_rdata[0] | cfg_rdata[1] | cfg_rdata[2] | cfg_rdata[3];
 
   top_cfg_arbiter u_cfg (
     .clk              (clk),
@@ -530,6 +536,7 @@ module sabine_corr
     .release_lock     (release_lock),
     .release_read     (release_read),
     .release_write    (release_write),
+    .release_target   (release_target),
     .release_zone     (release_zone),
     .release_entry    (release_entry),
     .arm_request      (arm_request),
@@ -546,9 +553,8 @@ module sabine_corr
     .cfg_arm          (cfg_arm),
     .cfg_addr         (cfg_addr),
     .cfg_wdata        (cfg_wdata),
-    .cfg_rdata        (cfg_rdata),
-    .code_rdata       (code_rdata),
-    .zone_rdata       (zone_rdata)
+    .cfg_rdata        (cfg_rdata_any),
+    .read_data        (cfg_read_data)
   );
 
   // REGISTER BLOCK
@@ -576,8 +582,7 @@ module sabine_corr
     .register_addr    (register_addr),
     .register_wdata   (register_wdata),
     .register_grant   (register_grant),
-    .code_rdata       (code_rdata),
-    .zone_rdata       (zone_rdata)
+    .cfg_read_data    (cfg_read_data)
   );
 
   // LATENCY CHECKS

@@ -1,39 +1,39 @@
-// Configuration port arbiter and output registers for the four partitions.
+// Configuration port arbiter and the shared output registers of the four partitions.
 module top_cfg_arbiter (
-  input  logic             clk,
-  input  logic             rst_n,
+  input  logic        clk,
+  input  logic        rst_n,
 
   // PEAK TRACKER RELEASES
-  input  logic             release_lock,
-  input  logic             release_read,
-  input  logic             release_write,
-  input  logic [5:0]       release_zone,
-  input  logic [3:0][12:0] release_entry,
+  input  logic        release_lock,
+  input  logic        release_read,
+  input  logic        release_write,
+  input  logic [3:0]  release_target,   // one partition per access
+  input  logic [5:0]  release_zone,
+  input  logic [12:0] release_entry,
 
   // SEQUENCER ARMING
-  input  logic             arm_request,
-  input  logic [5:0]       arm_zone,
-  output logic             arm_grant,
+  input  logic        arm_request,
+  input  logic [5:0]  arm_zone,
+  output logic        arm_grant,
 
   // REGISTER BLOCK
-  input  logic             register_request,
-  input  logic [3:0]       register_target,  // one bit per partition
-  input  logic             register_write,
-  input  logic [6:0]       register_addr,
-  input  logic [3:0][31:0] register_wdata,
-  output logic             register_grant,
+  input  logic        register_request,
+  input  logic [3:0]  register_target,  // one bit per partition
+  input  logic        register_write,
+  input  logic [6:0]  register_addr,
+  input  logic [31:0] register_wdata,
+  output logic        register_grant,
 
   // PARTITION PORTS
-  output logic [3:0]       cfg_valid,
-  output logic             cfg_write,
-  output logic             cfg_arm,
-  output logic [6:0]       cfg_addr,
-  output logic [3:0][31:0] cfg_wdata,
-  input  logic [3:0][31:0] cfg_rdata,
+  output logic [3:0]  cfg_valid,
+  output logic        cfg_write,
+  output logic        cfg_arm,
+  output logic [6:0]  cfg_addr,
+  output logic [31:0] cfg_wdata,
+  input  logic [31:0] cfg_rdata,        // OR of the four partitions
 
   // READ DATA, TWO EDGES AFTER THE ACCESS
-  output logic [31:0]      code_rdata,     // quadrant 0
-  output logic [3:0][13:0] zone_rdata
+  output logic [31:0] read_data
 );
 
   logic release_access;
@@ -50,7 +50,7 @@ module top_cfg_arbiter (
       cfg_arm <= 1'b0;
     end else begin
       if (release_access) begin
-        cfg_valid <= 4'hF;
+        cfg_valid <= release_target;
         cfg_write <= release_write;
         cfg_arm <= release_write;
       end else if (arm_grant) begin
@@ -72,9 +72,7 @@ module top_cfg_arbiter (
   always_ff @(posedge clk) begin
     if (release_access) begin
       cfg_addr <= {1'b0, release_zone};
-      for (int q = 0; q < 4; q++) begin
-        cfg_wdata[q] <= {19'd0, release_entry[q]};
-      end
+      cfg_wdata <= {19'd0, release_entry};
     end else if (arm_grant) begin
       cfg_addr <= {1'b0, arm_zone};
     end else if (register_grant) begin
@@ -84,11 +82,14 @@ module top_cfg_arbiter (
   end
 
   // READ CAPTURE
+  // Every read goes to one partition and the others return zero, so the
+  // OR of the four is that partition's data.
   always_ff @(posedge clk) begin
-    code_rdata <= cfg_rdata[0];
-    for (int q = 0; q < 4; q++) begin
-      zone_rdata[q] <= cfg_rdata[q][13:0];
-    end
+    read_data <= cfg_rdata;
   end
+
+  // CHECKS
+  read_single_target : assert property (@(posedge clk) disable iff (!rst_n)
+    (cfg_valid != 4'd0 && !cfg_write && !cfg_arm) |-> $onehot(cfg_valid));
 
 endmodule

@@ -23,22 +23,14 @@ module top_peak_tracker
   output logic             release_lock,  // no register access until the release
   output logic             release_read,
   output logic             release_write,
+  output logic [3:0]       release_target,
   output logic [5:0]       release_zone,
-  output logic [3:0][12:0] release_entry, // center and lock per quadrant
-  input  logic [3:0][13:0] zone_rdata
+  output logic [12:0]      release_entry, // center and lock of the target
+  input  logic [12:0]      read_entry     // cfg read data, center and lock
 );
 
   localparam int QUEUE_DEPTH = 4;
   localparam int INDEX_BITS = 5;
-
-  typedef enum logic [2:0] {
-    IDLE,
-    READ,
-    WAIT_DATA,
-    CAPTURE,
-    MOVE,
-    WRITE
-  } release_state_t;
 
   // BEAT MAXIMUM
   logic signed [15:0]  tap [4];
@@ -80,7 +72,9 @@ module top_peak_tracker
   logic [2:0]          queue_count;
 
   logic [1:0]          entry_age [QUEUE_DEPTH];  // place behind the head
-  release_state_t      state;
+  logic                releasing;
+  logic [2:0]          step;          // reads at 0 to 3, writes at 4 to 7
+  logic                move;
   logic                head_ready;
   logic                release_done;
 
@@ -228,67 +222,61 @@ module top_peak_tracker
   end
 
   // RELEASE SEQUENCE
-  // The entry is read, moved and written back while the register block
-  // waits, so a register write to the zone lands after the release.
+  // The four entries are read one partition a cycle, each moved as its data
+  // return and written back from step 4 on. The register block waits all
+  // along, so a register write to the zone lands after the release.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= IDLE;
+      releasing <= 1'b0;
+      step <= 3'd0;
+    end else if (!releasing) begin
+      releasing <= head_ready && enable;
+      step <= 3'd0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (head_ready && enable) begin
-            state <= READ;
-          end
-        end
-        READ: begin
-          state <= WAIT_DATA;
-        end
-        WAIT_DATA: begin
-          state <= CAPTURE;
-        end
-        CAPTURE: begin
-          state <= MOVE;
-        end
-        MOVE: begin
-          state <= WRITE;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      releasing <= (step != 3'd7);
+      step <= step + 3'd1;
     end
   end
 
-  assign release_lock = (state != IDLE) || (head_ready && enable);
-  assign release_read = (state == READ);
-  assign release_write = (state == WRITE);
-  assign release_done = (state == WRITE);
+  assign release_lock = releasing || (head_ready && enable);
+  assign release_read = releasing && !step[2];
+  assign release_write = releasing && step[2];
+  assign release_done = releasing && (step == 3'd7);
   assign release_zone = queue_zone[head_pointer];
+  assign move = releasing && (step >= 3'd3) && (step <= 3'd6);
+
+  always_comb begin
+    release_target = 4'd0;
+    release_target[step[1:0]] = 1'b1;
+  end
 
   // MOVES OF THE HEAD ENTRY
-  // The two candidate moves of each record are registered while the entry
-  // is read, so the write cycle only picks one by the lock state and adds.
+  // The two candidate moves of each record are registered at the first read
+  // and shifted down one quadrant a move, so a move only picks one by the
+  // lock state and adds.
   logic [3:0]             head_found;
   logic signed [3:0][6:0] search_move;  // lock 0
   logic signed [3:0][6:0] track_move;   // locks 1 to 3
 
   always_ff @(posedge clk) begin
-    if (state == READ) begin
+    if (releasing && (step == 3'd0)) begin
       for (int q = 0; q < 4; q++) begin
         automatic logic signed [6:0] offset = 7'(queue_index[head_pointer][q]) - 7'(TAPS / 2);
         head_found[q] <= queue_detected[head_pointer][q];
         search_move[q] <= queue_detected[head_pointer][q] ? {offset[6:2], 2'b00} : 7'(TAPS);
         track_move[q] <= queue_detected[head_pointer][q] ? offset : 7'd0;
       end
+    end else if (move) begin
+      head_found <= head_found >> 1;
+      search_move <= search_move >> 7;
+      track_move <= track_move >> 7;
     end
   end
 
   // NEW CENTER AND LOCK
   always_ff @(posedge clk) begin
-    if (state == MOVE) begin
-      for (int q = 0; q < 4; q++) begin
-        release_entry[q] <= next_entry(zone_rdata[q][12:0], head_found[q], search_move[q], track_move[q]);
-      end
+    if (move) begin
+      release_entry <= next_entry(read_entry, head_found[0], search_move[0], track_move[0]);
     end
   end
 

@@ -31,10 +31,9 @@ module top_registers
   output logic [3:0]       register_target,
   output logic             register_write,
   output logic [6:0]       register_addr,
-  output logic [3:0][31:0] register_wdata,
+  output logic [31:0]      register_wdata,
   input  logic             register_grant,
-  input  logic [31:0]      code_rdata,
-  input  logic [3:0][13:0] zone_rdata
+  input  logic [31:0]      cfg_read_data
 );
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -71,10 +70,11 @@ module top_registers
   logic        uses_cfg;
   logic [10:0] center;
   logic [31:0] local_rdata;
-  logic [31:0] cfg_read_value;
+  logic [1:0]  clear_quadrant;         // lane clears go out one partition a cycle
+  logic        clear_last;
   logic [7:0]  armed_status;
   logic [3:0]  finals;
-  logic        zone_armed;
+  logic [2:0]  arms;                   // zones armed at the last edge
 
   // INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,26 +110,22 @@ module top_registers
   always_comb begin
     register_target = 4'd0;
     register_addr = 7'd0;
-    for (int q = 0; q < 4; q++) begin
-      register_wdata[q] = wdata;
-    end
+    register_wdata = wdata;
     if (is_zone_data) begin
       register_target[zone_select[7:6]] = 1'b1;
       register_addr = {1'b0, zone_select[5:0]};
-      for (int q = 0; q < 4; q++) begin
-        register_wdata[q] = {19'd0, wdata[12:11], center};
-      end
+      register_wdata = {19'd0, wdata[12:11], center};
     end else if (is_code) begin
       register_target = write ? 4'hF : 4'h1;
       register_addr = {3'b100, addr[3:0]};
     end else begin
-      register_target = 4'hF;
+      register_target[clear_quadrant] = 1'b1;
       register_addr = 7'h50;
-      for (int q = 0; q < 4; q++) begin
-        register_wdata[q] = {30'd0, wdata[2*q +: 2]};
-      end
+      register_wdata = {30'd0, wdata[2*clear_quadrant +: 2]};
     end
   end
+
+  assign clear_last = !is_lane_clear || (clear_quadrant == 2'd3);
 
   // LOCAL READ DATA
   assign armed_status = armed_zones[8] ? 8'hFF : armed_zones[7:0];
@@ -145,8 +141,6 @@ module top_registers
     endcase
   end
 
-  assign cfg_read_value = is_code ? code_rdata : {18'd0, zone_rdata[zone_select[7:6]]};
-
   // ACCESS SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,6 +150,7 @@ module top_registers
       enable <= 1'b0;
       threshold <= 16'd32;
       zone_select <= 8'd0;
+      clear_quadrant <= 2'd0;
     end else begin
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
@@ -180,10 +175,11 @@ module top_registers
         end
         WAIT_GRANT: begin
           if (register_grant) begin
-            if (write) begin
+            clear_quadrant <= clear_quadrant + 2'(is_lane_clear);
+            if (write && clear_last) begin
               state <= IDLE;
               reg_ack <= 1'b1;
-            end else begin
+            end else if (!write) begin
               state <= WAIT_READ;
             end
           end
@@ -197,7 +193,7 @@ module top_registers
         default: begin
           state <= IDLE;
           reg_ack <= 1'b1;
-          reg_rdata <= cfg_read_value;
+          reg_rdata <= cfg_read_data;
         end
       endcase
     end
@@ -211,15 +207,16 @@ module top_registers
       frames <= 16'd0;
       armed_zones <= 9'd0;
       lane_errors <= 8'd0;
-      zone_armed <= 1'b0;
+      arms <= 3'd0;
       finals <= 4'd0;
     end else begin
       if (frame_taken) begin
         frames <= frames + 16'd1;
       end
-      zone_armed <= arm_grant || release_write;
+      // An arm goes to all four partitions and a release write to one.
+      arms <= arm_grant ? 3'd4 : 3'(release_write);
       finals <= 4'(final_event[0]) + 4'(final_event[1]) + 4'(final_event[2]) + 4'(final_event[3]) + 4'(final_event[4]) + 4'(final_event[5]) + 4'(final_event[6]) + 4'(final_event[7]);
-      armed_zones <= armed_zones + (zone_armed ? 9'd4 : 9'd0) - 9'(finals);
+      armed_zones <= armed_zones + 9'(arms) - 9'(finals);
       lane_errors <= lane_error;
     end
   end
