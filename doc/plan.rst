@@ -106,10 +106,13 @@ Top (``sabine_corr``)
 
 The top holds the four partitions and these units of its own:
 
-- Four flush link entry registers, south of their partitions.
+- Four flush link entry registers, south of their partitions. Each holds
+  a whole beat and sends it toward the banks as two 24-bit words, one a
+  cycle.
 - A 4-to-8 crossbar with a round-robin arbiter per bank. A bank grants one
   whole flush at a time, and its registered grant is the partition's
-  ``fl_ready``.
+  ``fl_ready``. The arbiter counts the word address from the granted
+  partition and zone, so only the sums travel from the link entries.
 - Eight bank pipelines, each beside its SRAM: request register, read data
   registers for both ports, and the saturating add.
 - Eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind ``sram_bank``.
@@ -146,6 +149,49 @@ Each bank schedules its own work: the drain first, then the clear, then the
 next flush. A flush holds its bank for ``TAPS/2`` cycles. A drain or a clear
 that follows a flush waits until that flush's last write is done, because
 the flush's port 0 writes run two cycles behind its port 1 reads.
+
+Wide buses
+~~~~~~~~~~
+
+Everything between the partitions and the band must pass row A through the
+gaps between its SRAMs, and the band carries the crossbar and the return.
+The wide buses are therefore kept narrow where they cross:
+
+- Flush sums. The link entry keeps the 48-bit beat and drives one 24-bit
+  word bus toward the banks, word 0 (taps ``4b`` and ``4b+1``) in the cycle
+  after the transfer and word 1 in the next. A link transfers at most every
+  second cycle, so the words of one beat never meet the next beat. The
+  bank's request register takes the bus of the partition that it granted.
+- Drain return. Each bank pipeline forces its 64 bits of drain read data to
+  zero, by its registered drain flag, except in the cycle after its own
+  drain read. The banks are ORed in two chains along the band, west (banks
+  0, 4, 1, 5) and east (banks 3, 7, 2, 6), each column's two banks first,
+  and the two chains meet at the return register.
+- Port 1 read data. Port 1's pins are on the SRAM's far edge from the band.
+  Its read data register sits beside that edge, and its 32-bit output is the
+  only copy of port 1's data that goes round the SRAM to the band, where the
+  add and the drain return both use it.
+- ``cfg_``. The partitions share ``cfg_write``, ``cfg_arm``, ``cfg_addr``
+  and ``cfg_wdata``, and each has its own ``cfg_valid``. A read goes to one
+  partition at a time, so the top takes the OR of the four ``cfg_rdata``
+  as one 32-bit bus.
+
+The register groups are found by their instance names, so that the
+floorplan can give each group its place.
+
+=============================================  ==========================================
+Instances                                      Place
+=============================================  ==========================================
+``gen_link[p].u_link`` (``entry_sums``)        strip south of partition ``p``
+``gen_bank[k].u_pipe.read1``                   beside port 1's edge of ``u_bank<k>``
+``gen_bank[k].u_pipe.read0``                   beside port 0's edge, in the band
+other registers of ``gen_bank[k].u_pipe``      band, beside ``u_bank<k>``
+``gen_bank[k].u_arbiter``                      band, beside ``u_bank<k>``
+``u_return``                                   band's center
+``u_cfg.read_data``                            strip at the spine, so that the OR of the
+                                               four ``cfg_rdata`` is made north of row A
+other registers of ``u_cfg``                   band
+=============================================  ==========================================
 
 Fixed latency
 ~~~~~~~~~~~~~

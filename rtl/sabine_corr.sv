@@ -163,8 +163,9 @@ module sabine_corr
   assign scan_out[9:8] = 2'b00;
 
   // LINK ENTRIES
-  logic [3:0][47:0] entry_sums;
-  logic [3:0][8:0]  entry_addr;
+  // Each entry sits south of its partition and sends a beat to the banks as
+  // two 24-bit words, one a cycle.
+  logic [3:0][23:0] link_word;
   logic [3:0]       taken;
   logic [3:0][7:0]  link_grant;          // partition, bank
   logic [7:0][3:0]  grant_next;          // bank, partition
@@ -178,19 +179,14 @@ module sabine_corr
   end
 
   for (genvar p = 0; p < 4; p++) begin : gen_link
-    top_link_entry #(
-      .QUADRANT (p)
-    ) u_link (
+    top_link_entry u_link (
       .clk        (clk),
       .rst_n      (rst_sync_n),
       .fl_valid   (fl_valid[p]),
       .fl_data    (fl_data[p]),
-      .zone_high  (fl_zone[p][5:3]),
-      .fl_beat    (fl_beat[p]),
       .fl_ready   (fl_ready[p]),
       .grant_next (link_grant[p]),
-      .entry_sums (entry_sums[p]),
-      .entry_addr (entry_addr[p]),
+      .link_word  (link_word[p]),
       .taken      (taken[p])
     );
   end
@@ -265,9 +261,10 @@ module sabine_corr
   logic [7:0][8:0]  bank_port1_addr;
   logic [7:0][31:0] bank_port1_rdata;
   logic [7:0]       read_valid;
-  logic [7:0][63:0] read_data;
+  logic [7:0][63:0] return_in;
+  logic [7:0][63:0] return_out;
   logic [7:0]       word_valid;
-  logic [7:0]       word_half;
+  logic [7:0][8:0]  word_addr;
   logic [7:0][1:0]  owner;
   logic [7:0]       flushing;
 
@@ -288,7 +285,7 @@ module sabine_corr
       .grant_next     (grant_next[k]),
       .owner          (owner[k]),
       .word_valid     (word_valid[k]),
-      .word_half      (word_half[k]),
+      .word_addr      (word_addr[k]),
       .quiet          (quiet[k]),
       .flushing       (flushing[k]),
       .final_event    (final_event[k]),
@@ -301,10 +298,9 @@ module sabine_corr
       .rst_n           (rst_sync_n),
       .scan_en         (scan_en),
       .word_valid      (word_valid[k]),
-      .word_half       (word_half[k]),
+      .word_addr       (word_addr[k]),
       .owner           (owner[k]),
-      .entry_sums      (entry_sums),
-      .entry_addr      (entry_addr),
+      .link_word       (link_word),
       .drain_valid     (issue_valid && (issue_bank == 3'(k))),
       .drain_addr      (issue_addr),
       .clear_start     (clear_start[k]),
@@ -319,7 +315,8 @@ module sabine_corr
       .port1_addr      (bank_port1_addr[k]),
       .port1_rdata     (bank_port1_rdata[k]),
       .read_valid      (read_valid[k]),
-      .read_data       (read_data[k]),
+      .return_in       (return_in[k]),
+      .return_out      (return_out[k]),
       .clear_busy      (clear_busy[k]),
       .clear_done      (clear_done[k])
     );
@@ -431,6 +428,18 @@ module sabine_corr
     .port1_rdata     (bank_port1_rdata[7])
   );
 
+  // RETURN CHAINS
+  // West banks 0, 4, 1, 5 and east banks 3, 7, 2, 6 in that order, each
+  // column's two banks first, meet at the return register.
+  assign return_in[0] = 64'd0;
+  assign return_in[4] = return_out[0];
+  assign return_in[1] = return_out[4];
+  assign return_in[5] = return_out[1];
+  assign return_in[3] = 64'd0;
+  assign return_in[7] = return_out[3];
+  assign return_in[2] = return_out[7];
+  assign return_in[6] = return_out[2];
+
   // RETURN REGISTER
   logic        return_valid;
   logic [63:0] return_data;
@@ -446,7 +455,8 @@ module sabine_corr
     .issue_record_last  (issue_record_last),
     .issue_frame_last   (issue_frame_last),
     .read_valid         (read_valid),
-    .read_data          (read_data),
+    .west_data          (return_out[5]),
+    .east_data          (return_out[6]),
     .return_valid       (return_valid),
     .return_data        (return_data),
     .return_quadrant    (return_quadrant),

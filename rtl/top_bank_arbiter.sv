@@ -23,7 +23,7 @@ module top_bank_arbiter
   output logic [3:0]      grant_next,
   output logic [1:0]      owner,
   output logic            word_valid,    // bank request loads a flush word
-  output logic            word_half,
+  output logic [8:0]      word_addr,
   output logic            quiet,         // last flush write is done
   output logic            flushing,      // a flush of beats holds the link
 
@@ -109,7 +109,8 @@ module top_bank_arbiter
   // BANK REQUEST
   // The words of a flush load the bank request from the edge after beat 0
   // is taken. They have their own counter because the next grant comes
-  // before the last word is loaded.
+  // before the last word is loaded. The links carry sums only, so the word
+  // address is counted here from the granted partition and zone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -127,7 +128,13 @@ module top_bank_arbiter
     end
   end
 
-  assign word_half = word_index[0];
+  always_ff @(posedge clk) begin
+    if (count == 5'd0) begin
+      word_addr <= 9'({grant_owner, final_zone[5:3]} * WORDS);
+    end else if (word_valid) begin
+      word_addr <= word_addr + 9'd1;
+    end
+  end
   assign quiet = (count == 5'(QUIET_COUNT));
   assign flushing = (count < 5'(FLUSH_CYCLES));
 

@@ -8,10 +8,9 @@ module top_bank_pipe
 
   // FLUSH WORDS FROM THE CROSSBAR
   input  logic             word_valid,
-  input  logic             word_half,
+  input  logic [8:0]       word_addr,
   input  logic [1:0]       owner,
-  input  logic [3:0][47:0] entry_sums,
-  input  logic [3:0][8:0]  entry_addr,
+  input  logic [3:0][23:0] link_word,
 
   // DRAIN AND CLEAR FROM THE SEQUENCER
   input  logic             drain_valid,
@@ -30,9 +29,10 @@ module top_bank_pipe
   output logic [8:0]       port1_addr,
   input  logic [31:0]      port1_rdata,
 
-  // TO THE RETURN REGISTER AND SEQUENCER
+  // RETURN CHAIN AND SEQUENCER
   output logic             read_valid,
-  output logic [63:0]      read_data,
+  input  logic [63:0]      return_in,
+  output logic [63:0]      return_out,
   output logic             clear_busy,
   output logic             clear_done
 );
@@ -52,8 +52,8 @@ module top_bank_pipe
   logic [23:0] memory_sums;
   logic [8:0]  add_addr;
   logic [23:0] add_sums;
-  logic [31:0] read0;
-  logic [31:0] read1;
+  logic [31:0] read0;                   // beside port 0's edge
+  logic [31:0] read1;                   // beside port 1's edge, the far side from the band
 
   logic        clear_last;
   logic [8:0]  clear_addr;
@@ -61,8 +61,6 @@ module top_bank_pipe
   logic [1:0]  clear_record;
   logic        clear_all;
 
-  logic [47:0] selected_sums;
-  logic [8:0]  selected_addr;
   logic [31:0] sum_word;
 
   // CLOCK GATE
@@ -74,10 +72,6 @@ module top_bank_pipe
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
-
-  // CROSSBAR SELECT
-  assign selected_sums = entry_sums[owner];
-  assign selected_addr = entry_addr[owner];
 
   // STAGE VALIDS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,8 +95,8 @@ module top_bank_pipe
   // REQUEST, SUM AND READ DATA REGISTERS
   always_ff @(posedge gated_clk) begin
     if (word_valid) begin
-      request_addr <= selected_addr | 9'(word_half);
-      request_sums <= word_half ? selected_sums[47:24] : selected_sums[23:0];
+      request_addr <= word_addr;
+      request_sums <= link_word[owner];
     end else begin
       request_addr <= drain_addr;
       request_sums <= 24'd0;
@@ -173,7 +167,10 @@ module top_bank_pipe
   assign port1_enable = request_flush || request_drain;
   assign port1_addr = request_drain ? {request_addr[8:1], 1'b1} : request_addr;
 
-  assign read_data = {read1, read0};
+  // RETURN CHAIN
+  // The read data are zero except in the cycle after this bank's drain read,
+  // so the banks share one OR chain to the return register.
+  assign return_out = return_in | ({64{read_valid}} & {read1, read0});
 
   // CHECKS
   port0_single_owner : assert property (@(posedge clk) disable iff (!rst_n)

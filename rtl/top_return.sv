@@ -9,9 +9,10 @@ module top_return (
   input  logic             issue_record_last,
   input  logic             issue_frame_last,
 
-  // BANK READ DATA REGISTERS
+  // BANK READ DATA, OR CHAINS OF THE WEST AND EAST BANKS
   input  logic [7:0]       read_valid,
-  input  logic [7:0][63:0] read_data,
+  input  logic [63:0]      west_data,
+  input  logic [63:0]      east_data,
 
   // RETURN REGISTER
   output logic             return_valid,
@@ -25,7 +26,6 @@ module top_return (
   localparam int TAG_STAGES = 3;
 
   logic [TAG_BITS-1:0] tag [TAG_STAGES];
-  logic [63:0]         selected;
 
   // TAG DELAY TO THE READ DATA EDGE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,14 +38,6 @@ module top_return (
       for (int s = 1; s < TAG_STAGES; s++) begin
         tag[s] <= tag[s-1];
       end
-    end
-  end
-
-  // BANK SELECT
-  always_comb begin
-    selected = 64'd0;
-    for (int k = 0; k < 8; k++) begin
-      selected = selected | ({64{read_valid[k]}} & read_data[k]);
     end
   end
 
@@ -63,7 +55,7 @@ module top_return (
   end
 
   always_ff @(posedge clk) begin
-    return_data <= selected;
+    return_data <= west_data | east_data;
     return_quadrant <= tag[TAG_STAGES-1][1:0];
   end
 
