@@ -1,6 +1,5 @@
 # LOAD
-# The routed database is timed as sign-off times it: the committed SDC on the built tree, the
-# slow corner for setup and both corners for hold.
+# The committed SDC on the built tree, with the slow corner for setup and both for hold.
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
@@ -13,6 +12,7 @@ read_sdc $::env(QUAD_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
+# PARASITICS
 # Setup is read with the kit's maximum RC and hold at the fast corner with its minimum, as
 # sign-off reads them. Timing sees an extraction only once it is read back as SPEF.
 proc extract {name} {
@@ -26,6 +26,7 @@ proc extract {name} {
 }
 extract 5_4_eco_before
 
+# REPORTS
 proc report_state {stage} {
   set reports $::env(REPORTS_DIR)
   report_worst_slack -max -digits 3 > $reports/5_4_eco_${stage}_slack.txt
