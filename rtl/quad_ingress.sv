@@ -23,8 +23,9 @@ module quad_ingress (
 
   // SKID BUFFER
   // ev_ready also waits for the armed bit of the next word's zone, so that no word
-  // of an unarmed zone enters the buffer. That zone is port_zone, or the one after
-  // it when a last word is taken.
+  // of an unarmed zone enters the buffer. A zone is disarmed only after both lanes
+  // have ended it, so once port_zone is seen armed it stays armed until the lane
+  // leaves it, and the one lookup can look ahead to the zone after it.
   logic        head_full;
   logic [23:0] head_word;
   logic        spare_full;
@@ -32,11 +33,14 @@ module quad_ingress (
   logic        take;
   logic        advance;
   logic [5:0]  port_zone;              // zone of the next word at the port
+  logic        zone_armed;             // port_zone seen armed
+  logic        lookup;
   logic        port_armed;
 
   assign take = ev_valid & ev_ready;
   assign advance = take & ev_data[23];
-  assign port_armed = advance ? armed[port_zone + 6'd1] : armed[port_zone];
+  assign lookup = armed[zone_armed ? port_zone + 6'd1 : port_zone];
+  assign port_armed = (zone_armed & ~advance) | lookup;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -44,6 +48,7 @@ module quad_ingress (
       spare_full <= 1'b0;
       ev_ready <= 1'b0;
       port_zone <= 6'd0;
+      zone_armed <= 1'b0;
     end else begin
       if (pop) begin
         head_full <= spare_full | take;
@@ -54,6 +59,7 @@ module quad_ingress (
         spare_full <= spare_full | (head_full & take);
         ev_ready <= ~(spare_full | (head_full & take)) & port_armed;
       end
+      zone_armed <= port_armed;
       if (advance) begin
         port_zone <= port_zone + 6'd1;
       end
@@ -114,5 +120,8 @@ module quad_ingress (
 
   take_when_armed : assert property (@(posedge clk) disable iff (!rst_n)
     take |-> armed[port_zone]);
+
+  armed_until_left : assert property (@(posedge clk) disable iff (!rst_n)
+    zone_armed |-> armed[port_zone]);
 
 endmodule
