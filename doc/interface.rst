@@ -220,8 +220,9 @@ Readout stream (``ro_``)
 - Zone ``z`` is read out once all four quadrants have closed it for the
   frame. Frames follow each other without a gap in the stream's order.
 - ``ro_data`` and ``ro_valid`` come from a register at the pins. With
-  ``ro_ready`` held high a whole frame leaves in ``256 TAPS/4`` cycles once
-  its zones are closed.
+  ``ro_ready`` held high the readout gives one beat a cycle while zones
+  close ahead of the drain, so a frame leaves in ``256 TAPS/4`` cycles
+  (2,048 at 32 taps).
 - ``ro_ready`` may fall at any cycle. No beat is lost or repeated.
 - While ``rst_n`` is low ``ro_valid`` is low.
 
@@ -234,12 +235,13 @@ Register port (``reg_``)
   each access.
 - For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. It is zero
   at other times.
-- An access takes at least two cycles from the edge at which ``reg_req`` is
-  first seen high. A zone access (``ZONE_DATA``) takes longer and waits
+- An access takes at least two cycles: the earliest ``reg_ack`` is at the
+  second edge after the one that first sees ``reg_req`` high. A zone access (``ZONE_DATA``) takes longer and waits
   while the peak tracker writes a release.
 - ``reg_req`` may stay high after ``reg_ack`` to start the next access in
   the following cycle.
-- While ``rst_n`` is low ``reg_ack`` is low.
+- While ``rst_n`` is low ``reg_ack`` is low, from the first edge after
+  ``rst_n`` falls, like ``ev_ready`` and ``ro_valid``.
 
 Register map
 ~~~~~~~~~~~~
@@ -256,11 +258,15 @@ Address   Name          Access  Reset            Fields
 0x10-1F   CODE          RW      0                code word ``addr-0x10``, as the ``cfg_`` code words
 ========  ============  ======  ===============  =============================================
 
-- Other addresses read 0 and ignore writes; they are acknowledged like any
-  other.
+- Other addresses, and bits that the map does not name, read 0 and ignore
+  writes. Every access is acknowledged.
+- ``THRESHOLD`` is unsigned and the peak count signed, so a threshold of
+  32,768 or more never detects a peak.
 - ``CTRL.enable`` set lets the sequencer arm zones. While it is clear, no
-  zone is armed or released, so every lane stops at its next zone. Clearing
-  it never discards a count.
+  zone is armed or released, so every lane stops at the first zone that has
+  not been released yet. Drains and clears go on, so that
+  ``STATUS.armed_zones`` falls to zero once the lanes have stopped.
+  Clearing it never discards a count.
 - ``STATUS.armed_zones`` counts armed zones over the four quadrants, held at
   255 when all 256 are armed.
 - A ``CODE`` write goes to all four partitions. A ``CODE`` read comes from

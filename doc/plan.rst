@@ -133,6 +133,11 @@ words ``(g >> 3) TAPS/2 + w`` for ``w`` = 0 to ``TAPS/2 - 1``. Word ``w`` holds
 tap ``2w`` in bits 15:0 and tap ``2w+1`` in bits 31:16. At 32 taps the
 eight banks are full (32 records of 16 words each).
 
+A partial sum that is split at the photon limit reaches the record in two
+adds, and each add saturates on its own. Where one frame's photons push a
+tap to its limit and back, the record can therefore depend on where the split
+fell. Only a tap count beyond 32,767 in one frame is affected.
+
 A flush beat carries two words. Port 1 reads each word, the read data
 register beside the bank catches it after the falling edge, and in the next
 cycle the saturating add (16-bit count plus 12-bit sum, clamped to -32,768
