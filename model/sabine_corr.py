@@ -201,8 +201,10 @@ class Model:
         self.reset()
 
     def reset(self):
-        """Reset of the block and the TDC array: zone entries keep center and lock."""
+        """Reset of the block and the TDC array: every zone entry to center 0, lock 0, unarmed."""
         for entry in self.entries:
+            entry.center = 0
+            entry.lock = 0
             entry.armed = False
         self.enable = False
         self.armed_once = False
