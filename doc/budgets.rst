@@ -28,12 +28,12 @@ For the current RTL:
 =====================================  ==================
 Figure                                 Value
 =====================================  ==================
-Cells after synthesis                  10,427
-Flops                                  3,088
-Cell area after synthesis              126,002 um2
-Cell area with scan flops              145,321 um2
-Core at 50%                            667.92 x 435.20 um
-Die                                    678.96 x 446.08 um
+Cells after synthesis                  10,777
+Flops                                  3,100
+Cell area after synthesis              128,372 um2
+Cell area with scan flops              147,765 um2
+Core at 50%                            675.28 x 437.92 um
+Die                                    686.32 x 448.80 um
 =====================================  ==================
 
 This is smaller than the plan's 760 x 490 um, which assumed 15,000 cells.
@@ -86,7 +86,7 @@ into two chains of equal length, chain 0 on the west half and chain 1 on the
 east half. Each chain runs down the strip of its half that is farther from
 the scan pins and back up the nearer one, row by row in a serpentine, so that
 it ends near ``scan_out``. The last flop drives ``scan_out`` through a buffer
-of its own. The current chains hold 1,544 flops each.
+of its own. The current chains hold 1,550 flops each.
 
 Placement
 ---------
@@ -139,7 +139,7 @@ takes the slow corner's clock to output. Each corner is extracted with the
 kit's RC rules for it (maximum at ss_100C_1v60, nominal at tt_025C_1v80,
 minimum at ff_n40C_1v95), as sign-off extracts them. The SDC is read without
 ``set_driving_cell``, which the timing model would otherwise count into every
-arc, the clock's too. The clock to ``fl_valid`` is 2.71 ns in the slow view
+arc, the clock's too. The clock to ``fl_valid`` is 2.83 ns in the slow view
 and 0.95 ns in the fast one, at the smallest load.
 
 Checks
@@ -243,17 +243,17 @@ extraction.
 ============================  ===============  =============
 Group                         After placement  After routing
 ============================  ===============  =============
-from ``cfg_``                 0.80             0.86
-from ``fl_ready``             1.50             1.37
-from ``ev_valid``             3.51             3.13
-from ``ev_data``              4.67             4.43
-from ``rst_n`` (recovery)     3.21             1.76
-to ``fl_``                    3.45             3.29
-to ``cfg_rdata``              3.76             3.06
-to ``ev_ready``               5.01             4.85
-to ``scan_out``               4.28             4.08
+from ``cfg_``                 0.70             0.47
+from ``fl_ready``             1.67             1.85
+from ``ev_valid``             2.68             2.58
+from ``ev_data``              2.64             2.50
+from ``rst_n`` (recovery)     3.34             1.96
+to ``fl_``                    3.41             3.19
+to ``cfg_rdata``              3.05             2.85
+to ``ev_ready``               4.94             4.79
+to ``scan_out``               4.23             3.96
 ============================  ===============  =============
 
 The recovery margin of ``rst_n`` shrinks the most. Its minimum delay of
 0 ns needs removal margin at the fast corner, and hold repair put two delay
-cells (1.5 ns at the slow corner) ahead of its buffer tree.
+cells (2.1 ns at the slow corner) ahead of its buffer tree.
