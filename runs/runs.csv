@@ -5,3 +5,4 @@ quad_signoff_1,corr_quad,9297268,signoff,0.486,0.000,0.090,0,0,156324,11552,comm
 quad_route_2,corr_quad,0dc734b,signoff,0.486,0.000,0.090,1,0,156324,11552,rebuilt with the ECO antenna loop; DEF unchanged; scratch configuration; 23 checks pass; bench reset test and gate-level runs fail in the top's RTL
 quad_route_3,corr_quad,aa1250b,final,0.362,0.000,0.082,1,0,156324,11552,ECO and views on the kit's RC rules; figures are the ECO's own reading; DEF unchanged
 quad_signoff_2,corr_quad,32da3f2,signoff,0.486,0.000,0.090,1,0,156324,11552,scratch configuration on the routed partition of quad_route_3; 23 checks pass; power 6.83 mW; bench reset test and gate-level runs fail in the top's RTL
+quad_route_4,corr_quad,a73add1,signoff,0.353,0.000,0.093,1,0,157809,12070,rebuilt for the lane change (10,777 cells); scratch configuration; 26 checks pass; gate-level runs stop at 7 ns before the reset is seen
