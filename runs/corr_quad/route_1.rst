@@ -61,15 +61,15 @@ as routed.
 Results
 -------
 
-=============================  ==============  ==============  ==========
-Stage                          Setup WNS (ns)  Worst hold (ns)  Cell area
-=============================  ==============  ==============  ==========
-placement, ideal clocks        0.282           -0.319          149,692
-clock tree, repaired           0.476           0.107
-global route                   0.476           0.104           156,318
-routed, own extraction         0.446           0.083
-sign-off                       0.486           0.090           156,324
-=============================  ==============  ==============  ==========
+=======================  ==============  ===============  =========
+Stage                    Setup WNS (ns)  Worst hold (ns)  Cell area
+=======================  ==============  ===============  =========
+placement, ideal clocks  0.282           -0.319           149,692
+clock tree, repaired     0.476           0.107
+global route             0.476           0.104            156,318
+routed, own extraction   0.446           0.083
+sign-off                 0.486           0.090            156,324
+=======================  ==============  ===============  =========
 
 Cell areas are in um2 without taps and fillers. Sign-off found no router or
 DRC marker, clean LVS and antennas, 131 ps of clock skew and 85 ps of skew at

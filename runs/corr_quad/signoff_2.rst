@@ -24,22 +24,22 @@ Global routing again ended with one gcell edge over the adjusted capacity,
 with free tracks, and detailed routing again ended with no marker after
 48 antenna violations were mended.
 
-=====================================  ===================  ===================
-Figure                                 Before (10,427 cells)  After (10,777 cells)
-=====================================  ===================  ===================
-setup slack, placement, ideal clocks   0.282 ns             0.128 ns
-setup slack, sign-off                  0.486 ns             0.353 ns
-hold slack, sign-off                   0.090 ns             0.093 ns
-clock skew                             131 ps               153 ps
-skew at port registers                 85 ps                80 ps
-clock slew at registers, typical       109 ps               115 ps
-cells placed, without taps and fill    11,552               12,070
-cell area                              156,324 um2          157,809 um2
-utilization                            55.5%                55.0%
-power                                  6.83 mW              6.79 mW
-IR drop                                0.006%               0.006%
-checks passed                          23                   26
-=====================================  ===================  ===================
+====================================  =====================  ====================
+Figure                                Before (10,427 cells)  After (10,777 cells)
+====================================  =====================  ====================
+setup slack, placement, ideal clocks  0.282 ns               0.128 ns
+setup slack, sign-off                 0.486 ns               0.353 ns
+hold slack, sign-off                  0.090 ns               0.093 ns
+clock skew                            131 ps                 153 ps
+skew at port registers                85 ps                  80 ps
+clock slew at registers, typical      109 ps                 115 ps
+cells placed, without taps and fill   11,552                 12,070
+cell area                             156,324 um2            157,809 um2
+utilization                           55.5%                  55.0%
+power                                 6.83 mW                6.79 mW
+IR drop                               0.006%                 0.006%
+checks passed                         23                     26
+====================================  =====================  ====================
 
 The drop is read with every met4 pin as an ideal supply. Metal density was
 not checked.
