@@ -14,7 +14,7 @@ module sabine_corr_tb;
 
   // PORTS
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic [7:0]   ev_valid = '0;
   logic [7:0]   ev_ready;
   logic [191:0] ev_data = '0;
@@ -89,8 +89,12 @@ module sabine_corr_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
   end
 
+  // A falling rst_n before the first clock edge resets every asynchronous flop
+  // at once, whatever state a gate-level run starts from.
   initial begin
-    #1;
+    #0.5;
+    rst_n = 1'b0;
+    #0.5;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
