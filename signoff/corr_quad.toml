@@ -6,6 +6,11 @@ synth = "build/corr_quad/synth/corr_quad.v"
 def = "build/corr_quad/results/6_final.def"
 gds = "build/corr_quad/results/6_final.gds"
 
+# The bench runs the whole top around u_quad0, so the top's SRAM needs its model here.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/corr_quad.func.sdc"]
@@ -13,6 +18,11 @@ sdc = ["constraints/corr_quad.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/corr_quad.shift.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the reset bypass sits in the top's reset_sync; the port keeps the partition's interface"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -19,9 +19,9 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[macro]]
 name = "corr_quad"
-lef = "build/corr_quad/abstract/corr_quad.lef"
+lef = "build/corr_quad/views/corr_quad.lef"
 gds = "build/corr_quad/results/6_final.gds"
-lib = { slow = "build/corr_quad/abstract/corr_quad_ss_100C_1v60.lib", typical = "build/corr_quad/abstract/corr_quad_tt_025C_1v80.lib", fast = "build/corr_quad/abstract/corr_quad_ff_n40C_1v95.lib" }
+lib = { slow = "build/corr_quad/views/corr_quad_ss_100C_1v60.lib", typical = "build/corr_quad/views/corr_quad_tt_025C_1v80.lib", fast = "build/corr_quad/views/corr_quad_ff_n40C_1v95.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
