@@ -22,10 +22,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff-quad-function signoff-top-function signoff-quad-early signoff-top-early
 
 signoff-quad-function:
-	signoff run signoff/corr_quad.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_corr_quad
+	signoff run signoff/corr_quad.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_corr_quad
 
 signoff-top-function:
-	signoff run signoff/sabine_corr.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_sabine_corr
+	signoff run signoff/sabine_corr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_sabine_corr
 
 signoff-quad-early: quad-early
 	signoff run signoff/corr_quad.toml --early $(QUAD_EARLY_DEF) --out $(SIGNOFF_OUT)/early_corr_quad
