@@ -1,0 +1,1 @@
+flat_case layout placeholder

@@ -1,0 +1,1 @@
+case_quad layout placeholder

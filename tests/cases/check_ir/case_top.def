@@ -1,0 +1,1 @@
+case_top layout placeholder

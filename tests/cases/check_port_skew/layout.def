@@ -1,0 +1,1 @@
+skew_case layout placeholder
