@@ -1,0 +1,158 @@
+# OWN CHECKS
+# The checks that sign-off does not make, at both levels. Each one reads what the flow and
+# sign-off left and builds nothing. The top's part fails until the top is routed.
+# The file may be read twice, from the Makefile and from MAKEFILES in the steps below.
+ifndef CHECKS_DIR
+CHECKS_DIR = $(BUILD)/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_SIGNOFF_RUNS ?= $(BUILD)/signoff
+CHECK_TIMER = $(QUAD_PNR_TOOL) -exit -no_init -threads 4
+CHECK_SIM = timeout $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 \
+  --cache $(CHECKS_DIR)/sim_cache
+CHECK_CELL_LIBERTY = $(QUAD_LIB_DIR)/sky130_fd_sc_hd__{corner}.lib
+CHECK_SRAM_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+CHECK_CORNERS = ss_100C_1v60 ff_n40C_1v95
+CHECK_PARTITIONS = corr_quad:signoff/corr_quad.toml:u_quad0,u_quad1,u_quad2,u_quad3
+CHECK_QUAD_STAMP = $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY)
+TOP_FINAL_NETLIST ?= $(BUILD)/sabine_corr/results/6_final.v
+TOP_FLOORPLAN_DB ?= $(BUILD)/sabine_corr/results/2_floorplan.odb
+
+OWN_CHECKS := check-scan-quad check-scan-top check-flat-quad check-flat-top check-floorplan-top check-ir \
+  check-port-skew-quad check-port-skew-top latency-netlist-quad latency-netlist-top
+OWN_CHECK_CASES := check-scan-cases check-flat-cases check-floorplan-top-cases check-ir-cases \
+  check-port-skew-cases latency-netlist-cases
+
+.PHONY: own-checks own-checks-cases check-scan check-flat check-port-skew latency-netlist
+.PHONY: $(OWN_CHECKS) $(OWN_CHECK_CASES)
+
+own-checks:
+	MAKEFILES=$(abspath tools/checks.mk) LOG_DIR=$(CHECKS_DIR)/logs scripts/run_steps.sh $(OWN_CHECKS)
+
+own-checks-cases:
+	MAKEFILES=$(abspath tools/checks.mk) LOG_DIR=$(CHECKS_DIR)/logs scripts/run_steps.sh $(OWN_CHECK_CASES)
+
+# SCAN SHIFT
+# Trace every chain in the netlists, shift a random pattern through all of them at once in shift
+# mode, and compare each scan_out with its scan_in one chain length earlier.
+# Arguments: level, chain count, netlists, work folder, record, extra judge options.
+define check_scan_run
+	rm -rf $(4) && mkdir -p $(4)
+	python3 scripts/check_scan.py trace --top $(1) --chains $(2) $(addprefix --netlist ,$(3)) \
+	  --bench $(4)/scan_tb.sv --chains-json $(4)/chains.json
+	status=-1; if [ -f $(4)/scan_tb.sv ]; then \
+	  printf '%s\n' $(SIM_DEFINES) $(CELL_MODELS) $(SRAM_MODEL) $(3) $(4)/scan_tb.sv > $(4)/files.f; \
+	  $(CHECK_SIM) -f $(4)/files.f --top scan_tb --seed 1 > $(4)/sim.log 2>&1; status=$$?; fi; \
+	python3 scripts/check_scan.py judge --level $(1) --chains-json $(4)/chains.json --log $(4)/sim.log \
+	  --status $$status --output $(5) $(6)
+endef
+
+check-scan: check-scan-quad check-scan-top
+
+check-scan-quad:
+	$(call check_scan_run,corr_quad,2,$(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/scan/corr_quad,$(CHECKS_DIR)/scan.json,--stamp $(CHECK_QUAD_STAMP))
+
+check-scan-top:
+	$(call check_scan_run,sabine_corr,10,$(TOP_FINAL_NETLIST) $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/scan/sabine_corr,$(CHECKS_DIR)/scan.json,--stamp $(CHECK_QUAD_STAMP))
+
+check-scan-cases:
+	$(call check_scan_run,scan_case,2,tests/cases/check_scan/design.v,$(CHECKS_DIR)/cases/scan,$(CHECKS_DIR)/cases/scan.json,--expect tests/cases/check_scan/expected.txt)
+
+# FLAT TIMING
+# Each level's final netlist and parasitics from its newest sign-off run on the current layout,
+# the partitions' by their instance paths, timed in every mode at the slow and fast corners.
+check-flat: check-flat-quad check-flat-top
+
+check-flat-quad:
+	python3 scripts/check_flat.py --level corr_quad --config signoff/corr_quad.toml \
+	  $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
+	  --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/flat --output $(CHECKS_DIR)/flat.json
+
+check-flat-top:
+	python3 scripts/check_flat.py --level sabine_corr --config signoff/sabine_corr.toml \
+	  --partition $(CHECK_PARTITIONS) $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) \
+	  --liberty '$(CHECK_CELL_LIBERTY)' --liberty $(CHECK_SRAM_LIBERTY) \
+	  --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/flat --output $(CHECKS_DIR)/flat.json
+
+check-flat-cases:
+	python3 scripts/check_flat.py --level flat_case --config tests/cases/check_flat/flat_case.toml \
+	  --signoff tests/cases/check_flat/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
+	  --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/cases/flat --output $(CHECKS_DIR)/cases/flat.json \
+	  --expect tests/cases/check_flat/expected.txt
+
+# FLOORPLAN
+check-floorplan-top:
+	python3 scripts/check_floorplan_top.py --partition-db $(QUAD_DIR)/results/2_floorplan.odb \
+	  --partition-master corr_quad --top-db $(TOP_FLOORPLAN_DB) --top sabine_corr --partitions 4 \
+	  --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/floorplan-top --output $(CHECKS_DIR)/floorplan-top.json
+
+check-floorplan-top-cases:
+	python3 scripts/check_floorplan_top.py --partition-db tests/cases/check_floorplan_top/partition.def \
+	  --partition-master case_quad --top-db tests/cases/check_floorplan_top/top.def --top case_top --partitions 4 \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef tests/cases/check_floorplan_top/case_quad.lef \
+	  --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/cases/floorplan-top \
+	  --output $(CHECKS_DIR)/cases/floorplan-top.json --expect tests/cases/check_floorplan_top/expected.txt
+
+# IR DROP
+check-ir:
+	python3 scripts/check_ir.py --level sabine_corr:signoff/sabine_corr.toml:2.0 \
+	  --level corr_quad:signoff/corr_quad.toml:1.0 --total 3.0 $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) \
+	  --output $(CHECKS_DIR)/ir.json
+
+check-ir-cases:
+	python3 scripts/check_ir.py --level case_top:tests/cases/check_ir/case_top.toml:2.0 \
+	  --level case_quad:tests/cases/check_ir/case_quad.toml:1.0 --total 3.0 --signoff tests/cases/check_ir/signoff \
+	  --output $(CHECKS_DIR)/cases/ir.json --expect tests/cases/check_ir/expected.txt
+
+# PORT REGISTER SKEW
+check-port-skew: check-port-skew-quad check-port-skew-top
+
+check-port-skew-quad:
+	python3 scripts/check_port_skew.py --level corr_quad --config signoff/corr_quad.toml \
+	  $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
+	  --bar 2 0.3 --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/port-skew \
+	  --output $(CHECKS_DIR)/port-skew.json
+
+check-port-skew-top:
+	python3 scripts/check_port_skew.py --level sabine_corr --config signoff/sabine_corr.toml \
+	  --partition $(CHECK_PARTITIONS) $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) \
+	  --liberty '$(CHECK_CELL_LIBERTY)' --liberty $(CHECK_SRAM_LIBERTY) --macros 'sky130_sram_*' \
+	  --bar 3 0.5 --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/port-skew \
+	  --output $(CHECKS_DIR)/port-skew.json
+
+check-port-skew-cases:
+	python3 scripts/check_port_skew.py --level skew_case --config tests/cases/check_port_skew/skew_case.toml \
+	  --signoff tests/cases/check_port_skew/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
+	  --bar 2 0.3 --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/cases/port-skew \
+	  --output $(CHECKS_DIR)/cases/port-skew.json --expect tests/cases/check_port_skew/expected.txt
+
+# LATENCY ON NETLISTS
+# The latency bench on the top's RTL around the routed partition, and on both routed netlists.
+# The top's netlist gets the bench's probes on the nets that carry them.
+# Arguments: level, design files, work folder, record, extra judge options.
+define latency_netlist_run
+	rm -rf $(3) && mkdir -p $(3)
+	status=0; timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory latency SIM_BUILD=$(abspath $(3)) \
+	  SIM_RTL="$(2)" > $(3)/make.log 2>&1 || status=$$?; \
+	python3 scripts/check_latency.py --level $(1) --netlists "$(2)" --log $(3)/latency.log --status $$status \
+	  --output $(4) $(5)
+endef
+
+latency-netlist: latency-netlist-quad latency-netlist-top
+
+latency-netlist-quad:
+	$(call latency_netlist_run,corr_quad,$(TOP_RTL) $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/latency-netlist/corr_quad,$(CHECKS_DIR)/latency-netlist.json,--stamp $(CHECK_QUAD_STAMP))
+
+latency-netlist-top:
+	rm -rf $(CHECKS_DIR)/latency-netlist/probes && mkdir -p $(CHECKS_DIR)/latency-netlist/probes
+	python3 scripts/latency_probes.py --netlist $(TOP_FINAL_NETLIST) \
+	  --output $(CHECKS_DIR)/latency-netlist/probes/sabine_corr.v || true
+	$(call latency_netlist_run,sabine_corr,rtl/corr_pkg.sv $(CHECKS_DIR)/latency-netlist/probes/sabine_corr.v $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/latency-netlist/sabine_corr,$(CHECKS_DIR)/latency-netlist.json,--stamp $(CHECK_QUAD_STAMP))
+
+latency-netlist-cases:
+	rm -rf $(CHECKS_DIR)/cases/latency-rtl && mkdir -p $(CHECKS_DIR)/cases/latency-rtl
+	cp $(TOP_RTL) $(CHECKS_DIR)/cases/latency-rtl/
+	patch -d $(CHECKS_DIR)/cases/latency-rtl -p2 < tests/cases/latency_netlist/return_stage.patch
+	$(call latency_netlist_run,latency_case,$(addprefix $(CHECKS_DIR)/cases/latency-rtl/,$(notdir $(TOP_RTL))) $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/cases/latency,$(CHECKS_DIR)/cases/latency.json,--expect tests/cases/latency_netlist/expected.txt)
+endif
