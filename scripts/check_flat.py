@@ -89,7 +89,8 @@ def main():
                 flat = session(args.timer, "flat_timing.tcl", folder, environment, args.timeout)
                 if "setup_ns" not in flat or "hold_ns" not in flat:
                     raise CheckError("no slack in %s/figures.txt" % folder)
-                entry = {"flat_setup_ns": round(flat["setup_ns"], 4), "flat_hold_ns": round(flat["hold_ns"], 4)}
+                entry = {"flat_setup_ns": round(flat["setup_ns"], 4), "flat_hold_ns": round(flat["hold_ns"], 4),
+                         "unannotated_drivers": int(flat.get("unannotated_drivers", -1))}
                 for side in ("setup", "hold"):
                     key = "%s_slack_%s_ns" % (side, scene)
                     values = [report["figures"].get(key) for folder_, report in runs.values()]
@@ -98,6 +99,9 @@ def main():
                     entry["hier_%s_ns" % side] = round(min(values), 4)
                     entry["%s_difference_ns" % side] = round(entry["flat_%s_ns" % side] - min(values), 4)
                 figures["scenes"][scene] = entry
+                if entry["unannotated_drivers"]:
+                    problems.append("%s: %d loaded drivers lack parasitics (%s/annotation.rpt)" % (
+                        scene, entry["unannotated_drivers"], folder))
                 if flat["setup_ns"] < 0 or flat["hold_ns"] < 0:
                     problems.append("%s: flat slack is negative (setup %.3f, hold %.3f ns)" % (
                         scene, flat["setup_ns"], flat["hold_ns"]))
