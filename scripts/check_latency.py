@@ -19,11 +19,14 @@ def main():
     parser.add_argument("--bound", type=int, default=6)
     parser.add_argument("--output", required=True)
     parser.add_argument("--stamp", action="append", default=[], help="flow stamp that must exist")
+    parser.add_argument("--require", action="append", default=[], help="a source of the netlists that must exist")
     parser.add_argument("--expect")
     args = parser.parse_args()
 
-    problems = stale(args.stamp)
-    problems += ["%s is missing" % path for path in args.netlists.split() if not os.path.exists(path)]
+    problems = ["%s is missing" % path for path in args.require if not os.path.exists(path)]
+    problems += stale(args.stamp)
+    problems += ["%s is missing" % path for path in args.netlists.split()
+                 if not os.path.exists(path) and path not in args.require]
     flush, drain, beats, errors, passed_line = {}, {}, {}, [], False
     try:
         with open(args.log) as log:
@@ -45,7 +48,9 @@ def main():
     problems += errors[:5]
     if not passed_line:
         problems.append("the bench did not print LATENCY PASS")
-    for bank in range(BANKS):
+    if not flush and not drain and not beats:
+        problems.append("no latency figures for any bank")
+    for bank in range(BANKS if flush or drain or beats else 0):
         if bank not in flush or bank not in drain or bank not in beats:
             problems.append("bank %d: no latency figures" % bank)
         elif flush[bank] > args.bound or drain[bank] > args.bound or 0 in beats[bank]:
