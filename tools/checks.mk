@@ -148,7 +148,7 @@ latency-netlist-top:
 	rm -rf $(CHECKS_DIR)/latency-netlist/probes && mkdir -p $(CHECKS_DIR)/latency-netlist/probes
 	python3 scripts/latency_probes.py --netlist $(TOP_FINAL_NETLIST) \
 	  --output $(CHECKS_DIR)/latency-netlist/probes/sabine_corr.v || true
-	$(call latency_netlist_run,sabine_corr,rtl/corr_pkg.sv $(CHECKS_DIR)/latency-netlist/probes/sabine_corr.v $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/latency-netlist/sabine_corr,$(CHECKS_DIR)/latency-netlist.json,--stamp $(CHECK_QUAD_STAMP))
+	$(call latency_netlist_run,sabine_corr,rtl/corr_pkg.sv $(CHECKS_DIR)/latency-netlist/probes/sabine_corr.v $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/latency-netlist/sabine_corr,$(CHECKS_DIR)/latency-netlist.json,--stamp $(CHECK_QUAD_STAMP) --require $(TOP_FINAL_NETLIST))
 
 latency-netlist-cases:
 	rm -rf $(CHECKS_DIR)/cases/latency-rtl && mkdir -p $(CHECKS_DIR)/cases/latency-rtl
