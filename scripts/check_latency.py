@@ -57,7 +57,7 @@ def main():
             problems.append("bank %d: flush %d and drain %d cycles over %d flush beats and %d drain reads" % (
                 bank, flush[bank], drain[bank], beats[bank][0], beats[bank][1]))
     figures = {
-        "netlists": args.netlists.split(),
+        "files": args.netlists.split(),
         "bound_cycles": args.bound,
         "flush_cycles": [flush.get(bank) for bank in range(BANKS)],
         "drain_cycles": [drain.get(bank) for bank in range(BANKS)],
