@@ -1,0 +1,200 @@
+Own sign-off checks
+===================
+
+Sign-off judges each level on its own. It times the top with the partitions
+as Liberty views, counts only the top's own registers in its clock skew, and
+neither traces scan chains nor reads the floorplan targets. The checks here
+cover what it leaves out. Each one reads what the flow and sign-off have left
+in ``build/`` and builds nothing. A check that cannot run fails: a missing
+file, an unread line, a session that stops or times out (30 minutes) is never
+a pass. Each prints a PASS or FAIL line with its figures and adds them, with
+the time and the commit, to ``build/checks/<check>.json`` under the level's
+name.
+
+The make rules are in ``tools/checks.mk``::
+
+    make -f Makefile -f tools/checks.mk own-checks          # every check at both levels
+    make -f Makefile -f tools/checks.mk own-checks-cases    # every check on its bad input
+
+====================  ============================================  ===========================
+Target                Checks                                        Record
+====================  ============================================  ===========================
+check-scan            scan shift through every chain                ``scan.json``
+check-flat            flat timing against the levels' own timing    ``flat.json``
+check-floorplan-top   partition utilization, channels at the top    ``floorplan-top.json``
+check-ir              IR drop of each level and of both together    ``ir.json``
+check-port-skew       clock arrival at the port registers           ``port-skew.json``
+latency-netlist       latency bench on the routed netlists          ``latency-netlist.json``
+====================  ============================================  ===========================
+
+Each target has a ``-quad`` and a ``-top`` part where the levels are run
+apart. The top's parts fail until the top is routed
+(``build/sabine_corr/results/6_final.v`` and ``6_final.def``).
+
+Inputs
+------
+
+- The routed partition from ``make quad-final quad-views``. The scan and
+  latency checks fail when the final stage's stamp for the current sources is
+  missing, since the netlist is then older than the RTL and scripts.
+- The flat, port skew and IR checks read a sign-off run of each level. They
+  take the newest ``report.json`` under ``build/signoff/<name>*`` whose
+  recorded hash of the layout (``[files]`` of ``signoff/<name>.toml``) equals
+  the layout that exists now, and that holds the files and figures they need.
+  Runs on an older layout are passed over. ``signoff run ... --only
+  timing,power,ir`` is enough for them. ``CHECK_SIGNOFF_RUNS`` names other
+  folders of runs.
+- The floorplan check reads ``2_floorplan.odb`` of both levels.
+
+Scan shift
+----------
+
+The chains are traced in the routed netlists, not taken from a report. From
+``scan_in[i]`` the trace follows buffers, inverters, assignments and the
+partition's ports to the scan input of the next flop, and from its output on,
+until it reaches ``scan_out[i]``. A net that leads to two scan inputs, a loop
+or an end at another port stops the trace with a fault. Every flop must be on
+a chain.
+
+The bench holds ``scan_en``, ``test_mode`` and ``rst_n`` at 1 and every other
+input at 0, clocks at the shift period of 40 ns and drives a random pattern
+into all chains at once. Four-state simulation with the kit's cell models
+(``-DFUNCTIONAL -DUNIT_DELAY=``) starts every flop unknown. After its traced
+length each ``scan_out[i]`` must repeat its ``scan_in[i]`` bit for bit, with
+the inversions counted on the way, for 200 cycles, with no unknown bit.
+
+At the top the chains are ``scan_in[0]`` to ``[9]``: 0 to 7 pass through
+``u_quad(i/2)``, whose routed netlist is read beside the top's.
+
+It was seen to fail on ``tests/cases/check_scan``, two chains of three flops
+in which one flop has its scan enable tied low. The trace finds that chain
+whole, and the simulation finds about half of its bits wrong.
+
+Flat timing
+-----------
+
+The top's final netlist from its sign-off run is linked with the partition's
+final netlist, and the parasitics of each level are read from the same runs,
+the partition's by ``read_spef -path u_quad<q>``. Each mode of the level's
+sign-off configuration is timed with its committed SDC at the slow corner
+with maximum RC and the fast corner with minimum RC, with propagated clocks,
+one corner a session.
+
+The levels' own figure for a mode and corner is the smaller of the top's
+sign-off slack (partitions by their views) and the partition's own. The check
+fails on:
+
+- a negative flat setup or hold slack,
+- a flat setup slack more than 0.10 ns from the levels' figure, or a flat
+  hold slack more than 0.05 ns (the hold uncertainty) from it, either way,
+- a driver with loads whose net got no parasitics, which is what a SPEF that
+  misses its instance path gives.
+
+Until the top is routed the partition is run alone. The flat figures are then
+its own netlist and SPEF against its own sign-off, which tests the script.
+
+It was seen to fail on ``tests/cases/check_flat``, a report that claims 0.6 ns
+more setup slack than the flat design has at the slow corner, with an input
+whose hold fails at the fast corner.
+
+Floorplan
+---------
+
+The floorplan databases are read by query. The partition's starting
+utilization is the area of its logic cells (LEF class CORE, so taps and other
+physical cells are left out) over its core, and must be 50% within one
+point. At the top every channel between neighbouring partitions must be at
+most 40 um wide, and each partition instance must have the size of the
+partition's own die, since a top floorplanned with an older abstract gives
+channels that the layout will not have.
+
+It was seen to fail on ``tests/cases/check_floorplan_top``, a partition filled
+to 3.7% and a top whose third channel is 60 um wide.
+
+IR drop
+-------
+
+The figure ``ir_drop_pct`` is read from each level's sign-off report. The
+top's must be at most 2.0% and the partition's at most 1.0%. The partitions
+sit side by side under the top grid, so the drops that add up are the top's
+and one partition's, and their sum must be at most 3%. A missing figure or a
+report on an older layout fails.
+
+It was seen to fail on ``tests/cases/check_ir``, a top at 2.4% and a partition
+at 0.8%.
+
+Port register skew
+------------------
+
+The port registers are those that a data input feeds or that feed an output.
+The clock, ``rst_n``, ``scan_en`` and ``test_mode`` reach nearly every
+register and are left out. Each register's clock arrives midway between its
+early and late rise. The mean is taken over every edge-triggered register,
+SRAMs left out, in the functional mode at the slow and fast corners, from the
+sign-off runs' netlists and parasitics as for flat timing.
+
+Every port register must lie within the larger of 2% of the period and 300 ps
+of the mean. At the top, which holds macros, the bar is the larger of 3% and
+500 ps. The check also gives the mean insertion delay and the range at the
+port registers. At the top it is run flat, so that the partition registers
+behind the top's event lanes count against the top's mean. At the partition
+it gives the same figures as sign-off's own clock check.
+
+It was seen to fail on ``tests/cases/check_port_skew``, where one port register
+is clocked through two delay buffers.
+
+Latency on netlists
+-------------------
+
+The latency bench (``tb/latency_tb.sv``) runs on the top's RTL around the
+routed partition, and on the routed top around the routed partition. The
+RTL's latency assertions are not in a netlist, so the bench's own counts
+decide. Its probes name the top's RTL signals, so the top's netlist gets a
+copy with those names bound to their nets:
+
+- ``fl_valid``, ``fl_ready``, ``fl_zone`` and ``fl_beat`` at the pins of
+  ``u_quad0`` to ``u_quad3``,
+- ``bank_port0_enable`` and ``bank_port0_write`` as the inverted ``csb0`` and
+  ``web0`` of each bank's SRAM, and ``bank_port0_addr`` as its ``addr0``,
+- ``issue_valid`` and ``issue_bank`` at the outputs of the sequencer's
+  registers of those names.
+
+The bench must print ``LATENCY PASS``, and every bank must show flush beats
+and drain reads within 6 cycles.
+
+It was seen to fail with ``tests/cases/latency_netlist/return_stage.patch``,
+which adds a second return register to a copy of the top's RTL, so that every
+drain read takes 7 cycles.
+
+Last figures
+------------
+
+Run at commit cfc12ba on the partition routed from the sources of 6bdf60b,
+with the partition's sign-off run ``signoff run signoff/corr_quad.toml --only
+timing,power,ir`` on that layout. The top was not routed, so every part that
+needs its layout failed.
+
+==================  =========  ========================================================================
+Check               Level      Result
+==================  =========  ========================================================================
+scan                corr_quad  PASS, chains of 1,551 and 1,551 flops (3,102, none off a chain), seen at 1,551 cycles
+flat                corr_quad  PASS, setup 1.118 ns flat against 1.119, hold 0.351 against 0.351 (func, slow)
+flat                corr_quad  PASS, setup 4.214 ns flat against 4.262, hold 0.090 against 0.090 (func, fast)
+floorplan           corr_quad  PASS, 49.93% of a 673.90 x 435.20 um core
+floorplan           top        FAIL, channels 39.56 um, but the partitions are 678.96 um wide against a 684.94 um die
+ir                  corr_quad  PASS, 0.008%
+ir                  top        FAIL, not routed
+port skew           corr_quad  PASS, 1,645 of 3,102 registers, mean 2.089 ns, 0.112 ns from it (slow), 0.023 (fast)
+latency-netlist     corr_quad  PASS, flush 5 and drain 6 cycles at every bank
+scan, flat, skew    top        FAIL, not routed
+latency-netlist     top        FAIL, not routed
+==================  =========  ========================================================================
+
+Every bad input in ``tests/cases`` failed as expected (``own-checks-cases``,
+6 passed).
+
+The flat check on the SPEF that the partition's views step extracts, in place
+of sign-off's, gave 0.966 ns of setup at the slow corner against 1.118 ns. The
+views are written from that extraction, so their port arcs may carry up to
+about 0.15 ns more delay than sign-off sees. The views themselves were not
+measured against flat timing, since that needs the routed top.
