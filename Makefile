@@ -13,6 +13,7 @@ all: test
 -include tools/sim.mk
 -include flow/sabine_corr/top.mk
 -include formal/model.mk
+-include tools/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
