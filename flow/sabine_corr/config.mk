@@ -22,15 +22,15 @@ export SLOW_LIB_FILES = $(STD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_B
 export FAST_LIB_FILES = $(STD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TOP_BUILD)/views/$(SRAM_MASTER).lib $(QUAD_LIB_FAST)
 
 # FLOORPLAN
-export DIE_AREA = 0 0 3200 1600
-export CORE_AREA = 2.76 2.72 3197.24 1597.28
+export DIE_AREA = 0 0 3200 1680
+export CORE_AREA = 2.76 2.72 3197.24 1677.28
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 4
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/corr_quad/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
@@ -43,3 +43,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -33,10 +33,10 @@ set core_width [microns [$core dx]]
 set row_height 2.72
 set site_width 0.46
 
-set pin_strip 20.0
+set pin_strip 30.0
 set partition_channel 40.0
-set link_strip 60.0
-set band_height 151.8 ;# 22 steps of the SRAM grid
+set link_strip 139.1
+set band_height 200.1 ;# 29 steps of the SRAM grid
 set sram_grid 6.9
 set short_row 14.0
 
@@ -71,34 +71,32 @@ foreach inst $quads {
 }
 
 # SRAM ROWS
-# Port 0 faces the band in both rows, R0 above the band and MX below it. The columns keep at
-# least 60 um apart with the middle gap under the spine. Where the partition pitch allows, each
-# column is centred under its partition, so every gap lies under a partition channel.
+# Port 0 faces the band in both rows, R0 above the band and MX below it. The columns spread over
+# the core, so that the three gaps that everything between the partitions and the band must pass
+# are as wide as the die allows. The outer columns keep a side strip for the control pins on their
+# west and east edges.
 set banks [macros_of $::env(SRAM_MASTER)]
 if {[llength $banks] != 8} { error "expected eight SRAMs, found [llength $banks]" }
 set sram_master [[lindex $banks 0] getMaster]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
-set sram_pitch [expr {ceil(max($quad_pitch, $sram_width + 60.0) / $site_width - 1e-6) * $site_width}]
-set spine [expr {([lindex $quad_x 1] + $quad_width + [lindex $quad_x 2]) / 2}]
+set sram_side 24.0
+set sram_gap [expr {($core_width - 2 * $sram_side - 4 * $sram_width) / 3}]
+if {$sram_gap < 60.0} { error "SRAM gaps of [format %.2f $sram_gap] um, under 60 um" }
 
 set row_a_bottom [snap_down [expr {$quad_bottom - $link_strip - $sram_height}] $sram_grid]
 set row_b_top [expr {$row_a_bottom - $band_height}]
 set row_b_bottom [expr {$row_b_top - $sram_height}]
 
-# A strip too narrow for a tapped row is given up, and row B sits on the core edge.
-if {$row_b_bottom - $core_bottom < $short_row} {
-  set row_b_bottom $core_bottom
-  set row_b_top [expr {$row_b_bottom + $sram_height}]
+# Row B's port 1 read registers need rows in the south strip. Rows in a strip under about 20 um
+# between a macro and the core edge are cut away, so the strip keeps 20 um.
+if {$row_b_bottom - $core_bottom < 20.0} {
+  error [format "south strip of %.2f um has no rows for the port 1 read registers" [expr {$row_b_bottom - $core_bottom}]]
 }
 
 set sram_x {}
-set first [snap_down [expr {$spine - 2 * $sram_pitch + ($sram_pitch - $sram_width) / 2}] $site_width $core_left]
 foreach column {0 1 2 3} {
-  lappend sram_x [expr {$first + $column * $sram_pitch}]
-}
-if {[lindex $sram_x 0] < $core_left || [lindex $sram_x 3] + $sram_width > $core_left + $core_width} {
-  error "SRAM rows need [expr {4 * $sram_pitch}] um, wider than the core"
+  lappend sram_x [snap_down [expr {$core_left + $sram_side + $column * ($sram_width + $sram_gap)}] $site_width $core_left]
 }
 foreach inst $banks {
   regexp {(\d+)} [$inst getName] -> bank
@@ -114,18 +112,40 @@ foreach inst $banks {
   $inst setPlacementStatus FIRM
 }
 
-# CHANNEL BLOCKAGES
-# Soft blockages keep global placement out of the gaps between SRAM columns, which carry the
-# wires between the band and the link strip. Buffers may still be legalized there.
+# SOFT BLOCKAGES
+# Global placement keeps out of these boxes, which carry wires, and repair may still put
+# buffers there.
+proc soft_blockage {left bottom right top} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+}
+
+# SRAM gaps, over the height of both rows
 set row_a_top [expr {$row_a_bottom + $sram_height}]
 foreach column {0 1 2} {
   set left [expr {[lindex $sram_x $column] + $sram_width}]
   set right [lindex $sram_x [expr {$column + 1}]]
-  foreach {bottom top} [list $row_a_bottom $row_a_top $row_b_bottom $row_b_top] {
-    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
-      [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
-    $blockage setSoft
-  }
+  soft_blockage $left $row_a_bottom $right $row_a_top
+  soft_blockage $left $row_b_bottom $right $row_b_top
+}
+
+# The wires through the middle gap fan out along the link strip and the band at its mouths, where
+# the centre logic crowds otherwise. Both mouths stay clear for 100 um on either side.
+set mouth_left [expr {[lindex $sram_x 1] + $sram_width - 100.0}]
+set mouth_right [expr {[lindex $sram_x 2] + 100.0}]
+soft_blockage $mouth_left $row_b_top $mouth_right $row_a_bottom
+soft_blockage $mouth_left $row_a_top $mouth_right $quad_bottom
+
+# Partition channels. The upper half of the spine stays open for the readout skid buffer, which
+# sits under its pins.
+set quad_top [expr {$quad_bottom + $quad_height}]
+foreach column {0 1 2} {
+  set left [expr {[lindex $quad_x $column] + $quad_width}]
+  set right [lindex $quad_x [expr {$column + 1}]]
+  set top [expr {$column == 1 ? $quad_bottom + $quad_height / 2 : $quad_top}]
+  soft_blockage $left $quad_bottom $right $top
 }
 
 puts [format "partitions at y %.2f, x %s" $quad_bottom $quad_x]
