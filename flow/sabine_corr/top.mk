@@ -18,11 +18,13 @@ TOP_PLACED_NETLIST := $(TOP_DIR)/results/3_place.v
 TOP_EARLY_DEF := $(TOP_DIR)/early.def
 TOP_POWER_SOURCES := $(TOP_DIR)/power_sources.toml
 TOP_IMAGE := $(TOP_DIR)/reports/placed.png
+TOP_GRT_REPORT := $(TOP_DIR)/reports/5_1_grt_congestion.rpt
+TOP_CONGESTION_IMAGE := $(TOP_DIR)/reports/congestion.png
 
 # STAGE KEYS
 TOP_VIEWS_KEY := $(call quad_key,flow/sabine_corr/views.py,$(TOP_SRAM))
 TOP_SYNTH_KEY := $(call quad_key,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl,$(QUAD_ABSTRACT_KEY) $(TOP_VIEWS_KEY) $(shell $(QUAD_SYNTH_TOOL) --version))
-TOP_FLOORPLAN_KEY := $(call quad_key,flow/sabine_corr/config.mk flow/sabine_corr/floorplan.tcl flow/sabine_corr/pins.tcl flow/sabine_corr/tapcell.tcl flow/sabine_corr/pdn.tcl flow/corr_quad/scan_swap.tcl,$(TOP_SYNTH_KEY) $(shell $(QUAD_PNR_TOOL) -version))
+TOP_FLOORPLAN_KEY := $(call quad_key,flow/sabine_corr/config.mk flow/sabine_corr/floorplan.tcl flow/sabine_corr/pins.tcl flow/sabine_corr/tapcell.tcl flow/sabine_corr/pdn.tcl flow/sabine_corr/post_floorplan.tcl flow/sabine_corr/regions.tcl flow/corr_quad/scan_swap.tcl,$(TOP_SYNTH_KEY) $(shell $(QUAD_PNR_TOOL) -version))
 TOP_PLACE_KEY := $(call quad_key,flow/sabine_corr/post_global_place.tcl flow/corr_quad/scan_stitch.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/post_detail_place.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_STAMPS := $(TOP_DIR)/stamps
 
@@ -37,7 +39,7 @@ TOP_ORFS = cd $(TOP_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-dir
 # Layouts leave the router's own database as DEF, which sign-off and the picture read.
 TOP_DEF = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(QUAD_PNR_TOOL) -exit $(TOP_FLOW)/write_def.tcl
 
-.PHONY: top-views top-synth top-floorplan top-place top-early top-image
+.PHONY: top-views top-synth top-floorplan top-place top-early top-image top-grt
 
 top-views: $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY)
 top-synth: $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
@@ -86,3 +88,15 @@ top-early: top-place
 top-image: top-place
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_PLACED_DEF) \
 	  LAYOUT_IMAGE=$(TOP_IMAGE) openroad -no_init -exit $(TOP_FLOW)/image.tcl
+
+# GLOBAL ROUTE CHECK
+# The placed top is routed globally with the route stage's layer settings, for its overflow by
+# layer and region and a map of it.
+top-grt: top-place
+	set -o pipefail; cd $(TOP_DIR) && ROUTE_CHECK_DB=$(TOP_DIR)/results/3_place.odb \
+	  ROUTE_CHECK_SDC=$(TOP_DIR)/results/3_place.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  ROUTE_CHECK_LIBS="$(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_VIEWS)/$(TOP_SRAM).lib $(filter %_ss_100C_1v60.lib,$(QUAD_LIBS))" \
+	  ROUTE_CHECK_REPORT=$(TOP_GRT_REPORT) $(QUAD_PNR_TOOL) -exit -threads $(THREADS) $(TOP_FLOW)/route_check.tcl \
+	  2>&1 | tee $(TOP_DIR)/logs/5_1_grt_check.log
+	python3 $(TOP_FLOW)/congestion_map.py $(TOP_GRT_REPORT) $(TOP_PLACED_DEF) $(TOP_CONGESTION_IMAGE) $(TOP_LEFS) \
+	  | tee $(TOP_DIR)/reports/5_1_grt_overflow.txt
