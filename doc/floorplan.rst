@@ -3,9 +3,10 @@ Top floorplan
 
 The top ``sabine_corr`` is a wide rectangle with the four partitions in a row
 along the north edge and the eight SRAMs in two rows of four below them. Between
-the SRAM rows lies the band, which holds most of the top's own logic: link
-entries, crossbar, bank pipelines, sequencer, readout FIFO and peak tracker. All
-signal pins are on the north edge. The pad ring holds the other three sides and
+the SRAM rows lies the band, which holds most of the top's own logic: crossbar,
+bank pipelines, sequencer, readout FIFO and peak tracker. The link entries sit
+in the link strip under their partitions. All signal pins are on the north
+edge. The pad ring holds the other three sides and
 feeds the power grid from them.
 
 The scripts in ``flow/sabine_corr`` place every macro and pin from the sizes that
@@ -16,9 +17,11 @@ RTL freeze.
 Outline
 -------
 
-We start from a die of 3,200 x 1,600 um with a core inset of 2.76 um in x (six
-sites) and 2.72 um in y (one row), so the core origin lies on the site, row and
-met4 track grids.
+The die is 3,200 x 1,680 um with a core inset of 2.76 um in x (six sites) and
+2.72 um in y (one row), so the core origin lies on the site, row and met4 track
+grids. The first outline was 1,600 um high. It grew by 80 um (5%) because the
+link strip needs about 140 um of height for its wires, and the first outline had
+only 55 um to spare (see Routability). The outline is fixed at RTL freeze.
 
 From north to south the die holds these strips. The heights are for the
 present partition of 678.96 x 446.08 um.
@@ -26,24 +29,32 @@ present partition of 678.96 x 446.08 um.
 ====================  ==========  ==========================================================
 Strip                 Height, um  Rule
 ====================  ==========  ==========================================================
-pin strip             22.40       at least 20 um, for the pins and their escapes
+pin strip             31.68       at least 30 um, for the pins, their escapes and the readout
+                                  skid buffer
 partitions            446.08      partition height, bottom edge on the row grid
-link strip            66.38       at least 60 um, for the flush link entries and ``cfg_``
+link strip            144.00      at least 139.1 um, for the link entries, port 1's read
+                                  registers of row A and the buses along the strip
 SRAM row A            416.54      banks 0 to 3, R0, bottom edge on the 6.9 um grid
-band                  151.80      22 steps of 6.9 um, so both band edges lie on the grid
+band                  200.10      29 steps of 6.9 um, so both band edges lie on the grid
 SRAM row B            416.54      banks 4 to 7, MX
-south strip           77.54       what is left, for the port 1 read registers of row B
+south strip           22.34       what is left, at least 20 um, for port 1's read registers
+                                  of row B
 ====================  ==========  ==========================================================
 
-The stack is built from the top down, because the pin strip and the link strip
-are the margins that timing needs. The south strip takes what remains. Should
-it fall under 14 um, row B is put on the core's south edge instead, since a
-shorter row gets no tap.
+The stack is built from the top down, and the south strip takes what remains.
+A strip of less than about 20 um between a macro and the core edge loses its
+rows when they are cut around the macros, so the floorplan stops if the south
+strip is narrower than that. The pin strip keeps 30 um for the same reason and
+because the skid buffer sits in it.
 
-With the present partition the outline has about 55 um to spare in height and
-about 140 um on each side of the SRAM rows. We keep the first outline until the
-partition size is final, and shrink it at RTL freeze if the band and the strips
-have room.
+The link strip height follows from its horizontal demand. At its busiest point,
+beside the spine, it carries the shared ``cfg_`` bus (45 wires) along the whole
+strip, the four ``cfg_rdata`` buses (128) on their way to the OR at the spine,
+the 32-bit buses of row A's read registers and the 24-bit flush word buses on
+their way to the gaps, and the flush requests to the eight arbiters, about 300
+wires. met1, met3 and met5 give 4.7 tracks per micron of height, 3.6 after the
+route stage's reserve, and the cells in the strip take about a third of met1.
+That leaves about 2.2 wires per micron, or some 140 um.
 
 Partitions
 ----------
@@ -74,24 +85,48 @@ edge, in met3. Port 0 must face the band, which gives:
 - row B, below the band: MX, port 0 on the north edge.
 
 Port 1's read data then leaves each SRAM on its far edge, where its read data
-register sits (link strip for row A, south strip for row B).
+register sits (link strip for row A, south strip for row B). ``dout1`` can drive
+only 0.028 pF, so the register must sit within about 100 um of the pin.
+
+Everything between the partitions and the band passes row A through the gaps
+between its SRAMs, so the columns are spread over the core width rather than
+lined up under the partition channels. The outer columns keep a 24 um side strip
+to the core edge for the control pins on their west and east edges. The three
+gaps are then (3,194.48 - 2 x 24 - 4 x 683.10) / 3 = 138.0 um wide, starting at
+x 709.8, 1,530.9 and 2,351.5 um. The middle gap lies under the spine. The outer
+gaps lie under the east end of ``u_quad0`` and the east part of ``u_quad2``.
 
 Each band edge is a multiple of 6.9 um from the die origin, and each SRAM is
-flush with it. The column pitch is the partition step or the SRAM width plus
-60 um, whichever is larger, rounded up to the site width. The middle gap is
-centred on the spine. With a partition pitch of at least 743.1 um every column
-is centred under its partition and every gap lies under a partition channel.
-With the present partition the pitch is 743.36 um, the gaps are 60.26 um wide,
-and the two outer gaps sit about 25 um west and east of their channels.
+flush with it.
 
 Keep-outs
 ---------
 
 - Rows are cut 4 um around every macro, and row pieces under 14 um are
   dropped, so every placed cell is within reach of a tap.
-- The gaps between SRAM columns carry soft blockages over the height of both
-  SRAM rows. Global placement keeps out of them, so their wires between the
-  band and the strips have room, and repair may still put buffers there.
+- Soft blockages keep global placement out of places that carry wires. Repair
+  may still put buffers there.
+
+  - The gaps between SRAM columns, over the height of both rows.
+  - The middle gap's mouths, over the height of the band and of the link strip,
+    100 um wider than the gap on each side. The wires through the gap fan out
+    there, and the readout FIFO, the return register and the sequencer crowded
+    them before.
+  - The partition channels over their full height, except the upper half of
+    the spine, which stays open for the readout skid buffer.
+
+- Port 1's read register of each bank (``gen_bank[k].u_pipe.read1``) is fenced
+  in a box 430 x 10 um beside the SRAM's far edge, under ``dout1``. Without the
+  fence global placement pulls these registers to the band, where their loads
+  are, and ``dout1`` then drives several hundred microns of wire.
+
+No other register group is fenced. Fences for the link entries, bank
+pipelines, arbiters and the band's centre logic were tried, and each raised the
+wire length by 30 to 45% and moved the overflow into the band (see
+Routability). Without them the placer keeps the link entries under their
+partitions and the pipelines beside their banks. The arbiters and the
+sequencer's zone close flags sit in the link strip near the partitions' flush
+pins, and the readout skid buffer in the pin strip at the spine's north end.
 
 Pins
 ----
@@ -153,8 +188,8 @@ included. This is a planning figure, to be replaced by the workload's power.
 
 Taking the met5 straps alone, fed from the west and east edges, each rail has a
 sheet resistance of 0.0285 x 27.2 / 1.6 = 0.48 ohm per square. With the current
-spread evenly over 3,200 x 1,600 um (1.6e-8 A/um2), the drop at the centre is
-J R L^2 / 8 = 1.6e-8 x 0.48 x 3,200^2 / 8 = 10 mV, or 0.55%. The met4 straps fed
+spread evenly over 3,200 x 1,680 um (1.5e-8 A/um2), the drop at the centre is
+J R L^2 / 8 = 1.5e-8 x 0.48 x 3,200^2 / 8 = 9.5 mV, or 0.53%. The met4 straps fed
 from the south lower this figure. The load is heavier under the partitions than
 elsewhere, which raises it, and the margin of more than three times is kept for
 that. Sign-off's static IR check gives the figure for the real load.
@@ -172,12 +207,16 @@ The pad ring must give at least this many supply pads on these three sides.
 Placement
 ---------
 
-The top's own logic is about 13,400 cells and 144,000 um2 as synthesized, and
-about 26,000 cells and 258,000 um2 once placement has repaired it, which is a
-sixth of the free rows. Global placement runs timing-driven at a target
-density of 0.5, so the cells stay near the pins and macros that they serve. Most
-of the logic lands in the band, the link strip and the channels. Detailed
-placement follows, with ``conb_1`` padded by one site on each side.
+The top's own logic is 12,320 cells (``TAPS`` = 32) as synthesized, and 22,917
+cells and 233,000 um2 once placement has repaired it, which is about 13% of the
+free rows. 10,743 of these cells are repair buffers and inverters, mostly on the
+wires of a millimetre and more between the partitions, the banks and the band's
+centre. Global placement runs timing-driven at a target density of 0.5, so the
+cells stay near the pins and macros that they serve. Detailed placement follows,
+with ``conb_1`` padded by one site on each side.
+
+.. image:: images/sabine_corr_placed.png
+   :alt: The placed top, partitions along the north edge and two SRAM rows around the band
 
 Scan
 ----
@@ -190,24 +229,69 @@ scripts as the partition.
 Routability
 -----------
 
-This floorplan does not route yet. A global route of the placed top (partition
-abstract from its placement, met1 to met5, 20% layer adjustment) leaves these
-overflows, all at 12.8 ns with the scan chains stitched.
+``make top-grt`` routes the placed top globally with the route stage's layer
+settings (``flow/sabine_corr/pre_global_route.tcl``), and writes the overflow
+by layer and by strip and a map of it.
 
-===========================================  ============  ========  ===============
-Trial                                        WNS after DP  Overflow  Die over 100%
-===========================================  ============  ========  ===============
-as planned (band 151.8 um, density 0.5)      +0.99 ns      45,053    16%
-middle SRAM gap 200 um                       +0.70 ns      37,740    13%
-link strip 110 um                            -1.17 ns      33,523    11%
-band 303.6 um, die 1,760 um high             +0.49 ns      35,241    not read
-density 0.3                                  -3.57 ns      19,020    not read
-band 303.6 um, middle gap 200 um, 0.35       +0.77 ns      14,118    5.4%
-===========================================  ============  ========  ===============
+The route stage keeps the usual 20% reserve on met1 to met3 for pin access and
+vias, and 10% on met4, which has pins only at the macro edges. met5 keeps none.
+A 6.9 um gcell holds two met5 tracks, so any reserve rounds one of them away.
+With the same placement, met5 capacity rose from 106,722 to 160,942 tracks and
+its overflow fell from 2,016 to 82.
 
-The overflow is horizontal in the band and in the link strip. The four flush
-links and the ``cfg_`` ports fan out along the link strip, and the crossbar and
-the drain returns run along the band, so both strips carry several hundred
-wires past the centre. Taller strips and a lower density help, but no trial
-closes, so the strip heights and the outline stay as planned until the
-next layout round settles them.
+With the present RTL the placed top routes with 93 tracks over the adjusted
+capacity, on 79 gcell edges, and every one of these edges still has free
+tracks. No layer is used above 36%.
+
+=====  =========  ========  ========
+Layer  Capacity   Demand    Overflow
+=====  =========  ========  ========
+met1   448,878    116,819   12
+met2   396,734    89,285    55
+met3   245,086    86,455    19
+met4   200,779    18,700    7
+met5   114,153    3,105     0
+=====  =========  ========  ========
+
+The rest of the overflow is vertical in the spine just under the pin strip and
+horizontal in the link strip at the west gap's north mouth. With other seeds of
+global placement the same floorplan gives 100 to 700 tracks, in one or two such
+spots, always with free tracks beside them.
+
+The floorplan was reached in these steps. Overflow is the router's final count
+in tracks, and WNS is the setup slack after detailed placement at 12.8 ns with
+ideal clocks. The wide buses are the RTL before the ``cfg_``, flush word and
+drain return buses were narrowed. Some of the middle trials reached their
+figure only because the router took the upper layers off their tracks as a last
+resort. The floorplan as built does not need that.
+
+===========================================================  ======  ========  ========
+Step                                                         Buses   Overflow  WNS, ns
+===========================================================  ======  ========  ========
+first floorplan (60 um gaps, 66 um link strip, 152 um band)  wide    31,729    +0.54
+SRAM columns spread, 138 um gaps                             wide    31,526    +0.66
+link strip 80 um, band 193 um                                wide    17,782    +1.15
+same placement, met4 and met5 reserve cut                    wide    14,002    +1.15
+fences for every register group                              wide    166,358   -5.34
+first floorplan                                              narrow  68,156    -3.47
+strips, gaps and reserve as above                            narrow  16,822    -1.82
+partition channels and pin strip blocked                     narrow  10,009    +0.99
+register fences as planned, channels open                    narrow  11,003    +0.31
+register fences as planned, channels blocked                 narrow  19,090    -0.75
+outline 1,640 um, link strip 114 um                          narrow  5,412     -0.10
+outline 1,680 um, link strip 154 um                          narrow  812       +0.81
+pin strip with rows, middle gap mouths blocked, spine half   narrow  172       +0.89
+south strip with rows, read registers fenced (as built)      narrow  93        +0.26
+===========================================================  ======  ========  ========
+
+Spreading the columns cleared the vertical overflow in the gaps but left the
+total as it was, because the demand then met the horizontal capacity of the
+strips. Taller strips halved it. With the wide buses, pipelines fenced beside
+their banks doubled the wire length, since the crossbar carried 228 wires to
+every bank, more than an SRAM's own pins. The narrow buses removed that reason,
+but the placer still finds shorter wires without fences.
+
+The figures after placement rest on the partition's routed timing views and on
+the SRAM's typical-only view (with 10% derate), so they are estimates. The
+clock tree, the top's detailed route and a global route after clock tree
+synthesis have not been run.
