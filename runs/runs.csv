@@ -6,3 +6,22 @@ quad_route_2,corr_quad,0dc734b,signoff,0.486,0.000,0.090,1,0,156324,11552,rebuil
 quad_route_3,corr_quad,aa1250b,final,0.362,0.000,0.082,1,0,156324,11552,ECO and views on the kit's RC rules; figures are the ECO's own reading; DEF unchanged
 quad_signoff_2,corr_quad,32da3f2,signoff,0.486,0.000,0.090,1,0,156324,11552,scratch configuration on the routed partition of quad_route_3; 23 checks pass; power 6.83 mW; bench reset test and gate-level runs fail in the top's RTL
 quad_route_4,corr_quad,a73add1,signoff,0.353,0.000,0.093,1,0,157809,12070,rebuilt for the lane change (10,777 cells); scratch configuration; 26 checks pass; gate-level runs stop at 7 ns before the reset is seen
+top_fp_base,sabine_corr,60181f2,global route,0.538,0.000,0.042,31729,,259269,26904,first floorplan; wide buses; partition routed views
+top_fp_gaps,sabine_corr,60181f2,global route,0.655,0.000,0.054,31526,,261033,27011,SRAM columns spread to 138 um gaps
+top_fp_strips,sabine_corr,60181f2,global route,1.149,0.000,0.043,17782,,258160,26426,link strip 80 um and band 193 um
+top_fp_reserve,sabine_corr,60181f2,global route,1.149,0.000,0.043,14002,,258160,26426,same placement; met4 reserve 10% and met5 none at global route
+top_fp_fences_wide,sabine_corr,60181f2,global route,-5.337,-27.092,0.166,166358,,311213,32830,every register group fenced; wire length doubled; dropped
+top_fp_narrow_first,sabine_corr,70d00cc,global route,-3.470,-15.391,0.053,68156,,263035,26855,narrow buses on the first floorplan
+top_fp_narrow,sabine_corr,70d00cc,global route,-1.823,-1.823,0.043,16822,,243196,24330,narrow buses on spread columns and taller strips
+top_fp_channels,sabine_corr,70d00cc,global route,0.986,0.000,0.166,10009,,234600,23623,partition channels and pin strip soft-blocked
+top_fp_fences_plan,sabine_corr,70d00cc,global route,0.314,0.000,0.046,11003,,244078,24168,register fences as the plan places them; channels open
+top_fp_fences_blocked,sabine_corr,70d00cc,global route,-0.747,-1.843,0.165,19090,,257112,25669,register fences with channels blocked; dropped
+top_fp_outline_1640,sabine_corr,70d00cc,global route,-0.102,-0.102,0.125,5412,,237774,23731,outline 1640 um high; link strip 114 um
+top_fp_outline_1680,sabine_corr,70d00cc,global route,0.814,0.000,0.146,812,,233775,23242,outline 1680 um high; link strip 154 um
+top_fp_pin_rows,sabine_corr,70d00cc,global route,0.944,0.000,0.045,1006,,230758,22885,pin strip kept with rows; lane buffer slew misses halved
+top_fp_mouths,sabine_corr,70d00cc,global route,1.092,0.000,0.045,618,,241767,24144,middle gap mouths soft-blocked
+top_fp_spine_half,sabine_corr,70d00cc,global route,0.781,0.000,0.050,450,,239727,23933,upper half of the spine open for the skid buffer
+top_fp_skid_spine,sabine_corr,70d00cc,global route,0.670,0.000,0.046,4576,,236582,23543,skid buffer fenced in the spine; vertical overflow there; dropped
+top_fp_pin_30,sabine_corr,70d00cc,global route,0.892,0.000,0.046,172,,240751,24263,pin strip 30 um; 128 dout1 slew misses
+top_fp_read_fences,sabine_corr,70d00cc,global route,0.180,0.000,0.046,392,,236011,23476,south strip with rows; port 1 read registers fenced
+top_place_1,sabine_corr,108f36b,global route,0.261,0.000,0.046,93,,232793,22917,as built: make top-place top-grt; outline 3200 x 1680 um; all overflow edges keep free tracks; clock tree and detailed route not run
