@@ -94,7 +94,8 @@ lined up under the partition channels. The outer columns keep a 24 um side strip
 to the core edge for the control pins on their west and east edges. The three
 gaps are then (3,194.48 - 2 x 24 - 4 x 683.10) / 3 = 138.0 um wide, starting at
 x 709.8, 1,530.9 and 2,351.5 um. The middle gap lies under the spine. The outer
-gaps lie under the east end of ``u_quad0`` and the east part of ``u_quad2``.
+gaps lie under the inner ends of ``u_quad0`` and ``u_quad3``, 12 and 15 um
+outside the outer channels.
 
 Each band edge is a multiple of 6.9 um from the die origin, and each SRAM is
 flush with it.
