@@ -32,7 +32,7 @@ signoff-quad-early: quad-early
 	signoff run signoff/corr_quad.toml --early $(QUAD_EARLY_DEF) --out $(SIGNOFF_OUT)/early_corr_quad
 
 signoff-top-early: top-synth
-	signoff run signoff/sabine_corr.toml --early $(TOP_DIR)/synth/sabine_corr.v --out $(SIGNOFF_OUT)/early_sabine_corr
+	signoff run signoff/sabine_corr.toml --early $(TOP_DIR)/synth/sabine_corr.v -D quad_views=build/corr_quad/abstract --out $(SIGNOFF_OUT)/early_sabine_corr
 
 # CI
 TEST_STEPS := model-test signoff-quad-function signoff-top-function latency xcheck \
