@@ -1,5 +1,5 @@
 # SCAN CHAIN STITCHING
-# Two chains of equal length, chain 0 on the west half and chain 1 on the east half. Each
+# Two chains of equal length, the first on the west half and the second on the east half. Each
 # chain runs down the strip of its half that lies farther from the north pins and comes back
 # up the nearer strip, row by row in a serpentine, so that it ends beside scan_out.
 set block [ord::get_db_block]
@@ -93,8 +93,9 @@ set chains [list [lrange $flops 0 $half-1] [lrange $flops $half end]]
 
 # STITCH
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
-foreach chain {0 1} {
-  set members [lindex $chains $chain]
+# SCAN_CHAINS gives the port numbers of the two chains, 0 and 1 unless another level sets them.
+set numbers [expr {[info exists ::env(SCAN_CHAINS)] ? $::env(SCAN_CHAINS) : {0 1}}]
+foreach chain $numbers members $chains {
   set quarter [expr {([llength $members] + 1) / 2}]
   set west [lrange $members 0 $quarter-1]
   set east [lrange $members $quarter end]
