@@ -17,8 +17,7 @@ export SYNTH_NETLIST_FILES = $(QUAD_DIR)/synth/corr_quad.v
 export SDC_FILE = $(QUAD_ROOT)/constraints/corr_quad.func.sdc
 
 # FLOORPLAN
-# DIE_AREA and CORE_AREA come from the synthesized area at 50% utilization.
-include $(QUAD_DIR)/outline.mk
+include $(QUAD_FLOW_DIR)/outline.mk
 export FOOTPRINT_TCL = $(QUAD_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(QUAD_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(QUAD_FLOW_DIR)/pdn.tcl
