@@ -26,6 +26,9 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACEMENT
+# Only inputs get the stock port buffers. Outputs get strong ones at their pins after global
+# placement, so that the top sees a fast edge that no inside load slows down.
+export BUFFER_PORTS_ARGS = -inputs
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
