@@ -10,10 +10,8 @@ read_sdc $::env(QUAD_VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Each corner takes the kit's own RC rules, maximum at the slow corner and minimum at the fast.
-extract_parasitics -ext_model_file $::env(QUAD_VIEW_RULES)
-write_spef $::env(QUAD_VIEW_DIR)/corr_quad_$corner.spef
-read_spef $::env(QUAD_VIEW_DIR)/corr_quad_$corner.spef
+# The corner's SPEF from extract.tcl, the same extraction that sign-off times.
+read_spef $::env(QUAD_VIEW_SPEF)
 
 # VIEWS
 write_timing_model -library_name corr_quad_$corner $::env(QUAD_VIEW_DIR)/corr_quad_$corner.lib
