@@ -6,6 +6,9 @@ export FLOW_HOME PDK_ROOT
 
 QUAD_SYNTH_TOOL := gatesyn
 QUAD_PNR_TOOL := /usr/local/bin/laypnr
+# The layout tool's extraction reads about 11% more wire capacitance than sign-off's from the
+# same rules, so the views take their parasitics from OpenROAD, as sign-off does.
+QUAD_EXTRACT_TOOL := openroad
 QUAD_EQUIVALENCE_TOOL := eqcheck
 
 QUAD_DIR := $(BUILD)/corr_quad
@@ -38,7 +41,7 @@ QUAD_VIEW_LIBS := $(foreach corner,$(QUAD_CORNERS),$(QUAD_DIR)/views/corr_quad_$
 # Dates are not compared: stamps are order-only prerequisites and carry the key in their name.
 quad_key = $(firstword $(shell cd $(ROOT) && { echo '$(2)'; cat $(1); } | sha256sum))
 QUAD_SYNTH_KEY := $(call quad_key,$(QUAD_RTL) $(QUAD_SDC_FUNC) tools/synth.tcl,$(shell $(QUAD_SYNTH_TOOL) --version))
-QUAD_FLOORPLAN_KEY := $(call quad_key,flow/corr_quad/config.mk flow/corr_quad/outline.py flow/corr_quad/pins.tcl flow/corr_quad/scan_swap.tcl flow/corr_quad/pdn.tcl,$(QUAD_SYNTH_KEY) $(shell $(QUAD_PNR_TOOL) -version))
+QUAD_FLOORPLAN_KEY := $(call quad_key,flow/corr_quad/config.mk flow/corr_quad/outline.mk flow/corr_quad/outline.py flow/corr_quad/pins.tcl flow/corr_quad/scan_swap.tcl flow/corr_quad/pdn.tcl,$(QUAD_SYNTH_KEY) $(shell $(QUAD_PNR_TOOL) -version))
 QUAD_GPL_KEY := $(call quad_key,flow/corr_quad/scan_stitch.tcl flow/corr_quad/post_global_place.tcl,$(QUAD_FLOORPLAN_KEY))
 QUAD_PLACE_KEY := $(call quad_key,flow/corr_quad/post_detail_place.tcl,$(QUAD_GPL_KEY))
 QUAD_EQCHECK_KEY := $(call quad_key,tools/eqcheck.yaml,$(QUAD_GPL_KEY) $(QUAD_SYNTH_KEY))
@@ -50,9 +53,14 @@ QUAD_GRT_KEY := $(call quad_key,flow/corr_quad/post_global_route.tcl,$(QUAD_CTS_
 QUAD_ROUTE_KEY := $(call quad_key,flow/corr_quad/config.mk,$(QUAD_GRT_KEY))
 QUAD_ECO_KEY := $(call quad_key,flow/corr_quad/eco.tcl,$(QUAD_ROUTE_KEY))
 QUAD_FINAL_KEY := $(call quad_key,flow/corr_quad/final_reports.tcl flow/corr_quad/gds_pins.py,$(QUAD_ECO_KEY))
-QUAD_VIEWS_KEY := $(call quad_key,flow/corr_quad/views.tcl $(QUAD_SDC_FUNC),$(QUAD_FINAL_KEY))
+QUAD_VIEWS_KEY := $(call quad_key,flow/corr_quad/extract.tcl flow/corr_quad/views.tcl $(QUAD_SDC_FUNC),$(QUAD_FINAL_KEY) $(shell $(QUAD_EXTRACT_TOOL) -version))
 QUAD_EQCHECK_FINAL_KEY := $(call quad_key,tools/eqcheck.yaml,$(QUAD_FINAL_KEY) $(QUAD_SYNTH_KEY))
 QUAD_STAMPS := $(QUAD_DIR)/stamps
+
+# Top settings of the layout tool: the tree's skew bound (as for the partition) and a hook that
+# the top's placement sources.
+TOP_CTS_ARGS := -apply_ndr none -max_skew 0.2
+TOP_TOOL_TCL := $(ROOT)/tools/top_layout.tcl
 
 QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUAD_FLOW)/config.mk QUAD_DIR=$(QUAD_DIR) \
@@ -89,7 +97,7 @@ $(QUAD_STAMPS)/floorplan-$(QUAD_FLOORPLAN_KEY): | $(QUAD_STAMPS)/synth-$(QUAD_SY
 	rm -rf $(QUAD_DIR)/results $(QUAD_DIR)/logs $(QUAD_DIR)/reports $(QUAD_DIR)/objects
 	mkdir -p $(QUAD_DIR)/results
 	python3 flow/corr_quad/outline.py --netlist $(QUAD_NETLIST) $(addprefix --lef ,$(QUAD_LEFS)) \
-	  --output $(QUAD_DIR)/outline.mk
+	  --outline flow/corr_quad/outline.mk --output $(QUAD_DIR)/outline.mk
 	cp $(QUAD_NETLIST) $(QUAD_DIR)/results/1_2_yosys.v
 	cp $(QUAD_SDC_FUNC) $(QUAD_DIR)/results/1_2_yosys.sdc
 	$(QUAD_ORFS) do-1_synth do-floorplan
@@ -138,17 +146,21 @@ $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY): | $(QUAD_STAMPS)/eco-$(QUAD_ECO_KEY)
 	python3 flow/corr_quad/gds_pins.py $(QUAD_GDS)
 	rm -f $(QUAD_STAMPS)/final-* && touch $@
 
-# Views for the top, one session for each corner, from the final database.
+# Views for the top, one session for each corner, from the final database and its DEF.
 $(QUAD_STAMPS)/views-$(QUAD_VIEWS_KEY): | $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY)
 	rm -rf $(QUAD_DIR)/views && mkdir -p $(QUAD_DIR)/views
 	set -o pipefail; for corner in $(QUAD_CORNERS); do \
-	  QUAD_VIEW_CORNER=$$corner QUAD_VIEW_LIBERTY=$(QUAD_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
-	  QUAD_VIEW_DB=$(QUAD_DIR)/results/6_final.odb \
+	  QUAD_TECH_LEF=$(word 1,$(QUAD_LEFS)) QUAD_CELL_LEF=$(word 2,$(QUAD_LEFS)) QUAD_VIEW_DEF=$(QUAD_FINAL_DEF) \
 	  QUAD_VIEW_RULES=$(QUAD_RCX_DIR)/rules.openrcx.sky130A.$$(case $$corner in ss_*) echo max;; ff_*) echo min;; *) echo nom;; esac).calibre \
+	  QUAD_VIEW_SPEF=$(QUAD_DIR)/views/corr_quad_$$corner.spef \
+	  $(QUAD_EXTRACT_TOOL) -exit -no_init -threads $(THREADS) flow/corr_quad/extract.tcl \
+	  2>&1 | tee $(QUAD_DIR)/views/$$corner.log || exit 1; \
+	  QUAD_VIEW_CORNER=$$corner QUAD_VIEW_LIBERTY=$(QUAD_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib \
+	  QUAD_VIEW_DB=$(QUAD_DIR)/results/6_final.odb QUAD_VIEW_SPEF=$(QUAD_DIR)/views/corr_quad_$$corner.spef \
 	  QUAD_VIEW_SDC=$(ROOT)/$(QUAD_SDC_FUNC) QUAD_VIEW_DIR=$(QUAD_DIR)/views \
 	  QUAD_VIEW_LEF=$$([ $$corner = ss_100C_1v60 ] && echo 1 || echo 0) \
 	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) flow/corr_quad/views.tcl \
-	  2>&1 | tee $(QUAD_DIR)/views/$$corner.log || exit 1; \
+	  2>&1 | tee -a $(QUAD_DIR)/views/$$corner.log || exit 1; \
 	done
 	rm -f $(QUAD_STAMPS)/views-* && touch $@
 
