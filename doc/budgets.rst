@@ -16,28 +16,34 @@ against the mean clock arrival at the registers.
 Outline
 -------
 
-The outline follows the synthesized area at a starting utilization of 50%.
-Synthesis maps plain flops, and each becomes its scan twin after the
+The outline was sized from the synthesized area at a starting utilization
+of 50%, and is now fixed in ``flow/corr_quad/outline.mk``, which the
+floorplan reads. Synthesis maps plain flops, and each becomes its scan twin after the
 floorplan, so we count every flop at the area of its twin when sizing. The
 aspect ratio is the plan's 760 by 490. The core is rounded up to whole rows
 (2.72 um) and sites (0.46 um), and a margin of 2 rows north and south and
 12 sites east and west is kept free of cells.
 
-For the current RTL:
+The outline of the current RTL:
 
 =====================================  ==================
 Figure                                 Value
 =====================================  ==================
-Cells after synthesis                  10,777
-Flops                                  3,100
-Cell area after synthesis              128,372 um2
-Cell area with scan flops              147,765 um2
-Core at 50%                            675.28 x 437.92 um
-Die                                    686.32 x 448.80 um
+Cells after synthesis                  10,570
+Flops                                  3,102
+Cell area after synthesis              127,210 um2
+Cell area with scan flops              146,616 um2
+Core at 50%                            673.90 x 435.20 um
+Die                                    684.94 x 446.08 um
 =====================================  ==================
 
 This is smaller than the plan's 760 x 490 um, which assumed 15,000 cells.
-The outline is taken again from each synthesis until RTL freeze.
+Because the outline is fixed, the layout does not move when a gate is
+added. ``flow/corr_quad/outline.py`` still computes the outline from each
+synthesis and prints it, and the floorplan stops when the synthesized area
+with scan flops fills less than 49% or more than 51% of the fixed core. If
+the RTL grows past that before freeze, ``outline.py --derive`` writes the
+outline again by the same method.
 
 Pins
 ----
@@ -86,14 +92,36 @@ into two chains of equal length, chain 0 on the west half and chain 1 on the
 east half. Each chain runs down the strip of its half that is farther from
 the scan pins and back up the nearer one, row by row in a serpentine, so that
 it ends near ``scan_out``. The last flop drives ``scan_out`` through a buffer
-of its own. The current chains hold 1,550 flops each.
+of its own. The current chains hold 1,551 flops each. The port numbers of
+the two chains come from ``SCAN_CHAINS`` (0 and 1 by default), so that the
+top stitches its own chains 8 and 9 with the same script.
 
 Placement
 ---------
 
 Global placement is timing and routability driven, at a target density of
-0.60. Ports get buffers, and the design is repaired for slew, capacitance
-and fanout before detailed placement.
+0.60. Inputs get the stock port buffers. After global placement every
+output gets a ``sky130_fd_sc_hd__buf_8`` of its own, which drives only the
+pin. It is moved to the core row next to its pin and marked so that no
+repair resizes it. The design is then repaired for slew, capacitance and
+fanout before detailed placement.
+
+The top needs a fast edge at every output, whatever the wire inside. At
+ss_100C_1v60 the routed partition gives:
+
+======================================  ==========================  ==============
+Output edge                             Before (buf_2)              After (buf_8)
+======================================  ==========================  ==============
+transition at 15 fF (``fl_zone[5]``)    0.55 ns                     0.07 ns
+transition, no load                     not recorded                0.045 ns
+transition into 0.05 pF                 not recorded                0.15 ns
+max capacitance in the views            not recorded                5.0 pF
+======================================  ==========================  ==============
+
+The 5.0 pF is the cell's own Liberty limit. The buffers sit at most
+30 um from their pins after legalization. The wire from the register to
+the buffer is now inside the partition, so the clock to ``fl_valid`` grows
+by about 0.6 ns.
 
 Clock tree
 ----------
@@ -117,10 +145,10 @@ Routing
   left after detailed routing, with bridges or diodes.
 - Filler cells close every row after routing. We add no metal fill, and
   the kit's density rules are not checked at this level.
-- The ECO stage times the routed database with the committed SDC, on its
-  own extraction with the kit's maximum and minimum RC rules. That
-  extraction reads about 12% more wire capacitance than sign-off's, so the
-  ECO judges setup about 0.12 ns more harshly than sign-off does. Only a
+- The ECO stage times the routed database with the committed SDC, on the
+  layout tool's own extraction with the kit's maximum and minimum RC rules.
+  That extraction reads about 11% more wire capacitance than sign-off's, so
+  the ECO judges setup about 0.1 ns more harshly than sign-off does. Only a
   database that misses setup, hold or a slew, capacitance or fanout limit
   is repaired. The repair removes the fillers, resizes and buffers,
   legalizes, routes again the nets whose pins changed or moved, and puts the
@@ -139,8 +167,15 @@ takes the slow corner's clock to output. Each corner is extracted with the
 kit's RC rules for it (maximum at ss_100C_1v60, nominal at tt_025C_1v80,
 minimum at ff_n40C_1v95), as sign-off extracts them. The SDC is read without
 ``set_driving_cell``, which the timing model would otherwise count into every
-arc, the clock's too. The clock to ``fl_valid`` is 2.83 ns in the slow view
-and 0.95 ns in the fast one, at the smallest load.
+arc, the clock's too. The clock to ``fl_valid`` is 3.42 ns in the slow view
+and 1.19 ns in the fast one, at the smallest load.
+
+The parasitics of the views come from OpenROAD's extraction of the final
+DEF (``flow/corr_quad/extract.tcl``), made as sign-off makes it. The layout
+tool's own extraction read 11% more capacitance from the same rules, which
+made the setup arcs of the ``cfg_`` inputs up to 0.26 ns longer and the
+clock to ``fl_valid`` 0.09 ns shorter than sign-off's timing of the same
+layout.
 
 Checks
 ------
@@ -243,15 +278,15 @@ extraction.
 ============================  ===============  =============
 Group                         After placement  After routing
 ============================  ===============  =============
-from ``cfg_``                 0.70             0.47
-from ``fl_ready``             1.67             1.85
-from ``ev_valid``             2.68             2.58
-from ``ev_data``              2.64             2.50
-from ``rst_n`` (recovery)     3.34             1.96
-to ``fl_``                    3.41             3.19
-to ``cfg_rdata``              3.05             2.85
-to ``ev_ready``               4.94             4.79
-to ``scan_out``               4.23             3.96
+from ``cfg_``                 0.66             0.65
+from ``fl_ready``             1.48             1.44
+from ``ev_valid``             2.87             2.41
+from ``ev_data``              3.21             2.81
+from ``rst_n`` (recovery)     3.13             1.93
+to ``fl_``                    3.21             3.09
+to ``cfg_rdata``              3.19             2.99
+to ``ev_ready``               5.09             5.20
+to ``scan_out``               4.04             3.90
 ============================  ===============  =============
 
 The recovery margin of ``rst_n`` shrinks the most. Its minimum delay of
