@@ -6,7 +6,10 @@ no part in it, once for normal operation, once for limits, errors and mode
 changes, and once for budgets. Each row below was shown with a worked case.
 A second reading of the plan gave rows 10 to 13. The fixes are in the
 specification (``doc/plan.rst``) and the interface notes
-(``doc/interface.rst``).
+(``doc/interface.rst``). The bus and floorplan changes that routing asked for
+(shared ``cfg_`` bus, drain return as OR chains, flush words of 24 bits, the
+taller outline, the ``ev_ready`` rule) were reviewed the same way and gave
+rows 14 to 20.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +131,68 @@ specification (``doc/plan.rst``) and the interface notes
        flush before it. Flushes still follow each other every ``TAPS/2``
        cycles.
      - Bench run ``collide``; pipeline model of one bank.
+   * - 14
+     - The host writes ZONE_DATA center 200 while zone 5 of quadrant 0
+       counts at center 1,000. The release then adds the offset measured
+       around 1,000 to 200, so the zone never counts at 200.
+     - medium
+     - None in the design. The outcome is defined in the interface notes:
+       a release moves the entry as it stands at its first read. Centers are
+       set while no zone counts, which the enable and ``STATUS`` allow.
+     - Bench run ``registers`` (a write to a zone while it counts, checked
+       against the model).
+   * - 15
+     - ``CTRL.enable`` is cleared between a release's reads and writes. If
+       the writes waited, a following ZONE_DATA access would never be
+       acknowledged and the host could not set the enable again.
+     - medium
+     - A release that has started always finishes its writes. The
+       interface notes say so.
+     - Bench run ``enable`` clears the enable in mid-frame with releases
+       under way. No run aims at each of the eight release cycles.
+   * - 16
+     - The flush handshake read literally: after a lone empty beat is taken
+       at edge 1, the bank grants the same stale request again at edge 2 and
+       takes the next zone's beat 0 as if it were the lone beat.
+     - medium
+     - The interface notes now fix the edges (beat ``b`` at ``2b + 1``) and
+       say that the output register loads the next beat at the transfer
+       edge, and that a bank takes no request from a link in the cycle after
+       a transfer on it.
+     - Bench runs ``short`` and ``dark`` (lone beats back to back) and the
+       latency bench.
+   * - 17
+     - Bank ``(z+1) mod 8`` grants a flush of the next frame just before
+       zone ``z``'s drain ends, so zone ``z+1``'s drain waits for it and the
+       readout pauses for up to 20 cycles.
+     - low
+     - None. The bound is stated in the specification. A frame drains in
+       2,048 cycles when its banks are free.
+     - Bench run ``backpressure`` measures 2,048 cycles with the banks free.
+       The pause itself is not measured.
+   * - 18
+     - A ``LANE_ERR`` clear goes to the partitions one a cycle. An early
+       acknowledge would let a read straight after it return stale flags.
+     - low
+     - The write is acknowledged once every partition's flag is cleared,
+       and a new error wins over a clear in the same cycle.
+     - Bench runs ``registers`` and ``dark`` (write-one-to-clear and read
+       back).
+   * - 19
+     - The plan places the return register and the FIFO at the band's
+       center, but the floorplan blocks the middle gap's mouth, so one drain
+       chain is about 340 um longer than the other.
+     - low
+     - The placement table is the intended place. Only the port-1 read
+       registers are fenced, and the floorplan notes give the places as
+       built. Both chains meet timing at placement.
+     - Top placement run records (``runs/sabine_corr``).
+   * - 20
+     - The strip heights are measured from the die edge, and a partition
+       two rows taller would leave the south strip under 20 um with the
+       outline frozen.
+     - low
+     - The partition outline is fixed with the top's at RTL freeze, so the
+       strips no longer move.
+     - The project's floorplan checks (starting utilization and channel
+       widths).

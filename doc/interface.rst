@@ -140,9 +140,12 @@ Port           Width  Dir (partition)  Meaning
 - Every ``fl_`` output comes from a register. The partition raises
   ``fl_valid`` with beat 0 already in its output register.
 - ``fl_ready`` is the registered grant of the bank ``z mod 8``. For a granted
-  flush it is high for one cycle at every second cycle, so that beat ``b`` is
-  taken at the grant's edge ``2b``. The partition presents the next beat at
-  the edge after each transfer.
+  flush it rises at the grant's edge 0 and is high for one cycle at every
+  second cycle, so that beat ``b`` is taken at edge ``2b + 1``. At the
+  transfer edge itself the partition's output register loads the next beat,
+  or the next flush's beat 0, or drops ``fl_valid``.
+- A bank takes no new request from a link in the cycle after a transfer on
+  that link, because the link's output may still show the old beat then.
 - Flushes leave a partition in the order in which their slots were copied,
   so every flush of a zone comes before that zone's final flush.
 - ``fl_valid`` may stay high from a flush's last transfer straight into the
@@ -282,7 +285,18 @@ Case                                          Outcome
 ============================================  ========================================================
 Release and register write, same zone,        The release is applied first and the register write in
 same cycle                                    a later cycle, so the register's center and lock stand
-                                              and the zone is armed.
+                                              and the zone is armed. A release that has started (its
+                                              first read) always finishes its writes, also when
+                                              ``CTRL.enable`` is cleared meanwhile.
+Register write between a zone's opening and   The release moves the entry as it stands at the
+its release                                   release's first read, so the written center is the
+                                              base that the release's offset is added to. Software
+                                              that sets centers writes them while no zone counts
+                                              (``CTRL.enable`` clear and ``STATUS.armed_zones`` 0).
+Lane error and its clear on one lane, one     The new error wins and the flag stays set.
+cycle
+``LANE_ERR`` write and a read straight after  The write is acknowledged once the clear has reached
+                                              every partition's flag, so the read sees it.
 Register write to a zone that is counting     Acts from the zone's next opening; the counting zone
                                               keeps the center it latched.
 Register access during a drain                Independent. The drain does not use the ``cfg_`` port.

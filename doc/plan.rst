@@ -184,8 +184,13 @@ The wide buses are therefore kept narrow where they cross:
 The register groups are found by their instance names, so that the
 floorplan can give each group its place.
 
+The table gives the intended place of each group. Only the port-1 read
+registers are fenced, because ``dout1`` can drive only 0.028 pF; fencing the
+other groups lengthened the wires by 30 to 45% in the placer, so the placer
+puts them, and the floorplan notes give where they land.
+
 =============================================  ==========================================
-Instances                                      Place
+Instances                                      Intended place
 =============================================  ==========================================
 ``gen_link[p].u_link`` (``entry_sums``)        strip south of partition ``p``
 ``gen_bank[k].u_pipe.read1``                   beside port 1's edge of ``u_bank<k>``
@@ -229,6 +234,12 @@ The drain issues a beat only against a free FIFO entry, counting beats in
 flight, so ``ro_ready`` never stops an SRAM read. The skid buffer at the
 pins takes ``ro_ready`` straight into its load enables. Its registered space
 flag returns to the FIFO.
+
+A drain waits for a flush that its bank has already granted. So where zone
+``z+1``'s bank grants a flush of the next frame just before zone ``z``'s
+drain ends, the readout pauses for up to ``TAPS/2 + 4`` cycles (20 at 32
+taps) before zone ``z+1`` drains. A full drain takes 2,048 cycles when its
+banks are free, as with the readout held and released.
 
 Frame sequence
 ~~~~~~~~~~~~~~
