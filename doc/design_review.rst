@@ -159,8 +159,8 @@ rows 14 to 20.
        say that the output register loads the next beat at the transfer
        edge, and that a bank takes no request from a link in the cycle after
        a transfer on it.
-     - Bench runs ``short`` and ``dark`` (lone beats back to back) and the
-       latency bench.
+     - Bench run ``short`` (zones without photons, so lone beats follow
+       flushes) and the latency bench.
    * - 17
      - Bank ``(z+1) mod 8`` grants a flush of the next frame just before
        zone ``z``'s drain ends, so zone ``z+1``'s drain waits for it and the
