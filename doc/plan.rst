@@ -311,3 +311,70 @@ Clocks, resets and modes
   accumulator slots, the staging register, the zone table rows, the code
   store (one gate for each 32-bit word) and each bank pipeline. ``scan_en``
   drives their test enable.
+
+Floorplan and clocking
+----------------------
+
+The floorplan follows the data flow from north to south: pins, partitions,
+link entries, SRAM row A, the band, SRAM row B. The top's notes
+(``doc/floorplan.rst``) derive every strip, the SRAM orientations, the pin
+order and the power grid. The partition's notes (``doc/budgets.rst``) derive
+its outline, pins, grid and port budgets.
+
+- Partitions ``u_quad0`` to ``u_quad3`` sit west to east along the north
+  edge with 40 um channels between them. The middle channel is the spine,
+  which carries the readout north to the skid buffer at its pins.
+- All 374 signal pins are on the north edge, each lane's pins over its
+  partition's own lane pins, in the TDC array's column order: lanes 0 and 1,
+  clock, reset and test, lanes 2 and 3, readout, lanes 4 and 5, register
+  port, lanes 6 and 7.
+- Row A (banks 0 to 3, R0) and row B (banks 4 to 7, MX) face the band with
+  port 0. Port 1's read data leave each SRAM on its far edge, where the
+  port-1 read register sits.
+- Partitions route met1 to met4 with their supply straps and pins on met4.
+  The top routes met1 to met5 and crosses the partitions on met5 only. Its
+  grid is met4 and met5, joined to the partitions and SRAMs at their met4
+  pins and fed from the west, south and east edges.
+- One clock tree at each level. The SRAM clock pins hang on the top's
+  register tree, and the top's tree allows for the partitions' insertion
+  delay as their views give it, so that flat timing across both levels
+  holds.
+
+Sizes and margins
+-----------------
+
+========================  ====================================================
+Figure                    Derivation
+========================  ====================================================
+Stage budget              12.8 ns less 0.38 ns of setup uncertainty, 5% OCV on
+                          cells and nets and 10% on the typical-only SRAM
+                          views leaves about 11.6 ns a stage. Synthesis is
+                          planned at about 8 ns of logic a stage, so that
+                          wires, scan multiplexers (0.2 ns) and placement fit.
+Top port budgets          Event lanes 5.1 ns, register port 5.8 ns, readout
+                          6.4 ns, input and output, against the mean clock
+                          arrival at the port registers. Every top port is
+                          registered at its first or last cell, except
+                          ``ro_ready``, which drives the skid buffer's load
+                          enables (about 6.0 ns inside).
+Partition port budgets    Derived from the top's paths in the partition's
+                          notes and its sign-off configuration.
+Partition outline         50% starting utilization of 146,616 um2 of cells
+                          with scan flops gives a 673.90 x 435.20 um core and
+                          a 684.94 x 446.08 um die.
+Die                       3,200 x 1,680 um: four partitions with three 40 um
+                          channels across, and the strip heights of the
+                          top's notes down.
+IR drop                   3% per rail, shared as 2.0% for the top and 1.0%
+                          inside a partition, since the drops add. Each SRAM
+                          is taken at 6 mW.
+========================  ====================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6bdf60b`` with ``TAPS`` = 32, a partition
+outline of 684.94 x 446.08 um and a die of 3,200 x 1,680 um. The outline
+holds the partition at 50% starting utilization and the top's strips at the
+heights that global routing needs. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
