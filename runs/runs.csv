@@ -25,3 +25,4 @@ top_fp_skid_spine,sabine_corr,70d00cc,global route,0.670,0.000,0.046,4576,,23658
 top_fp_pin_30,sabine_corr,70d00cc,global route,0.892,0.000,0.046,172,,240751,24263,pin strip 30 um; 128 dout1 slew misses
 top_fp_read_fences,sabine_corr,70d00cc,global route,0.180,0.000,0.046,392,,236011,23476,south strip with rows; port 1 read registers fenced
 top_place_1,sabine_corr,108f36b,global route,0.261,0.000,0.046,93,,232793,22917,as built: make top-place top-grt; outline 3200 x 1680 um; all overflow edges keep free tracks; clock tree and detailed route not run
+quad_signoff_3,corr_quad,8883318,signoff,0.363,0.000,0.079,2,0,158727,11729,output buf_8 at every pin; fixed outline 684.94 x 446.08 um; views extracted as sign-off; 27 checks pass; record refreshed with --record
