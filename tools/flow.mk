@@ -61,6 +61,9 @@ QUAD_STAMPS := $(QUAD_DIR)/stamps
 # the top's placement sources.
 TOP_CTS_ARGS := -apply_ndr none -max_skew 0.2
 TOP_TOOL_TCL := $(ROOT)/tools/top_layout.tcl
+# The global router's last GRT-9038 line counts the gcell edges that are short of real tracks,
+# beside the overflow against the reduced capacity. Argument: the stage's log.
+top_route_short = ! grep GRT-9038 $(1) | tail -1 | grep -v ' 0 edges short of tracks'
 
 QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUAD_FLOW)/config.mk QUAD_DIR=$(QUAD_DIR) \
