@@ -36,13 +36,38 @@ export MAX_ROUTING_LAYER = met5
 
 # PLACEMENT
 # The top's own logic fills a sixth of the free rows, so a moderate density keeps it near
-# the pins and macros that it serves.
-export PLACE_DENSITY = 0.50
+# the pins and macros that it serves. The global route overflow swings widely with it: with the
+# routed partition views, 0.50 and 0.55 left 3,530 and 4,023 tracks and 0.40 to 0.45 only 80 to
+# 320, of which 0.42 also gave the best slack.
+export PLACE_DENSITY = 0.42
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
+# CLOCK TREE
+# Each SRAM clock pin gets a buffer before the tree is built, and repair runs in the hook once
+# the port budgets have been read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/sabine_corr.func.sdc
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+export MIN_CLK_ROUTING_LAYER = met3
+
 # GLOBAL ROUTE
+# Antennas are repaired in the hook with a ratio margin, not by the stock pass.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# DETAILED ROUTE
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# FINISH
+# The partitions enter the stream with their pin shapes drawn on the metal (gds_pins.py).
+export ADDITIONAL_GDS = $(TOP_BUILD)/views/$(QUAD_MASTER).gds \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_MASTER).gds
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_reports.tcl

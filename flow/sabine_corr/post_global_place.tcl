@@ -12,3 +12,8 @@ if {[string match {*SCAN_CHAINS*} $text]} {
 } else {
   puts "WARNING: $stitch takes no SCAN_CHAINS, chains 8 and 9 are left open"
 }
+
+# LAYOUT TOOL SETTINGS
+if {[info exists ::env(TOP_TOOL_TCL)] && $::env(TOP_TOOL_TCL) ne ""} {
+  source $::env(TOP_TOOL_TCL)
+}

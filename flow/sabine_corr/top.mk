@@ -8,7 +8,15 @@ TOP_SDC_SHIFT := constraints/sabine_corr.shift.sdc
 TOP_SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 TOP_SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 TOP_VIEWS := $(TOP_DIR)/views
-TOP_LEFS := $(QUAD_LEFS) $(TOP_VIEWS)/$(TOP_SRAM).lef $(QUAD_LEF)
+TOP_LEFS := $(QUAD_LEFS) $(TOP_VIEWS)/$(TOP_SRAM).lef $(QUAD_VIEW_LEF)
+TOP_LIBS_SLOW := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_VIEWS)/$(TOP_SRAM).lib \
+  $(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS))
+TOP_LIBS_FAST := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TOP_VIEWS)/$(TOP_SRAM).lib \
+  $(filter %_ff_n40C_1v95.lib,$(QUAD_VIEW_LIBS))
+
+# The partition comes in as its routed views and GDS. Emptied, make takes those already built
+# and does not look at the partition's own stages.
+TOP_QUAD_HANDOFF ?= quad-views
 
 # Outputs that sign-off and the later stages read
 TOP_NETLIST := $(TOP_DIR)/synth/sabine_corr.v
@@ -20,19 +28,28 @@ TOP_POWER_SOURCES := $(TOP_DIR)/power_sources.toml
 TOP_IMAGE := $(TOP_DIR)/reports/placed.png
 TOP_GRT_REPORT := $(TOP_DIR)/reports/5_1_grt_congestion.rpt
 TOP_CONGESTION_IMAGE := $(TOP_DIR)/reports/congestion.png
+TOP_FINAL_DEF := $(TOP_DIR)/results/6_final.def
+TOP_FINAL_GDS := $(TOP_DIR)/results/6_final.gds
+TOP_FINAL_NETLIST := $(TOP_DIR)/results/6_final.v
+TOP_FINAL_IMAGE := $(TOP_DIR)/reports/final.png
 
 # STAGE KEYS
 TOP_VIEWS_KEY := $(call quad_key,flow/sabine_corr/views.py,$(TOP_SRAM))
-TOP_SYNTH_KEY := $(call quad_key,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl,$(QUAD_ABSTRACT_KEY) $(TOP_VIEWS_KEY) $(shell $(QUAD_SYNTH_TOOL) --version))
+TOP_SYNTH_KEY := $(call quad_key,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl,$(QUAD_VIEWS_KEY) $(TOP_VIEWS_KEY) $(shell $(QUAD_SYNTH_TOOL) --version))
 TOP_FLOORPLAN_KEY := $(call quad_key,flow/sabine_corr/config.mk flow/sabine_corr/floorplan.tcl flow/sabine_corr/pins.tcl flow/sabine_corr/tapcell.tcl flow/sabine_corr/pdn.tcl flow/sabine_corr/post_floorplan.tcl flow/sabine_corr/regions.tcl flow/corr_quad/scan_swap.tcl,$(TOP_SYNTH_KEY) $(shell $(QUAD_PNR_TOOL) -version))
-TOP_PLACE_KEY := $(call quad_key,flow/sabine_corr/post_global_place.tcl flow/corr_quad/scan_stitch.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/post_detail_place.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call quad_key,flow/sabine_corr/post_global_place.tcl flow/corr_quad/scan_stitch.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/post_detail_place.tcl $(TOP_TOOL_TCL),$(TOP_FLOORPLAN_KEY))
+TOP_CTS_KEY := $(call quad_key,flow/sabine_corr/pre_cts.tcl flow/sabine_corr/post_cts.tcl $(TOP_SDC_FUNC),$(TOP_PLACE_KEY) $(TOP_CTS_ARGS))
+TOP_GRT_KEY := $(call quad_key,flow/sabine_corr/pre_global_route.tcl flow/sabine_corr/post_global_route.tcl,$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call quad_key,flow/sabine_corr/config.mk,$(TOP_GRT_KEY))
+TOP_ECO_KEY := $(call quad_key,flow/sabine_corr/eco.tcl,$(TOP_ROUTE_KEY))
+TOP_FINAL_KEY := $(call quad_key,flow/sabine_corr/final_reports.tcl flow/sabine_corr/block_gds.py,$(TOP_ECO_KEY))
 TOP_STAMPS := $(TOP_DIR)/stamps
 
 TOP_ORFS = cd $(TOP_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(TOP_DIR) \
-  QUAD_LEF=$(QUAD_LEF) QUAD_LIB_SLOW=$(filter %_ss_100C_1v60.lib,$(QUAD_LIBS)) \
-  QUAD_LIB_TYPICAL=$(filter %_tt_025C_1v80.lib,$(QUAD_LIBS)) QUAD_LIB_FAST=$(filter %_ff_n40C_1v95.lib,$(QUAD_LIBS)) \
-  OPENROAD_EXE=$(QUAD_PNR_TOOL) NUM_CORES=$(THREADS) \
+  QUAD_LEF=$(QUAD_VIEW_LEF) QUAD_LIB_SLOW=$(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS)) \
+  QUAD_LIB_TYPICAL=$(filter %_tt_025C_1v80.lib,$(QUAD_VIEW_LIBS)) QUAD_LIB_FAST=$(filter %_ff_n40C_1v95.lib,$(QUAD_VIEW_LIBS)) \
+  OPENROAD_EXE=$(QUAD_PNR_TOOL) NUM_CORES=$(THREADS) TOP_TOOL_TCL=$(TOP_TOOL_TCL) \
   RESULTS_DIR=$(TOP_DIR)/results LOG_DIR=$(TOP_DIR)/logs \
   REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects
 
@@ -40,11 +57,17 @@ TOP_ORFS = cd $(TOP_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-dir
 TOP_DEF = LAYOUT_DB=$(1) LAYOUT_DEF=$(2) $(QUAD_PNR_TOOL) -exit $(TOP_FLOW)/write_def.tcl
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-image top-grt
+.PHONY: top-cts top-global-route top-route top-eco top-final top-final-image
 
 top-views: $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY)
 top-synth: $(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY)
 top-floorplan: $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_KEY)
 top-place: $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
+top-cts: $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
+top-global-route: $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
+top-route: $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
+top-eco: $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
+top-final: $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 
 # RUN-TIME VIEWS
 $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY):
@@ -54,10 +77,10 @@ $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY):
 	rm -f $(TOP_STAMPS)/views-* && touch $@
 
 # SYNTHESIS
-# The partitions enter as their placed abstract and the SRAMs as their run-time view.
-$(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY): | $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY) quad-abstract
+# The partitions enter as their routed views and the SRAMs as their run-time view.
+$(TOP_STAMPS)/synth-$(TOP_SYNTH_KEY): | $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY) $(TOP_QUAD_HANDOFF)
 	rm -rf $(TOP_DIR)/synth && mkdir -p $(TOP_DIR)/synth
-	set -o pipefail; SYNTH_MACRO_LIBS="$(TOP_VIEWS)/$(TOP_SRAM).lib $(filter %_ss_100C_1v60.lib,$(QUAD_LIBS))" \
+	set -o pipefail; SYNTH_MACRO_LIBS="$(TOP_VIEWS)/$(TOP_SRAM).lib $(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS))" \
 	  $(QUAD_SYNTH_TOOL) tools/synth.tcl sabine_corr $(TOP_DIR)/synth $(THREADS) \
 	  $(TOP_SDC_FUNC) $(TOP_RTL) 2>&1 | tee $(TOP_DIR)/synth/synth.log
 	rm -f $(TOP_STAMPS)/synth-* && touch $@
@@ -95,8 +118,50 @@ top-image: top-place
 top-grt: top-place
 	set -o pipefail; cd $(TOP_DIR) && ROUTE_CHECK_DB=$(TOP_DIR)/results/3_place.odb \
 	  ROUTE_CHECK_SDC=$(TOP_DIR)/results/3_place.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
-	  ROUTE_CHECK_LIBS="$(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_VIEWS)/$(TOP_SRAM).lib $(filter %_ss_100C_1v60.lib,$(QUAD_LIBS))" \
+	  ROUTE_CHECK_LIBS="$(TOP_LIBS_SLOW)" \
 	  ROUTE_CHECK_REPORT=$(TOP_GRT_REPORT) $(QUAD_PNR_TOOL) -exit -threads $(THREADS) $(TOP_FLOW)/route_check.tcl \
 	  2>&1 | tee $(TOP_DIR)/logs/5_1_grt_check.log
 	python3 $(TOP_FLOW)/congestion_map.py $(TOP_GRT_REPORT) $(TOP_PLACED_DEF) $(TOP_CONGESTION_IMAGE) $(TOP_LEFS) \
 	  | tee $(TOP_DIR)/reports/5_1_grt_overflow.txt
+
+# CLOCK TREE
+# The SRAM clock pins join the register tree through buffers of their own, and the SDC is read
+# again on the built tree before repair (pre_cts.tcl, post_cts.tcl).
+$(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
+	$(TOP_ORFS) CTS_ARGS="$(TOP_CTS_ARGS)" do-4_1_cts do-4_cts
+	rm -f $(TOP_STAMPS)/cts-* && touch $@
+
+# ROUTING
+# Global route stops where a gcell edge is short of real tracks.
+$(TOP_STAMPS)/grt-$(TOP_GRT_KEY): | $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
+	$(TOP_ORFS) do-5_1_grt
+	$(call top_route_short,$(TOP_DIR)/logs/5_1_grt.log)
+	rm -f $(TOP_STAMPS)/grt-* && touch $@
+
+$(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(TOP_STAMPS)/route-* && touch $@
+
+# ECO
+# Repairs on the routed database with extracted parasitics, then the changed nets are routed again.
+$(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
+	set -o pipefail; cd $(TOP_DIR) && RESULTS_DIR=$(TOP_DIR)/results REPORTS_DIR=$(TOP_DIR)/reports \
+	  TOP_SDC_FILE=$(ROOT)/$(TOP_SDC_FUNC) TOP_LIBS_SLOW="$(TOP_LIBS_SLOW)" TOP_LIBS_FAST="$(TOP_LIBS_FAST)" \
+	  TOP_RCX_DIR=$(QUAD_RCX_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_DIR)/logs/5_4_eco.log
+	rm -f $(TOP_STAMPS)/eco-* && touch $@
+
+# FINAL
+# The ECO's database stands in for the stock fill stage, which only copies it without USE_FILL.
+# The stream takes the partition's GDS with its pin shapes drawn on the metal, and the SRAMs'.
+$(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
+	cp $(TOP_DIR)/results/5_eco.odb $(TOP_DIR)/results/6_1_fill.odb
+	cp $(TOP_DIR)/results/5_route.sdc $(TOP_DIR)/results/6_1_fill.sdc
+	python3 $(TOP_FLOW)/block_gds.py $(QUAD_GDS) $(TOP_VIEWS)/corr_quad.gds
+	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
+	rm -f $(TOP_STAMPS)/final-* && touch $@
+
+top-final-image: top-final
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_FINAL_DEF) \
+	  LAYOUT_IMAGE=$(TOP_FINAL_IMAGE) openroad -no_init -exit $(TOP_FLOW)/image.tcl

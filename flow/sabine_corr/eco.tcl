@@ -1,0 +1,108 @@
+# LOAD
+# The committed SDC on the built tree, with the slow corner for setup and both for hold.
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+define_corners slow fast
+foreach lib $::env(TOP_LIBS_SLOW) { read_liberty -corner slow $lib }
+foreach lib $::env(TOP_LIBS_FAST) { read_liberty -corner fast $lib }
+read_db $results/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS
+# Setup is read with the kit's maximum RC and hold at the fast corner with its minimum, as
+# sign-off reads them. Timing sees an extraction only once it is read back as SPEF.
+proc extract {name} {
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $::env(TOP_RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
+}
+
+proc report_state {stage} {
+  set reports $::env(REPORTS_DIR)
+  report_worst_slack -max -digits 3 > $reports/5_4_eco_${stage}_slack.txt
+  report_tns -digits 3 >> $reports/5_4_eco_${stage}_slack.txt
+  report_worst_slack -min -digits 3 >> $reports/5_4_eco_${stage}_slack.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $reports/5_4_eco_${stage}_electrical.txt
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 \
+    > $reports/5_4_eco_${stage}_setup_paths.txt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
+    > $reports/5_4_eco_${stage}_hold_paths.txt
+}
+
+# Each net as the pins that it joins and where their cells stand, to find what a repair touched.
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+        [[$inst getMaster] getName] [$inst getOrient]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+extract 5_4_eco_before
+report_state before
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts [format "ECO: setup %.3f ns, hold %.3f ns, %d limit misses" [expr {$setup_slack * 1e9}] \
+  [expr {$hold_slack * 1e9}] $limit_misses]
+
+# REPAIR
+# A database that misses nothing goes on exactly as routed.
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
+  set before [net_shapes]
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.03 -skip_pin_swap
+  repair_timing -hold -hold_margin 0.03
+
+  # Hold repair puts small buffers on output ports, which then break the slew limit at the pin.
+  # A second pass of repair sizes them up.
+  repair_design
+  source [file join [file dirname [info script]] padding.tcl]
+  detailed_placement
+  set touched 0
+  dict for {name shape} [net_shapes] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $shape} {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr touched
+    }
+  }
+  puts "ECO: $touched nets changed"
+  global_route -end_incremental
+  set route_args [list -output_drc $reports/5_4_eco_drc.rpt -bottom_routing_layer met1 \
+    -top_routing_layer met5 -verbose 1]
+  detailed_route {*}$route_args
+
+  # Rerouted long nets can break the antenna rule again.
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  extract 5_4_eco_after
+  report_state after
+}
+
+write_db $results/5_eco.odb
