@@ -142,8 +142,6 @@ class Partition:
         last = (word >> 23) & 1
         timestamp = word & 0x1FFFF
         lane = 2 * self.quadrant + side
-        if timestamp == MARKER and not last:
-            return True
 
         slot = self.slots[zone % 2]
         key = (frame, zone)
@@ -158,6 +156,8 @@ class Partition:
 
         if ((word >> 17) & 63) != zone:
             model.lane_errors |= 1 << lane
+        if timestamp == MARKER and not last:
+            return True
 
         if timestamp != MARKER:
             if slot.photons == PHOTON_LIMIT:
