@@ -24,13 +24,34 @@ proc extract {name} {
   }
 }
 
+# scan_en and test_mode are constant in this mode, but sign-off holds their nets to the slew
+# limit too, so limits are checked and repaired free of the case analysis.
+proc free_scan_ports {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc read_constraints {} {
+  read_sdc $::env(TOP_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+proc limit_misses {} {
+  free_scan_ports
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  read_constraints
+  return $count
+}
+
 proc report_state {stage} {
   set reports $::env(REPORTS_DIR)
   report_worst_slack -max -digits 3 > $reports/5_4_eco_${stage}_slack.txt
   report_tns -digits 3 >> $reports/5_4_eco_${stage}_slack.txt
   report_worst_slack -min -digits 3 >> $reports/5_4_eco_${stage}_slack.txt
+  free_scan_ports
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports/5_4_eco_${stage}_electrical.txt
+  read_constraints
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 \
     > $reports/5_4_eco_${stage}_setup_paths.txt
   report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 \
@@ -57,8 +78,7 @@ extract 5_4_eco_before
 report_state before
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
+set limit_misses [limit_misses]
 puts [format "ECO: setup %.3f ns, hold %.3f ns, %d limit misses" [expr {$setup_slack * 1e9}] \
   [expr {$hold_slack * 1e9}] $limit_misses]
 
@@ -68,13 +88,17 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   set before [net_shapes]
   remove_fillers
   global_route -start_incremental
+  free_scan_ports
   repair_design
+  read_constraints
   repair_timing -setup -setup_margin 0.03 -skip_pin_swap
   repair_timing -hold -hold_margin 0.03
 
   # Hold repair puts small buffers on output ports, which then break the slew limit at the pin.
   # A second pass of repair sizes them up.
+  free_scan_ports
   repair_design
+  read_constraints
   source [file join [file dirname [info script]] padding.tcl]
   detailed_placement
   set touched 0

@@ -13,8 +13,14 @@ report_worst_slack -max -digits 3 > $reports/4_cts_slack_before.txt
 report_worst_slack -min -digits 3 >> $reports/4_cts_slack_before.txt
 
 # REPAIR
-# Setup at ss_100C_1v60 and hold at both corners, with the margins of config.mk.
+# scan_en and test_mode are constant in this mode, so repair would leave their nets as they are,
+# but sign-off holds those nets to the slew limit too. They are repaired free of the case
+# analysis, which the SDC then sets again. Setup is repaired at ss_100C_1v60 and hold at both
+# corners, with the margins of config.mk.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
