@@ -162,6 +162,7 @@ $(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
 	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds
 	rm -f $(TOP_STAMPS)/final-* && touch $@
 
+# The routed picture is kept small, since the README and the floorplan notes carry it.
 top-final-image: top-final
-	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_FINAL_DEF) \
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(TOP_FINAL_DEF) LAYOUT_WIDTH=900 \
 	  LAYOUT_IMAGE=$(TOP_FINAL_IMAGE) openroad -no_init -exit $(TOP_FLOW)/image.tcl
