@@ -24,7 +24,7 @@ link strip needs about 140 um of height for its wires, and the first outline had
 only 55 um to spare (see Routability). The outline is fixed at RTL freeze.
 
 From north to south the die holds these strips. The heights are for the
-present partition of 678.96 x 446.08 um.
+present partition of 684.94 x 446.08 um.
 
 ====================  ==========  ==========================================================
 Strip                 Height, um  Rule
@@ -64,7 +64,7 @@ is centred in the core, or put against the west core edge where centring would
 leave rows of under 14 um beside it. Each origin is on the 0.92 um met4 pitch,
 so the partition's pins stay on the top's tracks. The step between partitions is
 the partition width plus 40 um, rounded down to that pitch, so the three
-channels are between 39.1 and 40 um wide (39.56 um now).
+channels are between 39.1 and 40 um wide (39.10 um now).
 
 The middle channel is the spine. It carries the readout north to its pins and
 holds the readout skid buffer. The west channel carries the clock, reset and
@@ -94,7 +94,7 @@ lined up under the partition channels. The outer columns keep a 24 um side strip
 to the core edge for the control pins on their west and east edges. The three
 gaps are then (3,194.48 - 2 x 24 - 4 x 683.10) / 3 = 138.0 um wide, starting at
 x 709.8, 1,530.9 and 2,351.5 um. The middle gap lies under the spine. The outer
-gaps lie under the inner ends of ``u_quad0`` and ``u_quad3``, 12 and 15 um
+gaps lie under the inner ends of ``u_quad0`` and ``u_quad3``, 6 and 10 um
 outside the outer channels.
 
 Each band edge is a multiple of 6.9 um from the die origin, and each SRAM is
@@ -208,13 +208,18 @@ The pad ring must give at least this many supply pads on these three sides.
 Placement
 ---------
 
-The top's own logic is 12,320 cells (``TAPS`` = 32) as synthesized, and 22,917
-cells and 233,000 um2 once placement has repaired it, which is about 13% of the
-free rows. 10,743 of these cells are repair buffers and inverters, mostly on the
+The top's own logic is 12,248 cells (``TAPS`` = 32) as synthesized, and 23,875
+cells and 238,000 um2 once placement has repaired it, which is about 13% of the
+free rows. 11,667 of these cells are repair buffers and inverters, mostly on the
 wires of a millimetre and more between the partitions, the banks and the band's
-centre. Global placement runs timing-driven at a target density of 0.5, so the
+centre. Global placement runs timing-driven at a target density of 0.42, so the
 cells stay near the pins and macros that they serve. Detailed placement follows,
 with ``conb_1`` padded by one site on each side.
+
+The density was chosen by the global route that followed. From 0.40 to 0.45 the
+placed top routed with 80 to 320 tracks over capacity, and at 0.50 and 0.55
+with over 3,500, piled up in the link strip beside the east gap. 0.42 also gave
+the best slack.
 
 .. image:: images/sabine_corr_placed.png
    :alt: The placed top, partitions along the north edge and two SRAM rows around the band
@@ -227,6 +232,92 @@ The top's own flops form chains 8 and 9 (``scan_in[8]`` and ``scan_in[9]`` to
 floorplan and stitched by location after global placement, with the same
 scripts as the partition.
 
+Clock tree
+----------
+
+The tree is built on the placed design, with skew bounded to 0.2 ns and no
+non-default rules on its nets. It has about 700 buffers and reaches the
+3,596 flops of the top, the eight bank clock gates, the four partitions'
+``clk`` pins and the SRAMs.
+
+- SRAM clock pins hang on the register tree, not on a macro tree. Before the
+  tree is built, each of the 16 pins gets a ``clkbuf_4`` of its own, 8 um
+  outside the SRAM edge beside the pin, and the tree builder then takes the
+  buffer's input as one more register sink. Hanging the pins on the nearest
+  ungated leaf after the tree left wires of up to 1,150 um and slews of
+  1.26 ns, because the registers next to the SRAMs sit behind the bank
+  clock gates.
+- The partitions' ``clk`` pins carry the latency of the partition's own tree
+  in its views (about 2.05 ns at ss_100C_1v60), which the tree builder allows
+  for. So the pins are reached about 2 ns before the top's flops.
+- The SDC is read again once the tree is built, with ``::clock_tree_built``
+  set, so the port budgets count from the mean clock arrival on the tree.
+  Repair then runs at ss_100C_1v60 for setup and at both corners for hold,
+  with 0.05 ns and 0.1 ns of margin.
+
+At ss_100C_1v60, with the late derate, on the final layout:
+
+=================================  ============
+Clock pins                         Latency, ns
+=================================  ============
+top flops (3,596)                  5.20 to 5.68, mean 5.45
+SRAM ``clk0`` and ``clk1``         5.32 to 5.67
+partition ``clk`` pins             3.04 to 3.24
+partition flops, with the views    about 5.1 to 5.3
+=================================  ============
+
+The bank clock gates are reached about 1.6 ns before the last flop, because
+the branches behind them are balanced against the rest of the tree. Skew
+reports that leave out the partitions' own latency show a skew of about
+2.5 ns between a partition pin and the top's flops. Only the partition's
+flops count for timing, and these lie within about 0.35 ns of the top's mean.
+
+Routing
+-------
+
+Signals route on met1 to met5 and clocks on met3 to met5. The partition's
+view blocks met1 to met4 over its whole outline, so the top crosses a
+partition on met5 only. The SRAM views block the lower layers over the
+arrays in the same way.
+
+- Global route keeps back a fifth of met1 and met2, a tenth of met3 and met4
+  and nothing of met5 (``flow/sabine_corr/pre_global_route.tcl``). met3
+  carries most of the east-west wires of the strips. With a fifth kept back,
+  125 of its gcell edges ended over the reduced capacity, with a tenth 2.
+- Antennas are repaired after global route with a margin of 30% below the
+  rule, and the router repairs what is left after detailed route.
+- Filler cells close the rows. We add no metal fill.
+- An ECO stage times the routed database with the kit's maximum RC rules for
+  setup and minimum for hold, and repairs only what misses. Its repairs of
+  slew take ``scan_en`` and ``test_mode`` free of their case analysis, since
+  sign-off holds their nets to the slew limit too.
+- The stream merges the partitions' GDS, with their pin shapes copied from
+  datatype 16 to 20 so that the top's wires meet drawn metal, and the SRAMs'
+  GDS.
+
+The final route has no router violation and 2.50 m of signal wire: met1
+973 mm, met2 510 mm, met3 699 mm, met4 260 mm and met5 60 mm, of which
+1.4 mm lie over the partitions.
+
+=====  =========  ========  ========
+Layer  Capacity   Demand    Overflow
+=====  =========  ========  ========
+met1   445,113    128,148   9
+met2   394,604    85,629    15
+met3   311,587    113,484   22
+met4   302,035    26,092    3
+met5   170,094    5,321     0
+=====  =========  ========  ========
+
+The global route ends 49 tracks over the reduced capacity, on 45 gcell edges
+in the pin strip and the east partition channel, where the register port
+comes down. No edge is short of real tracks, and the stage fails if one is.
+Lower reserves on the other layers moved this figure between 4 and 34 without
+reaching zero.
+
+.. image:: images/sabine_corr.png
+   :alt: The routed top, partitions along the north edge and two SRAM rows around the band
+
 Routability
 -----------
 
@@ -234,15 +325,15 @@ Routability
 settings (``flow/sabine_corr/pre_global_route.tcl``), and writes the overflow
 by layer and by strip and a map of it.
 
-The route stage keeps the usual 20% reserve on met1 to met3 for pin access and
-vias, and 10% on met4, which has pins only at the macro edges. met5 keeps none.
-A 6.9 um gcell holds two met5 tracks, so any reserve rounds one of them away.
+met5 keeps no reserve, because a 6.9 um gcell holds two met5 tracks and any
+reserve rounds one of them away.
 With the same placement, met5 capacity rose from 106,722 to 160,942 tracks and
 its overflow fell from 2,016 to 82.
 
-With the present RTL the placed top routes with 93 tracks over the adjusted
-capacity, on 79 gcell edges, and every one of these edges still has free
-tracks. No layer is used above 36%.
+With the partition's earlier views (678.96 um wide), a density of 0.5 and a
+fifth of met3 kept back, the placed top routed with 93 tracks over the
+adjusted capacity, on 79 gcell edges, each with free tracks beside it. No
+layer was used above 36%.
 
 =====  =========  ========  ========
 Layer  Capacity   Demand    Overflow
@@ -254,7 +345,7 @@ met4   200,779    18,700    7
 met5   114,153    3,105     0
 =====  =========  ========  ========
 
-The rest of the overflow is vertical in the spine just under the pin strip and
+The overflow was vertical in the spine just under the pin strip and
 horizontal in the link strip at the west gap's north mouth. With other seeds of
 global placement the same floorplan gives 100 to 700 tracks, in one or two such
 spots, always with free tracks beside them.
@@ -292,7 +383,5 @@ their banks doubled the wire length, since the crossbar carried 228 wires to
 every bank, more than an SRAM's own pins. The narrow buses removed that reason,
 but the placer still finds shorter wires without fences.
 
-The figures after placement rest on the partition's routed timing views and on
-the SRAM's typical-only view (with 10% derate), so they are estimates. The
-clock tree, the top's detailed route and a global route after clock tree
-synthesis have not been run.
+The figures in this note rest on the partition's routed timing views and on
+the SRAM's typical-only view (with 10% derate), so they are estimates.
