@@ -26,3 +26,7 @@ top_fp_pin_30,sabine_corr,70d00cc,global route,0.892,0.000,0.046,172,,240751,242
 top_fp_read_fences,sabine_corr,70d00cc,global route,0.180,0.000,0.046,392,,236011,23476,south strip with rows; port 1 read registers fenced
 top_place_1,sabine_corr,108f36b,global route,0.261,0.000,0.046,93,,232793,22917,as built: make top-place top-grt; outline 3200 x 1680 um; all overflow edges keep free tracks; clock tree and detailed route not run
 quad_signoff_3,corr_quad,8883318,signoff,0.363,0.000,0.079,2,0,158727,11729,output buf_8 at every pin; fixed outline 684.94 x 446.08 um; views extracted as sign-off; 27 checks pass; record refreshed with --record
+top_views_d050,sabine_corr,dfdfbaa,global route,-1.598,-22.822,0.078,3530,,,,partition's routed views with the fixed outline before its output buffers; density 0.50; bank 6 add path 1.6 ns short; dropped
+top_views_d042,sabine_corr,ee066ee,global route,0.564,0.000,0.047,82,,,,same netlist and views at density 0.42 (0.35 to 0.55 tried); kept
+top_route_views,sabine_corr,ee066ee,final,0.551,0.000,0.124,9,0,,,to GDS on the same views; met3 reserve a tenth; partial sign-off failed antenna (1 net on met5) and slew (593 pins; scan_en)
+top_route_1,sabine_corr,927c492,final,0.657,0.000,0.129,49,0,265445,27326,make top-final on the partition's hand-off views and GDS; ECO left no limit miss; overflow against the reduced capacity only
