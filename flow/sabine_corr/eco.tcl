@@ -88,8 +88,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   set before [net_shapes]
   remove_fillers
   global_route -start_incremental
+  # Sign-off's extraction reads slews up to 3% above this one's, so repair aims 5% under the limit.
   free_scan_ports
-  repair_design
+  repair_design -slew_margin 5
   read_constraints
   repair_timing -setup -setup_margin 0.03 -skip_pin_swap
   repair_timing -hold -hold_margin 0.03
@@ -97,7 +98,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   # Hold repair puts small buffers on output ports, which then break the slew limit at the pin.
   # A second pass of repair sizes them up.
   free_scan_ports
-  repair_design
+  repair_design -slew_margin 5
   read_constraints
   source [file join [file dirname [info script]] padding.tcl]
   detailed_placement
