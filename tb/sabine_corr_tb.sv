@@ -138,7 +138,7 @@ module sabine_corr_tb;
   int           phases [4][256][$];
   int           open_center [4][256];
   bit           opened [4][256];
-  bit           open_waiting [4][256];
+  int           frame0_zones = 64;         // zones of the first frame armed so far
   int           drain_frame = 0;
   int           drain_zone = 0;
   logic [64:0]  expected_beats [$];
@@ -152,6 +152,9 @@ module sabine_corr_tb;
   int           true_phase [256];
   bit           wrap_apart_seen = 1'b0;
   bit           overflow_apart_seen = 1'b0;
+  int           last_take_cycle = -1;
+  bit           resume_watch = 1'b0;
+  int           partition_resume [4];      // first word taken after a stall, by partition
 
   task automatic clear_scoreboard();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -162,7 +165,6 @@ module sabine_corr_tb;
       for (int g = 0; g < 256; g++) begin
         phases[f][g].delete();
         opened[f][g] = 1'b0;
-        open_waiting[f][g] = 1'b0;
       end
     expected_beats.delete();
     file_beats.delete();
@@ -174,6 +176,7 @@ module sabine_corr_tb;
     lane_errors = '0;
     zone_select = 0;
     enable_set = 1'b0;
+    frame0_zones = 64;
   endtask
 
   function automatic int drained_to();
@@ -233,10 +236,6 @@ module sabine_corr_tb;
           expected_beats.push_back({drain_zone == 63 && quadrant == 3 && beat == BEATS - 1, data});
         end
         track(counts, TAPS, threshold, entry_center[zone_global], entry_lock[zone_global]);
-        if (open_waiting[(drain_frame + 1) % 4][zone_global]) begin
-          open_center[(drain_frame + 1) % 4][zone_global] = entry_center[zone_global];
-          open_waiting[(drain_frame + 1) % 4][zone_global] = 1'b0;
-        end
       end
       drain_zone++;
       if (drain_zone == 64) begin
@@ -246,16 +245,20 @@ module sabine_corr_tb;
     end
   endtask
 
-  // A zone opens with the center in the table once its last frame's release is in.
-  // A word taken earlier waits in the lane's skid buffer, so the center is read at that release.
+  // A zone opens with the center in the table. No word of it may be taken before it is armed,
+  // which in a later frame is after every lane has passed it in the frame before.
   task automatic open_zone(int frame, int zone_global);
+    int zone;
     if (opened[frame % 4][zone_global])
       return;
     opened[frame % 4][zone_global] = 1'b1;
-    if (frame == 0 || drained_to() > 64 * (frame - 1) + zone_global % 64)
-      open_center[frame % 4][zone_global] = entry_center[zone_global];
-    else
-      open_waiting[frame % 4][zone_global] = 1'b1;
+    zone = zone_global % 64;
+    if (frame == 0 && zone >= frame0_zones)
+      fail($sformatf("quadrant %0d took a word of zone %0d, which is not armed", zone_global / 64, zone));
+    if (frame > 0 && drained_to() <= 64 * (frame - 1) + zone)
+      fail($sformatf("quadrant %0d took a word of zone %0d in frame %0d before its release, %s",
+                     zone_global / 64, zone, frame, lane_state()));
+    open_center[frame % 4][zone_global] = entry_center[zone_global];
   endtask
 
   task automatic take_word(int lane, logic [23:0] word);
@@ -265,11 +268,14 @@ module sabine_corr_tb;
     last = word[23];
     zone = word[22:17];
     timestamp = word[16:0];
-    if (timestamp == MARKER && !last)
-      return;
+    last_take_cycle = cycle;
+    if (resume_watch && partition_resume[lane / 2] < 0)
+      partition_resume[lane / 2] = cycle;
     if (zone != lane_zone[lane])
       lane_errors[lane] = 1'b1;
     open_zone(lane_frame[lane], 64 * (lane / 2) + lane_zone[lane]);
+    if (timestamp == MARKER && !last)
+      return;
     if (lane_zone[lane] == 0 && lane_position(lane ^ 1) == lane_position(lane) - 1)
       wrap_apart_seen = 1'b1;
     if (lane == 2 && lane_zone[2] == 6 && lane_position(3) == lane_position(2) - 1)
@@ -417,6 +423,11 @@ module sabine_corr_tb;
         fail($sformatf("lanes %b took a word before the bank clear and the enable", ev_ready_s & ev_valid));
       if (reg_ack_s && !reg_req)
         fail("reg_ack without a request");
+      // The block leaves reset at the second edge after rst_n rises, so the third is the first to see a
+      // request and the fifth the first that can complete it.
+      if (reg_ack_s && since_reset < 4)
+        fail($sformatf("reg_ack at edge %0d after rst_n rose, before the block could see the request",
+                       since_reset + 1));
       if (!reg_ack_s && reg_rdata_s !== 32'h0)
         fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata_s));
 
@@ -612,14 +623,30 @@ module sabine_corr_tb;
   endtask
 
   // set-up after a reset: code, threshold, zone entries, enable
-  task automatic configure(int threshold_value = 32);
+  task automatic configure(int threshold_value = 32, bit enable = 1'b1);
     for (int g = 0; g < 256; g++)
       true_phase[g] = random_range(0, PERIOD - 1);
     write_code(m_sequence());
     if (threshold_value != 32)
       reg_write(THRESHOLD, threshold_value);
     write_entries();
-    reg_write(CTRL, 1);
+    if (enable)
+      reg_write(CTRL, 1);
+  endtask
+
+  // until no lane has taken a word for this many cycles, with words still offered
+  task automatic wait_stalled(int quiet_cycles);
+    int start;
+    start = cycle;
+    while (cycle - last_take_cycle < quiet_cycles) begin
+      @(posedge clk);
+      if (cycle - start > 30000) begin
+        fail($sformatf("lanes never stopped, %s", lane_state()));
+        return;
+      end
+    end
+    if (lanes_idle())
+      fail("lanes ran out of words before they stopped");
   endtask
 
   // all lanes sent, every beat out, then time for the releases
@@ -743,8 +770,14 @@ module sabine_corr_tb;
           add_zone(lane, zone, 2100);
         else if ((lane == 4 || lane == 5) && zone == 8)
           add_zone(lane, zone, random_range(1030, 1100));
-        else if ((lane == 6 || lane == 7) && zone == 9)
-          add_zone(lane, zone, 16500, 0, 777);
+        else if ((lane == 6 && zone == 10) || (lane == 5 && zone == 11)) begin
+          // One lane alone splits exactly every 2,047 photons. Its taps saturate on the first phase
+          // and come back on the second, so the record shows where the splits fell, in both slots.
+          add_zone(lane, zone, 35799, 0, 777);
+          lane_words[lane][$][23] = 1'b0;
+          add_zone(lane, zone, 1500, 0, 1799);
+        end else if ((lane == 7 && zone == 10) || (lane == 4 && zone == 11))
+          add_zone(lane, zone, 0);
         else
           add_zone(lane, zone, random_range(0, 30));
       end
@@ -759,6 +792,7 @@ module sabine_corr_tb;
 
   // reset with quadrants 0 and 1 in the next frame and 2 and 3 near the end of this one
   task automatic run_reset();
+    int released;
     gap_percent = 0;
     for (int zone = 0; zone < 64; zone++)
       for (int lane = 0; lane < LANES; lane++)
@@ -774,7 +808,21 @@ module sabine_corr_tb;
     $display("reset: lanes 0 to 3 at frame 1 zone %0d, lanes 4 to 7 at frame 0 zone %0d, %0d beats out",
              lane_zone[0], lane_zone[4], beats_checked);
 
-    // asserted between edges, with every port busy
+    // The readout is held until every lane stops, so that each partition has closed slots behind a
+    // waiting flush. The reset comes as soon as a lane is ready again once the readout is released,
+    // with flushes and slot copies on their way.
+    ready_mode = READY_LOW;
+    wait_stalled(300);
+    ready_mode = READY_HIGH;
+    released = cycle;
+    do
+      @(negedge clk);
+    while ((ev_ready & ev_valid) === 8'h00);
+    $display("reset: lanes %b ready %0d cycles after the readout was released", ev_ready, cycle - released);
+
+    // Asserted between edges, with every port busy. It spans three edges, not fewer, because the
+    // latency assertions of the top look back five edges for their reset.
+    @(posedge clk);
     #(period_ns * 0.3);
     lanes_stopped = 1'b1;
     rst_n = 1'b0;
@@ -866,14 +914,23 @@ module sabine_corr_tb;
     reg_write(CODE_BASE + 3, 32'hA5C3_0F96);
     reg_expect(CODE_BASE + 3, 32'hA5C3_0F96, "code word 3");
     reg_write(STATUS, 32'hFFFF_FFFF);
-    for (int i = 0; i < 5; i++) begin
-      address = i == 0 ? 8'h06 : i == 1 ? 8'h0F : i == 2 ? 8'h20 : i == 3 ? 8'h80 : 8'hFF;
-      reg_write(address, 32'hFFFF_FFFF);
-      reg_expect(address, 0, "unused address");
-    end
     reg_write(ZONE_SEL, 77);
     reg_write(ZONE_DATA, 32'hFFFF_FFFE);
     reg_expect(ZONE_DATA, entry_word(77, 1'b0), "ZONE_DATA center modulo 2,044, armed read only");
+
+    // every address outside the map, with a zone entry and code words that an alias would show
+    for (int a = 0; a < 256; a++) begin
+      address = 8'(a);
+      if (address <= ZONE_DATA || (address >= CODE_BASE && address < CODE_BASE + 16))
+        continue;
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_expect(address, 0, "unused address");
+    end
+    reg_expect(ZONE_SEL, 77, "ZONE_SEL after the unused addresses");
+    reg_expect(ZONE_DATA, entry_word(77, 1'b0), "zone entry after the unused addresses");
+    reg_expect(THRESHOLD, 5, "THRESHOLD after the unused addresses");
+    reg_expect(CODE_BASE + 3, 32'hA5C3_0F96, "code word 3 after the unused addresses");
+    reg_expect(CODE_BASE + 4, 0, "code word 4 after the unused addresses");
     reg_write(CTRL, 32'hFFFF_FFFE);
     reg_expect(CTRL, 0, "CTRL bit 0 only");
     do
@@ -923,14 +980,33 @@ module sabine_corr_tb;
     reg_expect(ZONE_DATA, entry_word(64 + 50, 1'b1), "release after a write to a counting zone");
   endtask
 
-  // enable cleared mid-frame: lanes stop at the first unreleased zone, then a new code
+  // enable set for a few cycles after the bank clear: the lanes pass the zones armed by then and stop
+  // at the next; later the enable cleared mid-frame, then a new code
   task automatic run_enable();
+    logic [31:0] status;
     add_random_frame(0, 16);
     for (int frame = 1; frame < 3; frame++)
       add_random_frame(3, 16);
-    configure(8);
+    configure(8, 1'b0);
+    do
+      reg_read(STATUS, status);
+    while (status[0] !== 1'b1 && since_reset < 4 * CLEAR_CYCLES);
+    reg_write(CTRL, 1);
+    reg_write(CTRL, 0);
+    reg_read(STATUS, status);
+    frame0_zones = status[8:1] / 4;
+    $display("enable: %0d zones armed in each quadrant", frame0_zones);
+    if (status[8:1] % 4 != 0 || frame0_zones == 0 || frame0_zones > 8)
+      fail($sformatf("STATUS %h after a short enable, expected a few zones armed in every quadrant", status));
     allow_all();
     lanes_stopped = 1'b0;
+    wait_armed(0);
+    repeat (300) @(posedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_position(lane) != frame0_zones)
+        fail($sformatf("lane %0d stopped at zone %0d, expected %0d", lane, lane_position(lane), frame0_zones));
+    frame0_zones = 64;
+    reg_write(CTRL, 1);
     while (drained_to() < 64 + 20)
       @(posedge clk);
     reg_write(CTRL, 0);
@@ -963,6 +1039,8 @@ module sabine_corr_tb;
         for (int lane = 0; lane < LANES; lane++) begin
           int start;
           start = lane_words[lane].size();
+          if (lane == 2 && frame == 0 && zone == 30)
+            lane_words[lane].push_back(event_word(1'b0, zone + 1, MARKER));
           if (lane == 3 || (lane < 2 && zone >= 10 && zone <= 12))
             add_zone(lane, zone, 0);
           else
@@ -977,8 +1055,8 @@ module sabine_corr_tb;
     allow_all();
     lanes_stopped = 1'b0;
     final_checks();
-    if (lane_errors != 8'h40)
-      fail($sformatf("lane errors %b, expected lane 6 alone", lane_errors));
+    if (lane_errors != 8'h44)
+      fail($sformatf("lane errors %b, expected lanes 2 and 6", lane_errors));
   endtask
 
   // readout held for long stretches while flushes reach the banks of waiting zones
@@ -997,6 +1075,60 @@ module sabine_corr_tb;
       repeat (random_range(3, 60)) @(posedge clk);
     end
     ready_mode = READY_HIGH;
+    final_checks();
+  endtask
+
+  // every quadrant closes every zone last once in eight frames, and four flushes meet at bank 7
+  task automatic run_order();
+    int first;
+    int previous;
+    int late;
+    int late_before;
+
+    // In every second zone one quadrant has long zones and closes last. In the next zone the other
+    // three have long zones, so the quadrants meet again before the next zone that one closes last.
+    late_before = -1;
+    for (int frame = 0; frame < 8; frame++)
+      for (int zone = 0; zone < 64; zone++) begin
+        late = zone % 2 == frame / 4 ? ((zone >> 1) + frame) % 4 : -1;
+        for (int lane = 0; lane < LANES; lane++)
+          add_zone(lane, zone, lane / 2 == late || (late_before >= 0 && lane / 2 != late_before)
+                               ? random_range(100, 120) : random_range(0, 3));
+        late_before = late;
+      end
+    configure(16);
+    allow_all();
+    lanes_stopped = 1'b0;
+
+    // The readout stops inside the drain of zone 7, which holds bank 7, so every partition stops on
+    // its next flush to that bank. Once it is free the partitions go on in the order of its grants.
+    while (beats_checked < 7 * 4 * BEATS)
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    wait_stalled(300);
+    for (int q = 0; q < 4; q++)
+      partition_resume[q] = -1;
+    resume_watch = 1'b1;
+    ready_mode = READY_HIGH;
+    repeat (2000) @(posedge clk);
+    resume_watch = 1'b0;
+    $display("order: partitions went on at cycles %0d %0d %0d %0d", partition_resume[0], partition_resume[1],
+             partition_resume[2], partition_resume[3]);
+
+    // after partition p the grants go to p + 1, p + 2 and p + 3 in turn
+    first = 0;
+    for (int q = 1; q < 4; q++)
+      if (partition_resume[q] < partition_resume[first])
+        first = q;
+    previous = first;
+    for (int step = 1; step < 4; step++) begin
+      int next;
+      next = (first + step) % 4;
+      if (partition_resume[previous] < 0 || partition_resume[next] <= partition_resume[previous])
+        fail($sformatf("bank 7 served the waiting partitions out of round-robin order (cycles %0d %0d %0d %0d)",
+                       partition_resume[0], partition_resume[1], partition_resume[2], partition_resume[3]));
+      previous = next;
+    end
     final_checks();
   endtask
 
@@ -1073,6 +1205,7 @@ module sabine_corr_tb;
       "short": run_short();
       "dark": run_dark();
       "collide": run_collide();
+      "order": run_order();
       "vectors": run_vectors();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
