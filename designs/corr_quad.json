@@ -63,7 +63,8 @@
       "+test=short +seed=7",
       "+test=dark +seed=8",
       "+test=collide +seed=9",
-      "+test=vectors +seed=10"
+      "+test=vectors +seed=10",
+      "+test=order +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
