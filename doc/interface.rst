@@ -87,7 +87,8 @@ Lane rules:
   cycle after the edge that arms the zone.
 - While a lane waits for a slot (see below) or for the flush sender, its
   ``ev_ready`` falls once the skid buffer is full.
-- A marker without ``last`` set is taken and ignored.
+- A marker without ``last`` set adds no photon. Like any word, its zone field
+  is checked and it can open its zone.
 
 After a reset every lane is at zone 0 of a new frame, and its ``ev_ready``
 stays low until the sequencer arms zone 0 after the bank clear and
@@ -112,7 +113,8 @@ Slots and zones inside a partition
   in the same slot. No 12-bit sum can then overflow. Words for that zone
   wait until the copy has been made. Where the two lanes' photons of one
   cycle together would pass the limit, both wait, so a split flush holds
-  2,046 or 2,047 photons.
+  2,046 or 2,047 photons, and exactly 2,047 where one lane alone carries
+  the zone.
 - When both slots wait for the staging register, the older zone is copied
   first.
 - So the two lanes of a partition are at most one zone apart, and neither
@@ -239,8 +241,11 @@ Register port (``reg_``)
 - For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. It is zero
   at other times.
 - An access takes at least two cycles: the earliest ``reg_ack`` is at the
-  second edge after the one that first sees ``reg_req`` high. A zone access (``ZONE_DATA``) takes longer and waits
-  while the peak tracker writes a release.
+  second edge after the one that first sees ``reg_req`` high. A zone access
+  (``ZONE_DATA``) takes longer and waits while the peak tracker writes a
+  release.
+- The first edge that sees ``reg_req`` after a reset is the third edge after
+  ``rst_n`` rises, so the earliest ``reg_ack`` is at the fifth.
 - ``reg_req`` may stay high after ``reg_ack`` to start the next access in
   the following cycle.
 - While ``rst_n`` is low ``reg_ack`` is low, from the first edge after
@@ -300,9 +305,12 @@ cycle
 Register write to a zone that is counting     Acts from the zone's next opening; the counting zone
                                               keeps the center it latched.
 Register access during a drain                Independent. The drain does not use the ``cfg_`` port.
-Four partitions request one bank              Round-robin per bank. A granted flush keeps the bank for
-                                              all its beats. The order among partitions is free; the
-                                              sums are added, so the record does not depend on it.
+Four partitions request one bank              Round-robin per bank: after partition ``p`` the bank
+                                              serves the first waiting partition of ``p+1``, ``p+2``
+                                              and ``p+3`` (modulo 4). Only the first grant after a
+                                              reset is free. A granted flush keeps the bank for all
+                                              its beats. The sums are added, so the record does not
+                                              depend on the order.
 Drain, clear and flush at one bank            Drain first, then clear, then flushes. A drain or clear
                                               reaches the SRAM only after the last write of the flush
                                               before it, so no tap of that flush loses its update.
