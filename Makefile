@@ -14,6 +14,7 @@ all: test
 -include flow/sabine_corr/top.mk
 -include formal/model.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
