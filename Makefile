@@ -41,3 +41,17 @@ TEST_STEPS := model-test signoff-quad-function signoff-top-function latency xche
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
+
+# FULL SIGN-OFF
+# Every level rebuilt to GDS, then sign-off of the partition before the top, the project's own
+# checks and the hand-off views.
+.PHONY: signoff signoff-quad signoff-top
+
+signoff-quad:
+	signoff run signoff/corr_quad.toml -j $(THREADS) --out $(SIGNOFF_OUT)/corr_quad
+
+signoff-top:
+	signoff run signoff/sabine_corr.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sabine_corr
+
+signoff:
+	LOG_DIR=build/signoff-steps scripts/run_steps.sh quad-final quad-views top-final signoff-quad signoff-top own-checks handoff
