@@ -12,16 +12,12 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-# Setup is read with the kit's maximum RC and hold at the fast corner with its minimum, as
-# sign-off reads them. Timing sees an extraction only once it is read back as SPEF.
-proc extract {name} {
-  foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file $::env(TOP_RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::env(RESULTS_DIR)/${name}_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
-  }
+# The routed database comes with an extraction made as sign-off makes it (extract.tcl), setup
+# read with the kit's maximum RC and hold at the fast corner with its minimum. The layout tool's
+# own extraction read up to a fifth less wire capacitance on long nets in the band, which hid
+# slew misses until sign-off.
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_4_eco_before_$corner.spef
 }
 
 # scan_en and test_mode are constant in this mode, but sign-off holds their nets to the slew
@@ -41,6 +37,17 @@ proc limit_misses {} {
     + [sta::max_fanout_violation_count]}]
   read_constraints
   return $count
+}
+
+# Repaired nets are extracted afresh for the report after the ECO.
+proc extract {name} {
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $::env(TOP_RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
 }
 
 proc report_state {stage} {
@@ -74,7 +81,6 @@ proc net_shapes {} {
   return $shapes
 }
 
-extract 5_4_eco_before
 report_state before
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
@@ -88,9 +94,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   set before [net_shapes]
   remove_fillers
   global_route -start_incremental
-  # Sign-off's extraction reads slews up to 3% above this one's, so repair aims 5% under the limit.
+  # The repaired nets are routed anew, so repair aims 15% under the limit.
   free_scan_ports
-  repair_design -slew_margin 5
+  repair_design -slew_margin 15
   read_constraints
   repair_timing -setup -setup_margin 0.03 -skip_pin_swap
   repair_timing -hold -hold_margin 0.03
@@ -98,7 +104,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   # Hold repair puts small buffers on output ports, which then break the slew limit at the pin.
   # A second pass of repair sizes them up.
   free_scan_ports
-  repair_design -slew_margin 5
+  repair_design -slew_margin 15
   read_constraints
   source [file join [file dirname [info script]] padding.tcl]
   detailed_placement

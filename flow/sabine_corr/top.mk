@@ -41,7 +41,7 @@ TOP_PLACE_KEY := $(call quad_key,flow/sabine_corr/post_global_place.tcl flow/cor
 TOP_CTS_KEY := $(call quad_key,flow/sabine_corr/pre_cts.tcl flow/sabine_corr/post_cts.tcl $(TOP_SDC_FUNC),$(TOP_PLACE_KEY) $(TOP_CTS_ARGS))
 TOP_GRT_KEY := $(call quad_key,flow/sabine_corr/pre_global_route.tcl flow/sabine_corr/post_global_route.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call quad_key,flow/sabine_corr/config.mk,$(TOP_GRT_KEY))
-TOP_ECO_KEY := $(call quad_key,flow/sabine_corr/eco.tcl,$(TOP_ROUTE_KEY))
+TOP_ECO_KEY := $(call quad_key,flow/sabine_corr/extract.tcl flow/sabine_corr/eco.tcl,$(TOP_ROUTE_KEY) $(shell $(QUAD_EXTRACT_TOOL) -version))
 TOP_FINAL_KEY := $(call quad_key,flow/sabine_corr/final_reports.tcl flow/sabine_corr/block_gds.py,$(TOP_ECO_KEY))
 TOP_STAMPS := $(TOP_DIR)/stamps
 
@@ -144,7 +144,16 @@ $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt-$(TOP_GRT_KEY)
 
 # ECO
 # Repairs on the routed database with extracted parasitics, then the changed nets are routed again.
+# OpenROAD extracts the routed DEF first, for each corner, as sign-off does.
 $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
+	$(call TOP_DEF,$(TOP_DIR)/results/5_route.odb,$(TOP_DIR)/results/5_route.def)
+	set -o pipefail; for corner in slow:max fast:min; do \
+	  TOP_EXTRACT_LEFS="$(TOP_LEFS)" TOP_EXTRACT_DEF=$(TOP_DIR)/results/5_route.def \
+	  TOP_EXTRACT_RULES=$(QUAD_RCX_DIR)/rules.openrcx.sky130A.$${corner#*:}.calibre \
+	  TOP_EXTRACT_SPEF=$(TOP_DIR)/results/5_4_eco_before_$${corner%:*}.spef \
+	  $(QUAD_EXTRACT_TOOL) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/extract.tcl \
+	  2>&1 | tee $(TOP_DIR)/logs/5_4_extract_$${corner%:*}.log || exit 1; \
+	done
 	set -o pipefail; cd $(TOP_DIR) && RESULTS_DIR=$(TOP_DIR)/results REPORTS_DIR=$(TOP_DIR)/reports \
 	  TOP_SDC_FILE=$(ROOT)/$(TOP_SDC_FUNC) TOP_LIBS_SLOW="$(TOP_LIBS_SLOW)" TOP_LIBS_FAST="$(TOP_LIBS_FAST)" \
 	  TOP_RCX_DIR=$(QUAD_RCX_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
