@@ -236,7 +236,7 @@ Clock tree
 ----------
 
 The tree is built on the placed design, with skew bounded to 0.2 ns and no
-non-default rules on its nets. It has about 700 buffers and reaches the
+non-default rules on its nets. It has about 720 buffers and reaches the
 3,596 flops of the top, the eight bank clock gates, the four partitions'
 ``clk`` pins and the SRAMs.
 
@@ -287,17 +287,20 @@ arrays in the same way.
 - Antennas are repaired after global route with a margin of 30% below the
   rule, and the router repairs what is left after detailed route.
 - Filler cells close the rows. We add no metal fill.
-- An ECO stage times the routed database with the kit's maximum RC rules for
-  setup and minimum for hold, and repairs only what misses. Its repairs of
-  slew take ``scan_en`` and ``test_mode`` free of their case analysis, since
-  sign-off holds their nets to the slew limit too.
+- An ECO stage times the routed database on an OpenROAD extraction of its
+  DEF, made as sign-off makes it, with the kit's maximum RC rules for setup
+  and minimum for hold. The layout tool's own extraction read up to a fifth
+  less wire capacitance on long nets in the band. The ECO repairs only what
+  misses, slew 15% under the limit since the repaired nets are routed anew.
+  Its repairs of slew take ``scan_en`` and ``test_mode`` free of their case
+  analysis, since sign-off holds their nets to the slew limit too.
 - The stream merges the partitions' GDS, with their pin shapes copied from
   datatype 16 to 20 so that the top's wires meet drawn metal, and the SRAMs'
   GDS.
 
 The final route has no router violation and 2.50 m of signal wire: met1
-973 mm, met2 510 mm, met3 699 mm, met4 260 mm and met5 60 mm, of which
-1.4 mm lie over the partitions.
+975 mm, met2 510 mm, met3 700 mm, met4 260 mm and met5 57 mm, of which
+about 1.4 mm lie over the partitions.
 
 =====  =========  ========  ========
 Layer  Capacity   Demand    Overflow

@@ -4,7 +4,7 @@ First route of the top to GDS
 The top was taken from placement to GDS with ``make top-final`` on the
 partition's routed views and GDS (fixed outline 684.94 x 446.08 um, output
 buffers at the pins). The stages added are the clock tree, global route,
-detailed route, the ECO and the stream. Four things decided the flow.
+detailed route, the ECO and the stream. Five things decided the flow.
 
 Placement density
 -----------------
@@ -85,6 +85,25 @@ limit. Repair after the tree and in the ECO now runs with their case analysis
 taken off, and the SDC is read again before timing repair. The ECO found 719
 limit misses on the routed database (549 of them ``SCE``) and left none.
 
+ECO extraction
+--------------
+
+The first whole sign-off still found 11 pins over the slew limit, by up to
+14 ps, which the ECO had passed. A second with repair aimed 5% under the
+limit found 6, the worst on a 530 um net in the band:
+
+::
+
+   fail slew/func/ss_100C_1v60: 6 pins over; worst rebuffer7196/A 0.5137 ns (at most 0.5)
+
+The layout tool's own extraction read 0.13 pF of wire on that net and
+sign-off's 0.16 pF, from the same RC rules. The ECO now starts from an
+OpenROAD extraction of the routed DEF, made as sign-off makes it
+(``flow/sabine_corr/extract.tcl``), and repairs slew 15% under the limit,
+since the nets that it buffers are routed anew. Its setup slack then reads
+0.710 ns, as sign-off's 0.711 ns. An OpenROAD extraction of the final DEF
+gives a worst slew of 0.43 ns and no pin over the limit.
+
 The same partial run also found one antenna violation, a met5 wire into
 ``u_quad0/cfg_valid`` (side area ratio 4,079 against 3,134.6), which the
 router's own check had passed. OpenROAD's ``check_antennas`` finds none on
@@ -102,16 +121,22 @@ Stage               WNS, ns   Hold, ns  Overflow   Limit misses
 placement (ideal)   +0.748    +0.044    82 (check)
 clock tree          +0.712    +0.102
 global route        +0.562    +0.130    49
-ECO, before         +0.657    +0.112               719
-ECO, after          +0.657    +0.129               0
+ECO, before         +0.710    +0.113               677
+ECO, after          +0.656    +0.107               0
+final report        +0.687    +0.126               0
 ==================  ========  ========  =========  ===========
 
-- Detailed route: no router violation, 2.50 m of signal wire (met1 973 mm,
-  met2 510 mm, met3 699 mm, met4 260 mm, met5 60 mm) and 229,064 vias.
-- 704 clock buffers, 27,326 standard cells besides taps and fill, of which
-  14,339 are repair buffers and inverters, and 265,000 um2 of cell area.
-- The whole flow from synthesis to GDS takes 88 s on 8 threads, of which the
-  tree takes 17 s and detailed routing 9 s.
+The ECO's figures before repair come from the OpenROAD extraction and those
+after it from the layout tool's, which reads less wire capacitance.
+
+- Detailed route: no router violation, 2.50 m of signal wire (met1 975 mm,
+  met2 510 mm, met3 700 mm, met4 260 mm, met5 57 mm) and 229,781 vias.
+- 720 clock buffers (16 of them at the SRAM clock pins), 27,427 standard
+  cells besides taps and fill, of which 14,436 are repair buffers and
+  inverters, and 266,000 um2 of cell area.
+- The whole flow from synthesis to GDS takes about 75 s on 8 threads, of which
+  the tree takes 17 s, detailed routing 9 s and the ECO with its extractions
+  about 30 s.
 
 Timing rests on the partition's routed views and on the SRAM's typical-only
 view with a 10% derate, so they are estimates. No metal fill was added.
