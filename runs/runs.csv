@@ -30,3 +30,7 @@ top_views_d050,sabine_corr,dfdfbaa,global route,-1.598,-22.822,0.078,3530,,,,par
 top_views_d042,sabine_corr,ee066ee,global route,0.564,0.000,0.047,82,,,,same netlist and views at density 0.42 (0.35 to 0.55 tried); kept
 top_route_views,sabine_corr,ee066ee,final,0.551,0.000,0.124,9,0,,,to GDS on the same views; met3 reserve a tenth; partial sign-off failed antenna (1 net on met5) and slew (593 pins; scan_en)
 top_route_1,sabine_corr,927c492,final,0.657,0.000,0.129,49,0,265445,27326,make top-final on the partition's hand-off views and GDS; ECO left no limit miss; overflow against the reduced capacity only
+top_signoff_1,sabine_corr,927c492,signoff,0.711,0.000,0.128,49,0,265440,,scratch configuration; 24 checks pass; electrical 11 pins up to 14 ps over the slew limit; bench reset seed 5 and gatesim fail in the RTL; crossings needs the reset entry
+top_signoff_2,sabine_corr,ad9e032,signoff,0.711,0.000,0.128,49,0,265560,,ECO 5% under the slew limit; 27 checks pass; electrical 6 pins; gatesim registers seed 6 fails on CODE after reset
+top_route_2,sabine_corr,aa78eb6,final,0.710,0.000,0.113,49,0,266044,27427,ECO on an OpenROAD extraction of the routed DEF; figures are the ECO's before repair
+top_signoff_3,sabine_corr,aa78eb6,signoff,0.711,0.000,0.131,49,0,266044,27427,28 checks pass; failed gatesim (CODE after reset; RTL) levels (partition's run says FAIL) and record; IR 0.52%; power 128.0 mW
