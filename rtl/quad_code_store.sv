@@ -22,9 +22,11 @@ module quad_code_store (
     logic            word_clk;
     logic [BITS-1:0] chips;
 
+    // The gated clock also runs in reset, so that the word is cleared by a clock
+    // edge too, where a simulation starts with the reset already low.
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write & (address == 4'(index))),
+      .enable      ((write & (address == 4'(index))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );

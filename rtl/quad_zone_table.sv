@@ -30,9 +30,10 @@ module quad_zone_table (
     logic        row_clk;
     logic [12:0] stored;
 
+    // runs in reset too, as the code store's gates do
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (write & (address == 6'(row))),
+      .enable      ((write & (address == 6'(row))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );
