@@ -599,13 +599,14 @@ module sabine_corr
   // Drain: address register at edge 0, read data beside the bank at 3 and
   // return register at 4. The FIFO takes the beat at 5, and its own check
   // and the pin stage's carry it to the pin register at 6.
-  // The counts start once the last edges they look back on were out of
-  // reset, so a run from an unknown state does not fail on its history.
+  // The counts start once every edge they look back on was out of reset,
+  // so neither a run from an unknown state nor a short reset pulse inside
+  // the window fails on its history.
   drain_read_at_edge_3 : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    $past(rst_sync_n, 3) |-> ((|read_valid) == $past(issue_valid, 3)));
+    ($past(rst_sync_n, 1) && $past(rst_sync_n, 2) && $past(rst_sync_n, 3)) |-> ((|read_valid) == $past(issue_valid, 3)));
 
   drain_return_at_edge_4 : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    $past(rst_sync_n, 4) |-> (return_valid == $past(issue_valid, 4)));
+    ($past(rst_sync_n, 1) && $past(rst_sync_n, 2) && $past(rst_sync_n, 3) && $past(rst_sync_n, 4)) |-> (return_valid == $past(issue_valid, 4)));
 
   // Flush: the grant raises fl_ready at edge 0, the link entry takes the
   // beat at 1, and port 0 writes the beat's two words at 5 and 6.
@@ -625,7 +626,7 @@ module sabine_corr
 
   for (genvar k = 0; k < 8; k++) begin : gen_flush_check
     flush_writes_at_edges_5_and_6 : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      $past(rst_sync_n, 5) |-> ((bank_port0_write[k] && !clear_busy[k]) == ($past(beat_taken[k], 4) || $past(beat_taken[k], 5))));
+      ($past(rst_sync_n, 1) && $past(rst_sync_n, 2) && $past(rst_sync_n, 3) && $past(rst_sync_n, 4) && $past(rst_sync_n, 5)) |-> ((bank_port0_write[k] && !clear_busy[k]) == ($past(beat_taken[k], 4) || $past(beat_taken[k], 5))));
   end
 
 endmodule
