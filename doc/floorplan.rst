@@ -17,11 +17,16 @@ RTL freeze.
 Outline
 -------
 
-The die is 3,200 x 1,680 um with a core inset of 2.76 um in x (six sites) and
+The die is 3,200 x 1,690 um with a core inset of 2.76 um in x (six sites) and
 2.72 um in y (one row), so the core origin lies on the site, row and met4 track
 grids. The first outline was 1,600 um high. It grew by 80 um (5%) because the
 link strip needs about 140 um of height for its wires, and the first outline had
-only 55 um to spare (see Routability). The outline is fixed at RTL freeze.
+only 55 um to spare (see Routability). The last 10 um were added above the core
+for the register port's wires: once the partition's clock gates ran in reset,
+the rebuilt top left three gcell edges of the pin strip over the east channel
+short of real tracks at global route, where the 75 register pins fan in toward
+the 40 um channel. The core keeps its height, so the pin strip gained routing
+space only. The outline is fixed at RTL freeze.
 
 From north to south the die holds these strips. The heights are for the
 present partition of 684.94 x 446.08 um.
@@ -29,8 +34,9 @@ present partition of 684.94 x 446.08 um.
 ====================  ==========  ==========================================================
 Strip                 Height, um  Rule
 ====================  ==========  ==========================================================
-pin strip             31.68       at least 30 um, for the pins, their escapes and the readout
-                                  skid buffer
+pin strip             41.68       at least 40 um from the die edge, for the pins, their
+                                  escapes and the readout skid buffer; the top 12.72 um have
+                                  no rows
 partitions            446.08      partition height, bottom edge on the row grid
 link strip            144.00      at least 139.1 um, for the link entries, port 1's read
                                   registers of row A and the buses along the strip
@@ -44,8 +50,8 @@ south strip           22.34       what is left, at least 20 um, for port 1's rea
 The stack is built from the top down, and the south strip takes what remains.
 A strip of less than about 20 um between a macro and the core edge loses its
 rows when they are cut around the macros, so the floorplan stops if the south
-strip is narrower than that. The pin strip keeps 30 um for the same reason and
-because the skid buffer sits in it.
+strip is narrower than that. The pin strip keeps 27.28 um of rows for the same
+reason and because the skid buffer sits in it.
 
 The link strip height follows from its horizontal demand. At its busiest point,
 beside the spine, it carries the shared ``cfg_`` bus (45 wires) along the whole
@@ -189,7 +195,7 @@ included. This is a planning figure, to be replaced by the workload's power.
 
 Taking the met5 straps alone, fed from the west and east edges, each rail has a
 sheet resistance of 0.0285 x 27.2 / 1.6 = 0.48 ohm per square. With the current
-spread evenly over 3,200 x 1,680 um (1.5e-8 A/um2), the drop at the centre is
+spread evenly over 3,200 x 1,690 um (1.5e-8 A/um2), the drop at the centre is
 J R L^2 / 8 = 1.5e-8 x 0.48 x 3,200^2 / 8 = 9.5 mV, or 0.53%. The met4 straps fed
 from the south lower this figure. The load is heavier under the partitions than
 elsewhere, which raises it, and the margin of more than three times is kept for

@@ -4,7 +4,7 @@ Integration notes
 Sabine-CORR is delivered as one hard block, ``sabine_corr``, for the lidar
 SoC's top level. It holds four instances of the hardened partition
 ``corr_quad`` and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, on a
-3,200 x 1,680 um die in sky130 with the sky130_fd_sc_hd cells. The ports,
+3,200 x 1,690 um die in sky130 with the sky130_fd_sc_hd cells. The ports,
 protocols and registers are specified in the interface notes
 (``doc/interface.rst``).
 

@@ -362,7 +362,7 @@ Partition port budgets    Derived from the top's paths in the partition's
 Partition outline         50% starting utilization of 146,616 um2 of cells
                           with scan flops gives a 673.90 x 435.20 um core and
                           a 684.94 x 446.08 um die.
-Die                       3,200 x 1,680 um: four partitions with three 40 um
+Die                       3,200 x 1,690 um: four partitions with three 40 um
                           channels across, and the strip heights of the
                           top's notes down.
 IR drop                   3% per rail, shared as 2.0% for the top and 1.0%
@@ -374,7 +374,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``6bdf60b`` with ``TAPS`` = 32, a partition
-outline of 684.94 x 446.08 um and a die of 3,200 x 1,680 um. The outline
+outline of 684.94 x 446.08 um and a die of 3,200 x 1,690 um. The outline
 holds the partition at 50% starting utilization and the top's strips at the
 heights that global routing needs. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+report, a review or a failing test, named in its commit. Two have come since:
+the partition's clock gates of the code store and zone table run in reset
+(commit ``7e5c9ff``, for a failing gate-level run of sign-off), and the top's
+latency assertions look at every edge of their window (commit ``797dbfa``,
+for a bench run with a short reset). The die grew from 1,680 to 1,690 um
+after the first change, because the rebuilt top's global route was short of
+tracks in the pin strip (see the floorplan notes).

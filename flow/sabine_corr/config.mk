@@ -22,7 +22,7 @@ export SLOW_LIB_FILES = $(STD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_B
 export FAST_LIB_FILES = $(STD_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(TOP_BUILD)/views/$(SRAM_MASTER).lib $(QUAD_LIB_FAST)
 
 # FLOORPLAN
-export DIE_AREA = 0 0 3200 1680
+export DIE_AREA = 0 0 3200 1690
 export CORE_AREA = 2.76 2.72 3197.24 1677.28
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 4

@@ -33,7 +33,7 @@ set core_width [microns [$core dx]]
 set row_height 2.72
 set site_width 0.46
 
-set pin_strip 30.0
+set pin_strip 40.0
 set partition_channel 40.0
 set link_strip 139.1
 set band_height 200.1 ;# 29 steps of the SRAM grid

@@ -10,7 +10,7 @@ partitions (`corr_quad`, one per quadrant of 64 zones) count two photons a
 cycle each, and the top (`sabine_corr`) adds their partial sums into eight
 512x32 SRAM banks, reads each zone out once a frame on a 64-bit stream and
 moves its center toward the peak. The block runs at 78.125 MHz in sky130
-(sky130_fd_sc_hd) on a 3,200 x 1,680 um die.
+(sky130_fd_sc_hd) on a 3,200 x 1,690 um die.
 
 ![Routed layout of sabine_corr](doc/images/sabine_corr.png)
 
