@@ -72,7 +72,7 @@ output_ns = [0.0, 6.4]
 [power]
 # Supply pads on the west, south and east edges, one pair every 200 um, each feeding the nearest
 # strap end of its rail: met5 at the west and east die edges, met4 at the south edge.
-sources.VDD = [["met4", 111.320, 5.700], ["met4", 301.300, 5.700], ["met4", 491.280, 5.700], ["met4", 708.400, 5.700], ["met4", 898.380, 5.700], ["met4", 1088.360, 5.700], ["met4", 1305.480, 5.700], ["met4", 1495.460, 5.700], ["met4", 1712.580, 5.700], ["met4", 1902.560, 5.700], ["met4", 2092.540, 5.700], ["met4", 2309.660, 5.700], ["met4", 2499.640, 5.700], ["met4", 2689.620, 5.700], ["met4", 2906.740, 5.700], ["met4", 3096.720, 5.700], ["met5", 0.500, 138.720], ["met5", 3199.500, 138.720], ["met5", 0.500, 329.120], ["met5", 3199.500, 329.120], ["met5", 0.500, 546.720], ["met5", 3199.500, 546.720], ["met5", 0.500, 737.120], ["met5", 3199.500, 737.120], ["met5", 0.500, 927.520], ["met5", 3199.500, 927.520], ["met5", 0.500, 1145.120], ["met5", 3199.500, 1145.120], ["met5", 0.500, 1335.520], ["met5", 3199.500, 1335.520], ["met5", 0.500, 1553.120], ["met5", 3199.500, 1553.120]]
+sources.VDD = [["met4", 111.320, 5.700], ["met4", 301.300, 5.700], ["met4", 491.280, 5.700], ["met4", 708.400, 5.700], ["met4", 898.380, 5.700], ["met4", 1088.360, 5.700], ["met4", 1305.480, 5.700], ["met4", 1495.460, 5.700], ["met4", 1712.580, 5.700], ["met4", 1902.560, 5.700], ["met4", 2092.540, 5.700], ["met4", 2309.660, 5.700], ["met4", 2499.640, 5.700], ["met4", 2689.620, 5.700], ["met4", 2906.740, 5.700], ["met4", 3096.720, 5.700], ["met5", 0.500, 138.720], ["met5", 3199.500, 138.720], ["met5", 0.500, 356.320], ["met5", 3199.500, 356.320], ["met5", 0.500, 546.720], ["met5", 3199.500, 546.720], ["met5", 0.500, 737.120], ["met5", 3199.500, 737.120], ["met5", 0.500, 954.720], ["met5", 3199.500, 954.720], ["met5", 0.500, 1145.120], ["met5", 3199.500, 1145.120], ["met5", 0.500, 1335.520], ["met5", 3199.500, 1335.520], ["met5", 0.500, 1553.120], ["met5", 3199.500, 1553.120]]
 sources.VSS = [["met4", 97.750, 2.980], ["met4", 287.730, 2.980], ["met4", 504.850, 2.980], ["met4", 694.830, 2.980], ["met4", 911.950, 2.980], ["met4", 1101.930, 2.980], ["met4", 1291.910, 2.980], ["met4", 1509.030, 2.980], ["met4", 1699.010, 2.980], ["met4", 1888.990, 2.980], ["met4", 2106.110, 2.980], ["met4", 2296.090, 2.980], ["met4", 2513.210, 2.980], ["met4", 2703.190, 2.980], ["met4", 2893.170, 2.980], ["met4", 3110.290, 2.980], ["met5", 0.500, 152.320], ["met5", 3199.500, 152.320], ["met5", 0.500, 342.720], ["met5", 3199.500, 342.720], ["met5", 0.500, 533.120], ["met5", 3199.500, 533.120], ["met5", 0.500, 750.720], ["met5", 3199.500, 750.720], ["met5", 0.500, 941.120], ["met5", 3199.500, 941.120], ["met5", 0.500, 1131.520], ["met5", 3199.500, 1131.520], ["met5", 0.500, 1349.120], ["met5", 3199.500, 1349.120], ["met5", 0.500, 1539.520], ["met5", 3199.500, 1539.520]]
 
 [[timing.macro_pin]]
