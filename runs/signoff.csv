@@ -1,16 +1,16 @@
 name,figure,value
 corr_quad,bench_drain_cycles,2048
 corr_quad,bench_photons_per_cycle,2
-corr_quad,cell_area_um2,158727
+corr_quad,cell_area_um2,159151
 corr_quad,core_area_um2,293281
 corr_quad,die_area_um2,305538
-corr_quad,excepted_endpoints,3084
+corr_quad,excepted_endpoints,3244
 corr_quad,exceptions,6
-corr_quad,hold_slack_ns,0.078954
+corr_quad,hold_slack_ns,0.098426
 corr_quad,max_delays_ns,17.2
 corr_quad,period_ns,12.8
-corr_quad,power_mw,6.94937
-corr_quad,setup_slack_ns,0.362556
-corr_quad,synth_cells,10570
+corr_quad,power_mw,6.98657
+corr_quad,setup_slack_ns,1.18882
+corr_quad,synth_cells,10515
 corr_quad,timed_endpoints,15852
-corr_quad,wire_length_um,547065
+corr_quad,wire_length_um,561831
