@@ -10,8 +10,8 @@ TOKEN = re.compile(r"""
 
 FLOP = re.compile(r"__(s?e?df|sedf)")
 SCAN_FLOP = re.compile(r"__(sdf|sedf)")
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate4sd|dlymetal6s|clkdlybuf4s|bufbuf|probe_p)\w*_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+BUFFER = re.compile(r"__(buf(?!inv)|clkbuf|dlygate4sd|dlymetal6s|clkdlybuf4s|bufbuf|probe_p)\w*_\d+$")
+INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 
 
 class NetlistError(Exception):
