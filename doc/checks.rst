@@ -13,8 +13,8 @@ name.
 
 The make rules are in ``tools/checks.mk``::
 
-    make -f Makefile -f tools/checks.mk own-checks          # every check at both levels
-    make -f Makefile -f tools/checks.mk own-checks-cases    # every check on its bad input
+    make own-checks          # every check at both levels
+    make own-checks-cases    # every check on its bad input
 
 ====================  ============================================  ===========================
 Target                Checks                                        Record
@@ -169,32 +169,34 @@ drain read takes 7 cycles.
 Last figures
 ------------
 
-Run at commit cfc12ba on the partition routed from the sources of 6bdf60b,
-with the partition's sign-off run ``signoff run signoff/corr_quad.toml --only
-timing,power,ir`` on that layout. The top was not routed, so every part that
-needs its layout failed.
+Run on the layouts of commit ``9cf049c`` (both levels routed, RTL of
+``797dbfa``), with the sign-off runs of that layout, which passed at both
+levels.
 
-==================  =========  ========================================================================
-Check               Level      Result
-==================  =========  ========================================================================
-scan                corr_quad  PASS, chains of 1,551 and 1,551 flops (3,102, none off a chain), seen at 1,551 cycles
-flat                corr_quad  PASS, setup 1.118 ns flat against 1.119, hold 0.351 against 0.351 (func, slow)
-flat                corr_quad  PASS, setup 4.214 ns flat against 4.262, hold 0.090 against 0.090 (func, fast)
-floorplan           corr_quad  PASS, 49.93% of a 673.90 x 435.20 um core
-floorplan           top        FAIL, channels 39.56 um, but the partitions are 678.96 um wide against a 684.94 um die
-ir                  corr_quad  PASS, 0.008%
-ir                  top        FAIL, not routed
-port skew           corr_quad  PASS, 1,645 of 3,102 registers, mean 2.089 ns, 0.112 ns from it (slow), 0.023 (fast)
-latency-netlist     corr_quad  PASS, flush 5 and drain 6 cycles at every bank
-scan, flat, skew    top        FAIL, not routed
-latency-netlist     top        FAIL, not routed
-==================  =========  ========================================================================
+==================  ===========  ========================================================================
+Check               Level        Result
+==================  ===========  ========================================================================
+scan                corr_quad    PASS, chains of 1,551 and 1,551 flops (3,102, none off a chain)
+scan                sabine_corr  PASS, ten chains: 8 x 1,551 through the partitions, 1,798 and 1,798 in
+                                 the top (16,004 flops, none off a chain), 1,998 cycles at 40 ns
+flat                corr_quad    PASS, setup 1.188 ns flat against 1.189, hold 0.098 against 0.098 (fast)
+flat                sabine_corr  FAIL, every slack positive (setup 0.638 ns, hold 0.090 ns), but shift
+                                 setup at the slow corner 11.025 ns flat against 11.581, func hold at the
+                                 slow corner 0.516 against 0.426 and func setup at the fast corner 4.590
+                                 against 4.270 lie beyond the margins, and 55 drivers (SRAM tie cells,
+                                 antenna load cells, unused adder carries) have no parasitics
+floorplan           both         PASS, 49.96% of the partition's core, channels 39.10, 39.10, 39.10 um
+ir                  both         PASS, top 0.530%, partition 0.007%, together 0.537% against 3.0%
+port skew           corr_quad    PASS, 1,645 of 3,102 registers, mean 1.769 ns, 0.068 ns (slow), 0.029
+                                 ns (fast) against 0.300
+port skew           sabine_corr  FAIL, 210 port registers 5.219 to 5.605 ns against a flat mean of
+                                 5.054 ns at the slow corner, 0.551 ns against 0.500; 0.184 ns at the fast
+                                 corner
+latency-netlist     both         PASS, flush 5 and drain 6 cycles at every bank
+==================  ===========  ========================================================================
 
-Every bad input in ``tests/cases`` failed as expected (``own-checks-cases``,
-6 passed).
-
-The flat check on the SPEF that the partition's views step extracts, in place
-of sign-off's, gave 0.966 ns of setup at the slow corner against 1.118 ns. The
-views are written from that extraction, so their port arcs may carry up to
-about 0.15 ns more delay than sign-off sees. The views themselves were not
-measured against flat timing, since that needs the routed top.
+The two misses stand in ``signoff/pending``. The partition's flops are
+clocked about 0.35 ns before the top's own, which pulls the flat mean of the
+port skew check early; sign-off's own clock check, over the top's registers,
+passes with 0.259 ns. Every bad input in ``tests/cases`` failed as expected
+(``own-checks-cases``).
