@@ -34,3 +34,8 @@ top_signoff_1,sabine_corr,927c492,signoff,0.711,0.000,0.128,49,0,265440,,scratch
 top_signoff_2,sabine_corr,ad9e032,signoff,0.711,0.000,0.128,49,0,265560,,ECO 5% under the slew limit; 27 checks pass; electrical 6 pins; gatesim registers seed 6 fails on CODE after reset
 top_route_2,sabine_corr,aa78eb6,final,0.710,0.000,0.113,49,0,266044,27427,ECO on an OpenROAD extraction of the routed DEF; figures are the ECO's before repair
 top_signoff_3,sabine_corr,aa78eb6,signoff,0.711,0.000,0.131,49,0,266044,27427,28 checks pass; failed gatesim (CODE after reset; RTL) levels (partition's run says FAIL) and record; IR 0.52%; power 128.0 mW
+quad_route_5,corr_quad,7e5c9ff,final,1.189,0.000,0.098,2,0,159151,11627,clock gates of the code store and zone table run in reset; rebuilt to GDS and views
+quad_signoff_4,corr_quad,275627a,signoff,1.189,0.000,0.098,2,0,159151,11627,SIGNOFF PASS with --record: 27 checks pass
+top_route_3,sabine_corr,7e5c9ff,global route,,,,222,,,,rebuilt on the new partition views; 3 pin-strip gcell edges short of real tracks; stopped
+top_route_4,sabine_corr,ed83b30,final,0.709,0.000,0.137,695,0,252171,23919,outline 3200 x 1690 um with 10 um of routing above the core; no edge short of tracks; no router violation
+top_signoff_4,sabine_corr,9cf049c,signoff,0.638,0.000,0.131,695,0,252171,23919,SIGNOFF PASS with --record: 30 checks pass; IR 0.53%; power 127.7 mW
