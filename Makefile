@@ -55,3 +55,11 @@ signoff-top:
 
 signoff:
 	LOG_DIR=build/signoff-steps scripts/run_steps.sh quad-final quad-views top-final signoff-quad signoff-top own-checks handoff
+
+# LAYOUT PICTURES
+# doc/images/corr_quad.png is this picture reduced to 64 colours.
+.PHONY: quad-image
+quad-image: quad-final
+	LAYOUT_LEFS="$(QUAD_LEFS)" LAYOUT_DEF=$(QUAD_FINAL_DEF) LAYOUT_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  LAYOUT_IMAGE=$(QUAD_DIR)/reports/final.png openroad -no_init -exit flow/sabine_corr/image.tcl
+	convert $(QUAD_DIR)/reports/final.png -colors 64 -strip doc/images/corr_quad.png

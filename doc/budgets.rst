@@ -13,6 +13,13 @@ and flat timing across both levels checks the sum. The budgets stand in
 ``constraints/corr_quad.func.sdc`` and ``constraints/corr_quad.shift.sdc``,
 against the mean clock arrival at the registers.
 
+
+.. image:: images/corr_quad.png
+   :alt: The routed partition, lane pins on the north edge and the flush and configuration pins on the south edge
+
+The picture is the routed partition of commit ``9cf049c`` (``make
+quad-image``).
+
 Outline
 -------
 
