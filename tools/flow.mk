@@ -71,14 +71,14 @@ QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-d
   RESULTS_DIR=$(QUAD_DIR)/results LOG_DIR=$(QUAD_DIR)/logs \
   REPORTS_DIR=$(QUAD_DIR)/reports OBJECTS_DIR=$(QUAD_DIR)/objects
 
-.PHONY: quad-synth quad-floorplan quad-gpl quad-place quad-early quad-eqcheck quad-abstract quad-check quad-check-cases
-.PHONY: quad-cts quad-grt quad-route quad-eco quad-final quad-views quad-eqcheck-final
+.PHONY: quad-synth quad-floorplan quad-gpl quad-place quad-early quad-equiv quad-abstract quad-check quad-check-cases
+.PHONY: quad-cts quad-grt quad-route quad-eco quad-final quad-views quad-equiv-final
 
 quad-synth: $(QUAD_STAMPS)/synth-$(QUAD_SYNTH_KEY)
 quad-floorplan: $(QUAD_STAMPS)/floorplan-$(QUAD_FLOORPLAN_KEY)
 quad-gpl: $(QUAD_STAMPS)/gpl-$(QUAD_GPL_KEY)
 quad-place: $(QUAD_STAMPS)/place-$(QUAD_PLACE_KEY)
-quad-eqcheck: $(QUAD_STAMPS)/eqcheck-$(QUAD_EQCHECK_KEY)
+quad-equiv: $(QUAD_STAMPS)/eqcheck-$(QUAD_EQCHECK_KEY)
 quad-abstract: $(QUAD_STAMPS)/abstract-$(QUAD_ABSTRACT_KEY)
 quad-cts: $(QUAD_STAMPS)/cts-$(QUAD_CTS_KEY)
 quad-grt: $(QUAD_STAMPS)/grt-$(QUAD_GRT_KEY)
@@ -86,7 +86,7 @@ quad-route: $(QUAD_STAMPS)/route-$(QUAD_ROUTE_KEY)
 quad-eco: $(QUAD_STAMPS)/eco-$(QUAD_ECO_KEY)
 quad-final: $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY)
 quad-views: $(QUAD_STAMPS)/views-$(QUAD_VIEWS_KEY)
-quad-eqcheck-final: $(QUAD_STAMPS)/eqfinal-$(QUAD_EQCHECK_FINAL_KEY)
+quad-equiv-final: $(QUAD_STAMPS)/eqfinal-$(QUAD_EQCHECK_FINAL_KEY)
 
 # SYNTHESIS
 $(QUAD_STAMPS)/synth-$(QUAD_SYNTH_KEY):
