@@ -37,7 +37,7 @@ signoff-top-early: top-synth
 
 # CI
 TEST_STEPS := model-test signoff-quad-function signoff-top-function latency xcheck \
-  quad-gpl quad-eqcheck signoff-quad-early quad-check quad-check-cases signoff-top-early
+  quad-gpl quad-equiv signoff-quad-early quad-check quad-check-cases signoff-top-early
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)

@@ -23,15 +23,15 @@ The placer is deterministic here, so we swept the density with the same
 netlist and views. The overflow does not follow the density smoothly, but
 every point from 0.40 to 0.45 routed with a few hundred tracks or less.
 
-=======  =============  ========  ============
+=======  ==============  ========  =======
 Density  WNS placed, ns  Overflow  Wire, m
-=======  =============  ========  ============
-0.55     -0.880         4,023     3.16
-0.50     -1.598         3,530     3.17
-0.45     +0.366         315       3.00
-0.42     +0.564         82        2.97
-0.40     +0.391         128       2.99
-=======  =============  ========  ============
+=======  ==============  ========  =======
+0.55     -0.880          4,023     3.16
+0.50     -1.598          3,530     3.17
+0.45     +0.366          315       3.00
+0.42     +0.564          82        2.97
+0.40     +0.391          128       2.99
+=======  ==============  ========  =======
 
 We took 0.42.
 
@@ -115,16 +115,16 @@ Result
 Slack at ss_100C_1v60 (setup) and at both corners (hold). The ECO's figures
 use the kit's maximum and minimum RC rules, as sign-off does.
 
-==================  ========  ========  =========  ===========
-Stage               WNS, ns   Hold, ns  Overflow   Limit misses
-==================  ========  ========  =========  ===========
+==================  ========  ========  ==========  ============
+Stage               WNS, ns   Hold, ns  Overflow    Limit misses
+==================  ========  ========  ==========  ============
 placement (ideal)   +0.748    +0.044    82 (check)
 clock tree          +0.712    +0.102
 global route        +0.562    +0.130    49
-ECO, before         +0.710    +0.113               677
-ECO, after          +0.656    +0.107               0
-final report        +0.687    +0.126               0
-==================  ========  ========  =========  ===========
+ECO, before         +0.710    +0.113                677
+ECO, after          +0.656    +0.107                0
+final report        +0.687    +0.126                0
+==================  ========  ========  ==========  ============
 
 The ECO's figures before repair come from the OpenROAD extraction and those
 after it from the layout tool's, which reads less wire capacitance.
