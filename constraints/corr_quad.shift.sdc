@@ -53,7 +53,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]
 # RESET
 # The tester changes rst_n only between shift sequences, through the top's bypass. The top
 # bounds its pin to every flop to half the shift period, and its own path to our pin takes
-# 2.8 ns of that.
-set_max_delay 17.2 -ignore_clock_latency -from [get_ports rst_n]
+# up to 5.9 ns of that at ss_100C_1v60 (u_quad3), through the bypass mux and the reset's
+# buffer tree. We keep 6.4 ns for it.
+set_max_delay 13.6 -ignore_clock_latency -from [get_ports rst_n]
 # The pin is static while the clock runs, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]

@@ -266,10 +266,13 @@ The shift clock is 40 ns. Every functional port keeps its budget in shift
 mode, since the top's logic and wires behind it do not change. The scan ports
 take the top's shift budget of 20.0 ns plus 0.7 ns, so 20.7 ns. In shift mode
 ``rst_n`` follows the top's pin through the synchronizer's bypass, and the top
-bounds that pin to every flop to 20.0 ns. Its own path to our pin takes
-2.8 ns (port buffer, bypass multiplexer and 2.3 mm), so the partition bounds
-``rst_n`` to its flops to 17.2 ns with ``set_max_delay -ignore_clock_latency``
-and has no hold check on it.
+bounds that pin to every flop to 20.0 ns. The plan gave the top's own path
+to our pin 2.8 ns (port buffer, bypass multiplexer and 2.3 mm of wire). Flat
+timing of the routed levels found 5.9 ns at ``u_quad3``, because the reset
+reaches about 16,000 flops through one buffer tree in this mode. The
+partition now bounds ``rst_n`` to its flops to 13.6 ns with
+``set_max_delay -ignore_clock_latency``, which keeps 6.4 ns for the top, and
+has no hold check on it.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes and
 have no budget.
