@@ -85,17 +85,25 @@ sign-off slack (partitions by their views) and the partition's own. The check
 fails on:
 
 - a negative flat setup or hold slack,
-- a flat setup slack more than 0.10 ns from the levels' figure, or a flat
-  hold slack more than 0.05 ns (the hold uncertainty) from it, either way,
+- a flat setup slack more than 0.10 ns below the levels' figure, or a flat
+  hold slack more than 0.05 ns (the hold uncertainty) below it,
 - a driver with loads whose net got no parasitics, which is what a SPEF that
   misses its instance path gives.
+
+A flat slack above the levels' figure passes, because a partition's port
+budgets are meant to be pessimistic. Where the levels claim more slack than
+the flat design has, a budget or a view is optimistic, and that fails. A
+driver with no net (an unused carry or tie output) has nothing to annotate
+and is not counted.
 
 Until the top is routed the partition is run alone. The flat figures are then
 its own netlist and SPEF against its own sign-off, which tests the script.
 
 It was seen to fail on ``tests/cases/check_flat``, a report that claims 0.6 ns
 more setup slack than the flat design has at the slow corner, with an input
-whose hold fails at the fast corner.
+whose hold fails at the fast corner and a slow-corner SPEF that lacks one
+loaded net. The case also holds a tie cell with nothing connected, which must
+not be counted.
 
 Floorplan
 ---------
@@ -129,15 +137,18 @@ Port register skew
 The port registers are those that a data input feeds or that feed an output.
 The clock, ``rst_n``, ``scan_en`` and ``test_mode`` reach nearly every
 register and are left out. Each register's clock arrives midway between its
-early and late rise. The mean is taken over every edge-triggered register,
-SRAMs left out, in the functional mode at the slow and fast corners, from the
-sign-off runs' netlists and parasitics as for flat timing.
+early and late rise. The mean is taken over the level's own edge-triggered
+registers, SRAMs left out, in the functional mode at the slow and fast
+corners, from the sign-off runs' netlists and parasitics as for flat timing.
+The level's port budgets count from that mean in its own sign-off run, where
+the partitions are views, so the partitions' registers do not enter it.
 
 Every port register must lie within the larger of 2% of the period and 300 ps
 of the mean. At the top, which holds macros, the bar is the larger of 3% and
 500 ps. The check also gives the mean insertion delay and the range at the
 port registers. At the top it is run flat, so that the partition registers
-behind the top's event lanes count against the top's mean. At the partition
+behind the top's event lanes count as port registers against the top's mean.
+The mean of the partitions' registers is printed beside it. At the partition
 it gives the same figures as sign-off's own clock check.
 
 It was seen to fail on ``tests/cases/check_port_skew``, where one port register

@@ -105,11 +105,12 @@ def main():
                 if flat["setup_ns"] < 0 or flat["hold_ns"] < 0:
                     problems.append("%s: flat slack is negative (setup %.3f, hold %.3f ns)" % (
                         scene, flat["setup_ns"], flat["hold_ns"]))
-                if abs(entry["setup_difference_ns"]) > args.setup_margin:
-                    problems.append("%s: flat setup %.3f ns against %.3f by the levels, beyond %.2f ns" % (
+                # Budgets may be pessimistic. The levels must never claim more slack than flat.
+                if -entry["setup_difference_ns"] > args.setup_margin:
+                    problems.append("%s: flat setup %.3f ns against %.3f by the levels, worse by more than %.2f ns" % (
                         scene, flat["setup_ns"], entry["hier_setup_ns"], args.setup_margin))
-                if abs(entry["hold_difference_ns"]) > args.hold_margin:
-                    problems.append("%s: flat hold %.3f ns against %.3f by the levels, beyond %.2f ns" % (
+                if -entry["hold_difference_ns"] > args.hold_margin:
+                    problems.append("%s: flat hold %.3f ns against %.3f by the levels, worse by more than %.2f ns" % (
                         scene, flat["hold_ns"], entry["hier_hold_ns"], args.hold_margin))
     except (OSError, CheckError) as error:
         problems.append(str(error))

@@ -78,14 +78,25 @@ def main():
             ports = {name: time for name, (time, side) in arrivals.items() if side != "inside"}
             if not ports:
                 raise CheckError("%s: no register on a port path" % corner)
-            mean = sum(time for time, side in arrivals.values()) / len(arrivals)
+            # The level's port budgets count from the mean over its own registers, as in its own
+            # sign-off run, so the partitions' registers are left out of the mean, though not out
+            # of the port registers.
+            partitions = tuple(instance + "/" for entry in args.partition
+                               for instance in entry.split(":")[2].split(","))
+            own = [time for name, (time, side) in arrivals.items() if not name.startswith(partitions)]
+            inside = [time for name, (time, side) in arrivals.items() if name.startswith(partitions)]
+            if not own:
+                raise CheckError("%s: no register of the level's own" % corner)
+            mean = sum(own) / len(own)
             bar = max(args.bar[0] / 100 * period, args.bar[1])
             worst = max(ports, key=lambda name: abs(ports[name] - mean))
             beyond = sorted(name for name, time in ports.items() if abs(time - mean) > bar)
             figures["corners"][corner] = {
                 "registers": len(arrivals),
                 "port_registers": len(ports),
+                "own_registers": len(own),
                 "insertion_mean_ns": round(mean, 4),
+                "partition_mean_ns": round(sum(inside) / len(inside), 4) if inside else None,
                 "port_insertion_min_ns": round(min(ports.values()), 4),
                 "port_insertion_max_ns": round(max(ports.values()), 4),
                 "port_skew_ns": round(abs(ports[worst] - mean), 4),
@@ -104,10 +115,13 @@ def main():
     record(args.output, args.level, figures)
     print("%s port skew %s:" % ("PASS" if not problems else "FAIL", args.level))
     for corner, entry in figures["corners"].items():
-        print("  %-14s %d of %d registers at ports, insertion mean %.3f ns, ports %.3f to %.3f ns, "
-              "skew %.3f ns against %.3f" % (corner, entry["port_registers"], entry["registers"],
-                                             entry["insertion_mean_ns"], entry["port_insertion_min_ns"],
-                                             entry["port_insertion_max_ns"], entry["port_skew_ns"], entry["bar_ns"]))
+        print("  %-14s %d of %d registers at ports, insertion mean %.3f ns over %d own registers, ports %.3f to "
+              "%.3f ns, skew %.3f ns against %.3f" % (
+                  corner, entry["port_registers"], entry["registers"], entry["insertion_mean_ns"],
+                  entry["own_registers"], entry["port_insertion_min_ns"], entry["port_insertion_max_ns"],
+                  entry["port_skew_ns"], entry["bar_ns"]))
+        if entry["partition_mean_ns"] is not None:
+            print("  %-14s partitions' registers: mean %.3f ns" % ("", entry["partition_mean_ns"]))
     for problem in problems:
         print("  " + problem)
     if args.expect:

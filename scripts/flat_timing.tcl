@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 
 # PARASITIC ANNOTATION
-# A driver with nothing to drive (an unread input) carries no parasitics and is not counted.
+# A driver with nothing to drive (an unread input, an unused carry or tie output) carries no
+# parasitics and is not counted. A name that cannot be found is counted.
 report_parasitic_annotation -report_unannotated > $::env(CHECK_REPORTS)/annotation.rpt
 set unannotated 0
 set report [open $::env(CHECK_REPORTS)/annotation.rpt]
@@ -12,8 +13,12 @@ foreach line [split [read $report] "\n"] {
   if {$driver eq ""} {
     set driver [get_pins -quiet $name]
   }
+  if {$driver eq ""} {
+    incr unannotated
+    continue
+  }
   set net [get_nets -quiet -of_objects $driver]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     incr unannotated
   }
 }

@@ -23,6 +23,7 @@ module flat_case (clk,
  sky130_fd_sc_hd__dfxtp_1 capture_flop (.CLK(clk),
     .D(delay[3]),
     .Q(capture));
+ sky130_fd_sc_hd__conb_1 unused_tie ();
  sky130_fd_sc_hd__buf_2 output_buffer (.A(capture),
     .X(data_out));
 endmodule
