@@ -145,6 +145,7 @@ module sabine_corr_tb;
   logic [64:0]  file_beats [$];
   bit           use_file_beats = 1'b0;
   int           beats_checked = 0;
+  int           stream_beats = 0;          // beats since the last reset
   int           frames_out = 0;
   int           photons_taken = 0;
   int           first_photon_cycle = -1;
@@ -155,6 +156,9 @@ module sabine_corr_tb;
   int           last_take_cycle = -1;
   bit           resume_watch = 1'b0;
   int           partition_resume [4];      // first word taken after a stall, by partition
+  int           watched_zone = -1;         // zone whose last words are timed
+  int           zone_end_cycle [LANES];
+  realtime      zone_end_time [LANES];
 
   task automatic clear_scoreboard();
     for (int lane = 0; lane < LANES; lane++) begin
@@ -167,6 +171,7 @@ module sabine_corr_tb;
         opened[f][g] = 1'b0;
       end
     expected_beats.delete();
+    stream_beats = 0;
     file_beats.delete();
     drain_frame = 0;
     drain_zone = 0;
@@ -177,7 +182,18 @@ module sabine_corr_tb;
     zone_select = 0;
     enable_set = 1'b0;
     frame0_zones = 64;
+    for (int g = 0; g < 256; g++) begin
+      entry_center[g] = 0;
+      entry_lock[g] = 0;
+    end
+    watch_zone(-1);
   endtask
+
+  function automatic void watch_zone(int zone);
+    watched_zone = zone;
+    for (int lane = 0; lane < LANES; lane++)
+      zone_end_cycle[lane] = -1;
+  endfunction
 
   function automatic int drained_to();
     return 64 * drain_frame + drain_zone;
@@ -287,6 +303,10 @@ module sabine_corr_tb;
         first_photon_cycle = cycle;
       last_photon_cycle = cycle;
     end
+    if (last && lane_frame[lane] == 0 && lane_zone[lane] == watched_zone) begin
+      zone_end_cycle[lane] = cycle;
+      zone_end_time[lane] = $realtime;
+    end
     if (last) begin
       lane_zone[lane]++;
       if (lane_zone[lane] == 64) begin
@@ -395,8 +415,17 @@ module sabine_corr_tb;
   int reset_edges = 0;
   int since_reset = 0;
   bit reg_busy = 1'b0;
+  int resets_asserted = 0;
+  int resets_seen = 0;
+
+  // A pulse between two edges is seen by no edge, so every fall of rst_n is counted.
+  always @(negedge rst_n)
+    resets_asserted++;
 
   always @(posedge clk) begin
+    bit pulsed;
+    pulsed = rst_n && resets_asserted != resets_seen;
+    resets_seen <= resets_asserted;
     if (!rst_n) begin
       reset_edges <= reset_edges + 1;
       since_reset <= 0;
@@ -404,10 +433,11 @@ module sabine_corr_tb;
         judge <= 1'b1;
     end else begin
       reset_edges <= 0;
-      since_reset <= since_reset + 1;
+      since_reset <= pulsed ? 1 : since_reset + 1;
     end
 
-    if (judge && !rst_n) begin
+    // after a pulse the first edge is both the first in reset and the first after rst_n rose
+    if (judge && (!rst_n || pulsed)) begin
       if (ev_ready_s !== 8'h00)
         fail($sformatf("ev_ready %b in reset", ev_ready_s));
       if (ro_valid_s !== 1'b0)
@@ -416,7 +446,7 @@ module sabine_corr_tb;
         fail("reg_ack high in reset");
     end
 
-    if (judge && rst_n) begin
+    if (judge && rst_n && !pulsed) begin
       if ($isunknown({ev_ready_s, ro_valid_s, reg_ack_s}))
         fail("control output unknown");
       if ((ev_ready_s & ev_valid) !== 8'h00 && (!enable_set || since_reset < CLEAR_CYCLES))
@@ -462,8 +492,8 @@ module sabine_corr_tb;
     expected = expected_beats.pop_front();
     if ({ro_last_s, ro_data_s} !== expected)
       fail($sformatf("beat %0d (frame %0d zone %0d quadrant %0d beat %0d): got %h last %b, expected %h last %b",
-                     beats_checked, beats_checked / FRAME_BEATS, (beats_checked % FRAME_BEATS) / (4 * BEATS),
-                     (beats_checked % (4 * BEATS)) / BEATS, beats_checked % BEATS,
+                     beats_checked, stream_beats / FRAME_BEATS, (stream_beats % FRAME_BEATS) / (4 * BEATS),
+                     (stream_beats % (4 * BEATS)) / BEATS, stream_beats % BEATS,
                      ro_data_s, ro_last_s, expected[63:0], expected[64]));
     if (use_file_beats) begin
       if (file_beats.size() == 0)
@@ -476,6 +506,7 @@ module sabine_corr_tb;
       end
     end
     beats_checked++;
+    stream_beats++;
   endtask
 
   // WATCHDOG
@@ -582,18 +613,36 @@ module sabine_corr_tb;
   endfunction
 
   // SEQUENCES
-  task automatic reset_block(int cycles = 4);
-    lanes_stopped = 1'b1;
-    rst_n = 1'b0;
-    repeat (cycles) @(posedge clk);
+  task automatic discard_traffic();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_words[lane].delete();
       lane_allow[lane] = 0;
       lane_offered[lane] = 0;
     end
     clear_scoreboard();
+  endtask
+
+  task automatic reset_block(int cycles = 4);
+    lanes_stopped = 1'b1;
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    discard_traffic();
     @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  // rst_n low for a quarter cycle between two edges, with a register access raised as it rises
+  task automatic pulse_reset();
+    lanes_stopped = 1'b1;
+    rst_n = 1'b0;
+    discard_traffic();
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+    reg_expect(THRESHOLD, 32, "THRESHOLD after a short reset");
   endtask
 
   task automatic write_code(logic [511:0] chips);
@@ -790,9 +839,112 @@ module sabine_corr_tb;
       fail("lane 2 never ran ahead into zone 6 while lane 3 was in zone 5");
   endtask
 
-  // reset with quadrants 0 and 1 in the next frame and 2 and 3 near the end of this one
+  // edge at which the last of these lanes took its last word of the watched zone, seen just after it
+  task automatic wait_zone_end(logic [LANES-1:0] lanes, output int end_cycle, output realtime end_time);
+    bit ended;
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.1);
+      ended = 1'b1;
+      end_cycle = -1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (!lanes[lane])
+          continue;
+        else if (zone_end_cycle[lane] < 0)
+          ended = 1'b0;
+        else if (zone_end_cycle[lane] > end_cycle) begin
+          end_cycle = zone_end_cycle[lane];
+          end_time = zone_end_time[lane];
+        end
+    end while (!ended);
+  endtask
+
+  // One short reset in each cycle in which the copy that closes a zone can be in flight, from the
+  // lanes' last words of the zone to TAPS/2 + 6 cycles before the zone's first beat. Each step reads
+  // out the zone that the pulse before it cut off.
+  task automatic sweep_short_resets();
+    int pulses;
+    int readout_delay;
+    int end_cycle;
+    int enabled_at;
+    realtime end_time;
+    realtime wait_time;
+
+    gap_percent = 0;
+    ready_mode = READY_HIGH;
+    for (int g = 0; g < 256; g++)
+      true_phase[g] = random_range(0, PERIOD - 1);
+    pulses = 1;
+    for (int offset = 0; offset < pulses; offset++) begin
+      int zone;
+      zone = offset + 1;
+
+      // Every lane has the same number of words in a zone, so that all lanes end the pulse's zone at
+      // one edge and the pulse meets every partition's copy at the same offset.
+      for (int z = 0; z < zone + 4; z++) begin
+        int photons;
+        photons = random_range(1, 5);
+        for (int lane = 0; lane < LANES; lane++)
+          add_zone(lane, z, photons);
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        lane_allow[lane] = (offset == 0 && lane < 2) ? 0 : words_before(lane, 0, zone);
+      write_code(m_sequence());
+      reg_write(CTRL, 1);
+      enabled_at = cycle;
+      lanes_stopped = 1'b0;
+
+      // Zone 0 of quadrant 0 closes after the other quadrants' flushes of that zone are written, so
+      // its flush finds the bank free and its first beat comes at the earliest.
+      if (offset == 0) begin
+        for (int lane = 2; lane < LANES; lane++)
+          while (lane_position(lane) < 1)
+            @(posedge clk);
+        repeat (200) @(posedge clk);
+        watch_zone(0);
+        first_beat_cycle = -1;
+        for (int lane = 0; lane < 2; lane++)
+          lane_allow[lane] = words_before(lane, 0, zone);
+        wait_zone_end(8'h03, end_cycle, end_time);
+        while (first_beat_cycle < 0)
+          @(posedge clk);
+        readout_delay = first_beat_cycle - end_cycle;
+        pulses = readout_delay - TAPS / 2 - 6;
+        $display("reset: zone 0 read out %0d cycles after the last words of quadrant 0", readout_delay);
+        if (pulses < 1 || pulses > 60) begin
+          fail($sformatf("zone 0 read out %0d cycles after its last words, outside the sweep's range",
+                         readout_delay));
+          pulses = 1;
+        end
+      end
+
+      // A zone needs at most 160 cycles of its bank after the clear, so a later readout has lost a flush.
+      while (drained_to() < zone || expected_beats.size() > 0) begin
+        @(posedge clk);
+        if (cycle - enabled_at > CLEAR_CYCLES + 400 + 160 * zone) begin
+          fail($sformatf("zones 0 to %0d not read out %0d cycles after the enable, %0d beats missing, %s",
+                         zone - 1, cycle - enabled_at, expected_beats.size(), lane_state()));
+          finish_bench();
+        end
+      end
+      reg_expect(LANE_ERR, 0, "lane errors after a short reset");
+      watch_zone(zone);
+      allow_all();
+      wait_zone_end('1, end_cycle, end_time);
+      wait_time = end_time + (offset + 0.25) * period_ns - $realtime;
+      if (wait_time <= 0.0)
+        fail($sformatf("pulse %0d cycles after the last words of zone %0d came too late", offset, zone));
+      else
+        #(wait_time);
+      pulse_reset();
+    end
+    $display("reset: %0d short pulses at zones 1 to %0d, done at cycle %0d", pulses, pulses, cycle);
+  endtask
+
+  // short resets, then a reset with quadrants 0 and 1 in the next frame and 2 and 3 near the end of this one
   task automatic run_reset();
     int released;
+    sweep_short_resets();
     gap_percent = 0;
     for (int zone = 0; zone < 64; zone++)
       for (int lane = 0; lane < LANES; lane++)
@@ -820,8 +972,7 @@ module sabine_corr_tb;
     while ((ev_ready & ev_valid) === 8'h00);
     $display("reset: lanes %b ready %0d cycles after the readout was released", ev_ready, cycle - released);
 
-    // Asserted between edges, with every port busy. It spans three edges, not fewer, because the
-    // latency assertions of the top look back five edges for their reset.
+    // asserted between edges, with every port busy, for three edges
     @(posedge clk);
     #(period_ns * 0.3);
     lanes_stopped = 1'b1;
@@ -858,7 +1009,7 @@ module sabine_corr_tb;
         reg_write(ZONE_SEL, g);
         reg_write(ZONE_DATA, {19'h0, 2'(random_range(0, 3)), 11'(random_range(0, PERIOD - 1))});
       end
-    while (beats_checked < 4 * BEATS)
+    while (stream_beats < 4 * BEATS)
       @(posedge clk);
     repeat (300) @(posedge clk);
     for (int g = 0; g < 256; g += 64) begin
