@@ -177,6 +177,20 @@ It was seen to fail with ``tests/cases/latency_netlist/return_stage.patch``,
 which adds a second return register to a copy of the top's RTL, so that every
 drain read takes 7 cycles.
 
+Metal density
+-------------
+
+No metal fill is added at either level. The kit's density deck
+(``met_min_ca_density.lydrc`` in its KLayout rules) runs on each level's
+final GDS, the top's with the partitions merged, and sets a ceiling on the
+metal density of each layer over the whole cell (60% on li1 to met4, 76% on
+met5). The check fails on any item of the deck's report, and on a missing
+density figure for any layer in its log. The kit's rules set no floor that
+this deck checks, so fill is left to the chip's own finishing.
+
+It was seen to fail on ``tests/cases/check_density``, whose generator writes
+a 100 um cell with met1 over 70% of it.
+
 Last figures
 ------------
 

@@ -39,3 +39,8 @@ quad_signoff_4,corr_quad,275627a,signoff,1.189,0.000,0.098,2,0,159151,11627,SIGN
 top_route_3,sabine_corr,7e5c9ff,global route,,,,222,,,,rebuilt on the new partition views; 3 pin-strip gcell edges short of real tracks; stopped
 top_route_4,sabine_corr,ed83b30,final,0.709,0.000,0.137,695,0,252171,23919,outline 3200 x 1690 um with 10 um of routing above the core; no edge short of tracks; no router violation
 top_signoff_4,sabine_corr,9cf049c,signoff,0.638,0.000,0.131,695,0,252171,23919,SIGNOFF PASS with --record: 30 checks pass; IR 0.53%; power 127.7 mW
+quad_signoff_5,corr_quad,9cf049c,signoff,1.189,0.000,0.098,2,0,159151,11627,SIGNOFF PASS without --record: 28 checks pass; the record holds
+top_signoff_5,sabine_corr,9cf049c,signoff,0.638,0.000,0.131,695,0,252171,23919,FAIL: run beside the partition's sign-off while that rewrote its report folder (lvs inside corr_quad, levels, record power); not a design fault; runs are sequential since
+quad_signoff_6,corr_quad,f7013fc,signoff,1.189,0.000,0.098,2,0,159151,11627,clean rebuild of every stage on a new build folder; same figures; SIGNOFF PASS 28 checks
+top_signoff_6,sabine_corr,f7013fc,signoff,0.638,0.000,0.131,695,0,252171,23919,clean rebuild after the partition's sign-off; same figures; SIGNOFF PASS 31 checks; own checks failed flat timing and flat port skew as before
+quad_signoff_7,corr_quad,48dcd7f,signoff,1.189,0.000,0.098,2,0,159151,11627,shift bound on rst_n 13.6 ns from the flat reset path; --record; SIGNOFF PASS; mutant tag[2] without reset still survives
