@@ -18,11 +18,12 @@ TOP_FINAL_NETLIST ?= $(BUILD)/sabine_corr/results/6_final.v
 TOP_FLOORPLAN_DB ?= $(BUILD)/sabine_corr/results/2_floorplan.odb
 
 OWN_CHECKS := check-scan-quad check-scan-top check-flat-quad check-flat-top check-floorplan-top check-ir \
-  check-port-skew-quad check-port-skew-top latency-netlist-quad latency-netlist-top
+  check-port-skew-quad check-port-skew-top latency-netlist-quad latency-netlist-top check-density-quad \
+  check-density-top
 OWN_CHECK_CASES := check-scan-cases check-flat-cases check-floorplan-top-cases check-ir-cases \
-  check-port-skew-cases latency-netlist-cases
+  check-port-skew-cases latency-netlist-cases check-density-cases
 
-.PHONY: own-checks own-checks-cases check-scan check-flat check-port-skew latency-netlist
+.PHONY: own-checks own-checks-cases check-scan check-flat check-port-skew latency-netlist check-density
 .PHONY: $(OWN_CHECKS) $(OWN_CHECK_CASES)
 
 own-checks:
@@ -156,3 +157,24 @@ latency-netlist-cases:
 	patch -d $(CHECKS_DIR)/cases/latency-rtl -p2 < tests/cases/latency_netlist/return_stage.patch
 	$(call latency_netlist_run,latency_case,$(addprefix $(CHECKS_DIR)/cases/latency-rtl/,$(notdir $(TOP_RTL))) $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/cases/latency,$(CHECKS_DIR)/cases/latency.json,--expect tests/cases/latency_netlist/expected.txt)
 endif
+
+# METAL DENSITY
+# The kit's density deck on each level's GDS, the top's with the partitions merged. No fill is
+# added, so only the deck's ceiling on metal density can bind.
+DENSITY_DECK = $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/met_min_ca_density.lydrc
+check_density_run = python3 scripts/check_density.py --level $(1) --gds $(2) --deck $(DENSITY_DECK) \
+  --timeout $(CHECK_TIMEOUT) --work $(3) --output $(4) $(5)
+
+check-density: check-density-quad check-density-top
+
+check-density-quad:
+	$(call check_density_run,corr_quad,$(QUAD_GDS),$(CHECKS_DIR)/density,$(CHECKS_DIR)/density.json)
+
+check-density-top:
+	$(call check_density_run,sabine_corr,$(TOP_FINAL_GDS),$(CHECKS_DIR)/density,$(CHECKS_DIR)/density.json)
+
+check-density-cases:
+	mkdir -p $(CHECKS_DIR)/cases/density
+	$(PYTHON_EXE) tests/cases/check_density/make_gds.py $(CHECKS_DIR)/cases/density/density_case.gds
+	$(call check_density_run,density_case,$(CHECKS_DIR)/cases/density/density_case.gds,$(CHECKS_DIR)/cases/density,\
+	  $(CHECKS_DIR)/cases/density.json,--expect tests/cases/check_density/expected.txt)
