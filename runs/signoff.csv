@@ -7,7 +7,7 @@ corr_quad,die_area_um2,305538
 corr_quad,excepted_endpoints,3244
 corr_quad,exceptions,6
 corr_quad,hold_slack_ns,0.098426
-corr_quad,max_delays_ns,17.2
+corr_quad,max_delays_ns,13.6
 corr_quad,period_ns,12.8
 corr_quad,power_mw,6.98657
 corr_quad,setup_slack_ns,1.18882
