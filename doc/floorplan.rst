@@ -276,7 +276,10 @@ The bank clock gates are reached about 1.6 ns before the last flop, because
 the branches behind them are balanced against the rest of the tree. Skew
 reports that leave out the partitions' own latency show a skew of about
 2.5 ns between a partition pin and the top's flops. Only the partition's
-flops count for timing, and these lie within about 0.35 ns of the top's mean.
+flops count for timing. Taken flat at ss_100C_1v60, midway between early and
+late arrival, their mean is 4.97 ns against 5.35 ns for the top's own flops,
+so they are clocked about 0.38 ns early. Flat timing of the boundary paths
+passes with that offset (``doc/checks.rst``).
 
 Routing
 -------
