@@ -304,6 +304,10 @@ Clocks, resets and modes
 - In reset ``ev_ready``, ``fl_ready``, ``reg_ack`` and ``ro_valid`` are low.
 - Modes: ``func`` (``scan_en`` = 0, ``test_mode`` = 0, 12.8 ns) and
   ``shift`` (``scan_en`` = 1, ``test_mode`` = 1, 40 ns).
+- With ``test_mode`` = 1 and ``scan_en`` = 0 (scan capture) the block works
+  as in ``func``, but ``rst_n`` reaches every register directly. A reset then
+  clears every register that has a reset value even if no clock edge sees
+  it, and the block leaves reset as the pin rises.
 - Full scan. Every flop is a scan flop. Each partition has two chains and
   the top two of its own: ``scan_in[i]`` and ``scan_out[i]`` serve chain
   ``i`` in ``u_quad(i/2)`` for ``i`` below 8, and chains 8 and 9 in the top.

@@ -601,12 +601,24 @@ module sabine_corr
   // and the pin stage's carry it to the pin register at 6.
   // The counts start once every edge they look back on was out of reset,
   // so neither a run from an unknown state nor a short reset pulse inside
-  // the window fails on its history.
+  // the window fails on its history. The edges are counted on the
+  // asynchronous reset, because with test_mode high a pulse can come and go
+  // between two edges. Synthesis drops the counter with the checks.
+  logic [2:0] edges_out_of_reset;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      edges_out_of_reset <= 3'd0;
+    end else if (edges_out_of_reset != 3'd7) begin
+      edges_out_of_reset <= edges_out_of_reset + 3'd1;
+    end
+  end
+
   drain_read_at_edge_3 : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    ($past(rst_sync_n, 1) && $past(rst_sync_n, 2) && $past(rst_sync_n, 3)) |-> ((|read_valid) == $past(issue_valid, 3)));
+    (edges_out_of_reset >= 3'd3) |-> ((|read_valid) == $past(issue_valid, 3)));
 
   drain_return_at_edge_4 : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    ($past(rst_sync_n, 1) && $past(rst_sync_n, 2) && $past(rst_sync_n, 3) && $past(rst_sync_n, 4)) |-> (return_valid == $past(issue_valid, 4)));
+    (edges_out_of_reset >= 3'd4) |-> (return_valid == $past(issue_valid, 4)));
 
   // Flush: the grant raises fl_ready at edge 0, the link entry takes the
   // beat at 1, and port 0 writes the beat's two words at 5 and 6.
@@ -626,7 +638,7 @@ module sabine_corr
 
   for (genvar k = 0; k < 8; k++) begin : gen_flush_check
     flush_writes_at_edges_5_and_6 : assert property (@(posedge clk) disable iff (!rst_sync_n)
-      ($past(rst_sync_n, 1) && $past(rst_sync_n, 2) && $past(rst_sync_n, 3) && $past(rst_sync_n, 4) && $past(rst_sync_n, 5)) |-> ((bank_port0_write[k] && !clear_busy[k]) == ($past(beat_taken[k], 4) || $past(beat_taken[k], 5))));
+      (edges_out_of_reset >= 3'd5) |-> ((bank_port0_write[k] && !clear_busy[k]) == ($past(beat_taken[k], 4) || $past(beat_taken[k], 5))));
   end
 
 endmodule

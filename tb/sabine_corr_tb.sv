@@ -417,10 +417,13 @@ module sabine_corr_tb;
   bit reg_busy = 1'b0;
   int resets_asserted = 0;
   int resets_seen = 0;
+  bit reset_bypassed = 1'b0;
 
   // A pulse between two edges is seen by no edge, so every fall of rst_n is counted.
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     resets_asserted++;
+    reset_bypassed = test_mode;
+  end
 
   always @(posedge clk) begin
     bit pulsed;
@@ -454,8 +457,9 @@ module sabine_corr_tb;
       if (reg_ack_s && !reg_req)
         fail("reg_ack without a request");
       // The block leaves reset at the second edge after rst_n rises, so the third is the first to see a
-      // request and the fifth the first that can complete it.
-      if (reg_ack_s && since_reset < 4)
+      // request and the fifth the first that can complete it. With test_mode high the block leaves reset
+      // as rst_n rises, so the first edge sees the request and the third can complete it.
+      if (reg_ack_s && since_reset < (reset_bypassed ? 2 : 4))
         fail($sformatf("reg_ack at edge %0d after rst_n rose, before the block could see the request",
                        since_reset + 1));
       if (!reg_ack_s && reg_rdata_s !== 32'h0)
@@ -859,11 +863,16 @@ module sabine_corr_tb;
     end while (!ended);
   endtask
 
+  int sweep_pulses = 1;
+  int sweep_last_zone = 0;
+
   // One short reset in each cycle in which the copy that closes a zone can be in flight, from the
   // lanes' last words of the zone to TAPS/2 + 6 cycles before the zone's first beat. Each step reads
-  // out the zone that the pulse before it cut off.
-  task automatic sweep_short_resets();
-    int pulses;
+  // out the zones that the pulse before it cut off, so the zones go on rising from one sweep to the next.
+  task automatic sweep_short_resets(bit bypass);
+    int first_zone;
+    int stride;
+    string mode;
     int readout_delay;
     int end_cycle;
     int enabled_at;
@@ -872,12 +881,19 @@ module sabine_corr_tb;
 
     gap_percent = 0;
     ready_mode = READY_HIGH;
+    test_mode = bypass;
     for (int g = 0; g < 256; g++)
       true_phase[g] = random_range(0, PERIOD - 1);
-    pulses = 1;
-    for (int offset = 0; offset < pulses; offset++) begin
+    first_zone = sweep_last_zone + 1;
+
+    // A pulse with test_mode high leaves no edge in reset, so the closed slot of the next zone can
+    // reach the banks with its sums. The zones go up by two, and each step reads out both.
+    stride = bypass ? 2 : 1;
+    for (int offset = 0; offset < sweep_pulses; offset++) begin
       int zone;
-      zone = offset + 1;
+      bit timed;
+      zone = first_zone + stride * offset;
+      timed = zone == 1;
 
       // Every lane has the same number of words in a zone, so that all lanes end the pulse's zone at
       // one edge and the pulse meets every partition's copy at the same offset.
@@ -888,7 +904,7 @@ module sabine_corr_tb;
           add_zone(lane, z, photons);
       end
       for (int lane = 0; lane < LANES; lane++)
-        lane_allow[lane] = (offset == 0 && lane < 2) ? 0 : words_before(lane, 0, zone);
+        lane_allow[lane] = (timed && lane < 2) ? 0 : words_before(lane, 0, zone);
       write_code(m_sequence());
       reg_write(CTRL, 1);
       enabled_at = cycle;
@@ -896,7 +912,7 @@ module sabine_corr_tb;
 
       // Zone 0 of quadrant 0 closes after the other quadrants' flushes of that zone are written, so
       // its flush finds the bank free and its first beat comes at the earliest.
-      if (offset == 0) begin
+      if (timed) begin
         for (int lane = 2; lane < LANES; lane++)
           while (lane_position(lane) < 1)
             @(posedge clk);
@@ -909,12 +925,12 @@ module sabine_corr_tb;
         while (first_beat_cycle < 0)
           @(posedge clk);
         readout_delay = first_beat_cycle - end_cycle;
-        pulses = readout_delay - TAPS / 2 - 6;
+        sweep_pulses = readout_delay - TAPS / 2 - 6;
         $display("reset: zone 0 read out %0d cycles after the last words of quadrant 0", readout_delay);
-        if (pulses < 1 || pulses > 60) begin
+        if (sweep_pulses < 1 || sweep_pulses > 60) begin
           fail($sformatf("zone 0 read out %0d cycles after its last words, outside the sweep's range",
                          readout_delay));
-          pulses = 1;
+          sweep_pulses = 1;
         end
       end
 
@@ -938,13 +954,21 @@ module sabine_corr_tb;
         #(wait_time);
       pulse_reset();
     end
-    $display("reset: %0d short pulses at zones 1 to %0d, done at cycle %0d", pulses, pulses, cycle);
+    sweep_last_zone = first_zone + stride * (sweep_pulses - 1);
+
+    // The access after the last pulse took three edges, so the synchronizer is out of reset and
+    // test_mode can fall without a reset.
+    test_mode = 1'b0;
+    mode = bypass ? "with test_mode high" : "in the functional mode";
+    $display("reset: %0d short pulses %s at zones %0d to %0d, done at cycle %0d", sweep_pulses, mode,
+             first_zone, sweep_last_zone, cycle);
   endtask
 
   // short resets, then a reset with quadrants 0 and 1 in the next frame and 2 and 3 near the end of this one
   task automatic run_reset();
     int released;
-    sweep_short_resets();
+    sweep_short_resets(1'b0);
+    sweep_short_resets(1'b1);
     gap_percent = 0;
     for (int zone = 0; zone < 64; zone++)
       for (int lane = 0; lane < LANES; lane++)
