@@ -381,10 +381,13 @@ The RTL is frozen at commit ``6bdf60b`` with ``TAPS`` = 32, a partition
 outline of 684.94 x 446.08 um and a die of 3,200 x 1,690 um. The outline
 holds the partition at 50% starting utilization and the top's strips at the
 heights that global routing needs. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Two have come since:
-the partition's clock gates of the code store and zone table run in reset
-(commit ``7e5c9ff``, for a failing gate-level run of sign-off), and the top's
-latency assertions look at every edge of their window (commit ``797dbfa``,
-for a bench run with a short reset). The die grew from 1,680 to 1,690 um
+report, a review or a failing test, named in its commit. Three have come
+since: the partition's clock gates of the code store and zone table run in
+reset (commit ``7e5c9ff``, for a failing gate-level run of sign-off), the
+top's latency assertions look at every edge of their window (commit
+``797dbfa``, for a bench run with a short reset), and those assertions count
+edges on the asynchronous reset (commit ``aca4944``, for the reset run's
+pulses with ``test_mode`` high). The last two touch assertions only, and
+synthesis gives the same netlist. The die grew from 1,680 to 1,690 um
 after the first change, because the rebuilt top's global route was short of
 tracks in the pin strip (see the floorplan notes).
