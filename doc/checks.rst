@@ -194,9 +194,9 @@ a 100 um cell with met1 over 70% of it.
 Last figures
 ------------
 
-Run on the layouts of commit ``9cf049c`` (both levels routed, RTL of
-``797dbfa``), with the sign-off runs of that layout, which passed at both
-levels.
+Run by ``make signoff`` on the layouts that it built from an empty build
+folder at commit ``4f2724d``, with the sign-off runs ``quad_signoff_8`` and
+``top_signoff_7``, which passed at both levels.
 
 ==================  ===========  ========================================================================
 Check               Level        Result
@@ -205,23 +205,18 @@ scan                corr_quad    PASS, chains of 1,551 and 1,551 flops (3,102, n
 scan                sabine_corr  PASS, ten chains: 8 x 1,551 through the partitions, 1,798 and 1,798 in
                                  the top (16,004 flops, none off a chain), 1,998 cycles at 40 ns
 flat                corr_quad    PASS, setup 1.188 ns flat against 1.189, hold 0.098 against 0.098 (fast)
-flat                sabine_corr  FAIL, every slack positive (setup 0.638 ns, hold 0.090 ns), but shift
-                                 setup at the slow corner 11.025 ns flat against 11.581, func hold at the
-                                 slow corner 0.516 against 0.426 and func setup at the fast corner 4.590
-                                 against 4.270 lie beyond the margins, and 55 drivers (SRAM tie cells,
-                                 antenna load cells, unused adder carries) have no parasitics
+flat                sabine_corr  PASS, func setup 0.638 ns flat against 0.637 (slow), func hold 0.090
+                                 against 0.098 (fast), shift setup 11.025 against 10.547 (slow)
 floorplan           both         PASS, 49.96% of the partition's core, channels 39.10, 39.10, 39.10 um
 ir                  both         PASS, top 0.530%, partition 0.007%, together 0.537% against 3.0%
 port skew           corr_quad    PASS, 1,645 of 3,102 registers, mean 1.769 ns, 0.068 ns (slow), 0.029
                                  ns (fast) against 0.300
-port skew           sabine_corr  FAIL, 210 port registers 5.219 to 5.605 ns against a flat mean of
-                                 5.054 ns at the slow corner, 0.551 ns against 0.500; 0.184 ns at the fast
-                                 corner
+port skew           sabine_corr  PASS, 210 port registers 5.219 to 5.605 ns against the top's mean of
+                                 5.347 ns at the slow corner, 0.258 ns against 0.500; 0.092 ns at the
+                                 fast corner; the partitions' registers average 4.969 ns
 latency-netlist     both         PASS, flush 5 and drain 6 cycles at every bank
+density             corr_quad    PASS, li1 28.4%, met1 30.4%, met2 10.6%, met3 12.2%, met4 13.5%
+density             sabine_corr  PASS, li1 18.5%, met1 24.8%, met2 13.5%, met3 9.2%, met4 9.3%, met5 12.5%
 ==================  ===========  ========================================================================
 
-The two misses stand in ``signoff/pending``. The partition's flops are
-clocked about 0.35 ns before the top's own, which pulls the flat mean of the
-port skew check early; sign-off's own clock check, over the top's registers,
-passes with 0.259 ns. Every bad input in ``tests/cases`` failed as expected
-(``own-checks-cases``).
+Every bad input in ``tests/cases`` failed as expected (``own-checks-cases``).

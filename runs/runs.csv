@@ -44,3 +44,5 @@ top_signoff_5,sabine_corr,9cf049c,signoff,0.638,0.000,0.131,695,0,252171,23919,F
 quad_signoff_6,corr_quad,f7013fc,signoff,1.189,0.000,0.098,2,0,159151,11627,clean rebuild of every stage on a new build folder; same figures; SIGNOFF PASS 28 checks
 top_signoff_6,sabine_corr,f7013fc,signoff,0.638,0.000,0.131,695,0,252171,23919,clean rebuild after the partition's sign-off; same figures; SIGNOFF PASS 31 checks; own checks failed flat timing and flat port skew as before
 quad_signoff_7,corr_quad,48dcd7f,signoff,1.189,0.000,0.098,2,0,159151,11627,shift bound on rst_n 13.6 ns from the flat reset path; --record; SIGNOFF PASS; mutant tag[2] without reset still survives
+quad_signoff_8,corr_quad,4f2724d,signoff,1.189,0.000,0.098,2,0,159151,11627,make signoff from an empty build folder; SIGNOFF PASS 28 checks; one mutant survives (cfg_rdata)
+top_signoff_7,sabine_corr,4f2724d,signoff,0.638,0.000,0.131,695,0,252171,23919,same make signoff run after the partition's; SIGNOFF PASS 31 checks; no mutant survives; own checks and hand-off pass

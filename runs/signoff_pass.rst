@@ -93,3 +93,39 @@ margins, and its flat port skew check at the top's slow corner (0.551 ns
 against 0.500 ns). SRAM timing, power and IR figures rest on the SRAM's
 typical-only view and are estimates. Metal density was not checked and no
 metal fill was added.
+
+Whole run from an empty build folder
+------------------------------------
+
+A confirming run of the top, made beside a run of the partition, failed
+(``top_signoff_5``) because the partition's run emptied its report folder
+while the top's ``lvs`` and ``levels`` checks read it. Sign-off runs are made
+one at a time since.
+
+On a new build folder every stage was rebuilt at commit ``f7013fc`` and gave
+the same figures (``quad_signoff_6``, ``top_signoff_6``). The own checks then
+still failed flat timing and flat port skew, whose causes and fixes are in
+``sabine_corr/flat_1.rst``. The testbench gained short resets in both modes,
+which catch two of the three surviving mutants, and the top's latency
+assertions now count edges on the asynchronous reset (``tb/README.rst``).
+
+``make signoff`` then ran in one piece from an empty build folder at commit
+``4f2724d``:
+
+::
+
+   PASS quad-final (39 s)
+   PASS quad-views (24 s)
+   PASS top-final (125 s)
+   PASS signoff-quad (450 s)
+   PASS signoff-top (1093 s)
+   PASS own-checks (169 s)
+   PASS handoff (53 s)
+
+   SIGNOFF PASS corr_quad: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+   SIGNOFF PASS sabine_corr: 31 passed; not applicable: frozen, rebuilt, faults
+
+The layout figures equal those of commit ``9cf049c``. The mutants check now
+leaves no survivor at the top (30 of 30, 20 of 20 in control logic) and one in
+the partition (29 of 30, 20 of 20), and branch coverage at the top rose from
+99.4% to 99.7%. All twelve own checks pass, metal density among them.

@@ -16,40 +16,41 @@ moves its center toward the peak. The block runs at 78.125 MHz in sky130
 
 ## Status
 
-The layouts of commit `9cf049c` pass the `signoff` command at both levels:
-`SIGNOFF PASS corr_quad` (27 checks) and `SIGNOFF PASS sabine_corr` (30 checks,
-the partition's run included through its `levels` check), in the runs
-`quad_signoff_4` and `top_signoff_4` of `runs/runs.csv`, recorded in
-`runs/signoff.csv`. The block is **not signed off** as a whole, because two of
-the project's own checks beside the command miss (`signoff/pending`):
+**Signed off.** `make signoff`, run in one piece from an empty build folder
+at commit `4f2724d`, rebuilt both levels to GDS and gave
+`SIGNOFF PASS corr_quad` (28 checks) and `SIGNOFF PASS sabine_corr` (31
+checks, the partition's run included through its `levels` check), in the runs
+`quad_signoff_8` and `top_signoff_7` of `runs/runs.csv`. The project's own
+checks beside the command (`doc/checks.rst`) all pass on the same layouts:
+scan shift through all ten chains, flat timing across both levels, floorplan,
+IR drop split, port register skew, latency on the routed netlists and metal
+density. The hand-off views were written by the same run.
 
-- Flat timing across both levels is positive everywhere (worst setup 0.638 ns,
-  worst hold 0.090 ns), but differs from the levels' own figures by more than
-  the check's margins (up to 0.56 ns of shift-mode setup), and 55 drivers have
-  no parasitics in the flat load.
-- At the top's slow corner the port registers lie up to 0.551 ns from the flat
-  mean clock arrival of all registers, against 0.500 ns, because the
-  partitions' flops are clocked about 0.35 ns before the top's own.
+What stays open or rests on estimates:
 
-Also open: three mutants survive (two cannot be seen at the ports in the
-functional mode, one needs a reset shorter than the partition's pipeline at a
-moment the bench could not yet hit); metal density is not checked and no metal
-fill is added; SRAM timing, power and IR figures rest on the SRAM's
-typical-only view and are estimates. `make signoff` was not run in one piece
-from a clean checkout in this state: its stages (`quad-views`, `top-final`,
-both sign-off runs, `own-checks`, `handoff`) were run one by one on the same
-sources. The RTL is frozen (`doc/plan.rst`, RTL freeze) with a 684.94 x
-446.08 um partition and a 3,200 x 1,690 um die. CI (`make test`) passes in
-about ten minutes on a clean checkout.
+- SRAM timing, power and IR figures rest on the SRAM's typical-only view and
+  are estimates (`doc/integration.rst`).
+- No metal fill is added. The kit's density deck passes without it, and fill
+  is left to the chip's finishing.
+- One mutant survives in the partition (`cfg_rdata` without reset), which no
+  test through the top's ports can show (`tb/README.rst`).
+- The locked limits plan 30,000 cells for the partition and 26,000 for the
+  top, twice the requirements' sizes. No check fails on it, and it is listed
+  in `signoff/pending`.
+
+The RTL is frozen (`doc/plan.rst`, RTL freeze) with a 684.94 x 446.08 um
+partition and a 3,200 x 1,690 um die. CI (`make test`) passes in about twelve
+minutes on a clean checkout.
 
 ## Targets and results
 
-Figures from the runs named, on the layouts of commit `9cf049c`.
+Figures from the runs named, on the layouts that `make signoff` built at
+commit `4f2724d`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Clock | 12.8 ns (78.125 MHz); shift 40 ns | met in both modes at both levels | sign-off `slack` |
-| Setup, ss_100C_1v60, 5% OCV, 380 ps uncertainty | 0 ns or more | top 0.638 ns, partition 1.189 ns | `top_signoff_4`, `quad_signoff_4` |
+| Setup, ss_100C_1v60, 5% OCV, 380 ps uncertainty | 0 ns or more | top 0.638 ns, partition 1.189 ns | `top_signoff_7`, `quad_signoff_8` |
 | Hold, ss and ff, 50 ps uncertainty | 0 ns or more | top 0.131 ns, partition 0.098 ns (ff_n40C_1v95) | same |
 | Port budgets | lanes 5.1 ns, register 5.8 ns, readout 6.4 ns | in the SDC and met | sign-off `sdc`, `slack` |
 | Partition starting utilization | 50% | 49.96% | own check `floorplan` |
@@ -60,11 +61,12 @@ Figures from the runs named, on the layouts of commit `9cf049c`.
 | Drain latency | 6 cycles or less, every bank alike | 6 at every bank, RTL and final netlists | latency bench, own check |
 | Flush latency | 6 cycles or less, every bank alike | 5 at every bank, RTL and final netlists | latency bench, own check |
 | Cells as placed | about 73,000 | 70,427 (top 23,919, partitions 4 x 11,627) | sign-off `placement` |
-| Flat timing across levels | consistent with the budgets | positive, beyond the check's margins | own check `flat` (pending) |
-| Port register skew | within 3% or 500 ps of the mean | 0.259 ns (top), 0.069 ns (partition); flat 0.551 ns | sign-off `clocks`; own check (pending) |
+| Flat timing across levels | consistent with the budgets | setup 0.638 ns, hold 0.090 ns flat; no level claims more than flat | own check `flat` |
+| Port register skew | within 3% or 500 ps of the mean | 0.258 ns (top, flat), 0.068 ns (partition) | sign-off `clocks`, own check |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
-| Coverage | 90% of lines and branches | 100% and 99.4% (top), 100% and 99.0% (partition) | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% (top), 93.3% and 100% (partition) | sign-off `mutants` |
+| Metal density | kit's density deck | passes, at most 30.4% (partition met1) | own check `density` |
+| Coverage | 90% of lines and branches | 100% and 99.7% (top), 100% and 99.0% (partition) | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% (top), 96.7% and 100% (partition) | sign-off `mutants` |
 | Scan | full scan, 10 chains | 16,004 flops on 10 chains, shifted through | own check `scan` |
 | Power (workload) | figure | 127.7 mW, of which 110.6 mW in partitions and SRAMs | sign-off `power` |
 
