@@ -87,12 +87,12 @@ setup, hold        0.711, 0.131 ns     0.638, 0.131 ns
 IR drop            0.52%               0.53%
 =================  ==================  ==================
 
-What stays open is in ``signoff/pending``: the project's flat timing check,
-whose slacks are all positive but differ from the levels' figures beyond its
-margins, and its flat port skew check at the top's slow corner (0.551 ns
-against 0.500 ns). SRAM timing, power and IR figures rest on the SRAM's
-typical-only view and are estimates. Metal density was not checked and no
-metal fill was added.
+After these runs two of the project's own checks still failed and stood in
+``signoff/pending``: flat timing, whose slacks were all positive but differed
+from the levels' figures beyond its margins, and flat port skew at the top's
+slow corner (0.551 ns against 0.500 ns). Metal density was not checked yet.
+All three are closed in the run below. SRAM timing, power and IR figures rest
+on the SRAM's typical-only view and are estimates.
 
 Whole run from an empty build folder
 ------------------------------------
