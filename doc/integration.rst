@@ -69,7 +69,9 @@ Reset and modes
   clears its banks for 512 cycles after reset and arms no zone before both
   are done.
 - ``scan_en`` and ``test_mode`` are both 0 in function. In shift both are 1,
-  and ``test_mode`` holds the block in reset from the pin. Ten chains:
+  and ``test_mode`` takes the reset straight from the pin. With
+  ``test_mode`` at 1 and ``scan_en`` at 0 (capture) the block works as in
+  function, and ``rst_n`` resets every register directly. Ten chains:
   ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 7 in the partitions
   (``u_quad(i/2)``) and chains 8 and 9 in the top.
 
@@ -81,6 +83,16 @@ Power
   at the points listed in ``build/sabine_corr/power_sources.toml``.
 - The static IR-drop budget of 3% per rail is shared: 2.0% for the top's
   grid and 1.0% inside a partition.
+
+Metal fill
+----------
+
+The block's GDS holds no metal fill. Its metal density over the whole die is
+at most 24.8% on met1 and 13.5% on met2 to met5, within the kit's density
+deck, and the partition's at most 30.4% (``doc/checks.rst``). Fill is left to
+the chip's finishing. Fill adds coupling capacitance that the block's views
+and SPEF do not hold, so the block's timing should be checked again on the
+filled layout.
 
 Figures that rest on typical-only SRAM models
 ---------------------------------------------
