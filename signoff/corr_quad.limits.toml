@@ -32,3 +32,13 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.38]
+
+[[goal]]
+figure = "bench_photons_per_cycle"
+min = 2.0
+
+# Outline fixed at RTL freeze: 684.94 x 446.08 um, the partition at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 305500
+max = 305600

@@ -62,3 +62,13 @@ load_ff = 15
 [[goal]]
 figure = "bench_photons_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "bench_drain_cycles"
+max = 2048
+
+# Outline fixed at RTL freeze: 3,200 x 1,690 um
+[[goal]]
+figure = "die_area_um2"
+min = 5407000
+max = 5409000
