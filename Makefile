@@ -44,14 +44,16 @@ test:
 
 # FULL SIGN-OFF
 # Every level rebuilt to GDS, then sign-off of the partition before the top, the project's own
-# checks and the hand-off views.
+# checks and the hand-off views. Both levels are judged against the release bars and renew
+# runs/signoff.csv, which is committed after the run.
 .PHONY: signoff signoff-quad signoff-top
+SIGNOFF_FLAGS ?= --release --record
 
 signoff-quad:
-	signoff run signoff/corr_quad.toml -j $(THREADS) --out $(SIGNOFF_OUT)/corr_quad
+	signoff run signoff/corr_quad.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/corr_quad
 
 signoff-top:
-	signoff run signoff/sabine_corr.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sabine_corr
+	signoff run signoff/sabine_corr.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/sabine_corr
 
 signoff:
 	LOG_DIR=build/signoff-steps scripts/run_steps.sh quad-final quad-views top-final signoff-quad signoff-top own-checks handoff
