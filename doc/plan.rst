@@ -228,7 +228,9 @@ So a drain read reaches the readout register 6 cycles after its address,
 and a flush beat is written 5 cycles after it leaves its partition. Both
 counts are held by assertions in the top's RTL. Because a flush beat leaves
 its partition only at its bank's grant, the flush bound holds under
-contention too.
+contention too. The cycle counts are exact. The timing of edges 2 to 6 at
+the slow and fast corners is an estimate, because the SRAM has only a
+typical timing view, which sign-off derates by 10%.
 
 The drain issues a beat only against a free FIFO entry, counting beats in
 flight, so ``ro_ready`` never stops an SRAM read. The skid buffer at the
@@ -366,12 +368,27 @@ Partition port budgets    Derived from the top's paths in the partition's
 Partition outline         50% starting utilization of 146,616 um2 of cells
                           with scan flops gives a 673.90 x 435.20 um core and
                           a 684.94 x 446.08 um die.
+Partition size            About 11,600 cells as placed (11,627 in run
+                          ``quad_signoff_8``, 10,515 synthesized). The
+                          requirements estimated about 15,000. The partition
+                          is set by its flops (3,088 at ``TAPS`` = 32, the top
+                          of its range), so the plan is corrected to the
+                          measured size rather than padded.
+Top size                  About 23,900 cells of its own as placed (23,919 in
+                          run ``top_signoff_7``). 12,143 are synthesized logic,
+                          near the requirements' 13,000. The rest are added by
+                          the flow, mostly repair buffers on the millimetre
+                          wires between the partitions, the banks and the pins
+                          (see the floorplan notes).
+Block size                About 70,400 cells as placed (70,427: the top and
+                          four partitions), against the requirements' 73,000.
 Die                       3,200 x 1,690 um: four partitions with three 40 um
                           channels across, and the strip heights of the
                           top's notes down.
 IR drop                   3% per rail, shared as 2.0% for the top and 1.0%
                           inside a partition, since the drops add. Each SRAM
-                          is taken at 6 mW.
+                          is taken at 6 mW, an estimate from its typical-only
+                          view, so the top's drop is an estimate too.
 ========================  ====================================================
 
 RTL freeze
