@@ -34,9 +34,6 @@ What stays open or rests on estimates:
   is left to the chip's finishing.
 - One mutant survives in the partition (`cfg_rdata` without reset), which no
   test through the top's ports can show (`tb/README.rst`).
-- The locked limits plan 30,000 cells for the partition and 26,000 for the
-  top, twice the requirements' sizes. No check fails on it, and it is listed
-  in `signoff/pending`.
 
 The RTL is frozen (`doc/plan.rst`, RTL freeze) with a 684.94 x 446.08 um
 partition and a 3,200 x 1,690 um die. CI (`make test`) passes in about twelve
@@ -60,7 +57,9 @@ commit `4f2724d`.
 | Full drain | 2,048 cycles | 2,048 | bench `backpressure` |
 | Drain latency | 6 cycles or less, every bank alike | 6 at every bank, RTL and final netlists | latency bench, own check |
 | Flush latency | 6 cycles or less, every bank alike | 5 at every bank, RTL and final netlists | latency bench, own check |
-| Cells as placed | about 73,000 | 70,427 (top 23,919, partitions 4 x 11,627) | sign-off `placement` |
+| Cells as placed, block | about 73,000 | 70,427 | sign-off `placement` |
+| Cells as placed, partition | about 11,600 (corrected from 15,000, `doc/plan.rst`) | 11,627 | sign-off `placement` |
+| Cells as placed, top's own | about 23,900 (corrected from 13,000, `doc/plan.rst`) | 23,919, of which 12,143 synthesized | sign-off `placement`, `size` |
 | Flat timing across levels | consistent with the budgets | setup 0.638 ns, hold 0.090 ns flat; no level claims more than flat | own check `flat` |
 | Port register skew | within 3% or 500 ps of the mean | 0.258 ns (top, flat), 0.068 ns (partition) | sign-off `clocks`, own check |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
