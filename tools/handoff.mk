@@ -5,6 +5,8 @@
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_LEFS := $(QUAD_LEFS) $(TOP_VIEWS)/$(TOP_SRAM).lef $(QUAD_VIEW_LEF)
+# Written by the top's floorplan when it places the pins
+TOP_PIN_ORDER := $(TOP_DIR)/results/pin_order.txt
 
 handoff_rules = $(QUAD_RCX_DIR)/rules.openrcx.sky130A.$(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom)).calibre
 
@@ -30,5 +32,38 @@ handoff: top-final quad-views
 	cp $(TOP_SDC_FUNC) $(HANDOFF_DIR)/sabine_corr.func.sdc
 	cp $(TOP_SDC_SHIFT) $(HANDOFF_DIR)/sabine_corr.shift.sdc
 	cp signoff/corr_quad.toml $(HANDOFF_DIR)/corr_quad_budgets.toml
-	python3 scripts/pin_order.py $(TOP_FINAL_DEF) --output $(HANDOFF_DIR)/pin_order.txt
+	python3 scripts/doc_section.py doc/budgets.rst Budgets --output $(HANDOFF_DIR)/corr_quad_budgets.rst
+	cp $(TOP_PIN_ORDER) $(HANDOFF_DIR)/pin_order.txt
 	ls -l $(HANDOFF_DIR)
+
+# COMMITTED PIN ORDER
+# After a change of the pin script this reruns the top's floorplan, and the top's later stages
+# are then built again by the next make of them.
+.PHONY: pin-order-doc
+pin-order-doc: top-floorplan
+	cp $(TOP_PIN_ORDER) doc/pin_order.txt
+
+# CONSUMER CHECK
+# The hand-off's LEF and Liberty views read into OpenROAD as the SoC reads them, around a black-box
+# instance of the block, one corner a session. It reads build/handoff and builds nothing, so it
+# runs after make handoff.
+VIEWS_CHECK_DIR := $(BUILD)/checks
+VIEWS_TIMER := openroad -exit -no_init -threads 2
+check_views_run = python3 scripts/check_views.py --views $(1) --block sabine_corr --corners $(2) \
+  $(addprefix --lef ,$(QUAD_LEFS)) --liberty '$(QUAD_LIB_DIR)/sky130_fd_sc_hd__{corner}.lib' \
+  --timer '$(VIEWS_TIMER)' --work $(3) --output $(4) $(5)
+
+.PHONY: check-views check-views-cases
+
+check-views:
+	rm -rf $(VIEWS_CHECK_DIR)/views
+	$(call check_views_run,$(HANDOFF_DIR),$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/views,$(VIEWS_CHECK_DIR)/views.json)
+
+# Bad input, made at run time: the views without reg_we in the LEF and without ro_ready in the
+# typical Liberty view.
+check-views-cases:
+	rm -rf $(VIEWS_CHECK_DIR)/cases/views && mkdir -p $(VIEWS_CHECK_DIR)/cases/views
+	python3 tests/cases/check_views/make_views.py --views $(HANDOFF_DIR) --block sabine_corr --corner tt_025C_1v80 \
+	  --lef-pin reg_we --liberty-pin ro_ready --output $(VIEWS_CHECK_DIR)/cases/views/in
+	$(call check_views_run,$(VIEWS_CHECK_DIR)/cases/views/in,tt_025C_1v80,$(VIEWS_CHECK_DIR)/cases/views/work,\
+	  $(VIEWS_CHECK_DIR)/cases/views.json,--expect tests/cases/check_views/expected.txt)
