@@ -11,29 +11,102 @@ protocols and registers are specified in the interface notes
 Hand-off views
 --------------
 
-``make handoff`` rebuilds every view from the repository and copies them
-into ``build/handoff/``.
+``make handoff`` rebuilds the views from the routed databases of both levels
+and writes them into ``build/handoff/``, and ``make check-views`` then reads
+them as the SoC will (see Consumer check). The views in ``build/handoff``
+now were written by ``make signoff`` at commit ``4f2724d``, in the runs
+``quad_signoff_8`` and ``top_signoff_7`` (``runs/runs.csv``), and
+``make check-views`` read them at commit ``9ad6f95``.
 
-==============================  ================================================
-File                            Content
-==============================  ================================================
-``sabine_corr.gds``             the block, with the partitions' and SRAMs'
-                                layouts merged
-``sabine_corr.lef``             abstract for the SoC's floorplan, pins on met2
-                                at the north edge, obstructions up to met5
-``sabine_corr_<corner>.lib``    timing views at ss_100C_1v60, tt_025C_1v80 and
-                                ff_n40C_1v95, written one corner a session
-``sabine_corr.v``               final netlist with the partitions as modules
-``corr_quad.v``                 the partition's final netlist
-``<level>_<corner>.spef``       extracted parasitics of each level
-``sabine_corr.<mode>.sdc``      constraints of the modes ``func`` and ``shift``
-``pin_order.txt``               the north-edge pin order, west to east
-``corr_quad_budgets.toml``      the partition's port budgets
-==============================  ================================================
+==============================  =================  ======================================
+File                            Make step          Content
+==============================  =================  ======================================
+``sabine_corr.gds``             ``top-final``      the block, with the partitions' and
+                                                   SRAMs' layouts merged
+``sabine_corr.lef``             ``handoff``        abstract for the SoC's floorplan, pins
+                                                   on met2 at the north edge,
+                                                   obstructions up to met5
+``sabine_corr_<corner>.lib``    ``handoff``        timing views at ss_100C_1v60,
+                                                   tt_025C_1v80 and ff_n40C_1v95, written
+                                                   one corner a session
+``sabine_corr_<corner>.spef``   ``handoff``        the top's parasitics at each corner
+``sabine_corr.v``               ``top-final``      final netlist, the partitions
+                                                   instantiated as modules
+``corr_quad.v``                 ``quad-final``     the partition's final netlist
+``corr_quad_<corner>.spef``     ``quad-views``     the partition's parasitics at each
+                                                   corner
+``sabine_corr.<mode>.sdc``      committed          constraints of the modes ``func`` and
+                                                   ``shift`` (``constraints/``)
+``pin_order.txt``               ``top-floorplan``  the north-edge pin order, west to east
+                                                   (see Pins)
+``corr_quad_budgets.toml``      committed          the partition's sign-off configuration
+                                                   with its port budgets
+                                                   (``signoff/corr_quad.toml``)
+``corr_quad_budgets.rst``       ``handoff``        the partition's budgets table (see
+                                                   Partition budgets)
+==============================  =================  ======================================
+
+``make handoff`` copies the files that other steps make. The current build
+is older than two rows of the table. Its ``pin_order.txt`` lists name and x
+only, and it has no ``corr_quad_budgets.rst``. The next ``make handoff``
+writes both as described here. It rebuilds the top's layout first, because
+the pin script has changed since, and the pins stay where they are.
 
 The partition's views (LEF, Liberty at each corner, GDS, netlist and SPEF)
 are in ``build/corr_quad/views`` and ``build/corr_quad/results`` and go with
 the hand-off for flat timing.
+
+Timing views
+~~~~~~~~~~~~
+
+Each ``sabine_corr_<corner>.lib`` is the block's timing model in the
+functional mode, written from the routed database with the top's parasitics
+at that corner and the partitions' views. It holds:
+
+- the clock insertion delay on ``clk``, as a minimum and a maximum clock
+  tree path (table below), and a minimum period of 12.16 ns at
+  ss_100C_1v60, 6.30 ns at tt_025C_1v80 and 4.13 ns at ff_n40C_1v95, all
+  three estimates (see below);
+- a setup and a hold arc against the rising edge of ``clk`` on every input
+  but ``rst_n``, ``scan_en`` and ``test_mode``, and a setup arc only on
+  ``rst_n``;
+- two clock-to-output arcs on every output, the late times and the early
+  times (the group with an ``sdf_cond``);
+- pin capacitances and the slew and load limits.
+
+Every arc counts from the ``clk`` pin and includes the insertion delay. The
+port budgets behind the arcs count from the mean clock arrival at the
+block's port registers, a figure that the views do not give. The SoC must
+clock its own port registers within the insertion range below, where the
+consumer check shows every port closing.
+
+==============  ============  ============
+Corner          Earliest, ns  Latest, ns
+==============  ============  ============
+ss_100C_1v60    4.43          5.28
+tt_025C_1v80    2.46          2.95
+ff_n40C_1v95    1.64          1.95
+==============  ============  ============
+
+The figures are for a rising edge with no slew at the pin. A 0.5 ns slew
+adds 0.24 ns at ss_100C_1v60.
+
+The SRAMs are timed inside the views with their typical-only view and a 10%
+derate. No port arc passes an SRAM, since every port is registered at its
+first or last cell and ``ro_ready`` drives only the readout skid buffer's
+load enables. The minimum period covers the paths at the SRAM pins too, so
+it is an estimate.
+
+The views leave out:
+
+- the shift mode, since they are written from ``sabine_corr.func.sdc``
+  only;
+- arcs on ``scan_en`` and ``test_mode``, which the functional mode holds at
+  0, and a hold arc on ``rst_n``, whose release the block retimes;
+- the input drivers of the block's constraints, so that the SoC's own
+  drivers count;
+- power, since the views hold no leakage or internal power;
+- metal fill, which the SPEF does not hold either (see Metal fill).
 
 Pins
 ----
@@ -43,6 +116,40 @@ Every signal pin is on the north edge, in the order of the floorplan notes
 lanes 0 and 1, the clock, reset and test pins, lanes 2 and 3, the readout,
 lanes 4 and 5, the register port, lanes 6 and 7. The pad ring and the
 laser driver hold the other three sides, which carry only the supply.
+
+The pin order is written by the top's pin script
+(``flow/sabine_corr/pins.tcl``) when the floorplan places the pins, into
+``build/sabine_corr/results/pin_order.txt``, and ``make handoff`` copies it.
+The committed copy is ``doc/pin_order.txt``, which ``make pin-order-doc``
+refreshes from the floorplan. The file is plain text. Lines that begin with
+``#`` are comments, and the first one names the script. Every other line is
+one signal pin, 374 in all, west to east, in five columns:
+
+==============  ==============================================================
+Column          Content
+==============  ==============================================================
+``pin``         port name, with the bit in brackets (``ev_data[0]``)
+``direction``   ``input`` or ``output``
+``layer``       ``met2``
+``x_um``        x of the pin's centre from the die's west edge, in um, to
+                0.001 um
+``width_um``    width of the pin shape, in um (0.280)
+==============  ==============================================================
+
+Every pin shape reaches 2.0 um into the die from its north edge at
+y = 1,690 um.
+
+Partition budgets
+-----------------
+
+The partition's port budgets go out beside its sign-off configuration.
+``corr_quad_budgets.toml`` is that configuration, and its ``timing.port``
+entries are the budgets that sign-off reads. ``corr_quad_budgets.rst`` is
+the section Budgets of the partition notes (``doc/budgets.rst``), table and
+notes, written by ``scripts/doc_section.py`` during ``make handoff``, so it
+always matches the committed notes. It gives each budget with its
+derivation, the top's and the partition's need. The SoC needs the budgets
+only to time the block flat across its levels.
 
 Clock and timing
 ----------------
@@ -54,7 +161,7 @@ Clock and timing
   and output, with a driver of ``sky130_fd_sc_hd__buf_2`` and a 15 fF load.
   Scan ports have 6.4 ns in ``func`` and 20 ns in ``shift``.
 - The SoC sees the block's clock insertion delay in the Liberty views and
-  must launch and capture the port signals against it.
+  must clock its port registers within that range (see Timing views).
 - ``ro_ready`` reaches the readout skid buffer's load enables directly, so
   the SoC may drop it in any cycle without losing a beat.
 
@@ -83,6 +190,13 @@ Power
   at the points listed in ``build/sabine_corr/power_sources.toml``.
 - The static IR-drop budget of 3% per rail is shared: 2.0% for the top's
   grid and 1.0% inside a partition.
+- In the current build the static drop is 0.530% in the top's grid and
+  0.007% in a partition, 0.537% together. The top's figure and the sum are
+  estimates, because each SRAM is taken at 6 mW.
+- Sign-off puts the block at 127.7 mW under the workload. About 83 mW of it
+  is the eight SRAMs' share, an estimate from their typical Liberty power
+  with the 6 mW per macro that the limits add. The Liberty views hold no
+  power.
 
 Metal fill
 ----------
@@ -93,6 +207,68 @@ deck, and the partition's at most 30.4% (``doc/checks.rst``). Fill is left to
 the chip's finishing. Fill adds coupling capacitance that the block's views
 and SPEF do not hold, so the block's timing should be checked again on the
 filled layout.
+
+Consumer check
+--------------
+
+``make check-views`` reads the hand-off's views into OpenROAD as the SoC
+will, one corner a session. It fails when a view does not load or links only
+with a warning, and when a port is missing from the LEF or the Liberty view,
+lacks its arcs, is unconstrained or has a negative slack. The session is
+``scripts/check_views.tcl``. ``scripts/check_views.py`` writes the SoC
+netlist, runs the sessions, judges them and records the figures in
+``build/checks/views.json``.
+
+- The SoC netlist is written at run time from the port list of
+  ``sabine_corr.v``. It holds the block as a black box, each port wired
+  straight to a port of the SoC.
+- The session reads the technology and cell LEFs, ``sabine_corr.lef``, the
+  cells' Liberty for the corner and ``sabine_corr_<corner>.lib``, and links.
+- ``clk`` carries the 12.8 ns clock with 0.38 ns of setup and 0.05 ns of
+  hold uncertainty, as in the block's constraints.
+- The SoC's port registers are clocked at the block's insertion delay.
+  Because the view gives only its range, setup launches at the latest and
+  captures at the earliest insertion, and hold the other way round.
+- Each port's budget is the SoC's input or output delay from those
+  registers, with a minimum of 0 ns. The block's arcs must fit the rest of
+  the period. ``rst_n`` gets the 6.4 ns that the block's bound on it leaves,
+  with no hold check.
+- ``scan_en`` and ``test_mode`` are held at 0, inputs are driven by
+  ``sky130_fd_sc_hd__buf_2`` and outputs carry 15 fF.
+
+On the views of the current build every corner loaded and linked without a
+warning, all 374 ports are in both views, every port but ``scan_en`` and
+``test_mode`` has its arcs, and no path is unconstrained. The worst slack of
+each port group, in ns:
+
+===========  ========  ========  ========  ========  ========  ========
+Group        ss setup  ss hold   tt setup  tt hold   ff setup  ff hold
+===========  ========  ========  ========  ========  ========  ========
+``ev_``      2.067     0.498     4.635     0.183     5.636     0.077
+``reg_``     1.583     0.939     3.992     0.457     4.870     0.274
+``ro_``      1.227     0.833     3.558     0.421     4.499     0.228
+``scan_``    2.064     0.637     3.922     0.244     4.698     0.118
+``rst_n``    5.527     \-        5.688     \-        5.790     \-
+===========  ========  ========  ========  ========  ========  ========
+
+``test_mode`` and ``scan_en`` (in ``scan_``) are held at 0 and have no
+slack. ``rst_n`` has no hold check. The ss, tt and ff columns are
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. No figure in the table rests
+on the SRAM's typical-only view, since no port path passes an SRAM.
+
+The smallest hold margin is at the event lanes at ff_n40C_1v95, where the
+SoC's registers are taken at the earliest insertion. With the SoC's
+registers on the ``clk`` pin's own edge instead, a trial of the same
+session at ss_100C_1v60 missed hold by up to 3.93 ns at the inputs and
+setup by up to 1.43 ns at the outputs, so the insertion delay must not be
+left out of the SoC's timing.
+
+``make check-views-cases`` runs the check on a bad input made at run time,
+a copy of the views without ``reg_we`` in the LEF and without ``ro_ready``
+in the typical Liberty view. OpenROAD links that copy with three warnings
+only. The check fails on it, reporting both pins missing, neither with a
+setup or a hold arc, and the warnings, as
+``tests/cases/check_views/expected.txt`` lists.
 
 Figures that rest on typical-only SRAM models
 ---------------------------------------------
@@ -109,3 +285,8 @@ these figures are estimates:
   flush (the cycle counts themselves are exact);
 - the SRAMs' share of power and IR drop, which is taken as 6 mW for each
   macro at full activity.
+
+Where these notes give such a figure, it is marked as an estimate where it
+stands: the views' minimum period (Timing views) and the IR drop and power
+(Power). The notes give no slack at an SRAM pin and no timing of the fixed
+latency.
