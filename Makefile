@@ -56,7 +56,7 @@ signoff-top:
 	signoff run signoff/sabine_corr.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/sabine_corr
 
 signoff:
-	LOG_DIR=build/signoff-steps scripts/run_steps.sh quad-final quad-views top-final signoff-quad signoff-top own-checks handoff
+	LOG_DIR=build/signoff-steps scripts/run_steps.sh quad-final quad-views top-final signoff-quad signoff-top own-checks handoff check-views
 
 # LAYOUT PICTURES
 # doc/images/corr_quad.png is this picture reduced to 64 colours.
