@@ -128,6 +128,31 @@ sit side by side under the top grid, so the drops that add up are the top's
 and one partition's, and their sum must be at most 3%. A missing figure or a
 report on an older layout fails.
 
+The partition's figure is small because of where sign-off feeds it. In
+``quad_signoff_8`` the sources of its static analysis are the partition's own
+supply pins (``build/signoff/corr_quad/ir/VDD.tcl``), the 16 ``VDD`` and 17
+``VSS`` straps on met4, 1.6 um wide and the full core height (y 5.2 to
+440.9 um), with a ``VDD`` strap every 40.8 um from x 35.3 to 647.3 um. The
+straps are ideal over their whole length, so only the met1 rail and the via
+stack between a cell and the nearest strap are left. No cell is more than
+20.4 um of rail from a strap, and each of the 160 rows meets a ``VDD`` strap
+16 times. The partition draws 6.99 mW on the workload at tt_025C_1v80 (the
+``power`` check of the same run), which is 3.9 mA at 1.8 V, or about 1.5 uA
+for each 40.8 um rail segment. At the kit's 0.125 ohm/sq such a segment of
+0.48 um rail has 10.6 ohm, and an even load drops I R / 8 = 2 uV at its middle.
+The run reports a mean drop of 9 uV and a worst of 0.118 mV (0.0066%) on
+``VDD`` and 0.094 mV on ``VSS`` (``ir/VDD.log``, ``ir/VSS.log``). The worst
+node lies about 16 um along its rail from the nearest strap, beside the clock
+buffer ``clkbuf_1_0__f_clk``, which alone draws 54 uW (30 uA).
+
+These ideal sources are close to what the top gives. In the database of
+``top_signoff_7`` the 16 met5 straps of each rail cross every partition and
+drop a via4 onto each partition strap that they cross, 256 on ``VDD`` and 272
+on ``VSS`` for each partition, so every partition strap is fed every 27.2 um
+along its length. The drop from the pads to these vias is part of the top's
+figure (0.530%), in which each partition loads the top grid with the
+6.99 mW of its own run.
+
 It was seen to fail on ``tests/cases/check_ir``, a top at 2.4% and a partition
 at 0.8%.
 
