@@ -146,10 +146,10 @@ node lies about 16 um along its rail from the nearest strap, beside the clock
 buffer ``clkbuf_1_0__f_clk``, which alone draws 54 uW (30 uA).
 
 These ideal sources are close to what the top gives. In the database of
-``top_signoff_7`` the 16 met5 straps of each rail cross every partition and
-drop a via4 onto each partition strap that they cross, 256 on ``VDD`` and 272
-on ``VSS`` for each partition, so every partition strap is fed every 27.2 um
-along its length. The drop from the pads to these vias is part of the top's
+``top_signoff_7`` 16 ``VDD`` and 17 ``VSS`` straps on met5 cross every
+partition and drop a via4 onto each partition strap of their rail, 256 on
+``VDD`` and 272 on ``VSS`` for each partition, so every partition strap is fed
+every 27.2 um along its length. The drop from the pads to these vias is part of the top's
 figure (0.530%), in which each partition loads the top grid with the
 6.99 mW of its own run.
 
