@@ -184,8 +184,6 @@ def describe(path):
         raise PathError("cannot find the startpoint %s in its path" % start_name)
     launch_time = launch[first - 1]["numbers"][-1] if first > 0 else 0.0
     launch_pin = pin_of(launch[first - 1]) if first > 0 else ""
-    if launch_pin == "input external delay" or launch[first - 1]["text"] == "input external delay":
-        launch_pin = "input external delay"
 
     stages = []
     previous = launch_time
@@ -206,7 +204,7 @@ def describe(path):
             capture_edge = point["text"]
         if len(point["numbers"]) == 3:
             capture_pin, capture_time = pin_of(point), point["numbers"][-1]
-    return {"first": first, "launch_time": launch_time, "launch_pin": launch_pin, "stages": stages,
+    return {"launch_time": launch_time, "launch_pin": launch_pin, "stages": stages,
             "end_pin": end_pin, "end_cell": cell_of(end_point), "wire_in": wire_in, "capture_pin": capture_pin,
             "capture_time": capture_time, "capture_edge": capture_edge}
 
@@ -223,7 +221,7 @@ def groups_of(stages):
     return runs
 
 
-def facts(path, shape):
+def facts(path, shape, partitions):
     found = []
     group = path["group"]
     stages = shape["stages"]
@@ -241,11 +239,11 @@ def facts(path, shape):
     start_cell = stages[0]["cell"] if stages else ""
     if start_cell.startswith("sky130_sram"):
         found.append("SRAM read from %s" % stages[0]["pin"].split("/")[-1])
-    elif start_cell == "corr_quad":
+    elif start_cell in partitions:
         found.append("partition output %s" % stages[0]["pin"])
     if shape["end_cell"].startswith("sky130_sram"):
         found.append("SRAM input %s" % shape["end_pin"].split("/")[-1])
-    elif shape["end_cell"] == "corr_quad":
+    elif shape["end_cell"] in partitions:
         found.append("partition input %s" % shape["end_pin"])
     if "fall edge" in shape["capture_edge"]:
         found.append("captured on the falling edge")
@@ -420,6 +418,7 @@ def main():
         if not modes:
             raise PathError("%s lists no [[mode]]" % args.config)
         slow, fast = corner_with(config, "slow"), corner_with(config, "fast")
+        partitions = {macro["name"] for macro in config.get("macro", []) if macro.get("lib")}
 
         sessions, run_paths = [], []
         for mode in modes:
@@ -438,7 +437,7 @@ def main():
                 for rank, path in enumerate(paths[:wanted], 1):
                     shape = describe(path)
                     run_paths.append({"mode": mode["name"], "check": check, "corner": corner, "rank": rank,
-                                      "path": path, "shape": shape, "facts": facts(path, shape)})
+                                      "path": path, "shape": shape, "facts": facts(path, shape, partitions)})
     except (OSError, ValueError, KeyError, tomllib.TOMLDecodeError, PathError) as error:
         print("FAIL worst paths: %s" % error)
         return 1
