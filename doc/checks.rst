@@ -25,6 +25,9 @@ check-floorplan-top   partition utilization, channels at the top    ``floorplan-
 check-ir              IR drop of each level and of both together    ``ir.json``
 check-port-skew       clock arrival at the port registers           ``port-skew.json``
 latency-netlist       latency bench on the routed netlists          ``latency-netlist.json``
+check-density         metal density of both GDS files               ``density.json``
+check-views           hand-off LEF and Liberty read as the SoC      ``views.json``
+                      reads them
 ====================  ============================================  ===========================
 
 Each target has a ``-quad`` and a ``-top`` part where the levels are run
@@ -215,6 +218,25 @@ this deck checks, so fill is left to the chip's own finishing.
 
 It was seen to fail on ``tests/cases/check_density``, whose generator writes
 a 100 um cell with met1 over 70% of it.
+
+Hand-off views
+--------------
+
+``check-views`` runs after ``make handoff`` and reads ``build/handoff`` only,
+so it is the last step of ``make signoff``. OpenROAD reads the technology and
+cell LEFs with the block's LEF, and the kit's Liberty with the block's view,
+one corner a session, around a black-box instance of ``sabine_corr`` made
+from the final netlist's port list. The SoC side's port delays are the
+block's budgets, and its port registers are clocked at the ends of the
+insertion range that the view gives. Every port must be in both views, every
+input but the held ones must have setup and hold arcs, nothing may be
+unconstrained and no slack may be negative. The figures of each port group
+are in the integration notes (``doc/integration.rst``, Consumer check).
+
+It was seen to fail on a copy of the views made at run time
+(``tests/cases/check_views``), with ``reg_we`` taken out of the LEF and
+``ro_ready`` out of the typical Liberty view. OpenROAD linked that copy with
+three warnings, and the check reported both pins missing.
 
 Last figures
 ------------
