@@ -214,11 +214,12 @@ The pad ring must give at least this many supply pads on these three sides.
 Placement
 ---------
 
-The top's own logic is 12,248 cells (``TAPS`` = 32) as synthesized, and 23,875
-cells and 238,000 um2 once placement has repaired it, which is about 13% of the
-free rows. 11,667 of these cells are repair buffers and inverters, mostly on the
-wires of a millimetre and more between the partitions, the banks and the band's
-centre. Global placement runs timing-driven at a target density of 0.42, so the
+The top's own logic is 12,143 cells (``TAPS`` = 32) as synthesized, and 23,919
+cells and 252,171 um2 once routed (``top_signoff_7``), which is about 14% of
+the free rows. 11,331 of these cells are repeaters that repair inserted, mostly
+on the wires of a millimetre and more between the partitions, the banks and the
+band's centre, and 598 are the clock tree. The repeater record
+(``runs/sabine_corr/repeaters.rst``) counts them by the nets that they drive. Global placement runs timing-driven at a target density of 0.42, so the
 cells stay near the pins and macros that they serve. Detailed placement follows,
 with ``conb_1`` padded by one site on each side.
 
