@@ -44,16 +44,21 @@ test:
 
 # FULL SIGN-OFF
 # Every level rebuilt to GDS, then sign-off of the partition before the top, the project's own
-# checks and the hand-off views. Both levels are judged against the release bars and renew
-# runs/signoff.csv, which is committed after the run.
-.PHONY: signoff signoff-quad signoff-top
-SIGNOFF_FLAGS ?= --release --record
+# checks and the hand-off views. Both levels are judged against the release bars, which
+# compare the figures with runs/signoff.csv; a run of its own renews that record
+# (make signoff-record).
+.PHONY: signoff signoff-quad signoff-top signoff-record
+SIGNOFF_FLAGS ?= --release
 
 signoff-quad:
 	signoff run signoff/corr_quad.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/corr_quad
 
 signoff-top:
 	signoff run signoff/sabine_corr.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/sabine_corr
+
+signoff-record:
+	signoff run signoff/corr_quad.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/record_corr_quad
+	signoff run signoff/sabine_corr.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/record_sabine_corr
 
 signoff:
 	LOG_DIR=build/signoff-steps scripts/run_steps.sh quad-final quad-views top-final signoff-quad signoff-top own-checks handoff check-views
