@@ -808,8 +808,24 @@ module sabine_corr_tb;
             add_zone(lane, zone, random_range(0, 20));
         end
     configure(16);
+
+    // Frame 0 runs with the enable cleared once every zone is armed, so no zone is released before
+    // the lanes reach the wrap. Each leading lane comes to zone 0 of frame 1 while its partner still
+    // has 600 photons of zone 63, and must stop there, since zone 0 is closed and not yet released.
+    wait_armed(255);
+    reg_write(CTRL, 0);
     allow_all();
     lanes_stopped = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      while (lane_position(lane) < 63)
+        @(posedge clk);
+    wait_stalled(300);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_position(lane) != 64)
+        fail($sformatf("lane %0d stopped at frame %0d zone %0d with the enable clear, expected frame 1 zone 0",
+                       lane, lane_frame[lane], lane_zone[lane]));
+    $display("wrap: lanes stopped at the wrap with the enable clear, %s", lane_state());
+    reg_write(CTRL, 1);
     final_checks();
     if (!wrap_apart_seen)
       fail("no lane took zone 0 while its partner was still in zone 63");
