@@ -75,3 +75,42 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 20.7]
 output_ns = [0.0, 20.7]
+
+# FAULTS FROM THE DESIGN REVIEW
+# Each patch puts one high-severity finding of doc/design_review.rst (row in the comment) back into the
+# partition's RTL; the bench run named in fails must turn from pass to fail.
+
+# Row 2: a lane cycle spent on the end of every zone.
+[[fault]]
+patch = "tests/faults/quad_marker_cycle.patch"
+fails = "bench:run/test=workload,seed=1"
+
+# Row 4: a zone opened before its release, while it should be unarmed.
+[[fault]]
+patch = "tests/faults/quad_armed_after_close.patch"
+fails = "bench:run/test=wrap,seed=3"
+
+# Row 5: a photon-limit copy hands the slot to another zone.
+[[fault]]
+patch = "tests/faults/quad_overflow_frees_slot.patch"
+fails = "bench:run/test=overflow,seed=4"
+
+# Row 10: a lane allowed to skip a zone.
+[[fault]]
+patch = "tests/faults/quad_lane_skips_zone.patch"
+fails = "bench:run/test=dark,seed=8"
+
+# Row 11: last words taken while their zone is not armed.
+[[fault]]
+patch = "tests/faults/quad_take_unarmed.patch"
+fails = "bench:run/test=wrap,seed=3"
+
+# Row 12: lane zone positions not reset with the block.
+[[fault]]
+patch = "tests/faults/quad_position_not_reset.patch"
+fails = "bench:run/test=reset,seed=5"
+
+# No port accepts a transfer in reset: ev_ready raised while the lane is in reset.
+[[fault]]
+patch = "tests/faults/quad_ready_in_reset.patch"
+fails = "bench:run/test=reset,seed=5"

@@ -85,3 +85,27 @@ from = ["rst_n"]
 to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
 modes = ["func"]
 reason = "rst_n asserts asynchronously; reset_sync releases it two edges after the pin rises, and the partitions and the top's registers take the released reset"
+
+# FAULTS FROM THE DESIGN REVIEW
+# Each patch puts one high-severity finding of doc/design_review.rst (row in the comment) back into the
+# top's RTL; the bench run named in fails must turn from pass to fail.
+
+# Row 1: a flush beat taken into the link entry before its bank's grant.
+[[fault]]
+patch = "tests/faults/top_flush_before_grant.patch"
+fails = "bench:run/test=workload,seed=1"
+
+# Row 3: a frame-wide stop for drain and clear.
+[[fault]]
+patch = "tests/faults/top_frame_stop.patch"
+fails = "bench:run/test=workload,seed=1"
+
+# Row 7: ro_ready sampled through a register.
+[[fault]]
+patch = "tests/faults/top_ready_registered.patch"
+fails = "bench:run/test=backpressure,seed=2"
+
+# Row 13: a drain let onto a bank in the two cycles after a flush's last read.
+[[fault]]
+patch = "tests/faults/top_drain_after_read.patch"
+fails = "bench:run/test=collide,seed=9"
