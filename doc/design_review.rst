@@ -11,6 +11,12 @@ specification (``doc/plan.rst``) and the interface notes
 taller outline, the ``ev_ready`` rule) were reviewed the same way and gave
 rows 14 to 20.
 
+Each high-severity row names a fault in ``tests/faults/``, a patch that puts
+the finding back into the RTL. Sign-off's faults check plants it in a copy of
+the project and needs the named bench run to fail: the partition's faults in
+``signoff/corr_quad.toml``, the top's in ``signoff/sabine_corr.toml``. The
+testbench notes (``tb/README.rst``) say how each run fails.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -30,7 +36,8 @@ rows 14 to 20.
        and ``fl_zone`` raised, and ``fl_ready`` is the bank's registered
        grant.
      - Latency bench, all four partitions on one bank, every bank; RTL
-       assertion on every flush beat.
+       assertion on every flush beat. Fault
+       ``top_flush_before_grant.patch`` (run ``workload``).
    * - 2
      - A marker word after every zone costs a lane cycle. At 128 events a
        zone a lane reaches 2 x 127/128 = 1.984 photons a cycle, and the
@@ -39,7 +46,8 @@ rows 14 to 20.
      - ``last`` rides on the lane's final photon of the zone. The figure
        counts photons only (``photons_per_cycle``).
      - Bench run ``workload``, ``FIGURE photons_per_cycle`` held to 2.0 by
-       the locked goal.
+       the locked goal. Fault ``quad_marker_cycle.patch`` (run
+       ``workload``).
    * - 3
      - A frame-wide stop for drain and clear (about 2,100 cycles) after 64
        zones of 128 events gives 1.58 photons a cycle over whole frames.
@@ -47,7 +55,8 @@ rows 14 to 20.
      - No frame-wide stop. Zone-major drain, and each zone is released for
        the next frame on its own.
      - Bench run ``workload`` over two whole frames, counted from the first
-       photon taken to the last.
+       photon taken to the last. Fault ``top_frame_stop.patch`` (run
+       ``workload``).
    * - 4
      - Lane 0 ends zone 63 and sends zone 0 of the next frame while lane 1
        still has 20 photons of zone 63. Zone 0 is counted with the old
@@ -55,7 +64,9 @@ rows 14 to 20.
      - high
      - A zone opens only while armed. It is armed by its release, after its
        records are drained, cleared and re-centered.
-     - Bench run ``wrap``, records compared with the model.
+     - Bench run ``wrap``, records compared with the model, and frame 0 run
+       with ``CTRL.enable`` clear so that every lane stops at the wrap. Fault
+       ``quad_armed_after_close.patch`` (run ``wrap``).
    * - 5
      - Lane 1 has 2,100 photons in zone 5 while lane 0 is through zone 6.
        The overflow close freed slot A, zone 7 took it, and zone 5 had no
@@ -64,7 +75,8 @@ rows 14 to 20.
      - A photon-limit copy moves the sums to the staging register and the
        zone goes on in the same slot. A slot is never handed to another
        zone while its own is open.
-     - Bench run ``overflow``; protocol model of the zone lifecycle.
+     - Bench run ``overflow``; protocol model of the zone lifecycle. Fault
+       ``quad_overflow_frees_slot.patch`` (run ``overflow``).
    * - 6
      - Lockstep at 1,030 photons per lane: eight flushes meet at one bank
        and the lanes wait up to 55 cycles (1.90 photons a cycle).
@@ -78,7 +90,8 @@ rows 14 to 20.
      - Two-entry skid buffer at the pins, ``ro_ready`` driving its load
        enables directly.
      - Bench run ``backpressure`` (random ``ro_ready``, each beat checked
-       once; a full drain in 2,048 cycles with ``ro_ready`` high).
+       once; a full drain in 2,048 cycles with ``ro_ready`` high). Fault
+       ``top_ready_registered.patch`` (run ``backpressure``).
    * - 8
      - The bank clear after reset held flushes only, so about 190 photons a
        partition were counted against an unloaded code store.
@@ -103,7 +116,7 @@ rows 14 to 20.
        marker with ``last`` set. The partition keeps each lane's zone
        position and only checks the zone field (``LANE_ERR``).
      - Bench runs ``dark`` and ``short``; protocol model of the zone
-       lifecycle.
+       lifecycle. Fault ``quad_lane_skips_zone.patch`` (run ``dark``).
    * - 11
      - Quadrant 0 has finished frame n and presents zone 20 of frame n+1,
        which implicitly ended zones 0 to 19. Empty final beats for zones 10
@@ -112,7 +125,8 @@ rows 14 to 20.
      - high
      - The same rule. A zone is closed only by both lanes' ``last`` words,
        and those are taken only while the zone is armed.
-     - Bench run ``wrap``; protocol model of the zone lifecycle.
+     - Bench run ``wrap``; protocol model of the zone lifecycle. Fault
+       ``quad_take_unarmed.patch`` (run ``wrap``).
    * - 12
      - The block alone is reset while quadrant 0 is in zone 60 of frame n
        and quadrant 3 in zone 3 of frame n+1. Frame parity restarts equal,
@@ -121,7 +135,8 @@ rows 14 to 20.
      - The TDC array is reset with the block, and every lane restarts at
        zone 0 of a new frame. A leftover word breaks the lane rule and is
        reported in ``LANE_ERR``.
-     - Bench run ``reset`` with quadrants on both sides of the wrap.
+     - Bench run ``reset`` with quadrants on both sides of the wrap. Fault
+       ``quad_position_not_reset.patch`` (run ``reset``).
    * - 13
      - A 32-tap flush reads port 1 at edges 3 to 18 and writes port 0 at
        edges 5 to 20. A drain or clear that takes the bank at edge 19 meets
@@ -130,7 +145,8 @@ rows 14 to 20.
      - A drain or clear reaches the SRAM only after the last write of the
        flush before it. Flushes still follow each other every ``TAPS/2``
        cycles.
-     - Bench run ``collide``; pipeline model of one bank.
+     - Bench run ``collide``; pipeline model of one bank. Fault
+       ``top_drain_after_read.patch`` (run ``collide``).
    * - 14
      - The host writes ZONE_DATA center 200 while zone 5 of quadrant 0
        counts at center 1,000. The release then adds the offset measured
