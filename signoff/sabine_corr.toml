@@ -109,3 +109,9 @@ fails = "bench:run/test=backpressure,seed=2"
 [[fault]]
 patch = "tests/faults/top_drain_after_read.patch"
 fails = "bench:run/test=collide,seed=9"
+
+# COMMITTED VIEWS
+# The pin order in doc/ is the one that the pin script wrote at the last floorplan.
+[[rebuilt]]
+committed = "doc/pin_order.txt"
+built = "build/sabine_corr/results/pin_order.txt"
