@@ -323,6 +323,7 @@ def main():
               ["placed cells", "{:,}".format(kept + len(repeaters) + len(clock) + sum(other_inserted.values()))]]
     lines += table(["Placed cells", "Count"], counts)
     lines.append("")
+    os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print("repeater breakdown: %s" % ", ".join("%s %d" % (key, totals[key]["cells"]) for key, _ in GROUPS) +
