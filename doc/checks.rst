@@ -241,9 +241,10 @@ three warnings, and the check reported both pins missing.
 Last figures
 ------------
 
-Run by ``make signoff`` on the layouts that it built from an empty build
-folder at commit ``4f2724d``, with the sign-off runs ``quad_signoff_8`` and
-``top_signoff_7``, which passed at both levels.
+Run by ``make signoff`` on the layouts that it built in a fresh clone from an
+empty build folder at commit ``14af7da`` (release 1.0), with the sign-off runs
+``quad_release_1`` and ``top_release_1``, which passed at both levels with the
+release bars.
 
 ==================  ===========  ========================================================================
 Check               Level        Result
@@ -264,6 +265,9 @@ port skew           sabine_corr  PASS, 210 port registers 5.219 to 5.605 ns agai
 latency-netlist     both         PASS, flush 5 and drain 6 cycles at every bank
 density             corr_quad    PASS, li1 28.4%, met1 30.4%, met2 10.6%, met3 12.2%, met4 13.5%
 density             sabine_corr  PASS, li1 18.5%, met1 24.8%, met2 13.5%, met3 9.2%, met4 9.3%, met5 12.5%
+views               sabine_corr  PASS, 374 ports in the LEF and all three Liberty views, worst setup 1.227
+                                 ns (``ro_``, slow), worst hold 0.077 ns (``ev_``, fast)
 ==================  ===========  ========================================================================
 
-Every bad input in ``tests/cases`` failed as expected (``own-checks-cases``).
+Every bad input in ``tests/cases`` failed as expected (``own-checks-cases``
+at commit ``14af7da``, the consumer check's bad views among them).

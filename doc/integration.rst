@@ -13,10 +13,10 @@ Hand-off views
 
 ``make handoff`` rebuilds the views from the routed databases of both levels
 and writes them into ``build/handoff/``, and ``make check-views`` then reads
-them as the SoC will (see Consumer check). The views in ``build/handoff``
-now were written by ``make signoff`` at commit ``4f2724d``, in the runs
-``quad_signoff_8`` and ``top_signoff_7`` (``runs/runs.csv``), and
-``make check-views`` read them at commit ``9ad6f95``.
+them as the SoC will (see Consumer check). The views of release 1.0 were
+written by ``make signoff`` from an empty build folder at commit
+``14af7da``, in the sign-off runs ``quad_release_1`` and ``top_release_1``
+(``runs/runs.csv``), and the same run's ``check-views`` step read them.
 
 ==============================  =================  ======================================
 File                            Make step          Content
@@ -46,11 +46,7 @@ File                            Make step          Content
                                                    Partition budgets)
 ==============================  =================  ======================================
 
-``make handoff`` copies the files that other steps make. The current build
-is older than two rows of the table. Its ``pin_order.txt`` lists name and x
-only, and it has no ``corr_quad_budgets.rst``. The next ``make handoff``
-writes both as described here. It rebuilds the top's layout first, because
-the pin script has changed since, and the pins stay where they are.
+``make handoff`` copies the files that other steps make.
 
 The partition's views (LEF, Liberty at each corner, GDS, netlist and SPEF)
 are in ``build/corr_quad/views`` and ``build/corr_quad/results`` and go with
@@ -190,8 +186,8 @@ Power
   at the points listed in ``build/sabine_corr/power_sources.toml``.
 - The static IR-drop budget of 3% per rail is shared: 2.0% for the top's
   grid and 1.0% inside a partition.
-- In the current build the static drop is 0.530% in the top's grid and
-  0.007% in a partition, 0.537% together. The top's figure and the sum are
+- In ``top_release_1`` and ``quad_release_1`` the static drop is 0.530% in
+  the top's grid and 0.007% in a partition, 0.537% together. The top's figure and the sum are
   estimates, because each SRAM is taken at 6 mW.
 - Sign-off puts the block at 127.7 mW under the workload. About 83 mW of it
   is the eight SRAMs' share, an estimate from their typical Liberty power
@@ -236,8 +232,8 @@ netlist, runs the sessions, judges them and records the figures in
 - ``scan_en`` and ``test_mode`` are held at 0, inputs are driven by
   ``sky130_fd_sc_hd__buf_2`` and outputs carry 15 fF.
 
-On the views of the current build every corner loaded and linked without a
-warning, all 374 ports are in both views, every port but ``scan_en`` and
+On the views of release 1.0 (``make signoff`` at commit ``14af7da``) every
+corner loaded and linked without a warning, all 374 ports are in both views, every port but ``scan_en`` and
 ``test_mode`` has its arcs, and no path is unconstrained. The worst slack of
 each port group, in ns:
 

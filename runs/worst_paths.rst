@@ -7,6 +7,10 @@ partition in the run ``quad_signoff_8`` and the top in ``top_signoff_7``
 setup paths at ss_100C_1v60 and the worst hold path at ff_n40C_1v95, on the
 final netlists and parasitics of those runs, and what limits each.
 
+The release runs ``quad_release_1`` and ``top_release_1`` (commit
+``14af7da``, ``runs/release_1.rst``) rebuilt the same layouts, and the script
+run again on their folders wrote the same lines as below.
+
 We timed the paths again with our own script, so that the same excerpt can be
 made from the release's run folder. ``scripts/worst_paths.py`` runs
 ``scripts/worst_paths.tcl`` in OpenSTA once for each mode and corner, on four

@@ -7,6 +7,10 @@ of the difference is buffers and inverters that repair inserted on wires of a
 millimetre and more. This note counts them by the nets that they drive and
 explains the count from the floorplan.
 
+The release run ``top_release_1`` (commit ``14af7da``, ``runs/release_1.rst``)
+rebuilt the same layout, and the script run again on its folders wrote
+the same lines as below.
+
 Floorplan
 ---------
 

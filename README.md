@@ -14,48 +14,59 @@ moves its center toward the peak. The block runs at 78.125 MHz in sky130
 
 ![Routed layout of sabine_corr](doc/images/sabine_corr.png)
 
+The routed top of release 1.0 (`top_release_1`), drawn by `make top-final-image`.
+
 ## Status
 
-**Signed off.** `make signoff`, run in one piece from an empty build folder
-at commit `4f2724d`, rebuilt both levels to GDS and gave
-`SIGNOFF PASS corr_quad` (28 checks) and `SIGNOFF PASS sabine_corr` (31
-checks, the partition's run included through its `levels` check), in the runs
-`quad_signoff_8` and `top_signoff_7` of `runs/runs.csv`. The project's own
-checks beside the command (`doc/checks.rst`) all pass on the same layouts:
-scan shift through all ten chains, flat timing across both levels, floorplan,
-IR drop split, port register skew, latency on the routed netlists and metal
-density. The hand-off views were written by the same run.
+**Release 1.0, signed off with the release bars.** The release is commit
+`14af7da`. `make signoff`, run in one piece from a fresh clone with an empty
+build folder at that commit, rebuilt both levels to GDS and gave
+`SIGNOFF PASS corr_quad` (30 checks) and `SIGNOFF PASS sabine_corr` (33
+checks, the partition's run included through its `levels` check), both with
+`--release`, in the runs `quad_release_1` and `top_release_1` of
+`runs/runs.csv` (record in `runs/release_1.rst`). Nothing is open in
+`signoff/pending`. Every fault of `tests/faults/` (one for each
+high-severity finding of `doc/design_review.rst`, and one for a port that
+accepts a transfer in reset) was caught by its bench run. The project's own
+checks (`doc/checks.rst`) all pass on the same layouts: scan shift through
+all ten chains, flat timing across both levels, floorplan, IR drop split,
+port register skew, latency on the routed netlists, metal density and the
+consumer check of the hand-off views, which the same run wrote
+(`doc/integration.rst`). Release notes are in `doc/release.rst`.
 
 What stays open or rests on estimates:
 
-- SRAM timing, power and IR figures rest on the SRAM's typical-only view and
-  are estimates (`doc/integration.rst`).
+- The SRAM macro has a typical-only timing view. Setup and hold at the SRAM
+  pins, the timing of the fixed latency's SRAM edges, and the SRAMs' share
+  of power and IR drop are estimates, marked so in the table below.
 - No metal fill is added. The kit's density deck passes without it, and fill
   is left to the chip's finishing.
 - One mutant survives in the partition (`cfg_rdata` without reset), which no
-  test through the top's ports can show (`tb/README.rst`).
+  test through the top's ports can show (`tb/README.rst`). The mutants bar
+  is met.
 
 The RTL is frozen (`doc/plan.rst`, RTL freeze) with a 684.94 x 446.08 um
-partition and a 3,200 x 1,690 um die. CI (`make test`) passes in about twelve
-minutes on a clean checkout.
+partition and a 3,200 x 1,690 um die, which the locked goals hold. CI
+(`make test`) passes in about twelve minutes on a clean checkout.
 
 ## Targets and results
 
-Figures from the runs named, on the layouts that `make signoff` built at
-commit `4f2724d`.
+Figures from the release run, `make signoff` at commit `14af7da` on an empty
+build folder (`quad_release_1`, `top_release_1`). Figures marked (estimate)
+rest on the SRAM's typical-only view.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Clock | 12.8 ns (78.125 MHz); shift 40 ns | met in both modes at both levels | sign-off `slack` |
-| Setup, ss_100C_1v60, 5% OCV, 380 ps uncertainty | 0 ns or more | top 0.638 ns, partition 1.189 ns | `top_signoff_7`, `quad_signoff_8` |
+| Setup, ss_100C_1v60, 5% OCV, 380 ps uncertainty | 0 ns or more | top 0.638 ns (estimate, path into an SRAM), partition 1.189 ns | `top_release_1`, `quad_release_1` |
 | Hold, ss and ff, 50 ps uncertainty | 0 ns or more | top 0.131 ns, partition 0.098 ns (ff_n40C_1v95) | same |
 | Port budgets | lanes 5.1 ns, register 5.8 ns, readout 6.4 ns | in the SDC and met | sign-off `sdc`, `slack` |
 | Partition starting utilization | 50% | 49.96% | own check `floorplan` |
 | Channels between partitions | 40 um or less | 39.10 um | own check `floorplan` |
-| Static IR drop, 6 mW per SRAM | 3% per rail (top 2.0%, partition 1.0%) | top 0.530%, partition 0.007%, 0.537% together | own check `ir` |
+| Static IR drop, 6 mW per SRAM | 3% per rail (top 2.0%, partition 1.0%) | top 0.530% (estimate), partition 0.007%, 0.537% together | own check `ir` |
 | Throughput | 2 photons per partition per cycle | 2.0000 | bench `workload` |
 | Full drain | 2,048 cycles | 2,048 | bench `backpressure` |
-| Drain latency | 6 cycles or less, every bank alike | 6 at every bank, RTL and final netlists | latency bench, own check |
+| Drain latency | 6 cycles or less, every bank alike | 6 at every bank, RTL and final netlists (timing at the SRAM edges an estimate) | latency bench, own check |
 | Flush latency | 6 cycles or less, every bank alike | 5 at every bank, RTL and final netlists | latency bench, own check |
 | Cells as placed, block | about 73,000 | 70,427 | sign-off `placement` |
 | Cells as placed, partition | about 11,600 (corrected from 15,000, `doc/plan.rst`) | 11,627 | sign-off `placement` |
@@ -63,11 +74,14 @@ commit `4f2724d`.
 | Flat timing across levels | consistent with the budgets | setup 0.638 ns, hold 0.090 ns flat; no level claims more than flat | own check `flat` |
 | Port register skew | within 3% or 500 ps of the mean | 0.258 ns (top, flat), 0.068 ns (partition) | sign-off `clocks`, own check |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
+| Outline | partition 684.94 x 446.08 um, die 3,200 x 1,690 um (locked goals) | 305,538 and 5,408,000 um2 | sign-off `goals` |
+| Review findings | a fault for each high-severity finding | 11 of 11 caught by their bench runs | sign-off `faults` |
+| Hand-off views | load, link and time at every corner | all 374 ports, worst setup 1.227 ns, worst hold 0.077 ns | own check `views` |
 | Metal density | kit's density deck | passes, at most 30.4% (partition met1) | own check `density` |
 | Coverage | 90% of lines and branches | 100% and 99.7% (top), 100% and 99.0% (partition) | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% (top), 96.7% and 100% (partition) | sign-off `mutants` |
 | Scan | full scan, 10 chains | 16,004 flops on 10 chains, shifted through | own check `scan` |
-| Power (workload) | figure | 127.7 mW, of which 110.6 mW in partitions and SRAMs | sign-off `power` |
+| Power (workload) | figure | 127.7 mW (estimate), of which 110.6 mW in partitions and SRAMs | sign-off `power` |
 
 ## Building and testing
 
@@ -81,8 +95,10 @@ never committed.
 | Command | What it does |
 |---|---|
 | `make test` | CI: the model's tests; sign-off's lock, design, bench, coverage and mutants at both levels; the latency bench and the four-state check; the partition's flow to global placement, its equivalence with the RTL and its early sign-off; the floorplan and scan check with its bad input; the top's early sign-off on its synthesized netlist |
-| `make signoff` | both levels rebuilt to GDS, then the whole sign-off of the partition and of the top, the project's own checks (`doc/checks.rst`) and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, pin order and partition budgets in `build/handoff` |
+| `make signoff` | both levels rebuilt to GDS, then the whole sign-off of the partition and of the top with the release bars, the project's own checks (`doc/checks.rst`), the hand-off views and their consumer check |
+| `make signoff-record` | sign-off of both levels without the release bars, renewing `runs/signoff.csv` |
+| `make own-checks-cases` | every own check on its bad input, after `make signoff` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, pin order and partition budgets in `build/handoff` (`doc/integration.rst`) |
 | `make model` | the protocol models in Murphi (`doc/protocol_model.rst`); needs Debian's `rumur`, outside CI |
 | `make bench`, `make latency`, `make xcheck` | the testbench runs, the latency bench and the four-state check in the simulator |
 
@@ -94,8 +110,10 @@ never committed.
 | `doc/interface.rst` | ports, protocols, registers, and the outcome where requests meet |
 | `doc/floorplan.rst` | the top's floorplan, pins, power grid, clock tree and routing as built |
 | `doc/budgets.rst` | the partition's outline, grid, chains and port budgets |
-| `doc/integration.rst` | notes for chip integration and the hand-off |
-| `doc/design_review.rst` | the review findings, their fixes and the tests that cover them |
+| `doc/integration.rst` | notes for chip integration and the hand-off views |
+| `doc/pin_order.txt` | the north-edge pin order, written by the top's pin script |
+| `doc/release.rst` | release notes of release 1.0 |
+| `doc/design_review.rst` | the review findings, their fixes, and the tests and faults (`tests/faults/`) that cover them |
 | `doc/protocol_model.rst` | the Murphi models of the zone lifecycle and of one bank |
 | `doc/checks.rst` | the project's own checks beside sign-off |
 | `tb/README.rst` | the testbench and its runs |
