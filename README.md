@@ -71,7 +71,7 @@ rest on the SRAM's typical-only view.
 | Cells as placed, block | about 73,000 | 70,427 | sign-off `placement` |
 | Cells as placed, partition | about 11,600 (corrected from 15,000, `doc/plan.rst`) | 11,627 | sign-off `placement` |
 | Cells as placed, top's own | about 23,900 (corrected from 13,000, `doc/plan.rst`) | 23,919, of which 12,143 synthesized | sign-off `placement`, `size` |
-| Flat timing across levels | consistent with the budgets | setup 0.638 ns, hold 0.090 ns flat; no level claims more than flat | own check `flat` |
+| Flat timing across levels | consistent with the budgets | setup 0.638 ns (estimate), hold 0.090 ns flat; no level claims more than flat | own check `flat` |
 | Port register skew | within 3% or 500 ps of the mean | 0.258 ns (top, flat), 0.068 ns (partition) | sign-off `clocks`, own check |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | Outline | partition 684.94 x 446.08 um, die 3,200 x 1,690 um (locked goals) | 305,538 and 5,408,000 um2 | sign-off `goals` |
