@@ -253,10 +253,12 @@ scan                corr_quad    PASS, chains of 1,551 and 1,551 flops (3,102, n
 scan                sabine_corr  PASS, ten chains: 8 x 1,551 through the partitions, 1,798 and 1,798 in
                                  the top (16,004 flops, none off a chain), 1,998 cycles at 40 ns
 flat                corr_quad    PASS, setup 1.188 ns flat against 1.189, hold 0.098 against 0.098 (fast)
-flat                sabine_corr  PASS, func setup 0.638 ns flat against 0.637 (slow), func hold 0.090
-                                 against 0.098 (fast), shift setup 11.025 against 10.547 (slow)
+flat                sabine_corr  PASS, func setup 0.638 ns flat against 0.637 (slow, estimate at an SRAM
+                                 pin), func hold 0.090 against 0.098 (fast), shift setup 11.025 against
+                                 10.547 (slow)
 floorplan           both         PASS, 49.96% of the partition's core, channels 39.10, 39.10, 39.10 um
-ir                  both         PASS, top 0.530%, partition 0.007%, together 0.537% against 3.0%
+ir                  both         PASS, top 0.530% (estimate, SRAMs at 6 mW), partition 0.007%, together
+                                 0.537% against 3.0%
 port skew           corr_quad    PASS, 1,645 of 3,102 registers, mean 1.769 ns, 0.068 ns (slow), 0.029
                                  ns (fast) against 0.300
 port skew           sabine_corr  PASS, 210 port registers 5.219 to 5.605 ns against the top's mean of
