@@ -79,13 +79,15 @@ figures of ``doc/checks.rst`` (Last figures) and ``doc/integration.rst``
 same tables and paths as ``runs/worst_paths.rst`` and
 ``runs/sabine_corr/repeaters.rst`` give for the earlier runs.
 
-Not run
--------
+Record and limits
+-----------------
 
 - Sign-off refuses ``--record`` together with ``--release`` ("CI and
   releases compare figures with the record; write it in a run of your
-  own"), so this run did not write ``runs/signoff.csv``. The record written
-  by ``quad_signoff_7`` and ``top_signoff_4`` stands, and every figure of
-  this run lies within it. ``make signoff-record`` renews it in a run of its own.
+  own"), so the release run compared its figures with ``runs/signoff.csv``
+  and passed. ``make signoff-record`` then ran in the same clone at
+  ``14af7da`` without the release bars (``quad_record_1``, ``top_record_1``,
+  SIGNOFF PASS at both levels) and wrote ``runs/signoff.csv`` again, equal
+  byte for byte to the committed file.
 - The SRAM has no slow or fast view, and no metal fill was added. Both are
   listed in the release notes (``doc/release.rst``).

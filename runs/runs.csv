@@ -48,3 +48,5 @@ quad_signoff_8,corr_quad,4f2724d,signoff,1.189,0.000,0.098,2,0,159151,11627,make
 top_signoff_7,sabine_corr,4f2724d,signoff,0.638,0.000,0.131,695,0,252171,23919,same make signoff run after the partition's; SIGNOFF PASS 31 checks; no mutant survives; own checks and hand-off pass
 quad_release_1,corr_quad,14af7da,signoff,1.189,0.000,0.098,2,0,159151,11627,release 1.0: make signoff in a fresh clone from an empty build folder; --release; SIGNOFF PASS 30 checks; 7 of 7 faults caught; goals on outline and photon rate met
 top_release_1,sabine_corr,14af7da,signoff,0.638,0.000,0.131,695,0,252171,23919,release 1.0: same make signoff run after the partition's; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; pin order rebuilt equal; own checks and consumer check of the views pass
+quad_record_1,corr_quad,14af7da,signoff,1.189,0.000,0.098,2,0,159151,11627,make signoff-record after the release run in the same clone; SIGNOFF PASS 29 checks; runs/signoff.csv written equal to the committed file
+top_record_1,sabine_corr,14af7da,signoff,0.638,0.000,0.131,695,0,252171,23919,make signoff-record after the release run in the same clone; SIGNOFF PASS 32 checks; runs/signoff.csv written equal to the committed file
