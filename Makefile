@@ -70,3 +70,26 @@ quad-image: quad-final
 	LAYOUT_LEFS="$(QUAD_LEFS)" LAYOUT_DEF=$(QUAD_FINAL_DEF) LAYOUT_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	  LAYOUT_IMAGE=$(QUAD_DIR)/reports/final.png openroad -no_init -exit flow/sabine_corr/image.tcl
 	convert $(QUAD_DIR)/reports/final.png -colors 64 -strip doc/images/corr_quad.png
+
+# ANALYSIS
+# Figures of the signed-off top that its report does not split, read from the sign-off run's
+# folders as they stand (make signoff first; nothing here rebuilds them): the inserted repeaters
+# by the nets they drive with the power of each group against sign-off's figures, and the clock
+# latency at ss_100C_1v60 with the Liberty that sign-off takes for the SRAM.
+# runs/sabine_corr/baseline_1_1.rst gives release 1.0's figures.
+.PHONY: top-analysis
+ANALYSIS_DIR := $(BUILD)/analysis
+TOP_SIGNOFF_DIR := $(SIGNOFF_OUT)/sabine_corr
+ANALYSIS_LIBS_SLOW := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib \
+  $(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS))
+
+top-analysis:
+	python3 scripts/repeater_breakdown.py --odb $(TOP_SIGNOFF_DIR)/layout/final.odb --synth $(TOP_NETLIST) \
+	  --power $(TOP_SIGNOFF_DIR)/power/instances.tsv --report $(TOP_SIGNOFF_DIR)/report.json \
+	  --output $(ANALYSIS_DIR)/repeaters/sabine_corr.rst
+	mkdir -p $(ANALYSIS_DIR)/latency
+	set -o pipefail; LATENCY_LIBERTY="$(ANALYSIS_LIBS_SLOW)" LATENCY_ODB=$(TOP_SIGNOFF_DIR)/layout/final.odb \
+	  LATENCY_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef LATENCY_SDC=$(ROOT)/$(TOP_SDC_FUNC) \
+	  LATENCY_OUTPUT=$(ANALYSIS_DIR)/latency/sabine_corr_ss.txt LATENCY_QUAD=corr_quad LATENCY_SRAM=$(TOP_SRAM) \
+	  openroad -no_init -exit scripts/clock_latency.tcl 2>&1 | tee $(ANALYSIS_DIR)/latency/sabine_corr_ss.log
+	cat $(ANALYSIS_DIR)/latency/sabine_corr_ss.txt
