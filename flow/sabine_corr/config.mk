@@ -42,6 +42,10 @@ export MAX_ROUTING_LAYER = met5
 export PLACE_DENSITY = 0.42
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# Long buses across the strips and gaps go on the upper layers (pre_global_place.tcl).
+export LONG_NET_UM = 400
+export LONG_NET_LAYERS = met3-met5
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
@@ -55,7 +59,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/sabine_corr.func.sdc
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
-export MIN_CLK_ROUTING_LAYER = met3
+# The tree's upper levels, which carry no register or macro clock pin, are routed on met4 and met5
+# (pre_cts.tcl sets the same range for the tree builder's estimates).
+export MIN_CLK_ROUTING_LAYER = met4
 
 # GLOBAL ROUTE
 # Antennas are repaired in the hook with a ratio margin, not by the stock pass.

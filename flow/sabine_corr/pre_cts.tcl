@@ -1,3 +1,9 @@
+# TRUNK LAYERS
+# The tree builder prices its trunk by the layers that it will be routed on. On met4 and met5 the
+# trunk to the partitions and the band took 7 stages instead of 12 and the top's flops 3 to 5 fewer.
+# MIN_CLK_ROUTING_LAYER gives the global router the same range, but this stage does not see it.
+set_routing_layers -clock met4-met5
+
 source [file join [file dirname [info script]] padding.tcl]
 
 # SRAM CLOCK PINS

@@ -37,7 +37,7 @@ TOP_FINAL_IMAGE := $(TOP_DIR)/reports/final.png
 TOP_VIEWS_KEY := $(call quad_key,flow/sabine_corr/views.py,$(TOP_SRAM))
 TOP_SYNTH_KEY := $(call quad_key,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl,$(QUAD_VIEWS_KEY) $(TOP_VIEWS_KEY) $(shell $(QUAD_SYNTH_TOOL) --version))
 TOP_FLOORPLAN_KEY := $(call quad_key,flow/sabine_corr/config.mk flow/sabine_corr/floorplan.tcl flow/sabine_corr/pins.tcl flow/sabine_corr/tapcell.tcl flow/sabine_corr/pdn.tcl flow/sabine_corr/post_floorplan.tcl flow/sabine_corr/regions.tcl flow/corr_quad/scan_swap.tcl,$(TOP_SYNTH_KEY) $(shell $(QUAD_PNR_TOOL) -version))
-TOP_PLACE_KEY := $(call quad_key,flow/sabine_corr/post_global_place.tcl flow/corr_quad/scan_stitch.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/post_detail_place.tcl $(TOP_TOOL_TCL),$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call quad_key,flow/sabine_corr/pre_global_place.tcl flow/sabine_corr/post_global_place.tcl $(TOP_LAYER_TCL) flow/corr_quad/scan_stitch.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/post_detail_place.tcl $(TOP_TOOL_TCL),$(TOP_FLOORPLAN_KEY))
 TOP_CTS_KEY := $(call quad_key,flow/sabine_corr/pre_cts.tcl flow/sabine_corr/post_cts.tcl $(TOP_SDC_FUNC),$(TOP_PLACE_KEY) $(TOP_CTS_ARGS))
 TOP_GRT_KEY := $(call quad_key,flow/sabine_corr/pre_global_route.tcl flow/sabine_corr/post_global_route.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call quad_key,flow/sabine_corr/config.mk,$(TOP_GRT_KEY))
@@ -49,7 +49,7 @@ TOP_ORFS = cd $(TOP_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-dir
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(TOP_DIR) \
   QUAD_LEF=$(QUAD_VIEW_LEF) QUAD_LIB_SLOW=$(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS)) \
   QUAD_LIB_TYPICAL=$(filter %_tt_025C_1v80.lib,$(QUAD_VIEW_LIBS)) QUAD_LIB_FAST=$(filter %_ff_n40C_1v95.lib,$(QUAD_VIEW_LIBS)) \
-  OPENROAD_EXE=$(QUAD_PNR_TOOL) NUM_CORES=$(THREADS) TOP_TOOL_TCL=$(TOP_TOOL_TCL) \
+  OPENROAD_EXE=$(QUAD_PNR_TOOL) NUM_CORES=$(THREADS) TOP_TOOL_TCL=$(TOP_TOOL_TCL) TOP_LAYER_TCL=$(TOP_LAYER_TCL) \
   RESULTS_DIR=$(TOP_DIR)/results LOG_DIR=$(TOP_DIR)/logs \
   REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects
 
