@@ -57,10 +57,11 @@ QUAD_VIEWS_KEY := $(call quad_key,flow/corr_quad/extract.tcl flow/corr_quad/view
 QUAD_EQCHECK_FINAL_KEY := $(call quad_key,tools/eqcheck.yaml,$(QUAD_FINAL_KEY) $(QUAD_SYNTH_KEY))
 QUAD_STAMPS := $(QUAD_DIR)/stamps
 
-# Top settings of the layout tool: the tree's skew bound (as for the partition) and a hook that
-# the top's placement sources.
-TOP_CTS_ARGS := -apply_ndr none -max_skew 0.2
+# Top settings of the layout tool: the tree's skew bound (as for the partition), non-default rules on
+# the upper half of the tree, and the hooks that the top's placement sources.
+TOP_CTS_ARGS := -apply_ndr half -max_skew 0.2
 TOP_TOOL_TCL := $(ROOT)/tools/top_layout.tcl
+TOP_LAYER_TCL := $(ROOT)/tools/top_layers.tcl
 # The global router's last GRT-9038 line counts the gcell edges that are short of real tracks,
 # beside the overflow against the reduced capacity. Argument: the stage's log.
 top_route_short = ! grep GRT-9038 $(1) | tail -1 | grep -v ' 0 edges short of tracks'
