@@ -107,6 +107,11 @@ foreach chain $numbers members $chains {
     set order [concat [serpentine $east 1] [serpentine $west 0]]
   }
 
+  # A synchronizer's first stage may drive its second stage alone, so it never ends a chain.
+  if {[string match *first_stage* [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  }
+
   set scan_in [port_net "scan_in\[$chain\]"]
   set previous $scan_in
   foreach flop $order {
