@@ -65,6 +65,37 @@ proc report_state {stage} {
     > $reports/5_4_eco_${stage}_hold_paths.txt
 }
 
+# Repair leaves the tree's nets alone. A tree cell that drives a net over 85% of the slew limit
+# is made one size larger, within its family.
+proc repair_clock_slew {} {
+  set sizes {clkbuf {1 2 4 8 16} clkinv {1 2 4 8 16} inv {1 2 4 6 8 12 16} buf {1 2 4 6 8 12 16}}
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || $worst <= 0.85 * 0.5} { continue }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.*__(clkbuf|clkinv|inv|buf))_(\d+)$} $master -> stem family size]} { continue }
+    set index [lsearch [dict get $sizes $family] $size]
+    set next [lindex [dict get $sizes $family] [expr {$index + 1}]]
+    if {$next eq ""} {
+      puts [format "ECO: %s drives %s at %.3f ns and has no larger size" [$driver getName] [$net getName] $worst]
+      continue
+    }
+    replace_cell [get_cells [$driver getName]] [get_lib_cells */${stem}_$next]
+    puts [format "ECO: %s %s to %s_%s for %.3f ns on %s" [$driver getName] $master $family $next $worst [$net getName]]
+    incr count
+  }
+  return $count
+}
+
 # Each net as the pins that it joins and where their cells stand, to find what a repair touched.
 proc net_shapes {} {
   set shapes {}
@@ -89,14 +120,18 @@ puts [format "ECO: setup %.3f ns, hold %.3f ns, %d limit misses" [expr {$setup_s
   [expr {$hold_slack * 1e9}] $limit_misses]
 
 # REPAIR
-# A database that misses nothing goes on exactly as routed.
-if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
+# A database that misses nothing goes on exactly as routed. Rerouted nets can come out longer
+# in crowded gcells, so a round that leaves misses is followed by another, up to three.
+set round 0
+while {($setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0) && $round < 3} {
+  incr round
   set before [net_shapes]
   remove_fillers
   global_route -start_incremental
   # The repaired nets are routed anew, so repair aims 15% under the limit.
   free_scan_ports
   repair_design -slew_margin 15
+  repair_clock_slew
   read_constraints
   repair_timing -setup -setup_margin 0.03 -skip_pin_swap
   repair_timing -hold -hold_margin 0.03
@@ -123,17 +158,23 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
   detailed_route {*}$route_args
 
   # Rerouted long nets can break the antenna rule again.
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas
     detailed_route {*}$route_args
-    incr rounds
+    incr antenna_rounds
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
   extract 5_4_eco_after
   report_state after
+
+  set setup_slack [sta::worst_slack_cmd max]
+  set hold_slack [sta::worst_slack_cmd min]
+  set limit_misses [limit_misses]
+  puts [format "ECO round %d: setup %.3f ns, hold %.3f ns, %d limit misses" $round \
+    [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $limit_misses]
 }
 
 write_db $results/5_eco.odb
