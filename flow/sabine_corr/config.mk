@@ -36,10 +36,10 @@ export MAX_ROUTING_LAYER = met5
 
 # PLACEMENT
 # The top's own logic fills a sixth of the free rows, so a moderate density keeps it near
-# the pins and macros that it serves. The global route overflow swings widely with it: with the
-# routed partition views, 0.50 and 0.55 left 3,530 and 4,023 tracks and 0.40 to 0.45 only 80 to
-# 320, of which 0.42 also gave the best slack.
-export PLACE_DENSITY = 0.42
+# the pins and macros that it serves. With the clock trunk on met4 and met5 and the registers
+# lined up for their clock, 0.50 left 639 tracks over the reduced capacity at global route, none
+# short of real tracks, and drew 0.9 mW less than 0.42 (runs/sabine_corr/recovery_1_1.rst).
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # Long buses across the strips and gaps go on the upper layers (pre_global_place.tcl).
