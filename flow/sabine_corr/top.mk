@@ -49,7 +49,7 @@ TOP_ORFS = cd $(TOP_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-dir
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(TOP_DIR) \
   QUAD_LEF=$(QUAD_VIEW_LEF) QUAD_LIB_SLOW=$(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS)) \
   QUAD_LIB_TYPICAL=$(filter %_tt_025C_1v80.lib,$(QUAD_VIEW_LIBS)) QUAD_LIB_FAST=$(filter %_ff_n40C_1v95.lib,$(QUAD_VIEW_LIBS)) \
-  OPENROAD_EXE=$(QUAD_PNR_TOOL) NUM_CORES=$(THREADS) TOP_TOOL_TCL=$(TOP_TOOL_TCL) TOP_LAYER_TCL=$(TOP_LAYER_TCL) \
+  TECH_LEF=$(TOP_VIEWS)/sky130_fd_sc_hd.tlef OPENROAD_EXE=$(QUAD_PNR_TOOL) NUM_CORES=$(THREADS) TOP_TOOL_TCL=$(TOP_TOOL_TCL) TOP_LAYER_TCL=$(TOP_LAYER_TCL) \
   RESULTS_DIR=$(TOP_DIR)/results LOG_DIR=$(TOP_DIR)/logs \
   REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects
 
@@ -73,7 +73,7 @@ top-final: $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 $(TOP_STAMPS)/views-$(TOP_VIEWS_KEY):
 	mkdir -p $(TOP_STAMPS)
 	python3 flow/sabine_corr/views.py $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib \
-	  $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef $(TOP_VIEWS)
+	  $(TOP_SRAM_DIR)/lef/$(TOP_SRAM).lef $(TOP_VIEWS) $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 	rm -f $(TOP_STAMPS)/views-* && touch $@
 
 # SYNTHESIS

@@ -2,7 +2,7 @@ import re
 import sys
 from pathlib import Path
 
-lib_source, lef_source, folder = (Path(name) for name in sys.argv[1:4])
+lib_source, lef_source, folder, tech_source = (Path(name) for name in sys.argv[1:5])
 folder.mkdir(parents=True, exist_ok=True)
 
 # LIBERTY
@@ -24,3 +24,25 @@ for line in lef_source.read_text().splitlines():
         lines.append(line[: len(line) - len(line.lstrip())] + "ANTENNAGATEAREA 0.06 ;")
 (folder / lef_source.name).write_text("\n".join(lines) + "\n")
 print(f"{folder}: {removed} slew limits dropped")
+
+# TECHNOLOGY LEF
+# The platform's technology LEF gives the smallest enclosed area on met1 and met2 only. The kit's
+# deck also holds met3 and met4 to 0.2 um2 and met5 to 0.14 um2 (m3.7, m4.7, m5.7), and a met4
+# loop of the router failed it. The copy gives the router these three rules too.
+holes = {"met3": "0.2", "met4": "0.2", "met5": "0.14"}
+lines = []
+layer = None
+added = 0
+for line in tech_source.read_text().splitlines():
+    match = re.match(r"\s*LAYER\s+(\S+)\s*$", line)
+    if match:
+        layer = match.group(1)
+    if layer in holes and re.match(rf"\s*END\s+{layer}\s*$", line):
+        lines.append(f"  MINENCLOSEDAREA {holes[layer]} ;")
+        added += 1
+        layer = None
+    lines.append(line)
+if added != len(holes):
+    sys.exit(f"{tech_source}: {added} of {len(holes)} layers found")
+(folder / tech_source.name).write_text("\n".join(lines) + "\n")
+print(f"{folder}: hole rules added on {added} layers")
