@@ -177,4 +177,9 @@ while {($setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0) && $round < 3}
     [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $limit_misses]
 }
 
+if {$setup_slack < 0 || $hold_slack < 0 || $limit_misses > 0} {
+  error [format "ECO left setup %.3f ns, hold %.3f ns and %d limit misses after %d rounds" \
+    [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $limit_misses $round]
+}
+
 write_db $results/5_eco.odb
