@@ -37,8 +37,9 @@ export MAX_ROUTING_LAYER = met5
 # PLACEMENT
 # The top's own logic fills a sixth of the free rows, so a moderate density keeps it near
 # the pins and macros that it serves. With the clock trunk on met4 and met5 and the registers
-# lined up for their clock, 0.50 left 639 tracks over the reduced capacity at global route, none
-# short of real tracks, and drew 0.9 mW less than 0.42 (runs/sabine_corr/recovery_1_1.rst).
+# lined up for their clock, 0.50 drew 0.3 mW less than 0.42 and clocked the flops 0.5 ns earlier
+# (runs/sabine_corr/recovery_1_1.rst). Its global route closes only off the track grid, at 639
+# tracks over the reduced capacity with none short of real tracks.
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
