@@ -50,3 +50,13 @@ quad_release_1,corr_quad,14af7da,signoff,1.189,0.000,0.098,2,0,159151,11627,rele
 top_release_1,sabine_corr,14af7da,signoff,0.638,0.000,0.131,695,0,252171,23919,release 1.0: same make signoff run after the partition's; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; pin order rebuilt equal; own checks and consumer check of the views pass
 quad_record_1,corr_quad,14af7da,signoff,1.189,0.000,0.098,2,0,159151,11627,make signoff-record after the release run in the same clone; SIGNOFF PASS 29 checks; runs/signoff.csv written equal to the committed file
 top_record_1,sabine_corr,14af7da,signoff,0.638,0.000,0.131,695,0,252171,23919,make signoff-record after the release run in the same clone; SIGNOFF PASS 32 checks; runs/signoff.csv written equal to the committed file
+top_trial_trunk,sabine_corr,3e503fb,eco,0.693,0.000,n/r,48,0,251225,24147,release 1.1 trial: clock trunk on met4 and met5 and long nets held to met3 to met5; 11131 repeaters; latency 4.458 ns; top's own power 16.87 mW; settings not committed (runs/sabine_corr/recovery_1_1.rst)
+top_trial_lineup,sabine_corr,37999a2,eco,0.696,0.000,n/r,91,0,253066,24231,release 1.1 trial: registers lined up for the clock; 11396 repeaters; latency 4.494 ns; top's own power 16.22 mW
+top_trial_big4,sabine_corr,3e503fb,eco,0.283,0.000,n/r,68,0,268908,22466,release 1.1 trial: repair barred from drivers of size 4 and below; 9410 repeaters but 17.25 mW and 15800 um2 more; dropped; settings not committed
+top_trial_free,sabine_corr,ea948a5,eco,0.817,0.000,n/r,28,0,n/r,23634,release 1.1 trial: no long-net hold and a trunk rule of our own; latency 5.202 ns; 17.24 mW; dropped; settings not committed
+top_record_stopped,sabine_corr,ea948a5,signoff,n/r,n/r,n/r,91,n/r,253066,24231,make signoff --record on top_trial_lineup stopped after crossings (scan chain 8 ended on the reset synchronizer's first stage) and electrical (two trunk nets at 0.522 ns) failed; fixed in 362cf19 and 03627ac
+top_trial_dense,sabine_corr,ea948a5,eco,0.451,0.000,n/r,639,0,254749,24576,release 1.1 trial: density 0.50 and power price 2; latency 3.984 ns; top's own power 15.94 mW; settings not committed; committed as e0e878a and 104aef4
+top_trial_final,sabine_corr,104aef4,eco,0.453,0.000,0.132,639,0,255372,24687,release 1.1 candidate with the chain end and ECO fixes; sign-off checks run alone pass (crossings antenna slack electrical power routing clocks placement grid macros ir); 15.96 mW
+top_record_hole,sabine_corr,104aef4,signoff,0.614,0.000,0.132,639,1,255370,24687,make signoff --record on top_trial_final: every check but drc passed; one met4 hole of 0.12 um2 (m4.7) that the router did not know; fixed in e147c87 by a technology LEF with the kit's hole rules on met3 to met5
+quad_record_2,corr_quad,e147c87,signoff,1.189,0.000,0.098,2,0,159151,11627,make signoff --record; partition rebuilt with the new chain-end rule and unchanged; SIGNOFF PASS 29 checks
+top_record_2,sabine_corr,e147c87,signoff,0.615,0.000,0.132,639,0,255163,24646,release 1.1 layout: make signoff --record; SIGNOFF PASS 32 checks; runs/signoff.csv renewed; 11770 repeaters; top's own power 15.95 mW of 126.58; flop latency mean 4.093 ns; own checks and consumer check of the views pass
