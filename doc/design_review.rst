@@ -9,7 +9,11 @@ specification (``doc/plan.rst``) and the interface notes
 (``doc/interface.rst``). The bus and floorplan changes that routing asked for
 (shared ``cfg_`` bus, drain return as OR chains, flush words of 24 bits, the
 taller outline, the ``ev_ready`` rule) were reviewed the same way and gave
-rows 14 to 20.
+rows 14 to 20. The release 1.1 layout change (clock trunk layers, long-net
+layers, register line-up) was reviewed the same way on its trial layout and
+gave rows 21 to 27, and the later density and ECO change gave rows 28 to 31 on
+the layout ``top_trial_final``. These rows name checks and runs rather than
+faults because the RTL is unchanged.
 
 Each high-severity row names a fault in ``tests/faults/``, a patch that puts
 the finding back into the RTL. Sign-off's faults check plants it in a copy of
@@ -212,3 +216,257 @@ testbench notes (``tb/README.rst``) say how each run fails.
        strips no longer move.
      - The project's floorplan checks (starting utilization and channel
        widths).
+   * - 21
+     - The link strip east of the middle gap (x 1,960 um). A net held to met3
+       to met5 can run along the 144 um strip only on met3 (211 tracks) and
+       met5, where the straps (one in 13.6 um) block two tracks of four, which
+       leaves 21. The trial layout runs 177 met3 and 28 met5
+       wires there, 151 of them held, against 135 and 12 in release 1.0, which
+       put 208 more on met1. On the track grid the global route stopped 1,227
+       tracks over the reduced capacity with 120 gcell edges short of real
+       tracks, and 122 of the 141 congested gcells of its twentieth pass were
+       horizontal in the link strip. It reached 91 only after the router left
+       the track grid on met3 to met5 (their capacity up 13%, 50% and 48%),
+       and 48% of the routed wire lies off the tracks (7.8% in release 1.0).
+       The route stage's check reads only the last figure, so it passes. On
+       ``top_trial_final`` the strip carries 188 met3 and 22 met5 wires at x
+       1,960 um, the global route left the track grid after eight extra passes
+       with 4,352 tracks over and 2,073 edges short of real tracks, and 48.8%
+       of the wire lies off the tracks (row 28).
+     - high
+     - Keep the buses that run along the link strip (the shared ``cfg_`` bus,
+       the four ``cfg_rdata`` buses and the flush words on their way to the
+       gaps) free of the layer range, so that met1 carries them again, and
+       hold only nets that cross the partitions, the gaps or the band. The
+       route stage must fail when the router leaves the track grid.
+     - ``make top-grt`` on the placed top, which must close on the track grid
+       with no edge short of tracks. Sign-off's ``routing`` and ``drc`` checks
+       of ``top_record_2``.
+   * - 22
+     - Vertical demand across SRAM row A. The SRAM view blocks met1 to met3
+       and all but 12.9 um of met4, so held nets cross the row on met4 in the
+       three 138 um gaps and the side strips only. Each gap has 150 met4
+       tracks, 121 to 125 of them clear of its 9 or 10 straps. At mid-height
+       of the row the trial layout crosses the gaps with 76, 73 and 68 met4
+       wires and 79, 62 and 55 met2 wires (release 1.0: 73, 59 and 70 on
+       met4). Only 14 of them are held, because 49 of the 52 nets through the
+       west gap that span more than 400 um are buffer nets of repair that did
+       not take the range over. Over the whole layout, 715 of the 863 routed
+       nets that span more than 400 um are free. The east channel carries 35
+       met4 wires in 36 clear tracks, as in release 1.0 (34). On
+       ``top_trial_final`` the gaps carry 66, 87 and 58 met4 wires and 64, 116
+       and 48 met2 wires, and the east channel 32 met4 wires.
+     - none
+     - None for the gaps. The floorplan notes (Placement) must say that most
+       buffer nets of repair stay free of the range.
+     - ``make top-grt`` (overflow by strip) and the run record of
+       ``top_record_2``.
+   * - 23
+     - The event lanes have no register in the top, so their port registers
+       are the partitions' ingress registers. At ss_100C_1v60, with each clock
+       midway between its early and late arrival, the trial layout clocks
+       those of ``u_quad0`` from 3.75 ns, 0.59 ns before the mean of the top's
+       own registers (4.34 ns), against a bar of 0.5 ns. Release 1.0
+       (``top_release_1``) had 0.58 ns. The port skew check counts none of
+       them, because its trace from the ports stops at the partitions' pins,
+       and sign-off's ``clocks`` check sees the partitions as views. In flat
+       timing the partitions' registers average 4.00 to 4.18 ns (late
+       arrival) against 4.56 ns for the top's own. On ``top_trial_final`` the
+       lane registers of ``u_quad1`` and ``u_quad0`` are clocked 0.65 and 0.61
+       ns before the top's mean of 3.91 ns and those of ``u_quad2`` and
+       ``u_quad3`` 0.44 and 0.40 ns, with flat hold at ff_n40C_1v95 of 0.19,
+       0.18, 0.083 and 0.080 ns on their lanes, so only the two west partitions
+       need the later clock.
+     - high
+     - The check must trace the port paths into the partitions. The tree must
+       then reach the partitions' ``clk`` pins about 0.25 ns later, which
+       brings the ``u_quad0`` lanes to about 0.35 ns from the mean. Their hold
+       at ff_n40C_1v95 (0.072 ns flat now) must be repaired with that move.
+     - ``check-port-skew-top``, with a case in ``tests/cases`` whose port
+       register sits inside a partition. ``check-flat`` for the hold at
+       ff_n40C_1v95.
+   * - 24
+     - ``cfg_`` into the farthest partition. The worst flat setup path of the
+       trial layout runs from ``u_cfg.cfg_addr[3]``, in the link strip under
+       ``u_quad3``, to ``u_quad0/u_config.cfg_rdata[11]``, 2.1 mm west, with
+       0.75 ns at ss_100C_1v60. The partition's own timing gives the same path
+       1.96 ns against its 3.7 ns budget, so the top's side takes 4.9 ns. The
+       held route alone takes 4.5 ns from the register's clock pin to the
+       partition's input buffer, through 17 repeaters on met3 to met5, where
+       release 1.0 took 3.7 ns through 11 on mostly met1 (its worst ``cfg_``
+       path used 4.4 ns of the budget). Flat slack stays positive, and
+       ``check-flat`` passes because it compares only the worst slack of each
+       mode and corner. On ``top_trial_final`` the worst such path
+       (``u_cfg.cfg_arm`` to ``u_quad0/u_config.cfg_rdata[8]``) has 0.93 ns of
+       flat slack and 1.65 ns in the partition's own timing, so the top's side
+       takes 4.4 ns, and its route from the register's clock pin to the
+       partition's input buffer takes 3.56 ns through 11 repeaters.
+     - medium
+     - Keep the ``cfg_`` bus free of the layer range (row 21) and place the
+       ``cfg_`` output registers of ``u_cfg`` at the spine, about half as far
+       from either outer partition, so that the top's side fits in 3.7 ns.
+       Otherwise the budget must be split again from the routed needs.
+     - ``check-flat``, extended to compare each port group's flat slack with
+       the partition's own slack on the same paths.
+   * - 25
+     - Two clock nets of the trial layout miss the SDC's slew limit of 0.5 ns
+       at ss_100C_1v60 with sign-off's extraction. ``clknet_leaf_47_clk``
+       (857 um, 830 um of it on met5 along the south strip) feeds the clock
+       buffers of ``clk1`` of ``u_bank6`` and ``u_bank7``, and
+       ``clknet_8_5_0_clk`` (630 um, 553 um on met5 in the link strip under
+       ``u_quad3``) feeds three tree buffers. Both reach 0.52 ns, at 9 pins.
+       The ECO stage reports the same nets at 0.55 ns and leaves them. Release
+       1.0 had no such pin. On ``top_trial_final`` the ECO made
+       ``clkbuf_leaf_17_clk``, the leaf to the ``clk1`` buffers of ``u_bank6``
+       and ``u_bank7``, a ``buf_12``, which took that net from 0.57 to 0.41 ns
+       with sign-off's extraction, so no clock net passes 0.42 ns and
+       sign-off's ``electrical`` check passes.
+     - high
+     - The ECO stage must repair slew on clock nets as well, by a larger
+       driver or a split net, with the same margin of 15% as on signal nets.
+     - Sign-off's ``electrical`` check at ss_100C_1v60.
+   * - 26
+     - The rule ``CTS_NDR_0`` asks 3.6 um of spacing on met5. The met5 straps
+       are 1.6 um wide every 13.6 um, so a rule wire needs 8.8 um of the
+       12.0 um between two straps and fits only where that gap is otherwise
+       empty. The 27 nets under the rule (9.6 mm) run 4.5 mm on met3 (2.8 mm
+       of it in the link strip), 3.2 mm on met4, 2.0 mm on met1 and met2 and
+       none on met5, so the trunk is not on met4 and met5 as planned. The
+       24.1 mm of clock wire on met5 lies on lower nets without the rule,
+       beside 97 mm of held signal wire on met5 (27 mm of met5 wire in all in
+       release 1.0). No sign-off limit covers crosstalk, so the spacing that
+       the plan relies on is not checked. On ``top_trial_final`` the 41 nets
+       under the rule (11.4 mm) run 4.0 mm on met3, 4.6 mm on met4, 2.8 mm on
+       met1 and met2 and none on met5, beside 22.4 mm of met5 clock wire on
+       nets without the rule and 115 mm of signal wire on met5.
+     - medium
+     - Drop met5 from the rule, or give it a met5 spacing that fits a strap
+       gap beside one other wire (1.6 um), so that the trunk stays on met4
+       and met5. The floorplan notes (Clock tree) must describe the tree as
+       built.
+     - The repeater breakdown of ``top_record_2`` (``make top-analysis``),
+       whose clock-tree row gives the wire by layer. Sign-off's ``routing``
+       and ``drc`` checks.
+   * - 27
+     - Clock slew at tt_025C_1v80 on the trial layout holds at the flops
+       (worst 105 ps, 123 ps in release 1.0), the SRAM clock pins (124 ps)
+       and the partitions' ``clk`` pins (88 ps), against 150 ps. The bank
+       clock gates see more. The gate of ``gen_bank[7]`` gets 194 ps (301 ps
+       at ss_100C_1v60) through a leaf net of 985 um, and those of banks 2
+       and 6 get about 137 ps. Release 1.0 had at most 80 ps there. Sign-off's
+       ``clocks`` check counts flop and macro clock pins only. On
+       ``top_trial_final`` no bank gate gets more than 99 ps at tt_025C_1v80
+       (``gen_bank[0]``, and 72 ps at ``gen_bank[7]``), beside 110 ps at the
+       flops, 91 ps at the SRAMs and 96 ps at the partitions' ``clk`` pins.
+     - low
+     - A buffer of its own beside each bank gate, placed before the tree is
+       built as for the SRAM pins.
+     - The run record of ``top_record_2``, which must give the gates' clock
+       slew at tt_025C_1v80 beside sign-off's ``clocks`` figure.
+   * - 28
+     - Density 0.50 in the link strip. On the track grid the global route of
+       ``top_trial_final`` stood after eight extra passes at 4,352 tracks over
+       the reduced capacity on 4,035 gcell edges, 2,073 of them short of real
+       tracks (row 21 gives 1,227 and 120 at 0.42). The router then left the
+       track grid with the capacity of met3 to met5 raised as in row 21, still
+       had 60 edges short of real tracks at its twentieth pass off the grid,
+       and ended at 639 tracks on 603 edges. Of these, 455 tracks are
+       horizontal in the link strip, 401 of them between x 1,620 and 2,120 um
+       and 127 in the 50 um just east of the middle gap's blocked mouth, and
+       101 are vertical in the east partition channel. The 639 tracks with no
+       edge short that the floorplan notes (Placement) give for density 0.50
+       are therefore a figure off the grid. Sign-off of ``top_trial_final``
+       fails on its ``drc`` check alone, with one marker of rule m4.7 (met4
+       hole under 0.2 um2) at (1,809.5, 1,168.0) in the link strip, while its
+       ``routing`` check passes. At that spot two met4 wires of ``net17796``
+       run 0.615 um apart, closer than the 0.92 um track pitch, and with a
+       wrong-way met4 jog and a via to an off-track met5 wire they close a hole
+       of 0.32 x 0.37 um.
+     - high
+     - Density 0.50 stays only if the route then closes on the track grid with
+       no edge short of real tracks, once the buses along the link strip are
+       free of the layer range (row 21). Otherwise release 1.1 goes back to
+       0.42, where the grid was short by 120 edges rather than 2,073. The route
+       stage must fail when the router leaves the track grid. A reroute of
+       ``net17796`` clears this marker but not its cause.
+     - Sign-off's ``drc`` check, which reports the hole, and ``make top-grt``
+       on the track grid. Sign-off's ``routing`` check does not report it.
+   * - 29
+     - The ECO loop. The ECO of ``top_trial_final`` began with 1,291 limit
+       misses in its own extraction, and its three rounds left 8, 12 and then
+       none. The loop does not compare a round with the one before, and after
+       the third round it writes the database whatever remains. Each round
+       writes over the reports of the last, so the 8 and 12 survive only as log
+       lines. The rounds also reroute nets that repair did not touch.
+       ``net17796`` (``load_slew18108`` to ``rebuffer16832``, 230 um along the
+       link strip) kept both cells in place and size, was routed anew in the
+       ECO, and came out with the hole of row 28, while each of the ECO's
+       detailed routes reported no violation.
+     - medium
+     - The ECO must stop with an error when misses remain after its last round
+       or when a round leaves more than the round before, and it must keep the
+       reports of every round. A layout that the ECO has rerouted is taken for
+       release only after sign-off's ``drc`` check.
+     - Sign-off's ``electrical`` and ``drc`` checks. The run record of each ECO
+       gives the misses and the rerouted nets of every round.
+   * - 30
+     - Tree cells sized by the ECO. The ECO sized up three tree cells of
+       ``top_trial_final`` by the slew of their nets alone. At ss_100C_1v60
+       with sign-off's extraction, ``clkbuf_8_8_0_clk`` (``buf_1`` to
+       ``buf_2``) moved the late arrival at 77 clock pins of ``gen_bank[1]``
+       from 4.30 to 4.08 ns, ``clkbuf_leaf_17_clk`` (``buf_8`` to ``buf_12``)
+       moved the ``clk1`` pins of ``u_bank6`` and ``u_bank7`` from 4.43 to 4.25
+       ns, and ``clkbuf_2_1_0__00890_`` (``inv_8`` to ``inv_12``) moved 32
+       ``read1`` registers of bank 2 by 0.05 ns. All three moved toward the
+       flops' mean of 4.10 ns and the flops still span 3.73 to 4.58 ns, so the
+       tree is not unbalanced here. The sizing knows only the ``buf``, ``inv``,
+       ``clkbuf`` and ``clkinv`` families. It would pass over the 18 tree cells
+       of other families (``bufbuf``, ``bufinv`` and ``clkinvlp``) and the
+       eight bank clock gates without a message, although none of their nets
+       passes 0.21 ns on this layout.
+     - low
+     - The ECO must log every clock net over 85% of the limit whose driver it
+       cannot size, size a tree cell at most once, and report the latency of
+       the sinks beneath each sized cell before and after.
+     - The run record of each ECO, with those latencies at ss_100C_1v60.
+       Sign-off's ``electrical`` check for the slew itself.
+   * - 31
+     - Scan chain 8 on ``top_trial_final``. The stitching moved
+       ``u_reset_sync.first_stage`` one place up the chain, where it feeds
+       ``u_reset_sync.second_stage`` alone (its D and SCD pins), and the second
+       stage ends the chain through ``scan_out_buffer_8``. Sign-off's
+       ``crossings`` check passes with its two crossings. Had the flop before
+       the first stage been any other, the first stage would also drive that
+       flop's SCD pin and break the same rule, so the move cannot hide a fault.
+       The partitions contain no synchronizer, and their chains do not change.
+     - none
+     - None.
+     - Sign-off's ``crossings`` check, and ``check-scan-top``, which traces
+       chain 8 in the netlist and shifts through it.
+
+Status of rows 21 to 31 in release 1.1
+--------------------------------------
+
+The release layout is the layout of ``top_trial_final`` routed with the kit's
+hole rules, signed off in ``top_record_2`` (``runs/sabine_corr/recovery_1_1.rst``).
+
+- Row 25 is fixed: the ECO sizes up tree cells whose net passes 85% of the
+  slew limit, and sign-off's ``electrical`` check passes.
+- Row 27 holds no longer on this layout: the worst bank gate sees 99 ps at
+  tt_025C_1v80.
+- Row 28 is fixed at its cause for the hole: the router now takes a
+  technology LEF with the kit's smallest enclosed areas on met3 to met5, and
+  sign-off's ``drc`` check passes. Density 0.50 stays, with the route off the
+  track grid, because sign-off's ``routing`` and ``drc`` checks pass on it.
+  The route stage does not fail when the router leaves the grid.
+- Row 29 is fixed in part: the ECO now stops with an error when misses remain
+  after its last round. It does not compare rounds or keep each round's
+  reports.
+- Rows 21, 22, 24, 26 and 30 are accepted as they stand, with their figures in
+  the floorplan notes. The buses along the link strip stay held, because the
+  one trial without the hold drew 1 mW more and clocked the flops 0.7 ns
+  later.
+- Row 23 is open. The lane registers of the two west partitions are clocked
+  0.61 to 0.65 ns before the top's mean, against 0.5 ns, as in release 1.0,
+  and no check of the project traces port paths into the partitions. Flat
+  timing of the lanes passes at every corner (``check-flat``).

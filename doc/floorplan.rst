@@ -214,19 +214,37 @@ The pad ring must give at least this many supply pads on these three sides.
 Placement
 ---------
 
-The top's own logic is 12,143 cells (``TAPS`` = 32) as synthesized, and 23,919
-cells and 252,171 um2 once routed (``top_signoff_7``), which is about 14% of
-the free rows. 11,331 of these cells are repeaters that repair inserted, mostly
-on the wires of a millimetre and more between the partitions, the banks and the
-band's centre, and 598 are the clock tree. The repeater record
-(``runs/sabine_corr/repeaters.rst``) counts them by the nets that they drive. Global placement runs timing-driven at a target density of 0.42, so the
-cells stay near the pins and macros that they serve. Detailed placement follows,
-with ``conb_1`` padded by one site on each side.
+The top's own logic is 12,143 cells (``TAPS`` = 32) as synthesized, and
+24,646 cells and 255,163 um2 once routed (``top_record_2``), which is about
+14% of the free rows. 11,770 of these cells are repeaters that repair
+inserted, mostly on the wires of a millimetre and more between the partitions,
+the banks and the band's centre, and 490 are the clock tree. The repeater
+record (``runs/sabine_corr/repeaters.rst``) counts them by the nets that they
+drive. Global placement runs timing-driven at a target density of 0.50, so the
+cells stay near the pins and macros that they serve. Detailed placement
+follows, with ``conb_1`` padded by one site on each side.
 
-The density was chosen by the global route that followed. From 0.40 to 0.45 the
-placed top routed with 80 to 320 tracks over capacity, and at 0.50 and 0.55
-with over 3,500, piled up in the link strip beside the east gap. 0.42 also gave
-the best slack.
+- Before global placement, every signal net that spans more than 400 um in the
+  first placement (about 1,500 nets) is held to met3 to met5. The estimates,
+  repair and both routers follow that range. In release 1.0 the router had put
+  most long wires on met1, whose resistance is nearly six times that of met3.
+  Most buffer nets that repair adds later do not take the range over, so of
+  the routed nets over 400 um only about a sixth are held.
+- Placement puts a price on power, which lines the registers up along their
+  clock. With the denser placement below, the tree's wire fell from 97 to
+  85 mm.
+
+The density of 0.50 was chosen by power and latency
+(``runs/sabine_corr/recovery_1_1.rst``). With the register line-up it drew
+0.3 mW less than 0.42 and clocked the flops 0.5 ns earlier. Its global route
+is tight. On the track grid it stood at 4,352 tracks over the reduced
+capacity with 2,073 gcell edges short of real tracks, mostly horizontal in the
+link strip east of the middle gap and vertical in the east partition channel.
+The router then leaves the track grid on met3 to met5 and ends 639 tracks
+over, with no edge short, and about half of the routed wire lies off the
+tracks. Sign-off's routing and drc checks pass on that route
+(``top_record_2``). Release 1.0 had chosen 0.42 for its global route, since
+0.50 and 0.55 then left over 3,500 tracks over capacity in the link strip.
 
 .. image:: images/sabine_corr_placed.png
    :alt: The placed top, partitions along the north edge and two SRAM rows around the band
@@ -242,11 +260,22 @@ scripts as the partition.
 Clock tree
 ----------
 
-The tree is built on the placed design, with skew bounded to 0.2 ns and no
-non-default rules on its nets. It has about 720 buffers and reaches the
-3,596 flops of the top, the eight bank clock gates, the four partitions'
-``clk`` pins and the SRAMs.
+The tree is built on the placed design, with skew bounded to 0.2 ns. It
+reaches the 3,596 flops of the top, the eight bank clock gates, the four
+partitions' ``clk`` pins and the SRAMs. Its upper levels, which drive no
+register or macro clock pin, are priced and routed on met4 and met5, and the
+leaves route on the signal layers. The upper half of the levels carries the
+tree builder's non-default rule (``CTS_NDR_0``), with twice the spacing or
+more on every layer. On met5 that rule asks 3.6 um, which the gaps between
+the met5 straps rarely leave, so the nets under the rule run on met3 and met4,
+and the met5 part of the tree is on the levels below them.
 
+- The trunk layers are the main change of release 1.1. In release 1.0 the
+  tree builder priced its trunk as met3 and below. It then reached the
+  partitions' pins only after 12 stages (3.3 ns), and balanced the top's flops
+  to the partitions' flops with up to 21 stages and 5.6 ns. On met4 and met5
+  the same builder reaches the partitions' pins in 6 stages, and the top's
+  flops in 11 to 15.
 - SRAM clock pins hang on the register tree, not on a macro tree. Before the
   tree is built, each of the 16 pins gets a ``clkbuf_4`` of its own, 8 um
   outside the SRAM edge beside the pin, and the tree builder then takes the
@@ -256,36 +285,39 @@ non-default rules on its nets. It has about 720 buffers and reaches the
   clock gates.
 - The partitions' ``clk`` pins carry the latency of the partition's own tree
   in its views (about 2.05 ns at ss_100C_1v60), which the tree builder allows
-  for. So the pins are reached about 2 ns before the top's flops.
+  for. So the pins are reached about 2.3 ns before the top's flops.
 - The SDC is read again once the tree is built, with ``::clock_tree_built``
   set, so the port budgets count from the mean clock arrival on the tree.
   Repair then runs at ss_100C_1v60 for setup and at both corners for hold,
   with 0.05 ns and 0.1 ns of margin.
 
-At ss_100C_1v60, with the late derate, on the final layout:
+Late clock arrival at ss_100C_1v60, derates included, on the final layout
+(``scripts/clock_latency.tcl`` on ``top_record_2``, ``make top-analysis``),
+against release 1.0 (``runs/sabine_corr/baseline_1_1.rst``):
 
-=================================  ============
-Clock pins                         Latency, ns
-=================================  ============
-top flops (3,596)                  5.20 to 5.68, mean 5.45
-SRAM ``clk0`` and ``clk1``         5.32 to 5.67
-partition ``clk`` pins             3.04 to 3.24
-partition flops, with the views    about 5.1 to 5.3
-=================================  ============
+====================================  ==========================  ==========================
+Clock pins                            Release 1.0, ns (stages)    Release 1.1, ns (stages)
+====================================  ==========================  ==========================
+top flops (3,596)                     5.30 to 5.90, mean 5.61     3.73 to 4.56, mean 4.09
+                                      (18 to 21)                  (11 to 15)
+bank clock gates (8)                  4.03 to 4.47 (14 to 16)     2.46 to 2.89 (8)
+SRAM ``clk0`` and ``clk1`` (16)       5.35 to 5.78 (18 to 21)     3.86 to 4.25 (11 to 12)
+partition ``clk`` pins (4)            3.31 to 3.54 (12 to 13)     1.65 to 1.91 (6)
+====================================  ==========================  ==========================
 
-The bank clock gates are reached about 1.6 ns before the last flop, because
+The bank clock gates are reached about 1.4 ns before the mean flop, because
 the branches behind them are balanced against the rest of the tree. Skew
 reports that leave out the partitions' own latency show a skew of about
-2.5 ns between a partition pin and the top's flops. Only the partition's
-flops count for timing. Taken flat at ss_100C_1v60, midway between early and
-late arrival, their mean is 4.97 ns against 5.35 ns for the top's own flops,
-so they are clocked about 0.38 ns early. Flat timing of the boundary paths
-passes with that offset (``doc/checks.rst``).
+2.3 ns between a partition pin and the top's flops. Only the partition's
+flops count for timing, and flat timing of the boundary paths checks them
+(``doc/checks.rst``).
 
 Routing
 -------
 
-Signals route on met1 to met5 and clocks on met3 to met5. The partition's
+Signals route on met1 to met5, and the long nets of the placement on met3 to
+met5. The tree's upper levels route on met4 and met5 and its leaves on the
+signal layers. The partition's
 view blocks met1 to met4 over its whole outline, so the top crosses a
 partition on met5 only. The SRAM views block the lower layers over the
 arrays in the same way.
@@ -296,6 +328,10 @@ arrays in the same way.
   125 of its gcell edges ended over the reduced capacity, with a tenth 2.
 - Antennas are repaired after global route with a margin of 30% below the
   rule, and the router repairs what is left after detailed route.
+- The router takes a run-time copy of the platform's technology LEF
+  (``flow/sabine_corr/views.py``) that adds the kit's smallest enclosed areas
+  on met3, met4 and met5. Without them it closed a met4 loop of one net around
+  a hole of 0.12 um2, which sign-off's drc check failed (m4.7).
 - Filler cells close the rows. We add no metal fill.
 - An ECO stage times the routed database on an OpenROAD extraction of its
   DEF, made as sign-off makes it, with the kit's maximum RC rules for setup
@@ -303,30 +339,35 @@ arrays in the same way.
   less wire capacitance on long nets in the band. The ECO repairs only what
   misses, slew 15% under the limit since the repaired nets are routed anew.
   Its repairs of slew take ``scan_en`` and ``test_mode`` free of their case
-  analysis, since sign-off holds their nets to the slew limit too.
+  analysis, since sign-off holds their nets to the slew limit too. Repair
+  leaves the tree's nets alone, so the ECO makes a tree cell one size larger
+  where its net passes 85% of the slew limit. Rerouted nets can come out
+  longer in crowded gcells, so the ECO repeats while misses remain, up to
+  three rounds.
 - The stream merges the partitions' GDS, with their pin shapes copied from
   datatype 16 to 20 so that the top's wires meet drawn metal, and the SRAMs'
   GDS.
 
-The final route has no router violation and 2.50 m of signal wire: met1
-975 mm, met2 510 mm, met3 700 mm, met4 260 mm and met5 57 mm, of which
-about 1.4 mm lie over the partitions.
+The final route has no router violation and 2.66 m of signal wire: met1
+817 mm, met2 490 mm, met3 801 mm, met4 414 mm and met5 138 mm
+(``top_record_2``). The long-net hold and the trunk moved about 200 mm from
+met1 to met3 to met5 against release 1.0.
 
-=====  =========  ========  ========
-Layer  Capacity   Demand    Overflow
-=====  =========  ========  ========
-met1   445,113    128,148   9
-met2   394,604    85,629    15
-met3   311,587    113,484   22
-met4   302,035    26,092    3
-met5   170,094    5,321     0
-=====  =========  ========  ========
+=====  =========  ========  ==========================
+Layer  Capacity   Demand    Gcell edges over capacity
+=====  =========  ========  ==========================
+met1   456,015    122,831   185
+met2   399,700    86,709    123
+met3   318,356    120,344   296
+met4   305,641    49,101    35
+met5   171,480    9,684     0
+=====  =========  ========  ==========================
 
-The global route ends 49 tracks over the reduced capacity, on 45 gcell edges
-in the pin strip and the east partition channel, where the register port
-comes down. No edge is short of real tracks, and the stage fails if one is.
-Lower reserves on the other layers moved this figure between 4 and 34 without
-reaching zero.
+The global route ends 639 tracks over the reduced capacity, on 603 gcell
+edges, most of them in the link strip east of the middle gap and in the east
+partition channel, where the register port comes down. No edge is short of
+real tracks, and the stage fails if one is. The router reaches that only off
+the track grid (see Placement).
 
 .. image:: images/sabine_corr.png
    :alt: The routed top, partitions along the north edge and two SRAM rows around the band
