@@ -452,7 +452,7 @@ hole rules, signed off in ``top_record_2`` (``runs/sabine_corr/recovery_1_1.rst`
 
 - Row 25 is fixed: the ECO sizes up tree cells whose net passes 85% of the
   slew limit, and sign-off's ``electrical`` check passes.
-- Row 27 holds no longer on this layout: the worst bank gate sees 99 ps at
+- Row 27 holds no longer: on ``top_trial_final`` the worst bank gate sees 99 ps at
   tt_025C_1v80.
 - Row 28 is fixed at its cause for the hole: the router now takes a
   technology LEF with the kit's smallest enclosed areas on met3 to met5, and

@@ -374,13 +374,17 @@ Partition size            About 11,600 cells as placed (11,627 in run
                           is set by its flops (3,088 at ``TAPS`` = 32, the top
                           of its range), so the plan is corrected to the
                           measured size rather than padded.
-Top size                  About 23,900 cells of its own as placed (23,919 in
-                          run ``top_signoff_7``). 12,143 are synthesized logic,
-                          near the requirements' 13,000. The rest are added by
-                          the flow, mostly repair buffers on the millimetre
-                          wires between the partitions, the banks and the pins
-                          (see the floorplan notes).
-Block size                About 70,400 cells as placed (70,427: the top and
+Top size                  About 24,600 cells of its own as placed (24,646 and
+                          255,163 um2 in run ``top_record_2``). 12,143 are
+                          synthesized logic, near the requirements' 13,000.
+                          The rest are added by the flow, mostly repair
+                          buffers on the millimetre wires between the
+                          partitions, the banks and the pins (see the
+                          floorplan notes). Release 1.0 had 23,919 cells and
+                          252,171 um2. The layout of release 1.1 saves power
+                          and clock latency and takes 727 more cells, 439 of
+                          them repeaters (``runs/sabine_corr/recovery_1_1.rst``).
+Block size                About 71,100 cells as placed (71,154: the top and
                           four partitions), against the requirements' 73,000.
 Die                       3,200 x 1,690 um: four partitions with three 40 um
                           channels across, and the strip heights of the
