@@ -132,7 +132,8 @@ and one partition's, and their sum must be at most 3%. A missing figure or a
 report on an older layout fails.
 
 The partition's figure is small because of where sign-off feeds it. In
-``quad_signoff_8`` the sources of its static analysis are the partition's own
+``quad_record_2`` (commit ``e147c87``, the same figures as release 1.0's
+``quad_release_1``) the sources of its static analysis are the partition's own
 supply pins (``build/signoff/corr_quad/ir/VDD.tcl``), the 16 ``VDD`` and 17
 ``VSS`` straps on met4, 1.6 um wide and the full core height (y 5.2 to
 440.9 um), with a ``VDD`` strap every 40.8 um from x 35.3 to 647.3 um. The
@@ -149,12 +150,15 @@ node lies about 16 um along its rail from the nearest strap, beside the clock
 buffer ``clkbuf_1_0__f_clk``, which alone draws 54 uW (30 uA).
 
 These ideal sources are close to what the top gives. In the database of
-``top_signoff_7`` 16 ``VDD`` and 17 ``VSS`` straps on met5 cross every
-partition and drop a via4 onto each partition strap of their rail, 256 on
-``VDD`` and 272 on ``VSS`` for each partition, so every partition strap is fed
-every 27.2 um along its length. The drop from the pads to these vias is part of the top's
-figure (0.530%), in which each partition loads the top grid with the
-6.99 mW of its own run.
+``top_record_2`` (commit ``e147c87``) 16 ``VDD`` and 17 ``VSS`` straps on met5
+cross every partition and drop a via4 onto each partition strap of their rail,
+256 on ``VDD`` and 272 on ``VSS`` for each partition, so every partition strap
+is fed every 27.2 um along its length. The drop from the pads to these vias is
+part of the top's figure, in which each partition loads the top grid with the
+6.99 mW of its own run. That figure is 0.531% (9.56 mV on ``VDD`` and 9.05 mV
+on ``VSS``, ``ir/VDD.log`` and ``ir/VSS.log`` of the run), against 0.530% in
+release 1.0, for a block that draws 126.6 mW instead of 127.7 mW. The grid and
+the feed points did not change.
 
 It was seen to fail on ``tests/cases/check_ir``, a top at 2.4% and a partition
 at 0.8%.
@@ -231,7 +235,7 @@ block's budgets, and its port registers are clocked at the ends of the
 insertion range that the view gives. Every port must be in both views, every
 input but the held ones must have setup and hold arcs, nothing may be
 unconstrained and no slack may be negative. The figures of each port group
-are in the integration notes (``doc/integration.rst``, Consumer check).
+are given in the Integration notes (Consumer check).
 
 It was seen to fail on a copy of the views made at run time
 (``tests/cases/check_views``), with ``reg_we`` taken out of the LEF and
@@ -241,35 +245,63 @@ three warnings, and the check reported both pins missing.
 Last figures
 ------------
 
-Run by ``make signoff`` on the layouts that it built in a fresh clone from an
-empty build folder at commit ``14af7da`` (release 1.0), with the sign-off runs
-``quad_release_1`` and ``top_release_1``, which passed at both levels with the
-release bars.
+Run by the own-checks step of ``make signoff`` with ``--record`` at commit
+``e147c87`` (release 1.1), on the sign-off runs ``quad_record_2`` and
+``top_record_2``, which passed at both levels. The views check ran at the end
+of the same run, after its ``make handoff`` step. The partition is unchanged
+since release 1.0, and its figures are the same as in ``quad_release_1``.
 
-==================  ===========  ========================================================================
-Check               Level        Result
-==================  ===========  ========================================================================
-scan                corr_quad    PASS, chains of 1,551 and 1,551 flops (3,102, none off a chain)
-scan                sabine_corr  PASS, ten chains: 8 x 1,551 through the partitions, 1,798 and 1,798 in
-                                 the top (16,004 flops, none off a chain), 1,998 cycles at 40 ns
-flat                corr_quad    PASS, setup 1.188 ns flat against 1.189, hold 0.098 against 0.098 (fast)
-flat                sabine_corr  PASS, func setup 0.638 ns flat against 0.637 (slow, estimate at an SRAM
-                                 pin), func hold 0.090 against 0.098 (fast), shift setup 11.025 against
-                                 10.547 (slow)
-floorplan           both         PASS, 49.96% of the partition's core, channels 39.10, 39.10, 39.10 um
-ir                  both         PASS, top 0.530% (estimate, SRAMs at 6 mW), partition 0.007%, together
-                                 0.537% against 3.0%
-port skew           corr_quad    PASS, 1,645 of 3,102 registers, mean 1.769 ns, 0.068 ns (slow), 0.029
-                                 ns (fast) against 0.300
-port skew           sabine_corr  PASS, 210 port registers 5.219 to 5.605 ns against the top's mean of
-                                 5.347 ns at the slow corner, 0.258 ns against 0.500; 0.092 ns at the
-                                 fast corner; the partitions' registers average 4.969 ns
-latency-netlist     both         PASS, flush 5 and drain 6 cycles at every bank
-density             corr_quad    PASS, li1 28.4%, met1 30.4%, met2 10.6%, met3 12.2%, met4 13.5%
-density             sabine_corr  PASS, li1 18.5%, met1 24.8%, met2 13.5%, met3 9.2%, met4 9.3%, met5 12.5%
-views               sabine_corr  PASS, 374 ports in the LEF and all three Liberty views, worst setup 1.227
-                                 ns (``ro_``, slow), worst hold 0.077 ns (``ev_``, fast)
-==================  ===========  ========================================================================
+===============  ===========  ========================================================================
+Check            Level        Result
+===============  ===========  ========================================================================
+scan             corr_quad    PASS, chains of 1,551 and 1,551 flops (3,102, none off a chain)
+scan             sabine_corr  PASS, ten chains: 8 x 1,551 through the partitions, 1,798 and 1,798 in
+                              the top (16,004 flops, none off a chain), 1,998 cycles at 40 ns
+flat             corr_quad    PASS, setup 1.188 ns flat against 1.189, hold 0.098 against 0.098 (fast)
+flat             sabine_corr  PASS, func setup 0.637 ns flat against 0.615 (slow, estimate at an SRAM
+                              pin), func hold 0.080 against 0.098 (fast), shift setup 10.431 against
+                              10.433 (slow)
+floorplan        both         PASS, 49.96% of the partition's core, channels 39.10, 39.10, 39.10 um
+ir               both         PASS, top 0.531% (estimate, SRAMs at 6 mW), partition 0.007%, together
+                              0.537% against 3.0%
+port skew        corr_quad    PASS, 1,645 of 3,102 registers, mean 1.769 ns, 0.068 ns (slow), 0.029 ns
+                              (fast) against 0.300
+port skew        sabine_corr  PASS, 211 port registers 3.698 to 4.285 ns against the top's mean of
+                              3.898 ns at the slow corner, 0.386 ns against 0.500, and 0.129 ns at the
+                              fast corner. The partitions' registers average 3.410 ns
+latency-netlist  both         PASS, flush 5 and drain 6 cycles at every bank
+density          corr_quad    PASS, li1 28.4%, met1 30.4%, met2 10.6%, met3 12.2%, met4 13.5%
+density          sabine_corr  PASS, li1 18.5%, met1 24.2%, met2 13.3%, met3 9.7%, met4 10.2%, met5
+                              15.9%
+views            sabine_corr  PASS, 374 ports in the LEF and all three Liberty views, worst setup
+                              0.387 ns (``ro_``, slow), worst hold 0.038 ns (``ev_``, fast)
+===============  ===========  ========================================================================
+
+The top's figures that moved against release 1.0 (``top_release_1``, commit
+``14af7da``):
+
+====================================================  =================  ================
+Top's figure                                          ``top_release_1``  ``top_record_2``
+====================================================  =================  ================
+flat func hold (fast), ns                             0.090              0.080
+flat shift setup (slow), ns                           11.025             10.431
+top's IR drop                                         0.530%             0.531%
+mean clock arrival of the top's registers (slow), ns  5.347              3.898
+port register skew (slow), ns                         0.258              0.386
+met5 density of the top                               12.5%              15.9%
+views, worst setup (``ro_``, slow), ns                1.227              0.387
+views, worst hold (``ev_``, fast), ns                 0.077              0.038
+====================================================  =================  ================
+
+The flat func setup slack is 0.637 ns at an SRAM pin, close to release 1.0's
+0.638 ns, while the levels' figure fell from 0.637 to 0.615 ns with the top's
+sign-off. The clock reaches the top's registers about 1.45 ns earlier with the
+trunk on met4 and met5, and the long nets and the trunk put more metal on met5.
+The views' worst setup is at ``ro_ready``, whose path to the skid buffer is
+also the top's worst setup in sign-off (Worst paths at sign-off, What limits
+the top's paths).
 
 Every bad input in ``tests/cases`` failed as expected (``own-checks-cases``
-at commit ``14af7da``, the consumer check's bad views among them).
+at commit ``14af7da``, the consumer check's bad views among them). The record
+run did not run the cases again, and the check scripts and cases are
+unchanged since that commit.

@@ -5,18 +5,20 @@ Sabine-CORR is delivered as one hard block, ``sabine_corr``, for the lidar
 SoC's top level. It holds four instances of the hardened partition
 ``corr_quad`` and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, on a
 3,200 x 1,690 um die in sky130 with the sky130_fd_sc_hd cells. The ports,
-protocols and registers are specified in the interface notes
-(``doc/interface.rst``).
+protocols and registers are specified in the interface notes (Sabine-CORR
+interfaces).
 
 Hand-off views
 --------------
 
 ``make handoff`` rebuilds the views from the routed databases of both levels
 and writes them into ``build/handoff/``, and ``make check-views`` then reads
-them as the SoC will (see Consumer check). The views of release 1.0 were
-written by ``make signoff`` from an empty build folder at commit
-``14af7da``, in the sign-off runs ``quad_release_1`` and ``top_release_1``
-(``runs/runs.csv``), and the same run's ``check-views`` step read them.
+them as the SoC will (see Consumer check). The views of release 1.1 were
+written by the ``make handoff`` step of the record run at commit ``e147c87``
+(``make signoff`` with ``--record``), from the layouts that its sign-off runs
+``quad_record_2`` and ``top_record_2`` passed (``runs/runs.csv``). The same
+run's ``check-views`` step then read them. The partition is unchanged since
+release 1.0, so only the top's views differ from those of ``top_release_1``.
 
 ==============================  =================  ======================================
 File                            Make step          Content
@@ -61,7 +63,7 @@ at that corner and the partitions' views. It holds:
 
 - the clock insertion delay on ``clk``, as a minimum and a maximum clock
   tree path (table below), and a minimum period of 12.16 ns at
-  ss_100C_1v60, 6.30 ns at tt_025C_1v80 and 4.13 ns at ff_n40C_1v95, all
+  ss_100C_1v60, 6.41 ns at tt_025C_1v80 and 4.16 ns at ff_n40C_1v95, all
   three estimates (see below);
 - a setup and a hold arc against the rising edge of ``clk`` on every input
   but ``rst_n``, ``scan_en`` and ``test_mode``, and a setup arc only on
@@ -74,18 +76,22 @@ Every arc counts from the ``clk`` pin and includes the insertion delay. The
 port budgets behind the arcs count from the mean clock arrival at the
 block's port registers, a figure that the views do not give. The SoC must
 clock its own port registers within the insertion range below, where the
-consumer check shows every port closing.
+consumer check shows every port closing. The range of the views of
+``top_record_2``, with release 1.0's for comparison:
 
-==============  ============  ============
-Corner          Earliest, ns  Latest, ns
-==============  ============  ============
-ss_100C_1v60    4.43          5.28
-tt_025C_1v80    2.46          2.95
-ff_n40C_1v95    1.64          1.95
-==============  ============  ============
+==============  ============  ============  ==========================
+Corner          Earliest, ns  Latest, ns    Release 1.0, ns
+==============  ============  ============  ==========================
+ss_100C_1v60    2.93          4.06          4.43 to 5.28
+tt_025C_1v80    1.63          2.23          2.46 to 2.95
+ff_n40C_1v95    1.09          1.46          1.64 to 1.95
+==============  ============  ============  ==========================
 
 The figures are for a rising edge with no slew at the pin. A 0.5 ns slew
-adds 0.24 ns at ss_100C_1v60.
+adds 0.24 ns at ss_100C_1v60. With the clock trunk of release 1.1 on met4
+and met5, the range at ss_100C_1v60 lies 1.2 to 1.5 ns earlier than in
+release 1.0 and is wider (1.13 ns against 0.85 ns), so an SoC that was timed
+against the views of release 1.0 must be timed again.
 
 The SRAMs are timed inside the views with their typical-only view and a 10%
 derate. No port arc passes an SRAM, since every port is registered at its
@@ -108,7 +114,7 @@ Pins
 ----
 
 Every signal pin is on the north edge, in the order of the floorplan notes
-(``doc/floorplan.rst``, Pins), which follows the TDC array's columns:
+(Top floorplan, Pins), which follows the TDC array's columns:
 lanes 0 and 1, the clock, reset and test pins, lanes 2 and 3, the readout,
 lanes 4 and 5, the register port, lanes 6 and 7. The pad ring and the
 laser driver hold the other three sides, which carry only the supply.
@@ -141,11 +147,11 @@ Partition budgets
 The partition's port budgets go out beside its sign-off configuration.
 ``corr_quad_budgets.toml`` is that configuration, and its ``timing.port``
 entries are the budgets that sign-off reads. ``corr_quad_budgets.rst`` is
-the section Budgets of the partition notes (``doc/budgets.rst``), table and
-notes, written by ``scripts/doc_section.py`` during ``make handoff``, so it
-always matches the committed notes. It gives each budget with its
-derivation, the top's and the partition's need. The SoC needs the budgets
-only to time the block flat across its levels.
+the section Budgets of the partition notes (Partition budgets and
+floorplan), table and notes, written by ``scripts/doc_section.py`` during
+``make handoff``, so it always matches the committed notes. It gives each
+budget with its derivation, the top's and the partition's need. The SoC
+needs the budgets only to time the block flat across its levels.
 
 Clock and timing
 ----------------
@@ -186,21 +192,24 @@ Power
   at the points listed in ``build/sabine_corr/power_sources.toml``.
 - The static IR-drop budget of 3% per rail is shared: 2.0% for the top's
   grid and 1.0% inside a partition.
-- In ``top_release_1`` and ``quad_release_1`` the static drop is 0.530% in
-  the top's grid and 0.007% in a partition, 0.537% together. The top's figure and the sum are
-  estimates, because each SRAM is taken at 6 mW.
-- Sign-off puts the block at 127.7 mW under the workload. About 83 mW of it
-  is the eight SRAMs' share, an estimate from their typical Liberty power
-  with the 6 mW per macro that the limits add. The Liberty views hold no
-  power.
+- In ``top_record_2`` and ``quad_record_2`` the static drop is 0.531% in the
+  top's grid and 0.007% in a partition, 0.537% together (0.530% and 0.537%
+  in release 1.0). The top's figure and the sum are estimates, because each
+  SRAM is taken at 6 mW.
+- Sign-off of ``top_record_2`` puts the block at 126.6 mW under the
+  workload, of which 110.6 mW is in the partitions and SRAMs and 16.0 mW in
+  the top's own cells (127.7 mW and 17.1 mW in release 1.0). About 83 mW is
+  the eight SRAMs' share, an estimate from their typical Liberty power with
+  the 6 mW per macro that the limits add. The Liberty views hold no power.
 
 Metal fill
 ----------
 
-The block's GDS holds no metal fill. Its metal density over the whole die is
-at most 24.8% on met1 and 13.5% on met2 to met5, within the kit's density
-deck, and the partition's at most 30.4% (``doc/checks.rst``). Fill is left to
-the chip's finishing. Fill adds coupling capacitance that the block's views
+The block's GDS holds no metal fill. In ``top_record_2`` its metal density
+over the whole die is at most 24.2% on met1 and 15.9% on met2 to met5, the
+highest on met5 (12.5% in release 1.0), within the kit's density deck. The
+partition's is at most 30.4% (Own sign-off checks, Last figures). Fill is left
+to the chip's finishing. Fill adds coupling capacitance that the block's views
 and SPEF do not hold, so the block's timing should be checked again on the
 filled layout.
 
@@ -232,19 +241,20 @@ netlist, runs the sessions, judges them and records the figures in
 - ``scan_en`` and ``test_mode`` are held at 0, inputs are driven by
   ``sky130_fd_sc_hd__buf_2`` and outputs carry 15 fF.
 
-On the views of release 1.0 (``make signoff`` at commit ``14af7da``) every
-corner loaded and linked without a warning, all 374 ports are in both views, every port but ``scan_en`` and
-``test_mode`` has its arcs, and no path is unconstrained. The worst slack of
-each port group, in ns:
+On the views of release 1.1 (the ``check-views`` step of the record run at
+commit ``e147c87``, after ``top_record_2``) every corner loaded and linked
+without a warning, all 374 ports are in both views, every port but
+``scan_en`` and ``test_mode`` has its arcs, and no path is unconstrained. The
+worst slack of each port group, in ns:
 
 ===========  ========  ========  ========  ========  ========  ========
 Group        ss setup  ss hold   tt setup  tt hold   ff setup  ff hold
 ===========  ========  ========  ========  ========  ========  ========
-``ev_``      2.067     0.498     4.635     0.183     5.636     0.077
-``reg_``     1.583     0.939     3.992     0.457     4.870     0.274
-``ro_``      1.227     0.833     3.558     0.421     4.499     0.228
-``scan_``    2.064     0.637     3.922     0.244     4.698     0.118
-``rst_n``    5.527     \-        5.688     \-        5.790     \-
+``ev_``      1.955     0.418     4.564     0.125     5.602     0.038
+``reg_``     3.298     0.506     4.954     0.261     5.569     0.168
+``ro_``      0.387     0.551     2.983     0.208     4.071     0.144
+``scan_``    1.102     0.526     3.473     0.220     4.437     0.168
+``rst_n``    5.269     \-        5.558     \-        5.704     \-
 ===========  ========  ========  ========  ========  ========  ========
 
 ``test_mode`` and ``scan_en`` (in ``scan_``) are held at 0 and have no
@@ -252,12 +262,21 @@ slack. ``rst_n`` has no hold check. The ss, tt and ff columns are
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. No figure in the table rests
 on the SRAM's typical-only view, since no port path passes an SRAM.
 
-The smallest hold margin is at the event lanes at ff_n40C_1v95, where the
-SoC's registers are taken at the earliest insertion. With the SoC's
-registers on the ``clk`` pin's own edge instead, a trial of the same
-session at ss_100C_1v60 missed hold by up to 3.93 ns at the inputs and
-setup by up to 1.43 ns at the outputs, so the insertion delay must not be
-left out of the SoC's timing.
+The smallest setup margin is at ``ro_ready`` at ss_100C_1v60. Its path into
+the readout skid buffer is also the top's worst setup path in sign-off
+(0.615 ns, Worst paths at sign-off, What limits the top's paths), and the SoC
+check launches it at the latest insertion, after the mean arrival that the
+port budget counts from. The smallest hold margin is at the event lanes at
+ff_n40C_1v95, where the SoC's registers are taken at the earliest insertion.
+Both stay positive. Against the views of release 1.0 (``top_release_1``),
+the worst setup fell from 1.227 ns (``ro_``) and the worst hold from
+0.077 ns (``ev_``).
+
+With the SoC's registers on the ``clk`` pin's own edge instead, a trial of the
+same session on the views of release 1.0 at ss_100C_1v60 missed hold by up to
+3.93 ns at the inputs and setup by up to 1.43 ns at the outputs, so the
+insertion delay must not be left out of the SoC's timing. The trial was not
+repeated on the views of release 1.1.
 
 ``make check-views-cases`` runs the check on a bad input made at run time,
 a copy of the views without ``reg_we`` in the LEF and without ``ro_ready``
