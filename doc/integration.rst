@@ -14,11 +14,13 @@ Hand-off views
 ``make handoff`` rebuilds the views from the routed databases of both levels
 and writes them into ``build/handoff/``, and ``make check-views`` then reads
 them as the SoC will (see Consumer check). The views of release 1.1 were
-written by the ``make handoff`` step of the record run at commit ``e147c87``
-(``make signoff`` with ``--record``), from the layouts that its sign-off runs
-``quad_record_2`` and ``top_record_2`` passed (``runs/runs.csv``). The same
-run's ``check-views`` step then read them. The partition is unchanged since
-release 1.0, so only the top's views differ from those of ``top_release_1``.
+written by ``make signoff`` from an empty build folder at commit
+``74753ee``, in the sign-off runs ``quad_release_2`` and ``top_release_2``
+(``runs/runs.csv``), and the same run's ``check-views`` step read them. The
+figures below were read on the record runs ``quad_record_2`` and
+``top_record_2`` at commit ``e147c87``, whose layouts the release run
+rebuilt with the same figures. The partition is unchanged since release 1.0,
+so only the top's views differ from those of ``top_release_1``.
 
 ==============================  =================  ======================================
 File                            Make step          Content

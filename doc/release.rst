@@ -1,5 +1,79 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 of Sabine-CORR is commit ``74753ee``. It changes the top's layout
+only, to recover its area and power. The RTL, the testbench, the constraints,
+the partition, the outline, the pins and the power grid are those of release
+1.0, which stays commit ``14af7da`` and still builds as before.
+
+Changes
+~~~~~~~
+
+- The clock tree's upper levels are priced and routed on met4 and met5, and
+  the upper half of the levels carries the tree builder's spacing rule. The
+  partitions' ``clk`` pins are reached after 6 stages instead of 12, and the
+  top's flops after 11 to 15 instead of 18 to 21.
+- Nets that span more than 400 um after the first placement are held to met3
+  to met5 for the estimates, repair and routing.
+- Placement puts a price on power, which lines the registers up along their
+  clock, at a target density of 0.50 instead of 0.42.
+- The router takes a copy of the technology LEF with the kit's smallest
+  enclosed areas on met3 to met5.
+- The ECO sizes up tree cells whose nets pass 85% of the slew limit, repeats
+  its repair while misses remain, and fails if any remain after three
+  rounds.
+- Scan stitching never ends a chain on a synchronizer's first stage.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` ran in one piece in a fresh clone of commit ``74753ee``
+with an empty build folder (``runs/release_1_1.rst``):
+
+::
+
+   SIGNOFF PASS corr_quad: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS sabine_corr: 33 passed; not applicable: frozen
+
+==============================================  ============  ============
+Figure of the top                               Release 1.0   Release 1.1
+==============================================  ============  ============
+setup slack, ss_100C_1v60                       0.638 ns      0.615 ns
+hold slack, ff_n40C_1v95                        0.131 ns      0.132 ns
+mean clock latency of the flops, ss_100C_1v60   5.614 ns      4.093 ns
+top's own workload power                        17.12 mW      15.95 mW
+block workload power (estimate)                 127.7 mW      126.6 mW
+inserted repeaters outside the clock tree       11,331        11,770
+clock-tree cells                                598           490
+placed cells                                    23,919        24,646
+cell area                                       252,171 um2   255,163 um2
+static IR drop (estimate)                       0.530%        0.531%
+==============================================  ============  ============
+
+For the SoC
+~~~~~~~~~~~
+
+- The clock insertion of the block's views at ss_100C_1v60 is now 2.93 to
+  4.06 ns, 1.2 to 1.5 ns earlier than in release 1.0 and wider, so an SoC
+  timed against the views of release 1.0 must be timed again (the
+  integration notes, Timing views).
+- Ports, pin order, outline and supply pins are unchanged.
+
+Known limits
+~~~~~~~~~~~~
+
+- The targets of 7,000 repeaters and 15.0 mW for the top's own power were
+  missed and stand in ``signoff/pending`` with their causes
+  (``runs/sabine_corr/recovery_1_1.rst``).
+- The partitions' lane registers are clocked up to 0.65 ns before the mean
+  of the top's port registers, as in release 1.0, and no check covers that.
+- The limits and estimates of release 1.0 below still hold.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Sabine-CORR is the SPAD photon correlator block
 ``sabine_corr`` for the flash-lidar SoC: four hardened ``corr_quad``
@@ -8,7 +82,7 @@ sky130_fd_sc_hd cells at 78.125 MHz, on a 3,200 x 1,690 um die. It is
 commit ``14af7da`` of this repository.
 
 Contents
---------
+~~~~~~~~
 
 - RTL (``rtl/``), the testbench and latency bench (``tb/``), the reference
   model (``model/``) and the protocol models (``formal/``).
@@ -28,7 +102,7 @@ the pin order and the partition budgets), as listed in the integration
 notes.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` ran in one piece in a fresh clone of commit ``14af7da``
 with an empty build folder (``runs/release_1.rst``). Both levels were judged
@@ -62,7 +136,7 @@ their typical view, so those figures are estimates. Its worst hold path runs
 between two flops.
 
 RTL
----
+~~~
 
 The RTL was frozen at commit ``6bdf60b`` with ``TAPS`` = 32. Three changes
 came since, each for a failing run (``doc/plan.rst``, RTL freeze):
@@ -75,7 +149,7 @@ came since, each for a failing run (``doc/plan.rst``, RTL freeze):
   touch assertions only, and synthesis gives the same netlist.
 
 Known limits and estimates
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAM macro has a typical Liberty view only. Setup and hold at the SRAM
   pins, the timing of the fixed latency's edges 2 to 6, and the SRAMs' share
@@ -93,7 +167,7 @@ Known limits and estimates
 - The Liberty views hold the functional mode only, and no power.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout on a machine with the tools of ``tools/README.rst``
 and the sky130A PDK::

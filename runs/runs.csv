@@ -60,3 +60,5 @@ top_trial_final,sabine_corr,104aef4,eco,0.453,0.000,0.132,639,0,255372,24687,rel
 top_record_hole,sabine_corr,104aef4,signoff,0.614,0.000,0.132,639,1,255370,24687,make signoff --record on top_trial_final: every check but drc passed; one met4 hole of 0.12 um2 (m4.7) that the router did not know; fixed in e147c87 by a technology LEF with the kit's hole rules on met3 to met5
 quad_record_2,corr_quad,e147c87,signoff,1.189,0.000,0.098,2,0,159151,11627,make signoff --record; partition rebuilt with the new chain-end rule and unchanged; SIGNOFF PASS 29 checks
 top_record_2,sabine_corr,e147c87,signoff,0.615,0.000,0.132,639,0,255163,24646,release 1.1 layout: make signoff --record; SIGNOFF PASS 32 checks; runs/signoff.csv renewed; 11770 repeaters; top's own power 15.95 mW of 126.58; flop latency mean 4.093 ns; own checks and consumer check of the views pass
+quad_release_2,corr_quad,74753ee,signoff,1.189,0.000,0.098,2,0,159151,11627,release 1.1: make signoff in a fresh clone from an empty build folder; --release; SIGNOFF PASS 30 checks; 7 of 7 faults caught; unchanged from release 1.0
+top_release_2,sabine_corr,74753ee,signoff,0.615,0.000,0.132,639,0,255163,24646,release 1.1: same make signoff run after the partition's; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; own checks and consumer check of the views pass; 11770 repeaters; 15.95 mW of 126.58; latency 4.093 ns

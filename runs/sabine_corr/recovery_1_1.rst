@@ -188,8 +188,11 @@ Not checked
 -----------
 
 - Trials were judged by the ECO's own extraction and by sign-off checks run
-  alone. Only the record and release runs (``runs/release_1_1.rst``) ran every
-  check.
+  alone. Only the record and release runs ran every check. The release run
+  ``top_release_2`` (commit ``74753ee``, ``runs/release_1_1.rst``) rebuilt
+  the layout of ``top_record_2`` from an empty build folder, and the latency,
+  repeater and power readings, the flat timing and the consumer check came
+  out the same on its folders.
 - Layout figures repeat exactly at a fixed thread count. The trials ran at 4
   and 6 threads and the release at 8, and ``trial_lineup`` gave the same
   figures at 4 and 8.
