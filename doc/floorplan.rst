@@ -14,6 +14,12 @@ they read from the views, so the figures below follow the partition when its
 outline changes. The outline itself is a setting of the flow and is fixed at
 RTL freeze.
 
+The notes describe the layout of release 1.1, signed off in the record run
+``top_record_2`` at commit ``e147c87`` and rebuilt unchanged by the release
+run ``top_release_2`` at commit ``74753ee``. Release 1.1 kept the outline,
+pins, strips and power grid of release 1.0 and changed placement, the clock
+tree and routing (``runs/sabine_corr/recovery_1_1.rst``).
+
 Outline
 -------
 
