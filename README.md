@@ -73,7 +73,8 @@ What stays open or rests on estimates:
 
 The RTL is frozen (`doc/plan.rst`, RTL freeze) with a 684.94 x 446.08 um
 partition and a 3,200 x 1,690 um die, which the locked goals hold. CI
-(`make test`) passes in about twelve minutes on a clean checkout.
+(`make test`) passes in about seven minutes on a clean checkout of the
+release 1.1 documents (commit `423a2ef`).
 
 ## Targets and results
 
