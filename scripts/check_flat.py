@@ -27,16 +27,16 @@ def session(timer, script, folder, environment, timeout, figures=True):
     return read_figures(os.path.join(folder, "figures.txt")) if figures else None
 
 
-def level_inputs(args):
+def level_inputs(args, build="build"):
     """Netlists and SPEF paths of the flat design at one corner, from each level's sign-off run."""
-    top_folder, top_report = signoff_run(args.level, args.config, args.signoff,
+    top_folder, top_report = signoff_run(args.level, args.config, args.signoff, build=build,
                                          files=["layout/final.v"] + ["parasitics/%s.spef" % c for c in args.corners])
     runs = {args.level: (top_folder, top_report)}
     netlists = [os.path.join(top_folder, "layout", "final.v")]
     spef = {corner: [".", os.path.join(top_folder, "parasitics", corner + ".spef")] for corner in args.corners}
     for entry in args.partition:
         name, config, instances = entry.split(":")
-        folder, report = signoff_run(name, config, args.signoff,
+        folder, report = signoff_run(name, config, args.signoff, build=build,
                                      files=["layout/final.v"] + ["parasitics/%s.spef" % c for c in args.corners])
         runs[name] = (folder, report)
         netlists.append(os.path.join(folder, "layout", "final.v"))

@@ -37,13 +37,15 @@ def layout_of(config):
     raise CheckError("%s names no routed layout under [files]" % config)
 
 
-def signoff_run(level, config, roots, files=(), figures=()):
+def signoff_run(level, config, roots, files=(), figures=(), build="build"):
     """The newest sign-off run of a level made on the layout that exists now, with the files and
-    figures asked for. Returns (folder, report). Runs on an older layout are passed over."""
+    figures asked for. Returns (folder, report). Runs on an older layout are passed over.
+    The layout's path under build/ is read from the build folder given."""
     layout = layout_of(config)
-    if not os.path.exists(layout):
-        raise CheckError("%s has no routed layout yet (%s)" % (level, layout))
-    current = sha256(layout)
+    layout_path = os.path.join(build, os.path.relpath(layout, "build")) if layout.startswith("build/") else layout
+    if not os.path.exists(layout_path):
+        raise CheckError("%s has no routed layout yet (%s)" % (level, layout_path))
+    current = sha256(layout_path)
     candidates, stale, partial = [], 0, 0
     for root in roots:
         for path in glob.glob(os.path.join(root, level + "*", "report.json")):

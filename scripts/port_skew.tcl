@@ -18,6 +18,7 @@ foreach cell [all_registers -edge_triggered -cells] {
 
 # PORT REGISTERS
 # Clock, reset and test controls reach nearly every register, so only data ports count.
+# Without -flat the trace stops at a partition's pins, and the registers behind them are missed.
 set skipped [concat [get_ports $::env(CHECK_CLOCK_PORT)] [get_ports $::env(CHECK_CONTROL_PORTS)]]
 set inputs {}
 foreach port [all_inputs] {
@@ -26,14 +27,14 @@ foreach port [all_inputs] {
   }
 }
 set port_registers {}
-foreach pin [get_fanout -from $inputs -endpoints_only] {
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
   if {[get_property $pin is_port]} continue
   set cell [get_full_name [get_cells -of_objects $pin]]
   if {[dict exists $registers $cell]} {
     dict set port_registers $cell input
   }
 }
-foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
   if {[get_property $pin is_port]} continue
   set cell [get_full_name [get_cells -of_objects $pin]]
   if {[dict exists $registers $cell]} {
@@ -47,6 +48,7 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
 
 # ARRIVALS
 # Each register's clock arrives midway between its early and late rise, as budgets count it.
+# Registers inside a partition are taken the same way, on the flat design.
 set arrivals [open $::env(CHECK_ARRIVALS) w]
 foreach cell [dict keys $registers] {
   set clock_pin ""
@@ -65,6 +67,32 @@ foreach cell [dict keys $registers] {
   puts $arrivals "$cell $early $late $side"
 }
 close $arrivals
+
+# PARTITION PINS
+# The trace without -flat ends on the nets that enter or leave a partition. Their pins are
+# grouped by bus, with the worst slack of the paths through each group. The fanin of an output
+# also climbs a register's clock pin into the tree, whose nets reach the partitions' clock pins.
+set crossed {}
+foreach pin [concat [get_fanout -from $inputs] [get_fanin -to [all_outputs]]] {
+  if {[get_property $pin is_clock]} continue
+  foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+    if {[get_property $other is_hierarchical]} {
+      regsub {\[[0-9]+\]$} [get_full_name $other] {} bus
+      dict lappend crossed $bus $other
+    }
+  }
+}
+set buses [open $::env(CHECK_PINS) w]
+dict for {bus pins} $crossed {
+  set pins [lsort -unique $pins]
+  set slack {}
+  foreach delay {max min} {
+    set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+    lappend slack [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "-"}]
+  }
+  puts $buses "$bus [llength $pins] [join $slack]"
+}
+close $buses
 
 set figures [open $::env(CHECK_FIGURES) w]
 puts $figures "period_ns [get_property [lindex [all_clocks] 0] period]"

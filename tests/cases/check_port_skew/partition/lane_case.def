@@ -1,0 +1,1 @@
+lane_case layout placeholder

@@ -1,0 +1,5 @@
+create_clock -name clk -period 12.8 [get_ports clk]
+set_clock_uncertainty -setup 0.38 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_input_delay -clock clk 1.0 [get_ports {data_in lane_in}]
+set_output_delay -clock clk 1.0 [get_ports {data_out lane_ready}]

@@ -1,0 +1,1 @@
+lane_part layout placeholder
