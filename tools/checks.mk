@@ -2,8 +2,9 @@
 # The checks that sign-off does not make, at both levels. Each one reads what the flow and
 # sign-off left and builds nothing. The top's part fails until the top is routed.
 # The file may be read twice, from the Makefile and from MAKEFILES in the steps below.
-ifndef CHECKS_DIR
-CHECKS_DIR = $(BUILD)/checks
+ifndef CHECKS_READ
+CHECKS_READ := 1
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_SIGNOFF_RUNS ?= $(BUILD)/signoff
 CHECK_TIMER = $(QUAD_PNR_TOOL) -exit -no_init -threads 4
@@ -107,26 +108,34 @@ check-ir-cases:
 	  --output $(CHECKS_DIR)/cases/ir.json --expect tests/cases/check_ir/expected.txt
 
 # PORT REGISTER SKEW
+# The top is timed flat, so that the registers inside the partitions behind the top's ports count
+# with the top's own. Its run also prints how much later each partition's clock pin must be reached.
 check-port-skew: check-port-skew-quad check-port-skew-top
 
 check-port-skew-quad:
-	python3 scripts/check_port_skew.py --level corr_quad --config signoff/corr_quad.toml \
+	python3 scripts/check_port_skew.py --level corr_quad --config signoff/corr_quad.toml --build $(BUILD) \
 	  $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
 	  --bar 2 0.3 --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/port-skew \
 	  --output $(CHECKS_DIR)/port-skew.json
 
 check-port-skew-top:
-	python3 scripts/check_port_skew.py --level sabine_corr --config signoff/sabine_corr.toml \
+	python3 scripts/check_port_skew.py --level sabine_corr --config signoff/sabine_corr.toml --build $(BUILD) \
 	  --partition $(CHECK_PARTITIONS) $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) \
 	  --liberty '$(CHECK_CELL_LIBERTY)' --liberty $(CHECK_SRAM_LIBERTY) --macros 'sky130_sram_*' \
-	  --bar 3 0.5 --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/port-skew \
+	  --bar 3 0.5 --offsets --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/port-skew \
 	  --output $(CHECKS_DIR)/port-skew.json
 
+PORT_SKEW_CASE := tests/cases/check_port_skew
 check-port-skew-cases:
-	python3 scripts/check_port_skew.py --level skew_case --config tests/cases/check_port_skew/skew_case.toml \
-	  --signoff tests/cases/check_port_skew/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
+	python3 scripts/check_port_skew.py --level skew_case --config $(PORT_SKEW_CASE)/skew_case.toml \
+	  --signoff $(PORT_SKEW_CASE)/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
 	  --bar 2 0.3 --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/cases/port-skew \
-	  --output $(CHECKS_DIR)/cases/port-skew.json --expect tests/cases/check_port_skew/expected.txt
+	  --output $(CHECKS_DIR)/cases/port-skew.json --expect $(PORT_SKEW_CASE)/expected.txt
+	python3 scripts/check_port_skew.py --level lane_case --config $(PORT_SKEW_CASE)/partition/lane_case.toml \
+	  --partition lane_part:$(PORT_SKEW_CASE)/partition/lane_part.toml:u_lane \
+	  --signoff $(PORT_SKEW_CASE)/partition/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
+	  --bar 2 0.3 --offsets --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/cases/port-skew \
+	  --output $(CHECKS_DIR)/cases/port-skew.json --expect $(PORT_SKEW_CASE)/partition/expected.txt
 
 # LATENCY ON NETLISTS
 # The latency bench on the top's RTL around the routed partition, and on both routed netlists.
