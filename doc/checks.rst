@@ -168,23 +168,85 @@ Port register skew
 
 The port registers are those that a data input feeds or that feed an output.
 The clock, ``rst_n``, ``scan_en`` and ``test_mode`` reach nearly every
-register and are left out. Each register's clock arrives midway between its
-early and late rise. The mean is taken over the level's own edge-triggered
-registers, SRAMs left out, in the functional mode at the slow and fast
-corners, from the sign-off runs' netlists and parasitics as for flat timing.
-The level's port budgets count from that mean in its own sign-off run, where
-the partitions are views, so the partitions' registers do not enter it.
+register and are left out. The check runs in the functional mode at the slow
+and fast corners, from the sign-off runs' netlists and parasitics as for flat
+timing. Each register's clock arrives midway between its early and late rise.
 
-Every port register must lie within the larger of 2% of the period and 300 ps
-of the mean. At the top, which holds macros, the bar is the larger of 3% and
-500 ps. The check also gives the mean insertion delay and the range at the
-port registers. At the top it is run flat, so that the partition registers
-behind the top's event lanes count as port registers against the top's mean.
-The mean of the partitions' registers is printed beside it. At the partition
-it gives the same figures as sign-off's own clock check.
+At the top the trace goes on through the partitions' pins to the first
+registers inside, so that the ingress registers behind ``ev_valid`` and
+``ev_data``, the registers that drive ``ev_ready`` and the chain ends behind
+``scan_in`` and ``scan_out`` count as port registers of the top. Sign-off sees
+the partitions as views and counts none of them.
 
-It was seen to fail on ``tests/cases/check_port_skew``, where one port register
-is clocked through two delay buffers.
+The mean is taken over the level's own edge-triggered registers, SRAMs left
+out, which is the mean that its port budgets count from in its own sign-off
+run. At the top the partitions' port registers are added to it, and their
+other registers stay out. Every port register must lie within the
+specification's bar of that mean, the larger of 2% of the period and 300 ps,
+or of 3% and 500 ps at the top, which holds macros. At the partition the
+check gives the same figures as sign-off's own clock check.
+
+The record gives, for the level's own port registers and for those of each
+partition, the count, the earliest, latest and mean arrival and the farthest
+distance from the mean, with the ten farthest registers by name. For each
+bus of partition pins that the trace crosses it gives the worst setup and hold
+slack through it. The same figures are written as a table to
+``build/checks/port-skew/<level>/groups.txt``.
+
+For each partition the check also gives the offset, the time by which its
+``clk`` pin must be reached later to bring the mean of its port registers onto
+the mean. The partition's clock moves all its registers alike. Once every
+partition is moved, the mean settles on that of the top's own registers, so
+each offset is that mean less the partition's. ``make check-port-skew-top``
+prints the offsets.
+
+It was seen to fail on two cases in ``tests/cases/check_port_skew``. In the
+first, one register of the top is clocked through two delay buffers. In the
+second (``partition/``), the register behind the input ``lane_in`` sits in
+the partition ``u_lane`` and is clocked through two delay buffers there, and
+only that partition's group fails.
+
+Release 1.1
+~~~~~~~~~~~
+
+The check was run on the sign-off runs ``top_release_2`` and
+``quad_release_2`` of commit ``74753ee``. The partition passes, with 1,645 of
+3,102 registers at its ports, a mean of 1.769 ns and the farthest at 0.068 ns
+(slow) and 0.029 ns (fast). The top fails at the slow corner, where 104 port
+registers of ``u_quad0`` and all 118 of ``u_quad1`` lie more than 0.5 ns
+before the mean:
+
+.. code-block:: text
+
+   ss_100C_1v60: 104 port registers of u_quad0 beyond 0.500 ns of the mean 3.839 ns,
+     worst u_quad0/g_lane[0].u_ingress.head_word[3]$_DFFE_PP_ at 3.270 ns
+   ss_100C_1v60: 118 port registers of u_quad1 beyond 0.500 ns of the mean 3.839 ns,
+     worst u_quad1/g_lane[0].u_ingress.head_word[3]$_DFFE_PP_ at 3.224 ns
+
+Each partition has 118 port registers, 116 in its two lanes and two others at
+the ends of its scan chains. The mean is taken over the top's 3,596 registers
+and these 472.
+
+===============  ==========  ===========  =========  =======  =======  ========  ========
+Corner           Group       Registers    Earliest   Latest   Mean     Farthest  Offset
+                                          (ns)       (ns)     (ns)     (ns)      (ns)
+===============  ==========  ===========  =========  =======  =======  ========  ========
+ss_100C_1v60     top         211          3.698      4.285    4.107    +0.446
+(mean 3.839 ns)  u_quad0     118          3.270      3.379    3.306    -0.569    0.592
+                 u_quad1     118          3.224      3.333    3.260    -0.616    0.638
+                 u_quad2     118          3.437      3.547    3.474    -0.402    0.424
+                 u_quad3     118          3.474      3.584    3.511    -0.365    0.387
+ff_n40C_1v95     top         211          1.317      1.543    1.496    +0.144
+(mean 1.399 ns)  u_quad0     118          1.222      1.258    1.241    -0.177    0.174
+                 u_quad1     118          1.209      1.245    1.227    -0.191    0.188
+                 u_quad2     118          1.310      1.346    1.328    -0.089    0.086
+                 u_quad3     118          1.313      1.349    1.331    -0.087    0.084
+===============  ==========  ===========  =========  =======  =======  ========  ========
+
+The worst flat hold slack through the ``ev_`` pins at ff_n40C_1v95 is 0.175,
+0.190, 0.083 and 0.080 ns for ``u_quad0`` to ``u_quad3``, all on
+``ev_data``. That is about the fast-corner offset of each partition, so a
+later partition clock must come with hold repair on the lanes' inputs.
 
 Latency on netlists
 -------------------
