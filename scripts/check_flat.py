@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -9,6 +10,19 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from checks_common import CheckError, expect, read_config, read_figures, record, signoff_run  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+
+# Port groups of the partition's budget table. A port outside them is a group of its own.
+GROUPS = [
+    ("ev_valid, ev_data", r"ev_(valid|data)\["),
+    ("ev_ready", r"ev_ready\["),
+    ("fl_ready", r"fl_ready$"),
+    ("fl_ outputs", r"fl_"),
+    ("cfg_ inputs", r"cfg_(valid|write|arm|addr|wdata)\b"),
+    ("cfg_rdata, cfg_lane_error", r"cfg_(rdata|lane_error)\["),
+    ("rst_n", r"rst_n$"),
+    ("scan_in", r"scan_in\["),
+    ("scan_out", r"scan_out\["),
+]
 
 
 def session(timer, script, folder, environment, timeout, figures=True):
@@ -27,8 +41,101 @@ def session(timer, script, folder, environment, timeout, figures=True):
     return read_figures(os.path.join(folder, "figures.txt")) if figures else None
 
 
-def level_inputs(args, build="build"):
+def group_of(port):
+    for label, pattern in GROUPS:
+        if re.match(pattern, port):
+            return label
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def read_budgets(path):
+    """The clock period less its setup uncertainty, and each port's maximum input or output delay,
+    from the constraints that a session wrote out."""
+    periods, uncertainty, budgets = [], 0.0, {}
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"create_clock .*-period ([\d.]+)", line)
+            if match:
+                periods.append(float(match.group(1)))
+            match = re.match(r"set_clock_uncertainty -setup ([\d.]+)", line)
+            if match:
+                uncertainty = float(match.group(1))
+            match = re.match(r"set_(input|output)_delay ([-\d.]+) .*-max .*\[get_ports \{(.+)\}\]$", line)
+            if match:
+                budgets[match.group(3)] = max(budgets.get(match.group(3), -1e9), float(match.group(2)))
+    if len(periods) != 1:
+        raise CheckError("%s has %d clocks, where the budgets need exactly one" % (path, len(periods)))
+    if not budgets:
+        raise CheckError("%s sets no maximum input or output delay" % path)
+    return periods[0] - uncertainty, budgets
+
+
+def read_through(path):
+    """Worst setup slack through each pin, None where no timed path passes."""
+    slacks = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) != 2:
+                raise CheckError("unparsed line in %s: %s" % (path, line.strip()))
+            try:
+                slacks[words[0]] = None if words[1] == "none" else float(words[1])
+            except ValueError:
+                raise CheckError("unparsed slack in %s: %s" % (path, line.strip()))
+    return slacks
+
+
+def compare_budgets(mode, partition_folder, flat_folder, instances, tolerance):
+    """Per instance and port group, the pin whose top side comes closest to its budget or past it.
+    The top side is budget + partition slack - flat slack, and the partition side is what is
+    left of the period after the budget and the partition's slack."""
+    window, budgets = read_budgets(os.path.join(partition_folder, "constraints.sdc"))
+    own = read_through(os.path.join(partition_folder, "through.txt"))
+    flat = read_through(os.path.join(flat_folder, "through.txt"))
+    rows, problems = {}, []
+    for instance in instances:
+        for port, budget in sorted(budgets.items()):
+            pin = "%s/%s" % (instance, port)
+            if own.get(port) is None or flat.get(pin) is None:
+                problems.append("%s %s: no timed setup path through %s" % (
+                    mode, pin, "the partition's port" if own.get(port) is None else "the flat design's pin"))
+                continue
+            margin = flat[pin] - own[port]
+            row = {"pin": port, "budget_ns": round(budget, 4), "top_side_ns": round(budget - margin, 4),
+                   "partition_side_ns": round(window - budget - own[port], 4), "margin_ns": round(margin, 4),
+                   "flat_slack_ns": round(flat[pin], 4), "partition_slack_ns": round(own[port], 4)}
+            rows.setdefault(instance, {}).setdefault(group_of(port), []).append(row)
+
+    order = [label for label, pattern in GROUPS]
+    groups = {}
+    for instance, by_group in rows.items():
+        for group in sorted(by_group, key=lambda name: (order.index(name) if name in order else len(order), name)):
+            pins = by_group[group]
+            worst = dict(min(pins, key=lambda row: row["margin_ns"]), pins=len(pins),
+                         over=sum(row["margin_ns"] < -tolerance for row in pins))
+            groups.setdefault(instance, {})[group] = worst
+            if worst["over"]:
+                problems.append("%s %s %s: top side %.3f ns against a budget of %.3f ns at %s (%d of %d pins over)" % (
+                    mode, instance, group, worst["top_side_ns"], worst["budget_ns"], worst["pin"], worst["over"],
+                    worst["pins"]))
+    return groups, problems
+
+
+def budget_table(budgets):
+    lines = ["%-6s %-8s %-26s %-18s %7s %9s %9s %7s  %s" % (
+        "Mode", "Instance", "Group", "Worst pin", "Budget", "Top side", "Partition", "Margin", "Over")]
+    for mode, instances in budgets.items():
+        for instance, rows in instances.items():
+            for group, row in rows.items():
+                lines.append("%-6s %-8s %-26s %-18s %7.3f %9.3f %9.3f %7.3f  %d of %d" % (
+                    mode, instance, group, row["pin"], row["budget_ns"], row["top_side_ns"],
+                    row["partition_side_ns"], row["margin_ns"], row["over"], row["pins"]))
+    return lines
+
+
+def level_inputs(args, build=None):
     """Netlists and SPEF paths of the flat design at one corner, from each level's sign-off run."""
+    build = build or args.build
     top_folder, top_report = signoff_run(args.level, args.config, args.signoff, build=build,
                                          files=["layout/final.v"] + ["parasitics/%s.spef" % c for c in args.corners])
     runs = {args.level: (top_folder, top_report)}
@@ -60,18 +167,26 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--setup-margin", type=float, default=0.10)
     parser.add_argument("--hold-margin", type=float, default=0.05)
+    parser.add_argument("--budget-corner", default="ss_100C_1v60")
+    parser.add_argument("--budget-tolerance", type=float, default=0.0)
+    parser.add_argument("--build", help="build folder, where the configurations say build/")
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--expect")
     args = parser.parse_args()
 
-    figures = {"setup_margin_ns": args.setup_margin, "hold_margin_ns": args.hold_margin, "runs": {}, "scenes": {}}
+    figures = {"setup_margin_ns": args.setup_margin, "hold_margin_ns": args.hold_margin, "runs": {}, "scenes": {},
+               "budget_corner": args.budget_corner, "budget_tolerance_ns": args.budget_tolerance, "budgets": {}}
     problems = []
+    partitions = [entry.split(":") for entry in args.partition]
+    instances = [instance for name, config, names in partitions for instance in names.split(",")]
     try:
         modes = read_config(args.config).get("mode", [])
         if not modes:
             raise CheckError("%s lists no [[mode]]" % args.config)
         runs, netlists, spef = level_inputs(args)
         figures["runs"] = {name: folder for name, (folder, report) in runs.items()}
+        if partitions and args.budget_corner not in args.corners:
+            raise CheckError("the budgets are compared at %s, which is not among the corners" % args.budget_corner)
         for mode in modes:
             for corner in args.corners:
                 scene = "%s_%s" % (mode["name"], corner)
@@ -86,11 +201,16 @@ def main():
                     "CHECK_FIGURES": "figures.txt",
                     "CHECK_REPORTS": ".",
                 }
+                at_budget_corner = bool(partitions) and corner == args.budget_corner
+                if at_budget_corner:
+                    environment["CHECK_THROUGH"] = " ".join(instances)
                 flat = session(args.timer, "flat_timing.tcl", folder, environment, args.timeout)
                 if "setup_ns" not in flat or "hold_ns" not in flat:
                     raise CheckError("no slack in %s/figures.txt" % folder)
                 entry = {"flat_setup_ns": round(flat["setup_ns"], 4), "flat_hold_ns": round(flat["hold_ns"], 4),
                          "unannotated_drivers": int(flat.get("unannotated_drivers", -1))}
+                if "top_mean_clock_ns" in flat:
+                    entry["top_mean_clock_ns"] = round(flat["top_mean_clock_ns"], 4)
                 for side in ("setup", "hold"):
                     key = "%s_slack_%s_ns" % (side, scene)
                     values = [report["figures"].get(key) for folder_, report in runs.values()]
@@ -112,6 +232,24 @@ def main():
                 if -entry["hold_difference_ns"] > args.hold_margin:
                     problems.append("%s: flat hold %.3f ns against %.3f by the levels, worse by more than %.2f ns" % (
                         scene, flat["hold_ns"], entry["hier_hold_ns"], args.hold_margin))
+
+                # PORT BUDGETS
+                # Each partition alone, with its own SDC of the mode, against the flat design
+                for name, config, names in partitions if at_budget_corner else []:
+                    sdc = [entry["sdc"] for entry in read_config(config).get("mode", []) if entry["name"] == mode["name"]]
+                    if not sdc:
+                        raise CheckError("%s has no mode %s" % (config, mode["name"]))
+                    partition_folder = os.path.join(folder, name)
+                    run = os.path.abspath(runs[name][0])
+                    partition = dict(environment, CHECK_NETLISTS=os.path.join(run, "layout", "final.v"),
+                                     CHECK_TOP=name, CHECK_THROUGH=".",
+                                     CHECK_SPEF=". " + os.path.join(run, "parasitics", corner + ".spef"),
+                                     CHECK_SDC=" ".join(os.path.abspath(path) for path in sdc[0]))
+                    session(args.timer, "flat_timing.tcl", partition_folder, partition, args.timeout, figures=False)
+                    groups, misses = compare_budgets(mode["name"], partition_folder, folder, names.split(","),
+                                                     args.budget_tolerance)
+                    figures["budgets"].setdefault(mode["name"], {}).update(groups)
+                    problems += misses
     except (OSError, CheckError) as error:
         problems.append(str(error))
 
@@ -122,6 +260,13 @@ def main():
     for scene, entry in figures["scenes"].items():
         print("  %-20s setup flat %7.3f levels %7.3f   hold flat %7.3f levels %7.3f ns" % (
             scene, entry["flat_setup_ns"], entry["hier_setup_ns"], entry["flat_hold_ns"], entry["hier_hold_ns"]))
+    if figures["budgets"]:
+        table = budget_table(figures["budgets"])
+        with open(os.path.join(args.work, args.level, "budgets.txt"), "w") as output:
+            output.write("\n".join(table) + "\n")
+        print("  Port budgets at %s, setup, ns:" % args.budget_corner)
+        for line in table:
+            print("  " + line)
     for problem in problems:
         print("  " + problem)
     if args.expect:

@@ -37,15 +37,17 @@ def layout_of(config):
     raise CheckError("%s names no routed layout under [files]" % config)
 
 
-def signoff_run(level, config, roots, files=(), figures=(), build="build"):
+def signoff_run(level, config, roots, files=(), figures=(), build=None):
     """The newest sign-off run of a level made on the layout that exists now, with the files and
     figures asked for. Returns (folder, report). Runs on an older layout are passed over.
-    The layout's path under build/ is read from the build folder given."""
+    A build folder other than build/ is where the layout named in the configuration is looked for."""
     layout = layout_of(config)
-    layout_path = os.path.join(build, os.path.relpath(layout, "build")) if layout.startswith("build/") else layout
-    if not os.path.exists(layout_path):
-        raise CheckError("%s has no routed layout yet (%s)" % (level, layout_path))
-    current = sha256(layout_path)
+    local = layout
+    if build and layout.startswith("build/"):
+        local = os.path.join(build, layout[len("build/"):])
+    if not os.path.exists(local):
+        raise CheckError("%s has no routed layout yet (%s)" % (level, local))
+    current = sha256(local)
     candidates, stale, partial = [], 0, 0
     for root in roots:
         for path in glob.glob(os.path.join(root, level + "*", "report.json")):

@@ -8,6 +8,10 @@ module flat_case (clk,
  wire launch;
  wire [3:0] delay;
  wire capture;
+ wire part_launch_q;
+ wire part_delay;
+ wire part_drive;
+ wire part_result;
 
  sky130_fd_sc_hd__dfxtp_1 launch_flop (.CLK(clk),
     .D(data_in),
@@ -26,4 +30,16 @@ module flat_case (clk,
  sky130_fd_sc_hd__conb_1 unused_tie ();
  sky130_fd_sc_hd__buf_2 output_buffer (.A(capture),
     .X(data_out));
+ sky130_fd_sc_hd__dfxtp_1 part_launch (.CLK(clk),
+    .D(capture),
+    .Q(part_launch_q));
+ sky130_fd_sc_hd__clkdlybuf4s50_1 part_delay0 (.A(part_launch_q),
+    .X(part_delay));
+ sky130_fd_sc_hd__clkdlybuf4s50_1 part_delay1 (.A(part_delay),
+    .X(part_drive));
+ case_part u_part (.clk(clk),
+    .part_in(part_drive),
+    .part_out(part_result));
+ sky130_fd_sc_hd__dfxtp_1 part_capture (.CLK(clk),
+    .D(part_result));
 endmodule

@@ -1,0 +1,1 @@
+case_part layout placeholder
