@@ -1,9 +1,10 @@
 # OWN CHECKS
 # The checks that sign-off does not make, at both levels. Each one reads what the flow and
 # sign-off left and builds nothing. The top's part fails until the top is routed.
-# The file may be read twice, from the Makefile and from MAKEFILES in the steps below.
-ifndef CHECKS_READ
-CHECKS_READ := 1
+# The file may be read twice, from the Makefile and from MAKEFILES in the steps below. The guard
+# is a name of its own, so that CHECKS_DIR can be given on the command line.
+ifndef checks_mk_read
+checks_mk_read := 1
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
 CHECK_SIGNOFF_RUNS ?= $(BUILD)/signoff
@@ -67,17 +68,19 @@ check-flat: check-flat-quad check-flat-top
 check-flat-quad:
 	python3 scripts/check_flat.py --level corr_quad --config signoff/corr_quad.toml \
 	  $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
-	  --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/flat --output $(CHECKS_DIR)/flat.json
+	  --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --build $(BUILD) --work $(CHECKS_DIR)/flat \
+	  --output $(CHECKS_DIR)/flat.json
 
 check-flat-top:
 	python3 scripts/check_flat.py --level sabine_corr --config signoff/sabine_corr.toml \
 	  --partition $(CHECK_PARTITIONS) $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) \
 	  --liberty '$(CHECK_CELL_LIBERTY)' --liberty $(CHECK_SRAM_LIBERTY) \
-	  --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/flat --output $(CHECKS_DIR)/flat.json
+	  --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --build $(BUILD) --work $(CHECKS_DIR)/flat \
+	  --output $(CHECKS_DIR)/flat.json
 
 check-flat-cases:
 	python3 scripts/check_flat.py --level flat_case --config tests/cases/check_flat/flat_case.toml \
-	  --signoff tests/cases/check_flat/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
+	  --partition case_part:tests/cases/check_flat/case_part.toml:u_part --signoff tests/cases/check_flat/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
 	  --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/cases/flat --output $(CHECKS_DIR)/cases/flat.json \
 	  --expect tests/cases/check_flat/expected.txt
 
