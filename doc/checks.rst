@@ -102,11 +102,131 @@ and is not counted.
 Until the top is routed the partition is run alone. The flat figures are then
 its own netlist and SPEF against its own sign-off, which tests the script.
 
+Port budgets
+~~~~~~~~~~~~
+
+The worst slacks alone can hide a budget that the top overruns wherever the
+partition has slack to spare behind the port. At ss_100C_1v60, in both modes,
+the check therefore also compares every budgeted pin of every partition
+instance. A pin is budgeted where the partition's SDC of the mode sets a
+maximum input or output delay on its port. ``clk``, ``scan_en`` and
+``test_mode`` have none. Neither has ``rst_n`` in shift mode, where the
+partition bounds it with ``set_max_delay``, so there only the worst-slack
+comparison covers it.
+
+For each budgeted pin we take two setup slacks:
+
+- the flat slack of the worst path through ``u_quad<q>/<port>``,
+- the partition's own slack of the worst path through the port, with the
+  partition timed alone from the netlist and SPEF of its sign-off run and its
+  SDC of the mode, as sign-off times it.
+
+The top's side of the path is the budget plus the partition's slack less the
+flat slack. The partition's side is the period less the setup uncertainty, the
+budget and the partition's slack (12.42 ns in the functional mode, 39.62 ns in
+shift mode), so that both sides and the flat slack add up to that time. The
+margin is the budget less the top's side. The check fails on a negative
+margin at any pin, and on a budgeted pin through which either timing finds no
+path.
+
+No tolerance is allowed. Both timings read the same SPEF file, libraries and
+derates, so the partition's own delays are the same in both, and all that
+differs lies at its ports or beyond them: the driver and load, the top's
+wires and the clock arrival at the partition's registers. The budget has to
+cover exactly that.
+
+The top's SDC places its port budgets against the mean clock arrival of the
+registers it finds. Flat, that mean takes in the partitions' registers as
+well (3.52 ns on release 1.1), while the top's sign-off, with the partitions
+as views, counts from the top's own registers (3.90 ns). Before the pins are
+compared, every port delay of the top is therefore moved to the top register
+nearest its own mean, which is the register that the top's sign-off uses. The
+worst-slack comparison keeps the SDC as read.
+
+For every mode, instance and port group the check records the pin with the
+smallest margin, with its budget, both sides and the number of pins over, in
+``flat.json`` under ``budgets`` and as a table in
+``build/checks/flat/sabine_corr/budgets.txt``.
+
 It was seen to fail on ``tests/cases/check_flat``, a report that claims 0.6 ns
 more setup slack than the flat design has at the slow corner, with an input
 whose hold fails at the fast corner and a slow-corner SPEF that lacks one
 loaded net. The case also holds a tie cell with nothing connected, which must
-not be counted.
+not be counted, and a partition ``u_part`` that gives the top 1.0 ns on
+``part_in``, where the top's two delay cells take 2.13 ns. Its 3.0 ns on
+``part_out`` passes.
+
+Release 1.1
+~~~~~~~~~~~
+
+We ran the check (commit ``10749ad``) on the databases and sign-off runs of
+release 1.1, ``quad_release_2`` and ``top_release_2`` at commit ``74753ee``.
+The worst slacks agree with the release's own record, but 20 of the 36 port
+groups overrun their budgets. Setup at ss_100C_1v60 in the functional mode,
+in ns:
+
+=================================  ========  =================  ======  ========  ==============  ======  ==================
+Group                              Instance  Worst pin          Budget  Top side  Partition side  Margin  Overrun
+=================================  ========  =================  ======  ========  ==============  ======  ==================
+``ev_valid``, ``ev_data``          u_quad0   ``ev_data[25]``    5.80    6.13      1.87            -0.33   yes, 50 of 50 pins
+                                   u_quad1   ``ev_data[25]``    5.80    6.16      1.87            -0.36   yes, 50 of 50 pins
+                                   u_quad2   ``ev_data[8]``     5.80    5.97      1.94            -0.17   yes, 49 of 50 pins
+                                   u_quad3   ``ev_data[3]``     5.80    5.93      2.07            -0.13   yes, 49 of 50 pins
+``ev_ready``                       u_quad0   ``ev_ready[0]``    5.80    6.22      1.53            -0.42   yes, 2 of 2 pins
+                                   u_quad1   ``ev_ready[1]``    5.80    6.18      1.54            -0.38   yes, 2 of 2 pins
+                                   u_quad2   ``ev_ready[1]``    5.80    5.31      1.54            0.49    no
+                                   u_quad3   ``ev_ready[0]``    5.80    5.37      1.53            0.43    no
+``fl_ready``                       u_quad0   ``fl_ready``       5.20    2.43      5.49            2.77    no
+                                   u_quad1   ``fl_ready``       5.20    2.22      5.49            2.98    no
+                                   u_quad2   ``fl_ready``       5.20    2.41      5.49            2.79    no
+                                   u_quad3   ``fl_ready``       5.20    2.74      5.49            2.46    no
+``fl_`` outputs                    u_quad0   ``fl_zone[1]``     7.40    7.43      1.75            -0.03   yes, 1 of 59 pins
+                                   u_quad1   ``fl_valid``       7.40    7.63      1.58            -0.23   yes, 1 of 59 pins
+                                   u_quad2   ``fl_valid``       7.40    8.59      1.58            -1.19   yes, 4 of 59 pins
+                                   u_quad3   ``fl_zone[1]``     7.40    8.79      1.75            -1.39   yes, 4 of 59 pins
+``cfg_`` inputs                    u_quad0   ``cfg_wdata[28]``  3.70    7.34      1.50            -3.64   yes, 41 of 42 pins
+                                   u_quad1   ``cfg_wdata[31]``  3.70    5.57      1.47            -1.87   yes, 34 of 42 pins
+                                   u_quad2   ``cfg_wdata[17]``  3.70    3.30      1.57            0.40    no
+                                   u_quad3   ``cfg_wdata[1]``   3.70    2.53      3.07            1.17    no
+``cfg_rdata``, ``cfg_lane_error``  u_quad0   ``cfg_rdata[29]``  7.00    5.80      1.25            1.20    no
+                                   u_quad1   ``cfg_rdata[29]``  7.00    4.37      1.25            2.63    no
+                                   u_quad2   ``cfg_rdata[27]``  7.00    3.10      1.28            3.90    no
+                                   u_quad3   ``cfg_rdata[27]``  7.00    3.81      1.28            3.19    no
+``rst_n``                          u_quad0   ``rst_n``          6.80    6.21      3.90            0.59    no
+                                   u_quad1   ``rst_n``          6.80    5.74      3.90            1.06    no
+                                   u_quad2   ``rst_n``          6.80    5.01      3.90            1.79    no
+                                   u_quad3   ``rst_n``          6.80    5.06      3.90            1.74    no
+``scan_in``                        u_quad0   ``scan_in[0]``     7.10    7.79      1.13            -0.69   yes, 2 of 2 pins
+                                   u_quad1   ``scan_in[0]``     7.10    7.85      1.13            -0.75   yes, 2 of 2 pins
+                                   u_quad2   ``scan_in[1]``     7.10    8.61      1.39            -1.51   yes, 2 of 2 pins
+                                   u_quad3   ``scan_in[0]``     7.10    8.67      1.13            -1.57   yes, 2 of 2 pins
+``scan_out``                       u_quad0   ``scan_out[1]``    7.10    7.77      1.34            -0.67   yes, 2 of 2 pins
+                                   u_quad1   ``scan_out[1]``    7.10    7.76      1.34            -0.66   yes, 2 of 2 pins
+                                   u_quad2   ``scan_out[1]``    7.10    7.51      1.34            -0.41   yes, 2 of 2 pins
+                                   u_quad3   ``scan_out[1]``    7.10    7.60      1.34            -0.50   yes, 2 of 2 pins
+=================================  ========  =================  ======  ========  ==============  ======  ==================
+
+Shift mode gives the same margins at the same pins. The functional ports keep
+their budgets and paths, so both slacks grow with the period alike, and the
+scan budgets grow by 13.6 ns in both levels' SDC.
+
+The worst paths show four causes:
+
+- Flat, the partitions' 12,408 registers are clocked at 3.41 ns on average,
+  0.49 ns before the top's mean of 3.90 ns. Every input into a partition
+  loses that time, so the lanes and the scan inputs, whose top side is the
+  top's own pin budget plus the strip, overrun at every instance.
+- Outputs that leave the top at its pins pass delay cells there: 1.33 ns (``dlygate4sd3_1``) on ``ev_ready[0]`` of
+  ``u_quad0``, and 1.76 ns in two ``clkdlybuf4`` cells on ``scan_out[1]``.
+- The configuration write data to ``u_quad0`` and ``u_quad1`` passes up to 17
+  repeaters after the ``u_cfg`` register. ``cfg_wdata[28]`` reaches
+  ``u_quad0`` 5.84 ns after that register's output. The top's sign-off sees
+  only the view's short arc behind the pin, and passes. The address and
+  control inputs of ``u_quad0`` take 4.4 to 4.7 ns (``cfg_arm``,
+  ``cfg_addr[0]``).
+- The flush outputs of ``u_quad2`` and ``u_quad3`` reach the ``fl_ready``
+  registers of the link entries through the bank arbitration, in up to
+  8.79 ns.
 
 Floorplan
 ---------
