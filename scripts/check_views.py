@@ -6,7 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from checks_common import CheckError, expect, record, sha256  # noqa: E402
+from checks_common import CheckError, expect, read_config, record, sha256  # noqa: E402
 from check_flat import session  # noqa: E402
 
 GROUPS = ("ev_", "reg_", "ro_", "scan_", "rst_n", "test_mode")
@@ -66,6 +66,42 @@ def insertion(path):
     return found["min"], found["max"]
 
 
+def mode_settings(config, mode):
+    """Clock, port budgets, held inputs and inputs under a maximum delay of one mode, from the
+    sign-off configuration with its include and from the mode's SDC."""
+    settings = read_config(config)
+    tables = [settings] + ([read_config(settings["include"])] if "include" in settings else [])
+    entries = {kind: [entry for table in tables for entry in table.get("timing", {}).get(kind, [])
+                      if mode in entry.get("modes", [])] for kind in ("clock", "port")}
+    if len(entries["clock"]) != 1:
+        raise CheckError("%s gives %d clocks for mode %s" % (config, len(entries["clock"]), mode))
+    clock = entries["clock"][0]
+    if "period_ns" not in clock or len(clock.get("uncertainty_ns", [])) != 2:
+        raise CheckError("%s: the clock of mode %s lacks period_ns or uncertainty_ns" % (config, mode))
+    budgets = []
+    for entry in entries["port"]:
+        if len(entry.get("input_ns", [])) != 2 or len(entry.get("output_ns", [])) != 2:
+            raise CheckError("%s: port budget %s of mode %s lacks input_ns or output_ns" % (
+                config, entry["name"], mode))
+        budgets.append((entry["name"], entry["input_ns"], entry["output_ns"]))
+    sdc = [entry["sdc"] for entry in settings.get("mode", []) if entry.get("name") == mode]
+    if not sdc:
+        raise CheckError("%s has no mode %s" % (config, mode))
+    held, bounded = {}, {}
+    for path in sdc[0]:
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if not words or words[0] not in ("set_case_analysis", "set_max_delay"):
+                    continue
+                match = re.match(r"set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]\s*$", line.strip()) or \
+                    re.match(r"set_max_delay\s+([\d.]+)\s.*-from\s+\[get_ports\s+(\w+)\]\s*$", line.strip())
+                if not match:
+                    raise CheckError("unparsed line in %s: %s" % (path, line.strip()))
+                (held if words[0] == "set_case_analysis" else bounded)[match.group(2)] = match.group(1)
+    return {"clock": clock, "budgets": budgets, "held": held, "bounded": bounded}
+
+
 def read_ports(path):
     rows, extras = [], []
     with open(path) as text:
@@ -100,45 +136,46 @@ def group_of(name):
     return name
 
 
-def judge(corner, rows, extras):
-    """Problems and the worst slack of each port group at one corner."""
-    problems = ["%s: the %s view has pin %s, which the netlist lacks" % (corner, view, name) for view, name in extras]
+def judge(label, rows, extras, held):
+    """Problems and the worst slack of each port group in one view."""
+    problems = ["%s: the %s view has pin %s, which the netlist lacks" % (label, view, name) for view, name in extras]
     groups = {}
     for row in rows:
         name = row["name"]
         if not row["lef"]:
-            problems.append("%s: %s is missing from the LEF" % (corner, name))
+            problems.append("%s: %s is missing from the LEF" % (label, name))
         if not row["liberty"]:
-            problems.append("%s: %s is missing from the Liberty view" % (corner, name))
+            problems.append("%s: %s is missing from the Liberty view" % (label, name))
         if row["kind"] == "clock":
             continue
         entry = groups.setdefault(group_of(name), {"ports": 0, "held": 0, "setup_ns": None, "hold_ns": None})
         entry["ports"] += 1
         if row["kind"] == "constant":
             entry["held"] += 1
+            entry["held_at"] = held[name]
             continue
         if not row["checks"]:
-            problems.append("%s: %s has no budget in the SoC's constraints" % (corner, name))
+            problems.append("%s: %s has no budget in the SoC's constraints" % (label, name))
         for check in row["checks"]:
             arc = check if row["direction"] == "input" else "clock"
             if not row["arcs"][arc]:
-                problems.append("%s: %s has no %s arc" % (corner, name, "clock-to-output" if arc == "clock" else arc))
+                problems.append("%s: %s has no %s arc" % (label, name, "clock-to-output" if arc == "clock" else arc))
                 continue
             slack = row["slack"][check]
             if math.isinf(slack):
-                problems.append("%s: %s is unconstrained for %s" % (corner, name, check))
+                problems.append("%s: %s is unconstrained for %s" % (label, name, check))
                 continue
             if slack < 0:
-                problems.append("%s: %s misses %s by %.3f ns" % (corner, name, check, -slack))
+                problems.append("%s: %s misses %s by %.3f ns" % (label, name, check, -slack))
             key = check + "_ns"
             entry[key] = slack if entry[key] is None else min(entry[key], slack)
     return problems, groups
 
 
-def log_problems(corner, path):
+def log_problems(label, path):
     """Warnings and errors of the session, such as a pin that one view has and another lacks."""
     with open(path) as text:
-        return ["%s: %s" % (corner, line.strip()) for line in text
+        return ["%s: %s" % (label, line.strip()) for line in text
                 if "[WARNING" in line or "[ERROR" in line or line.startswith("Error")]
 
 
@@ -147,6 +184,9 @@ def main():
     parser.add_argument("--views", required=True, help="folder with the block's LEF, Liberty views and netlist")
     parser.add_argument("--block", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--view", action="append", required=True,
+                        help="MODE:NAME, a mode of the configuration and the name of its views before _<corner>.lib")
+    parser.add_argument("--config", required=True, help="the block's sign-off configuration")
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEFs")
     parser.add_argument("--liberty", required=True, help="the cells' Liberty, with {corner}")
     parser.add_argument("--timer", required=True)
@@ -159,7 +199,7 @@ def main():
     views = os.path.abspath(args.views)
     lef = os.path.join(views, args.block + ".lef")
     netlist = os.path.join(views, args.block + ".v")
-    figures = {"views": views, "corners": {}, "inputs": {}}
+    figures = {"views": views, "timed": {}, "inputs": {}}
     problems = []
     try:
         os.makedirs(args.work, exist_ok=True)
@@ -171,50 +211,66 @@ def main():
             figures["inputs"][os.path.basename(path)] = sha256(path)[:16]
     except (OSError, CheckError) as error:
         problems.append(str(error))
-        args.corners = []
+        args.view = []
 
-    for corner in args.corners:
-        liberty = os.path.join(views, "%s_%s.lib" % (args.block, corner))
-        folder = os.path.join(args.work, corner)
-        ports_file = os.path.join(folder, "ports.txt")
+    for view in args.view:
+        mode, name = view.split(":")
         try:
-            figures["inputs"][os.path.basename(liberty)] = sha256(liberty)[:16]
-            early, late = insertion(liberty)
-            if os.path.exists(ports_file):
-                os.remove(ports_file)
-            environment = {
-                "VIEWS_LEFS": " ".join(os.path.abspath(path) for path in args.lef + [lef]),
-                "VIEWS_LIBERTY": " ".join([os.path.abspath(args.liberty.format(corner=corner)), liberty]),
-                "VIEWS_NETLIST": soc,
-                "VIEWS_TOP": SOC_TOP,
-                "VIEWS_BLOCK": args.block,
-                "VIEWS_INSTANCE": INSTANCE,
-                "VIEWS_INSERTION": "%.5f %.5f" % (early, late),
-                "VIEWS_PORTS": "ports.txt",
-            }
-            try:
-                session(args.timer, "check_views.tcl", folder, environment, args.timeout, figures=False)
-            finally:
-                problems += log_problems(corner, os.path.join(folder, "session.log"))
-            rows, extras = read_ports(ports_file)
-            found, groups = judge(corner, rows, extras)
-            problems += found
-            figures["corners"][corner] = {"insertion_ns": [early, late], "groups": groups}
+            settings = mode_settings(args.config, mode)
         except (OSError, CheckError) as error:
-            problems.append("%s: %s" % (corner, error))
+            problems.append("%s: %s" % (mode, error))
+            continue
+        clock = settings["clock"]
+        for corner in args.corners:
+            label = "%s_%s" % (name, corner)
+            liberty = os.path.join(views, label + ".lib")
+            folder = os.path.join(args.work, label)
+            ports_file = os.path.join(folder, "ports.txt")
+            try:
+                figures["inputs"][os.path.basename(liberty)] = sha256(liberty)[:16]
+                early, late = insertion(liberty)
+                if os.path.exists(ports_file):
+                    os.remove(ports_file)
+                environment = {
+                    "VIEWS_LEFS": " ".join(os.path.abspath(path) for path in args.lef + [lef]),
+                    "VIEWS_LIBERTY": " ".join([os.path.abspath(args.liberty.format(corner=corner)), liberty]),
+                    "VIEWS_NETLIST": soc,
+                    "VIEWS_TOP": SOC_TOP,
+                    "VIEWS_BLOCK": args.block,
+                    "VIEWS_INSTANCE": INSTANCE,
+                    "VIEWS_INSERTION": "%.5f %.5f" % (early, late),
+                    "VIEWS_CLOCK": "%s %s %s" % (clock["period_ns"], *clock["uncertainty_ns"]),
+                    "VIEWS_BUDGETS": " ".join("%s {%s %s} {%s %s}" % (pattern, *inputs, *outputs)
+                                              for pattern, inputs, outputs in settings["budgets"]),
+                    "VIEWS_HELD": " ".join("%s %s" % item for item in settings["held"].items()),
+                    "VIEWS_BOUNDED": " ".join("%s %s" % item for item in settings["bounded"].items()),
+                    "VIEWS_PORTS": "ports.txt",
+                }
+                try:
+                    session(args.timer, "check_views.tcl", folder, environment, args.timeout, figures=False)
+                finally:
+                    problems += log_problems(label, os.path.join(folder, "session.log"))
+                rows, extras = read_ports(ports_file)
+                found, groups = judge(label, rows, extras, settings["held"])
+                problems += found
+                figures["timed"][label] = {"mode": mode, "corner": corner, "period_ns": clock["period_ns"],
+                                           "insertion_ns": [early, late], "groups": groups}
+            except (OSError, CheckError) as error:
+                problems.append("%s: %s" % (label, error))
 
     figures["passed"] = not problems
     figures["problems"] = problems
     record(args.output, args.block, figures)
-    print("%s views %s: %s at %s" % ("PASS" if not problems else "FAIL", args.block, views,
-                                     " ".join(figures["corners"]) or "no corner"))
-    print("  %-14s %-10s %5s %9s %9s" % ("corner", "group", "ports", "setup ns", "hold ns"))
-    for corner, entry in figures["corners"].items():
+    print("%s views %s: %s, %d of %d views timed" % ("PASS" if not problems else "FAIL", args.block, views,
+                                                     len(figures["timed"]), len(args.view) * len(args.corners)))
+    print("  %-6s %-14s %-10s %5s %9s %9s" % ("mode", "corner", "group", "ports", "setup ns", "hold ns"))
+    for entry in figures["timed"].values():
         for group in sorted(entry["groups"], key=lambda name: GROUPS.index(name) if name in GROUPS else 99):
             row = entry["groups"][group]
             slack = ["-" if row[key] is None else "%.3f" % row[key] for key in ("setup_ns", "hold_ns")]
-            held = " (%d held at 0)" % row["held"] if row["held"] else ""
-            print("  %-14s %-10s %5d %9s %9s%s" % (corner, group, row["ports"], slack[0], slack[1], held))
+            held = " (%d held at %s)" % (row["held"], row["held_at"]) if row["held"] else ""
+            print("  %-6s %-14s %-10s %5d %9s %9s%s" % (entry["mode"], entry["corner"], group, row["ports"],
+                                                         slack[0], slack[1], held))
     for problem in problems:
         print("  " + problem)
     if args.expect:

@@ -16,10 +16,11 @@ set lib_cell [lindex [get_lib_cells -quiet */$block] 0]
 if {$lib_cell eq ""} { error "no Liberty cell $block" }
 
 # CLOCK
-create_clock -name clk -period 12.8 [get_ports clk]
+lassign $::env(VIEWS_CLOCK) period hold_uncertainty setup_uncertainty
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [get_clocks clk]
-set_clock_uncertainty -setup 0.38 [get_clocks clk]
-set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # The SoC clocks its port registers level with the block's insertion delay, which the view gives
 # only as a range. Setup launches at the late end and captures at the early end, hold the other
@@ -27,23 +28,25 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 lassign $::env(VIEWS_INSERTION) early late
 set checked {}
 
-proc budget {patterns delay {checks {setup hold}}} {
+proc budget {port input output {checks {setup hold}}} {
   global early late checked
-  foreach port [get_ports $patterns] {
-    if {[get_property $port direction] eq "input"} {
-      set_input_delay -clock clk -max [expr {$late + $delay}] $port
-      if {"hold" in $checks} { set_input_delay -clock clk -min $early $port }
-    } else {
-      set_output_delay -clock clk -max [expr {$delay - $early}] $port
-      if {"hold" in $checks} { set_output_delay -clock clk -min [expr {-$late}] $port }
-    }
-    dict set checked [get_full_name $port] [join $checks ,]
+  if {[get_property $port direction] eq "input"} {
+    lassign $input minimum maximum
+    set_input_delay -clock clk -max [expr {$late + $maximum}] $port
+    if {"hold" in $checks} { set_input_delay -clock clk -min [expr {$early + $minimum}] $port }
+  } else {
+    lassign $output minimum maximum
+    set_output_delay -clock clk -max [expr {$maximum - $early}] $port
+    if {"hold" in $checks} { set_output_delay -clock clk -min [expr {$minimum - $late}] $port }
   }
+  dict set checked [get_full_name $port] [join $checks ,]
 }
 
 # MODE
-set constants {scan_en test_mode}
-set_case_analysis 0 [get_ports $constants]
+set constants [dict keys $::env(VIEWS_HELD)]
+dict for {name value} $::env(VIEWS_HELD) {
+  set_case_analysis $value [get_ports $name]
+}
 
 # DRIVE AND LOAD
 set data_inputs {}
@@ -53,22 +56,19 @@ foreach port [all_inputs] {
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X $data_inputs
 set_load 0.015 [all_outputs]
 
-# EVENT LANES
-budget {ev_valid[*] ev_data[*] ev_ready[*]} 5.1
+# PORT BUDGETS
+foreach {pattern input output} $::env(VIEWS_BUDGETS) {
+  foreach port [get_ports *] {
+    if {[string match $pattern [get_full_name $port]]} { budget $port $input $output }
+  }
+}
 
-# REGISTER PORT
-budget {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]} 5.8
-
-# READOUT
-budget {ro_ready ro_valid ro_last ro_data[*]} 6.4
-
-# SCAN
-budget {scan_in[*] scan_out[*]} 6.4
-
-# RESET
-# The block bounds rst_n to its flops to 6.4 ns and retimes the release, so the SoC takes the rest
-# of the period and there is no hold check on the pin.
-budget rst_n [expr {12.8 - 6.4}] setup
+# BOUNDED INPUTS
+# The block bounds such an input (rst_n) to its flops and retimes or holds its release, so the
+# SoC takes the rest of the period and there is no hold check on the pin.
+dict for {name bound} $::env(VIEWS_BOUNDED) {
+  budget [get_ports $name] [list 0 [expr {$period - $bound}]] {} setup
+}
 
 # PORTS
 # One line a port: presence in each view, the arcs from clk to the block's pin and the worst

@@ -1,7 +1,6 @@
 # TIMING VIEW AND ABSTRACT OF THE BLOCK
-# One corner a session, because with several loaded the fast view takes the slow corner's clock
-# to output.
-set corner $::env(HANDOFF_CORNER)
+# One corner and one mode a session, because with several corners loaded the fast view takes the
+# slow corner's clock to output.
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
@@ -18,7 +17,8 @@ rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 
 read_spef $::env(HANDOFF_SPEF)
-write_timing_model -library_name sabine_corr_$corner $::env(HANDOFF_DIR)/sabine_corr_$corner.lib
+set view $::env(HANDOFF_VIEW)
+write_timing_model -library_name $view $::env(HANDOFF_DIR)/$view.lib
 
 if {$::env(HANDOFF_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/sabine_corr.lef

@@ -19,13 +19,32 @@ def drop_group(text, start, path):
     sys.exit("unclosed group in %s" % path)
 
 
+def pin_start(text, pin, path):
+    start = text.find('pin("%s")' % pin)
+    if start < 0:
+        sys.exit("%s has no pin %s" % (path, pin))
+    return text.rindex("\n", 0, start) + 1
+
+
+def drop_arc(text, pin, kind, path):
+    """Text without the timing group of one type on a pin."""
+    start = pin_start(text, pin, path)
+    end = text.find("pin(", text.index("pin(", start) + 1)
+    match = re.search(r"timing_type\s*:\s*%s\s*;" % kind, text[start:end])
+    if not match:
+        sys.exit("%s has no %s arc on %s" % (path, kind, pin))
+    group = text.rindex("timing()", start, start + match.start())
+    return drop_group(text, text.rindex("\n", 0, group) + 1, path)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--block", required=True)
-    parser.add_argument("--corner", required=True)
     parser.add_argument("--lef-pin", required=True, help="pin left out of the LEF")
-    parser.add_argument("--liberty-pin", required=True, help="pin left out of the Liberty view")
+    parser.add_argument("--drop-pin", action="append", default=[], help="VIEW:PIN, a pin left out of a Liberty view")
+    parser.add_argument("--drop-arc", action="append", default=[], help="VIEW:PIN:TYPE, a timing group left out")
+    parser.add_argument("--copy", action="append", default=[], help="VIEW, a Liberty view copied as it is")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -41,17 +60,24 @@ def main():
     with open(os.path.join(args.output, args.block + ".lef"), "w") as output:
         output.write(lef[:match.start()] + lef[match.end():])
 
-    name = "%s_%s.lib" % (args.block, args.corner)
-    path = os.path.join(args.views, name)
-    with open(path) as text:
-        liberty = text.read()
-    start = liberty.find('pin("%s")' % args.liberty_pin)
-    if start < 0:
-        sys.exit("%s has no pin %s" % (path, args.liberty_pin))
-    with open(os.path.join(args.output, name), "w") as output:
-        output.write(drop_group(liberty, liberty.rindex("\n", 0, start) + 1, path))
-    print("views without %s in the LEF and %s in the %s Liberty view written to %s" % (
-        args.lef_pin, args.liberty_pin, args.corner, args.output))
+    edits = {view: [] for view in args.copy}
+    for entry in args.drop_pin + args.drop_arc:
+        view, change = entry.split(":", 1)
+        edits.setdefault(view, []).append(change.split(":"))
+    for view, changes in edits.items():
+        path = os.path.join(args.views, view + ".lib")
+        with open(path) as text:
+            liberty = text.read()
+        for change in changes:
+            if len(change) == 1:
+                liberty = drop_group(liberty, pin_start(liberty, change[0], path), path)
+            else:
+                liberty = drop_arc(liberty, change[0], change[1], path)
+        with open(os.path.join(args.output, view + ".lib"), "w") as output:
+            output.write(liberty)
+        dropped = ", ".join(":".join(change) for change in changes) or "nothing"
+        print("%s written to %s without %s" % (view, args.output, dropped))
+    print("LEF without %s written to %s" % (args.lef_pin, args.output))
 
 
 if __name__ == "__main__":
