@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # The block's views for chip integration, rebuilt from the routed databases of both levels.
-# OpenROAD extracts each corner as sign-off does; laypnr writes the timing views and the abstract
-# from those parasitics, one corner a session.
+# OpenROAD extracts each corner as sign-off does; laypnr writes the timing views of both modes and
+# the abstract from those parasitics, one view a session.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_LEFS := $(QUAD_LEFS) $(TOP_VIEWS)/$(TOP_SRAM).lef $(QUAD_VIEW_LEF)
@@ -10,8 +10,17 @@ TOP_PIN_ORDER := $(TOP_DIR)/results/pin_order.txt
 
 handoff_rules = $(QUAD_RCX_DIR)/rules.openrcx.sky130A.$(if $(filter ss_%,$(1)),max,$(if $(filter ff_%,$(1)),min,nom)).calibre
 
+# One timing view. Arguments: corner, view name, SDC, 1 to write the LEF as well.
+handoff_view = HANDOFF_VIEW=$(2) HANDOFF_DB=$(TOP_DIR)/results/6_final.odb HANDOFF_SDC=$(ROOT)/$(3) \
+  HANDOFF_LIBS="$(QUAD_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(TOP_VIEWS)/$(TOP_SRAM).lib \
+  $(QUAD_DIR)/views/corr_quad_$(1).lib" \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/sabine_corr_$(1).spef HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(4) \
+  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) flow/sabine_corr/handoff_views.tcl \
+  2>&1 | tee $(HANDOFF_DIR)/logs/$(2).log
+
 .PHONY: handoff
 
+# Each corner is extracted once and gives a view of the functional and of the shift mode.
 handoff: top-final quad-views
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
 	set -o pipefail; $(foreach corner,$(HANDOFF_CORNERS), \
@@ -19,12 +28,8 @@ handoff: top-final quad-views
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/sabine_corr_$(corner).spef \
 	  $(QUAD_EXTRACT_TOOL) -exit -no_init -threads $(THREADS) flow/sabine_corr/handoff_extract.tcl \
 	  2>&1 | tee $(HANDOFF_DIR)/logs/extract_$(corner).log && \
-	  HANDOFF_CORNER=$(corner) HANDOFF_DB=$(TOP_DIR)/results/6_final.odb HANDOFF_SDC=$(ROOT)/$(TOP_SDC_FUNC) \
-	  HANDOFF_LIBS="$(QUAD_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(TOP_VIEWS)/$(TOP_SRAM).lib $(QUAD_DIR)/views/corr_quad_$(corner).lib" \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/sabine_corr_$(corner).spef HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_LEF=$(if $(filter ss_%,$(corner)),1,0) \
-	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) flow/sabine_corr/handoff_views.tcl \
-	  2>&1 | tee $(HANDOFF_DIR)/logs/views_$(corner).log && ) true
+	  $(call handoff_view,$(corner),sabine_corr_$(corner),$(TOP_SDC_FUNC),$(if $(filter ss_%,$(corner)),1,0)) && \
+	  $(call handoff_view,$(corner),sabine_corr_shift_$(corner),$(TOP_SDC_SHIFT),0) && ) true
 	cp $(TOP_FINAL_GDS) $(HANDOFF_DIR)/sabine_corr.gds
 	cp $(TOP_FINAL_NETLIST) $(HANDOFF_DIR)/sabine_corr.v
 	cp $(QUAD_FINAL_NETLIST) $(HANDOFF_DIR)/corr_quad.v
@@ -45,11 +50,12 @@ pin-order-doc: top-floorplan
 
 # CONSUMER CHECK
 # The hand-off's LEF and Liberty views read into OpenROAD as the SoC reads them, around a black-box
-# instance of the block, one corner a session. It reads build/handoff and builds nothing, so it
-# runs after make handoff.
+# instance of the block, one view a session, each against its mode's budgets. It reads
+# build/handoff and builds nothing, so it runs after make handoff.
 VIEWS_CHECK_DIR := $(BUILD)/checks
 VIEWS_TIMER := openroad -exit -no_init -threads 2
 check_views_run = python3 scripts/check_views.py --views $(1) --block sabine_corr --corners $(2) \
+  --view func:sabine_corr --view shift:sabine_corr_shift --config signoff/sabine_corr.toml \
   $(addprefix --lef ,$(QUAD_LEFS)) --liberty '$(QUAD_LIB_DIR)/sky130_fd_sc_hd__{corner}.lib' \
   --timer '$(VIEWS_TIMER)' --work $(3) --output $(4) $(5)
 
@@ -60,10 +66,13 @@ check-views:
 	$(call check_views_run,$(HANDOFF_DIR),$(HANDOFF_CORNERS),$(VIEWS_CHECK_DIR)/views,$(VIEWS_CHECK_DIR)/views.json)
 
 # Bad input, made at run time: the views without reg_we in the LEF and without ro_ready in the
-# typical Liberty view.
+# typical functional view, a typical shift view without scan_en and without the setup arc of
+# scan_in[3], and no fast shift view.
 check-views-cases:
 	rm -rf $(VIEWS_CHECK_DIR)/cases/views && mkdir -p $(VIEWS_CHECK_DIR)/cases/views
-	python3 tests/cases/check_views/make_views.py --views $(HANDOFF_DIR) --block sabine_corr --corner tt_025C_1v80 \
-	  --lef-pin reg_we --liberty-pin ro_ready --output $(VIEWS_CHECK_DIR)/cases/views/in
-	$(call check_views_run,$(VIEWS_CHECK_DIR)/cases/views/in,tt_025C_1v80,$(VIEWS_CHECK_DIR)/cases/views/work,\
-	  $(VIEWS_CHECK_DIR)/cases/views.json,--expect tests/cases/check_views/expected.txt)
+	python3 tests/cases/check_views/make_views.py --views $(HANDOFF_DIR) --block sabine_corr \
+	  --lef-pin reg_we --drop-pin sabine_corr_tt_025C_1v80:ro_ready \
+	  --drop-pin sabine_corr_shift_tt_025C_1v80:scan_en --drop-arc 'sabine_corr_shift_tt_025C_1v80:scan_in[3]:setup_rising' \
+	  --copy sabine_corr_ff_n40C_1v95 --output $(VIEWS_CHECK_DIR)/cases/views/in
+	$(call check_views_run,$(VIEWS_CHECK_DIR)/cases/views/in,tt_025C_1v80 ff_n40C_1v95,\
+	  $(VIEWS_CHECK_DIR)/cases/views/work,$(VIEWS_CHECK_DIR)/cases/views.json,--expect tests/cases/check_views/expected.txt)
