@@ -411,18 +411,23 @@ Hand-off views
 ``check-views`` runs after ``make handoff`` and reads ``build/handoff`` only,
 so it is the last step of ``make signoff``. OpenROAD reads the technology and
 cell LEFs with the block's LEF, and the kit's Liberty with the block's view,
-one corner a session, around a black-box instance of ``sabine_corr`` made
-from the final netlist's port list. The SoC side's port delays are the
-block's budgets, and its port registers are clocked at the ends of the
-insertion range that the view gives. Every port must be in both views, every
+one view a session, around a black-box instance of ``sabine_corr`` made
+from the final netlist's port list. Each mode's views (``func`` and
+``shift``) are read at every corner and timed against that mode's clock and
+port budgets from the sign-off configuration, with the inputs that its SDC
+holds. The SoC side's port delays are the block's budgets, and its port
+registers are clocked at the ends of the insertion range that the view
+gives. A missing view fails the check. Every port must be in both views, every
 input but the held ones must have setup and hold arcs, nothing may be
 unconstrained and no slack may be negative. The figures of each port group
 are given in the Integration notes (Consumer check).
 
 It was seen to fail on a copy of the views made at run time
-(``tests/cases/check_views``), with ``reg_we`` taken out of the LEF and
-``ro_ready`` out of the typical Liberty view. OpenROAD linked that copy with
-three warnings, and the check reported both pins missing.
+(``tests/cases/check_views``), with ``reg_we`` taken out of the LEF,
+``ro_ready`` out of the typical functional view, ``scan_en`` and the setup
+arc of ``scan_in[3]`` out of the typical shift view, and the fast shift view
+left out. OpenROAD linked that copy with warnings only, and the check
+reported the pins and the arc missing and the view absent.
 
 Last figures
 ------------

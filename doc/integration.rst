@@ -22,33 +22,35 @@ figures below were read on the record runs ``quad_record_2`` and
 rebuilt with the same figures. The partition is unchanged since release 1.0,
 so only the top's views differ from those of ``top_release_1``.
 
-==============================  =================  ======================================
-File                            Make step          Content
-==============================  =================  ======================================
-``sabine_corr.gds``             ``top-final``      the block, with the partitions' and
-                                                   SRAMs' layouts merged
-``sabine_corr.lef``             ``handoff``        abstract for the SoC's floorplan, pins
-                                                   on met2 at the north edge,
-                                                   obstructions up to met5
-``sabine_corr_<corner>.lib``    ``handoff``        timing views at ss_100C_1v60,
-                                                   tt_025C_1v80 and ff_n40C_1v95, written
-                                                   one corner a session
-``sabine_corr_<corner>.spef``   ``handoff``        the top's parasitics at each corner
-``sabine_corr.v``               ``top-final``      final netlist, the partitions
-                                                   instantiated as modules
-``corr_quad.v``                 ``quad-final``     the partition's final netlist
-``corr_quad_<corner>.spef``     ``quad-views``     the partition's parasitics at each
-                                                   corner
-``sabine_corr.<mode>.sdc``      committed          constraints of the modes ``func`` and
-                                                   ``shift`` (``constraints/``)
-``pin_order.txt``               ``top-floorplan``  the north-edge pin order, west to east
-                                                   (see Pins)
-``corr_quad_budgets.toml``      committed          the partition's sign-off configuration
-                                                   with its port budgets
-                                                   (``signoff/corr_quad.toml``)
-``corr_quad_budgets.rst``       ``handoff``        the partition's budgets table (see
-                                                   Partition budgets)
-==============================  =================  ======================================
+==================================  =================  ======================================
+File                                Make step          Content
+==================================  =================  ======================================
+``sabine_corr.gds``                 ``top-final``      the block, with the partitions' and
+                                                       SRAMs' layouts merged
+``sabine_corr.lef``                 ``handoff``        abstract for the SoC's floorplan, pins
+                                                       on met2 at the north edge,
+                                                       obstructions up to met5
+``sabine_corr_<corner>.lib``        ``handoff``        timing views of the functional mode at
+                                                       ss_100C_1v60, tt_025C_1v80 and
+                                                       ff_n40C_1v95 (see Timing views)
+``sabine_corr_shift_<corner>.lib``  ``handoff``        timing views of the shift mode at the
+                                                       same corners
+``sabine_corr_<corner>.spef``       ``handoff``        the top's parasitics at each corner
+``sabine_corr.v``                   ``top-final``      final netlist, the partitions
+                                                       instantiated as modules
+``corr_quad.v``                     ``quad-final``     the partition's final netlist
+``corr_quad_<corner>.spef``         ``quad-views``     the partition's parasitics at each
+                                                       corner
+``sabine_corr.<mode>.sdc``          committed          constraints of the modes ``func`` and
+                                                       ``shift`` (``constraints/``)
+``pin_order.txt``                   ``top-floorplan``  the north-edge pin order, west to east
+                                                       (see Pins)
+``corr_quad_budgets.toml``          committed          the partition's sign-off configuration
+                                                       with its port budgets
+                                                       (``signoff/corr_quad.toml``)
+``corr_quad_budgets.rst``           ``handoff``        the partition's budgets table (see
+                                                       Partition budgets)
+==================================  =================  ======================================
 
 ``make handoff`` copies the files that other steps make.
 
@@ -59,9 +61,21 @@ the hand-off for flat timing.
 Timing views
 ~~~~~~~~~~~~
 
-Each ``sabine_corr_<corner>.lib`` is the block's timing model in the
-functional mode, written from the routed database with the top's parasitics
-at that corner and the partitions' views. It holds:
+The block has a timing view for each mode at each corner. Each is written
+from the routed database with the top's parasitics at that corner and the
+partitions' views, in a session of its own, from the mode's constraints
+without their input drivers. A view's library is named like its file
+(``sabine_corr_shift_ss_100C_1v60``), and both modes' libraries hold the
+cell ``sabine_corr``, so the SoC loads the view of the mode that it times:
+
+=========  ==================================  =======  ===========================
+Mode       View                                Clock    ``scan_en``, ``test_mode``
+=========  ==================================  =======  ===========================
+``func``   ``sabine_corr_<corner>.lib``        12.8 ns  0, 0
+``shift``  ``sabine_corr_shift_<corner>.lib``  40 ns    1, 1
+=========  ==================================  =======  ===========================
+
+A functional view holds:
 
 - the clock insertion delay on ``clk``, as a minimum and a maximum clock
   tree path (table below), and a minimum period of 12.16 ns at
@@ -101,16 +115,55 @@ first or last cell and ``ro_ready`` drives only the readout skid buffer's
 load enables. The minimum period covers the paths at the SRAM pins too, so
 it is an estimate.
 
-The views leave out:
+The views of both modes leave out:
 
-- the shift mode, since they are written from ``sabine_corr.func.sdc``
-  only;
-- arcs on ``scan_en`` and ``test_mode``, which the functional mode holds at
-  0, and a hold arc on ``rst_n``, whose release the block retimes;
+- arcs on ``scan_en`` and ``test_mode``, which each mode holds constant,
+  and a hold arc on ``rst_n``, whose release the block retimes in function
+  and which is static in shift;
 - the input drivers of the block's constraints, so that the SoC's own
   drivers count;
 - power, since the views hold no leakage or internal power;
 - metal fill, which the SPEF does not hold either (see Metal fill).
+
+Shift views
+~~~~~~~~~~~
+
+The shift views were first written by ``make handoff`` at commit
+``edcf21f`` from the routed databases of release 1.1 (``top_release_2`` and
+``quad_release_2``), which were not rebuilt. The functional views and the
+LEF of that run are the same, byte for byte, as those of the release.
+
+A shift view holds the same pins and arcs as the functional view of its
+corner, and every arc but the setup arc of ``rst_n`` has the same values.
+The kit's scan flops check setup and hold at both their data and their scan
+inputs whatever the scan enable, so ``scan_in`` has its setup and hold arcs
+and ``scan_out`` its clock-to-output arcs in both modes, and the functional
+ports keep theirs in shift. The minimum period on ``clk`` is also the
+functional view's (12.16 ns at ss_100C_1v60). The 40 ns period and the 20 ns
+scan budgets are not part of a view, and the SoC applies them.
+
+==============  ==============  ============  ===============  ==============
+Corner          ``scan_in``     ``scan_in``   ``scan_out``     ``rst_n``
+                setup, ns       hold, ns      clock to         setup, ns
+                                              output, ns
+==============  ==============  ============  ===============  ==============
+ss_100C_1v60    -1.78 to -0.39  1.19 to 2.42  5.32 to 7.77     6.09 to 6.13
+tt_025C_1v80    -1.06 to -0.34  0.75 to 1.39  2.83 to 4.13     3.26 to 3.43
+ff_n40C_1v95    -0.68 to -0.31  0.54 to 0.89  1.85 to 2.64     2.10 to 2.29
+==============  ==============  ============  ===============  ==============
+
+The figures span the ten bits and both edges at zero slew, and the
+clock-to-output times run from the earliest to the latest at a 15 fF load.
+In shift mode ``test_mode`` takes ``rst_n`` past ``reset_sync`` to the reset
+of every register through its buffer tree, so its setup arc lies later than
+in the functional view, by 9.48 ns at ss_100C_1v60 (-3.39 ns in the
+functional view), 5.07 ns at tt_025C_1v80 (-1.81 ns) and 3.27 ns at
+ff_n40C_1v95 (-1.16 ns).
+
+``scan_en`` and ``test_mode`` have no arcs in either view, and the SoC must
+hold both at 1 when it times with a shift view. The switch of ``scan_en``
+between shift and capture is therefore timed by neither view, and neither
+mode of the block's sign-off times it.
 
 Pins
 ----
@@ -219,9 +272,10 @@ Consumer check
 --------------
 
 ``make check-views`` reads the hand-off's views into OpenROAD as the SoC
-will, one corner a session. It fails when a view does not load or links only
-with a warning, and when a port is missing from the LEF or the Liberty view,
-lacks its arcs, is unconstrained or has a negative slack. The session is
+will, one view a session, each mode's at every corner. It fails when a view
+is missing, does not load or links only with a warning, and when a port is
+missing from the LEF or the Liberty view, lacks its arcs, is unconstrained or
+has a negative slack. The session is
 ``scripts/check_views.tcl``. ``scripts/check_views.py`` writes the SoC
 netlist, runs the sessions, judges them and records the figures in
 ``build/checks/views.json``.
@@ -230,18 +284,22 @@ netlist, runs the sessions, judges them and records the figures in
   ``sabine_corr.v``. It holds the block as a black box, each port wired
   straight to a port of the SoC.
 - The session reads the technology and cell LEFs, ``sabine_corr.lef``, the
-  cells' Liberty for the corner and ``sabine_corr_<corner>.lib``, and links.
-- ``clk`` carries the 12.8 ns clock with 0.38 ns of setup and 0.05 ns of
-  hold uncertainty, as in the block's constraints.
+  cells' Liberty for the corner and the mode's view, and links.
+- The clock, its uncertainties and the port budgets of each mode are read
+  from the block's sign-off configuration (``signoff/sabine_corr.toml`` with
+  its limits), and the held inputs and the bound on ``rst_n`` from the
+  mode's SDC. ``clk`` has 12.8 ns in ``func`` and 40 ns in ``shift``, with
+  0.38 ns of setup and 0.05 ns of hold uncertainty in both.
 - The SoC's port registers are clocked at the block's insertion delay.
   Because the view gives only its range, setup launches at the latest and
   captures at the earliest insertion, and hold the other way round.
 - Each port's budget is the SoC's input or output delay from those
   registers, with a minimum of 0 ns. The block's arcs must fit the rest of
-  the period. ``rst_n`` gets the 6.4 ns that the block's bound on it leaves,
-  with no hold check.
-- ``scan_en`` and ``test_mode`` are held at 0, inputs are driven by
-  ``sky130_fd_sc_hd__buf_2`` and outputs carry 15 fF.
+  the period. ``rst_n`` gets what the block's bound on it leaves of the
+  period (6.4 ns in ``func``, 20 ns in ``shift``), with no hold check.
+- ``scan_en`` and ``test_mode`` are held at 0 in ``func`` and at 1 in
+  ``shift``. Inputs are driven by ``sky130_fd_sc_hd__buf_2`` and outputs
+  carry 15 fF.
 
 On the views of release 1.1 (the ``check-views`` step of the record run at
 commit ``e147c87``, after ``top_record_2``) every corner loaded and linked
@@ -280,12 +338,41 @@ same session on the views of release 1.0 at ss_100C_1v60 missed hold by up to
 insertion delay must not be left out of the SoC's timing. The trial was not
 repeated on the views of release 1.1.
 
-``make check-views-cases`` runs the check on a bad input made at run time,
-a copy of the views without ``reg_we`` in the LEF and without ``ro_ready``
-in the typical Liberty view. OpenROAD links that copy with three warnings
-only. The check fails on it, reporting both pins missing, neither with a
-setup or a hold arc, and the warnings, as
-``tests/cases/check_views/expected.txt`` lists.
+The shift views were first checked at commit ``edcf21f``, after the
+``make handoff`` run that wrote them (see Shift views). The functional
+figures were those of the table above. Every shift view loaded and linked
+without a warning, all 374 ports are in it, every port but ``scan_en`` and
+``test_mode`` has its arcs, and no path is unconstrained. The worst slack of
+each port group in shift mode, in ns:
+
+===========  ========  ========  ========  ========  ========  ========
+Group        ss setup  ss hold   tt setup  tt hold   ff setup  ff hold
+===========  ========  ========  ========  ========  ========  ========
+``ev_``      29.155    0.418     31.764    0.125     32.802    0.038
+``reg_``     30.498    0.506     32.154    0.261     32.769    0.168
+``ro_``      27.587    0.551     30.183    0.208     31.271    0.144
+``scan_``    14.702    0.526     17.073    0.220     18.037    0.168
+``rst_n``    9.354     \-        13.918    \-        15.849    \-
+===========  ========  ========  ========  ========  ========  ========
+
+``test_mode`` and ``scan_en`` are held at 1 here. The hold figures equal the
+functional ones, because the arcs and the minimum budgets are the same. The
+smallest setup margin is at ``rst_n``, whose arc carries the reset tree, and
+the scan ports keep 14.702 ns at ss_100C_1v60 against their 20 ns budgets.
+
+``make check-views-cases`` runs the check on a bad input made at run time
+from the hand-off, at tt_025C_1v80 and ff_n40C_1v95:
+
+- the LEF without ``reg_we``;
+- the typical functional view without ``ro_ready``;
+- the typical shift view without ``scan_en`` and without the setup arc of
+  ``scan_in[3]``;
+- no fast shift view.
+
+OpenROAD links the broken views with warnings only. The check fails on
+them, reporting the missing pins and arcs, the warnings and the missing view,
+as ``tests/cases/check_views/expected.txt`` lists. It did so at commit
+``edcf21f``.
 
 Figures that rest on typical-only SRAM models
 ---------------------------------------------

@@ -126,7 +126,7 @@ never committed.
 | `make signoff-record` | sign-off of both levels without the release bars, renewing `runs/signoff.csv` |
 | `make own-checks-cases` | every own check on its bad input, after `make signoff` |
 | `make top-analysis` | the top's repeaters by the nets they drive, its power split and its clock latency by pin group, read from the sign-off run's folders (`runs/sabine_corr/baseline_1_1.rst`) |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, pin order and partition budgets in `build/handoff` (`doc/integration.rst`) |
+| `make handoff` | GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC, pin order and partition budgets in `build/handoff` (`doc/integration.rst`) |
 | `make model` | the protocol models in Murphi (`doc/protocol_model.rst`); needs Debian's `rumur`, outside CI |
 | `make bench`, `make latency`, `make xcheck` | the testbench runs, the latency bench and the four-state check in the simulator |
 
