@@ -62,9 +62,14 @@ QUAD_STAMPS := $(QUAD_DIR)/stamps
 TOP_CTS_ARGS := -apply_ndr half -max_skew 0.2
 TOP_TOOL_TCL := $(ROOT)/tools/top_layout.tcl
 TOP_LAYER_TCL := $(ROOT)/tools/top_layers.tcl
+TOP_PLACE_TCL := $(ROOT)/tools/top_placement.tcl
+# The global router keeps to the track grid. Left to itself, it routes the upper layers off the
+# tracks once its passes stop converging (GRT-9013), which leaves the detailed route no room.
+TOP_GRT_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
 # The global router's last GRT-9038 line counts the gcell edges that are short of real tracks,
-# beside the overflow against the reduced capacity. Argument: the stage's log.
-top_route_short = ! grep GRT-9038 $(1) | tail -1 | grep -v ' 0 edges short of tracks'
+# beside the overflow against the reduced capacity. The stage also fails where the router left
+# the track grid. Argument: the stage's log.
+top_route_short = ! grep -H GRT-9013 $(1) && ! grep GRT-9038 $(1) | tail -1 | grep -v ' 0 edges short of tracks'
 
 QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUAD_FLOW)/config.mk QUAD_DIR=$(QUAD_DIR) \
