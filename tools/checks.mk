@@ -21,9 +21,9 @@ TOP_FLOORPLAN_DB ?= $(BUILD)/sabine_corr/results/2_floorplan.odb
 
 OWN_CHECKS := check-scan-quad check-scan-top check-flat-quad check-flat-top check-floorplan-top check-ir \
   check-port-skew-quad check-port-skew-top latency-netlist-quad latency-netlist-top check-density-quad \
-  check-density-top
+  check-density-top check-tracks-top
 OWN_CHECK_CASES := check-scan-cases check-flat-cases check-floorplan-top-cases check-ir-cases \
-  check-port-skew-cases latency-netlist-cases check-density-cases check-views-cases
+  check-port-skew-cases latency-netlist-cases check-density-cases check-views-cases check-tracks-cases
 
 .PHONY: own-checks own-checks-cases check-scan check-flat check-port-skew latency-netlist check-density
 .PHONY: $(OWN_CHECKS) $(OWN_CHECK_CASES)
@@ -169,6 +169,21 @@ latency-netlist-cases:
 	patch -d $(CHECKS_DIR)/cases/latency-rtl -p2 < tests/cases/latency_netlist/return_stage.patch
 	$(call latency_netlist_run,latency_case,$(addprefix $(CHECKS_DIR)/cases/latency-rtl/,$(notdir $(TOP_RTL))) $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/cases/latency,$(CHECKS_DIR)/cases/latency.json,--expect tests/cases/latency_netlist/expected.txt)
 endif
+
+# ROUTED WIRE ON THE TRACKS
+# The share of the top's routed signal wire whose centre line lies off its layer's tracks, read
+# from the routed DEF. The global route stage already fails when the router leaves the grid.
+TRACKS_LIMIT_PCT = 10
+check_tracks_run = python3 scripts/check_tracks.py --level $(1) --def $(2) $(addprefix --lef ,$(3)) \
+  --limit $(TRACKS_LIMIT_PCT) --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/$(4) --output $(CHECKS_DIR)/$(4).json $(5)
+
+.PHONY: check-tracks-top check-tracks-cases
+check-tracks-top:
+	$(call check_tracks_run,sabine_corr,$(TOP_FINAL_DEF),$(TOP_LEFS),tracks)
+
+check-tracks-cases:
+	$(call check_tracks_run,tracks_case,tests/cases/check_tracks/tracks_case.def,$(word 1,$(QUAD_LEFS)),cases/tracks,\
+	  --expect tests/cases/check_tracks/expected.txt)
 
 # METAL DENSITY
 # The kit's density deck on each level's GDS, the top's with the partitions merged. No fill is
