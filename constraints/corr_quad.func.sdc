@@ -29,16 +29,17 @@ set outside [at_mean_arrival clk]
 
 # event lanes
 # The top passes the lanes from its north pins to ours without a register: its 5.1 ns budget
-# plus 0.7 ns for its port buffer and the strip wire.
-set_input_delay {*}$outside -max 5.8 [get_ports {ev_valid[*] ev_data[*]}]
+# plus its port buffer, the strip wire and the hold delay that its minimum budget of 0 ns needs
+# once our lane registers are clocked with its own.
+set_input_delay {*}$outside -max 7.5 [get_ports {ev_valid[*] ev_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ev_valid[*] ev_data[*]}]
-set_output_delay {*}$outside -max 5.8 [get_ports {ev_ready[*]}]
+set_output_delay {*}$outside -max 7.5 [get_ports {ev_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ev_ready[*]}]
 
 # flush link
-# The beat goes to the link entry south of us, and fl_valid with fl_zone on to the bank
-# arbiters in the band, up to 2.2 mm away.
-set_output_delay {*}$outside -max 7.4 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
+# The beat goes to the link entry south of us, and fl_valid with fl_zone on through the link
+# entry to the bank arbiters in the band, up to 2.2 mm away.
+set_output_delay {*}$outside -max 10.0 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
 # fl_ready is a grant register in the band, selected by the bank of our zone. Inside, it
 # reaches the load enables of all 48 data flops and the beat count.
@@ -46,20 +47,22 @@ set_input_delay {*}$outside -max 5.2 [get_ports fl_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports fl_ready]
 
 # configuration port
-# Accesses come from the cfg_ arbiter register at the band's center, up to 1.8 mm away, and
-# read data returns there. The address selects the read data of 64 zone entries and 16 code
-# words in the same cycle, so the inputs leave most of the period to the partition.
-set_input_delay {*}$outside -max 3.7 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*] cfg_wdata[*]}]
+# Accesses come from the cfg_ arbiter registers in the link strip at the spine, up to 1.4 mm
+# away, and read data returns there. The address selects the read data of 64 zone entries and
+# 16 code words in the same cycle, so the control inputs leave most of the period to us. The
+# write data only reaches registers, and its broadcast to the four partitions takes longer.
+set_input_delay {*}$outside -max 3.7 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*]}]
+set_input_delay {*}$outside -max 7.5 [get_ports {cfg_wdata[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -max 7.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]}]
 
 # scan chains
 # The chains carry nothing in this mode, but their pin to flop paths exist. The top gives the
-# tester half the period, and its own pins pass to ours in 0.7 ns.
-set_input_delay {*}$outside -max 7.1 [get_ports {scan_in[*]}]
+# tester half the period, and its pins lie up to 2.5 mm from ours along the north strip.
+set_input_delay {*}$outside -max 9.9 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 7.1 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 9.6 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET

@@ -28,24 +28,26 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # scan chains
-# The top gives the tester half the shift period, and its own pins pass to ours in 0.7 ns.
-set_input_delay {*}$outside -max 20.7 [get_ports {scan_in[*]}]
+# The top gives the tester half the shift period, and its pins lie up to 2.5 mm from ours along
+# the north strip.
+set_input_delay {*}$outside -max 30.3 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 20.7 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 30.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # functional ports
 # Their paths to and from the flops stay in shift mode. They keep the functional budgets, so
 # each port has one budget in both modes.
-set_input_delay {*}$outside -max 5.8 [get_ports {ev_valid[*] ev_data[*]}]
+set_input_delay {*}$outside -max 7.5 [get_ports {ev_valid[*] ev_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {ev_valid[*] ev_data[*]}]
-set_output_delay {*}$outside -max 5.8 [get_ports {ev_ready[*]}]
+set_output_delay {*}$outside -max 7.5 [get_ports {ev_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ev_ready[*]}]
-set_output_delay {*}$outside -max 7.4 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
+set_output_delay {*}$outside -max 10.0 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
 set_input_delay {*}$outside -max 5.2 [get_ports fl_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports fl_ready]
-set_input_delay {*}$outside -max 3.7 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -max 3.7 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*]}]
+set_input_delay {*}$outside -max 7.5 [get_ports {cfg_wdata[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -max 7.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]}]

@@ -31,9 +31,8 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
 # PORT BUDGETS
-# Derived from the top's paths in doc/budgets.rst. Ports that pass straight from the top's
-# north pins get the top's budget plus the wire down to the partition; ports that meet a
-# top register share the period so that both sides keep the same margin.
+# Derived from the top's paths in doc/budgets.rst, and split again from the routed top's needs
+# where those overran the first split.
 [[timing.port]]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
@@ -43,8 +42,8 @@ output_ns = [0.0, 5.8]
 
 [[timing.port]]
 name = "ev_*"
-input_ns = [0.0, 5.8]
-output_ns = [0.0, 5.8]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
 
 [[timing.port]]
 name = "fl_ready"
@@ -52,7 +51,11 @@ input_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = "fl_*"
-output_ns = [0.0, 7.4]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "cfg_wdata*"
+input_ns = [0.0, 7.5]
 
 [[timing.port]]
 name = "cfg_*"
@@ -67,14 +70,14 @@ input_ns = [0.0, 6.8]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 7.1]
-output_ns = [0.0, 7.1]
+input_ns = [0.0, 9.9]
+output_ns = [0.0, 9.6]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 20.7]
-output_ns = [0.0, 20.7]
+input_ns = [0.0, 30.3]
+output_ns = [0.0, 30.0]
 
 # FAULTS FROM THE DESIGN REVIEW
 # Each patch puts one high-severity finding of doc/design_review.rst (row in the comment) back into the
