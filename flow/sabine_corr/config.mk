@@ -36,16 +36,18 @@ export MAX_ROUTING_LAYER = met5
 
 # PLACEMENT
 # The top's own logic fills a sixth of the free rows, so a moderate density keeps it near
-# the pins and macros that it serves. With the clock trunk on met4 and met5 and the registers
-# lined up for their clock, 0.50 drew 0.3 mW less than 0.42 and clocked the flops 0.5 ns earlier
-# (runs/sabine_corr/recovery_1_1.rst). Its global route closes only off the track grid, at 639
-# tracks over the reduced capacity with none short of real tracks.
-export PLACE_DENSITY = 0.50
+# the pins and macros that it serves. 0.42 is the densest at which the global route closed on the
+# track grid in every trial with the budgets and fences of release 1.2. At 0.45 one of three
+# trials ended with gcell edges short of real tracks, and at 0.50 every one did
+# (runs/sabine_corr/release_1_2_trials.rst).
+export PLACE_DENSITY = 0.42
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-# Long buses across the strips and gaps go on the upper layers (pre_global_place.tcl).
+# Long nets across the partitions, the SRAM rows and the band are kept off met1 once global
+# placement is done (post_global_place.tcl). met2 stays in the range, because the channels and
+# gaps have only met2 and met4 for the vertical wires.
 export LONG_NET_UM = 400
-export LONG_NET_LAYERS = met3-met5
+export LONG_NET_LAYERS = met2-met5
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
@@ -58,11 +60,22 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/sabine_corr.func.sdc
+# Partition inputs are held to their budgets from the partition's SDC on the top's side, less a
+# margin for the launching register's place in the tree (budgets.tcl).
+export QUAD_SDC_FILE = $(PROJECT_DIR)/constraints/corr_quad.func.sdc
+export BUDGET_MARGIN = 0.3
+export BUDGET_PASS_PORTS = ev_valid[*] ev_data[*] scan_in[*]
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 # The tree's upper levels, which carry no register or macro clock pin, are routed on met4 and met5
 # (pre_cts.tcl sets the same range for the tree builder's estimates).
 export MIN_CLK_ROUTING_LAYER = met4
+# Added clock delay at each partition's clk pin, ns at ss_100C_1v60 (post_cts.tcl). The tree
+# balances a partition's pin against the insertion delay in its view, which is that of its latest
+# registers, so the lane registers came 0.39 to 0.64 ns before the mean of the block's registers
+# (check-port-skew-top on release 1.1). The delays are a little under those offsets, which keeps
+# the hold buffers on the lanes few.
+export QUAD_CLOCK_DELAY = u_quad0 0.55 u_quad1 0.60 u_quad2 0.40 u_quad3 0.35
 
 # GLOBAL ROUTE
 # Antennas are repaired in the hook with a ratio margin, not by the stock pass.

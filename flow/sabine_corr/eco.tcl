@@ -7,6 +7,7 @@ foreach lib $::env(TOP_LIBS_SLOW) { read_liberty -corner slow $lib }
 foreach lib $::env(TOP_LIBS_FAST) { read_liberty -corner fast $lib }
 read_db $results/5_route.odb
 set ::clock_tree_built 1
+set budgets [file join [file dirname [info script]] budgets.tcl]
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -19,6 +20,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $results/5_4_eco_before_$corner.spef
 }
+source $budgets
 
 # TIMING STATE
 # scan_en and test_mode are constant in this mode, but sign-off holds their nets to the slew
@@ -30,6 +32,7 @@ proc free_scan_ports {} {
 proc read_constraints {} {
   read_sdc $::env(TOP_SDC_FILE)
   set_propagated_clock [all_clocks]
+  source $::budgets
 }
 
 # Clock nets over 85% of the slew limit, as net, driving cell ("" for the port) and worst slew

@@ -6,6 +6,42 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set reports $::env(REPORTS_DIR)
+set budgets [file join [file dirname [info script]] budgets.tcl]
+
+# PARTITION CLOCK PINS
+# The event lanes have no register in the top, so the partitions' ingress registers are port
+# registers of the block, and the tree reaches them up to 0.65 ns before the top's own. Each clk
+# pin gets a buffer of its own in the pin strip, sized for the added delay that QUAD_CLOCK_DELAY
+# gives its instance at ss_100C_1v60. Hold repair below then covers the lanes.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set delay_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set delay_log [open $reports/4_cts_partition_clock.txt w]
+foreach {instance delay} $::env(QUAD_CLOCK_DELAY) {
+  set pin [get_pins $instance/clk]
+  set before [get_property $pin arrival_max_rise]
+  set box [[[$block findInst $instance] findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 8.0}]
+  set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin -location [list $x $y] \
+    -buffer_name ${instance}_clk -net_name ${instance}_clk]
+  set best ""
+  foreach cell $delay_cells {
+    replace_cell $buffer $cell
+    estimate_parasitics -placement
+    set added [expr {[get_property $pin arrival_max_rise] - $before}]
+    if {$best eq "" || abs($added - $delay) < abs([lindex $best 1] - $delay)} {
+      set best [list $cell $added]
+    }
+  }
+  replace_cell $buffer [lindex $best 0]
+  set_dont_touch $buffer
+  puts $delay_log [format "%s/clk %.3f ns, %s adds %.3f ns against %.3f" $instance $before {*}$best $delay]
+}
+close $delay_log
+estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3 > $reports/4_cts_latency.txt
 report_clock_skew -setup -digits 3 > $reports/4_cts_skew.txt
 report_clock_skew -hold -digits 3 >> $reports/4_cts_skew.txt
@@ -21,6 +57,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+source $budgets
 repair_timing_helper
 detailed_placement
 check_placement -verbose

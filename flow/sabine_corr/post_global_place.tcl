@@ -1,3 +1,46 @@
+# LONG NETS
+# A met1 or met2 wire has nearly six times the resistance of one on met3 or met4, and the router
+# put most long wires on met1. Nets that span more than LONG_NET_UM after global placement are
+# held to LONG_NET_LAYERS, for repair, the tree builder and both routers alike. Buffers that
+# repair puts on such a net take its layers over. Before global placement the cells have no
+# place yet, so the nets are chosen here.
+#
+# Nets whose pins all lie in the link strip stay free. Held, the cfg_ buses, the cfg_rdata buses
+# and the flush words ran along the strip on met3 and met5 alone, and the strip then routed only
+# off the track grid. Only nets that cross the partitions, the SRAM rows or the band are held.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set quads {}
+set rams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(QUAD_MASTER)} { lappend quads $inst }
+  if {$master eq $::env(SRAM_MASTER) && [$inst getOrient] eq "R0"} { lappend rams $inst }
+}
+set strip_top [lindex [lsort -integer [lmap inst $quads {[$inst getBBox] yMin}]] 0]
+set strip_bottom [lindex [lsort -integer -decreasing [lmap inst $rams {[$inst getBBox] yMax}]] 0]
+
+set edge [expr {round(5.0 * $dbu)}]   ;# pin shapes reach into the macros
+set ::long_nets {}
+set strip_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set box [$net getTermBBox]
+  if {$box eq "NULL"} continue
+  if {([$box dx] + [$box dy]) / double($dbu) <= $::env(LONG_NET_UM)} continue
+  if {[$box yMin] >= $strip_bottom - $edge && [$box yMax] <= $strip_top + $edge} {
+    incr strip_nets
+    continue
+  }
+  lappend ::long_nets [$net getName]
+}
+puts [format "%d nets over %s um go to %s, %d in the link strip stay free" [llength $::long_nets] \
+  $::env(LONG_NET_UM) $::env(LONG_NET_LAYERS) $strip_nets]
+
+if {[info exists ::env(TOP_LAYER_TCL)] && $::env(TOP_LAYER_TCL) ne ""} {
+  source $::env(TOP_LAYER_TCL)
+}
+
 # SCAN CHAINS
 # The top's own flops form chains 8 and 9, stitched by location with the partition's script,
 # which takes its chain numbers from SCAN_CHAINS. An older copy that knows only chains 0 and 1

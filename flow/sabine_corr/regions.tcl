@@ -35,3 +35,69 @@ foreach inst [$block getInsts] {
   if {$count == 0} { error "no port 1 read register for bank $bank" }
   puts [format "bank %d: %d read flops at y %.2f" $bank $count [expr {double($bottom) / $dbu}]]
 }
+
+# CONFIGURATION PORT REGISTERS
+# The shared cfg_ registers of u_cfg drive all four partitions, whose cfg_ pins span 2.5 mm of
+# the link strip. Left free, placement put them under u_quad3, 2.1 mm from the pins of u_quad0,
+# and that path overran its partition budget of 3.7 ns. They are fenced in the link strip just
+# east of the middle gap's blocked mouth, about 1.3 mm from the farthest pin on either side.
+set quads {}
+set rams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(QUAD_MASTER)} { lappend quads $inst }
+  if {$master eq $::env(SRAM_MASTER) && [$inst getOrient] eq "R0"} { lappend rams $inst }
+}
+set strip_top [lindex [lsort -integer [lmap inst $quads {[$inst getBBox] yMin}]] 0]
+set strip_bottom [lindex [lsort -integer -decreasing [lmap inst $rams {[$inst getBBox] yMax}]] 0]
+set columns [lsort -integer [lmap inst $rams {[$inst getBBox] xMin}]]
+set mouth_east [expr {[lindex $columns 2] + round(100.0 * $dbu)}]
+set left [expr {$mouth_east + round(6.0 * $dbu)}]
+set right [expr {$left + round(80.0 * $dbu)}]
+set bottom [expr {$strip_bottom + round(($keep + 20.0) * $dbu)}]
+set top [expr {$strip_top - round(($keep + 20.0) * $dbu)}]
+
+set region [odb::dbRegion_create $block cfg_registers]
+odb::dbBox_create $region $left $bottom $right $top
+set group [odb::dbGroup_create $region cfg_registers]
+set count 0
+foreach flop [$block getInsts] {
+  set name [string map {\\ {}} [$flop getName]]
+  if {[regexp {^u_cfg\.cfg_(valid|write|arm|addr|wdata)[\[$]} $name]} {
+    $group addInst $flop
+    incr count
+  }
+}
+if {$count != 45} { error "expected 45 cfg_ registers in u_cfg, found $count" }
+puts [format "cfg_ registers: %d flops in x %.1f to %.1f, y %.1f to %.1f" $count \
+  [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+
+# REGISTER PORT REGISTERS
+# The register port comes down the east channel, which has about a hundred vertical tracks. Left
+# free, placement put its port registers in the pin strip, and their outputs then crossed the
+# channel once for each group of loads that repair buffered apart, 110 nets in all. Fenced in the
+# link strip under the channel, the port registers leave one wire a port in the channel. The box
+# is 320 um wide and kept 20 um below the partitions, so that the wires fan out before they reach
+# it and the channel's mouth stays clear.
+set quad_boxes [lsort -integer -index 0 [lmap inst $quads {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
+set channel_west [lindex $quad_boxes 2 1]
+set channel_east [lindex $quad_boxes 3 0]
+set left [expr {$channel_west - round(140.0 * $dbu)}]
+set right [expr {$channel_east + round(140.0 * $dbu)}]
+set top [expr {$strip_top - round(($keep + 20.0) * $dbu)}]
+set bottom [expr {$top - round(30.0 * $dbu)}]
+
+set region [odb::dbRegion_create $block port_registers]
+odb::dbBox_create $region $left $bottom $right $top
+set group [odb::dbGroup_create $region port_registers]
+set count 0
+foreach flop [$block getInsts] {
+  set name [string map {\\ {}} [$flop getName]]
+  if {[regexp {^u_registers\.(request|write|addr|wdata|reg_rdata|reg_ack)[\[$]} $name]} {
+    $group addInst $flop
+    incr count
+  }
+}
+if {$count != 75} { error "expected 75 register port registers in u_registers, found $count" }
+puts [format "register port registers: %d flops in x %.1f to %.1f, y %.1f to %.1f" $count \
+  [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]

@@ -4,11 +4,11 @@ read_sdc $::env(ROUTE_CHECK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # GLOBAL ROUTE
-# The placed design is routed with the route stage's layer settings. Overflow is reported, not
-# refused, so that its map can be read.
+# The placed design is routed with the route stage's layer and router settings. Overflow is
+# reported, not refused, so that its map can be read.
 set_routing_layers -signal met1-met5 -clock met3-met5
 source [file join [file dirname [info script]] pre_global_route.tcl]
-global_route -congestion_report_file $::env(ROUTE_CHECK_REPORT) -allow_congestion -verbose
+global_route -congestion_report_file $::env(ROUTE_CHECK_REPORT) -allow_congestion {*}$::env(ROUTE_CHECK_ARGS)
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing

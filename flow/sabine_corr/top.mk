@@ -37,19 +37,21 @@ TOP_FINAL_IMAGE := $(TOP_DIR)/reports/final.png
 TOP_VIEWS_KEY := $(call quad_key,flow/sabine_corr/views.py,$(TOP_SRAM))
 TOP_SYNTH_KEY := $(call quad_key,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl,$(QUAD_VIEWS_KEY) $(TOP_VIEWS_KEY) $(shell $(QUAD_SYNTH_TOOL) --version))
 TOP_FLOORPLAN_KEY := $(call quad_key,flow/sabine_corr/config.mk flow/sabine_corr/floorplan.tcl flow/sabine_corr/pins.tcl flow/sabine_corr/tapcell.tcl flow/sabine_corr/pdn.tcl flow/sabine_corr/post_floorplan.tcl flow/sabine_corr/regions.tcl flow/corr_quad/scan_swap.tcl,$(TOP_SYNTH_KEY) $(shell $(QUAD_PNR_TOOL) -version))
-TOP_PLACE_KEY := $(call quad_key,flow/sabine_corr/pre_global_place.tcl flow/sabine_corr/post_global_place.tcl $(TOP_LAYER_TCL) flow/corr_quad/scan_stitch.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/post_detail_place.tcl $(TOP_TOOL_TCL),$(TOP_FLOORPLAN_KEY))
-TOP_CTS_KEY := $(call quad_key,flow/sabine_corr/pre_cts.tcl flow/sabine_corr/post_cts.tcl $(TOP_SDC_FUNC),$(TOP_PLACE_KEY) $(TOP_CTS_ARGS))
-TOP_GRT_KEY := $(call quad_key,flow/sabine_corr/pre_global_route.tcl flow/sabine_corr/post_global_route.tcl,$(TOP_CTS_KEY))
+TOP_PLACE_KEY := $(call quad_key,flow/sabine_corr/pre_global_place.tcl flow/sabine_corr/post_global_place.tcl $(TOP_LAYER_TCL) $(TOP_PLACE_TCL) flow/corr_quad/scan_stitch.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/post_detail_place.tcl $(TOP_TOOL_TCL),$(TOP_FLOORPLAN_KEY))
+TOP_CTS_KEY := $(call quad_key,flow/sabine_corr/pre_cts.tcl flow/sabine_corr/post_cts.tcl flow/sabine_corr/budgets.tcl $(TOP_SDC_FUNC),$(TOP_PLACE_KEY) $(TOP_CTS_ARGS))
+TOP_GRT_KEY := $(call quad_key,flow/sabine_corr/pre_global_route.tcl flow/sabine_corr/post_global_route.tcl,$(TOP_CTS_KEY) $(TOP_GRT_ARGS))
 TOP_ROUTE_KEY := $(call quad_key,flow/sabine_corr/config.mk,$(TOP_GRT_KEY))
-TOP_ECO_KEY := $(call quad_key,flow/sabine_corr/extract.tcl flow/sabine_corr/eco.tcl,$(TOP_ROUTE_KEY) $(shell $(QUAD_EXTRACT_TOOL) -version))
+TOP_ECO_KEY := $(call quad_key,flow/sabine_corr/extract.tcl flow/sabine_corr/eco.tcl flow/sabine_corr/budgets.tcl,$(TOP_ROUTE_KEY) $(shell $(QUAD_EXTRACT_TOOL) -version))
 TOP_FINAL_KEY := $(call quad_key,flow/sabine_corr/final_reports.tcl flow/sabine_corr/block_gds.py,$(TOP_ECO_KEY))
 TOP_STAMPS := $(TOP_DIR)/stamps
+TOP_BUDGET_MARGIN := $(shell sed -n 's/^export BUDGET_MARGIN = //p' flow/sabine_corr/config.mk)
+TOP_BUDGET_PASS := $(shell sed -n 's/^export BUDGET_PASS_PORTS = //p' flow/sabine_corr/config.mk)
 
 TOP_ORFS = cd $(TOP_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_FLOW)/config.mk TOP_BUILD=$(TOP_DIR) \
   QUAD_LEF=$(QUAD_VIEW_LEF) QUAD_LIB_SLOW=$(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS)) \
   QUAD_LIB_TYPICAL=$(filter %_tt_025C_1v80.lib,$(QUAD_VIEW_LIBS)) QUAD_LIB_FAST=$(filter %_ff_n40C_1v95.lib,$(QUAD_VIEW_LIBS)) \
-  TECH_LEF=$(TOP_VIEWS)/sky130_fd_sc_hd.tlef OPENROAD_EXE=$(QUAD_PNR_TOOL) NUM_CORES=$(THREADS) TOP_TOOL_TCL=$(TOP_TOOL_TCL) TOP_LAYER_TCL=$(TOP_LAYER_TCL) \
+  TECH_LEF=$(TOP_VIEWS)/sky130_fd_sc_hd.tlef OPENROAD_EXE=$(QUAD_PNR_TOOL) NUM_CORES=$(THREADS) TOP_TOOL_TCL=$(TOP_TOOL_TCL) TOP_LAYER_TCL=$(TOP_LAYER_TCL) TOP_PLACE_TCL=$(TOP_PLACE_TCL) \
   RESULTS_DIR=$(TOP_DIR)/results LOG_DIR=$(TOP_DIR)/logs \
   REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects
 
@@ -119,7 +121,7 @@ top-grt: top-place
 	set -o pipefail; cd $(TOP_DIR) && ROUTE_CHECK_DB=$(TOP_DIR)/results/3_place.odb \
 	  ROUTE_CHECK_SDC=$(TOP_DIR)/results/3_place.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	  ROUTE_CHECK_LIBS="$(TOP_LIBS_SLOW)" \
-	  ROUTE_CHECK_REPORT=$(TOP_GRT_REPORT) $(QUAD_PNR_TOOL) -exit -threads $(THREADS) $(TOP_FLOW)/route_check.tcl \
+	  ROUTE_CHECK_REPORT=$(TOP_GRT_REPORT) ROUTE_CHECK_ARGS="$(TOP_GRT_ARGS)" $(QUAD_PNR_TOOL) -exit -threads $(THREADS) $(TOP_FLOW)/route_check.tcl \
 	  2>&1 | tee $(TOP_DIR)/logs/5_1_grt_check.log
 	python3 $(TOP_FLOW)/congestion_map.py $(TOP_GRT_REPORT) $(TOP_PLACED_DEF) $(TOP_CONGESTION_IMAGE) $(TOP_LEFS) \
 	  | tee $(TOP_DIR)/reports/5_1_grt_overflow.txt
@@ -134,7 +136,7 @@ $(TOP_STAMPS)/cts-$(TOP_CTS_KEY): | $(TOP_STAMPS)/place-$(TOP_PLACE_KEY)
 # ROUTING
 # Global route stops where a gcell edge is short of real tracks.
 $(TOP_STAMPS)/grt-$(TOP_GRT_KEY): | $(TOP_STAMPS)/cts-$(TOP_CTS_KEY)
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" do-5_1_grt
 	$(call top_route_short,$(TOP_DIR)/logs/5_1_grt.log)
 	rm -f $(TOP_STAMPS)/grt-* && touch $@
 
@@ -156,6 +158,7 @@ $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	done
 	set -o pipefail; cd $(TOP_DIR) && RESULTS_DIR=$(TOP_DIR)/results REPORTS_DIR=$(TOP_DIR)/reports \
 	  TOP_SDC_FILE=$(ROOT)/$(TOP_SDC_FUNC) TOP_LIBS_SLOW="$(TOP_LIBS_SLOW)" TOP_LIBS_FAST="$(TOP_LIBS_FAST)" \
+	  QUAD_SDC_FILE=$(ROOT)/$(QUAD_SDC_FUNC) BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) BUDGET_PASS_PORTS="$(TOP_BUDGET_PASS)" \
 	  TOP_RCX_DIR=$(QUAD_RCX_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_DIR)/logs/5_4_eco.log
