@@ -66,10 +66,11 @@ TOP_PLACE_TCL := $(ROOT)/tools/top_placement.tcl
 # The global router keeps to the track grid. Left to itself, it routes the upper layers off the
 # tracks once its passes stop converging (GRT-9013), which leaves the detailed route no room.
 TOP_GRT_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
-# The global router's last GRT-9038 line counts the gcell edges that are short of real tracks,
-# beside the overflow against the reduced capacity. The stage also fails where the router left
-# the track grid. Argument: the stage's log.
-top_route_short = ! grep -H GRT-9013 $(1) && ! grep GRT-9038 $(1) | tail -1 | grep -v ' 0 edges short of tracks'
+# The stage fails where the router left the track grid (GRT-9013), where a route ends with gcell
+# edges that carry more wires than they have free tracks (GRT-9014, also after the incremental
+# routes of repair), or where no route ended with every edge within its real tracks (GRT-9010).
+# The pass counts of GRT-9038 are only progress. Argument: the stage's log.
+top_route_short = ! grep -H 'GRT-901[34]' $(1) && grep -H 'GRT-9010.*all have free tracks' $(1)
 
 QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUAD_FLOW)/config.mk QUAD_DIR=$(QUAD_DIR) \
