@@ -71,6 +71,8 @@ TOP_GRT_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbos
 # routes of repair), or where no route ended with every edge within its real tracks (GRT-9010).
 # The pass counts of GRT-9038 are only progress. Argument: the stage's log.
 top_route_short = ! grep -H 'GRT-901[34]' $(1) && grep -H 'GRT-9010.*all have free tracks' $(1)
+# The ECO's incremental routes must stay on the grid too.
+top_route_on_grid = ! grep -H 'GRT-9013' $(1)
 
 QUAD_ORFS = cd $(QUAD_DIR) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QUAD_FLOW)/config.mk QUAD_DIR=$(QUAD_DIR) \
