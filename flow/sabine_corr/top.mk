@@ -162,6 +162,7 @@ $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	  TOP_RCX_DIR=$(QUAD_RCX_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_DIR)/logs/5_4_eco.log
+	$(call top_route_on_grid,$(TOP_DIR)/logs/5_4_eco.log)
 	rm -f $(TOP_STAMPS)/eco-* && touch $@
 
 # FINAL
