@@ -49,9 +49,9 @@ def group_of(port):
 
 
 def read_budgets(path):
-    """The clock period less its setup uncertainty, and each port's maximum input or output delay,
-    from the constraints that a session wrote out."""
-    periods, uncertainty, budgets = [], 0.0, {}
+    """The clock period less its setup uncertainty, and each port's maximum and minimum input or
+    output delay, from the constraints that a session wrote out."""
+    periods, uncertainty, budgets, minimums = [], 0.0, {}, {}
     with open(path) as text:
         for line in text:
             match = re.match(r"create_clock .*-period ([\d.]+)", line)
@@ -63,11 +63,14 @@ def read_budgets(path):
             match = re.match(r"set_(input|output)_delay ([-\d.]+) .*-max .*\[get_ports \{(.+)\}\]$", line)
             if match:
                 budgets[match.group(3)] = max(budgets.get(match.group(3), -1e9), float(match.group(2)))
+            match = re.match(r"set_(input|output)_delay ([-\d.]+) .*-min .*\[get_ports \{(.+)\}\]$", line)
+            if match:
+                minimums[match.group(3)] = min(minimums.get(match.group(3), 1e9), float(match.group(2)))
     if len(periods) != 1:
         raise CheckError("%s has %d clocks, where the budgets need exactly one" % (path, len(periods)))
     if not budgets:
         raise CheckError("%s sets no maximum input or output delay" % path)
-    return periods[0] - uncertainty, budgets
+    return periods[0] - uncertainty, budgets, minimums
 
 
 def read_through(path):
@@ -85,25 +88,32 @@ def read_through(path):
     return slacks
 
 
-def compare_budgets(mode, partition_folder, flat_folder, instances, tolerance):
+def compare_budgets(mode, partition_folder, flat_folder, instances, tolerance, earliest=False):
     """Per instance and port group, the pin whose top side comes closest to its budget or past it.
     The top side is budget + partition slack - flat slack, and the partition side is what is
-    left of the period after the budget and the partition's slack."""
-    window, budgets = read_budgets(os.path.join(partition_folder, "constraints.sdc"))
-    own = read_through(os.path.join(partition_folder, "through.txt"))
-    flat = read_through(os.path.join(flat_folder, "through.txt"))
+    left of the period after the budget and the partition's slack. With earliest, the hold slacks
+    and the minimum budgets are compared the same way: the top side is then the earliest arrival
+    at the pin after the partition's mean clock, which must not come before the minimum budget."""
+    window, budgets, minimums = read_budgets(os.path.join(partition_folder, "constraints.sdc"))
+    name = "through_min.txt" if earliest else "through.txt"
+    own = read_through(os.path.join(partition_folder, name))
+    flat = read_through(os.path.join(flat_folder, name))
+    side = "hold" if earliest else "setup"
     rows, problems = {}, []
     for instance in instances:
-        for port, budget in sorted(budgets.items()):
+        for port, budget in sorted((minimums if earliest else budgets).items()):
             pin = "%s/%s" % (instance, port)
             if own.get(port) is None or flat.get(pin) is None:
-                problems.append("%s %s: no timed setup path through %s" % (
-                    mode, pin, "the partition's port" if own.get(port) is None else "the flat design's pin"))
+                problems.append("%s %s: no timed %s path through %s" % (
+                    mode, pin, side, "the partition's port" if own.get(port) is None else "the flat design's pin"))
                 continue
             margin = flat[pin] - own[port]
-            row = {"pin": port, "budget_ns": round(budget, 4), "top_side_ns": round(budget - margin, 4),
-                   "partition_side_ns": round(window - budget - own[port], 4), "margin_ns": round(margin, 4),
-                   "flat_slack_ns": round(flat[pin], 4), "partition_slack_ns": round(own[port], 4)}
+            row = {"pin": port, "budget_ns": round(budget, 4),
+                   "top_side_ns": round(budget + margin if earliest else budget - margin, 4),
+                   "margin_ns": round(margin, 4), "flat_slack_ns": round(flat[pin], 4),
+                   "partition_slack_ns": round(own[port], 4)}
+            if not earliest:
+                row["partition_side_ns"] = round(window - budget - own[port], 4)
             rows.setdefault(instance, {}).setdefault(group_of(port), []).append(row)
 
     order = [label for label, pattern in GROUPS]
@@ -114,22 +124,27 @@ def compare_budgets(mode, partition_folder, flat_folder, instances, tolerance):
             worst = dict(min(pins, key=lambda row: row["margin_ns"]), pins=len(pins),
                          over=sum(row["margin_ns"] < -tolerance for row in pins))
             groups.setdefault(instance, {})[group] = worst
-            if worst["over"]:
+            if worst["over"] and earliest:
+                problems.append("%s %s %s: earliest top side %.3f ns against a minimum budget of %.3f ns at %s "
+                                "(%d of %d pins under)" % (mode, instance, group, worst["top_side_ns"],
+                                                          worst["budget_ns"], worst["pin"], worst["over"], worst["pins"]))
+            elif worst["over"]:
                 problems.append("%s %s %s: top side %.3f ns against a budget of %.3f ns at %s (%d of %d pins over)" % (
                     mode, instance, group, worst["top_side_ns"], worst["budget_ns"], worst["pin"], worst["over"],
                     worst["pins"]))
     return groups, problems
 
 
-def budget_table(budgets):
+def budget_table(budgets, corner=None):
     lines = ["%-6s %-8s %-26s %-18s %7s %9s %9s %7s  %s" % (
         "Mode", "Instance", "Group", "Worst pin", "Budget", "Top side", "Partition", "Margin", "Over")]
     for mode, instances in budgets.items():
-        for instance, rows in instances.items():
+        for instance, rows in (instances[corner] if corner else instances).items():
             for group, row in rows.items():
-                lines.append("%-6s %-8s %-26s %-18s %7.3f %9.3f %9.3f %7.3f  %d of %d" % (
+                partition = "%9.3f" % row["partition_side_ns"] if "partition_side_ns" in row else "%9s" % "-"
+                lines.append("%-6s %-8s %-26s %-18s %7.3f %9.3f %s %7.3f  %d of %d" % (
                     mode, instance, group, row["pin"], row["budget_ns"], row["top_side_ns"],
-                    row["partition_side_ns"], row["margin_ns"], row["over"], row["pins"]))
+                    partition, row["margin_ns"], row["over"], row["pins"]))
     return lines
 
 
@@ -175,7 +190,8 @@ def main():
     args = parser.parse_args()
 
     figures = {"setup_margin_ns": args.setup_margin, "hold_margin_ns": args.hold_margin, "runs": {}, "scenes": {},
-               "budget_corner": args.budget_corner, "budget_tolerance_ns": args.budget_tolerance, "budgets": {}}
+               "budget_corner": args.budget_corner, "budget_tolerance_ns": args.budget_tolerance, "budgets": {},
+               "minimum_budgets": {}}
     problems = []
     partitions = [entry.split(":") for entry in args.partition]
     instances = [instance for name, config, names in partitions for instance in names.split(",")]
@@ -202,7 +218,7 @@ def main():
                     "CHECK_REPORTS": ".",
                 }
                 at_budget_corner = bool(partitions) and corner == args.budget_corner
-                if at_budget_corner:
+                if partitions:
                     environment["CHECK_THROUGH"] = " ".join(instances)
                 flat = session(args.timer, "flat_timing.tcl", folder, environment, args.timeout)
                 if "setup_ns" not in flat or "hold_ns" not in flat:
@@ -235,7 +251,7 @@ def main():
 
                 # PORT BUDGETS
                 # Each partition alone, with its own SDC of the mode, against the flat design
-                for name, config, names in partitions if at_budget_corner else []:
+                for name, config, names in partitions:
                     sdc = [entry["sdc"] for entry in read_config(config).get("mode", []) if entry["name"] == mode["name"]]
                     if not sdc:
                         raise CheckError("%s has no mode %s" % (config, mode["name"]))
@@ -246,10 +262,15 @@ def main():
                                      CHECK_SPEF=". " + os.path.join(run, "parasitics", corner + ".spef"),
                                      CHECK_SDC=" ".join(os.path.abspath(path) for path in sdc[0]))
                     session(args.timer, "flat_timing.tcl", partition_folder, partition, args.timeout, figures=False)
+                    if at_budget_corner:
+                        groups, misses = compare_budgets(mode["name"], partition_folder, folder, names.split(","),
+                                                         args.budget_tolerance)
+                        figures["budgets"].setdefault(mode["name"], {}).update(groups)
+                        problems += misses
                     groups, misses = compare_budgets(mode["name"], partition_folder, folder, names.split(","),
-                                                     args.budget_tolerance)
-                    figures["budgets"].setdefault(mode["name"], {}).update(groups)
-                    problems += misses
+                                                     args.budget_tolerance, earliest=True)
+                    figures["minimum_budgets"].setdefault(mode["name"], {}).setdefault(corner, {}).update(groups)
+                    problems += ["%s %s" % (corner, miss) for miss in misses]
     except (OSError, CheckError) as error:
         problems.append(str(error))
 
@@ -265,6 +286,13 @@ def main():
         with open(os.path.join(args.work, args.level, "budgets.txt"), "w") as output:
             output.write("\n".join(table) + "\n")
         print("  Port budgets at %s, setup, ns:" % args.budget_corner)
+        for line in table:
+            print("  " + line)
+    for corner in args.corners if figures["minimum_budgets"] else []:
+        table = budget_table(figures["minimum_budgets"], corner)
+        with open(os.path.join(args.work, args.level, "minimum_budgets_%s.txt" % corner), "w") as output:
+            output.write("\n".join(table) + "\n")
+        print("  Minimum port budgets at %s, hold, ns:" % corner)
         for line in table:
             print("  " + line)
     for problem in problems:

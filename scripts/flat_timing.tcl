@@ -72,12 +72,13 @@ if {[info exists ::env(CHECK_THROUGH)] && $::env(CHECK_THROUGH) ne "."} {
 }
 
 # SLACK THROUGH PORTS
-# Asked for at the corner where port budgets are compared. "." stands for the design's own
-# ports, any other entry for the pins of that instance. The constraints are written out too,
-# since write_sdc gives every port's delay on a line of its own.
+# Setup and hold slack through each pin, asked for where port budgets are compared. "." stands
+# for the design's own ports, any other entry for the pins of that instance. The constraints are
+# written out too, since write_sdc gives every port's delay on a line of its own.
 if {[info exists ::env(CHECK_THROUGH)]} {
   write_sdc $::env(CHECK_REPORTS)/constraints.sdc
   set through [open $::env(CHECK_REPORTS)/through.txt w]
+  set through_min [open $::env(CHECK_REPORTS)/through_min.txt w]
   foreach instance $::env(CHECK_THROUGH) {
     if {$instance eq "."} {
       set pins [concat [all_inputs] [all_outputs]]
@@ -85,13 +86,16 @@ if {[info exists ::env(CHECK_THROUGH)]} {
       set pins [get_pins $instance/*]
     }
     foreach pin $pins {
-      set paths [find_timing_paths -through $pin -path_delay max -sort_by_slack -group_path_count 1]
-      set slack none
-      if {$paths ne ""} {
-        set slack [get_property [lindex $paths 0] slack]
+      foreach {delay file} [list max $through min $through_min] {
+        set paths [find_timing_paths -through $pin -path_delay $delay -sort_by_slack -group_path_count 1]
+        set slack none
+        if {$paths ne ""} {
+          set slack [get_property [lindex $paths 0] slack]
+        }
+        puts $file "[get_full_name $pin] $slack"
       }
-      puts $through "[get_full_name $pin] $slack"
     }
   }
   close $through
+  close $through_min
 }

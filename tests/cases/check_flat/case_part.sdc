@@ -6,4 +6,5 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_input_delay -clock clk -max 1.0 [get_ports part_in]
 set_input_delay -clock clk -min 0.0 [get_ports part_in]
 set_output_delay -clock clk -max 3.0 [get_ports part_out]
-set_output_delay -clock clk -min 0.0 [get_ports part_out]
+# The top's path from part_out to its register is shorter than this minimum budget, which must fail.
+set_output_delay -clock clk -min 1.0 [get_ports part_out]
