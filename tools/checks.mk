@@ -14,6 +14,9 @@ CHECK_SIM = timeout $(CHECK_TIMEOUT) poppy sim --timescale 1ns/1ps --threads 4 -
 CHECK_CELL_LIBERTY = $(QUAD_LIB_DIR)/sky130_fd_sc_hd__{corner}.lib
 CHECK_SRAM_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 CHECK_CORNERS = ss_100C_1v60 ff_n40C_1v95
+# The port registers' bar holds at every corner, and a delay cell on a partition's clock scales
+# differently from the tree between them.
+PORT_SKEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECK_PARTITIONS = corr_quad:signoff/corr_quad.toml:u_quad0,u_quad1,u_quad2,u_quad3
 CHECK_QUAD_STAMP = $(QUAD_STAMPS)/final-$(QUAD_FINAL_KEY)
 TOP_FINAL_NETLIST ?= $(BUILD)/sabine_corr/results/6_final.v
@@ -117,13 +120,13 @@ check-port-skew: check-port-skew-quad check-port-skew-top
 
 check-port-skew-quad:
 	python3 scripts/check_port_skew.py --level corr_quad --config signoff/corr_quad.toml --build $(BUILD) \
-	  $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
+	  $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(PORT_SKEW_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
 	  --bar 2 0.3 --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/port-skew \
 	  --output $(CHECKS_DIR)/port-skew.json
 
 check-port-skew-top:
 	python3 scripts/check_port_skew.py --level sabine_corr --config signoff/sabine_corr.toml --build $(BUILD) \
-	  --partition $(CHECK_PARTITIONS) $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) \
+	  --partition $(CHECK_PARTITIONS) $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(PORT_SKEW_CORNERS) \
 	  --liberty '$(CHECK_CELL_LIBERTY)' --liberty $(CHECK_SRAM_LIBERTY) --macros 'sky130_sram_*' \
 	  --bar 3 0.5 --offsets --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/port-skew \
 	  --output $(CHECKS_DIR)/port-skew.json
