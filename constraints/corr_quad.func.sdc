@@ -30,9 +30,11 @@ set outside [at_mean_arrival clk]
 # event lanes
 # The top passes the lanes from its north pins to ours without a register: its 5.1 ns budget
 # plus its port buffer, the strip wire and the hold delay that its minimum budget of 0 ns needs
-# once our lane registers are clocked with its own.
+# once our lane registers are clocked with its own. The lanes may arrive 0.2 ns before our mean
+# clock, because the delay on our clock pin puts that mean up to 0.16 ns after the top's own at
+# ss_100C_1v60 and ff_n40C_1v95, while the top's minimum budget of 0 ns counts from its own.
 set_input_delay {*}$outside -max 7.5 [get_ports {ev_valid[*] ev_data[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {ev_valid[*] ev_data[*]}]
+set_input_delay {*}$outside -min -0.2 [get_ports {ev_valid[*] ev_data[*]}]
 set_output_delay {*}$outside -max 7.5 [get_ports {ev_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ev_ready[*]}]
 

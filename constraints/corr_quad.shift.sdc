@@ -39,7 +39,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # Their paths to and from the flops stay in shift mode. They keep the functional budgets, so
 # each port has one budget in both modes.
 set_input_delay {*}$outside -max 7.5 [get_ports {ev_valid[*] ev_data[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {ev_valid[*] ev_data[*]}]
+set_input_delay {*}$outside -min -0.2 [get_ports {ev_valid[*] ev_data[*]}]
 set_output_delay {*}$outside -max 7.5 [get_ports {ev_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {ev_ready[*]}]
 set_output_delay {*}$outside -max 10.0 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
