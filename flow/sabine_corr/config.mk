@@ -61,9 +61,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/sabine_corr.func.sdc
 # Partition inputs are held to their budgets from the partition's SDC on the top's side, less a
-# margin for the launching register's place in the tree (budgets.tcl).
+# margin for what the bound leaves out (budgets.tcl). The bound ignores clock latency, while the
+# budget counts from the partition's mean clock under the 5% derate. That difference reached
+# 0.43 ns on the trials, so the margin is 0.5 ns.
 export QUAD_SDC_FILE = $(PROJECT_DIR)/constraints/corr_quad.func.sdc
-export BUDGET_MARGIN = 0.3
+export BUDGET_MARGIN = 0.5
 export BUDGET_PASS_PORTS = ev_valid[*] ev_data[*] scan_in[*]
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
