@@ -26,23 +26,26 @@ set_load 0.015 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+# MINIMUM BUDGETS
+# The delay cell on our clock pin moves our mean clock against the top's registers by up to
+# 0.3 ns, differently at each corner, so a minimum of 0 ns can ask the top's side for hold that
+# its paths do not give. Where the routed top came within 0.1 ns of a minimum of 0, the minimum
+# was lowered to about 0.2 ns below the worst that it gave, and our hold repair covers the rest.
 
 # event lanes
 # The top passes the lanes from its north pins to ours without a register: its 5.1 ns budget
 # plus its port buffer, the strip wire and the hold delay that its minimum budget of 0 ns needs
-# once our lane registers are clocked with its own. The lanes may arrive 0.2 ns before our mean
-# clock, because the delay on our clock pin puts that mean up to 0.16 ns after the top's own at
-# ss_100C_1v60 and ff_n40C_1v95, while the top's minimum budget of 0 ns counts from its own.
+# once our lane registers are clocked with its own.
 set_input_delay {*}$outside -max 7.5 [get_ports {ev_valid[*] ev_data[*]}]
-set_input_delay {*}$outside -min -0.2 [get_ports {ev_valid[*] ev_data[*]}]
+set_input_delay {*}$outside -min -0.5 [get_ports {ev_valid[*] ev_data[*]}]
 set_output_delay {*}$outside -max 7.5 [get_ports {ev_ready[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {ev_ready[*]}]
+set_output_delay {*}$outside -min -0.25 [get_ports {ev_ready[*]}]
 
 # flush link
 # The beat goes to the link entry south of us, and fl_valid with fl_zone on through the link
 # entry to the bank arbiters in the band, up to 2.2 mm away.
 set_output_delay {*}$outside -max 10.0 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
+set_output_delay {*}$outside -min -0.1 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
 # fl_ready is a grant register in the band, selected by the bank of our zone. Inside, it
 # reaches the load enables of all 48 data flops and the beat count.
 set_input_delay {*}$outside -max 5.2 [get_ports fl_ready]
@@ -57,15 +60,16 @@ set_input_delay {*}$outside -max 3.7 [get_ports {cfg_valid cfg_write cfg_arm cfg
 set_input_delay {*}$outside -max 7.5 [get_ports {cfg_wdata[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -max 7.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]}]
+set_output_delay {*}$outside -min -0.3 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$outside -min -0.45 [get_ports {cfg_lane_error[*]}]
 
 # scan chains
 # The chains carry nothing in this mode, but their pin to flop paths exist. The top gives the
 # tester half the period, and its pins lie up to 2.5 mm from ours along the north strip.
 set_input_delay {*}$outside -max 9.9 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -0.1 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 9.6 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -0.1 [get_ports {scan_out[*]}]
 
 # RESET
 # rst_n comes from the second stage of the top's reset_sync, so its release is timed to the

@@ -26,31 +26,37 @@ set_load 0.015 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+# MINIMUM BUDGETS
+# The delay cell on our clock pin moves our mean clock against the top's registers by up to
+# 0.3 ns, differently at each corner, so a minimum of 0 ns can ask the top's side for hold that
+# its paths do not give. Where the routed top came within 0.1 ns of a minimum of 0, the minimum
+# was lowered to about 0.2 ns below the worst that it gave, and our hold repair covers the rest.
 
 # scan chains
 # The top gives the tester half the shift period, and its pins lie up to 2.5 mm from ours along
 # the north strip.
 set_input_delay {*}$outside -max 30.3 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -0.1 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 30.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -0.1 [get_ports {scan_out[*]}]
 
 # functional ports
 # Their paths to and from the flops stay in shift mode. They keep the functional budgets, so
 # each port has one budget in both modes.
 set_input_delay {*}$outside -max 7.5 [get_ports {ev_valid[*] ev_data[*]}]
-set_input_delay {*}$outside -min -0.2 [get_ports {ev_valid[*] ev_data[*]}]
+set_input_delay {*}$outside -min -0.5 [get_ports {ev_valid[*] ev_data[*]}]
 set_output_delay {*}$outside -max 7.5 [get_ports {ev_ready[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {ev_ready[*]}]
+set_output_delay {*}$outside -min -0.25 [get_ports {ev_ready[*]}]
 set_output_delay {*}$outside -max 10.0 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
+set_output_delay {*}$outside -min -0.1 [get_ports {fl_valid fl_final fl_zone[*] fl_beat[*] fl_data[*]}]
 set_input_delay {*}$outside -max 5.2 [get_ports fl_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports fl_ready]
 set_input_delay {*}$outside -max 3.7 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*]}]
 set_input_delay {*}$outside -max 7.5 [get_ports {cfg_wdata[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {cfg_valid cfg_write cfg_arm cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$outside -max 7.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {cfg_rdata[*] cfg_lane_error[*]}]
+set_output_delay {*}$outside -min -0.3 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$outside -min -0.45 [get_ports {cfg_lane_error[*]}]
 
 # RESET
 # The tester changes rst_n only between shift sequences, through the top's bypass. The top
