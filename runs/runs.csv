@@ -62,3 +62,26 @@ quad_record_2,corr_quad,e147c87,signoff,1.189,0.000,0.098,2,0,159151,11627,make 
 top_record_2,sabine_corr,e147c87,signoff,0.615,0.000,0.132,639,0,255163,24646,release 1.1 layout: make signoff --record; SIGNOFF PASS 32 checks; runs/signoff.csv renewed; 11770 repeaters; top's own power 15.95 mW of 126.58; flop latency mean 4.093 ns; own checks and consumer check of the views pass
 quad_release_2,corr_quad,74753ee,signoff,1.189,0.000,0.098,2,0,159151,11627,release 1.1: make signoff in a fresh clone from an empty build folder; --release; SIGNOFF PASS 30 checks; 7 of 7 faults caught; unchanged from release 1.0
 top_release_2,sabine_corr,74753ee,signoff,0.615,0.000,0.132,639,0,255163,24646,release 1.1: same make signoff run after the partition's; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; own checks and consumer check of the views pass; 11770 repeaters; 15.95 mW of 126.58; latency 4.093 ns
+top_t12a,sabine_corr,b75368a,global route,,,,5662,,,,release 1.2 trial (uncommitted settings on b75368a): density 0.50; nets held on met3-met5 chosen before placement; cfg_ fence; partition clock delays 0.30 and 0.15 ns; route on the track grid stopped (GRT-0116) with 2406 gcell edges short of tracks at pass 13
+top_t12b,sabine_corr,b75368a,global route,,,,1152,,,,release 1.2 trial: nets chosen after global placement and link strip nets free; stopped with 12 edges short
+top_t12c,sabine_corr,b75368a,global route,,,,1444,,,,release 1.2 trial: held range met2-met5 at density 0.50; stopped with 13 edges short; 989 tracks vertical in the east channel
+top_t12d,sabine_corr,b75368a,eco,,,,117,,,,release 1.2 trial: density 0.45; route on the grid with no edge short; the ECO left 11 slew misses after three rounds
+top_t12e,sabine_corr,b75368a,global route,,,,1649,,,,release 1.2 trial: density 0.45 with met3-met5; stopped with 129 edges short
+top_t12f,sabine_corr,b75368a,final,0.061,0.000,0.118,516,0,,,release 1.2 trial: clock delays 0.55 0.60 0.40 0.35 ns; sign-off slack check only; budgets over in 20 port groups; port skew 0.45 ns; 2.4% of wire off tracks
+top_t12g,sabine_corr,b75368a,global route,,,,818,,,,release 1.2 trial: new partition budgets and budget bounds that kept the view's setup time (-4.6 ns after the tree); stopped with 3 edges short
+top_t12h,sabine_corr,b75368a,global route,,,,1029,,,,release 1.2 trial: bounds with the view's setup time taken out; stopped with 1 edge short in the east channel
+top_t12i,sabine_corr,b75368a,global route,,,,1981,,,,release 1.2 trial: less reserve in the partition channels by region; the region setting cut capacity further; stopped with 5 short; dropped
+top_t12j,sabine_corr,b75368a,global route,,,,219,,,,release 1.2 trial: register port registers fenced under the east channel; 24 edges short after repair's incremental routes
+top_t12k,sabine_corr,b75368a,final,0.460,0.000,0.129,157,0,,,release 1.2 trial: density 0.42; sign-off slack check only; ev_ready over budget by up to 0.94 ns; 1.9% of wire off tracks; 13396 repeaters
+top_t12l,sabine_corr,b75368a,eco,,,,111,,,,release 1.2 trial: density 0.45 with the port fence 320 x 30 um; the ECO left one slew and one clock slew miss after three rounds
+top_t12m,sabine_corr,b75368a,final,0.422,0.000,0.120,232,0,,,release 1.2 trial: density 0.42 with the wide port fence; sign-off slack check only; ev_ready of u_quad0 over by 0.04 ns; 2.5% off tracks; 12236 repeaters; reviewed as the changed plan
+quad_record_3,corr_quad,aed660f,signoff,0.386,0.000,0.096,,0,157159,11674,make signoff --record on the budgets split again; SIGNOFF PASS 29 checks
+top_record_3,sabine_corr,aed660f,signoff,0.398,0.000,0.119,384,0,250328,24796,make signoff --record; SIGNOFF PASS 32 checks; own checks pass but check-flat-top (run with the check of 61cda6c): the lanes reached the partitions up to 0.157 ns before their mean against a minimum budget of 0 and flat hold 0.045 ns against 0.096; fixed by a lane minimum of -0.2 ns
+quad_record_4,corr_quad,8fc19ba,signoff,0.305,0.000,0.086,,0,157465,11677,make signoff --record with the lanes' minimum budget of -0.2 ns; SIGNOFF PASS 29 checks
+top_record_4,sabine_corr,8fc19ba,signoff,0.716,0.000,0.113,,0,255765,25135,make signoff --record; SIGNOFF PASS 32 checks; check-flat-top failed on minimum budgets only (lanes of u_quad3 0.290 ns before the partition's mean against -0.2; cfg_lane_error of u_quad2 and ev_ready of u_quad0 held 0.236 and 0.047 ns short of 0 at ss_100C_1v60); every maximum budget held with 0.64 ns or more
+quad_record_5,corr_quad,48ad771,signoff,,,,,,,,make signoff --record with the lower minimum budgets; SIGNOFF PASS; its layout is the one signed off in quad_record_6
+top_record_5,sabine_corr,48ad771,global route,,,,943,,,,make signoff --record stopped at the top's global route: 5 gcell edges short of tracks in the east partition channel; fixed by less reserve on met2 and met4 (6d9f23c)
+top_t12n,sabine_corr,48ad771,final,0.519,0.000,0.129,536,0,,,release 1.2 trial: met2 reserve 0.15 and met4 0.0 at density 0.42; sign-off slack check; flat budgets (maximum and minimum), port skew and tracks (2.44%) pass; same figures at 6 and 8 threads
+top_t12o,sabine_corr,48ad771,final,0.300,0.000,0.114,246,0,,,release 1.2 trial: as top_t12n at density 0.40; all own checks above pass
+quad_record_6,corr_quad,6d9f23c,signoff,0.418,0.000,0.098,,0,159718,11836,release 1.2 record: make signoff --record; partition on the budgets split again with minimums below 0; SIGNOFF PASS 29 checks; runs/signoff.csv renewed
+top_record_6,sabine_corr,6d9f23c,signoff,0.519,0.000,0.129,536,0,253210,24885,release 1.2 record: make signoff --record; SIGNOFF PASS 32 checks; every own check passes (flat budgets path by path with 0.92 ns and 0.11 ns of smallest margin; port skew 0.150 ns traced into the partitions; 2.44% of wire off tracks); own-checks-cases 9 of 9; views in both modes pass; 11953 repeaters; top's own power 16.18 mW of 126.18; flop latency mean 4.424 ns

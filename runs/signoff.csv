@@ -1,31 +1,31 @@
 name,figure,value
 corr_quad,bench_drain_cycles,2048
 corr_quad,bench_photons_per_cycle,2
-corr_quad,cell_area_um2,159151
+corr_quad,cell_area_um2,159718
 corr_quad,core_area_um2,293281
 corr_quad,die_area_um2,305538
 corr_quad,excepted_endpoints,3244
 corr_quad,exceptions,6
-corr_quad,hold_slack_ns,0.098426
+corr_quad,hold_slack_ns,0.098199
 corr_quad,max_delays_ns,13.6
 corr_quad,period_ns,12.8
-corr_quad,power_mw,6.98657
-corr_quad,setup_slack_ns,1.18882
-corr_quad,synth_cells,10515
+corr_quad,power_mw,6.82862
+corr_quad,setup_slack_ns,0.417504
+corr_quad,synth_cells,10591
 corr_quad,timed_endpoints,15852
-corr_quad,wire_length_um,561831
+corr_quad,wire_length_um,556268
 sabine_corr,bench_drain_cycles,2048
 sabine_corr,bench_photons_per_cycle,2
-sabine_corr,cell_area_um2,255163
+sabine_corr,cell_area_um2,253210
 sabine_corr,core_area_um2,5.34332e+06
 sabine_corr,die_area_um2,5.408e+06
 sabine_corr,excepted_endpoints,1568
 sabine_corr,exceptions,8
-sabine_corr,hold_slack_ns,0.131666
+sabine_corr,hold_slack_ns,0.128501
 sabine_corr,max_delays_ns,26.4
 sabine_corr,period_ns,12.8
-sabine_corr,power_mw,126.583
-sabine_corr,setup_slack_ns,0.614994
-sabine_corr,synth_cells,12143
+sabine_corr,power_mw,126.179
+sabine_corr,setup_slack_ns,0.519439
+sabine_corr,synth_cells,12529
 sabine_corr,timed_endpoints,17801
-sabine_corr,wire_length_um,2.65937e+06
+sabine_corr,wire_length_um,2.65894e+06
