@@ -36,10 +36,10 @@ export MAX_ROUTING_LAYER = met5
 
 # PLACEMENT
 # The top's own logic fills a sixth of the free rows, so a moderate density keeps it near
-# the pins and macros that it serves. 0.42 is the densest at which the global route closed on the
-# track grid in every trial with the budgets and fences of release 1.2. At 0.45 one of three
-# trials ended with gcell edges short of real tracks, and at 0.50 every one did
-# (runs/sabine_corr/release_1_2_trials.rst).
+# the pins and macros that it serves. At 0.50 every release 1.2 trial ended its global route with
+# gcell edges short of real tracks, and at 0.45 one of three did. 0.42 closed on the track grid in
+# both its trials, and with the channel reserves of pre_global_route.tcl in a third whose
+# partition had changed (runs/sabine_corr/release_1_2_trials.rst).
 export PLACE_DENSITY = 0.42
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
