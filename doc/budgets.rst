@@ -233,38 +233,96 @@ arbiter up to 2.2 mm.
 Budgets
 ~~~~~~~
 
-==============================================  ====  ======================================================  ========  =========  ======
-Ports                                           Dir   Top side of the path                                    Top need  Partition  Budget
-==============================================  ====  ======================================================  ========  =========  ======
-``ev_valid``, ``ev_data``                       in    top pins, 5.1 ns, plus 0.7 ns                           5.8       3.0        5.8
-``ev_ready``                                    out   top pins, 5.1 ns, plus 0.7 ns                           5.8       1.0        5.8
-``fl_valid``, ``fl_final``, ``fl_zone``,        out   link entry, and the bank arbiters reading               3.4       1.0        7.4
-``fl_beat``, ``fl_data``                              ``fl_valid`` and ``fl_zone`` (2.2 mm, 1.0 ns of
-                                                      arbitration, setup)
-``fl_ready``                                    in    grant register, select of eight banks (0.5 ns),         3.3       5.4        5.2
-                                                      2.2 mm
-``cfg_valid``, ``cfg_write``, ``cfg_arm``,      in    ``cfg_`` arbiter register at the band's center,         2.4       7.4        3.7
-``cfg_addr``, ``cfg_wdata``                           1.8 mm
-``cfg_rdata``, ``cfg_lane_error``               out   1.8 mm, select of four quadrants (0.5 ns), setup        2.5       0.9        7.0
-``rst_n``                                       in    second stage of ``reset_sync``, 2.3 mm                  2.9       1.8        6.8
-``scan_in``, ``scan_out``                       both  top pins, half the period for the tester, plus 0.7 ns   7.1       \-         7.1
-==============================================  ====  ======================================================  ========  =========  ======
+The first split used the plan's estimates. Release 1.2 split the budgets
+again where the routed top needed more than its share, measured path by path
+by the flat check through every partition pin (``doc/checks.rst``, Flat
+timing). The routed needs are the worst of release 1.1 and of the 1.2 trials
+(``runs/sabine_corr/release_1_2_trials.rst``).
 
-Every minimum delay is 0 ns. Inputs are driven by ``sky130_fd_sc_hd__buf_2``
-and outputs carry 15 fF, as at the top's pins.
+==============================================  ====  =====  ==========  =========  ======
+Ports                                           Dir   First  Routed top  Partition  Budget
+                                                             need        need
+==============================================  ====  =====  ==========  =========  ======
+``ev_valid``, ``ev_data``                       in    5.8    6.9         4.1        7.5
+``ev_ready``                                    out   5.8    6.7         1.5        7.5
+``fl_valid``, ``fl_final``, ``fl_zone``,        out   7.4    9.6         2.1        10.0
+``fl_beat``, ``fl_data``
+``fl_ready``                                    in    5.2    2.7         5.7        5.2
+``cfg_valid``, ``cfg_write``, ``cfg_arm``,      in    3.7    3.1         8.1        3.7
+``cfg_addr``
+``cfg_wdata``                                   in    3.7    6.2         3.6        7.5
+``cfg_rdata``, ``cfg_lane_error``               out   7.0    5.3         2.5        7.0
+``rst_n``                                       in    6.8    5.4         4.6        6.8
+``scan_in``                                     in    7.1    8.7         1.4        9.9
+``scan_out``                                    out   7.1    8.1         1.4        9.6
+==============================================  ====  =====  ==========  =========  ======
 
-The partition's need on ``cfg_`` is large because the address selects the
-read data of 64 zone entries and 16 code words in the same cycle, ahead of
-the ``cfg_rdata`` register. On ``fl_ready`` it is the fanout to the load
-enables of the flush data registers. The reset's need is the estimated tree
-to about 3,100 flops and the recovery time.
+Inputs are driven by ``sky130_fd_sc_hd__buf_2`` and outputs carry 15 fF, as
+at the top's pins.
+
+- The rows whose routed top need fitted the first budget keep it, even where
+  the rule would now give a little more or less (``fl_ready``, the ``cfg_``
+  control inputs, ``cfg_rdata``, ``rst_n``). Only the rows that overran were
+  split again.
+- The flush outputs, the write data and the scan pins follow the rule above
+  with their routed needs. The flush valid and zone go on through the link
+  entry to the bank arbiters, and the scan pins of ``u_quad1`` to ``u_quad3``
+  lie up to 2.5 mm from the top's test pins, which the first split's 500 um
+  did not allow for.
+- The lanes and ``ev_ready`` pass from or to the top's pins. Once our lane
+  registers are clocked with the top's own registers (see Clock tree), the
+  top's minimum budget of 0 ns needs hold delay on its side, up to 1.3 ns at
+  ss_100C_1v60 on a lane. Their budget is the routed need with about 0.6 ns
+  to spare, since the need moves by a few tenths from layout to layout.
+- The scan pins pass from the top's pins too, but their routed need is mostly
+  the wire along the north strip, so they were split by the rule above like
+  a register port.
+- ``cfg_write`` and the other control inputs keep 3.7 ns. The address selects
+  the read data of 64 zone entries and 16 code words in the same cycle, so
+  these inputs need 8.1 ns inside and leave nothing to split. The top meets
+  3.7 ns with its ``cfg_`` registers fenced at the spine and with its repair
+  bounded to the budget (``doc/floorplan.rst``). ``cfg_wdata`` only reaches
+  registers, so it is split apart from them.
+
+The minimum budgets were 0 ns. The delay cell on each partition's clock pin
+(see the top's floorplan notes, Clock tree) moves our mean clock against the
+top's registers by up to about 0.3 ns, differently at each corner, and the
+top's own minimum budget of 0 ns counts from its own mean. On the first two
+1.2 record layouts the flat check found the lanes reaching us up to 0.29 ns
+before our mean, and the top holding ``cfg_lane_error``, ``ev_ready`` and some
+``cfg_rdata`` bits up to 0.24 ns short of it (``check-flat``, minimum
+budgets). Where the routed top came within 0.1 ns of a minimum of 0, the
+minimum now lies about 0.2 ns below the worst that it gave, and our hold
+repair covers the rest:
+
+===============================  ====  ========  ====================
+Ports                            Dir   Minimum   Worst routed top side
+===============================  ====  ========  ====================
+``ev_valid``, ``ev_data``        in    -0.5      -0.29
+``ev_ready``                     out   -0.25     -0.05
+``cfg_rdata``                    out   -0.3      below 0 on 17 pins
+``cfg_lane_error``               out   -0.45     -0.24
+``fl_`` outputs                  out   -0.1      0.04
+``scan_in``, ``scan_out``        both  -0.1      0.06
+all other ports                        0         0.11 or more
+===============================  ====  ========  ====================
+
+A negative minimum on an input lets the data come that much before our mean
+clock. On an output it asks us to hold the data that much past it.
+
+The partition's need on ``fl_ready`` is the fanout to the load enables of
+the flush data registers. The reset's need is the tree to about 3,100 flops and
+the recovery time.
 
 Shift mode
 ~~~~~~~~~~
 
 The shift clock is 40 ns. Every functional port keeps its budget in shift
 mode, since the top's logic and wires behind it do not change. The scan ports
-take the top's shift budget of 20.0 ns plus 0.7 ns, so 20.7 ns. In shift mode
+split the 39.62 ns by the rule above, from the routed need of the far
+partitions (22.3 ns on ``scan_in``, 21.7 ns on ``scan_out``) and the
+partition's 1.4 ns, which gives 30.3 and 30.0 ns. The first split gave the
+top's shift budget of 20.0 ns plus 0.7 ns. In shift mode
 ``rst_n`` follows the top's pin through the synchronizer's bypass, and the top
 bounds that pin to every flop to 20.0 ns. The plan gave the top's own path
 to our pin 2.8 ns (port buffer, bypass multiplexer and 2.3 mm of wire). Flat
@@ -280,25 +338,30 @@ have no budget.
 Margins
 ~~~~~~~
 
-Worst setup slack of each port group at ss_100C_1v60, in ns. After placement
-the clocks are ideal. After routing the clock is propagated, the budgets
-count from the mean clock arrival, and the parasitics are sign-off's
-extraction.
+Each group's worst case at ss_100C_1v60 in the functional mode on the
+layouts of release 1.2 (``quad_record_6``, ``top_record_6``; the flat check of
+``make signoff``, ``doc/checks.rst``), in ns. The top's margin is the budget
+less the top's side at the group's worst pin, the partition's margin its own
+worst setup slack through the group's pins, and the minimum margin the
+smallest amount by which the top's side stays above the minimum budget at any
+corner.
 
-============================  ===============  =============
-Group                         After placement  After routing
-============================  ===============  =============
-from ``cfg_``                 0.66             0.65
-from ``fl_ready``             1.48             1.44
-from ``ev_valid``             2.87             2.41
-from ``ev_data``              3.21             2.81
-from ``rst_n`` (recovery)     3.13             1.93
-to ``fl_``                    3.21             3.09
-to ``cfg_rdata``              3.19             2.99
-to ``ev_ready``               5.09             5.20
-to ``scan_out``               4.04             3.90
-============================  ===============  =============
+====================================  ======  ========  ==========  ==============  =======  ==============
+Group                                 Budget  Top side  Top margin  Partition's     Minimum  Minimum margin
+                                                                    margin
+====================================  ======  ========  ==========  ==============  =======  ==============
+``ev_valid``, ``ev_data``             7.5     5.73      1.77        0.42            -0.5     0.23
+``ev_ready``                          7.5     5.71      1.79        2.32            -0.25    0.20
+``fl_ready``                          5.2     2.21      3.00        0.71            0        0.23
+``fl_`` outputs                       10.0    8.52      1.48        0.72            -0.1     0.13
+``cfg_`` inputs                       3.7     2.78      0.92        0.95            0        0.18
+``cfg_rdata``, ``cfg_lane_error``     7.0     4.62      2.38        1.92            -0.3     0.36
+``rst_n``                             6.8     4.37      2.43        0.62            0        1.03
+``scan_in``                           9.9     8.88      1.02        0.87            -0.1     0.11
+``scan_out``                          9.6     8.34      1.26        1.37            -0.1     0.13
+====================================  ======  ========  ==========  ==============  =======  ==============
 
-The recovery margin of ``rst_n`` shrinks the most. Its minimum delay of
-0 ns needs removal margin at the fast corner, and hold repair put two delay
-cells (2.1 ns at the slow corner) ahead of its buffer tree.
+In shift mode the scan pins keep 7.8 ns and more on the top's side against
+their 30.3 and 30.0 ns budgets, and the other ports have the functional
+figures. The first split of release 1.0 left the partition's ``cfg_`` inputs
+0.65 ns after routing, and the top's sides were not measured then.

@@ -28,6 +28,8 @@ latency-netlist       latency bench on the routed netlists          ``latency-ne
 check-density         metal density of both GDS files               ``density.json``
 check-views           hand-off LEF and Liberty read as the SoC      ``views.json``
                       reads them
+check-tracks-top      share of the top's routed wire off its        ``tracks.json``
+                      layer's tracks
 ====================  ============================================  ===========================
 
 Each target has a ``-quad`` and a ``-top`` part where the levels are run
@@ -143,10 +145,18 @@ compared, every port delay of the top is therefore moved to the top register
 nearest its own mean, which is the register that the top's sign-off uses. The
 worst-slack comparison keeps the SDC as read.
 
+The minimum budgets are compared the same way with hold slacks, at every
+corner and in both modes. The top's earliest side is the minimum budget plus
+the flat hold slack less the partition's own, which for an input is the
+earliest arrival at the pin after the partition's mean clock, and for an
+output the hold that the top's side gives beyond the partition's. The check
+fails where it lies below the minimum budget.
+
 For every mode, instance and port group the check records the pin with the
 smallest margin, with its budget, both sides and the number of pins over, in
-``flat.json`` under ``budgets`` and as a table in
-``build/checks/flat/sabine_corr/budgets.txt``.
+``flat.json`` under ``budgets`` and ``minimum_budgets``, and as tables in
+``build/checks/flat/sabine_corr/budgets.txt`` and
+``minimum_budgets_<corner>.txt``.
 
 It was seen to fail on ``tests/cases/check_flat``, a report that claims 0.6 ns
 more setup slack than the flat design has at the slow corner, with an input
@@ -154,7 +164,9 @@ whose hold fails at the fast corner and a slow-corner SPEF that lacks one
 loaded net. The case also holds a tie cell with nothing connected, which must
 not be counted, and a partition ``u_part`` that gives the top 1.0 ns on
 ``part_in``, where the top's two delay cells take 2.13 ns. Its 3.0 ns on
-``part_out`` passes.
+``part_out`` passes, but its minimum of 1.0 ns there, a hold that the top's
+side must give, fails at both corners, because the top's path from the pin
+to its register gives 0.03 ns at ff_n40C_1v95.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -288,9 +300,9 @@ Port register skew
 
 The port registers are those that a data input feeds or that feed an output.
 The clock, ``rst_n``, ``scan_en`` and ``test_mode`` reach nearly every
-register and are left out. The check runs in the functional mode at the slow
-and fast corners, from the sign-off runs' netlists and parasitics as for flat
-timing. Each register's clock arrives midway between its early and late rise.
+register and are left out. The check runs in the functional mode at the slow,
+typical and fast corners, from the sign-off runs' netlists and parasitics as
+for flat timing. Each register's clock arrives midway between its early and late rise.
 
 At the top the trace goes on through the partitions' pins to the first
 registers inside, so that the ingress registers behind ``ev_valid`` and
@@ -405,6 +417,23 @@ this deck checks, so fill is left to the chip's own finishing.
 It was seen to fail on ``tests/cases/check_density``, whose generator writes
 a 100 um cell with met1 over 70% of it.
 
+Routed wire on the tracks
+-------------------------
+
+The top's global route must close on the track grid, and the route stage
+fails when it does not (``doc/floorplan.rst``, Routing). The detailed router
+may still step off a track to reach a pin or to pass a blockage. The check
+reads the routed DEF, takes each signal and clock wire by its centre line,
+and counts its length as off the tracks where that line does not lie on one
+of its layer's tracks across its direction. Vias and pin patches are not
+counted. It fails when more than 10% of the wire is off the tracks, the
+target of release 1.2, and gives the share for each layer. Release 1.1 had
+50.1%, with met3 to met5 almost wholly off the grid.
+
+It was seen to fail on ``tests/cases/check_tracks``, a DEF with two nets of
+the same shape, one of whose met1 wires lies 10 nm off its track, so that a
+third of the wire is off the tracks.
+
 Hand-off views
 --------------
 
@@ -433,10 +462,9 @@ Last figures
 ------------
 
 Run by the own-checks step of ``make signoff`` with ``--record`` at commit
-``e147c87`` (release 1.1), on the sign-off runs ``quad_record_2`` and
-``top_record_2``, which passed at both levels. The views check ran at the end
-of the same run, after its ``make handoff`` step. The partition is unchanged
-since release 1.0, and its figures are the same as in ``quad_release_1``.
+``6d9f23c`` (release 1.2), on the sign-off runs ``quad_record_6`` and
+``top_record_6``, which passed at both levels. The views check ran at the end
+of the same run, after its ``make handoff`` step.
 
 ===============  ===========  ========================================================================
 Check            Level        Result
@@ -444,51 +472,28 @@ Check            Level        Result
 scan             corr_quad    PASS, chains of 1,551 and 1,551 flops (3,102, none off a chain)
 scan             sabine_corr  PASS, ten chains: 8 x 1,551 through the partitions, 1,798 and 1,798 in
                               the top (16,004 flops, none off a chain), 1,998 cycles at 40 ns
-flat             corr_quad    PASS, setup 1.188 ns flat against 1.189, hold 0.098 against 0.098 (fast)
-flat             sabine_corr  PASS, func setup 0.637 ns flat against 0.615 (slow, estimate at an SRAM
-                              pin), func hold 0.080 against 0.098 (fast), shift setup 10.431 against
-                              10.433 (slow)
-floorplan        both         PASS, 49.96% of the partition's core, channels 39.10, 39.10, 39.10 um
-ir               both         PASS, top 0.531% (estimate, SRAMs at 6 mW), partition 0.007%, together
-                              0.537% against 3.0%
-port skew        corr_quad    PASS, 1,645 of 3,102 registers, mean 1.769 ns, 0.068 ns (slow), 0.029 ns
-                              (fast) against 0.300
-port skew        sabine_corr  PASS, 211 port registers 3.698 to 4.285 ns against the top's mean of
-                              3.898 ns at the slow corner, 0.386 ns against 0.500, and 0.129 ns at the
-                              fast corner. The partitions' registers average 3.410 ns
+flat             corr_quad    PASS, setup 0.415 ns flat against 0.417, hold 0.098 against 0.098 (fast)
+flat             sabine_corr  PASS, func setup 0.471 ns flat against 0.418 (slow), func hold 0.109
+                              against 0.098 (fast), shift setup 11.603 against 7.668 (slow); every
+                              budgeted pin within its budget, smallest margins 0.92 ns (maximum,
+                              ``cfg_addr[5]`` of ``u_quad0``) and 0.11 ns (minimum, ``scan_in[0]`` of
+                              ``u_quad0`` at the fast corner)
+floorplan        both         PASS, 50.06% of the partition's core, channels 39.10, 39.10, 39.10 um
+ir               both         PASS, top 0.530% (estimate, SRAMs at 6 mW), partition 0.005%, together
+                              0.535% against 3.0%
+port skew        corr_quad    PASS, 1,645 of 3,102 registers, 0.089 ns (slow) against 0.300
+port skew        sabine_corr  PASS, 686 port registers with the partitions' traced, 0.150 ns (slow),
+                              0.090 ns (typical), 0.076 ns (fast) against 0.500
 latency-netlist  both         PASS, flush 5 and drain 6 cycles at every bank
-density          corr_quad    PASS, li1 28.4%, met1 30.4%, met2 10.6%, met3 12.2%, met4 13.5%
-density          sabine_corr  PASS, li1 18.5%, met1 24.2%, met2 13.3%, met3 9.7%, met4 10.2%, met5
-                              15.9%
-views            sabine_corr  PASS, 374 ports in the LEF and all three Liberty views, worst setup
-                              0.387 ns (``ro_``, slow), worst hold 0.038 ns (``ev_``, fast)
+density          corr_quad    PASS, li1 28.5%, met1 30.2%, met2 10.7%, met3 12.1%, met4 13.2%
+density          sabine_corr  PASS, li1 18.5%, met1 24.4%, met2 13.8%, met3 9.4%, met4 9.2%, met5
+                              14.8%
+tracks           sabine_corr  PASS, 2.44% of 2,659 mm off the tracks, at most 9.59% on met4
+views            sabine_corr  PASS, 374 ports in the LEF and all six Liberty views, worst setup
+                              1.492 ns (``ro_``, slow), worst hold 0.178 ns (``ro_``, fast)
 ===============  ===========  ========================================================================
 
-The top's figures that moved against release 1.0 (``top_release_1``, commit
-``14af7da``):
-
-====================================================  =================  ================
-Top's figure                                          ``top_release_1``  ``top_record_2``
-====================================================  =================  ================
-flat func hold (fast), ns                             0.090              0.080
-flat shift setup (slow), ns                           11.025             10.431
-top's IR drop                                         0.530%             0.531%
-mean clock arrival of the top's registers (slow), ns  5.347              3.898
-port register skew (slow), ns                         0.258              0.386
-met5 density of the top                               12.5%              15.9%
-views, worst setup (``ro_``, slow), ns                1.227              0.387
-views, worst hold (``ev_``, fast), ns                 0.077              0.038
-====================================================  =================  ================
-
-The flat func setup slack is 0.637 ns at an SRAM pin, close to release 1.0's
-0.638 ns, while the levels' figure fell from 0.637 to 0.615 ns with the top's
-sign-off. The clock reaches the top's registers about 1.45 ns earlier with the
-trunk on met4 and met5, and the long nets and the trunk put more metal on met5.
-The views' worst setup is at ``ro_ready``, whose path to the skid buffer is
-also the top's worst setup in sign-off (Worst paths at sign-off, What limits
-the top's paths).
-
-Every bad input in ``tests/cases`` failed as expected (``own-checks-cases``
-at commit ``14af7da``, the consumer check's bad views among them). The record
-run did not run the cases again, and the check scripts and cases are
-unchanged since that commit.
+Every bad input in ``tests/cases`` failed as expected in ``make
+own-checks-cases`` at commit ``6d9f23c``, the new cases of the flat
+check's budgets, the port-skew trace into a partition and the track share
+among them.

@@ -12,8 +12,11 @@ taller outline, the ``ev_ready`` rule) were reviewed the same way and gave
 rows 14 to 20. The release 1.1 layout change (clock trunk layers, long-net
 layers, register line-up) was reviewed the same way on its trial layout and
 gave rows 21 to 27, and the later density and ECO change gave rows 28 to 31 on
-the layout ``top_trial_final``. These rows name checks and runs rather than
-faults because the RTL is unchanged.
+the layout ``top_trial_final``. The release 1.2 change (partition clocks,
+budgets split again and bounded in the top's flow, the layer plan, the
+density and two register fences) was reviewed once more, on the trial layout
+``top_t12m``, and gave rows 32 onward. These rows name checks and runs rather
+than faults because the RTL is unchanged.
 
 Each high-severity row names a fault in ``tests/faults/``, a patch that puts
 the finding back into the RTL. Sign-off's faults check plants it in a copy of
@@ -444,29 +447,139 @@ testbench notes (``tb/README.rst``) say how each run fails.
      - Sign-off's ``crossings`` check, and ``check-scan-top``, which traces
        chain 8 in the netlist and shifts through it.
 
+   * - 32
+     - Budget bounds in the top's flow. ``budgets.tcl`` bounds each top path
+       into a partition input to its budget less 0.3 ns with clock latency
+       ignored, while the flat check counts the top's side from the
+       partition's mean clock under the 5% derate. On ``top_t12m`` that
+       difference is 0.429 ns at ``u_quad0/cfg_write`` and over 0.3 ns at four
+       more pins, so a ``cfg_`` control path that repair brings to its 3.4 ns
+       bound would read 3.83 ns against the 3.7 ns budget.
+     - medium
+     - Raise ``BUDGET_MARGIN`` to 0.5 ns.
+     - ``check-flat`` (port budgets) on the release layout.
+   * - 33
+     - Minimum budgets. Every partition budget had a minimum of 0 ns, and the
+       flat check compared only the maximum. On ``top_t12m`` at ff_n40C_1v95
+       ``u_quad3/ev_data[42]`` arrives 0.032 ns before the partition's mean
+       clock, which the delay cell now puts 0.076 ns after the top's mean, and
+       ``cfg_lane_error`` of ``u_quad2`` is held 0.137 ns short of it, while
+       flat hold passes (0.193 ns on the lanes). The budgets are then not
+       consistent with flat timing, and no check said so.
+     - high
+     - ``check-flat`` compares the flat hold slack through every budgeted pin
+       with the partition's own at every corner, and fails where the top's
+       side brings data earlier than the minimum budget allows. The minimum
+       budgets are split from the routed needs as the maximum ones were. On
+       ``top_record_3`` the lanes fell short by up to 0.157 ns, and with the
+       lanes at -0.2 ns ``top_record_4`` found them 0.29 ns early and three
+       output groups up to 0.24 ns short. Each minimum now lies about 0.2 ns
+       below the worst that the routed top gave, and the partition's hold
+       repair covers it (``doc/budgets.rst``).
+     - ``check-flat`` (minimum port budgets) on the release layout, and its
+       case ``tests/cases/check_flat`` (``part_out``).
+   * - 34
+     - Outputs and lanes without a bound. ``budgets.tcl`` bounds only inputs
+       that a top register drives. The top's repair times a flush output
+       through the view's clock to output (about 1.3 ns), so it would accept a
+       top side up to about 11.1 ns against the 10.0 ns budget without a
+       miss, and the same holds for ``cfg_rdata``, ``ev_ready``, ``scan_out``
+       and the lanes. Only the flat check after sign-off would see it.
+     - medium
+     - None in the flow. The flat check after sign-off compares every pin, and
+       the split leaves the outputs 0.4 ns or more above their routed needs.
+       A bound through a view's output would need the view's clock to output
+       read back for each pin.
+     - ``check-flat`` on the release layout.
+   * - 35
+     - The budget table did not follow its stated rule. The split would give
+       4.7 ns on ``fl_ready``, 6.6 ns on ``rst_n``, 7.6 ns on ``cfg_rdata`` and
+       6.4 ns on ``cfg_wdata`` with the fence in place, and the lanes,
+       ``ev_ready`` and the scan pins are passed from the top's pins, where the
+       rule is the pin budget plus the top's own path.
+     - low
+     - The notes state which rows were split again and by which rule, and
+       which kept their first budget because both sides fit.
+     - The partition notes (Port budgets).
+   * - 36
+     - Figures of the changed plan. The plan gave all port registers within
+       0.05 ns of the mean at ff_n40C_1v95, where ``top_t12m`` has 0.10 ns,
+       and 1,090 held and 340 free nets, where its log has 1,117 and 252.
+     - low
+     - The notes give the figures of the release layout.
+     - ``check-port-skew-top`` and the run record of the release.
+   * - 37
+     - Partition clock delays. ``QUAD_CLOCK_DELAY`` is a set of constants from
+       release 1.1's offsets, picked before routing. On ``top_t12m`` the cells
+       added 0.545, 0.551, 0.429 and 0.405 ns once routed, against 0.531,
+       0.525, 0.394 and 0.354 ns in the tree stage's estimate, and the ECO's
+       sizing of a tree cell moved ``u_quad3``'s pin by 0.23 ns. The
+       partitions' means then lie -0.06 to +0.09 ns from the block's mean at
+       ss_100C_1v60, -0.08 to +0.11 ns at tt_025C_1v80 and -0.06 to +0.08 ns at
+       ff_n40C_1v95, all inside 0.5 ns. The constants do not follow a rebuilt
+       partition.
+     - low
+     - ``check-port-skew-top`` runs at the typical corner too and prints the
+       offsets from which the constants are set again when the partition
+       changes.
+     - ``check-port-skew-top`` on the release layout.
+   * - 38
+     - The east channel. The plan gave about 110 nets crossing it in release
+       1.1; its routed DEF has 85 at mid-height (53 on met2, 32 on met4), and
+       ``top_t12m`` has 90 (75 of the register port and 15 others) against
+       about 100 tracks after the reserves, so the channel runs on its
+       reserve. The fence keeps the port's fan-out from crossing it as it did
+       in ``top_t12h`` (109 nets).
+     - low
+     - The notes give these figures.
+     - ``make top-grt`` (overflow by strip) on the release layout.
+
 Status of rows 21 to 31 in release 1.1
 --------------------------------------
 
-The release layout is the layout of ``top_trial_final`` routed with the kit's
-hole rules, signed off in ``top_record_2`` (``runs/sabine_corr/recovery_1_1.rst``).
+The release 1.1 layout is the layout of ``top_trial_final`` routed with the
+kit's hole rules, signed off in ``top_record_2``
+(``runs/sabine_corr/recovery_1_1.rst``). Rows 25 and 31 were closed, 27 held
+no longer, 28 was fixed for its hole only, 29 in part, and rows 21, 22, 24, 26
+and 30 were accepted as they stood. Row 23 was open.
 
-- Row 25 is fixed: the ECO sizes up tree cells whose net passes 85% of the
-  slew limit, and sign-off's ``electrical`` check passes.
-- Row 27 holds no longer: on ``top_trial_final`` the worst bank gate sees 99 ps at
-  tt_025C_1v80.
-- Row 28 is fixed at its cause for the hole: the router now takes a
-  technology LEF with the kit's smallest enclosed areas on met3 to met5, and
-  sign-off's ``drc`` check passes. Density 0.50 stays, with the route off the
-  track grid, because sign-off's ``routing`` and ``drc`` checks pass on it.
-  The route stage does not fail when the router leaves the grid.
-- Row 29 is fixed in part: the ECO now stops with an error when misses remain
-  after its last round. It does not compare rounds or keep each round's
-  reports.
-- Rows 21, 22, 24, 26 and 30 are accepted as they stand, with their figures in
-  the floorplan notes. The buses along the link strip stay held, because the
-  one trial without the hold drew 1 mW more and clocked the flops 0.7 ns
-  later.
-- Row 23 is open. The lane registers of the two west partitions are clocked
-  0.61 to 0.65 ns before the top's mean, against 0.5 ns, as in release 1.0,
-  and no check of the project traces port paths into the partitions. Flat
-  timing of the lanes passes at every corner (``check-flat``).
+Status of rows 21 to 31 in release 1.2
+--------------------------------------
+
+The release 1.2 layout was signed off in ``top_record_6`` and rebuilt unchanged
+by ``top_release_3`` (``runs/release_1_2.rst``).
+
+- Row 21 is fixed. Nets are chosen for the layer range after global
+  placement, the link strip's own buses stay free, and the range is met2 to
+  met5. The global router keeps to the track grid, and the route stage fails
+  when a route leaves it or ends with an edge short of real tracks. At x
+  1,960 um the strip now carries 198 met1, 104 met3 and 14 met5 nets
+  (release 1.1: 195, 180 and 24), and 2.44% of the routed wire lies off
+  the tracks (``check-tracks-top``).
+- Row 22 holds in part. The nets are now chosen on placed cells, and repair's
+  buffers on a held net take its range over. Buffer nets that repair makes on
+  free nets stay free.
+- Row 23 is fixed. ``check-port-skew-top`` traces the lanes into the
+  partitions, and each partition ``clk`` pin gets a delay cell after the tree.
+  The farthest port register lies 0.150 ns from the mean at ss_100C_1v60,
+  against 0.5 ns, and flat hold at ff_n40C_1v95 is 0.109 ns.
+- Row 24 is fixed. ``check-flat`` compares every budgeted pin path by path,
+  the ``cfg_`` registers are fenced beside the middle gap, the partition
+  inputs driven by top registers are bounded to their budgets in the top's
+  repair, and the budgets that no layout can meet were split again
+  (``doc/budgets.rst``). Every group fits on both sides; the smallest margin is
+  0.92 ns on the ``cfg_`` control inputs of ``u_quad0`` (top side 2.78 ns against 3.7) and 0.11 ns above a minimum budget (``scan_in`` at ff_n40C_1v95).
+- Row 25 stays fixed.
+- Row 26 stands as accepted in release 1.1. The trunk's rule still keeps its
+  upper levels off met5.
+- Row 28 is fixed. At density 0.42 the route closes on the track grid with no
+  edge short of real tracks, after repair's incremental routes too.
+- Row 29 is fixed. The ECO keeps every round's reports and a summary, stops
+  with an error when a round leaves more misses than the one before or misses
+  remain after the last, and sign-off's ``drc`` check ran on the ECO's
+  database in both runs above.
+- Row 30 is fixed. The ECO sizes a tree cell at most once, logs every clock
+  net over 85% of the limit whose driver it cannot size, and reports the
+  latency of the sinks under each sized cell before and after
+  (``runs/release_1_2.rst``).
+- Rows 27 and 31 are unchanged.

@@ -14,11 +14,11 @@ they read from the views, so the figures below follow the partition when its
 outline changes. The outline itself is a setting of the flow and is fixed at
 RTL freeze.
 
-The notes describe the layout of release 1.1, signed off in the record run
-``top_record_2`` at commit ``e147c87`` and rebuilt unchanged by the release
-run ``top_release_2`` at commit ``74753ee``. Release 1.1 kept the outline,
-pins, strips and power grid of release 1.0 and changed placement, the clock
-tree and routing (``runs/sabine_corr/recovery_1_1.rst``).
+The notes describe the layout of release 1.2, signed off in the record run
+``top_record_6`` at commit ``6d9f23c``. Release 1.2 kept the outline,
+pins, strips and power grid of releases 1.0 and 1.1 and changed the placement
+of two register groups, the layer plan, the density, the partitions' clocks
+and the partition budgets (``runs/sabine_corr/release_1_2_trials.rst``).
 
 Outline
 -------
@@ -133,7 +133,10 @@ Keep-outs
   fence global placement pulls these registers to the band, where their loads
   are, and ``dout1`` then drives several hundred microns of wire.
 
-No other register group is fenced. Fences for the link entries, bank
+Two more register groups are fenced in the link strip since release 1.2: the
+shared ``cfg_`` registers of ``u_cfg`` beside the middle gap's blocked mouth,
+and the register port's registers under the east channel (see Placement). No
+other register group is fenced. Fences for the link entries, bank
 pipelines, arbiters and the band's centre logic were tried, and each raised the
 wire length by 30 to 45% and moved the overflow into the band (see
 Routability). Without them the placer keeps the link entries under their
@@ -220,37 +223,48 @@ The pad ring must give at least this many supply pads on these three sides.
 Placement
 ---------
 
-The top's own logic is 12,143 cells (``TAPS`` = 32) as synthesized, and
-24,646 cells and 255,163 um2 once routed (``top_record_2``), which is about
-14% of the free rows. 11,770 of these cells are repeaters that repair
+The top's own logic is 12,529 cells (``TAPS`` = 32) as synthesized, and
+24,885 cells and 253,210 um2 once routed (``top_record_6``), which is about
+14% of the free rows. 11,953 of these cells are repeaters that repair
 inserted, mostly on the wires of a millimetre and more between the partitions,
-the banks and the band's centre, and 490 are the clock tree. The repeater
+the banks and the band's centre, and 547 are the clock tree. The repeater
 record (``runs/sabine_corr/repeaters.rst``) counts them by the nets that they
-drive. Global placement runs timing-driven at a target density of 0.50, so the
+drive. Global placement runs timing-driven at a target density of 0.42, so the
 cells stay near the pins and macros that they serve. Detailed placement
 follows, with ``conb_1`` padded by one site on each side.
 
-- Before global placement, every signal net that spans more than 400 um in the
-  first placement (about 1,500 nets) is held to met3 to met5. The estimates,
-  repair and both routers follow that range. In release 1.0 the router had put
-  most long wires on met1, whose resistance is nearly six times that of met3.
-  Most buffer nets that repair adds later do not take the range over, so of
-  the routed nets over 400 um only about a sixth are held.
 - Placement puts a price on power, which lines the registers up along their
-  clock. With the denser placement below, the tree's wire fell from 97 to
-  85 mm.
+  clock.
+- Once global placement is done, every signal net that spans more than 400 um
+  is held to met2 to met5 (about 1,090 nets), unless all its pins lie in the
+  link strip (about 340 nets). Repair, the tree builder and both routers
+  follow that range, and buffers that repair puts on a held net take it over.
+  In release 1.0 the router had put most long wires on met1, whose resistance
+  is nearly six times that of met3. The strip's own buses (the shared ``cfg_``
+  bus, the ``cfg_rdata`` buses and the flush words on their way to the gaps)
+  stay free, so that met1 carries them beside met3 and met5. met2 stays in the
+  range because the channels and gaps have only met2 and met4 for vertical
+  wires. Release 1.1 chose its nets before global placement, when every cell
+  still sat at the origin, and so held every net that touched a macro or a
+  port instead.
+- Two register groups are fenced besides the port 1 read registers (see
+  Keep-outs). ``u_cfg``'s 45 shared ``cfg_`` registers sit in an 80 x 96 um
+  box in the link strip just east of the middle gap's blocked mouth, about
+  1.3 mm from the farthest ``cfg_`` pin of either outer partition. Left free,
+  placement put them under ``u_quad3``, 2.1 mm from the pins of ``u_quad0``.
+  ``u_registers``' 75 register-port registers sit in a 320 x 30 um box in the
+  link strip under the east channel, 20 um below the partitions. Left free,
+  placement put them in the pin strip, and their fan-out then crossed the
+  39 um channel as about 110 nets.
 
-The density of 0.50 was chosen by power and latency
-(``runs/sabine_corr/recovery_1_1.rst``). With the register line-up it drew
-0.3 mW less than 0.42 and clocked the flops 0.5 ns earlier. Its global route
-is tight. On the track grid it stood at 4,352 tracks over the reduced
-capacity with 2,073 gcell edges short of real tracks, mostly horizontal in the
-link strip east of the middle gap and vertical in the east partition channel.
-The router then leaves the track grid on met3 to met5 and ends 639 tracks
-over, with no edge short, and about half of the routed wire lies off the
-tracks. Sign-off's routing and drc checks pass on that route
-(``top_record_2``). Release 1.0 had chosen 0.42 for its global route, since
-0.50 and 0.55 then left over 3,500 tracks over capacity in the link strip.
+At a density of 0.50 every release 1.2 trial stopped its global route with 12
+or more gcell edges short of real tracks, and at 0.45 one of three did
+(``runs/sabine_corr/release_1_2_trials.rst``). 0.42 closed on the track grid
+in both its trials. A third, on the partition laid out for the final
+minimum budgets, ended short in the east channel until met2 and met4 kept
+less capacity back (see Routing). Release 1.1 had placed at 0.50, and its route closed
+only after the router left the track grid on met3 to met5, with about half
+of the routed wire off the tracks. Release 1.0 had also placed at 0.42.
 
 .. image:: images/sabine_corr_placed.png
    :alt: The placed top, partitions along the north edge and two SRAM rows around the band
@@ -290,48 +304,80 @@ and the met5 part of the tree is on the levels below them.
   1.26 ns, because the registers next to the SRAMs sit behind the bank
   clock gates.
 - The partitions' ``clk`` pins carry the latency of the partition's own tree
-  in its views (about 2.05 ns at ss_100C_1v60), which the tree builder allows
-  for. So the pins are reached about 2.3 ns before the top's flops.
+  in its views, which the tree builder allows for. That figure (about 1.75 ns
+  at ss_100C_1v60) is the latency of the partition's latest registers. The
+  lane registers, which are the block's port registers for the event lanes,
+  lie about 1.4 ns behind the pin, so in release 1.1 they were clocked 0.39
+  to 0.64 ns before the mean of the block's registers, against the
+  specification's 0.5 ns. Once the tree is built, each ``clk`` pin therefore
+  gets a delay cell of its own in the pin strip, 8 um north of the pin, picked
+  from ``clkbuf`` and ``clkdlybuf4s`` cells for the added delay that
+  ``QUAD_CLOCK_DELAY`` gives its instance (0.55, 0.60, 0.40 and 0.35 ns for
+  ``u_quad0`` to ``u_quad3``). The cells added 0.51, 0.51, 0.38 and 0.35 ns in
+  ``top_record_6`` (``reports/4_cts_partition_clock.txt``). The delays are a
+  little under the measured offsets, because every tenth of a nanosecond moves
+  the lanes' hold at ff_n40C_1v95 by about 30 ps and costs hold buffers.
 - The SDC is read again once the tree is built, with ``::clock_tree_built``
   set, so the port budgets count from the mean clock arrival on the tree.
   Repair then runs at ss_100C_1v60 for setup and at both corners for hold,
   with 0.05 ns and 0.1 ns of margin.
+- Before that repair, each budgeted partition input that a top register
+  drives (``cfg_``, ``fl_ready``, ``rst_n``) gets a path delay bound equal to
+  its budget from the partition's SDC less 0.3 ns (``budgets.tcl``). Without
+  it the top sees only the view's setup time, which is the partition's own
+  need, and repair spends the partition's margin. The view's setup time stays
+  in a bound on a view's input, so it is read back from the required time and
+  added to the bound. The lanes and ``scan_in`` come from the top's pins and
+  get no bound. Sign-off never reads these bounds.
 
 Late clock arrival at ss_100C_1v60, derates included, on the final layout
-(``scripts/clock_latency.tcl`` on ``top_record_2``, ``make top-analysis``),
-against release 1.0 (``runs/sabine_corr/baseline_1_1.rst``):
+(``scripts/clock_latency.tcl`` on ``top_record_6``, ``make top-analysis``),
+against releases 1.0 (``runs/sabine_corr/baseline_1_1.rst``) and 1.1:
 
-====================================  ==========================  ==========================
-Clock pins                            Release 1.0, ns (stages)    Release 1.1, ns (stages)
-====================================  ==========================  ==========================
-top flops (3,596)                     5.30 to 5.90, mean 5.61     3.73 to 4.56, mean 4.09
-                                      (18 to 21)                  (11 to 15)
-bank clock gates (8)                  4.03 to 4.47 (14 to 16)     2.46 to 2.89 (8)
-SRAM ``clk0`` and ``clk1`` (16)       5.35 to 5.78 (18 to 21)     3.86 to 4.25 (11 to 12)
-partition ``clk`` pins (4)            3.31 to 3.54 (12 to 13)     1.65 to 1.91 (6)
-====================================  ==========================  ==========================
+====================================  ========================  ========================  ========================
+Clock pins                            Release 1.0, ns (stages)  Release 1.1, ns (stages)  Release 1.2, ns (stages)
+====================================  ========================  ========================  ========================
+top flops (3,596)                     5.30 to 5.90, mean 5.61   3.73 to 4.56, mean 4.09   4.24 to 4.61, mean 4.42
+                                      (18 to 21)                (11 to 15)                (14 to 17)
+bank clock gates (8)                  4.03 to 4.47 (14 to 16)   2.46 to 2.89 (8)          3.05 to 3.25 (10 to 12)
+SRAM ``clk0`` and ``clk1`` (16)       5.35 to 5.78 (18 to 21)   3.86 to 4.25 (11 to 12)   4.18 to 4.59 (14 to 15)
+partition ``clk`` pins (4)            3.31 to 3.54 (12 to 13)   1.65 to 1.91 (6)          2.65 to 2.74 (8 to 9)
+====================================  ========================  ========================  ========================
 
-The bank clock gates are reached about 1.4 ns before the mean flop, because
-the branches behind them are balanced against the rest of the tree. Skew
-reports that leave out the partitions' own latency show a skew of about
-2.3 ns between a partition pin and the top's flops. Only the partition's
-flops count for timing, and flat timing of the boundary paths checks them
-(``doc/checks.rst``).
+The flops are reached 0.33 ns later than in release 1.1, mostly because the
+lower density spreads the registers that the tree must reach. The partitions'
+``clk`` pins are given after their delay cells. The bank clock gates are
+reached about 1.3 ns before the mean flop, because the branches behind them
+are balanced against the rest of the tree. Skew reports that leave out the
+partitions' own latency show a skew of about 1.7 ns between a partition pin
+and the top's flops. Only the partition's flops count for timing, and flat
+timing of the boundary paths and the port-skew check through the partitions
+check them (``doc/checks.rst``).
 
 Routing
 -------
 
-Signals route on met1 to met5, and the long nets of the placement on met3 to
+Signals route on met1 to met5, and the long nets of the placement on met2 to
 met5. The tree's upper levels route on met4 and met5 and its leaves on the
-signal layers. The partition's
-view blocks met1 to met4 over its whole outline, so the top crosses a
-partition on met5 only. The SRAM views block the lower layers over the
-arrays in the same way.
+signal layers. The partition's view blocks met1 to met4 over its whole
+outline, so the top crosses a partition on met5 only. The SRAM views block the
+lower layers over the arrays in the same way.
 
-- Global route keeps back a fifth of met1 and met2, a tenth of met3 and met4
-  and nothing of met5 (``flow/sabine_corr/pre_global_route.tcl``). met3
+- Global route keeps back a fifth of met1, 15% of met2, a tenth of met3 and
+  nothing of met4 and met5 (``flow/sabine_corr/pre_global_route.tcl``). met3
   carries most of the east-west wires of the strips. With a fifth kept back,
   125 of its gcell edges ended over the reduced capacity, with a tenth 2.
+  met2 and met4 carry every vertical wire through the partition channels. The
+  east channel holds about 120 tracks on the two layers and takes the
+  register port's 75 wires and, on some layouts, part of the readout skid's
+  traffic when the spine is full. With a fifth of met2 and a tenth of met4
+  kept back, one of three layouts at density 0.42 ended with gcell edges in
+  that channel short of real tracks (``top_record_5``).
+- The global router keeps to the track grid. The route stage fails when a
+  route leaves the grid, or ends with a gcell edge that carries more wires
+  than it has free tracks, after repair's incremental routes too. The ECO's
+  routes are held to the grid in the same way. Edges over the reduced
+  capacity with free tracks beside them are left to detailed routing.
 - Antennas are repaired after global route with a margin of 30% below the
   rule, and the router repairs what is left after detailed route.
 - The router takes a run-time copy of the platform's technology LEF
@@ -343,37 +389,54 @@ arrays in the same way.
   DEF, made as sign-off makes it, with the kit's maximum RC rules for setup
   and minimum for hold. The layout tool's own extraction read up to a fifth
   less wire capacitance on long nets in the band. The ECO repairs only what
-  misses, slew 15% under the limit since the repaired nets are routed anew.
-  Its repairs of slew take ``scan_en`` and ``test_mode`` free of their case
-  analysis, since sign-off holds their nets to the slew limit too. Repair
-  leaves the tree's nets alone, so the ECO makes a tree cell one size larger
-  where its net passes 85% of the slew limit. Rerouted nets can come out
-  longer in crowded gcells, so the ECO repeats while misses remain, up to
-  three rounds.
+  misses, slew 15% under the limit since the repaired nets are routed anew,
+  with the budget bounds of the tree stage read again. Its repairs of slew take
+  ``scan_en`` and ``test_mode`` free of their case analysis, since sign-off
+  holds their nets to the slew limit too. Repair leaves the tree's nets alone,
+  so the ECO makes a tree cell one size larger where its net passes 85% of the
+  slew limit, at most once for each cell, and reports the latency of the
+  sinks beneath it before and after. Clock nets over 85% whose driver it
+  cannot size are logged by name. Rerouted nets can come out longer in crowded
+  gcells, so the ECO repeats while misses remain, up to three rounds, keeps
+  each round's reports and a summary (``reports/5_4_eco_rounds.txt``), and
+  stops with an error when a round leaves more misses than the one before or
+  misses remain after the last.
 - The stream merges the partitions' GDS, with their pin shapes copied from
   datatype 16 to 20 so that the top's wires meet drawn metal, and the SRAMs'
   GDS.
 
 The final route has no router violation and 2.66 m of signal wire: met1
-817 mm, met2 490 mm, met3 801 mm, met4 414 mm and met5 138 mm
-(``top_record_2``). The long-net hold and the trunk moved about 200 mm from
-met1 to met3 to met5 against release 1.0.
+900 mm, met2 659 mm, met3 746 mm, met4 251 mm and met5 102 mm
+(``top_record_6``), and 2.44% of it lies off the tracks
+(``check-tracks-top``), against 50.1% in release 1.1.
 
 =====  =========  ========  ==========================
 Layer  Capacity   Demand    Gcell edges over capacity
 =====  =========  ========  ==========================
-met1   456,015    122,831   185
-met2   399,700    86,709    123
-met3   318,356    120,344   296
-met4   305,641    49,101    35
-met5   171,480    9,684     0
+met1   455,820    134,848   50
+met2   412,765    108,101   401
+met3   287,236    114,072   85
+met4   241,105    24,972    0
+met5   115,539    7,848     0
 =====  =========  ========  ==========================
 
-The global route ends 639 tracks over the reduced capacity, on 603 gcell
-edges, most of them in the link strip east of the middle gap and in the east
-partition channel, where the register port comes down. No edge is short of
-real tracks, and the stage fails if one is. The router reaches that only off
-the track grid (see Placement).
+The global route ends 536 tracks over the reduced capacity, on
+418 gcell edges, each with free tracks beside it, on the track grid.
+
+At x 1,960 um, east of the middle gap, where release 1.1's route was tightest,
+the link strip carries these nets (``scripts/strip_demand.py`` on the routed
+DEF):
+
+=======  ==============  ==============  ==============
+Layer    Release 1.1     Release 1.2     Tracks in the
+         (held buses)    (buses free)    144 um strip
+=======  ==============  ==============  ==============
+met1     195             198             423
+met2     5               0               \-
+met3     180             104             211
+met4     3               0               \-
+met5     24              14              21 clear
+=======  ==============  ==============  ==============
 
 .. image:: images/sabine_corr.png
    :alt: The routed top, partitions along the north edge and two SRAM rows around the band

@@ -13,14 +13,12 @@ Hand-off views
 
 ``make handoff`` rebuilds the views from the routed databases of both levels
 and writes them into ``build/handoff/``, and ``make check-views`` then reads
-them as the SoC will (see Consumer check). The views of release 1.1 were
-written by ``make signoff`` from an empty build folder at commit
-``74753ee``, in the sign-off runs ``quad_release_2`` and ``top_release_2``
-(``runs/runs.csv``), and the same run's ``check-views`` step read them. The
-figures below were read on the record runs ``quad_record_2`` and
-``top_record_2`` at commit ``e147c87``, whose layouts the release run
-rebuilt with the same figures. The partition is unchanged since release 1.0,
-so only the top's views differ from those of ``top_release_1``.
+them as the SoC will (see Consumer check). The figures below were read on
+the record runs ``quad_record_6`` and ``top_record_6`` at commit
+``6d9f23c`` (``runs/runs.csv``), whose ``make handoff`` and ``check-views``
+steps wrote and read the views of release 1.2. Both levels changed in
+release 1.2: the partition was laid out again on its new budgets, and the
+top's clock reaches the partitions through delay cells.
 
 ==================================  =================  ======================================
 File                                Make step          Content
@@ -93,21 +91,24 @@ port budgets behind the arcs count from the mean clock arrival at the
 block's port registers, a figure that the views do not give. The SoC must
 clock its own port registers within the insertion range below, where the
 consumer check shows every port closing. The range of the views of
-``top_record_2``, with release 1.0's for comparison:
+``top_record_6``, with releases 1.0 and 1.1 for comparison:
 
-==============  ============  ============  ==========================
-Corner          Earliest, ns  Latest, ns    Release 1.0, ns
-==============  ============  ============  ==========================
-ss_100C_1v60    2.93          4.06          4.43 to 5.28
-tt_025C_1v80    1.63          2.23          2.46 to 2.95
-ff_n40C_1v95    1.09          1.46          1.64 to 1.95
-==============  ============  ============  ==========================
+==============  ============  ============  ===============  ===============
+Corner          Earliest, ns  Latest, ns    Release 1.1, ns  Release 1.0, ns
+==============  ============  ============  ===============  ===============
+ss_100C_1v60    3.71          4.13          2.93 to 4.06     4.43 to 5.28
+tt_025C_1v80    2.00          2.28          1.63 to 2.23     2.46 to 2.95
+ff_n40C_1v95    1.31          1.52          1.09 to 1.46     1.64 to 1.95
+==============  ============  ============  ===============  ===============
 
 The figures are for a rising edge with no slew at the pin. A 0.5 ns slew
-adds 0.24 ns at ss_100C_1v60. With the clock trunk of release 1.1 on met4
-and met5, the range at ss_100C_1v60 lies 1.2 to 1.5 ns earlier than in
-release 1.0 and is wider (1.13 ns against 0.85 ns), so an SoC that was timed
-against the views of release 1.0 must be timed again.
+adds about 0.24 ns at ss_100C_1v60. In release 1.2 the partitions' clock pins
+are reached through a delay cell each, so that their lane registers are
+clocked with the block's other port registers, and the top's flops are
+reached later at the lower placement density. The range at ss_100C_1v60 is
+therefore 0.07 to 0.78 ns later than in release 1.1 and much narrower
+(0.43 ns against 1.13 ns), and an SoC that was timed against the views of an
+earlier release must be timed again.
 
 The SRAMs are timed inside the views with their typical-only view and a 10%
 derate. No port arc passes an SRAM, since every port is registered at its
@@ -247,23 +248,24 @@ Power
   at the points listed in ``build/sabine_corr/power_sources.toml``.
 - The static IR-drop budget of 3% per rail is shared: 2.0% for the top's
   grid and 1.0% inside a partition.
-- In ``top_record_2`` and ``quad_record_2`` the static drop is 0.531% in the
-  top's grid and 0.007% in a partition, 0.537% together (0.530% and 0.537%
-  in release 1.0). The top's figure and the sum are estimates, because each
-  SRAM is taken at 6 mW.
-- Sign-off of ``top_record_2`` puts the block at 126.6 mW under the
-  workload, of which 110.6 mW is in the partitions and SRAMs and 16.0 mW in
-  the top's own cells (127.7 mW and 17.1 mW in release 1.0). About 83 mW is
+- In ``top_record_6`` and ``quad_record_6`` the static drop is 0.530% in the
+  top's grid and 0.005% in a partition, 0.535% together (0.537% in release
+  1.1). The top's figure and the sum are estimates, because each SRAM is
+  taken at 6 mW.
+- Sign-off of ``top_record_6`` puts the block at 126.2 mW under the
+  workload, of which 110.0 mW is in the partitions and SRAMs and 16.2 mW in
+  the top's own cells (126.6 and 16.0 mW in release 1.1, 127.7 and 17.1 mW
+  in release 1.0). About 83 mW is
   the eight SRAMs' share, an estimate from their typical Liberty power with
   the 6 mW per macro that the limits add. The Liberty views hold no power.
 
 Metal fill
 ----------
 
-The block's GDS holds no metal fill. In ``top_record_2`` its metal density
-over the whole die is at most 24.2% on met1 and 15.9% on met2 to met5, the
-highest on met5 (12.5% in release 1.0), within the kit's density deck. The
-partition's is at most 30.4% (Own sign-off checks, Last figures). Fill is left
+The block's GDS holds no metal fill. In ``top_record_6`` its metal density
+over the whole die is at most 24.4% on met1 and 14.8% on met2 to met5, the
+highest on met5, within the kit's density deck. The partition's is at most
+30.2% (Own sign-off checks, Last figures). Fill is left
 to the chip's finishing. Fill adds coupling capacitance that the block's views
 and SPEF do not hold, so the block's timing should be checked again on the
 filled layout.
@@ -301,20 +303,20 @@ netlist, runs the sessions, judges them and records the figures in
   ``shift``. Inputs are driven by ``sky130_fd_sc_hd__buf_2`` and outputs
   carry 15 fF.
 
-On the views of release 1.1 (the ``check-views`` step of the record run at
-commit ``e147c87``, after ``top_record_2``) every corner loaded and linked
-without a warning, all 374 ports are in both views, every port but
+On the views of release 1.2 (the ``check-views`` step of the record run at
+commit ``6d9f23c``, after ``top_record_6``) every view of both modes loaded
+and linked without a warning, all 374 ports are in each, every port but
 ``scan_en`` and ``test_mode`` has its arcs, and no path is unconstrained. The
-worst slack of each port group, in ns:
+worst slack of each port group in the functional mode, in ns:
 
 ===========  ========  ========  ========  ========  ========  ========
 Group        ss setup  ss hold   tt setup  tt hold   ff setup  ff hold
 ===========  ========  ========  ========  ========  ========  ========
-``ev_``      1.955     0.418     4.564     0.125     5.602     0.038
-``reg_``     3.298     0.506     4.954     0.261     5.569     0.168
-``ro_``      0.387     0.551     2.983     0.208     4.071     0.144
-``scan_``    1.102     0.526     3.473     0.220     4.437     0.168
-``rst_n``    5.269     \-        5.558     \-        5.704     \-
+``ev_``      2.393     1.684     4.781     0.780     5.665     0.455
+``reg_``     3.078     0.949     4.745     0.406     5.391     0.228
+``ro_``      1.492     0.760     3.552     0.341     4.406     0.178
+``scan_``    2.123     0.825     3.961     0.365     4.701     0.195
+``rst_n``    5.662     \-        5.768     \-        5.809     \-
 ===========  ========  ========  ========  ========  ========  ========
 
 ``test_mode`` and ``scan_en`` (in ``scan_``) are held at 0 and have no
@@ -322,15 +324,12 @@ slack. ``rst_n`` has no hold check. The ss, tt and ff columns are
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. No figure in the table rests
 on the SRAM's typical-only view, since no port path passes an SRAM.
 
-The smallest setup margin is at ``ro_ready`` at ss_100C_1v60. Its path into
-the readout skid buffer is also the top's worst setup path in sign-off
-(0.615 ns, Worst paths at sign-off, What limits the top's paths), and the SoC
-check launches it at the latest insertion, after the mean arrival that the
-port budget counts from. The smallest hold margin is at the event lanes at
-ff_n40C_1v95, where the SoC's registers are taken at the earliest insertion.
-Both stay positive. Against the views of release 1.0 (``top_release_1``),
-the worst setup fell from 1.227 ns (``ro_``) and the worst hold from
-0.077 ns (``ev_``).
+The smallest setup margin is at ``ro_`` at ss_100C_1v60, and the smallest
+hold margin at ``ro_`` at ff_n40C_1v95. Against release 1.1 (0.387 ns of
+setup at ``ro_`` and 0.038 ns of hold at ``ev_``) both grew, because the
+narrower insertion range leaves less between the SoC's earliest and latest
+register. Against the views of release 1.0 (``top_release_1``) the worst
+setup was 1.227 ns (``ro_``) and the worst hold 0.077 ns (``ev_``).
 
 With the SoC's registers on the ``clk`` pin's own edge instead, a trial of the
 same session on the views of release 1.0 at ss_100C_1v60 missed hold by up to
@@ -338,27 +337,24 @@ same session on the views of release 1.0 at ss_100C_1v60 missed hold by up to
 insertion delay must not be left out of the SoC's timing. The trial was not
 repeated on the views of release 1.1.
 
-The shift views were first checked at commit ``edcf21f``, after the
-``make handoff`` run that wrote them (see Shift views). The functional
-figures were those of the table above. Every shift view loaded and linked
-without a warning, all 374 ports are in it, every port but ``scan_en`` and
-``test_mode`` has its arcs, and no path is unconstrained. The worst slack of
-each port group in shift mode, in ns:
+The shift views were first checked at commit ``edcf21f``, on the views of
+release 1.1 (see Shift views). On the views of ``top_record_6`` the worst
+slack of each port group in shift mode, in ns:
 
 ===========  ========  ========  ========  ========  ========  ========
 Group        ss setup  ss hold   tt setup  tt hold   ff setup  ff hold
 ===========  ========  ========  ========  ========  ========  ========
-``ev_``      29.155    0.418     31.764    0.125     32.802    0.038
-``reg_``     30.498    0.506     32.154    0.261     32.769    0.168
-``ro_``      27.587    0.551     30.183    0.208     31.271    0.144
-``scan_``    14.702    0.526     17.073    0.220     18.037    0.168
-``rst_n``    9.354     \-        13.918    \-        15.849    \-
+``ev_``      29.593    1.684     31.981    0.780     32.865    0.455
+``reg_``     30.278    0.949     31.945    0.406     32.591    0.228
+``ro_``      28.692    0.760     30.752    0.341     31.606    0.178
+``scan_``    15.723    0.825     17.561    0.365     18.301    0.195
+``rst_n``    10.499    \-        14.743    \-        16.442    \-
 ===========  ========  ========  ========  ========  ========  ========
 
 ``test_mode`` and ``scan_en`` are held at 1 here. The hold figures equal the
 functional ones, because the arcs and the minimum budgets are the same. The
 smallest setup margin is at ``rst_n``, whose arc carries the reset tree, and
-the scan ports keep 14.702 ns at ss_100C_1v60 against their 20 ns budgets.
+the scan ports keep 15.723 ns at ss_100C_1v60 against their 20 ns budgets.
 
 ``make check-views-cases`` runs the check on a bad input made at run time
 from the hand-off, at tt_025C_1v80 and ff_n40C_1v95:

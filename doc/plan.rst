@@ -368,23 +368,23 @@ Partition port budgets    Derived from the top's paths in the partition's
 Partition outline         50% starting utilization of 146,616 um2 of cells
                           with scan flops gives a 673.90 x 435.20 um core and
                           a 684.94 x 446.08 um die.
-Partition size            About 11,600 cells as placed (11,627 in run
-                          ``quad_signoff_8``, 10,515 synthesized). The
+Partition size            About 11,800 cells as placed (11,836 in run
+                          ``quad_record_6``, 10,591 synthesized). The
                           requirements estimated about 15,000. The partition
-                          is set by its flops (3,088 at ``TAPS`` = 32, the top
+                          is set by its flops (3,102 at ``TAPS`` = 32, the top
                           of its range), so the plan is corrected to the
-                          measured size rather than padded.
-Top size                  About 24,600 cells of its own as placed (24,646 and
-                          255,163 um2 in run ``top_record_2``). 12,143 are
+                          measured size rather than padded. Release 1.2's
+                          minimum budgets add hold delay on its inputs and
+                          outputs (11,627 cells in release 1.1).
+Top size                  About 24,900 cells of its own as placed (24,885 and
+                          253,210 um2 in run ``top_record_6``). 12,529 are
                           synthesized logic, near the requirements' 13,000.
                           The rest are added by the flow, mostly repair
                           buffers on the millimetre wires between the
                           partitions, the banks and the pins (see the
-                          floorplan notes). Release 1.0 had 23,919 cells and
-                          252,171 um2. The layout of release 1.1 saves power
-                          and clock latency and takes 727 more cells, 439 of
-                          them repeaters (``runs/sabine_corr/recovery_1_1.rst``).
-Block size                About 71,100 cells as placed (71,154: the top and
+                          floorplan notes). Releases 1.0 and 1.1 had 23,919
+                          and 24,646 cells (``runs/sabine_corr/repeaters.rst``).
+Block size                About 72,200 cells as placed (72,229: the top and
                           four partitions), against the requirements' 73,000.
 Die                       3,200 x 1,690 um: four partitions with three 40 um
                           channels across, and the strip heights of the

@@ -1,6 +1,101 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Sabine-CORR makes the partition budgets hold path by path, clocks the partitions' lane registers with the
+block's other port registers, closes the top's global route on the track grid,
+guards the ECO's rounds and adds shift-mode timing views. The RTL, the
+testbench, the top's constraints, the outline, the pin order and the power
+grid are those of release 1.1, which stays commit ``74753ee`` and still builds
+as before.
+
+Changes
+~~~~~~~
+
+- The partition budgets were split again from the routed top's needs: the
+  flush outputs, the write data, the lanes and ``ev_ready``, and the scan
+  pins, with minimum budgets below 0 ns where the routed top came near 0
+  (``doc/budgets.rst``). The partition was laid out and signed off again on
+  them, and its views were rebuilt.
+- The top holds every partition input that its registers drive to the
+  budget, less 0.5 ns, in repair and in the ECO.
+- Each partition's ``clk`` pin gets a delay cell of its own once the tree is
+  built (0.35 to 0.51 ns at ss_100C_1v60).
+- Long nets are chosen after global placement and held to met2 to met5, and
+  the link strip's own buses are left free. The global router keeps to the
+  track grid with less capacity kept back on met2 and met4, and the route
+  stage and the ECO fail when a route leaves it or ends short of real
+  tracks.
+- The shared ``cfg_`` registers are fenced beside the middle gap and the
+  register port's registers under the east channel. Placement density is
+  0.42 instead of 0.50.
+- The ECO keeps each round's reports, stops when a round leaves more misses
+  than the one before, sizes a tree cell at most once and reports its sinks'
+  latency.
+- ``make handoff`` also writes shift-mode Liberty views at every corner, and
+  the consumer check times them.
+- The own checks compare every partition pin's maximum and minimum budget
+  with flat timing, trace the port registers into the partitions (also at the
+  typical corner), and read the share of routed wire off the tracks.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` with ``--record`` at commit ``6d9f23c`` rebuilt both levels
+and gave:
+
+::
+
+   SIGNOFF PASS corr_quad: 29 passed; not applicable: frozen, macros, rebuilt, levels, record
+   SIGNOFF PASS sabine_corr: 32 passed; not applicable: frozen, record
+
+Every own check, the hand-off views and their consumer check passed on the
+same layouts. The release run is recorded in ``runs/release_1_2.rst``.
+
+==============================================  ============  ============
+Figure of the top                               Release 1.1   Release 1.2
+==============================================  ============  ============
+setup slack, ss_100C_1v60                       0.615 ns      0.519 ns
+hold slack, ff_n40C_1v95                        0.132 ns      0.129 ns
+port groups over budget (flat, path by path)    20 of 36      none
+farthest port register from the mean            0.62 ns       0.150 ns
+routed wire off the tracks                      50.1%         2.44%
+mean clock latency of the flops, ss_100C_1v60   4.093 ns      4.424 ns
+top's own workload power                        15.95 mW      16.18 mW
+block workload power (estimate)                 126.6 mW      126.2 mW
+inserted repeaters outside the clock tree       11,770        11,953
+placed cells                                    24,646        24,885
+cell area                                       255,163 um2   253,210 um2
+partition setup, hold slack                     1.189, 0.098  0.418, 0.098
+partition placed cells                          11,627        11,836
+==============================================  ============  ============
+
+For the SoC
+~~~~~~~~~~~
+
+- The partition's budgets changed, and with them its views. The block's
+  clock insertion at ss_100C_1v60 is now 3.71 to 4.13 ns, later and much
+  narrower than release 1.1's 2.93 to 4.06 ns, so an SoC timed on earlier
+  views must be timed again (the integration notes, Timing views).
+- Shift-mode Liberty views (``sabine_corr_shift_<corner>.lib``) come with the
+  functional ones. They time ``scan_in`` and ``scan_out`` and the reset
+  through the bypass at the 40 ns shift clock.
+- Ports, pin order, outline and supply pins are unchanged.
+
+Known limits
+~~~~~~~~~~~~
+
+- The top's own power (16.18 mW) and its repeaters (11,953) rose above
+  release 1.1's figures, and the release 1.1 targets of 15.0 mW and 7,000
+  repeaters stay missed. All stand in ``signoff/pending``. The route on the
+  track grid needs density 0.42, and the later partition clocks bring lane
+  and hold buffers.
+- Partition outputs and the lanes have no budget bound in the top's flow,
+  so only the flat check after sign-off holds them to their budgets.
+- The limits and estimates of releases 1.1 and 1.0 below still hold.
+
 Release 1.1
 -----------
 

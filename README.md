@@ -14,54 +14,69 @@ moves its center toward the peak. The block runs at 78.125 MHz in sky130
 
 ![Routed layout of sabine_corr](doc/images/sabine_corr.png)
 
-The routed top of release 1.1 (`top_release_2`), drawn by `make top-final-image`.
+The routed top of release 1.2 (`top_record_6`), drawn by `make top-final-image`.
 
 ## Status
 
-**Release 1.1, signed off with the release bars.** The release is commit
-`74753ee`. `make signoff`, run in one piece from a fresh clone with an empty
-build folder at that commit, rebuilt both levels to GDS and gave
-`SIGNOFF PASS corr_quad` (30 checks) and `SIGNOFF PASS sabine_corr` (33
-checks), both with `--release`, in the runs `quad_release_2` and
-`top_release_2` of `runs/runs.csv` (record in `runs/release_1_1.rst`). Every
-fault of `tests/faults/` was caught by its bench run, and the project's own
-checks (`doc/checks.rst`) and the consumer check of the hand-off views all
-pass on the same layouts. Release notes are in `doc/release.rst`. Release 1.0
-is commit `14af7da` (`runs/release_1.rst`).
+**Release 1.2, signed off in the record runs.** `make signoff` with
+`--record` at commit `6d9f23c` rebuilt both levels to GDS and gave
+`SIGNOFF PASS corr_quad` (29 checks) and `SIGNOFF PASS sabine_corr` (32
+checks) in the runs `quad_record_6` and `top_record_6` of `runs/runs.csv`, and
+every own check of `doc/checks.rst`, the hand-off views and their consumer
+check passed on the same layouts. The release run, `make signoff` with the
+release bars in a fresh clone, is recorded in `runs/release_1_2.rst`. Release
+notes are in `doc/release.rst`. Release 1.1 is commit `74753ee` and release
+1.0 commit `14af7da`.
 
-Release 1.1 changes the top's layout only, to recover its area and power
-(`runs/sabine_corr/recovery_1_1.rst`): the clock trunk is routed on met4 and
-met5, long nets are held to met3 to met5, registers are lined up for the
-clock at a density of 0.50, the router knows the kit's hole rules, and the
-ECO also sizes tree cells. The figures that moved, both read by
-`make top-analysis` on the sign-off folders:
+Release 1.2 makes the partition budgets hold path by path, clocks the
+partitions' lane registers with the block's other port registers, closes the
+top's global route on the track grid, guards the ECO's rounds and adds
+shift-mode timing views (`runs/sabine_corr/release_1_2_trials.rst`):
 
-| Figure | 1.0 (`top_release_1`) | 1.1 (`top_release_2`) | Target of 1.1 |
+- The own flat check compares every partition pin's maximum and minimum
+  budget with flat timing. The budgets that no layout could meet were split
+  again from the routed needs (`doc/budgets.rst`), the partition was laid out
+  and signed off again on them, and the top's repair holds each partition
+  input that a top register drives to its budget.
+- The shared `cfg_` registers are fenced beside the middle gap and the
+  register port's registers under the east channel.
+- Each partition's `clk` pin gets a delay cell after the tree is built, and
+  the own port-skew check now traces the lanes into the partitions.
+- Long nets are chosen after global placement and held to met2 to met5, the
+  link strip's own buses are free, the global router keeps to the track grid
+  at density 0.42, and the route stage and the ECO fail off the grid.
+
+The figures that this release moved, 1.1 (`top_release_2`) against 1.2
+(`top_record_6`):
+
+| Figure | 1.1 | 1.2 | Bar |
 |---|---|---|---|
-| Inserted repeaters outside the clock tree | 11,331 | 11,770 | 7,000 or fewer, missed |
-| Top's own workload power | 17.12 mW | 15.95 mW | 15.0 mW or less, missed |
-| Block workload power | 127.75 mW | 126.58 mW | not above 127.7 mW, met |
-| Mean clock latency of the top's flops, ss_100C_1v60 | 5.614 ns | 4.093 ns | 4.5 ns or less, met |
-| Clock-tree cells, wire | 598, 97.4 mm | 490, 85.3 mm | |
-| Placed cells, cell area of the top | 23,919, 252,171 um2 | 24,646, 255,163 um2 | reported |
-| Setup, hold slack of the top | 0.638, 0.131 ns | 0.615, 0.132 ns | 0 or more |
+| Port groups over their budget, path by path (flat check) | 20 of 36 | none; smallest margin 0.92 ns, 0.11 ns above a minimum | 0 |
+| Farthest port register from the mean, ss_100C_1v60, partitions traced | 0.62 ns | 0.150 ns | 0.5 ns |
+| Global route on the track grid | 2,073 gcell edges short, routed off the grid | none short, 536 tracks over the reduced capacity | none short |
+| Routed wire off the tracks | 50.1% | 2.44% | 10% |
+| Setup, hold slack of the top | 0.615, 0.132 ns | 0.519, 0.129 ns | 0 or more |
+| Setup, hold slack of the partition | 1.189, 0.098 ns | 0.418, 0.098 ns | 0 or more |
+| Mean clock latency of the top's flops | 4.093 ns | 4.424 ns | 4.5 ns or less, met |
+| Block workload power | 126.58 mW | 126.18 mW | not above 127.7 mW, met |
+| Top's own workload power | 15.95 mW | 16.18 mW | not above 15.95 mW, missed |
+| Inserted repeaters outside the clock tree | 11,770 | 11,953 | not above 11,770, missed |
+| Placed cells, cell area of the top | 24,646, 255,163 um2 | 24,885, 253,210 um2 | reported |
+| Placed cells of the partition | 11,627 | 11,836 | reported |
 
 What stays open or rests on estimates:
 
-- Two targets of release 1.1 are missed and stand in `signoff/pending` with
-  their best figures. Repair buffers the die-wide broadcasts for delay, which
-  no layout setting tried cut below about 9,400 repeaters without giving up
-  area and power. The registers draw 7.8 mW and their tree 6.6 mW, which only
-  clock gates on the enable registers would cut.
-- The lane registers inside the two west partitions are clocked 0.61 to
-  0.65 ns before the mean of the top's port registers, against sign-off's
-  0.5 ns, as in release 1.0. Sign-off sees the partitions as views and the
-  own port skew check does not trace into them, so no check covers this
-  (`doc/design_review.rst`, row 23). Flat timing of the lanes passes.
-- The top's global route closes only off the track grid (639 tracks over the
-  reduced capacity, none short of real tracks), and the upper half of the
-  clock trunk, under the tree builder's spacing rule, avoids met5. Sign-off's
-  routing and drc checks pass.
+- The top's own power and its repeaters rose against release 1.1, and both
+  stand in `signoff/pending` with their figures, beside the release 1.1
+  targets of 15.0 mW and 7,000 repeaters, which stay missed. The route on the
+  track grid needs density 0.42 instead of 0.50, which spreads the registers
+  and their tree, and the later partition clocks bring 540 lane and hold
+  buffers. No layout setting tried kept the route on the grid at 0.50.
+- Outputs of the partitions and the lanes have no budget bound in the top's
+  flow; only the flat check after sign-off compares them
+  (`doc/design_review.rst`, row 34).
+- The upper half of the clock trunk, under the tree builder's spacing rule,
+  still avoids met5 (row 26).
 - The SRAM macro has a typical-only timing view. Setup and hold at the SRAM
   pins, the timing of the fixed latency's SRAM edges, and the SRAMs' share
   of power and IR drop are estimates, marked so in the table below.
@@ -72,43 +87,47 @@ What stays open or rests on estimates:
   is met.
 
 The RTL is frozen (`doc/plan.rst`, RTL freeze) with a 684.94 x 446.08 um
-partition and a 3,200 x 1,690 um die, which the locked goals hold. CI
-(`make test`) passes in about seven minutes on a clean checkout of the
-release 1.1 documents (commit `423a2ef`).
+partition and a 3,200 x 1,690 um die, which the locked goals hold.
 
 ## Targets and results
 
-Figures from the release run, `make signoff` at commit `74753ee` on an empty
-build folder (`quad_release_2`, `top_release_2`). Figures marked (estimate)
-rest on the SRAM's typical-only view.
+Figures from the record run, `make signoff --record` at commit `6d9f23c`
+(`quad_record_6`, `top_record_6`); the release run of `runs/release_1_2.rst`
+repeats them. Figures marked (estimate) rest on the SRAM's typical-only view.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Clock | 12.8 ns (78.125 MHz); shift 40 ns | met in both modes at both levels | sign-off `slack` |
-| Setup, ss_100C_1v60, 5% OCV, 380 ps uncertainty | 0 ns or more | top 0.615 ns, partition 1.189 ns | `top_release_2`, `quad_release_2` |
-| Hold, ss and ff, 50 ps uncertainty | 0 ns or more | top 0.132 ns, partition 0.098 ns (ff_n40C_1v95) | same |
-| Port budgets | lanes 5.1 ns, register 5.8 ns, readout 6.4 ns | in the SDC and met | sign-off `sdc`, `slack` |
-| Partition starting utilization | 50% | 49.96% | own check `floorplan` |
+| Setup, ss_100C_1v60, 5% OCV, 380 ps uncertainty | 0 ns or more | top 0.519 ns, partition 0.418 ns | `top_record_6`, `quad_record_6` |
+| Hold, ss and ff, 50 ps uncertainty | 0 ns or more | top 0.129 ns, partition 0.098 ns (ff_n40C_1v95) | same |
+| Port budgets of the top | lanes 5.1 ns, register 5.8 ns, readout 6.4 ns | in the SDC and met | sign-off `sdc`, `slack` |
+| Partition budgets against flat timing, path by path | every budgeted pin, maximum and minimum, both modes | met at every pin; smallest margin 0.92 ns (maximum, `cfg_addr` of `u_quad0`) and 0.11 ns (minimum, `scan_in` at ff_n40C_1v95) | own check `flat` |
+| Partition starting utilization | 50% | 50.06% | own check `floorplan` |
 | Channels between partitions | 40 um or less | 39.10 um | own check `floorplan` |
-| Static IR drop, 6 mW per SRAM | 3% per rail (top 2.0%, partition 1.0%) | top 0.531% (estimate), partition 0.007%, 0.537% together | own check `ir` |
+| Static IR drop, 6 mW per SRAM | 3% per rail (top 2.0%, partition 1.0%) | top 0.530% (estimate), partition 0.005%, 0.535% together | own check `ir` |
 | Throughput | 2 photons per partition per cycle | 2.0000 | bench `workload` |
 | Full drain | 2,048 cycles | 2,048 | bench `backpressure` |
 | Drain latency | 6 cycles or less, every bank alike | 6 at every bank, RTL and final netlists (timing at the SRAM edges an estimate) | latency bench, own check |
 | Flush latency | 6 cycles or less, every bank alike | 5 at every bank, RTL and final netlists | latency bench, own check |
-| Cells as placed, block | about 73,000 | 71,154 | sign-off `placement` |
-| Cells as placed, partition | about 11,600 (corrected from 15,000, `doc/plan.rst`) | 11,627 | sign-off `placement` |
-| Cells as placed, top's own | about 24,600 (corrected from 13,000, `doc/plan.rst`) | 24,646, of which 12,143 synthesized | sign-off `placement`, `size` |
-| Flat timing across levels | consistent with the budgets | setup 0.637 ns, hold 0.080 ns flat (0.615 and 0.098 ns by levels) | own check `flat` |
-| Port register skew | within 3% or 500 ps of the mean | 0.386 ns (top), 0.068 ns (partition); the partitions' lane registers are not counted (see Status) | sign-off `clocks`, own check |
+| Cells as placed, block | about 73,000 | 72,229 | sign-off `placement` |
+| Cells as placed, partition | about 11,600 (corrected from 15,000, `doc/plan.rst`) | 11,836 | sign-off `placement` |
+| Cells as placed, top's own | about 24,600 (corrected from 13,000, `doc/plan.rst`) | 24,885, of which 12,529 synthesized | sign-off `placement`, `size` |
+| Port register skew | within 3% or 500 ps of the mean | 0.150 ns with the partitions' lane registers traced (slow), 0.090 ns (typical), 0.076 ns (fast); partition 0.088 ns | sign-off `clocks`, own check `port skew` |
+| Global route | on the track grid, no gcell edge short of real tracks | met, 536 tracks over the reduced capacity, each edge with free tracks | route stage |
+| Routed wire off the tracks | 10% or less | 2.44% | own check `tracks` |
+| Mean clock latency of the top's flops, ss_100C_1v60 | 4.5 ns or less | 4.424 ns | `make top-analysis` |
+| Block workload power | not above 127.7 mW | 126.2 mW (estimate) | sign-off `power` |
+| Top's own workload power | 15.0 mW (release 1.1), not above 15.95 mW | 16.18 mW, missed (`signoff/pending`) | `make top-analysis` |
+| Inserted repeaters outside the clock tree | 7,000 (release 1.1), not above 11,770 | 11,953, missed (`signoff/pending`) | `make top-analysis` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | Outline | partition 684.94 x 446.08 um, die 3,200 x 1,690 um (locked goals) | 305,538 and 5,408,000 um2 | sign-off `goals` |
 | Review findings | a fault for each high-severity finding | 11 of 11 caught by their bench runs | sign-off `faults` |
-| Hand-off views | load, link and time at every corner | all 374 ports, worst setup 0.387 ns, worst hold 0.038 ns | own check `views` |
-| Metal density | kit's density deck | passes, at most 30.4% (partition met1) | own check `density` |
+| Hand-off views | load, link and time in both modes at every corner | all 374 ports, 6 of 6 views (two modes, three corners), worst setup 1.492 ns, worst hold 0.178 ns (`ro_`) | own check `views` |
+| Metal density | kit's density deck | passes, at most 30.2% (partition met1) | own check `density` |
 | Coverage | 90% of lines and branches | 100% and 99.7% (top), 100% and 99.0% (partition) | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% (top), 96.7% and 100% (partition) | sign-off `mutants` |
 | Scan | full scan, 10 chains | 16,004 flops on 10 chains, shifted through | own check `scan` |
-| Power (workload) | figure | 126.6 mW (estimate), of which 110.6 mW in partitions and SRAMs and 15.95 mW in the top's own cells | sign-off `power` |
+| Power (workload) | figure | 126.2 mW (estimate), of which 110.0 mW in partitions and SRAMs and 16.18 mW in the top's own cells | sign-off `power` |
 
 ## Building and testing
 
@@ -140,7 +159,7 @@ never committed.
 | `doc/budgets.rst` | the partition's outline, grid, chains and port budgets |
 | `doc/integration.rst` | notes for chip integration and the hand-off views |
 | `doc/pin_order.txt` | the north-edge pin order, written by the top's pin script |
-| `doc/release.rst` | release notes of releases 1.1 and 1.0 |
+| `doc/release.rst` | release notes of releases 1.2, 1.1 and 1.0 |
 | `doc/design_review.rst` | the review findings, their fixes, and the tests and faults (`tests/faults/`) that cover them |
 | `doc/protocol_model.rst` | the Murphi models of the zone lifecycle and of one bank |
 | `doc/checks.rst` | the project's own checks beside sign-off |
