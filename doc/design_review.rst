@@ -583,3 +583,16 @@ by ``top_release_3`` (``runs/release_1_2.rst``).
   latency of the sinks under each sized cell before and after
   (``runs/release_1_2.rst``).
 - Rows 27 and 31 are unchanged.
+
+Status of rows 32 to 38 in release 1.2
+--------------------------------------
+
+- Row 32 is fixed: the bounds keep 0.5 ns back, and on ``top_record_6`` the
+  smallest margin of a ``cfg_`` control input is 0.92 ns.
+- Row 33 is fixed: ``check-flat`` compares the minimum budgets at every
+  corner, its case fails on ``part_out``, and on ``top_record_6`` every pin
+  lies above its minimum budget, the closest by 0.11 ns (``scan_in`` at
+  ff_n40C_1v95).
+- Row 34 stands as accepted. The outputs and the lanes keep 1.0 ns or more
+  below their budgets on ``top_record_6``, and only the flat check holds them.
+- Rows 35 to 38 are fixed in the notes named there.

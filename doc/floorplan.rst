@@ -15,7 +15,8 @@ outline changes. The outline itself is a setting of the flow and is fixed at
 RTL freeze.
 
 The notes describe the layout of release 1.2, signed off in the record run
-``top_record_6`` at commit ``6d9f23c``. Release 1.2 kept the outline,
+``top_record_6`` at commit ``6d9f23c`` and rebuilt unchanged by the release
+run ``top_release_3`` at commit ``5378cbf``. Release 1.2 kept the outline,
 pins, strips and power grid of releases 1.0 and 1.1 and changed the placement
 of two register groups, the layer plan, the density, the partitions' clocks
 and the partition budgets (``runs/sabine_corr/release_1_2_trials.rst``).

@@ -4,12 +4,14 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 of Sabine-CORR makes the partition budgets hold path by path, clocks the partitions' lane registers with the
+Release 1.2 of Sabine-CORR is commit ``5378cbf``. It makes the partition
+budgets hold path by path, clocks the partitions' lane registers with the
 block's other port registers, closes the top's global route on the track grid,
 guards the ECO's rounds and adds shift-mode timing views. The RTL, the
 testbench, the top's constraints, the outline, the pin order and the power
-grid are those of release 1.1, which stays commit ``74753ee`` and still builds
-as before.
+grid are those of release 1.1, which stays commit ``74753ee``. Its scripts
+and records are unchanged, so it builds as before, though it was not rebuilt
+with this release.
 
 Changes
 ~~~~~~~
@@ -52,7 +54,15 @@ and gave:
    SIGNOFF PASS sabine_corr: 32 passed; not applicable: frozen, record
 
 Every own check, the hand-off views and their consumer check passed on the
-same layouts. The release run is recorded in ``runs/release_1_2.rst``.
+same layouts. ``make signoff`` then ran in one piece in a fresh clone of
+commit ``5378cbf`` with an empty build folder, rebuilt the same layouts and
+passed with ``--release`` at both levels (``quad_release_3``,
+``top_release_3``, ``runs/release_1_2.rst``):
+
+::
+
+   SIGNOFF PASS corr_quad: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS sabine_corr: 33 passed; not applicable: frozen
 
 ==============================================  ============  ============
 Figure of the top                               Release 1.1   Release 1.2

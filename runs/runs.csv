@@ -85,3 +85,5 @@ top_t12n,sabine_corr,48ad771,final,0.519,0.000,0.129,536,0,,,release 1.2 trial: 
 top_t12o,sabine_corr,48ad771,final,0.300,0.000,0.114,246,0,,,release 1.2 trial: as top_t12n at density 0.40; all own checks above pass
 quad_record_6,corr_quad,6d9f23c,signoff,0.418,0.000,0.098,,0,159718,11836,release 1.2 record: make signoff --record; partition on the budgets split again with minimums below 0; SIGNOFF PASS 29 checks; runs/signoff.csv renewed
 top_record_6,sabine_corr,6d9f23c,signoff,0.519,0.000,0.129,536,0,253210,24885,release 1.2 record: make signoff --record; SIGNOFF PASS 32 checks; every own check passes (flat budgets path by path with 0.92 ns and 0.11 ns of smallest margin; port skew 0.150 ns traced into the partitions; 2.44% of wire off tracks); own-checks-cases 9 of 9; views in both modes pass; 11953 repeaters; top's own power 16.18 mW of 126.18; flop latency mean 4.424 ns
+quad_release_3,corr_quad,5378cbf,signoff,0.418,0.000,0.098,,0,159718,11836,release 1.2: make signoff in a fresh clone from an empty build folder; --release; SIGNOFF PASS 30 checks; 7 of 7 faults caught; record 17 of 17; same layout as quad_record_6
+top_release_3,sabine_corr,5378cbf,signoff,0.519,0.000,0.129,536,0,253210,24885,release 1.2: same make signoff run after the partition's; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; own checks and own-checks-cases pass; views of both modes pass; same layout as top_record_6

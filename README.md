@@ -18,15 +18,18 @@ The routed top of release 1.2 (`top_record_6`), drawn by `make top-final-image`.
 
 ## Status
 
-**Release 1.2, signed off in the record runs.** `make signoff` with
-`--record` at commit `6d9f23c` rebuilt both levels to GDS and gave
-`SIGNOFF PASS corr_quad` (29 checks) and `SIGNOFF PASS sabine_corr` (32
-checks) in the runs `quad_record_6` and `top_record_6` of `runs/runs.csv`, and
-every own check of `doc/checks.rst`, the hand-off views and their consumer
-check passed on the same layouts. The release run, `make signoff` with the
-release bars in a fresh clone, is recorded in `runs/release_1_2.rst`. Release
-notes are in `doc/release.rst`. Release 1.1 is commit `74753ee` and release
-1.0 commit `14af7da`.
+**Release 1.2, signed off with the release bars.** The release is commit
+`5378cbf`. `make signoff`, run in one piece from a fresh clone with an empty
+build folder at that commit, rebuilt both levels to GDS and gave
+`SIGNOFF PASS corr_quad` (30 checks) and `SIGNOFF PASS sabine_corr` (33
+checks), both with `--release`, in the runs `quad_release_3` and
+`top_release_3` of `runs/runs.csv` (record in `runs/release_1_2.rst`). Every
+fault of `tests/faults/` was caught by its bench run, and the project's own
+checks (`doc/checks.rst`) with their bad inputs, and the consumer check of
+the hand-off views in both modes, all pass on the same layouts, which equal
+those of the record runs `quad_record_6` and `top_record_6` at `6d9f23c`.
+Release notes are in `doc/release.rst`. Release 1.1 is commit `74753ee` and
+release 1.0 commit `14af7da`.
 
 Release 1.2 makes the partition budgets hold path by path, clocks the
 partitions' lane registers with the block's other port registers, closes the
@@ -87,13 +90,15 @@ What stays open or rests on estimates:
   is met.
 
 The RTL is frozen (`doc/plan.rst`, RTL freeze) with a 684.94 x 446.08 um
-partition and a 3,200 x 1,690 um die, which the locked goals hold.
+partition and a 3,200 x 1,690 um die, which the locked goals hold. CI
+(`make test`) passed in about nine minutes on a clean checkout of the
+release commit `5378cbf`, with an empty HOME.
 
 ## Targets and results
 
 Figures from the record run, `make signoff --record` at commit `6d9f23c`
-(`quad_record_6`, `top_record_6`); the release run of `runs/release_1_2.rst`
-repeats them. Figures marked (estimate) rest on the SRAM's typical-only view.
+(`quad_record_6`, `top_record_6`), which the release run at `5378cbf`
+(`quad_release_3`, `top_release_3`) repeated exactly. Figures marked (estimate) rest on the SRAM's typical-only view.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
