@@ -182,6 +182,7 @@ module sabine_corr
     top_link_entry u_link (
       .clk        (clk),
       .rst_n      (rst_sync_n),
+      .scan_en    (scan_en),
       .fl_valid   (fl_valid[p]),
       .fl_data    (fl_data[p]),
       .fl_ready   (fl_ready[p]),
@@ -223,6 +224,7 @@ module sabine_corr
   top_sequencer u_sequencer (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .enable            (enable),
     .final_event       (final_event),
     .final_zone        (final_zone),
@@ -274,6 +276,7 @@ module sabine_corr
     ) u_arbiter (
       .clk            (clk),
       .rst_n          (rst_sync_n),
+      .scan_en        (scan_en),
       .fl_valid       (fl_valid),
       .fl_zone        (fl_zone),
       .fl_beat        (fl_beat),
@@ -473,6 +476,7 @@ module sabine_corr
   top_readout_fifo u_fifo (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .push      (return_valid),
     .push_data (return_data),
     .push_last (return_frame_last),
@@ -485,6 +489,7 @@ module sabine_corr
   top_readout_skid u_skid (
     .clk         (clk),
     .rst_n       (rst_sync_n),
+    .scan_en     (scan_en),
     .push        (fifo_pop),
     .push_data   (head_data),
     .push_last   (head_last),
@@ -508,6 +513,7 @@ module sabine_corr
   top_peak_tracker u_tracker (
     .clk                (clk),
     .rst_n              (rst_sync_n),
+    .scan_en            (scan_en),
     .enable             (enable),
     .threshold          (threshold),
     .return_valid       (return_valid),
@@ -543,6 +549,7 @@ module sabine_corr
   top_cfg_arbiter u_cfg (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
     .release_lock     (release_lock),
     .release_read     (release_read),
     .release_write    (release_write),
@@ -571,6 +578,7 @@ module sabine_corr
   top_registers u_registers (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),

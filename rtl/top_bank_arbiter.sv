@@ -6,6 +6,7 @@ module top_bank_arbiter
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // REQUESTS FROM THE PARTITION LINKS
   input  logic [3:0]      fl_valid,
@@ -47,6 +48,7 @@ module top_bank_arbiter
   logic       may_grant;
   logic       grant;
   logic       winner_lone;
+  logic       word_clk;
 
   // REQUESTS
   // A link that is being granted or has just been served is masked for a
@@ -111,7 +113,15 @@ module top_bank_arbiter
   // is taken. They have their own counter because the next grant comes
   // before the last word is loaded. The links carry sums only, so the word
   // address is counted here from the granted partition and zone.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These registers load only while a flush's words are counted, and in reset.
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      ((count == 5'd0) || word_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       word_index <= 4'd0;
@@ -121,17 +131,17 @@ module top_bank_arbiter
         word_valid <= 1'b1;
         word_index <= 4'd0;
         owner <= grant_owner;
-      end else if (word_valid) begin
+      end else begin
         word_valid <= (word_index != 4'(FLUSH_CYCLES - 1));
         word_index <= word_index + 4'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (count == 5'd0) begin
       word_addr <= 9'({grant_owner, final_zone[5:3]} * WORDS);
-    end else if (word_valid) begin
+    end else begin
       word_addr <= word_addr + 9'd1;
     end
   end

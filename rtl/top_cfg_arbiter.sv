@@ -2,6 +2,7 @@
 module top_cfg_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // PEAK TRACKER RELEASES
   input  logic        release_lock,
@@ -37,6 +38,7 @@ module top_cfg_arbiter (
 );
 
   logic release_access;
+  logic wdata_clk;
 
   assign release_access = release_read || release_write;
   assign arm_grant = arm_request && !release_access;
@@ -72,13 +74,25 @@ module top_cfg_arbiter (
   always_ff @(posedge clk) begin
     if (release_access) begin
       cfg_addr <= {1'b0, release_zone};
-      cfg_wdata <= {19'd0, release_entry};
     end else if (arm_grant) begin
       cfg_addr <= {1'b0, arm_zone};
     end else if (register_grant) begin
       cfg_addr <= register_addr;
-      cfg_wdata <= register_wdata;
     end
+  end
+
+  // WRITE DATA
+  // Arming writes no data, so the write data register loads only for releases and register
+  // accesses.
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      (release_access || register_grant),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    cfg_wdata <= release_access ? {19'd0, release_entry} : register_wdata;
   end
 
   // READ CAPTURE

@@ -2,6 +2,7 @@
 module top_link_entry (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // LINK FROM THE PARTITION
   input  logic        fl_valid,
@@ -18,6 +19,7 @@ module top_link_entry (
 
   logic        transfer;
   logic [47:0] entry_sums;
+  logic        entry_clk;
 
   assign transfer = fl_valid && fl_ready;
 
@@ -33,10 +35,15 @@ module top_link_entry (
   end
 
   // ENTRY REGISTER
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      entry_sums <= fl_data;
-    end
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_sums <= fl_data;
   end
 
   // WORD SELECT

@@ -4,6 +4,7 @@ module top_peak_tracker
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             enable,
   input  logic [15:0]      threshold,
 
@@ -78,37 +79,55 @@ module top_peak_tracker
   logic                head_ready;
   logic                release_done;
 
+  // GATED CLOCKS
+  logic                pair_clk;
+  logic                stage_clk;
+  logic                best_clk;
+  logic                zone_clk;
+  logic                move_clk;
+  logic                entry_clk;
+
   for (genvar i = 0; i < 4; i++) begin : gen_tap
     assign tap[i] = return_data[16*i +: 16];
   end
 
   // PAIR STAGE
-  // Ties keep the lower tap, so every compare is strict.
+  // Ties keep the lower tap, so every compare is strict. The stage gates of the tracker also run
+  // in reset, so that the reset values load at a clock edge as well.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= return_valid;
+    end
+  end
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (return_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pair_last <= 1'b0;
       pair_first <= 1'b1;
       beat_number <= 3'd0;
     end else begin
-      pair_valid <= return_valid;
-      if (return_valid) begin
-        pair_last <= return_record_last;
-        pair_first <= (beat_number == 3'd0);
-        beat_number <= return_record_last ? 3'd0 : beat_number + 3'd1;
-      end
+      pair_last <= return_record_last;
+      pair_first <= (beat_number == 3'd0);
+      beat_number <= return_record_last ? 3'd0 : beat_number + 3'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_valid) begin
-      low_index <= tap[1] > tap[0];
-      low_pair <= (tap[1] > tap[0]) ? tap[1] : tap[0];
-      high_index <= tap[3] > tap[2];
-      high_pair <= (tap[3] > tap[2]) ? tap[3] : tap[2];
-      pair_beat <= beat_number;
-      pair_quadrant <= return_quadrant;
-    end
+  always_ff @(posedge pair_clk) begin
+    low_index <= tap[1] > tap[0];
+    low_pair <= (tap[1] > tap[0]) ? tap[1] : tap[0];
+    high_index <= tap[3] > tap[2];
+    high_pair <= (tap[3] > tap[2]) ? tap[3] : tap[2];
+    pair_beat <= beat_number;
+    pair_quadrant <= return_quadrant;
   end
 
   // BEAT STAGE
@@ -125,23 +144,32 @@ module top_peak_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      stage_first <= 1'b1;
-      stage_last <= 1'b0;
     end else begin
       stage_valid <= pair_valid;
-      if (pair_valid) begin
-        stage_first <= pair_first;
-        stage_last <= pair_last;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      stage_value <= beat_best;
-      stage_index <= {pair_beat, beat_index};
-      stage_quadrant <= pair_quadrant;
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (pair_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_first <= 1'b1;
+      stage_last <= 1'b0;
+    end else begin
+      stage_first <= pair_first;
+      stage_last <= pair_last;
     end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    stage_value <= beat_best;
+    stage_index <= {pair_beat, beat_index};
+    stage_quadrant <= pair_quadrant;
   end
 
   // RECORD MAXIMUM
@@ -157,11 +185,16 @@ module top_peak_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid && (stage_first || (stage_value > best_value))) begin
-      best_value <= stage_value;
-      best_index <= stage_index;
-    end
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (stage_valid && (stage_first || (stage_value > best_value))),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_value <= stage_value;
+    best_index <= stage_index;
   end
 
   assign detected = signed'({best_value[15], best_value}) >= signed'({1'b0, threshold});
@@ -211,13 +244,31 @@ module top_peak_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_start) begin
-      queue_zone[write_pointer] <= drain_start_zone;
-    end
-    if (result_valid) begin
-      queue_index[fill_pointer][result_quadrant] <= best_index;
-      queue_detected[fill_pointer][result_quadrant] <= detected;
+  clock_gate u_zone_gate (
+    .clk         (clk),
+    .enable      (drain_start),
+    .test_enable (scan_en),
+    .gated_clk   (zone_clk)
+  );
+
+  always_ff @(posedge zone_clk) begin
+    queue_zone[write_pointer] <= drain_start_zone;
+  end
+
+  // Each entry's results have a gate of their own, open for the results of that entry.
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : gen_result
+    logic result_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_valid && (fill_pointer == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      queue_index[e][result_quadrant] <= best_index;
+      queue_detected[e][result_quadrant] <= detected;
     end
   end
 
@@ -258,7 +309,14 @@ module top_peak_tracker
   logic signed [3:0][6:0] search_move;  // lock 0
   logic signed [3:0][6:0] track_move;   // locks 1 to 3
 
-  always_ff @(posedge clk) begin
+  clock_gate u_move_gate (
+    .clk         (clk),
+    .enable      ((releasing && (step == 3'd0)) || move),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
+  );
+
+  always_ff @(posedge move_clk) begin
     if (releasing && (step == 3'd0)) begin
       for (int q = 0; q < 4; q++) begin
         automatic logic signed [6:0] offset = 7'(queue_index[head_pointer][q]) - 7'(TAPS / 2);
@@ -266,7 +324,7 @@ module top_peak_tracker
         search_move[q] <= queue_detected[head_pointer][q] ? {offset[6:2], 2'b00} : 7'(TAPS);
         track_move[q] <= queue_detected[head_pointer][q] ? offset : 7'd0;
       end
-    end else if (move) begin
+    end else begin
       head_found <= head_found >> 1;
       search_move <= search_move >> 7;
       track_move <= track_move >> 7;
@@ -274,10 +332,15 @@ module top_peak_tracker
   end
 
   // NEW CENTER AND LOCK
-  always_ff @(posedge clk) begin
-    if (move) begin
-      release_entry <= next_entry(read_entry, head_found[0], search_move[0], track_move[0]);
-    end
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    release_entry <= next_entry(read_entry, head_found[0], search_move[0], track_move[0]);
   end
 
   function automatic logic [12:0] next_entry(input logic [12:0] entry, input logic found, input logic signed [6:0] search, input logic signed [6:0] track);

@@ -2,6 +2,7 @@
 module top_readout_skid (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // FROM THE FIFO
   input  logic        push,
@@ -27,6 +28,7 @@ module top_readout_skid (
   logic        spare_load;
   logic        output_valid_next;
   logic        spare_valid_next;
+  logic        spare_clk;
 
   // LOAD ENABLES
   // ro_ready goes straight from the pin into these enables. A sampled copy
@@ -65,10 +67,19 @@ module top_readout_skid (
     if (output_load) begin
       ro_data <= spare_valid ? spare_data : push_data;
     end
-    if (spare_load) begin
-      spare_data <= push_data;
-      spare_last <= push_last;
-    end
+  end
+
+  // SPARE REGISTER
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= push_data;
+    spare_last <= push_last;
   end
 
   // CHECKS

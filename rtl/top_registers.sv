@@ -4,6 +4,7 @@ module top_registers
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // REGISTER PORT
   input  logic             reg_req,
@@ -75,6 +76,9 @@ module top_registers
   logic [7:0]  armed_status;
   logic [3:0]  finals;
   logic [2:0]  arms;                   // zones armed at the last edge
+  logic        settings_write;
+  logic        settings_clk;
+  logic        frames_clk;
 
   // INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,9 +151,6 @@ module top_registers
       state <= IDLE;
       reg_ack <= 1'b0;
       reg_rdata <= 32'd0;
-      enable <= 1'b0;
-      threshold <= 16'd32;
-      zone_select <= 8'd0;
       clear_quadrant <= 2'd0;
     end else begin
       reg_ack <= 1'b0;
@@ -160,15 +161,7 @@ module top_registers
             state <= WAIT_GRANT;
           end else if (start) begin
             reg_ack <= 1'b1;
-            if (write) begin
-              case (addr)
-                ADDR_CTRL: enable <= wdata[0];
-                ADDR_THRESHOLD: threshold <= wdata[15:0];
-                ADDR_ZONE_SEL: zone_select <= wdata[7:0];
-                default: begin
-                end
-              endcase
-            end else begin
+            if (!write) begin
               reg_rdata <= local_rdata;
             end
           end
@@ -199,20 +192,59 @@ module top_registers
     end
   end
 
+  // SETTINGS
+  // The gate also runs in reset, so that the reset values load at a clock edge as well.
+  assign settings_write = start && !uses_cfg && write;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      threshold <= 16'd32;
+      zone_select <= 8'd0;
+    end else begin
+      case (addr)
+        ADDR_CTRL: enable <= wdata[0];
+        ADDR_THRESHOLD: threshold <= wdata[15:0];
+        ADDR_ZONE_SEL: zone_select <= wdata[7:0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // FRAME COUNTER
+  clock_gate u_frames_gate (
+    .clk         (clk),
+    .enable      (frame_taken || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frames_clk)
+  );
+
+  always_ff @(posedge frames_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames <= 16'd0;
+    end else begin
+      frames <= frames + 16'd1;
+    end
+  end
+
   // STATUS COUNTERS
   // Arms and closes are counted a cycle late to keep the eight close
   // pulses of the banks off the counter's own path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frames <= 16'd0;
       armed_zones <= 9'd0;
       lane_errors <= 8'd0;
       arms <= 3'd0;
       finals <= 4'd0;
     end else begin
-      if (frame_taken) begin
-        frames <= frames + 16'd1;
-      end
       // An arm goes to all four partitions and a release write to one.
       arms <= arm_grant ? 3'd4 : 3'(release_write);
       finals <= 4'(final_event[0]) + 4'(final_event[1]) + 4'(final_event[2]) + 4'(final_event[3]) + 4'(final_event[4]) + 4'(final_event[5]) + 4'(final_event[6]) + 4'(final_event[7]);

@@ -6,6 +6,7 @@ module top_sequencer
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            enable,
 
   // BANK STATE
@@ -75,6 +76,7 @@ module top_sequencer
   logic        last_beat;
   logic        issue;
   logic [8:0]  beat_addr;
+  logic        issue_clk;
 
   assign bank = zone[2:0];
   assign following_zone = zone + 6'd1;
@@ -125,22 +127,40 @@ module top_sequencer
   assign arm_request = (phase == ARMING) && enable;
 
   // ZONE CLOSES
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int z = 0; z < 64; z++) begin
-        closed[z] <= 4'd0;
-      end
-    end else begin
-      for (int z = 0; z < 64; z++) begin
-        for (int q = 0; q < 4; q++) begin
-          if (final_event[z % 8] && (final_zone[z % 8] == 6'(z)) && (final_quadrant[z % 8] == 2'(q))) begin
-            closed[z][q] <= 1'b1;
+  // Zones z, z + 8 and so on close at bank z % 8 and share that bank's clock gate, which opens
+  // for the bank's close events, for the clear after a drain and in reset.
+  for (genvar k = 0; k < 8; k++) begin : gen_close
+    logic       close_clk;
+    logic [3:0] zones [8];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (final_event[k] || (last_issued && (issue_zone[2:0] == 3'(k))) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (close_clk)
+    );
+
+    always_ff @(posedge close_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int j = 0; j < 8; j++) begin
+          zones[j] <= 4'd0;
+        end
+      end else begin
+        for (int j = 0; j < 8; j++) begin
+          for (int q = 0; q < 4; q++) begin
+            if (final_event[k] && (final_zone[k] == 6'(8 * j + k)) && (final_quadrant[k] == 2'(q))) begin
+              zones[j][q] <= 1'b1;
+            end
+          end
+          if (last_issued && (issue_zone == 6'(8 * j + k))) begin
+            zones[j] <= 4'd0;
           end
         end
       end
-      if (last_issued) begin
-        closed[issue_zone] <= 4'd0;
-      end
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : gen_zone
+      assign closed[8 * j + k] = zones[j];
     end
   end
 
@@ -150,27 +170,39 @@ module top_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zone_closed <= 1'b0;
-      zone <= 6'd0;
-      quadrant <= 2'd0;
-      beat <= 3'd0;
       credits <= 4'(FIFO_DEPTH);
       last_issued <= 1'b0;
-      last_bank <= 3'd0;
     end else begin
       credits <= credits - 4'(issue) + 4'(fifo_pop);
       zone_closed <= (issue && last_beat) ? following_closed : zone_closed_now;
       last_issued <= issue && last_beat;
-      if (issue) begin
-        last_bank <= bank;
-        if (beat == 3'(BEATS - 1)) begin
-          beat <= 3'd0;
-          quadrant <= quadrant + 2'd1;
-          if (quadrant == 2'd3) begin
-            zone <= following_zone;
-          end
-        end else begin
-          beat <= beat + 3'd1;
+    end
+  end
+
+  // The walk position and the address register load only when a beat issues, and in reset.
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zone <= 6'd0;
+      quadrant <= 2'd0;
+      beat <= 3'd0;
+      last_bank <= 3'd0;
+    end else begin
+      last_bank <= bank;
+      if (beat == 3'(BEATS - 1)) begin
+        beat <= 3'd0;
+        quadrant <= quadrant + 2'd1;
+        if (quadrant == 2'd3) begin
+          zone <= following_zone;
         end
+      end else begin
+        beat <= beat + 3'd1;
       end
     end
   end
@@ -229,13 +261,11 @@ module top_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      issue_bank <= bank;
-      issue_addr <= beat_addr;
-      issue_quadrant <= quadrant;
-      issue_zone <= zone;
-    end
+  always_ff @(posedge issue_clk) begin
+    issue_bank <= bank;
+    issue_addr <= beat_addr;
+    issue_quadrant <= quadrant;
+    issue_zone <= zone;
   end
 
   assign drain_start_zone = issue_zone;
