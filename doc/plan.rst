@@ -315,8 +315,119 @@ Clocks, resets and modes
   ``i`` in ``u_quad(i/2)`` for ``i`` below 8, and chains 8 and 9 in the top.
 - Clock gates (``clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``) gate the
   accumulator slots, the staging register, the zone table rows, the code
-  store (one gate for each 32-bit word) and each bank pipeline. ``scan_en``
-  drives their test enable.
+  store (one gate for each 32-bit word) and each bank pipeline. From
+  release 1.3 they also gate the top's registers that load on an enable
+  (next section). ``scan_en`` drives their test enable.
+
+Clock gates of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Most of the top's registers load on an enable that is low in most cycles.
+In release 1.2 they were clocked every cycle, and their clock pins and the
+tree that drives them drew 7.78 and 6.87 mW of the top's 16.18 mW
+(``top_record_6``). Release 1.3 puts each group of registers that share an
+enable behind a ``clock_gate`` instance in the unit that owns them, and
+takes the enable out of the registers' data path. Groups whose registers
+have a reset value also open their gate while ``rst_n`` is low.
+
+The table gives the 43 gates, 1,551 registers in all. The enable's share
+of cycles is read from the workload run (``test=workload``, seed 1, 31,128
+cycles after reset) by ``scripts/enable_duty.sv``, and the savings are
+estimated by ``scripts/gating_estimate.py`` from each register's power in
+sign-off's power table of ``top_record_6``. The script takes a gated
+register to keep a tenth of its power, each gate to draw 3.4 uW, and each
+sink to cost the tree 1.9 uW (6.87 mW over 3,624 sinks), so the tree
+column is rough. For a unit with one gate a row (the FIFO entries, the
+zone closes, the flush words and the tracker's results), the share is that
+of entry 0 or bank 0.
+
+====================  ========================================  ==================================================  =====  =====  ===========  ============  ==================  ==============
+Unit                  Registers                                 Enable                                              Bits   Gates  Enable high  1.2 power mW  Register saving mW  Tree saving mW
+====================  ========================================  ==================================================  =====  =====  ===========  ============  ==================  ==============
+``top_readout_fifo``  entries                                   ``push`` and the entry's write pointer              520    8      1.6%         1.631         1.417               0.972
+``top_link_entry``    entry_sums                                ``fl_valid`` and ``fl_ready``                       192    4      3.3%         0.609         0.516               0.353
+``top_sequencer``     closed                                    the bank's close event, or the clear after a drain  256    8      0.3%         0.944         0.820               0.485
+``top_sequencer``     zone, quadrant, beat, last_bank, issue_*  ``issue``                                           34     1      13.2%        0.116         0.087               0.056
+``top_bank_arbiter``  word_addr, word_index, word_valid, owner  ``count`` = 0 or ``word_valid``                     128    8      3.3%         0.435         0.351               0.235
+``top_peak_tracker``  pair stage                                ``return_valid``                                    44     1      13.2%        0.150         0.114               0.073
+``top_peak_tracker``  beat stage                                ``pair_valid``                                      25     1      13.2%        0.083         0.062               0.041
+``top_peak_tracker``  best_value, best_index                    a new maximum                                       21     1      4.8%         0.067         0.054               0.038
+``top_peak_tracker``  queue_index, queue_detected               ``result_valid`` and the entry's fill pointer       96     4      0.4%         0.298         0.254               0.182
+``top_peak_tracker``  queue_zone                                ``drain_start``                                     24     1      0.4%         0.075         0.063               0.045
+``top_peak_tracker``  head_found, search_move, track_move       release step 0 or ``move``                          60     1      2.1%         0.188         0.162               0.112
+``top_peak_tracker``  release_entry                             ``move``                                            13     1      1.6%         0.041         0.033               0.024
+``top_readout_skid``  spare_data, spare_last                    ``spare_load``                                      65     1      0.0%         0.202         0.178               0.123
+``top_cfg_arbiter``   cfg_wdata                                 a release or register access                        32     1      5.0%         0.100         0.082               0.058
+``top_registers``     enable, threshold, zone_select            a register write                                    25     1      1.6%         0.092         0.078               0.047
+``top_registers``     frames                                    ``frame_taken``                                     16     1      0.0%         0.059         0.050               0.030
+All                                                                                                                 1,551  43                  5.087         4.319               2.874
+====================  ========================================  ==================================================  =====  =====  ===========  ============  ==================  ==============
+
+These enable groups stay on the free clock:
+
+====================  ============================================  =====  ===========  =============================================
+Unit                  Registers                                     Bits   Enable high  Reason
+====================  ============================================  =====  ===========  =============================================
+``top_bank_arbiter``  ``grant_owner``, ``last_winner``,             96     0.2%         The enable ``grant`` comes from the
+                      ``final_zone``, ``final_quadrant``                                partitions' ``fl_valid`` and ``fl_zone``, whose
+                                                                                        top side keeps 1.48 ns over its budget. A gate
+                                                                                        clocked ahead of its registers would take most
+                                                                                        of that.
+``top_bank_arbiter``  ``count``                                     40     3.4%         The same enable, ``grant``.
+``top_readout_skid``  ``ro_data``, ``ro_last``                      65     13.2%        Port registers of the readout. Their enable
+                                                                                        comes from the ``ro_ready`` pin, and the port
+                                                                                        budgets count from the free tree's mean.
+``top_cfg_arbiter``   ``cfg_addr``                                  7      5.2%         Narrow, and the ``cfg_`` control inputs have
+                                                                                        the smallest margin of the partition budgets.
+``top_readout_fifo``  ``write_pointer``, ``read_pointer``           6      13.6%        Narrow.
+``top_sequencer``     ``phase``, ``banks_cleared``,                 20     start-up     Narrow, and they load only after reset.
+                      ``bank_clear_done``, ``arm_zone``,
+                      ``clear_zone_high``
+``top_peak_tracker``  ``queue_done``, ``queue_cleared``,            28     low          Four bits or fewer an enable.
+                      ``result_quadrant``, the three pointers
+``top_registers``     ``state``, ``clear_quadrant``                 5      low          Narrow.
+``top_bank_pipe``     ``clear_busy``                                8      low          One bit a bank.
+``top_bank_pipe``     ``clear_addr``, ``clear_word``,               128    low          Already behind the bank pipeline's gate, which
+                      ``clear_record``, ``clear_all``                                   opens for the clear.
+====================  ============================================  =====  ===========  =============================================
+
+With the eight bank pipeline gates, 51 gates drive 2,983 of the top's 3,596
+flops. The 1,954 enable registers that the release 1.1 power split counted
+are the 1,551 gated here, the 128 behind the bank gates and the 275 above.
+
+- Tree. The tree builder takes each gate's ``CLK`` pin as a sink of the
+  free tree and builds a tree of its own below the gate. It balances the
+  two, so a gate is clocked earlier than the free registers by its own
+  delay and the depth of its subtree, and the registers behind it are
+  clocked with the free ones within the tree's skew limit (0.2 ns). A gate
+  whose registers are spread far needs a deep subtree and sets the tree's
+  latest sinks, so the gated groups are kept compact (``doc/floorplan.rst``,
+  Clock tree).
+- Enable timing. The gate's latch closes at the rising edge of its
+  ``CLK`` pin, so the enable must arrive a latch setup time before the
+  gate's own clock, which comes earlier than the registers' clock. Sign-off
+  times this as a clock-gating check at ss_100C_1v60 with OCV, like any
+  other path. Every enable but one comes from registers of the same unit
+  through a few gates and has most of the cycle. The link entries' enable
+  is ``fl_valid`` and ``fl_ready``, and ``fl_valid`` leaves the partition up
+  to 10.0 ns into the cycle, so this enable has the least time. The worst
+  setup at a gate's enable is in ``runs/worst_paths.rst``.
+- Test. ``scan_en`` drives every gate's test enable. In ``shift`` it is 1,
+  so every gate is open and every register shifts at each edge. In ``func``
+  and in scan capture it is 0, and the gates follow their enables.
+- Reset. While ``rst_n`` is low, a gate whose registers have a reset value
+  is open, so the registers also see a clock edge in reset. A simulation
+  that starts with the reset already low, without an edge on ``rst_n``,
+  then still clears them. A gate of data registers without a reset value
+  stays closed in reset. In the first cycle after reset every enable is low,
+  because each is built from valids, pointers, counters and requests that
+  the reset cleared. A reset in mid-traffic clears the valids at once, so the
+  gates close, and the data registers keep their contents until they are
+  written again. Their contents are never read before then, because the
+  valids guard them as in release 1.2.
+- With ``test_mode`` high, ``rst_n`` comes straight from the pin, and it
+  reaches the gates' enables through the same bypass as the registers'
+  resets.
 
 Floorplan and clocking
 ----------------------
