@@ -398,28 +398,36 @@ are the 1,551 gated here, the 128 behind the bank gates and the 275 above.
 - Tree. The tree builder takes each gate's ``CLK`` pin as a sink of the
   free tree and builds a tree of its own below the gate. It balances the
   two, so a gate is clocked earlier than the free registers by its own
-  delay and the depth of its subtree, and the registers behind it are
-  clocked with the free ones within the tree's skew limit (0.2 ns). A gate
-  whose registers are spread far needs a deep subtree and sets the tree's
-  latest sinks, so the gated groups are kept compact (``doc/floorplan.rst``,
-  Clock tree).
+  delay and the depth of its subtree (0.6 to 1.3 ns), and the registers
+  behind it are clocked with the free ones. A gate whose registers are
+  spread far needs a deep subtree and sets the tree's latest sinks. On the
+  first layout the FIFO entries and the drain walk registers spread over
+  1.3 x 0.6 mm and raised every clock latency by about 0.5 ns, so they are
+  fenced together in the band (``doc/floorplan.rst``, Clock tree).
 - Enable timing. The gate's latch closes at the rising edge of its
-  ``CLK`` pin, so the enable must arrive a latch setup time before the
-  gate's own clock, which comes earlier than the registers' clock. Sign-off
-  times this as a clock-gating check at ss_100C_1v60 with OCV, like any
-  other path. Every enable but one comes from registers of the same unit
-  through a few gates and has most of the cycle. The link entries' enable
-  is ``fl_valid`` and ``fl_ready``, and ``fl_valid`` leaves the partition up
-  to 10.0 ns into the cycle, so this enable has the least time. The worst
-  setup at a gate's enable is in ``runs/worst_paths.rst``.
+  ``CLK`` pin, so the enable must arrive a latch setup time (about 0.45 ns
+  at ss_100C_1v60) before the gate's own clock, which comes earlier than the
+  registers' clock. Sign-off times this as a clock-gating check at
+  ss_100C_1v60 with OCV, like any other path. Most enables come from
+  registers of the same unit through a few gates. The others come from the
+  ``ro_ready`` pin (the skid's spare gate), from the bank pipelines'
+  ``clear_busy`` (the drain walk gate), from the partitions' ``fl_valid``,
+  which reaches the partition pin about 6.4 ns into the cycle (the link
+  entries), and from the synchronized reset through its buffer tree (the 21
+  gates that open in reset). The worst setup at each group's gate on the
+  release layout is in ``runs/worst_paths.rst``.
 - Test. ``scan_en`` drives every gate's test enable. In ``shift`` it is 1,
   so every gate is open and every register shifts at each edge. In ``func``
   and in scan capture it is 0, and the gates follow their enables.
 - Reset. While ``rst_n`` is low, a gate whose registers have a reset value
   is open, so the registers also see a clock edge in reset. A simulation
   that starts with the reset already low, without an edge on ``rst_n``,
-  then still clears them. A gate of data registers without a reset value
-  stays closed in reset. In the first cycle after reset every enable is low,
+  then still clears them. Data registers without a reset value that share
+  such a gate load at every edge in reset (the tracker's pair and beat
+  stages, the drain address and each bank's ``word_addr``, 154 bits), and a
+  gate of data registers alone stays closed. Either way these registers are
+  undefined after reset until their valid loads them. In the first cycle
+  after reset every enable is low,
   because each is built from valids, pointers, counters and requests that
   the reset cleared. A reset in mid-traffic clears the valids at once, so the
   gates close, and the data registers keep their contents until they are
@@ -473,7 +481,10 @@ Top port budgets          Event lanes 5.1 ns, register port 5.8 ns, readout
                           arrival at the port registers. Every top port is
                           registered at its first or last cell, except
                           ``ro_ready``, which drives the skid buffer's load
-                          enables (about 6.0 ns inside).
+                          enables (about 6.0 ns inside). From release 1.3
+                          it also reaches the spare register's clock gate,
+                          whose clock comes about 1.1 ns before the output
+                          register's, so that endpoint has about 4.9 ns.
 Partition port budgets    Derived from the top's paths in the partition's
                           notes and its sign-off configuration.
 Partition outline         50% starting utilization of 146,616 um2 of cells
