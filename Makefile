@@ -74,11 +74,15 @@ quad-image: quad-final
 # ANALYSIS
 # Figures of the signed-off top that its report does not split, read from the sign-off run's
 # folders as they stand (make signoff first; nothing here rebuilds them): the inserted repeaters
-# by the nets they drive with the power of each group against sign-off's figures, and the clock
-# latency at ss_100C_1v60 with the Liberty that sign-off takes for the SRAM.
+# by the nets they drive with the power of each group against sign-off's figures, the power
+# behind each clock gate, and the clock latency at ss_100C_1v60 with the Liberty that sign-off
+# takes for the SRAM. Given a release's power table without the top's enable gates and the DUTY
+# lines of the workload run, the clock gates' table adds the planned and measured savings.
 # runs/sabine_corr/baseline_1_1.rst gives release 1.0's figures.
 .PHONY: top-analysis
 ANALYSIS_DIR := $(BUILD)/analysis
+GATE_BASELINE_POWER ?=
+GATE_DUTY_LOG ?=
 TOP_SIGNOFF_DIR := $(SIGNOFF_OUT)/sabine_corr
 ANALYSIS_LIBS_SLOW := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib \
   $(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS))
@@ -86,6 +90,7 @@ ANALYSIS_LIBS_SLOW := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_SR
 top-analysis:
 	python3 scripts/repeater_breakdown.py --odb $(TOP_SIGNOFF_DIR)/layout/final.odb --synth $(TOP_NETLIST) \
 	  --power $(TOP_SIGNOFF_DIR)/power/instances.tsv --report $(TOP_SIGNOFF_DIR)/report.json \
+	  $(if $(GATE_BASELINE_POWER)$(GATE_DUTY_LOG),--baseline-power "$(GATE_BASELINE_POWER)" --duty "$(GATE_DUTY_LOG)") \
 	  --output $(ANALYSIS_DIR)/repeaters/sabine_corr.rst
 	mkdir -p $(ANALYSIS_DIR)/latency
 	set -o pipefail; LATENCY_LIBERTY="$(ANALYSIS_LIBS_SLOW)" LATENCY_ODB=$(TOP_SIGNOFF_DIR)/layout/final.odb \

@@ -3,6 +3,7 @@ import argparse
 import collections
 import csv
 import json
+import math
 import os
 import re
 import sys
@@ -12,6 +13,10 @@ try:
 except ImportError:
     # The database API exists only inside OpenROAD's own Python
     os.execvp("openroad", ["openroad", "-no_splash", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:])
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gating_estimate  # noqa: E402
+from checks_common import expect  # noqa: E402
 
 REPEATER = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|inv|clkinv|clkinvlp|bufinv)_\d+$")
 # bufinv is an inverter, whatever its name says
@@ -212,9 +217,17 @@ def main():
     parser.add_argument("--power", metavar="TSV",
                         help="sign-off's power of each instance (power/instances.tsv), for the power split of the top")
     parser.add_argument("--report", metavar="JSON", help="sign-off's report.json, whose power figures the split must meet")
+    parser.add_argument("--baseline-power", metavar="TSV",
+                        help="power table of the release without the top's enable gates, for the savings by clock gate")
+    parser.add_argument("--duty", metavar="LOG", help="DUTY lines of the workload run, for the planned savings")
+    parser.add_argument("--expect", help="failures that must all be seen, for a bad-input case")
     args = parser.parse_args()
     if bool(args.power) != bool(args.report):
         parser.error("--power and --report go together")
+    if bool(args.baseline_power) != bool(args.duty):
+        parser.error("--baseline-power and --duty go together")
+    if args.baseline_power and not args.power:
+        parser.error("--baseline-power needs --power")
 
     sys.setrecursionlimit(100000)
     design = Design(args.odb, args.synth)
@@ -339,10 +352,14 @@ def main():
               ["placed cells", "{:,}".format(kept + len(repeaters) + len(clock) + sum(other_inserted.values()))]]
     lines += table(["Placed cells", "Count"], counts)
     lines.append("")
-    failures, summary = [], None
+    failures, summaries = [], []
     if args.power:
-        power_lines, failures, summary = power_split(args, design, {inst.getId() for inst in clock}, group_of)
-        lines += power_lines
+        clock_ids = {inst.getId() for inst in clock}
+        power_lines, failures, summary, split = power_split(args, design, clock_ids, group_of)
+        gate_lines, gate_failures, gate_summary = gate_split(args, design, clock_ids, split)
+        lines += power_lines + gate_lines
+        failures += gate_failures
+        summaries = [summary, gate_summary]
     if failures:
         print("\n".join(lines[lines.index(POWER_TITLE):]))
         for failure in failures:
@@ -350,13 +367,18 @@ def main():
         # An older output would pass for this run's, so none is left
         if os.path.exists(args.output):
             os.remove(args.output)
+        if args.expect:
+            return expect(args.expect, failures)
+        return 1
+    if args.expect:
+        print("FAIL repeater breakdown: no failure seen, %s expects one" % args.expect)
         return 1
     os.makedirs(os.path.dirname(os.path.abspath(args.output)), exist_ok=True)
     with open(args.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print("repeater breakdown: %s" % ", ".join("%s %d" % (key, totals[key]["cells"]) for key, _ in GROUPS) +
           ", clock tree %d" % len(clock))
-    if summary:
+    for summary in summaries:
         print(summary)
     return 0
 
@@ -370,7 +392,7 @@ POWER_TITLE = "Power of the top's own cells on the sign-off workload, in mW:"
 
 
 def power_split(args, design, clock_ids, group_of):
-    """Lines of the power split, failures, and a summary line."""
+    """Lines of the power split, failures, a summary line, and each instance's group and power."""
     failures = []
     with open(args.power) as source:
         reader = csv.reader(source, delimiter="\t")
@@ -391,6 +413,7 @@ def power_split(args, design, clock_ids, group_of):
     sums = {group: [0, 0.0, 0.0, 0.0, 0.0] for group in groups}
     filler, filler_mw = 0, 0.0
     seen, unknown = set(), []
+    placed = {}
     for row in rows:
         if len(row) != 6:
             failures.append("a row of %s has %d columns: %s" % (args.power, len(row), "\t".join(row)))
@@ -425,6 +448,7 @@ def power_split(args, design, clock_ids, group_of):
         if group is None:
             unknown.append("%s (%s)" % (name, cell))
             continue
+        placed[name] = (group, watts[3] * 1e3)
         entry = sums[group]
         entry[0] += 1
         for index, value in enumerate(watts, 1):
@@ -512,8 +536,239 @@ def power_split(args, design, clock_ids, group_of):
     summary = "power split: clock tree %.3f, registers %.3f, inserted repeaters %.3f, rest %.3f, top's own %.3f mW " \
               "against sign-off's %.3f mW" % (sums["clock"][4], sums["registers"][4], added(repeaters)[4],
                                               sums["rest"][4], own[4], own_signoff)
+    return lines, failures, summary, {"placed": placed, "clock": sums["clock"], "registers": sums["registers"]}
+
+
+# CLOCK GATES
+# A register or clock tree cell counts with the gate that its clock reaches through the tree's
+# buffers and inverters, and with the free clock when the trace ends at the clock port. The rows
+# must hold exactly the cells and power of the split's clock tree and registers.
+
+GATE_TITLE = "Power by clock gate on the sign-off workload, in mW:"
+CLOCK_PINS = ("CLK", "CLK_N", "GATE", "GATE_N")
+# Row sums and the split's totals add the same figures in another order
+SUM_TOLERANCE_MW = 1e-9
+FREE = "free clock"
+BANK_PIPELINE = gating_estimate.Group(
+    "top_bank_pipe", "pipeline",
+    r"gen_bank\[\d\]\.u_pipe\.((request|memory|add)_(addr|sums)|read0|read1|clear_(addr|all|record|word))\b",
+    None, 8, None, r"gen_bank\[\d\]\.u_pipe\.u_clock_gate\.")
+
+
+def gate_split(args, design, clock_ids, split):
+    """Lines of the split by clock gate, failures, and a summary line."""
+    failures = []
+    groups = gating_estimate.GROUPS + [BANK_PIPELINE]
+    keys = groups + [FREE]
+    rows = {key: {"gates": [], "tree": [], "registers": []} for key in keys}
+
+    # CELLS OF THE TREE
+    gates, tree, registers = {}, [], []
+    for inst in design.block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        if CLOCK_GATE.search(master.getName()):
+            gates[inst.getId()] = inst
+        elif inst.getId() in clock_ids:
+            tree.append(inst)
+        elif REGISTER.search(master.getName()):
+            registers.append(inst)
+
+    group_of_gate = {}
+    for key, inst in gates.items():
+        name = plain(inst.getName())
+        matched = [group for group in groups if re.match(group.gate, name)]
+        if len(matched) != 1:
+            failures.append("clock gate %s matches %d groups' gate names, not one" % (name, len(matched)))
+            continue
+        group_of_gate[key] = matched[0]
+        rows[matched[0]]["gates"].append(name)
+
+    # TRACE
+    memo = {}
+
+    def source(net):
+        """The id of the gate above the net, FREE at the clock port, or why the trace stops."""
+        key = net.getId()
+        if key not in memo:
+            drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
+            if not drivers:
+                ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+                memo[key] = FREE if ports else ValueError("net %s has no driver" % plain(net.getName()))
+            elif len(drivers) > 1:
+                memo[key] = ValueError("net %s has %d drivers" % (plain(net.getName()), len(drivers)))
+            elif drivers[0].getId() in gates:
+                memo[key] = drivers[0].getId()
+            elif drivers[0].getId() in clock_ids:
+                memo[key] = source(input_net(drivers[0]))
+            else:
+                memo[key] = ValueError("net %s is driven by %s (%s), neither a clock gate nor a tree cell" % (
+                    plain(net.getName()), plain(drivers[0].getName()), drivers[0].getMaster().getName()))
+        return memo[key]
+
+    def input_net(inst):
+        nets = [term.getNet() for term in inst.getITerms() if term.isInputSignal() and term.getNet() is not None]
+        if len(nets) != 1:
+            return ValueError("tree cell %s has %d inputs" % (plain(inst.getName()), len(nets)))
+        return nets[0]
+
+    def row_of(name, net):
+        """The row of the cell whose clock is on the net, or None where the trace fails."""
+        found = net if isinstance(net, ValueError) else source(net)
+        if isinstance(found, ValueError):
+            failures.append("the clock of %s cannot be traced: %s" % (name, found))
+            return None
+        return FREE if found == FREE else group_of_gate.get(found)
+
+    for inst in tree:
+        name = plain(inst.getName())
+        row = row_of(name, input_net(inst))
+        if row is not None:
+            rows[row]["tree"].append(name)
+
+    stray, misnamed = [], collections.defaultdict(list)
+    for inst in registers:
+        name = plain(inst.getName())
+        pin = next((term for term in map(inst.findITerm, CLOCK_PINS) if term is not None and term.getNet() is not None), None)
+        row = row_of(name, pin.getNet()) if pin is not None else None
+        if pin is None:
+            failures.append("register %s has no connected clock pin" % name)
+        elif row == FREE and any(re.match(group.gated or group.pattern, name) for group in groups):
+            stray.append(name)
+        elif row not in (None, FREE) and not re.match(row.gated or row.pattern, name):
+            misnamed[row].append(name)
+        if row is not None:
+            rows[row]["registers"].append(name)
+    if stray:
+        failures.append("%d registers of gated groups are on the free clock: %s" % (len(stray), ", ".join(stray[:5])))
+    for group, names in misnamed.items():
+        failures.append("%d registers behind the gates of %s match none of its register names: %s" %
+                        (len(names), title_of(group), ", ".join(names[:5])))
+
+    for group in groups:
+        if len(rows[group]["gates"]) != group.gates:
+            failures.append("%s %s has %d clock gates, not %d" % (group.unit, group.registers, len(rows[group]["gates"]),
+                                                                 group.gates))
+
+    # POWER
+    def power(names, kind):
+        values = []
+        for name in names:
+            group, value = split["placed"].get(name, (None, 0.0))
+            if group != kind:
+                failures.append("%s has no row of the %s group in %s" % (name, kind, args.power))
+            values.append(value)
+        return math.fsum(values)
+
+    measured = {key: (power(rows[key]["registers"], "registers"), power(rows[key]["gates"] + rows[key]["tree"], "clock"))
+                for key in keys}
+    balanced = True
+    for kind, title, index, count in (("clock", "clock tree", 1, lambda row: len(row["gates"]) + len(row["tree"])),
+                                      ("registers", "registers", 0, lambda row: len(row["registers"]))):
+        cells = sum(count(rows[key]) for key in keys)
+        total = math.fsum(measured[key][index] for key in keys)
+        if cells != split[kind][0] or abs(total - split[kind][4]) > SUM_TOLERANCE_MW:
+            balanced = False
+            failures.append("the clock gate rows hold %d cells with %.6f mW of the %s, but the split's row holds %d with "
+                            "%.6f mW" % (cells, total, title, split[kind][0], split[kind][4]))
+
+    # RELEASE WITHOUT THE GATES
+    baseline = {}
+    if args.baseline_power:
+        try:
+            old = gating_estimate.read_flops(args.baseline_power)
+            planned = {row.group: row for row in gating_estimate.estimate(old, gating_estimate.read_duties(args.duty))}
+        except (OSError, ValueError) as error:
+            failures.append(str(error))
+            old, planned = {}, {}
+        taken = collections.Counter()
+        for key in keys:
+            if key in planned:
+                names, saving = planned[key].members, planned[key].register_saving + planned[key].tree_saving
+            else:
+                # The bank pipeline and the free clock keep their register names
+                names, saving = rows[key]["registers"], None
+                missing = [name for name in names if name not in old]
+                if old and missing:
+                    failures.append("%d registers are not in %s: %s" % (len(missing), args.baseline_power,
+                                                                       ", ".join(missing[:5])))
+            if old and len(names) != len(rows[key]["registers"]):
+                failures.append("%s has %d registers in %s but %d here" % (title_of(key), len(names), args.baseline_power,
+                                                                         len(rows[key]["registers"])))
+            taken.update(names)
+            before = math.fsum(old.get(name, 0.0) for name in names) * 1e3
+            baseline[key] = (before, len(names) * gating_estimate.TREE_PER_SINK_UW * 1e-3, saving)
+        twice = [name for name, count in taken.items() if count > 1]
+        if twice:
+            failures.append("%d registers of %s fall in two rows: %s" % (len(twice), args.baseline_power, ", ".join(twice[:5])))
+        left = [name for name in old if name not in taken]
+        if left:
+            failures.append("%d registers of %s fall in no row: %s" % (len(left), args.baseline_power, ", ".join(left[:5])))
+
+    # TABLE
+    def figures(chosen):
+        """Counts and power added over the rows, with a baseline also its power and the savings."""
+        values = {kind: sum(len(rows[key][kind]) for key in chosen) for kind in ("gates", "tree", "registers")}
+        values["register_mw"] = math.fsum(measured[key][0] for key in chosen)
+        values["tree_mw"] = math.fsum(measured[key][1] for key in chosen)
+        values["total_mw"] = values["register_mw"] + values["tree_mw"]
+        if baseline:
+            values["before_mw"] = math.fsum(baseline[key][0] for key in chosen)
+            values["share_mw"] = math.fsum(baseline[key][1] for key in chosen)
+            planned = [baseline[key][2] for key in chosen if baseline[key][2] is not None]
+            values["planned_mw"] = math.fsum(planned) if planned else None
+            values["saved_mw"] = values["before_mw"] + values["share_mw"] - values["total_mw"]
+        return values
+
+    columns = ["gates", "tree", "registers", "register_mw", "tree_mw", "total_mw"]
+    header = ["Group", "Gates", "Tree cells", "Registers", "Registers mW", "Gates and tree mW", "Total mW"]
+    if baseline:
+        columns += ["before_mw", "share_mw", "planned_mw", "saved_mw"]
+        header += ["1.2 registers mW", "1.2 tree mW", "Planned saving mW", "Measured saving mW"]
+
+    def cells(title, values):
+        return [title] + ["-" if values[column] is None else "{:,}".format(values[column])
+                          if isinstance(values[column], int) else "%.3f" % values[column] for column in columns]
+
+    enable = figures(gating_estimate.GROUPS)
+    everything = figures(keys)
+    body = [cells(title_of(group), figures([group])) for group in gating_estimate.GROUPS]
+    body += [cells("enable groups, together", enable), cells(title_of(BANK_PIPELINE), figures([BANK_PIPELINE])),
+             cells(title_of(FREE), figures([FREE])), cells("all", everything)]
+
+    lines = [GATE_TITLE, ""]
+    lines += table(header, body)
+    lines.append("")
+    lines.append("A gate's row holds the gate cells, the clock tree cells between their GCLK and the registers, and "
+                 "those registers. The free clock holds the tree above the gates and the registers on no gate.")
+    if baseline:
+        lines.append("The 1.2 registers column is release 1.2's power of the same registers in ``%s``." %
+                     os.path.normpath(args.baseline_power))
+        lines.append("The 1.2 tree column is an estimate of %.1f uW a register (release 1.2's tree power over its sinks), "
+                     "and the measured saving takes it in. As an average it is too high for the bank pipeline, whose "
+                     "registers were gated in release 1.2 as well, and too low for the free clock, so only the sum of "
+                     "the two rows compares." % gating_estimate.TREE_PER_SINK_UW)
+        lines.append("The planned saving is the estimate of ``scripts/gating_estimate.py`` from that table and the "
+                     "enable duties in ``%s``." % os.path.normpath(args.duty))
+    lines.append("")
+    lines.append("%s: the rows hold %s clock tree cells and %s registers, against the split's %s and %s." % (
+        "PASS" if balanced else "FAIL", "{:,}".format(everything["gates"] + everything["tree"]),
+        "{:,}".format(everything["registers"]), "{:,}".format(split["clock"][0]), "{:,}".format(split["registers"][0])))
+    lines.append("")
+
+    free = figures([FREE])
+    summary = "clock gates: %d gates over %s registers with %.3f mW, free clock %s registers with %.3f mW" % (
+        everything["gates"], "{:,}".format(everything["registers"] - free["registers"]),
+        everything["total_mw"] - free["total_mw"], "{:,}".format(free["registers"]), free["total_mw"])
+    if baseline:
+        summary += "; the enable groups save %.3f mW against %.3f mW planned, all rows %.3f mW" % (
+            enable["saved_mw"], enable["planned_mw"] or 0.0, everything["saved_mw"])
     return lines, failures, summary
 
+
+def title_of(key):
+    return key if key == FREE else "``%s`` %s" % (key.unit, key.registers)
 
 if __name__ == "__main__":
     sys.exit(main())

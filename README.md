@@ -149,7 +149,7 @@ never committed.
 | `make signoff` | both levels rebuilt to GDS, then the whole sign-off of the partition and of the top with the release bars, the project's own checks (`doc/checks.rst`), the hand-off views and their consumer check |
 | `make signoff-record` | sign-off of both levels without the release bars, renewing `runs/signoff.csv` |
 | `make own-checks-cases` | every own check on its bad input, after `make signoff` |
-| `make top-analysis` | the top's repeaters by the nets they drive, its power split and its clock latency by pin group, read from the sign-off run's folders (`runs/sabine_corr/baseline_1_1.rst`) |
+| `make top-analysis` | the top's repeaters by the nets they drive, its power split, its power by clock gate and its clock latency by pin group, read from the sign-off run's folders (`runs/sabine_corr/baseline_1_1.rst`). With `GATE_BASELINE_POWER` (a release's power table without the enable gates) and `GATE_DUTY_LOG` (the workload run's DUTY lines), the clock gates' table adds the planned and measured savings |
 | `make handoff` | GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC, pin order and partition budgets in `build/handoff` (`doc/integration.rst`) |
 | `make model` | the protocol models in Murphi (`doc/protocol_model.rst`); needs Debian's `rumur`, outside CI |
 | `make bench`, `make latency`, `make xcheck` | the testbench runs, the latency bench and the four-state check in the simulator |
