@@ -26,7 +26,8 @@ OWN_CHECKS := check-scan-quad check-scan-top check-flat-quad check-flat-top chec
   check-port-skew-quad check-port-skew-top latency-netlist-quad latency-netlist-top check-density-quad \
   check-density-top check-tracks-top
 OWN_CHECK_CASES := check-scan-cases check-flat-cases check-floorplan-top-cases check-ir-cases \
-  check-port-skew-cases latency-netlist-cases check-density-cases check-views-cases check-tracks-cases
+  check-port-skew-cases latency-netlist-cases check-density-cases check-views-cases check-tracks-cases \
+  gate-split-cases
 
 .PHONY: own-checks own-checks-cases check-scan check-flat check-port-skew latency-netlist check-density
 .PHONY: $(OWN_CHECKS) $(OWN_CHECK_CASES)
@@ -171,6 +172,17 @@ latency-netlist-cases:
 	cp $(TOP_RTL) $(CHECKS_DIR)/cases/latency-rtl/
 	patch -d $(CHECKS_DIR)/cases/latency-rtl -p2 < tests/cases/latency_netlist/return_stage.patch
 	$(call latency_netlist_run,latency_case,$(addprefix $(CHECKS_DIR)/cases/latency-rtl/,$(notdir $(TOP_RTL))) $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/cases/latency,$(CHECKS_DIR)/cases/latency.json,--expect tests/cases/latency_netlist/expected.txt)
+
+# POWER BY CLOCK GATE
+# Bad input, made at run time: the top's sign-off power table without the row of one register
+# behind a FIFO entry's gate.
+gate-split-cases:
+	rm -rf $(CHECKS_DIR)/cases/gate-split && mkdir -p $(CHECKS_DIR)/cases/gate-split
+	grep -v '^u_fifo\.entries\[3\]\[17\]' $(TOP_SIGNOFF_DIR)/power/instances.tsv \
+	  > $(CHECKS_DIR)/cases/gate-split/instances.tsv
+	python3 scripts/repeater_breakdown.py --odb $(TOP_SIGNOFF_DIR)/layout/final.odb --synth $(TOP_NETLIST) \
+	  --power $(CHECKS_DIR)/cases/gate-split/instances.tsv --report $(TOP_SIGNOFF_DIR)/report.json \
+	  --output $(CHECKS_DIR)/cases/gate-split/sabine_corr.rst --expect tests/cases/gate_split/expected.txt
 endif
 
 # ROUTED WIRE ON THE TRACKS
