@@ -53,3 +53,12 @@ model-test:
 
 vectors:
 	python3 model/sabine_corr.py vectors tests/cases/vectors --seed 1
+
+# share of cycles in which each register group's load enable is high, in the workload run; the
+# DUTY lines feed scripts/gating_estimate.py and the power by clock gate of make top-analysis
+.PHONY: enable-duty
+enable-duty: $(SIM_BUILD)/design.f
+	$(POPPY) -f $(SIM_BUILD)/design.f -f tb/sabine_corr_tb.f scripts/enable_duty.sv --top sabine_corr_tb \
+	  --seed 1 +test=workload +seed=1 +period_ns=$(PERIOD_NS) 2>&1 | $(SIM_QUIET) > $(SIM_BUILD)/enable_duty.log; \
+	  exit_code=$${PIPESTATUS[0]}; grep '^DUTY' $(SIM_BUILD)/enable_duty.log > $(SIM_BUILD)/enable_duty.txt; \
+	  cat $(SIM_BUILD)/enable_duty.txt; [ $$exit_code -eq 0 ] && grep -q '^BENCH PASS$$' $(SIM_BUILD)/enable_duty.log
