@@ -73,17 +73,25 @@ quad-image: quad-final
 
 # ANALYSIS
 # Figures of the signed-off top that its report does not split, read from the sign-off run's
-# folders as they stand (make signoff first; nothing here rebuilds them): the inserted repeaters
+# folders as they stand (make signoff first; nothing here rebuilds them): the clock network's wire
+# by layer (the upper levels and the nets under the trunk's rule apart), the inserted repeaters
 # by the nets they drive with the power of each group against sign-off's figures, and the clock
 # latency at ss_100C_1v60 with the Liberty that sign-off takes for the SRAM.
 # runs/sabine_corr/baseline_1_1.rst gives release 1.0's figures.
-.PHONY: top-analysis
+.PHONY: top-analysis top-clock-wire
 ANALYSIS_DIR := $(BUILD)/analysis
 TOP_SIGNOFF_DIR := $(SIGNOFF_OUT)/sabine_corr
+# The clock wire by layer reads the sign-off run's database; CLOCK_WIRE_DEF reads a routed DEF
+# instead, such as the flow's $(TOP_FINAL_DEF) for a trial that sign-off has not seen.
+CLOCK_WIRE_DEF ?=
+CLOCK_WIRE_SOURCE = $(if $(CLOCK_WIRE_DEF),--def $(CLOCK_WIRE_DEF) $(addprefix --lef ,$(TOP_LEFS)),--odb $(TOP_SIGNOFF_DIR)/layout/final.odb)
 ANALYSIS_LIBS_SLOW := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib \
   $(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS))
 
-top-analysis:
+top-clock-wire:
+	python3 scripts/clock_wire.py $(CLOCK_WIRE_SOURCE) --output $(ANALYSIS_DIR)/clock_wire/sabine_corr.rst
+
+top-analysis: top-clock-wire
 	python3 scripts/repeater_breakdown.py --odb $(TOP_SIGNOFF_DIR)/layout/final.odb --synth $(TOP_NETLIST) \
 	  --power $(TOP_SIGNOFF_DIR)/power/instances.tsv --report $(TOP_SIGNOFF_DIR)/report.json \
 	  --output $(ANALYSIS_DIR)/repeaters/sabine_corr.rst
