@@ -1,3 +1,25 @@
+# TRUNK RULE
+# The tree builder gives the upper half of its levels a rule of its own, with twice the on-track
+# spacing on every layer. On met5 that is 3.6 um, which the straps leave only in a gap with no
+# other wire, so those nets ran on met3 instead. They take the trunk's rule here: twice the least
+# spacing on met1 to met4, and on met5 the least spacing, under which a rule wire fits on either
+# of the two met5 tracks of a strap gap beside one other wire (doc/floorplan.rst, Clock tree).
+# On met2 and met4 twice the spacing is still within the gap between neighbouring tracks, so the
+# rule costs tracks only on met1 and met3. The nets keep the levels that the tree builder chose,
+# so any netlist's tree gets the rule.
+set block [ord::get_db_block]
+create_ndr -name CLK_TRUNK -spacing {met1 0.28 met2 0.28 met3 0.6 met4 0.6 met5 1.6} -width *1
+set trunk_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] eq "CLK_TRUNK"} continue
+  if {[$net getSigType] ne "CLOCK"} { error "net [$net getName] has the rule [$rule getName] but is no clock net" }
+  assign_ndr -ndr CLK_TRUNK -net [$net getName]
+  incr trunk_nets
+}
+if {$trunk_nets == 0} { error "the tree builder put no non-default rule on the clock tree" }
+puts "CLK_TRUNK rule on $trunk_nets clock nets"
+
 # PORT BUDGETS ON THE TREE
 # The budgets count from the mean clock arrival, which exists only now. SDC_FILE is unset by
 # this stage, so the path comes under a name of our own.
