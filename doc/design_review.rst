@@ -596,3 +596,23 @@ Status of rows 32 to 38 in release 1.2
 - Row 34 stands as accepted. The outputs and the lanes keep 1.0 ns or more
   below their budgets on ``top_record_6``, and only the flat check holds them.
 - Rows 35 to 38 are fixed in the notes named there.
+
+Row 26 after release 1.2
+------------------------
+
+Row 26 is fixed on the branch that gives the trunk its own rule, pending a
+full sign-off. Once the tree is built, the nets that the tree builder ruled
+take ``CLK_TRUNK``: twice the least spacing on met1 to met4 and the least on
+met5, so a rule wire fits on either met5 track of a strap gap beside one
+other wire (``doc/floorplan.rst``, Clock tree, with the derivation). The
+43 ruled nets (11.4 mm) now run 4.20 mm on met4 and 6.96 mm on met5 (98%),
+against 3.66 and 0.21 mm (34%, 6.71 mm on met3) on the release layout; the
+upper levels run 92% on met4 and met5 (78%). The global route closes on the
+track grid with met3 keeping 5% back instead of 10%, since it no longer drops
+the rule of the root nets to close. A partial sign-off (``slack``,
+``clocks``, ``electrical``, ``parasitics``) passes with 0.605 ns of setup and
+0.129 ns of hold, ``check-port-skew-top`` and ``check-tracks-top`` pass
+(0.165 ns, 2.31% off the tracks). The trunk is slower on met5: the mean clock
+arrival at the top's flops is 4.502 ns, 2 ps over the 4.5 ns bar. The gate of
+``gen_bank[5]`` gets 243 ps of clock slew at tt_025C_1v80 through a 480 um
+leaf net (265 ps on the release layout), over the 150 ps of row 27.

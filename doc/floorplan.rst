@@ -284,12 +284,70 @@ Clock tree
 The tree is built on the placed design, with skew bounded to 0.2 ns. It
 reaches the 3,596 flops of the top, the eight bank clock gates, the four
 partitions' ``clk`` pins and the SRAMs. Its upper levels, which drive no
-register or macro clock pin, are priced and routed on met4 and met5, and the
-leaves route on the signal layers. The upper half of the levels carries the
-tree builder's non-default rule (``CTS_NDR_0``), with twice the spacing or
-more on every layer. On met5 that rule asks 3.6 um, which the gaps between
-the met5 straps rarely leave, so the nets under the rule run on met3 and met4,
-and the met5 part of the tree is on the levels below them.
+register or macro clock pin, are priced and routed on met4 and met5 (the
+clock layer range, which applies to those nets only), and the leaves route on
+the signal layers. The tree builder picks the upper half of the levels for a
+non-default rule; once the tree is built, ``post_cts.tcl`` gives those nets
+the trunk's own rule ``CLK_TRUNK`` in place of the builder's ``CTS_NDR_0``.
+
+The builder's rule asks twice the on-track spacing on every layer, 3.6 um on
+met5. The met5 straps (``pdn.tcl``) are 1.6 um wide at y = 16.32 + 13.6k um,
+VDD and VSS in turn, so each gap is 12.0 um. The met5 tracks (technology LEF:
+pitch 3.4 um, offset 1.7 um, width and spacing 1.6 um) lie 2.38, 5.78, 9.18
+and 12.58 um above a strap's center. The first and last are within 1.6 um of
+a strap, so a gap holds two usable tracks, 4.18 um from the strap below and
+2.82 um from the one above, and 1.8 um apart edge to edge (3.4 - 1.6). A rule
+wire with 3.6 um of spacing fits only on the lower track, and only where the
+other track of that gap is empty; the held signal nets take most of met5 in
+the strips, so the 43 nets under ``CTS_NDR_0`` ran 6.71 mm on met3 and
+0.21 mm on met5. ``CLK_TRUNK`` keeps the LEF's width on every layer and asks:
+
+======  ==========  =========  =================  ============================
+Layer   Pitch, um   Width, um  Spacing, um (LEF)  CLK_TRUNK spacing, um
+======  ==========  =========  =================  ============================
+met1    0.34        0.14       0.14               0.28 (twice)
+met2    0.46        0.14       0.14               0.28 (twice)
+met3    0.68        0.30       0.30               0.60 (twice)
+met4    0.92        0.30       0.30               0.60 (twice)
+met5    3.40        1.60       1.60               1.60 (least)
+======  ==========  =========  =================  ============================
+
+On met5 any spacing up to 1.8 um lets a rule wire sit on either track of a
+gap beside one other wire; the least spacing is taken, and on the tracks the
+neighbour is 1.8 um away in any case. On met2 and met4 twice the spacing is
+still below the on-track gap (0.32 and 0.62 um), so there the rule costs no
+track; on met1 and met3 it keeps the next track free. A rule with one free
+track on each side on met1 to met4 as well (0.40, 0.64, 0.76, 1.24 um) left
+248 gcell edges short of tracks at global route, against 128 with the rule
+above, through the met4 tracks it took in the partition channels.
+
+The release's global route closed on the track grid only because the router,
+once its passes stalled, dropped ``CTS_NDR_0`` from the four root nets and
+routed on. Under ``CLK_TRUNK`` no net has a rule to drop, and the route
+stopped with the same stall (GRT-0116); with met3 keeping 5% instead of 10%
+back (``pre_global_route.tcl``, as GRT-0704 advised) it closes, with 444 gcell
+edges over the reduced capacity by 557 tracks and all within their real
+tracks (release 1.2: 418 edges, 536 tracks).
+
+Clock wire by layer on the final layout (``make top-clock-wire``, also part
+of ``make top-analysis``; ``CLOCK_WIRE_DEF`` reads a trial's DEF), release 1.2
+rebuilt unchanged against the trunk rule:
+
+========================================  ==========  =====  =====  =====  =====  =====  =========
+Nets                                      Wire, mm    met1   met2   met3   met4   met5   met4+met5
+========================================  ==========  =====  =====  =====  =====  =====  =========
+all clock nets (554), release 1.2         86.96       14.52  16.99  13.29  19.24  22.92  48%
+all clock nets (554), ``CLK_TRUNK``       86.97       14.67  16.29   6.88  19.95  29.18  56%
+upper levels, release 1.2 (235)           51.27        1.18   1.79   8.16  18.73  21.43  78%
+upper levels, ``CLK_TRUNK`` (234)         49.78        1.26   1.02   1.81  19.25  26.45  92%
+under ``CTS_NDR_0``, release 1.2 (43)     11.48        0.17   0.73   6.71   3.66   0.21  34%
+under ``CLK_TRUNK`` (43)                  11.43        0.09   0.14   0.04   4.20   6.96  98%
+========================================  ==========  =====  =====  =====  =====  =====  =========
+
+The trunk on met4 and met5 is slower than it was on met3: the wide met5 wire
+and its neighbours on the adjacent met4 tracks add capacitance, and the
+root's level-6 buffers switch 30 to 120 ps later at ss_100C_1v60. The mean
+clock arrival at the top's flops rose from 4.424 to 4.502 ns (below).
 
 - The trunk layers are the main change of release 1.1. In release 1.0 the
   tree builder priced its trunk as met3 and below. It then reached the
@@ -354,6 +412,13 @@ partitions' own latency show a skew of about 1.7 ns between a partition pin
 and the top's flops. Only the partition's flops count for timing, and flat
 timing of the boundary paths and the port-skew check through the partitions
 check them (``doc/checks.rst``).
+
+Under ``CLK_TRUNK`` (the same script on a partial sign-off run of that
+layout, parasitics from sign-off) the top's flops are reached at 4.27 to
+4.68 ns, mean 4.50 (14 to 17 stages), the bank clock gates at 3.11 to 3.35,
+the SRAM clock pins at 4.32 to 4.65 and the partitions' ``clk`` pins at 2.71
+to 2.84 ns: about 0.06 to 0.08 ns later than release 1.2 throughout, and the
+mean of the flops is 2 ps over the 4.5 ns bar.
 
 Routing
 -------
