@@ -57,8 +57,10 @@ QUAD_VIEWS_KEY := $(call quad_key,flow/corr_quad/extract.tcl flow/corr_quad/view
 QUAD_EQCHECK_FINAL_KEY := $(call quad_key,tools/eqcheck.yaml,$(QUAD_FINAL_KEY) $(QUAD_SYNTH_KEY))
 QUAD_STAMPS := $(QUAD_DIR)/stamps
 
-# Top settings of the layout tool: the tree's skew bound (as for the partition), non-default rules on
-# the upper half of the tree, and the hooks that the top's placement sources.
+# Top settings of the layout tool: the tree's skew bound (as for the partition), the upper half of
+# the tree picked for a non-default rule (flow/sabine_corr/post_cts.tcl then gives those nets the
+# trunk's own rule, CLK_TRUNK, in place of the builder's CTS_NDR_0, whose 3.6 um on met5 fits no
+# strap gap beside another wire), and the hooks that the top's placement sources.
 TOP_CTS_ARGS := -apply_ndr half -max_skew 0.2
 TOP_TOOL_TCL := $(ROOT)/tools/top_layout.tcl
 TOP_LAYER_TCL := $(ROOT)/tools/top_layers.tcl
