@@ -616,3 +616,8 @@ the rule of the root nets to close. A partial sign-off (``slack``,
 arrival at the top's flops is 4.502 ns, 2 ps over the 4.5 ns bar. The gate of
 ``gen_bank[5]`` gets 243 ps of clock slew at tt_025C_1v80 through a 480 um
 leaf net (265 ps on the release layout), over the 150 ps of row 27.
+``check-flat-top`` passes, but the smallest margin of a ``cfg_`` control
+input fell from 0.92 to 0.42 ns (``cfg_addr[3]`` of ``u_quad0``, top side
+3.28 ns against 3.7), and the ECO's worst bound on those inputs from 0.269 to
+0.065 ns. The trunk now takes met5 tracks in the link strip, which the
+``cfg_`` bus shares; that cause is likely but not yet shown net by net.
