@@ -476,7 +476,6 @@ module sabine_corr
   top_readout_fifo u_fifo (
     .clk       (clk),
     .rst_n     (rst_sync_n),
-    .scan_en   (scan_en),
     .push      (return_valid),
     .push_data (return_data),
     .push_last (return_frame_last),

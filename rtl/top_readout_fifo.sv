@@ -4,7 +4,6 @@ module top_readout_fifo #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // FROM THE RETURN REGISTER
   input  logic        push,
@@ -48,19 +47,9 @@ module top_readout_fifo #(
   end
 
   // ENTRIES
-  // Each entry has a clock gate of its own, open only in the cycle that writes it.
-  for (genvar e = 0; e < DEPTH; e++) begin : gen_entry
-    logic entry_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push && (write_pointer == POINTER_BITS'(e))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entries[e] <= {push_last, push_data};
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= {push_last, push_data};
     end
   end
 

@@ -76,7 +76,6 @@ module top_sequencer
   logic        last_beat;
   logic        issue;
   logic [8:0]  beat_addr;
-  logic        issue_clk;
 
   assign bank = zone[2:0];
   assign following_zone = zone + 6'd1;
@@ -170,39 +169,27 @@ module top_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       zone_closed <= 1'b0;
+      zone <= 6'd0;
+      quadrant <= 2'd0;
+      beat <= 3'd0;
       credits <= 4'(FIFO_DEPTH);
       last_issued <= 1'b0;
+      last_bank <= 3'd0;
     end else begin
       credits <= credits - 4'(issue) + 4'(fifo_pop);
       zone_closed <= (issue && last_beat) ? following_closed : zone_closed_now;
       last_issued <= issue && last_beat;
-    end
-  end
-
-  // The walk position and the address register load only when a beat issues, and in reset.
-  clock_gate u_issue_gate (
-    .clk         (clk),
-    .enable      (issue || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clk)
-  );
-
-  always_ff @(posedge issue_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      zone <= 6'd0;
-      quadrant <= 2'd0;
-      beat <= 3'd0;
-      last_bank <= 3'd0;
-    end else begin
-      last_bank <= bank;
-      if (beat == 3'(BEATS - 1)) begin
-        beat <= 3'd0;
-        quadrant <= quadrant + 2'd1;
-        if (quadrant == 2'd3) begin
-          zone <= following_zone;
+      if (issue) begin
+        last_bank <= bank;
+        if (beat == 3'(BEATS - 1)) begin
+          beat <= 3'd0;
+          quadrant <= quadrant + 2'd1;
+          if (quadrant == 2'd3) begin
+            zone <= following_zone;
+          end
+        end else begin
+          beat <= beat + 3'd1;
         end
-      end else begin
-        beat <= beat + 3'd1;
       end
     end
   end
@@ -261,11 +248,13 @@ module top_sequencer
     end
   end
 
-  always_ff @(posedge issue_clk) begin
-    issue_bank <= bank;
-    issue_addr <= beat_addr;
-    issue_quadrant <= quadrant;
-    issue_zone <= zone;
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      issue_bank <= bank;
+      issue_addr <= beat_addr;
+      issue_quadrant <= quadrant;
+      issue_zone <= zone;
+    end
   end
 
   assign drain_start_zone = issue_zone;

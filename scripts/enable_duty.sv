@@ -8,15 +8,15 @@ module enable_duty;
   string           names [GROUPS];
   logic [GROUPS-1:0] enables;
 
-  // GATED GROUPS
+  // GATED GROUPS, AND THE FIFO ENTRIES AND DRAIN WALK, WHICH STAY FREE
   for (genvar e = 0; e < 8; e++) begin : gen_fifo_probe
-    assign enables[e] = sabine_corr_tb.dut.u_fifo.gen_entry[e].u_gate.enable;
+    assign enables[e] = sabine_corr_tb.dut.u_fifo.push && (sabine_corr_tb.dut.u_fifo.write_pointer == 3'(e));
   end
   for (genvar p = 0; p < 4; p++) begin : gen_link_probe
     assign enables[8 + p] = sabine_corr_tb.dut.gen_link[p].u_link.u_gate.enable;
   end
   assign enables[12] = sabine_corr_tb.dut.u_sequencer.gen_close[0].u_gate.enable;
-  assign enables[13] = sabine_corr_tb.dut.u_sequencer.u_issue_gate.enable;
+  assign enables[13] = sabine_corr_tb.dut.u_sequencer.issue;
   assign enables[14] = sabine_corr_tb.dut.gen_bank[0].u_arbiter.u_word_gate.enable;
   assign enables[15] = sabine_corr_tb.dut.u_tracker.u_pair_gate.enable;
   assign enables[16] = sabine_corr_tb.dut.u_tracker.u_stage_gate.enable;

@@ -13,15 +13,10 @@ import sys
 Group = collections.namedtuple("Group", "unit registers pattern duty gates enable gate gated", defaults=(None,))
 
 GROUPS = [
-    Group("top_readout_fifo", "entries", r"u_fifo\.entries", "fifo entry 0", 8, "``push`` and the entry's write pointer",
-          r"u_fifo\.gen_entry\[\d\]\.u_gate\."),
     Group("top_link_entry", "entry_sums", r"gen_link\[\d\]\.u_link\.entry_sums", "link entry 0", 4, "``fl_valid`` and ``fl_ready``",
           r"gen_link\[\d\]\.u_link\.u_gate\."),
     Group("top_sequencer", "closed", r"u_sequencer\.closed", "zone closes of bank 0", 8, "the bank's close event, or the clear after a drain",
           r"u_sequencer\.gen_close\[\d\]\.u_gate\.", r"u_sequencer\.gen_close\[\d\]\.zones"),
-    Group("top_sequencer", "zone, quadrant, beat, last_bank, issue_*",
-          r"u_sequencer\.(zone|quadrant|beat|last_bank|issue_bank|issue_addr|issue_quadrant|issue_zone)\[", "drain walk and address", 1, "``issue``",
-          r"u_sequencer\.u_issue_gate\."),
     Group("top_bank_arbiter", "word_addr, word_index, word_valid, owner",
           r"gen_bank\[\d\]\.u_arbiter\.(word_addr|word_index|word_valid|owner)", "flush word count of bank 0", 8, "``count`` = 0 or ``word_valid``",
           r"gen_bank\[\d\]\.u_arbiter\.u_word_gate\."),
