@@ -175,10 +175,10 @@ latency-netlist-cases:
 
 # POWER BY CLOCK GATE
 # Bad input, made at run time: the top's sign-off power table without the row of one register
-# behind a FIFO entry's gate.
+# behind a link entry's gate.
 gate-split-cases:
 	rm -rf $(CHECKS_DIR)/cases/gate-split && mkdir -p $(CHECKS_DIR)/cases/gate-split
-	grep -v '^u_fifo\.entries\[3\]\[17\]' $(TOP_SIGNOFF_DIR)/power/instances.tsv \
+	grep -v '^gen_link\[2\]\.u_link\.entry_sums\[17\]' $(TOP_SIGNOFF_DIR)/power/instances.tsv \
 	  > $(CHECKS_DIR)/cases/gate-split/instances.tsv
 	python3 scripts/repeater_breakdown.py --odb $(TOP_SIGNOFF_DIR)/layout/final.odb --synth $(TOP_NETLIST) \
 	  --power $(CHECKS_DIR)/cases/gate-split/instances.tsv --report $(TOP_SIGNOFF_DIR)/report.json \
