@@ -76,9 +76,10 @@ quad-image: quad-final
 # folders as they stand (make signoff first; nothing here rebuilds them): the clock network's wire
 # by layer (the upper levels and the nets under the trunk's rule apart), the inserted repeaters
 # by the nets they drive with the power of each group against sign-off's figures, the power
-# behind each clock gate, and the clock latency at ss_100C_1v60 with the Liberty that sign-off
-# takes for the SRAM. Given a release's power table without the top's enable gates and the DUTY
-# lines of the workload run, the clock gates' table adds the planned and measured savings.
+# behind each clock gate, the clock latency at ss_100C_1v60 with the Liberty that sign-off takes
+# for the SRAM, and the clock slew at every clock gate at tt_025C_1v80. Given a release's power
+# table without the top's enable gates and the DUTY lines of the workload run, the clock gates'
+# table adds the planned and measured savings.
 # runs/sabine_corr/baseline_1_1.rst gives release 1.0's figures.
 .PHONY: top-analysis top-clock-wire
 ANALYSIS_DIR := $(BUILD)/analysis
@@ -91,6 +92,8 @@ CLOCK_WIRE_DEF ?=
 CLOCK_WIRE_SOURCE = $(if $(CLOCK_WIRE_DEF),--def $(CLOCK_WIRE_DEF) $(addprefix --lef ,$(TOP_LEFS)),--odb $(TOP_SIGNOFF_DIR)/layout/final.odb)
 ANALYSIS_LIBS_SLOW := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib \
   $(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS))
+ANALYSIS_LIBS_TYPICAL := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib \
+  $(filter %_tt_025C_1v80.lib,$(QUAD_VIEW_LIBS))
 
 top-clock-wire:
 	python3 scripts/clock_wire.py $(CLOCK_WIRE_SOURCE) --output $(ANALYSIS_DIR)/clock_wire/sabine_corr.rst
@@ -106,3 +109,7 @@ top-analysis: top-clock-wire
 	  LATENCY_OUTPUT=$(ANALYSIS_DIR)/latency/sabine_corr_ss.txt LATENCY_QUAD=corr_quad LATENCY_SRAM=$(TOP_SRAM) \
 	  openroad -no_init -exit scripts/clock_latency.tcl 2>&1 | tee $(ANALYSIS_DIR)/latency/sabine_corr_ss.log
 	cat $(ANALYSIS_DIR)/latency/sabine_corr_ss.txt
+	set -o pipefail; GATE_SLEW_LIBERTY="$(ANALYSIS_LIBS_TYPICAL)" GATE_SLEW_ODB=$(TOP_SIGNOFF_DIR)/layout/final.odb \
+	  GATE_SLEW_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef GATE_SLEW_SDC=$(ROOT)/$(TOP_SDC_FUNC) \
+	  GATE_SLEW_OUTPUT=$(ANALYSIS_DIR)/latency/gate_slew_tt.txt GATE_SLEW_LIMIT=0.150 \
+	  openroad -no_init -exit scripts/gate_slew.tcl 2>&1 | tee $(ANALYSIS_DIR)/latency/gate_slew_tt.log

@@ -330,6 +330,35 @@ def in_run_reports(args, entry):
     return False
 
 
+def gate_section(args, report, sessions):
+    """Worst setup at the enable of each group of clock gates, in every mode's late session."""
+    lines = []
+    for mode, check, corner, timed, key in sessions:
+        if check != "setup":
+            continue
+        name = os.path.join(args.work, report["name"], "%s_%s" % (mode, corner), "gates.rpt")
+        if not os.path.exists(name):
+            continue
+        groups = {}
+        for path in read_paths(name):
+            gate = path["end"].split(" (")[0].split("/")[0]
+            group = re.sub(r"\.u_cell$", "", re.sub(r"\[\d+\]", "[*]", gate))
+            entry = groups.setdefault(group, {"gates": set(), "worst": None})
+            entry["gates"].add(gate)
+            if entry["worst"] is None or path["slack"] < entry["worst"]["slack"]:
+                entry["worst"] = path
+        if not groups:
+            raise PathError("%s holds no clock gate path" % name)
+        rows = []
+        for group, entry in sorted(groups.items(), key=lambda item: item[1]["worst"]["slack"]):
+            path = entry["worst"]
+            rows.append([group, str(len(entry["gates"])), "%.3f" % path["slack"], short(path["start"])])
+        lines += ["Worst setup at the enables of the clock gates, mode %s, %s:" % (mode, corner), ""]
+        lines += table(["Gates", "Count", "Slack, ns", "Startpoint of the worst path"], rows)
+        lines.append("")
+    return lines
+
+
 def level_section(args, report, sessions, run_paths):
     name = report["name"]
     lines = []
@@ -358,6 +387,8 @@ def level_section(args, report, sessions, run_paths):
                      "; ".join(entry["facts"])])
     lines += table(["Mode", "Check", "Slack, ns", "Arrival, ns", "Startpoint", "Endpoint", "Seen on the path"], rows)
     lines.append("")
+
+    lines += gate_section(args, report, sessions)
 
     found = [in_run_reports(args, entry) for entry in run_paths]
     if None in found:

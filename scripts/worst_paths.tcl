@@ -34,3 +34,12 @@ report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -s
   -format full_clock_expanded -fields {fanout cap slew net input_pins} -digits 3 > $::env(PATHS_WORK)/setup.rpt
 report_checks -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {fanout cap slew net input_pins} -digits 3 > $::env(PATHS_WORK)/hold.rpt
+
+# CLOCK GATE ENABLES
+# The worst path to each clock gate's enable, which the report reads at the late corner.
+set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"] -filter "lib_pin_name == GATE"]
+if {[llength $gate_pins]} {
+  report_checks -path_delay max -to $gate_pins -group_path_count [llength $gate_pins] -endpoint_path_count 1 \
+    -sort_by_slack -format full_clock_expanded -fields {fanout cap slew net input_pins} -digits 3 > $::env(PATHS_WORK)/gates.rpt
+}
+
