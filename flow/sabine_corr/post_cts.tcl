@@ -63,6 +63,28 @@ foreach {instance delay} $::env(QUAD_CLOCK_DELAY) {
   puts $delay_log [format "%s/clk %.3f ns, %s adds %.3f ns against %.3f" $instance $before {*}$best $delay]
 }
 close $delay_log
+
+# CLOCK GATE PINS
+# The tree builder clocks a gate well ahead of its registers, from an upper level whose long
+# wires gave a bank gate up to 233 ps of slew at tt_025C_1v80, against 150 ps. Each gate's CLK pin
+# gets a clkbuf_2 of its own beside it once the tree is built. It adds about 0.1 ns behind the
+# gate, which the repair below covers.
+set gate_log [open $reports/4_cts_gate_clock.txt w]
+foreach gate [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp* [[$gate getMaster] getName]]} { continue }
+  set pin [get_pins [$gate getName]/CLK]
+  set before [get_property $pin slew_max_rise]
+  set box [[$gate findITerm CLK] getBBox]
+  regsub -all {[^A-Za-z0-9_]+} [$gate getName] _ name
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $pin \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name ${name}_clk -net_name ${name}_clk]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+  puts $gate_log [format "%s/CLK slew %.3f ns before, %.3f ns after" [$gate getName] $before \
+    [get_property $pin slew_max_rise]]
+}
+close $gate_log
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3 > $reports/4_cts_latency.txt
 report_clock_skew -setup -digits 3 > $reports/4_cts_skew.txt

@@ -1,3 +1,51 @@
+# GATED REGISTERS
+# A register that global placement puts across an SRAM row from the rest of its clock gate's
+# group takes the gate's subtree with it. The tree then runs one leaf around the SRAM (1,380 um
+# for 450 um of distance at one zone-close gate), which breaks the clock slew limit. Such a
+# register, or the gate itself, is moved to the group's median row before legalising. Only
+# groups of up to 32 registers are held so: the link entries' registers lie between the
+# partitions and the banks on purpose, and pulling them into the link strip crowded its routing.
+# The bank pipelines' gates serve registers at both SRAM edges on purpose and are left alone.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pulled 0
+foreach gate [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp* [[$gate getMaster] getName]]} { continue }
+  if {[string match *u_pipe* [$gate getName]]} { continue }
+  set flops {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match *df* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] < 2 || [llength $flops] > 32} { continue }
+  set xs [lsort -integer [lmap flop $flops {lindex [$flop getLocation] 0}]]
+  set ys [lsort -integer [lmap flop $flops {lindex [$flop getLocation] 1}]]
+  set middle [expr {[llength $flops] / 2}]
+  set median_x [lindex $xs $middle]
+  set median_y [lindex $ys $middle]
+  set moved 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    if {abs($y - $median_y) > 300 * $dbu} {
+      $flop setLocation $x $median_y
+      incr moved
+    }
+  }
+  lassign [$gate getLocation] x y
+  if {abs($y - $median_y) > 300 * $dbu} {
+    $gate setLocation $median_x $median_y
+    incr moved
+  }
+  if {$moved} {
+    puts [format "%s: %d of %d registers or the gate moved to y %.1f" [$gate getName] $moved \
+      [llength $flops] [expr {double($median_y) / $dbu}]]
+    incr pulled $moved
+  }
+}
+puts "$pulled gated registers and gates moved to their group's median row"
+
 # LONG NETS
 # A met1 or met2 wire has nearly six times the resistance of one on met3 or met4, and the router
 # put most long wires on met1. Nets that span more than LONG_NET_UM after global placement are

@@ -16,9 +16,10 @@ set_global_routing_layer_adjustment met4 0.0
 # fifth kept back it ended over capacity on 125 gcell edges, with a tenth on 2. A tenth closed on
 # the track grid only because the router then dropped the tree's rule on the four root nets and
 # routed on: under the trunk's rule, which fits met5, no net has a rule to drop, and with a tenth
-# the route stopped with 128 gcell edges short of tracks (GRT-0116, GRT-0704). With a twentieth it
-# closes with every edge within its real tracks (doc/floorplan.rst, Clock tree).
-set_global_routing_layer_adjustment met3 0.05
+# the route stopped with 128 gcell edges short of tracks (GRT-0116, GRT-0704). A twentieth closed
+# on one gated layout and stopped on the next with no edge short of real tracks, so met3 keeps
+# nothing back. The route stage still fails on any edge with more wires than real tracks.
+set_global_routing_layer_adjustment met3 0.0
 
 # A 6.9 um gcell holds two met5 tracks, so any reserve there rounds a whole track away. met5 has
 # no pins, and its straps are already taken out as blockages.
