@@ -15,8 +15,14 @@ gave rows 21 to 27, and the later density and ECO change gave rows 28 to 31 on
 the layout ``top_trial_final``. The release 1.2 change (partition clocks,
 budgets split again and bounded in the top's flow, the layer plan, the
 density and two register fences) was reviewed once more, on the trial layout
-``top_t12m``, and gave rows 32 onward. These rows name checks and runs rather
-than faults because the RTL is unchanged.
+``top_t12m``, and gave rows 32 to 38. These rows name checks and runs rather
+than faults because the RTL is unchanged. The release 1.3 change (43 clock
+gates on the top's enable registers, section Clock gates of the top of the
+plan) was reviewed by a fresh reader on its RTL and its first routed layout,
+and gave rows 39 to 43. The reader ran the bench, the latency and four-state
+runs and a probe that compares each gated group with a free-clock copy under
+the release 1.2 enables, and found no lost or repeated value. None of these
+rows is high.
 
 Each high-severity row names a fault in ``tests/faults/``, a patch that puts
 the finding back into the RTL. Sign-off's faults check plants it in a copy of
@@ -533,6 +539,103 @@ testbench notes (``tb/README.rst``) say how each run fails.
      - low
      - The notes give these figures.
      - ``make top-grt`` (overflow by strip) on the release layout.
+   * - 39
+     - Enable timing. The plan reads the ``fl_`` output budget of 10.0 ns as
+       the time at which ``fl_valid`` leaves the partition. That budget is
+       the top's share, and ``fl_valid`` reaches the pin at 6.41 ns
+       (``u_quad1``, clock pin at 3.19 ns plus 3.22 ns in the slow view). The
+       link entry gates keep 8.1 to 9.0 ns of slack. On that reading, the plan's
+       claim that this enable "has the least time" is wrong, and so is its claim
+       that every other enable comes from registers of its own unit. The
+       tightest gates are ``u_skid.u_spare_gate``, driven from the ``ro_ready``
+       pin (2.16 ns), ``gen_bank[6].u_arbiter.u_word_gate``, driven from
+       ``rst_sync_n`` through 7.5 ns of reset buffering (2.76 ns), and
+       ``u_sequencer.u_issue_gate``, driven from
+       ``gen_bank[2].u_pipe.clear_busy`` (3.26 ns). On the five gates sampled,
+       ``CLK`` arrives at 2.96 to 4.09 ns, 0.65 to 1.85 ns (midpoints) before
+       their registers at 4.32 to 5.21 ns, and ``sdlclkp`` needs 0.42 to
+       0.46 ns of setup. The
+       plan points to ``runs/worst_paths.rst`` for the worst enable, but that
+       record covers release 1.2 and holds no gate path.
+     - medium
+     - Give each group's enable source in the plan (own registers, the
+       ``ro_ready`` pin, the reset, the bank pipes, the arbiters), with the
+       gate's lead and latch setup, and correct the reading of the ``fl_``
+       budget. Record the worst gating slack of each group on the release
+       layout. Count the reset net to the 21 gates that open in reset as a
+       timed path in its repair.
+     - Sign-off's gating slack at ss_100C_1v60 (``report_checks -to */GATE``)
+       on the release layout, and a new section of ``runs/worst_paths.rst``.
+   * - 40
+     - Power estimate. ``gating_estimate.py`` credits the tree with 1.9 uW
+       for each sink and gives 2.874 mW of tree saving. In ``top_record_6`` the
+       leaf buffers drew 4.04 mW of the 6.87 mW and the 214 trunk buffers
+       2.67 mW, which a gate cannot stop. On the first layout the tree (trunk,
+       leaves, gates and delay cells) draws 5.02 mW, a saving of 1.85 mW. The
+       trunk grew from 214 to 391 buffers (2.79 mW) and the leaves from 311
+       to 597, and the 51 gates draw 0.13 mW (2.5 uW each, against the 3.4 uW
+       assumed). The flops went from 7.78 to 2.87 mW, a saving of 4.90 mW
+       against the estimated 4.32 mW, because the assumed tenth kept is high.
+       The top's own power goes from 16.18 to 9.42 mW, which saves 6.76 mW
+       against the plan's 7.19 mW. The split is off by -36% on the tree and
+       +13% on the flops.
+     - medium
+     - Estimate the tree saving from the leaf share under each gate, and count
+       the buffers that the tree adds. Quote the measured split from sign-off's
+       power table on the release layout, and mark the table as an estimate
+       until then.
+     - Sign-off power (``clock_power_mw``, ``sequential_power_mw``) on the
+       release layout, against 6.87 and 7.78 mW of ``top_record_6``.
+   * - 41
+     - Tree and placement of the gated groups. The plan says the gated groups
+       are kept compact "(``doc/floorplan.rst``, Clock tree)". That section
+       is unchanged since release 1.2 and says nothing about them. On the
+       first layout ``u_fifo.entries[6]`` is clocked at 4.71 to 5.21 ns, the
+       latest sink, and ``u_skid.ro_data`` at 4.35 to 4.81 ns. The midpoints
+       lie 0.38 ns apart, against the 0.2 ns that the plan gives for registers
+       behind a gate. The mean latency is about 0.5 ns over release 1.2's
+       4.21 ns, and the tree has 988 buffers against 525. The partition clock
+       delays (``QUAD_CLOCK_DELAY``) were set from release 1.2's offsets.
+     - medium
+     - Write the placement rule for the gated groups (FIFO entries,
+       drain walk, link entries) into the floorplan notes, with its query and
+       the region of each group. Measure the latency, the skew and the
+       partition pin offsets again on the fenced layout.
+     - ``reports/4_cts_latency.txt`` and ``check-port-skew-top`` at all three
+       corners on the fenced layout.
+   * - 42
+     - Reset. The plan says that a gate of data registers without a reset
+       value stays closed in reset and that those registers keep their
+       contents. The pair, stage, issue and word gates open on ``!rst_n``, so
+       154 registers without a reset value load at every edge in reset.
+       These are ``low_pair``, ``high_pair``, ``low_index``, ``high_index``,
+       ``pair_beat`` and ``pair_quadrant`` (39 bits), ``stage_value``,
+       ``stage_index`` and ``stage_quadrant`` (23), ``issue_bank``,
+       ``issue_addr``, ``issue_quadrant`` and ``issue_zone`` (20), and
+       ``word_addr`` in eight banks (72). In the ``reset`` run (seed 5) the
+       copy with release 1.2 enables differs from them in 87,423
+       register-cycles (words 63,590, ``issue_addr`` 8,294, pair 8,364,
+       stage 7,175), always while their valid is low, and the bench passes.
+     - low
+     - Correct the Reset bullet and the reset behaviour in
+       ``doc/interface.rst``. These registers are undefined after reset until
+       their valid loads them.
+     - Bench run ``reset`` with the free-clock copy probe. ``make xcheck``.
+   * - 43
+     - Port path into a gate. No top port register is behind a gate.
+       ``ro_data``, ``ro_last``, ``ro_valid``, ``reg_ack``, ``reg_rdata`` and
+       the register port's input registers stay on the free clock. The
+       ``ro_ready`` path now also ends at ``u_skid.u_spare_gate``, which is
+       clocked at 3.30 to 3.64 ns, about 1.1 ns before ``ro_data``. Port
+       skew is not checked at this endpoint. ``check-port-skew-top`` takes
+       edge-triggered registers only, and sign-off lists setup checks only as
+       port registers. The 6.4 ns input budget, counted from the mean, keeps
+       2.16 ns there. Hold is safe, because the gate is clocked early.
+     - low
+     - Give this endpoint, its lead and its slack in the plan's "Top port
+       budgets" row, next to the ``ro_ready`` exception.
+     - Gating slack at ``u_skid.u_spare_gate`` at ss_100C_1v60 on the
+       release layout.
 
 Status of rows 21 to 31 in release 1.1
 --------------------------------------

@@ -330,44 +330,54 @@ enable behind a ``clock_gate`` instance in the unit that owns them, and
 takes the enable out of the registers' data path. Groups whose registers
 have a reset value also open their gate while ``rst_n`` is low.
 
-The table gives the 43 gates, 1,551 registers in all. The enable's share
+The table gives the 34 gates, 997 registers in all. The enable's share
 of cycles is read from the workload run (``test=workload``, seed 1, 31,128
 cycles after reset) by ``scripts/enable_duty.sv``, and the savings are
 estimated by ``scripts/gating_estimate.py`` from each register's power in
 sign-off's power table of ``top_record_6``. The script takes a gated
 register to keep a tenth of its power, each gate to draw 3.4 uW, and each
 sink to cost the tree 1.9 uW (6.87 mW over 3,624 sinks), so the tree
-column is rough. For a unit with one gate a row (the FIFO entries, the
+column is rough. For a unit with one gate a row (the link entries, the
 zone closes, the flush words and the tracker's results), the share is that
-of entry 0 or bank 0.
+of entry 0 or bank 0. The power actually saved, group by group, is in the
+run records (``runs/sabine_corr/repeaters.rst``, Power by clock gate).
 
-====================  ========================================  ==================================================  =====  =====  ===========  ============  ==================  ==============
-Unit                  Registers                                 Enable                                              Bits   Gates  Enable high  1.2 power mW  Register saving mW  Tree saving mW
-====================  ========================================  ==================================================  =====  =====  ===========  ============  ==================  ==============
-``top_readout_fifo``  entries                                   ``push`` and the entry's write pointer              520    8      1.6%         1.631         1.417               0.972
-``top_link_entry``    entry_sums                                ``fl_valid`` and ``fl_ready``                       192    4      3.3%         0.609         0.516               0.353
-``top_sequencer``     closed                                    the bank's close event, or the clear after a drain  256    8      0.3%         0.944         0.820               0.485
-``top_sequencer``     zone, quadrant, beat, last_bank, issue_*  ``issue``                                           34     1      13.2%        0.116         0.087               0.056
-``top_bank_arbiter``  word_addr, word_index, word_valid, owner  ``count`` = 0 or ``word_valid``                     128    8      3.3%         0.435         0.351               0.235
-``top_peak_tracker``  pair stage                                ``return_valid``                                    44     1      13.2%        0.150         0.114               0.073
-``top_peak_tracker``  beat stage                                ``pair_valid``                                      25     1      13.2%        0.083         0.062               0.041
-``top_peak_tracker``  best_value, best_index                    a new maximum                                       21     1      4.8%         0.067         0.054               0.038
-``top_peak_tracker``  queue_index, queue_detected               ``result_valid`` and the entry's fill pointer       96     4      0.4%         0.298         0.254               0.182
-``top_peak_tracker``  queue_zone                                ``drain_start``                                     24     1      0.4%         0.075         0.063               0.045
-``top_peak_tracker``  head_found, search_move, track_move       release step 0 or ``move``                          60     1      2.1%         0.188         0.162               0.112
-``top_peak_tracker``  release_entry                             ``move``                                            13     1      1.6%         0.041         0.033               0.024
-``top_readout_skid``  spare_data, spare_last                    ``spare_load``                                      65     1      0.0%         0.202         0.178               0.123
-``top_cfg_arbiter``   cfg_wdata                                 a release or register access                        32     1      5.0%         0.100         0.082               0.058
-``top_registers``     enable, threshold, zone_select            a register write                                    25     1      1.6%         0.092         0.078               0.047
-``top_registers``     frames                                    ``frame_taken``                                     16     1      0.0%         0.059         0.050               0.030
-All                                                                                                                 1,551  43                  5.087         4.319               2.874
-====================  ========================================  ==================================================  =====  =====  ===========  ============  ==================  ==============
+====================  ========================================  ==================================================  ====  =====  ===========  ============  ==================  ==============
+Unit                  Registers                                 Enable                                              Bits  Gates  Enable high  1.2 power mW  Register saving mW  Tree saving mW
+====================  ========================================  ==================================================  ====  =====  ===========  ============  ==================  ==============
+``top_link_entry``    entry_sums                                ``fl_valid`` and ``fl_ready``                       192   4      3.3%         0.609         0.516               0.353
+``top_sequencer``     closed                                    the bank's close event, or the clear after a drain  256   8      0.3%         0.944         0.820               0.485
+``top_bank_arbiter``  word_addr, word_index, word_valid, owner  ``count`` = 0 or ``word_valid``                     128   8      3.3%         0.435         0.351               0.235
+``top_peak_tracker``  pair stage                                ``return_valid``                                    44    1      13.2%        0.150         0.114               0.073
+``top_peak_tracker``  beat stage                                ``pair_valid``                                      25    1      13.2%        0.083         0.062               0.041
+``top_peak_tracker``  best_value, best_index                    a new maximum                                       21    1      4.8%         0.067         0.054               0.038
+``top_peak_tracker``  queue_index, queue_detected               ``result_valid`` and the entry's fill pointer       96    4      0.4%         0.298         0.254               0.182
+``top_peak_tracker``  queue_zone                                ``drain_start``                                     24    1      0.4%         0.075         0.063               0.045
+``top_peak_tracker``  head_found, search_move, track_move       release step 0 or ``move``                          60    1      2.1%         0.188         0.162               0.112
+``top_peak_tracker``  release_entry                             ``move``                                            13    1      1.6%         0.041         0.033               0.024
+``top_readout_skid``  spare_data, spare_last                    ``spare_load``                                      65    1      0.0%         0.202         0.178               0.123
+``top_cfg_arbiter``   cfg_wdata                                 a release or register access                        32    1      5.0%         0.100         0.082               0.058
+``top_registers``     enable, threshold, zone_select            a register write                                    25    1      1.6%         0.092         0.078               0.047
+``top_registers``     frames                                    ``frame_taken``                                     16    1      0.0%         0.059         0.050               0.030
+All                                                                                                                 997   34                  3.341         2.816               1.846
+====================  ========================================  ==================================================  ====  =====  ===========  ============  ==================  ==============
 
 These enable groups stay on the free clock:
 
 ====================  ============================================  =====  ===========  =============================================
 Unit                  Registers                                     Bits   Enable high  Reason
 ====================  ============================================  =====  ===========  =============================================
+``top_readout_fifo``  ``entries``                                   520    1.6%         Each entry's 65 bits follow the readout's bit
+                                                                                        slices, so one entry spreads over 1.3 x 0.6 mm.
+                                                                                        Behind gates their subtrees set the tree's
+                                                                                        latest sinks and delayed every clock by
+                                                                                        0.5 ns, and fences that held the FIFO together
+                                                                                        overflowed the routing of the band and the
+                                                                                        link strip (``runs/sabine_corr/
+                                                                                        release_1_3_trials.rst``).
+``top_sequencer``     ``zone``, ``quadrant``, ``beat``,             34     13.2%        The same spread: the drain address reaches the
+                      ``last_bank``, ``issue_*``                                        eight banks, and its gate's subtree was the
+                                                                                        deepest after the FIFO's.
 ``top_bank_arbiter``  ``grant_owner``, ``last_winner``,             96     0.2%         The enable ``grant`` comes from the
                       ``final_zone``, ``final_quadrant``                                partitions' ``fl_valid`` and ``fl_zone``, whose
                                                                                         top side keeps 1.48 ns over its budget. A gate
@@ -391,9 +401,9 @@ Unit                  Registers                                     Bits   Enabl
                       ``clear_record``, ``clear_all``                                   opens for the clear.
 ====================  ============================================  =====  ===========  =============================================
 
-With the eight bank pipeline gates, 51 gates drive 2,983 of the top's 3,596
+With the eight bank pipeline gates, 42 gates drive 2,429 of the top's 3,596
 flops. The 1,954 enable registers that the release 1.1 power split counted
-are the 1,551 gated here, the 128 behind the bank gates and the 275 above.
+are the 997 gated here, the 128 behind the bank gates and the 829 above.
 
 - Tree. The tree builder takes each gate's ``CLK`` pin as a sink of the
   free tree and builds a tree of its own below the gate. It balances the
@@ -402,18 +412,18 @@ are the 1,551 gated here, the 128 behind the bank gates and the 275 above.
   behind it are clocked with the free ones. A gate whose registers are
   spread far needs a deep subtree and sets the tree's latest sinks. On the
   first layout the FIFO entries and the drain walk registers spread over
-  1.3 x 0.6 mm and raised every clock latency by about 0.5 ns, so they are
-  fenced together in the band (``doc/floorplan.rst``, Clock tree).
+  1.3 x 0.6 mm and raised every clock latency by about 0.5 ns, so they
+  stay on the free clock. The deepest gated subtrees are then the bank
+  pipelines' (about 1.3 ns), as in release 1.2.
 - Enable timing. The gate's latch closes at the rising edge of its
   ``CLK`` pin, so the enable must arrive a latch setup time (about 0.45 ns
   at ss_100C_1v60) before the gate's own clock, which comes earlier than the
   registers' clock. Sign-off times this as a clock-gating check at
   ss_100C_1v60 with OCV, like any other path. Most enables come from
   registers of the same unit through a few gates. The others come from the
-  ``ro_ready`` pin (the skid's spare gate), from the bank pipelines'
-  ``clear_busy`` (the drain walk gate), from the partitions' ``fl_valid``,
+  ``ro_ready`` pin (the skid's spare gate), from the partitions' ``fl_valid``,
   which reaches the partition pin about 6.4 ns into the cycle (the link
-  entries), and from the synchronized reset through its buffer tree (the 21
+  entries), and from the synchronized reset through its buffer tree (the 20
   gates that open in reset). The worst setup at each group's gate on the
   release layout is in ``runs/worst_paths.rst``.
 - Test. ``scan_en`` drives every gate's test enable. In ``shift`` it is 1,
@@ -424,7 +434,7 @@ are the 1,551 gated here, the 128 behind the bank gates and the 275 above.
   that starts with the reset already low, without an edge on ``rst_n``,
   then still clears them. Data registers without a reset value that share
   such a gate load at every edge in reset (the tracker's pair and beat
-  stages, the drain address and each bank's ``word_addr``, 154 bits), and a
+  stages and each bank's ``word_addr``, 134 bits), and a
   gate of data registers alone stays closed. Either way these registers are
   undefined after reset until their valid loads them. In the first cycle
   after reset every enable is low,
