@@ -251,8 +251,13 @@ module top_peak_tracker
     .gated_clk   (zone_clk)
   );
 
+  // Constant indices keep these arrays as registers, each entry behind its own compare.
   always_ff @(posedge zone_clk) begin
-    queue_zone[write_pointer] <= drain_start_zone;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (write_pointer == 2'(e)) begin
+        queue_zone[e] <= drain_start_zone;
+      end
+    end
   end
 
   // Each entry's results have a gate of their own, open for the results of that entry.
@@ -267,8 +272,12 @@ module top_peak_tracker
     );
 
     always_ff @(posedge result_clk) begin
-      queue_index[e][result_quadrant] <= best_index;
-      queue_detected[e][result_quadrant] <= detected;
+      for (int q = 0; q < 4; q++) begin
+        if (result_quadrant == 2'(q)) begin
+          queue_index[e][q] <= best_index;
+          queue_detected[e][q] <= detected;
+        end
+      end
     end
   end
 
