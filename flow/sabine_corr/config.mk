@@ -76,8 +76,10 @@ export MIN_CLK_ROUTING_LAYER = met4
 # balances a partition's pin against the insertion delay in its view, which is that of its latest
 # registers, so the lane registers came 0.39 to 0.64 ns before the mean of the block's registers
 # (check-port-skew-top on release 1.1). The delays are a little under those offsets, which keeps
-# the hold buffers on the lanes few.
-export QUAD_CLOCK_DELAY = u_quad0 0.55 u_quad1 0.60 u_quad2 0.40 u_quad3 0.35
+# the hold buffers on the lanes few. With the top's clock gates, u_quad2 and u_quad3 came 0.28 and
+# 0.32 ns early and their ev_ready and fl_ outputs fell up to 43 ps under their minimum budgets, so
+# both take 0.15 ns more.
+export QUAD_CLOCK_DELAY = u_quad0 0.55 u_quad1 0.60 u_quad2 0.55 u_quad3 0.50
 
 # GLOBAL ROUTE
 # Antennas are repaired in the hook with a ratio margin, not by the stock pass.
