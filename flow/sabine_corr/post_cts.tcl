@@ -85,6 +85,94 @@ foreach gate [$block getInsts] {
     [get_property $pin slew_max_rise]]
 }
 close $gate_log
+
+# CLOCK NETS ACROSS SRAM ROW A
+# The tree builder prices its nets as straight wires, but only met5 crosses an SRAM, and there
+# the straps and held nets leave little room, so a net with pins on both sides of row A is
+# routed around the SRAMs through a column gap. One such net ran 1,563 um for 538 um of distance
+# and ended at 0.533 ns of slew, with its driver at the largest size. A net whose way round
+# through the nearest gap exceeds 1,000 um gets a clkbuf_8 in that gap, at the row's middle, to
+# drive its loads on the far side. Only nets of the free tree get one.
+set rams [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER) || [$inst getOrient] ne "R0"} { continue }
+  set box [$inst getBBox]
+  list [$inst getName] [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]]
+set row_bottom [lindex $rams 0 3]
+set row_top [lindex $rams 0 4]
+set row_middle [expr {($row_bottom + $row_top) / 2}]
+set gaps {}
+for {set column 0} {$column < [llength $rams] - 1} {incr column} {
+  lappend gaps [expr {([lindex $rams $column 2] + [lindex $rams [expr {$column + 1}] 1]) / 2}]
+}
+set gap_log [open $reports/4_cts_gap_buffers.txt w]
+set gap_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { continue }
+
+  # Only the free tree: a gate's subtree serves registers that are placed on both sides of the row
+  # on purpose, such as the bank pipelines' read registers, and a buffer there made them late.
+  set upstream [$driver getInst]
+  set gated 0
+  while {$upstream ne ""} {
+    if {[string match *sdlclkp* [[$upstream getMaster] getName]]} {
+      set gated 1
+      break
+    }
+    set next ""
+    foreach iterm [$upstream getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach source [[$iterm getNet] getITerms] {
+          if {[$source isOutputSignal]} { set next [$source getInst] }
+        }
+      }
+    }
+    set upstream $next
+  }
+  if {$gated} { continue }
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set above [expr {$driver_y > $row_middle}]
+  set far {}
+  set far_x 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($y > $row_middle) != $above && $x > [lindex $rams 0 1] && $x < [lindex $rams end 2]} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set far_x [expr {$far_x + $x}]
+    }
+  }
+  if {![llength $far]} { continue }
+  set far_x [expr {$far_x / [llength $far]}]
+  set way ""
+  foreach candidate $gaps {
+    set length [expr {(abs($candidate - $driver_x) + abs($candidate - $far_x) + ($row_top - $row_bottom)) / double($dbu)}]
+    if {$way eq "" || $length < $way} {
+      set way $length
+      set gap $candidate
+    }
+  }
+  if {$way <= 1000.0} { continue }
+  set name "clock_gap_$gap_buffers"
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $far] \
+    -location [list [expr {double($gap) / $dbu}] [expr {double($row_middle) / $dbu}]] \
+    -buffer_name $name -net_name $name
+  set_dont_touch [get_cells $name]
+  puts $gap_log [format "%s: %d loads across row A, %.0f um round the SRAMs, %s in the gap at x %.1f" \
+    [$net getName] [llength $far] $way $name [expr {double($gap) / $dbu}]]
+  incr gap_buffers
+}
+puts $gap_log "$gap_buffers buffers"
+close $gap_log
 estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 3 > $reports/4_cts_latency.txt
 report_clock_skew -setup -digits 3 > $reports/4_cts_skew.txt
