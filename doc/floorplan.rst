@@ -389,6 +389,35 @@ clock arrival at the top's flops rose from 4.424 to 4.502 ns (below).
   added to the bound. The lanes and ``scan_in`` come from the top's pins and
   get no bound. Sign-off never reads these bounds.
 
+Release 1.3 adds 34 clock gates on the top's enable registers (plan, Clock
+gates of the top), so 42 gates drive 2,429 of the top's flops. The tree
+builder takes each gate's ``CLK`` pin as a sink and builds a subtree below
+it, and it clocks the gate earlier by the depth of that subtree. Three steps
+keep the gated tree as shallow and as clean as the release 1.2 tree:
+
+- After global placement, a gated register or gate that lies more than
+  300 um in y from the median row of its group moves to that row
+  (``post_global_place.tcl``, groups of up to 32 registers). Global placement
+  had put four zone-close registers of one bank across SRAM row A from the
+  other 28, and the subtree's root net then ran 1,380 um round the SRAM. The
+  link entries and the bank pipelines keep registers on both sides on
+  purpose and are left alone.
+- Once the tree is built, each gate's ``CLK`` pin gets a ``clkbuf_2`` of its
+  own beside it (``post_cts.tcl``). A gate hangs on an upper level of the
+  tree, whose long wires gave the bank gates up to 233 ps of clock slew at
+  tt_025C_1v80, against the 150 ps of review row 27.
+- A clock net with pins on both sides of row A is routed round the SRAMs
+  through a column gap, because only met5 crosses an SRAM and the straps and
+  held nets leave little of it. Where that way exceeds 1,000 um, a
+  ``clkbuf_8`` in the gap drives the far pins (``post_cts.tcl``,
+  ``reports/4_cts_gap_buffers.txt``).
+
+The FIFO entries and the drain walk registers stay on the free clock. Their
+registers follow the readout's bit slices over 1.3 x 0.6 mm, their subtrees
+took 1.45 ns, and the tree builder delayed every sink by about 0.5 ns to
+match. Fences that held them together overflowed the band's or the link
+strip's routing (``runs/sabine_corr/release_1_3_trials.rst``).
+
 Late clock arrival at ss_100C_1v60, derates included, on the final layout
 (``scripts/clock_latency.tcl`` on ``top_record_6``, ``make top-analysis``),
 against releases 1.0 (``runs/sabine_corr/baseline_1_1.rst``) and 1.1:

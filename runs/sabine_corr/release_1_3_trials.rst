@@ -108,3 +108,55 @@ Two fixes followed:
 A first try put the gates' slew into the ECO instead, as a 0.20 ns mark at
 ss_100C_1v60 next to the 85% mark on clock nets. Its first round sized or
 split 1,050 nets and left setup at -0.034 ns, so it was stopped.
+
+With both (``top_t13j``) the ECO went wrong: 50 registers had moved, most of
+them link entries pulled into the link strip, global route ended with 1,052
+gcell edges over the reduced capacity, and the ECO's repair left the ``cfg_``
+bound on ``u_quad0`` at -0.41 ns and then -1.17 ns. Held to groups of up to 32
+registers, the move touched 21 registers (``top_t13k``), but the beat stage's
+gate stayed in the link strip while its registers went to the band, and the
+tree's latency rose to 2.27 to 4.14 ns. Moving the gate with its group
+(``top_t13l``) brought it back to 1.54 to 3.42 ns, with 22 registers and gates
+moved. Global route then stopped with no gcell edge short of real tracks, and
+with met3 keeping nothing back it closed (140 edges over the reduced capacity,
+all within their tracks). The ECO ended with 0.308 ns of setup and 0.117 ns of
+hold and no misses.
+
+Record run and its fixes
+------------------------
+
+``make signoff --record`` on ``top_t13l`` (commit ``7032f9a``) passed 30 of the
+top's checks and failed two, and the own flat check failed:
+
+::
+
+   ERROR rtl          0 of 1 items passed, 35 s
+         error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+   ERROR faults       3 of 4 items passed, 130 s
+         error top_ready_registered: patch exited with 1: 1 out of 2 hunks FAILED
+   ss_100C_1v60 func u_quad3 ev_ready: earliest top side -0.288 ns against a minimum budget of -0.250 ns
+   ss_100C_1v60 func u_quad3 fl_ outputs: earliest top side -0.143 ns against a minimum budget of -0.100 ns
+
+- The tracker's result arrays, each written from four gated clocks at a
+  variable index, were read by sign-off's RTL reader as a memory that it
+  cannot map. They are now written at constant indices (commit ``8abf6ac``).
+- The fault of review row 7 no longer applied to the gated skid buffer. Its
+  patch was made again against the new RTL.
+- The port-skew check put the port registers of ``u_quad2`` and ``u_quad3``
+  0.28 and 0.32 ns before the mean. Their clock delays went up by 0.15 ns
+  (commit ``27f750a``).
+
+The RTL change moved the placement, and on the new tree (``top_t13m``) the ECO
+stopped with one clock net at 0.533 ns, its driver at the largest
+``clkbuf_16``:
+
+::
+
+   clknet_9_6_0_clk at 0.533 ns, driver clkbuf_9_6_0_clk (sky130_fd_sc_hd__clkbuf_16) not sized: at its largest size
+
+Its four pins lie 538 um apart across SRAM row A, and the router took it
+1,563 um round the SRAMs, because only met5 crosses an SRAM and the straps and
+held nets leave little of it. The tree builder prices such a net as a straight
+wire. Once the tree is built, a clock net whose way round through the nearest
+column gap exceeds 1,000 um now gets a ``clkbuf_8`` in that gap to drive its
+loads on the far side (``post_cts.tcl``). Three nets took one on ``top_t13n``.
