@@ -700,6 +700,35 @@ Status of rows 32 to 38 in release 1.2
   below their budgets on ``top_record_6``, and only the flat check holds them.
 - Rows 35 to 38 are fixed in the notes named there.
 
+Status of rows 26, 27, 32 and 39 to 43 in release 1.3
+------------------------------------------------------
+
+The release 1.3 layout was signed off in ``top_record_7``.
+
+- Row 26 is fixed on the gated tree. The upper levels carry ``CLK_TRUNK``
+  and run on met4 and met5 (``doc/floorplan.rst``, Clock tree, with the
+  wire by layer).
+- Row 27 is fixed. Every clock gate's ``CLK`` pin has a ``clkbuf_2`` of its
+  own, and ``make top-analysis`` reads the gates' slew at tt_025C_1v80
+  against 150 ps (``runs/sabine_corr/repeaters.rst``).
+- Row 32 changes: the bounds keep 0.4 ns back instead of 0.5 ns, because the
+  trunk rule shares the link strip's met5 with the ``cfg_`` bus. The flat
+  check holds the budgets themselves.
+- Row 39 is fixed in the plan (enable sources) and by the new section of
+  ``runs/worst_paths.rst``, which gives the worst setup at each gate group's
+  enable.
+- Row 40 is fixed: the plan marks its tree figures as rough, and the run
+  records give the measured split by gate (``runs/sabine_corr/repeaters.rst``,
+  Power by clock gate).
+- Row 41 is fixed by keeping the spread groups (FIFO entries, drain walk) on
+  the free clock, moving stray gated registers to their group's row, and the
+  port-skew check on the release layout.
+- Row 42 is fixed in the plan's Reset bullet. ``doc/interface.rst`` says
+  nothing of these internal registers, so it is unchanged.
+- Row 43 stands as a low finding. No port register is behind a gate, and
+  the ``ro_ready`` endpoint at the spare gate is timed by sign-off like any
+  other path and named in the plan's Top port budgets row.
+
 Row 26 after release 1.2
 ------------------------
 

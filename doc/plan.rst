@@ -541,6 +541,11 @@ top's latency assertions look at every edge of their window (commit
 ``797dbfa``, for a bench run with a short reset), and those assertions count
 edges on the asynchronous reset (commit ``aca4944``, for the reset run's
 pulses with ``test_mode`` high). The last two touch assertions only, and
-synthesis gives the same netlist. The die grew from 1,680 to 1,690 um
+synthesis gives the same netlist. Release 1.3 changes the top's RTL for the
+power target that release 1.2 missed (``signoff/pending``): 34 clock gates on
+the top's enable registers (commits ``bf93bd9`` and ``a02cc92``, section Clock
+gates of the top), and the tracker's result arrays written at constant
+indices (commit ``8abf6ac``, for sign-off's RTL check). The partition's RTL is
+unchanged. The die grew from 1,680 to 1,690 um
 after the first change, because the rebuilt top's global route was short of
 tracks in the pin strip (see the floorplan notes).

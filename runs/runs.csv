@@ -87,3 +87,18 @@ quad_record_6,corr_quad,6d9f23c,signoff,0.418,0.000,0.098,,0,159718,11836,releas
 top_record_6,sabine_corr,6d9f23c,signoff,0.519,0.000,0.129,536,0,253210,24885,release 1.2 record: make signoff --record; SIGNOFF PASS 32 checks; every own check passes (flat budgets path by path with 0.92 ns and 0.11 ns of smallest margin; port skew 0.150 ns traced into the partitions; 2.44% of wire off tracks); own-checks-cases 9 of 9; views in both modes pass; 11953 repeaters; top's own power 16.18 mW of 126.18; flop latency mean 4.424 ns
 quad_release_3,corr_quad,5378cbf,signoff,0.418,0.000,0.098,,0,159718,11836,release 1.2: make signoff in a fresh clone from an empty build folder; --release; SIGNOFF PASS 30 checks; 7 of 7 faults caught; record 17 of 17; same layout as quad_record_6
 top_release_3,sabine_corr,5378cbf,signoff,0.519,0.000,0.129,536,0,253210,24885,release 1.2: same make signoff run after the partition's; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; own checks and own-checks-cases pass; views of both modes pass; same layout as top_record_6
+top_t13a,sabine_corr,bf93bd9,final,,,,,,,,release 1.3 trial: 43 gates over 1551 registers; tree latency 2.42 to 4.35 ns (988 clock buffers); ECO setup 0.295 hold 0.122; power check alone: block 119.42 mW; top's own 9.42 mW; 12627 repeaters
+top_t13b,sabine_corr,bf93bd9,cts,,,,,,,,release 1.3 trial: as top_t13a with every gate sized to sdlclkp_4 before the tree; latency 2.32 to 4.18 ns; not taken further
+top_t13c,sabine_corr,bf93bd9,route,,,,,5937,,,release 1.3 trial: FIFO entries and drain walk fenced 340 x 110 um in the band; latency 1.73 to 3.63 ns; detailed route stopped at 5937 violations (2480 in the box)
+top_t13d,sabine_corr,bf93bd9,grt,,,,,,,,release 1.3 trial: fence 580 x 190 um in the band; global route stopped (1367 nets across 1060 tracks)
+top_t13e,sabine_corr,bf93bd9,grt,,,,,,,,release 1.3 trial: fence 440 x 96 um in the link strip; global route stopped (950 nets across 850 tracks)
+top_t13f,sabine_corr,bf93bd9,grt,,,,,,,,release 1.3 trial: FIFO in the middle gap of row A; global route stopped (679% at the gap's mouth)
+top_t13g,sabine_corr,0ae3702,grt,,,,,,,,release 1.3 trial: fence 450 x 180 um with the trunk rule and a buffer before each gate; global route stopped after repair (GRT-0232)
+top_t13h,sabine_corr,a02cc92,final,0.313,0.000,0.109,213,,,,release 1.3 trial: FIFO entries and drain walk free (34 gates) with the trunk rule; partial sign-off: electrical failed (one clock net 0.503 ns round SRAM row A); 121.46 mW; flop latency mean 4.342 ns; 7 gates over 150 ps at tt
+top_t13i,sabine_corr,a02cc92,eco,,,,,,,,release 1.3 trial: ECO split of clock nets halfway; the buffer fell over the SRAM; ECO stopped
+top_t13j,sabine_corr,a02cc92,eco,-1.172,,,1052,,,,release 1.3 trial: gated registers moved to their group's median row (50 moved) and a buffer at each gate; ECO diverged on the cfg_ bound
+top_t13k,sabine_corr,a02cc92,final,0.064,,0.108,566,,,,release 1.3 trial: move held to groups of up to 32 (21 registers); beat stage gate left behind; tree latency 2.27 to 4.14 ns
+top_t13l,sabine_corr,7032f9a,signoff,0.279,0.000,0.107,140,0,256460,,release 1.3 record attempt: gates move with their groups; met3 keeps nothing back; SIGNOFF FAIL: rtl (memory cell from the tracker arrays) and faults (row 7 patch); own flat check failed on minimum budgets of u_quad2 and u_quad3
+top_t13m,sabine_corr,27f750a,eco,,,,51,,,,release 1.3 trial: tracker arrays at constant indices and later clocks for u_quad2 and u_quad3; ECO stopped on a free-tree clock net at 0.533 ns routed round SRAM row A
+top_t13n,sabine_corr,27f750a,eco,-0.053,,0.127,,,,,release 1.3 trial: a buffer in the column gap on clock nets routed round row A; ECO stopped on the cfg_ bound of u_quad0 (-0.053 ns)
+top_t13o,sabine_corr,27f750a,eco,-0.058,,0.132,227,,,,release 1.3 trial: bound margin 0.4 ns; gap buffers on the bank pipelines' subtrees made the port 1 read registers late; ECO stopped

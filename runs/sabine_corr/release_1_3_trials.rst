@@ -160,3 +160,14 @@ held nets leave little of it. The tree builder prices such a net as a straight
 wire. Once the tree is built, a clock net whose way round through the nearest
 column gap exceeds 1,000 um now gets a ``clkbuf_8`` in that gap to drive its
 loads on the far side (``post_cts.tcl``). Three nets took one on ``top_t13n``.
+
+On ``top_t13n`` the ECO then stopped on the ``cfg_`` bound of ``u_quad0``, 53 ps
+over, with 0.59 ns to the budget itself. Under the trunk rule the ``cfg_`` bus
+shares the link strip's met5, and the review of row 26 had seen this margin
+fall from 0.92 to 0.42 ns. The bounds now keep 0.4 ns back instead of 0.5 ns,
+and the flat check holds the rest. With that (``top_t13o``) the gap buffer on
+the subtree of bank 0's gate delayed the port 1 read registers at the SRAM's
+far edge by 0.46 ns, and their path into ``din0`` missed by up to 58 ps. The
+gap buffers are now kept to the free tree, and one net took one. The ECO then
+ended after one round with 0.149 ns of setup against the bounds, 0.090 ns of
+hold and no misses. That layout went to the record run ``top_record_7``.
