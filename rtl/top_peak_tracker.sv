@@ -63,8 +63,9 @@ module top_peak_tracker
 
   // QUEUE
   logic [5:0]          queue_zone [QUEUE_DEPTH];
-  logic [INDEX_BITS-1:0] queue_index [QUEUE_DEPTH][4];
-  logic [3:0]          queue_detected [QUEUE_DEPTH];
+  // Packed, since each entry's results are written by a process of their own
+  logic [QUEUE_DEPTH-1:0][3:0][INDEX_BITS-1:0] queue_index;
+  logic [QUEUE_DEPTH-1:0][3:0]                 queue_detected;
   logic [3:0]          queue_done [QUEUE_DEPTH];
   logic                queue_cleared [QUEUE_DEPTH];
   logic [1:0]          write_pointer;
