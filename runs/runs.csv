@@ -102,3 +102,7 @@ top_t13l,sabine_corr,7032f9a,signoff,0.279,0.000,0.107,140,0,256460,,release 1.3
 top_t13m,sabine_corr,27f750a,eco,,,,51,,,,release 1.3 trial: tracker arrays at constant indices and later clocks for u_quad2 and u_quad3; ECO stopped on a free-tree clock net at 0.533 ns routed round SRAM row A
 top_t13n,sabine_corr,27f750a,eco,-0.053,,0.127,,,,,release 1.3 trial: a buffer in the column gap on clock nets routed round row A; ECO stopped on the cfg_ bound of u_quad0 (-0.053 ns)
 top_t13o,sabine_corr,27f750a,eco,-0.058,,0.132,227,,,,release 1.3 trial: bound margin 0.4 ns; gap buffers on the bank pipelines' subtrees made the port 1 read registers late; ECO stopped
+quad_record_7,corr_quad,4698919,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
+top_record_7,sabine_corr,4698919,signoff,0.407,0.000,0.124,,0,264640,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and rtl failed (the RTL reader inferred a two-port memory from the tracker's result queue; fixed in 74284c0); block power 121.87 mW; one partition mutant survived (quad_accumulator.sv:45 gate enable); own checks not reached
+top_t13p,sabine_corr,74284c0,grt,,,,,,,,release 1.3 trial: packed tracker queue; global route stopped (GRT-0116) with 795 met2 gcell edges over the reduced capacity at the mouth between u_bank2 and u_quad2 and none short of real tracks
+top_t13q,sabine_corr,74284c0,grt,,,,4,,,,release 1.3 trial: as top_t13p with met2 keeping nothing back; global route stopped again (GRT-0116) with 4 gcell edges over (3 short of real tracks) at the same mouth; setting not committed

@@ -171,3 +171,29 @@ far edge by 0.46 ns, and their path into ``din0`` missed by up to 58 ps. The
 gap buffers are now kept to the free tree, and one net took one. The ECO then
 ended after one round with 0.149 ns of setup against the bounds, 0.090 ns of
 hold and no misses. That layout went to the record run ``top_record_7``.
+
+The record run ``top_record_7`` (commit ``4698919``) gave ``SIGNOFF FAIL
+sabine_corr`` with 31 checks passed and ``rtl`` failed: sign-off's RTL reader
+still inferred a two-port memory (``$mem_v2``) from the tracker's result
+queue, which each entry's gated process writes in a loop over the quadrants.
+The partition's run ``quad_record_7`` gave ``SIGNOFF PASS corr_quad`` with
+every figure equal to ``quad_record_6``. Excerpt of the top's report::
+
+   ERROR rtl          0 of 1 items passed, 540 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+   note: survivor 102 (control): rtl/quad_accumulator.sv:45: '|use_lane' stuck at 1 in
+         '(|use_lane) | add_restart[slot]', in the logic of u_quad1.u_accumulator.g_slot[0].u_gate.enable
+   figures: power_mw=121.87 setup_slack_ns=0.40734 hold_slack_ns=0.12366 cell_area_um2=2.6464e+05
+   SIGNOFF FAIL sabine_corr (not signed off): 31 passed; failed: rtl; not applicable: frozen, record
+
+The queue is now a packed array (commit ``74284c0``), and the reader's script
+run by hand on the RTL then found no memory. The own checks, the hand-off
+views and the analysis were not reached on that layout.
+
+The new netlist's global route stopped (``top_t13p``, GRT-0116): 795 gcell
+edges of met2 over the capacity less its 15% reserve, at the mouth between
+``u_bank2`` and ``u_quad2`` (tightest gcell 197% near x = 1,615 um,
+y = 1,228 um), and none short of real tracks. With met2 keeping nothing back
+(``top_t13q``) 4 edges stayed over and 3 of them were short of real tracks,
+at the same mouth. The layout of release 1.3 is therefore open at global
+route; the next step is the placement at that mouth, not another reserve.
