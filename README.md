@@ -18,6 +18,26 @@ The routed top of release 1.2 (`top_record_6`), drawn by `make top-final-image`.
 
 ## Status
 
+**Release 1.3 is open: not signed off.** It adds 34 clock gates on the top's
+enable registers for the top's power target (plan, Clock gates of the top;
+review rows 39 to 43). The record run `top_record_7` at commit `4698919`
+gave `SIGNOFF PASS corr_quad` (every figure equal to `quad_record_6`; the
+partition is unchanged) and `SIGNOFF FAIL sabine_corr` with 31 checks passed
+and only `rtl` failed, because sign-off's RTL reader inferred a memory from
+the tracker's result queue. On that layout the block's workload power was
+121.87 mW (bar 125.0 mW), setup 0.407 ns and hold 0.124 ns. The queue is
+packed since `74284c0`, and the bench runs pass on it, but the top's global
+route on the new netlist stops at the mouth between `u_bank2` and `u_quad2`
+(`runs/sabine_corr/release_1_3_trials.rst`, trials `top_t13p` and
+`top_t13q`). Open for release 1.3: that route, then the record and release
+runs, the top's own power and the clock gates' power split, the latency,
+port skew and gate slew figures, the own checks, and the documents'
+1.3 figures. One partition mutant on a gate enable survived the top's
+mutant run (`tb/README.rst`, Mutants). Until then the figures below and the
+layout picture are those of release 1.2.
+
+Release 1.2:
+
 **Release 1.2, signed off with the release bars.** The release is commit
 `5378cbf`. `make signoff`, run in one piece from a fresh clone with an empty
 build folder at that commit, rebuilt both levels to GDS and gave
