@@ -424,6 +424,7 @@ while {$round < 3} {
   if {$total_after > $total_before} {
     puts $summary "\nStopped: round $round left $total_after misses, more than the $total_before before it."
     close $summary
+    write_db $results/5_eco_failed.odb
     error "ECO round $round left $total_after misses, more than the $total_before before it"
   }
 }
@@ -438,6 +439,8 @@ foreach entry [clock_slew_nets] {
 if {$setup_slack < 0 || $hold_slack < 0 || [signoff_misses $misses] > 0 || $sizable > 0} {
   puts $summary "\nStopped: misses remain after round $round: $misses"
   close $summary
+  # Kept for reading the misses; the stage fails all the same.
+  write_db $results/5_eco_failed.odb
   error [format "ECO left setup %.3f ns, hold %.3f ns, misses %s after %d rounds" \
     [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $misses $round]
 }

@@ -138,14 +138,24 @@ set mouth_right [expr {[lindex $sram_x 2] + 100.0}]
 soft_blockage $mouth_left $row_b_top $mouth_right $row_a_bottom
 soft_blockage $mouth_left $row_a_top $mouth_right $quad_bottom
 
-# Partition channels. The upper half of the spine stays open for the readout skid buffer, which
-# sits under its pins.
+# Partition channels. They carry every wire between the link strip and the pin strip, on met2
+# and met4 alone, and their tracks are nearly all taken: the register port's 75 wires the east
+# channel's, the readout's the spine's. Soft blockages kept global placement out, but repair
+# put up to 250 buffers and cells of the link entries in them (top_t13p, top_t13x), whose pins
+# and wires took the tracks; the router then took nets 2 mm round the partitions and the ECO's
+# slew repair could not close. The channels are blocked for every cell. The upper half of the
+# spine stays open for the readout skid buffer, which sits under its pins.
+proc hard_blockage {left bottom right top} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  odb::dbBlockage_create [ord::get_db_block] [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+}
 set quad_top [expr {$quad_bottom + $quad_height}]
 foreach column {0 1 2} {
   set left [expr {[lindex $quad_x $column] + $quad_width}]
   set right [lindex $quad_x [expr {$column + 1}]]
   set top [expr {$column == 1 ? $quad_bottom + $quad_height / 2 : $quad_top}]
-  soft_blockage $left $quad_bottom $right $top
+  hard_blockage $left $quad_bottom $right $top
 }
 
 puts [format "partitions at y %.2f, x %s" $quad_bottom $quad_x]

@@ -46,6 +46,29 @@ foreach gate [$block getInsts] {
 }
 puts "$pulled gated registers and gates moved to their group's median row"
 
+# LINK ENTRIES ABOVE THE LINK STRIP
+# Link entries take the flush words at the partitions' bottom edge and drive the bank arbiters
+# below; nothing of theirs lies above the partitions. Global placement put some of u_quad2's in
+# the open upper half of the spine, 270 um up from the flush pins, and their wires down and back
+# filled the spine's mouth (top_t13p). Others went to the pin strip, and each then crossed the
+# partition row twice (top_t13x). A link entry cell placed above the partitions' bottom edge is
+# moved into the link strip, 30 um below the partitions, at the same x.
+set quad_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(QUAD_MASTER)} { lappend quad_bottom [[$inst getBBox] yMin] }
+}
+set quad_bottom [lindex [lsort -integer $quad_bottom] 0]
+set link_moved 0
+foreach inst [$block getInsts] {
+  if {![string match {gen_link*} [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+  lassign [$inst getLocation] x y
+  if {$y >= $quad_bottom} {
+    $inst setLocation $x [expr {$quad_bottom - round(30.0 * $dbu)}]
+    incr link_moved
+  }
+}
+puts "$link_moved link entry cells moved from above the partitions into the link strip"
+
 # LONG NETS
 # A met1 or met2 wire has nearly six times the resistance of one on met3 or met4, and the router
 # put most long wires on met1. Nets that span more than LONG_NET_UM after global placement are

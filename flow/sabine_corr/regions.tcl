@@ -99,5 +99,10 @@ foreach flop [$block getInsts] {
   }
 }
 if {$count != 75} { error "expected 75 register port registers in u_registers, found $count" }
+# The 20 um between the box and the partitions are kept clear of other cells, so that the
+# channel's mouth carries the port's wires alone. Left open, it took the readout FIFO's read
+# multiplexer, whose outputs then went up the channel to the skid buffer (top_t13p).
+set mouth [odb::dbBlockage_create $block $left $top $right $strip_top]
+$mouth setSoft
 puts [format "register port registers: %d flops in x %.1f to %.1f, y %.1f to %.1f" $count \
   [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
