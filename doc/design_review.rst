@@ -729,11 +729,12 @@ The release 1.3 layout was signed off in ``top_record_7``.
   the ``ro_ready`` endpoint at the spare gate is timed by sign-off like any
   other path and named in the plan's Top port budgets row.
 
-Row 26 after release 1.2
-------------------------
+Row 26 on the trunk-rule trial before the gates
+-----------------------------------------------
 
-Row 26 is fixed on the branch that gives the trunk its own rule, pending a
-full sign-off. Once the tree is built, the nets that the tree builder ruled
+This is the record of the trial that first gave the trunk its own rule, on
+the release 1.2 netlist without clock gates; release 1.3 took the rule over
+(section above). Once the tree is built, the nets that the tree builder ruled
 take ``CLK_TRUNK``: twice the least spacing on met1 to met4 and the least on
 met5, so a rule wire fits on either met5 track of a strap gap beside one
 other wire (``doc/floorplan.rst``, Clock tree, with the derivation). The

@@ -126,8 +126,23 @@ Keep-outs
     100 um wider than the gap on each side. The wires through the gap fan out
     there, and the readout FIFO, the return register and the sequencer crowded
     them before.
-  - The partition channels over their full height, except the upper half of
-    the spine, which stays open for the readout skid buffer.
+
+- Hard blockages keep every cell, repair buffers included, out of the
+  partition channels over their full height, except the upper half of the
+  spine, which stays open for the readout skid buffer. Their row pieces and
+  taps are removed after the tap cells are placed (``tapcell.tcl``). Release
+  1.3 changed these from soft blockages: repair and the ECO had put up to 250
+  buffers and link entry cells in the channels, whose pins and wires took the
+  met2 tracks that the wires across the partition row need, and the global
+  route of the packed netlist then stopped (``top_t13p``). With the channels
+  blocked it needed 10 tracks over the reduced capacity, against 536 in
+  release 1.2 (``runs/sabine_corr/release_1_3_trials.rst``).
+- The 20 um between the register port's box and the partitions are a soft
+  blockage, so that the east channel's mouth carries the port's wires alone.
+- After global placement, a link entry cell placed above the partitions'
+  bottom edge is moved into the link strip 30 um below them
+  (``post_global_place.tcl``); nothing of a link entry lies above the
+  partitions.
 
 - Port 1's read register of each bank (``gen_bank[k].u_pipe.read1``) is fenced
   in a box 430 x 10 um beside the SRAM's far edge, under ``dout1``. Without the
@@ -410,7 +425,12 @@ keep the gated tree as shallow and as clean as the release 1.2 tree:
   through a column gap, because only met5 crosses an SRAM and the straps and
   held nets leave little of it. Where that way exceeds 1,000 um, a
   ``clkbuf_8`` in the gap drives the far pins (``post_cts.tcl``,
-  ``reports/4_cts_gap_buffers.txt``).
+  ``reports/4_cts_gap_buffers.txt``). Only nets below the trunk and outside
+  the gates' subtrees take one: the trunk's nets carry ``CLK_TRUNK`` and
+  cross an SRAM on met5. On ``top_record_8`` gap buffers on a level 2 and a
+  level 4 trunk net delayed three partitions and half of the top's flops by
+  0.34 to 0.62 ns, and the partition port registers of ``u_quad0`` came
+  0.68 ns before the mean.
 
 The FIFO entries and the drain walk registers stay on the free clock. Their
 registers follow the readout's bit slices over 1.3 x 0.6 mm, their subtrees

@@ -106,3 +106,15 @@ quad_record_7,corr_quad,4698919,signoff,0.418,0.000,0.098,,0,159718,,release 1.3
 top_record_7,sabine_corr,4698919,signoff,0.407,0.000,0.124,,0,264640,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and rtl failed (the RTL reader inferred a two-port memory from the tracker's result queue; fixed in 74284c0); block power 121.87 mW; one partition mutant survived (quad_accumulator.sv:45 gate enable); own checks not reached
 top_t13p,sabine_corr,74284c0,grt,,,,,,,,release 1.3 trial: packed tracker queue; global route stopped (GRT-0116) with 795 met2 gcell edges over the reduced capacity at the mouth between u_bank2 and u_quad2 and none short of real tracks
 top_t13q,sabine_corr,74284c0,grt,,,,4,,,,release 1.3 trial: as top_t13p with met2 keeping nothing back; global route stopped again (GRT-0116) with 4 gcell edges over (3 short of real tracks) at the same mouth; setting not committed
+top_t13r,sabine_corr,0b80973,eco,0.169,0.000,0.119,409,0,,,release 1.3 trial: spine open only in its top 80 um and the register port's channel mouth kept clear; global route closed on the grid; ECO stopped after three rounds with 4 slew misses on two ECO nets routed 2.6 and 1.7 mm in the east channel; not kept
+top_t13s,sabine_corr,0b80973,grt,,,,,,,,release 1.3 trial: the readout FIFO's 2317 cells moved into the band after global placement; global route stopped (970 nets across the band's edge above bank 6 against 1174 tracks); not kept
+top_t13t,sabine_corr,0b80973,grt,,,,,,,,release 1.3 trial: skid buffer fenced in the spine's top 200 um and the pin strip; global route stopped at 529% in the spine; top_t13u with the read multiplexer moved west: 537%; not kept
+top_t13w,sabine_corr,0b80973,grt,,,,,,,,release 1.3 trial: skid fenced in the pin strip only and the spine blocked; global route stopped at 317% at the spine's top (port buffers pushed down the spine); top_t13v with the multiplexer moved: 332%; top_t13x3 with a fence 250 um either side: 847%; not kept
+top_t13x,sabine_corr,0b80973,eco,-0.292,,0.126,453,0,,,release 1.3 trial: as top_t13r with the spine half open and link entries moved out of the channels after global placement; ECO stopped in round 3 with 8 slew misses and one setup miss (ECO buffers in the channels routed 1.8 to 2.6 mm); top_t13x4 with the ECO moving new cells out of the channels: 28 misses; not kept
+top_t13y,sabine_corr,0b80973,grt,,,,,,,,release 1.3 trial: top_t13x with the read multiplexer moved west; global route stopped (811 nets across the link strip above bank 2 against 848 tracks); not kept
+top_t13x5,sabine_corr,0b80973,grt,,,,,,,,release 1.3 trial: link entries moved also out of the pin strip; global route stopped at 233% in the east channel; not kept
+top_t13h1,sabine_corr,e5f3476,eco,0.423,0.000,0.086,10,0,,,release 1.3 trial: partition channels blocked for every cell (rows and taps there removed); global route closed with 10 tracks over the reduced capacity; ECO ended after two rounds with no miss; committed as e5f3476
+top_t13h2,sabine_corr,e5f3476,place,,,,,,,,release 1.3 trial: spine open only in its top 120 um; stopped at detailed placement; not kept
+quad_record_8,corr_quad,e5f3476,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record attempt: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
+top_record_8,sabine_corr,e5f3476,signoff,0.471,0.000,0.066,10,0,260104,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and placement failed (11 cells at the channel ends 27.6 um from a tap once the channel rows were removed); block power 122.64 mW; own checks: port skew failed (u_quad0 0.68 ns before the mean of 4.774 ns: gap buffers on two trunk nets delayed the other partitions) and flat failed (u_quad0 ev_ready minimum -0.739 ns against -0.250 ns)
+top_t13z,sabine_corr,e5f3476,eco,,,,,,,,release 1.3 trial: two rows at each end of the channel blockages left to global placement only; placement moved, global route 459 tracks over and the ECO stopped; not kept

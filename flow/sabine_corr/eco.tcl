@@ -218,10 +218,12 @@ flush $summary
 
 # REPAIR
 # A database that misses nothing goes on exactly as routed. Rerouted nets can come out longer
-# in crowded gcells, so a round that leaves misses is followed by another, up to three. A round
-# that leaves more misses than it found stops the ECO.
+# in crowded gcells, so a round that leaves misses is followed by another, up to four. A round
+# that leaves more misses than it found stops the ECO. On the release 1.3 layout the third round
+# cleared the last three slew misses, and its reroute left one SRAM output 1 fF over its 0.03 pF
+# limit (top_t13h3).
 set round 0
-while {$round < 3} {
+while {$round < 4} {
   set clock_nets [clock_slew_nets]
   set sizable 0
   foreach entry $clock_nets {

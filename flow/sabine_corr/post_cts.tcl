@@ -92,7 +92,7 @@ close $gate_log
 # routed around the SRAMs through a column gap. One such net ran 1,563 um for 538 um of distance
 # and ended at 0.533 ns of slew, with its driver at the largest size. A net whose way round
 # through the nearest gap exceeds 1,000 um gets a clkbuf_8 in that gap, at the row's middle, to
-# drive its loads on the far side. Only nets of the free tree get one.
+# drive its loads on the far side. Only nets of the free tree below the trunk get one.
 set rams [lsort -integer -index 1 [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER) || [$inst getOrient] ne "R0"} { continue }
   set box [$inst getBBox]
@@ -135,6 +135,10 @@ foreach net [$block getNets] {
     set upstream $next
   }
   if {$gated} { continue }
+  # Nor the trunk: its nets carry CLK_TRUNK, run on met4 and met5, and cross an SRAM on met5. A
+  # gap buffer on a level 2 and a level 4 net delayed the clock of three partitions and half the
+  # top's flops by 0.34 to 0.62 ns (top_record_8).
+  if {[$net getNonDefaultRule] ne "NULL"} { continue }
   set box [$driver getBBox]
   set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -162,13 +166,24 @@ foreach net [$block getNets] {
     }
   }
   if {$way <= 1000.0} { continue }
+  # Loads that are held cells (a gate's own clock buffer) are freed for the insertion only, since
+  # a buffer cannot go before a held cell's pin.
+  set held {}
+  foreach pin $far {
+    set load [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$load ne "NULL" && [$load isDoNotTouch]} {
+      lappend held $load
+      $load setDoNotTouch 0
+    }
+  }
   set name "clock_gap_$gap_buffers"
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $far] \
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $far] \
     -location [list [expr {double($gap) / $dbu}] [expr {double($row_middle) / $dbu}]] \
-    -buffer_name $name -net_name $name
-  set_dont_touch [get_cells $name]
+    -buffer_name $name -net_name $name]
+  set_dont_touch $buffer
+  foreach load $held { $load setDoNotTouch 1 }
   puts $gap_log [format "%s: %d loads across row A, %.0f um round the SRAMs, %s in the gap at x %.1f" \
-    [$net getName] [llength $far] $way $name [expr {double($gap) / $dbu}]]
+    [$net getName] [llength $far] $way [get_full_name $buffer] [expr {double($gap) / $dbu}]]
   incr gap_buffers
 }
 puts $gap_log "$gap_buffers buffers"

@@ -42,7 +42,8 @@ TOP_CTS_KEY := $(call quad_key,flow/sabine_corr/pre_cts.tcl flow/sabine_corr/pos
 TOP_GRT_KEY := $(call quad_key,flow/sabine_corr/pre_global_route.tcl flow/sabine_corr/post_global_route.tcl,$(TOP_CTS_KEY) $(TOP_GRT_ARGS))
 TOP_ROUTE_KEY := $(call quad_key,flow/sabine_corr/config.mk,$(TOP_GRT_KEY))
 TOP_ECO_KEY := $(call quad_key,flow/sabine_corr/extract.tcl flow/sabine_corr/eco.tcl flow/sabine_corr/budgets.tcl,$(TOP_ROUTE_KEY) $(shell $(QUAD_EXTRACT_TOOL) -version))
-TOP_FINAL_KEY := $(call quad_key,flow/sabine_corr/final_reports.tcl flow/sabine_corr/block_gds.py,$(TOP_ECO_KEY))
+TOP_TAPS_KEY := $(call quad_key,flow/sabine_corr/taps.tcl,$(TOP_ECO_KEY))
+TOP_FINAL_KEY := $(call quad_key,flow/sabine_corr/final_reports.tcl flow/sabine_corr/block_gds.py,$(TOP_TAPS_KEY))
 TOP_STAMPS := $(TOP_DIR)/stamps
 TOP_BUDGET_MARGIN := $(shell sed -n 's/^export BUDGET_MARGIN = //p' flow/sabine_corr/config.mk)
 TOP_BUDGET_PASS := $(shell sed -n 's/^export BUDGET_PASS_PORTS = //p' flow/sabine_corr/config.mk)
@@ -159,7 +160,7 @@ $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	set -o pipefail; cd $(TOP_DIR) && RESULTS_DIR=$(TOP_DIR)/results REPORTS_DIR=$(TOP_DIR)/reports \
 	  TOP_SDC_FILE=$(ROOT)/$(TOP_SDC_FUNC) TOP_LIBS_SLOW="$(TOP_LIBS_SLOW)" TOP_LIBS_FAST="$(TOP_LIBS_FAST)" \
 	  QUAD_SDC_FILE=$(ROOT)/$(QUAD_SDC_FUNC) BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) BUDGET_PASS_PORTS="$(TOP_BUDGET_PASS)" \
-	  TOP_RCX_DIR=$(QUAD_RCX_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	  TOP_RCX_DIR=$(QUAD_RCX_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd QUAD_MASTER=corr_quad \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_DIR)/logs/5_4_eco.log
 	$(call top_route_on_grid,$(TOP_DIR)/logs/5_4_eco.log)
@@ -168,8 +169,17 @@ $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 # FINAL
 # The ECO's database stands in for the stock fill stage, which only copies it without USE_FILL.
 # The stream takes the partition's GDS with its pin shapes drawn on the metal, and the SRAMs'.
-$(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
-	cp $(TOP_DIR)/results/5_eco.odb $(TOP_DIR)/results/6_1_fill.odb
+# TAPS
+# Taps in place of filler at the channel ends, where the removed channel rows took the taps of
+# the rows beside them (taps.tcl).
+$(TOP_STAMPS)/taps-$(TOP_TAPS_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
+	set -o pipefail; cd $(TOP_DIR) && RESULTS_DIR=$(TOP_DIR)/results QUAD_MASTER=corr_quad \
+	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/taps.tcl 2>&1 | tee $(TOP_DIR)/logs/5_5_taps.log
+	rm -f $(TOP_STAMPS)/taps-* && touch $@
+
+$(TOP_STAMPS)/final-$(TOP_FINAL_KEY): | $(TOP_STAMPS)/taps-$(TOP_TAPS_KEY)
+	cp $(TOP_DIR)/results/5_taps.odb $(TOP_DIR)/results/6_1_fill.odb
 	cp $(TOP_DIR)/results/5_route.sdc $(TOP_DIR)/results/6_1_fill.sdc
 	python3 $(TOP_FLOW)/block_gds.py $(QUAD_GDS) $(TOP_VIEWS)/corr_quad.gds
 	$(TOP_ORFS) do-6_final.sdc do-6_report do-gds

@@ -195,5 +195,114 @@ edges of met2 over the capacity less its 15% reserve, at the mouth between
 ``u_bank2`` and ``u_quad2`` (tightest gcell 197% near x = 1,615 um,
 y = 1,228 um), and none short of real tracks. With met2 keeping nothing back
 (``top_t13q``) 4 edges stayed over and 3 of them were short of real tracks,
-at the same mouth. The layout of release 1.3 is therefore open at global
-route; the next step is the placement at that mouth, not another reserve.
+at the same mouth.
+
+The global route of the packed netlist
+--------------------------------------
+
+The trials below start from commit ``0b80973`` (the packed queue) and change
+only the top's placement scripts and the ECO; the partition is that of
+``quad_record_6``. ``top_t13p`` was rebuilt first and stopped as before. For
+every net with pins both below and above the partition row we counted the
+channel that it has to use, and listed the cells placed in the channels
+(the counts are from our own scripts on the clock tree database):
+
+=================================  =======  =====  =======  =====================
+Layout                             west     spine  east     cells in the channels
+=================================  =======  =====  =======  =====================
+release 1.2 (rebuilt)              28       48     96       46, 249, 51
+``top_t13p``                       5        67     102      8, 246, 37
+``top_t13h1`` (chosen)             5        77     103      0, 134, 0
+=================================  =======  =====  =======  =====================
+
+The east channel is the register port's: its 75 wires need it. On
+``top_t13p`` the readout FIFO lay along the link strip above bank 2 (in release
+1.2 it lay in the band), its read multiplexer sat in the east channel's mouth,
+and 17 of the multiplexer's outputs went up that channel to the skid buffer.
+In the spine, link entries of ``u_quad2`` had been placed in its open upper
+half, 270 um above the flush pins that feed them, and their wires went down
+and back up through the spine's mouth. Over 100 repair buffers sat in the
+spine.
+
+===============  ==========================================  =====================================================
+Trial            Change                                      Result
+===============  ==========================================  =====================================================
+``top_t13r``     spine open only in its top 80 um; the       Global route closed (409 tracks over the reduced
+                 20 um between the register port's box and   capacity), detailed route clean. The ECO stopped
+                 the partitions kept clear                   after three rounds with 4 slew misses: the skid had
+                                                             spread 650 um east along the pin strip, and two
+                                                             ECO nets to its east end in the east channel, 177
+                                                             and 218 um apart, were routed 2,645 and 1,716 um.
+``top_t13s``     the FIFO's 2,317 cells moved into the       Global route stopped: 970 nets across the band's
+                 band after global placement                 edge above bank 6 against 1,174 tracks.
+``top_t13t``     skid fenced in the spine's top 200 um and   Global route stopped, 529% in the spine; with the
+                 the pin strip; ``top_t13u`` also moved the  multiplexer moved, 537%.
+                 FIFO's read multiplexer west
+``top_t13w``     skid fenced in the pin strip only,          Global route stopped, 317% and 332% at the spine's
+                 spine blocked; ``top_t13v`` also moved the  top: the ``ro_`` port buffers outside the fence went
+                 multiplexer                                 down the spine. A fence 250 um either side of the
+                                                             spine on ``top_t13x`` (``top_t13x3``), meant to
+                                                             take the port buffers too, found none at the
+                                                             floorplan and gave 847%.
+``top_t13x``     as ``top_t13r``, spine half open, link      Global route closed (453 tracks over). The ECO
+                 entries moved out of the channels after     stopped after three rounds with 8 slew misses and
+                 global placement                            one setup miss: again ECO buffers in the spine and
+                                                             east channel, nets of 150 um routed 1.8 to 2.6 mm.
+``top_t13y``     ``top_t13x`` with the multiplexer moved     Global route stopped, 811 nets across the link
+                                                             strip above bank 2 against 848 tracks.
+``top_t13x4``    ``top_t13x``; the ECO moves its new cells   The ECO stopped in round 2 with 28 misses: pieces
+                 out of the channels                         across the whole spine were routed 2.1 to 2.3 mm.
+``top_t13x5``    link entries moved also from the pin strip  Global route stopped, 233% in the east channel.
+``top_t13h1``    ``top_t13x5`` with the channels blocked     Global route closed with 10 tracks over the reduced
+                 for every cell (hard blockages; their row   capacity on 8 gcell edges, detailed route clean,
+                 pieces and taps removed), the spine's       and the ECO ended after two rounds with no miss:
+                 upper half still open for the skid          setup 0.423 ns, hold 0.086 ns.
+``top_t13h2``    ``top_t13h1`` with the spine open only in   Stopped at detailed placement.
+                 its top 120 um
+===============  ==========================================  =====================================================
+
+The count of nets across the partition row hardly changed; what decided the
+route was what stood in the channels. Soft blockages kept global placement
+out of them, but the placement's timing repair and the ECO put buffers there,
+and the link entries' logic followed the flush pins into the spine. Those
+cells' pins and wires took the channels' met2 tracks, and the router then
+took the nets that remained round the partitions. Blocked for every cell, the
+channels carry wires only, and the global route of ``top_t13h1`` needed 10
+tracks over the reduced capacity against 536 on the release 1.2 layout. That
+layout went to the record run (commit ``e5f3476``).
+
+Record run ``top_record_8`` and its fixes
+-----------------------------------------
+
+``make signoff --record`` at commit ``e5f3476`` gave ``SIGNOFF PASS
+corr_quad`` (``quad_record_8``, every figure equal to ``quad_record_6``) and
+``SIGNOFF FAIL sabine_corr`` with 31 checks passed and one failed; the own
+checks then failed the port skew and the flat check:
+
+::
+
+   FAIL  placement    3 of 4 items passed, 83 s
+         fail taps: 27.6 um (at most 15), from rebuffer18056 at (2306.44, 1648.32) to a tap; 11 cells are too far
+   ss_100C_1v60: 119 port registers of u_quad0 beyond 0.500 ns of the mean 4.774 ns, worst u_quad0/g_lane[1].u_ingress.head_word[9]$_DFFE_PP_ at 4.097 ns
+   ss_100C_1v60 func u_quad0 ev_ready: earliest top side -0.739 ns against a minimum budget of -0.250 ns at ev_ready[1] (1 of 2 pins under)
+
+- Taps alternate between neighbouring rows, so the row pieces left beside a
+  removed channel row lost the taps of that row. Moving the blockages' ends
+  two rows in (``top_t13z``) moved the placement: the tree came 0.3 ns later,
+  global route ended 459 tracks over the reduced capacity and the ECO
+  stopped. Instead, a stage after the ECO (``taps.tcl``) puts taps in place of
+  filler at both ends and the middle of each row piece between two partitions
+  within two rows of a blockage's edge, so the placement and routing stay as
+  they were.
+- The clock paths at ss_100C_1v60 showed why ``u_quad0`` came early: the other
+  three partitions, and half of the top's flops, were clocked through gap
+  buffers that ``post_cts.tcl`` had put on a level 2 and a level 4 trunk net,
+  0.34 ns and 0.28 ns each. Trunk nets carry ``CLK_TRUNK``, run on met4 and
+  met5 and cross an SRAM on met5, so they no longer take one; no net took one
+  on this layout. The gap buffers' names also had a number added by the
+  buffer command, so they had not been held; each is now held by the
+  command's own return value, and a held load is freed for the insertion.
+- With the tree changed, the ECO's third round cleared the last three slew
+  misses and its reroute left ``u_bank2.u_sram/dout0[0]`` 1 fF over its
+  0.03 pF limit (``top_t13h3``). The ECO now takes up to four rounds; the
+  fourth ended with no miss.
