@@ -118,3 +118,6 @@ top_t13h2,sabine_corr,e5f3476,place,,,,,,,,release 1.3 trial: spine open only in
 quad_record_8,corr_quad,e5f3476,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record attempt: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
 top_record_8,sabine_corr,e5f3476,signoff,0.471,0.000,0.066,10,0,260104,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and placement failed (11 cells at the channel ends 27.6 um from a tap once the channel rows were removed); block power 122.64 mW; own checks: port skew failed (u_quad0 0.68 ns before the mean of 4.774 ns: gap buffers on two trunk nets delayed the other partitions) and flat failed (u_quad0 ev_ready minimum -0.739 ns against -0.250 ns)
 top_t13z,sabine_corr,e5f3476,eco,,,,,,,,release 1.3 trial: two rows at each end of the channel blockages left to global placement only; placement moved, global route 459 tracks over and the ECO stopped; not kept
+top_t13h3,sabine_corr,e5f3476,eco,0.435,0.000,0.107,10,,,,release 1.3 trial: no gap buffers on trunk nets and taps at the channel ends; the ECO's third round left u_bank2.u_sram/dout0[0] 1 fF over its 0.03 pF limit; with four rounds it ended with no miss (bf09adb)
+quad_record_9,corr_quad,bf09adb,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record attempt: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
+top_record_9,sabine_corr,bf09adb,signoff,0.522,0.000,0.101,10,0,258560,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and antenna failed (u_quad3/scan_in[0] met3 side-area ratio 618.63 against 400: the partition's abstract gives that pin's gate area on met4 alone so the layout tool's check skipped the met3 wire); block power 122.61 mW; own checks not reached

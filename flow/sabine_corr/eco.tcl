@@ -6,6 +6,35 @@ define_corners slow fast
 foreach lib $::env(TOP_LIBS_SLOW) { read_liberty -corner slow $lib }
 foreach lib $::env(TOP_LIBS_FAST) { read_liberty -corner fast $lib }
 read_db $results/5_route.odb
+
+# PARTITION PIN ANTENNA MODELS
+# The partition's abstract gives most input pins their gate area on met4 alone, so the layout
+# tool's antenna check skipped the top's met2 and met3 wire into them. Sign-off charges that wire
+# to the pin's gates, and on top_record_9 failed u_quad3/scan_in[0] at a met3 side-area ratio of
+# 619 against 400. Here every such pin also gets its least gate area on met2 and met3, so the
+# ECO's antenna repair sees those wires as sign-off does.
+set antenna_pins 0
+foreach mterm [[[ord::get_db] findMaster $::env(QUAD_MASTER)] getMTerms] {
+  if {[$mterm getIoType] ne "INPUT"} continue
+  set model [$mterm getDefaultAntennaModel]
+  if {$model eq "NULL"} continue
+  set entries [$model getGateArea]
+  if {![llength $entries]} continue
+  set layers {}
+  set least ""
+  foreach entry $entries {
+    lassign $entry area layer
+    lappend layers [$layer getName]
+    if {$least eq "" || $area < $least} { set least $area }
+  }
+  foreach name {met2 met3} {
+    if {[lsearch -exact $layers $name] < 0} {
+      $model addGateAreaEntry $least [[[ord::get_db] getTech] findLayer $name]
+      incr antenna_pins
+    }
+  }
+}
+puts "ECO: gate areas added on met2 and met3 to $antenna_pins partition pin models"
 set ::clock_tree_built 1
 set budgets [file join [file dirname [info script]] budgets.tcl]
 read_sdc $::env(TOP_SDC_FILE)
@@ -430,6 +459,18 @@ while {$round < 4} {
     error "ECO round $round left $total_after misses, more than the $total_before before it"
   }
 }
+
+# ANTENNAS
+# A last antenna pass on the database as the rounds left it, also where no round ran.
+set antenna_final 0
+while {[check_antennas] && $antenna_final < 3} {
+  repair_antennas
+  detailed_route -output_drc $reports/5_4_eco_antenna_drc.rpt -bottom_routing_layer met1 \
+    -top_routing_layer met5 -verbose 1
+  incr antenna_final
+}
+if {[check_antennas]} { error "antenna violations remain after $antenna_final repairs" }
+puts "ECO: antenna repairs after the rounds: $antenna_final"
 
 # CLOSE
 # Clock nets over 85% whose driver cannot be sized are in the log and the round's report, and
