@@ -16,7 +16,7 @@ corr_quad,timed_endpoints,15852
 corr_quad,wire_length_um,556268
 sabine_corr,bench_drain_cycles,2048
 sabine_corr,bench_photons_per_cycle,2
-sabine_corr,cell_area_um2,258559
+sabine_corr,cell_area_um2,258564
 sabine_corr,core_area_um2,5.34332e+06
 sabine_corr,die_area_um2,5.408e+06
 sabine_corr,excepted_endpoints,1608

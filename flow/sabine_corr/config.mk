@@ -80,8 +80,11 @@ export MIN_CLK_ROUTING_LAYER = met4
 # (check-port-skew-top on release 1.1). The delays are a little under those offsets, which keeps
 # the hold buffers on the lanes few. With the top's clock gates, u_quad2 and u_quad3 came 0.28 and
 # 0.32 ns early and their ev_ready and fl_ outputs fell up to 43 ps under their minimum budgets, so
-# both take 0.15 ns more.
-export QUAD_CLOCK_DELAY = u_quad0 0.55 u_quad1 0.60 u_quad2 0.55 u_quad3 0.50
+# both take 0.15 ns more. On the release 1.3 layout u_quad0's ports came 0.29 ns before the mean,
+# and its ev_ready and fl_ outputs fell up to 49 ps under their minimum budgets (top_record_10), so
+# it aims at 0.15 ns more; no single delay cell adds between 0.56 and 0.91 ns there, so it takes a
+# second cell in front (post_cts.tcl).
+export QUAD_CLOCK_DELAY = u_quad0 0.70 u_quad1 0.60 u_quad2 0.55 u_quad3 0.50
 
 # GLOBAL ROUTE
 # Antennas are repaired in the hook with a ratio margin, not by the stock pass.

@@ -59,8 +59,28 @@ foreach {instance delay} $::env(QUAD_CLOCK_DELAY) {
     }
   }
   replace_cell $buffer [lindex $best 0]
-  set_dont_touch $buffer
   puts $delay_log [format "%s/clk %.3f ns, %s adds %.3f ns against %.3f" $instance $before {*}$best $delay]
+
+  # Where the best single cell falls short by more than 0.15 ns, a second cell goes in front of
+  # it, of the size that brings the sum nearest the aim.
+  if {$delay - [lindex $best 1] > 0.15} {
+    set first_pin [get_pins [get_full_name $buffer]/A]
+    set second [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $first_pin \
+      -location [list $x [expr {$y + 3.0}]] -buffer_name ${instance}_clk_pre -net_name ${instance}_clk_pre]
+    set pair ""
+    foreach cell $delay_cells {
+      replace_cell $second $cell
+      estimate_parasitics -placement
+      set added [expr {[get_property $pin arrival_max_rise] - $before}]
+      if {$pair eq "" || abs($added - $delay) < abs([lindex $pair 1] - $delay)} {
+        set pair [list $cell $added]
+      }
+    }
+    replace_cell $second [lindex $pair 0]
+    set_dont_touch $second
+    puts $delay_log [format "%s/clk with %s in front adds %.3f ns" $instance {*}$pair]
+  }
+  set_dont_touch $buffer
 }
 close $delay_log
 

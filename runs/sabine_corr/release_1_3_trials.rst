@@ -306,3 +306,41 @@ checks then failed the port skew and the flat check:
   misses and its reroute left ``u_bank2.u_sram/dout0[0]`` 1 fF over its
   0.03 pF limit (``top_t13h3``). The ECO now takes up to four rounds; the
   fourth ended with no miss.
+
+``make signoff --record`` at commit ``bf09adb`` (``quad_record_9``,
+``top_record_9``) passed the partition and 31 of the top's checks, with setup
+0.522 ns, hold 0.101 ns and 122.61 mW, and failed one:
+
+::
+
+   FAIL  antenna      0 of 1 items passed, 85 s
+         fail nets: 1 nets break an antenna rule: net1359 on met3 at u_quad3/scan_in[0] (ratio 618.63, at most 400.00)
+
+The partition's abstract gives most of its input pins their gate area on met4
+alone. The layout tool's antenna check then skipped the top's met2 and met3
+wire into those pins, while sign-off charged it to the pin's gates. The ECO
+now adds each such pin's least gate area on met2 and met3 to the pin model in
+its session, so its antenna repair sees those wires as sign-off does; under
+that model the routed top of ``top_record_9`` had two violating nets, and the
+ECO's rounds left none. The next record run is ``top_record_10`` at commit
+``3d7d106``.
+
+``top_record_10`` at commit ``3d7d106`` gave ``SIGNOFF PASS sabine_corr``
+(32 checks) beside ``SIGNOFF PASS corr_quad`` (``quad_record_10``). Without
+the gap buffers on the trunk the mean clock latency of the top's flops fell to
+4.382 ns and the port skew to 0.295 ns, and every own check passed but the
+flat check:
+
+::
+
+   ss_100C_1v60 func u_quad0 ev_ready: earliest top side -0.299 ns against a minimum budget of -0.250 ns at ev_ready[1] (1 of 2 pins under)
+   ss_100C_1v60 func u_quad0 fl_ outputs: earliest top side -0.141 ns against a minimum budget of -0.100 ns at fl_data[46] (6 of 59 pins under)
+
+``u_quad0``'s port registers were still the earliest, 0.29 ns before the mean.
+Its clock pin now aims at 0.15 ns more delay. No single delay cell adds
+between 0.56 and 0.91 ns there, so ``post_cts.tcl`` puts a second cell in
+front where the best single cell falls short by more than 0.15 ns; at
+``u_quad0`` a ``clkbuf_2`` brings the added delay from 0.523 to 0.687 ns at
+the tree stage. The placement and the other partitions' clocks are unchanged,
+and the ECO then ended after two rounds with no miss (setup 0.395 ns, hold
+0.121 ns by its own extraction).
