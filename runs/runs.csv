@@ -123,3 +123,5 @@ quad_record_9,corr_quad,bf09adb,signoff,0.418,0.000,0.098,,0,159718,,release 1.3
 top_record_9,sabine_corr,bf09adb,signoff,0.522,0.000,0.101,10,0,258560,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and antenna failed (u_quad3/scan_in[0] met3 side-area ratio 618.63 against 400: the partition's abstract gives that pin's gate area on met4 alone so the layout tool's check skipped the met3 wire); block power 122.61 mW; own checks not reached
 quad_record_10,corr_quad,3d7d106,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record attempt: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
 top_record_10,sabine_corr,3d7d106,signoff,0.522,0.000,0.101,10,0,258560,,release 1.3 record attempt: SIGNOFF PASS 32 checks; block power 122.61 mW; mean clock latency 4.382 ns and port skew 0.295 ns (own check passed); own flat check failed: u_quad0 ev_ready minimum -0.299 ns against -0.250 ns and fl_ outputs -0.141 ns against -0.100 ns at ss_100C_1v60 (u_quad0 0.29 ns before the mean)
+quad_record_11,corr_quad,64bf148,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record attempt: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
+top_record_11,sabine_corr,64bf148,signoff,0.447,0.000,,10,0,257460,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and placement failed (rebuffer6040 at the spine's blockage edge 20.7 um from a tap; no filler near it in its row); block power 122.58 mW; own checks not reached

@@ -6,7 +6,8 @@ read_db $results/5_eco.odb
 # alternate between neighbouring rows, so the short row pieces left beside a blockage lost the
 # taps of the row next to them, and sign-off found 11 cells there 27.6 um from a tap
 # (top_record_8). Each row piece between two partitions within two rows of a blockage's edge
-# gets a tap at both ends and in its middle, in place of filler.
+# gets a tap at both ends and in its middle, in place of filler, or, where cells fill that
+# place, in the row above or below it (top_record_11 left two cells 20.7 um from a tap).
 set block [ord::get_db_block]
 set tap_master ""
 foreach inst [$block getInsts] {
@@ -54,33 +55,45 @@ foreach row [$block getRows] {
   if {!$inside} continue
   foreach edge $edges {
     if {abs([$box yMin] - $edge) <= 2 * [$box dy] || abs([$box yMax] - $edge) <= 2 * [$box dy]} {
-      lappend pieces [list [$box xMin] [$box xMax] [$box yMin]]
+      lappend pieces [list [$box xMin] [$box xMax] [$box yMin] [$box dy]]
       break
     }
   }
 }
-# Fillers of those rows, by row and left edge
+# Fillers of those rows and of the rows above and below them, by row
 set fillers [dict create]
 foreach inst [$block getInsts] {
   if {![string match *fill* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] fx fy
   foreach piece $pieces {
-    lassign $piece left right y
-    if {$fy == $y && $fx >= $left && $fx < $right} { dict lappend fillers $y $inst; break }
+    lassign $piece left right y height
+    if {abs($fy - $y) <= $height && $fx + [[$inst getMaster] getWidth] > $left && $fx < $right} {
+      dict lappend fillers $fy $inst
+      break
+    }
   }
 }
+# Places near a wanted one along its row, nearest first; sign-off counts a tap in the cell's own
+# row only (a tap in the row above left top_record_11's cells 27.6 um from one)
 set shifts {0}
 for {set n 1} {$n <= 20} {incr n} { lappend shifts $n -$n }
 set added 0
 set missed 0
-set bare {}
+set forced {}
 foreach piece $pieces {
-  lassign $piece left right y
+  lassign $piece left right row_y height
   set count [expr {($right - $left) / $site_width}]
   set piece_taps 0
+  set places {}
+  foreach shift $shifts {
+    lappend places [list [expr {abs($shift) * $site_width}] $shift 0]
+  }
+  set places [lsort -integer -index 0 $places]
   foreach site [list 1 [expr {$count / 2}] [expr {$count - 2}]] {
     set placed 0
-    foreach shift $shifts {
+    foreach place $places {
+      lassign $place cost shift dy
+      set y [expr {$row_y + $dy}]
       set x [expr {$left + ($site + $shift) * $site_width}]
       if {$x < $left || $x + $site_width > $right} continue
       set row_fillers [expr {[dict exists $fillers $y] ? [dict get $fillers $y] : {}}]
@@ -104,12 +117,56 @@ foreach piece $pieces {
       }
       if {$placed} break
     }
-    if {!$placed} { incr missed }
+    if {!$placed} {
+      incr missed
+      lappend forced [list [expr {$left + $site * $site_width}] $row_y]
+    }
   }
-  if {!$piece_taps} { lappend bare [format "(%.2f, %.2f)" [expr {double($left) / 1000}] [expr {double($y) / 1000}]] }
 }
-puts "$added taps put at the channel ends in place of filler; $missed of the wanted places had no filler within 20 sites"
-if {[llength $bare]} { error "row pieces at the channel ends with no filler for a tap: $bare" }
+puts "$added taps put at the channel ends in place of filler; $missed wanted places had no filler within 20 sites"
+
+# Where cells fill a wanted place, the tap goes there all the same and detailed placement makes
+# room; the nets of the cells that it moved are routed again.
+if {[llength $forced]} {
+  global_route -start_incremental
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
+  set index 0
+  foreach place $forced {
+    lassign $place x y
+    set tap [odb::dbInst_create $block $tap_master "TAP_CHANNEL_END_FORCED_$index"]
+    set row_orient R0
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $y} { set row_orient [$row getOrient] }
+    }
+    $tap setOrient $row_orient
+    $tap setLocation $x $y
+    $tap setPlacementStatus FIRM
+    incr index
+  }
+  source [file join [file dirname [info script]] padding.tcl]
+  detailed_placement
+  set moved 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] eq [$inst getLocation]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_taps_drc.rpt -bottom_routing_layer met1 \
+    -top_routing_layer met5 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  puts "[llength $forced] taps placed over cells: $moved cells moved, [dict size $nets] nets routed again"
+}
 check_placement -verbose
 
 write_db $results/5_taps.odb

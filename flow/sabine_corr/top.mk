@@ -173,7 +173,7 @@ $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 # Taps in place of filler at the channel ends, where the removed channel rows took the taps of
 # the rows beside them (taps.tcl).
 $(TOP_STAMPS)/taps-$(TOP_TAPS_KEY): | $(TOP_STAMPS)/eco-$(TOP_ECO_KEY)
-	set -o pipefail; cd $(TOP_DIR) && RESULTS_DIR=$(TOP_DIR)/results QUAD_MASTER=corr_quad \
+	set -o pipefail; cd $(TOP_DIR) && RESULTS_DIR=$(TOP_DIR)/results REPORTS_DIR=$(TOP_DIR)/reports QUAD_MASTER=corr_quad \
 	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/taps.tcl 2>&1 | tee $(TOP_DIR)/logs/5_5_taps.log
 	rm -f $(TOP_STAMPS)/taps-* && touch $@

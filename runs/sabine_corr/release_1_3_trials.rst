@@ -344,3 +344,18 @@ front where the best single cell falls short by more than 0.15 ns; at
 the tree stage. The placement and the other partitions' clocks are unchanged,
 and the ECO then ended after two rounds with no miss (setup 0.395 ns, hold
 0.121 ns by its own extraction).
+
+``top_record_11`` at commit ``64bf148`` failed only the tap distance again:
+
+::
+
+   FAIL  placement    3 of 4 items passed, 87 s
+         fail taps: 20.7 um (at most 15), from rebuffer6040 at (1582.4, 1425.28) to a tap; 2 cells are too far
+
+That row piece, just above the spine's blockage, had no filler within 20
+sites of its west end. A tap put in the row above instead left the cell
+27.6 um from a tap by sign-off's count, which takes a tap in the cell's own
+row only. The tap stage now puts a tap at such a place all the same, lets
+detailed placement make room and routes the nets of the moved cells again:
+two taps moved three cells and eight nets, and a run of sign-off's
+``placement`` check alone then passed.
