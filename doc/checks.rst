@@ -11,6 +11,18 @@ a pass. Each prints a PASS or FAIL line with its figures and adds them, with
 the time and the commit, to ``build/checks/<check>.json`` under the level's
 name.
 
+Release 1.3: every check passed on the record runs ``quad_record_12`` and
+``top_record_12`` (commit ``ab33f2d``), and each failed on its bad input
+(``make own-checks-cases``, 10 of 10). Their figures there: flat timing met
+every budget, smallest margins 0.686 ns (maximum, ``fl_valid`` of
+``u_quad3``) and 0.026 ns (minimum, ``fl_data`` of ``u_quad0`` at
+ss_100C_1v60); port skew 0.258 ns at ss_100C_1v60 (partition 0.089 ns); IR
+drop 0.517% at the top and 0.522% together; 2.11% of the routed wire off the
+tracks; metal density at most 30.24% (partition met1); 16,004 flops on the ten
+chains. The tables further down are those of release 1.2 unless they say
+otherwise. The record of the release 1.3 attempts that failed these checks
+is in ``runs/sabine_corr/release_1_3_trials.rst``.
+
 The make rules are in ``tools/checks.mk``::
 
     make own-checks          # every check at both levels

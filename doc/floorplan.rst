@@ -469,6 +469,35 @@ the SRAM clock pins at 4.32 to 4.65 and the partitions' ``clk`` pins at 2.71
 to 2.84 ns: about 0.06 to 0.08 ns later than release 1.2 throughout, and the
 mean of the flops is 2 ps over the 4.5 ns bar.
 
+Release 1.3 (``top_record_12``, commit ``ab33f2d``, the same script): the
+top's flops are reached at 4.36 to 5.35 ns, mean 4.68 (13 to 18 stages), the
+42 clock gates at 3.28 to 4.54 ns (11 to 15), the SRAM clock pins at 4.30 to
+4.90 ns and the partitions' ``clk`` pins at 2.73 to 2.86 ns. The mean of the
+flops is 0.26 ns later than release 1.2 and 0.18 ns over the 4.5 ns bar
+(``signoff/pending``): the tree builder clocks each gate ahead of its
+registers by its subtree's depth and balances the free registers against
+that, and the gated subtrees and the trunk rule's upper levels on met4 and
+met5 lengthened the tree from 87 to 103 mm of wire. The port-skew check puts
+the farthest port register 0.258 ns from the mean at ss_100C_1v60.
+
+Clock wire by layer, from ``make top-clock-wire`` (``scripts/clock_wire.py``)
+on the routed release 1.2 top (commit ``5378cbf`` rebuilt) and on
+``top_record_12``:
+
+===============================================  ====================  ====================
+Nets                                             Release 1.2           Release 1.3
+===============================================  ====================  ====================
+all clock nets: count, wire, met4 and met5       554, 86.96 mm, 48%    865, 103.47 mm, 64%
+upper levels (no register, gate or macro pin)    235, 51.27 mm, 78%    309, 63.20 mm, 91%
+leaves                                           319, 35.69 mm, 6%     556, 40.27 mm, 21%
+ruled nets (``CTS_NDR_0``, ``CLK_TRUNK``)        43, 11.48 mm, 34%     33, 13.40 mm, 94%
+===============================================  ====================  ====================
+
+Under ``CLK_TRUNK`` the ruled nets now run 6.20 mm on met4 and 6.41 mm on
+met5, against 3.66 and 0.21 mm (6.71 mm on met3) in release 1.2 (review row
+26). Every clock gate's ``CLK`` pin sees at most 0.049 ns of slew at
+tt_025C_1v80 (``scripts/gate_slew.tcl``), against 150 ps (review row 27).
+
 Routing
 -------
 

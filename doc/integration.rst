@@ -16,7 +16,14 @@ and writes them into ``build/handoff/``, and ``make check-views`` then reads
 them as the SoC will (see Consumer check). The figures below were read on
 the record runs ``quad_record_6`` and ``top_record_6`` at commit
 ``6d9f23c`` (``runs/runs.csv``), whose ``make handoff`` and ``check-views``
-steps wrote and read the views of release 1.2. Both levels changed in
+steps wrote and read the views of release 1.2. Release 1.3 changed the top's
+clock tree and placement; its views were written and read by the same steps
+of ``quad_record_12`` and ``top_record_12`` at commit ``ab33f2d``, and the
+consumer check passed on all 374 ports in both modes at the three corners,
+with the worst setup 1.591 ns (``ro_`` at ss_100C_1v60) and the worst hold
+0.148 ns (``reg_`` at ff_n40C_1v95). The tables below that give insertion
+delays and port timing are release 1.2's and were not read again; an SoC
+must take the release 1.3 views themselves. Both levels changed in
 release 1.2: the partition was laid out again on its new budgets, and the
 top's clock reaches the partitions through delay cells.
 

@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Sabine-CORR puts 34 clock gates on the top's enable registers
+for the top's power target (plan, Clock gates of the top; review rows 39 to
+43), gives the clock tree's upper levels a spacing rule that fits the met5
+strap gaps (review row 26), and keeps the partition channels free of cells
+so that the gated top routes. The partition, the testbench, the limits, the
+outline, the pin order, the port budgets and the power grid are those of
+release 1.2, which stays commit ``5378cbf``.
+
+Changes
+~~~~~~~
+
+- RTL of the top: each group of registers with a load enable sits behind a
+  ``clock_gate`` instance in the unit that owns it (the link entries, the
+  zone closes, the bank arbiters, the tracker, the skid's spare register,
+  the ``cfg_`` write data and the register settings), with the enable taken
+  out of the data path. The FIFO entries and the drain walk stay on the free
+  clock. The tracker's result queue is a packed array.
+- Clock tree: the trunk's nets carry ``CLK_TRUNK``, each gate's ``CLK`` pin
+  has a ``clkbuf_2`` of its own, stray gated registers move to their group's
+  row after global placement, gap buffers are kept off the trunk, and
+  ``u_quad0``'s clock pin takes a second delay cell.
+- Placement: the partition channels are blocked for every cell, their rows
+  and taps removed, the register port's channel mouth kept clear, and link
+  entry cells that global placement puts above the partitions are moved into
+  the link strip. A stage after the ECO puts taps at the channel ends.
+- ECO: up to four rounds, the partition pins' gate area read on met2 and
+  met3 as sign-off reads it, a last antenna pass, and the database kept when
+  it stops.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` with ``--record`` at commit ``ab33f2d`` rebuilt both levels
+and gave:
+
+::
+
+   SIGNOFF PASS corr_quad: 29 passed; not applicable: frozen, macros, rebuilt, levels, record
+   SIGNOFF PASS sabine_corr: 32 passed; not applicable: frozen, record
+
+Every own check, its bad-input case, the hand-off views and their consumer
+check passed on the same layouts. The release run with ``--release`` from a
+fresh clone with an empty build folder was not made for this release (see
+Known limits).
+
+==============================================  ============  ============
+Figure of the top                               Release 1.2   Release 1.3
+==============================================  ============  ============
+setup slack, ss_100C_1v60                       0.519 ns      0.447 ns
+hold slack, ff_n40C_1v95                        0.129 ns      0.104 ns
+farthest port register from the mean            0.150 ns      0.258 ns
+mean clock latency of the flops, ss_100C_1v60   4.424 ns      4.681 ns
+top's own workload power                        16.18 mW      12.58 mW
+clock tree with the gates, registers            6.87, 7.78    6.38, 4.56
+block workload power (estimate)                 126.2 mW      122.6 mW
+inserted repeaters outside the clock tree       11,953        12,463
+placed cells                                    24,885        24,956
+cell area                                       253,210 um2   257,460 um2
+global route, tracks over the reduced capacity  536           10
+routed wire off the tracks                      2.44%         2.11%
+partition setup, hold slack                     0.418, 0.098  0.418, 0.098
+==============================================  ============  ============
+
+For the SoC
+~~~~~~~~~~~
+
+- Ports, pin order, outline, supply pins and the partition are unchanged.
+  The block's clock insertion moved with the new tree, so an SoC timed on
+  release 1.2's views must be timed again on the new ones (``make
+  handoff``).
+- ``scan_en`` now also drives the test enable of the top's 34 new gates, so
+  scan shift clocks every register as before.
+
+Known limits
+~~~~~~~~~~~~
+
+- The mean clock latency of the top's flops (4.681 ns) misses the 4.5 ns bar,
+  and the inserted repeaters (12,463) rose above release 1.2's 11,953; both
+  stand in ``signoff/pending``, beside the release 1.1 target of 7,000
+  repeaters.
+- One partition mutant on a gate enable survived the top's mutant run of
+  ``top_record_7`` (``tb/README.rst``, Mutants); the run of
+  ``top_record_12`` killed every mutant it drew. The testbench is locked for
+  this release.
+- The release run from a fresh clone with an empty build folder and
+  ``--release`` was not made; the record run above rebuilt both levels from
+  the committed files in this repository's build folder.
+- The limits and estimates of release 1.2 below still hold.
+
 Release 1.2
 -----------
 

@@ -125,3 +125,5 @@ quad_record_10,corr_quad,3d7d106,signoff,0.418,0.000,0.098,,0,159718,,release 1.
 top_record_10,sabine_corr,3d7d106,signoff,0.522,0.000,0.101,10,0,258560,,release 1.3 record attempt: SIGNOFF PASS 32 checks; block power 122.61 mW; mean clock latency 4.382 ns and port skew 0.295 ns (own check passed); own flat check failed: u_quad0 ev_ready minimum -0.299 ns against -0.250 ns and fl_ outputs -0.141 ns against -0.100 ns at ss_100C_1v60 (u_quad0 0.29 ns before the mean)
 quad_record_11,corr_quad,64bf148,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record attempt: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
 top_record_11,sabine_corr,64bf148,signoff,0.447,0.000,,10,0,257460,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and placement failed (rebuffer6040 at the spine's blockage edge 20.7 um from a tap; no filler near it in its row); block power 122.58 mW; own checks not reached
+quad_record_12,corr_quad,ab33f2d,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
+top_record_12,sabine_corr,ab33f2d,signoff,0.447,0.000,0.104,10,0,257460,24956,release 1.3 record: SIGNOFF PASS 32 checks; own checks 8 of 8 and their bad inputs 10 of 10, hand-off and consumer check pass; block power 122.58 mW, top's own 12.58 mW; mean clock latency of the top's flops 4.681 ns (bar 4.5 missed); port skew 0.258 ns; 12463 inserted repeaters (bar 11953 missed); smallest flat margin 0.026 ns (minimum, u_quad0 fl_ outputs)

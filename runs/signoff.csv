@@ -28,4 +28,4 @@ sabine_corr,power_mw,122.581
 sabine_corr,setup_slack_ns,0.446713
 sabine_corr,synth_cells,11780
 sabine_corr,timed_endpoints,17866
-sabine_corr,wire_length_um,2.68178e+06
+sabine_corr,wire_length_um,2.6818e+06

@@ -1,27 +1,27 @@
 Worst paths at sign-off
 =======================
 
-Both levels of release 1.2 were signed off by ``make signoff`` with
-``--record`` at commit ``6d9f23c``, the partition in the run ``quad_record_6``
-and the top in ``top_record_6`` (``runs/runs.csv``). This record gives, for
+Both levels of release 1.3 were signed off by ``make signoff`` with
+``--record`` at commit ``ab33f2d``, the partition in the run
+``quad_record_12`` and the top in ``top_record_12`` (``runs/runs.csv``). This record gives, for
 each level and mode, the three worst setup paths at ss_100C_1v60 and the worst
 hold path at ff_n40C_1v95, on the final netlists and parasitics of those runs,
 and what limits each.
 
-Both levels were laid out anew for release 1.2, the partition on its new
-budgets. Their worst slacks moved as follows (sign-off's ``report.json`` of
-each run, in ns):
+Release 1.3 laid out the top anew with its clock gates; the partition is
+that of release 1.2. The worst slacks moved as follows (sign-off's
+``report.json`` of each run, in ns):
 
-===========  =====  =====  ============  ================  ================
-Level        Mode   Check  Corner        ``*_record_2``    ``*_record_6``
-===========  =====  =====  ============  ================  ================
-sabine_corr  func   setup  ss_100C_1v60  0.615             0.519
-sabine_corr  func   hold   ff_n40C_1v95  0.132             0.129
-sabine_corr  shift  setup  ss_100C_1v60  10.433            11.606
-corr_quad    func   setup  ss_100C_1v60  1.189             0.418
+===========  =====  =====  ============  ================  =================
+Level        Mode   Check  Corner        ``*_record_6``    ``*_record_12``
+===========  =====  =====  ============  ================  =================
+sabine_corr  func   setup  ss_100C_1v60  0.519             0.447
+sabine_corr  func   hold   ff_n40C_1v95  0.129             0.104
+sabine_corr  shift  setup  ss_100C_1v60  11.606            10.102
+corr_quad    func   setup  ss_100C_1v60  0.418             0.418
 corr_quad    func   hold   ff_n40C_1v95  0.098             0.098
-corr_quad    shift  setup  ss_100C_1v60  10.547            7.668
-===========  =====  =====  ============  ================  ================
+corr_quad    shift  setup  ss_100C_1v60  7.668             7.668
+===========  =====  =====  ============  ================  =================
 
 ``scripts/worst_paths.py`` runs ``scripts/worst_paths.tcl`` in OpenSTA once for
 each mode and corner, on four threads. The session reads the run's
@@ -30,17 +30,18 @@ corner, the SRAM's typical Liberty and, at the top, the partition's views that
 ``signoff/sabine_corr.toml`` names. The mode's SDC brings the derates, and the
 clocks are propagated. The script fails when a worst slack differs from the
 run's ``report.json`` by more than 5 ps. It passed on both runs, with every
-worst slack equal to the report's. The commands, from the repository root:
+worst slack equal to the report's. Since release 1.3 it also lists the worst
+setup at the enable of each group of clock gates. The commands, from the repository root:
 
 ::
 
    python3 scripts/worst_paths.py --run build/signoff/sabine_corr --config signoff/sabine_corr.toml \
      --liberty '$PDK_ROOT/$PDK/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__{corner}.lib' \
      --liberty '$PDK_ROOT/$PDK/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib' \
-     --work build/analysis/worst_paths --output build/analysis/worst_paths/sabine_corr.rst --run-name top_record_6
+     --work build/analysis/worst_paths --output build/analysis/worst_paths/sabine_corr.rst --run-name top_record_12
    python3 scripts/worst_paths.py --run build/signoff/corr_quad --config signoff/corr_quad.toml \
      --liberty '$PDK_ROOT/$PDK/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__{corner}.lib' \
-     --work build/analysis/worst_paths --output build/analysis/worst_paths/corr_quad.rst --run-name quad_record_6
+     --work build/analysis/worst_paths --output build/analysis/worst_paths/corr_quad.rst --run-name quad_record_12
 
 The two level sections below are the script's output as it wrote them. Each is
 followed by our notes. In an excerpt each line gives the time after a stage and
@@ -48,8 +49,8 @@ the delay of the stage with the wire into it. Runs of buffers and inverters, and
 runs of full adders, are folded into one line, and a path that shares its first
 stages with one shown before starts where the two part.
 
-sabine_corr (top_record_6)
---------------------------
+sabine_corr (top_record_12)
+---------------------------
 
 Timed by ``scripts/worst_paths.py`` from the final netlist and parasitics of the sign-off run in
 ``build/signoff/sabine_corr``, with OpenSTA, one session for each mode and corner. Times are in ns
@@ -58,158 +59,226 @@ from the clock edge at the clock pin, so the launch line gives the clock latency
 =====  =====  ============  =========  ================  ==============
 Mode   Check  Corner        Timed, ns  Run's report, ns  Difference, ps
 =====  =====  ============  =========  ================  ==============
-func   setup  ss_100C_1v60  0.519      0.519             0.0
-func   hold   ff_n40C_1v95  0.129      0.129             0.0
-shift  setup  ss_100C_1v60  11.606     11.606            0.0
-shift  hold   ff_n40C_1v95  0.129      0.129             0.0
+func   setup  ss_100C_1v60  0.447      0.447             0.0
+func   hold   ff_n40C_1v95  0.104      0.104             0.0
+shift  setup  ss_100C_1v60  10.102     10.102            0.0
+shift  hold   ff_n40C_1v95  0.104      0.104             0.0
 =====  =====  ============  =========  ================  ==============
 
-=====  =====  =========  ===========  =============================  =======================================================  ==========================================================
-Mode   Check  Slack, ns  Arrival, ns  Startpoint                     Endpoint                                                 Seen on the path
-=====  =====  =========  ===========  =============================  =======================================================  ==========================================================
-func   setup  0.519      16.060       gen_bank[0].u_pipe.read1[16]   u_bank0.u_sram/din0[21]                                  SRAM input din0[21]; carry chain of 10 fa_2, 7.80 ns
-func   setup  0.536      16.043       gen_bank[0].u_pipe.read1[16]   u_bank0.u_sram/din0[19]                                  SRAM input din0[19]; carry chain of 10 fa_2, 7.80 ns
-func   setup  0.546      16.034       gen_bank[0].u_pipe.read1[16]   u_bank0.u_sram/din0[23]                                  SRAM input din0[23]; carry chain of 10 fa_2, 7.80 ns
-func   hold   0.129      1.617        gen_bank[4].u_pipe.clear_done  gen_bank[0].u_pipe.add_sums[6]$_DFF_P_/SCD               scan hop into SCD; capture clock 0.17 ns later than launch
-shift  setup  11.606     8.727        rst_n                          gen_bank[3].u_arbiter.word_valid$_DFFE_PP0P_/RESET_B     bound of 20.0 ns from rst_n; 26 repeaters, 8.30 ns
-shift  setup  11.617     8.728        rst_n                          gen_bank[3].u_arbiter.word_index[3]$_DFFE_PP0P_/RESET_B  bound of 20.0 ns from rst_n; 26 repeaters, 8.30 ns
-shift  setup  11.617     8.728        rst_n                          gen_bank[3].u_arbiter.word_index[2]$_DFFE_PP0P_/RESET_B  bound of 20.0 ns from rst_n; 26 repeaters, 8.30 ns
-shift  hold   0.129      1.617        gen_bank[4].u_pipe.clear_done  gen_bank[0].u_pipe.add_sums[6]$_DFF_P_/SCD               scan hop into SCD; capture clock 0.17 ns later than launch
-=====  =====  =========  ===========  =============================  =======================================================  ==========================================================
+=====  =====  =========  ===========  ==================================  =============================================  ====================================================
+Mode   Check  Slack, ns  Arrival, ns  Startpoint                          Endpoint                                       Seen on the path
+=====  =====  =========  ===========  ==================================  =============================================  ====================================================
+func   setup  0.447      16.101       gen_bank[0].u_pipe.read1[16]        u_bank0.u_sram/din0[29]                        SRAM input din0[29]; carry chain of 10 fa_2, 7.56 ns
+func   setup  0.465      16.631       gen_bank[1].u_pipe.read1[16]        u_bank1.u_sram/din0[31]                        SRAM input din0[31]; carry chain of 10 fa_2, 7.49 ns
+func   setup  0.504      16.043       gen_bank[0].u_pipe.read1[0]         u_bank0.u_sram/din0[6]                         SRAM input din0[6]; carry chain of 10 fa_2, 7.58 ns
+func   hold   0.104      1.758        gen_bank[2].u_pipe.memory_sums[10]  gen_bank[2].u_pipe.add_sums[10]$_DFF_P_/D      capture clock 0.22 ns later than launch
+shift  setup  10.102     9.433        rst_n                               gen_bank[2].u_arbiter.u_word_gate.u_cell/GATE  bound of 20.0 ns from rst_n; 32 repeaters, 8.84 ns
+shift  setup  10.516     9.203        rst_n                               gen_bank[6].u_arbiter.u_word_gate.u_cell/GATE  bound of 20.0 ns from rst_n; 31 repeaters, 8.27 ns
+shift  setup  10.596     8.962        rst_n                               gen_bank[7].u_arbiter.u_word_gate.u_cell/GATE  bound of 20.0 ns from rst_n; 31 repeaters, 8.42 ns
+shift  hold   0.104      1.758        gen_bank[2].u_pipe.memory_sums[10]  gen_bank[2].u_pipe.add_sums[10]$_DFF_P_/D      capture clock 0.22 ns later than launch
+=====  =====  =========  ===========  ==================================  =============================================  ====================================================
+
+Worst setup at the enables of the clock gates, mode func, ss_100C_1v60:
+
+=================================  =====  =========  ============================
+Gates                              Count  Slack, ns  Startpoint of the worst path
+=================================  =====  =========  ============================
+gen_bank[*].u_arbiter.u_word_gate  8      1.317      u_reset_sync.second_stage
+u_tracker.u_pair_gate              1      1.461      u_reset_sync.second_stage
+u_tracker.u_stage_gate             1      1.732      u_reset_sync.second_stage
+u_registers.u_settings_gate        1      2.338      u_reset_sync.second_stage
+u_skid.u_spare_gate                1      2.546      ro_ready
+gen_bank[*].u_pipe.u_clock_gate    8      3.498      u_sequencer.clear_start[7]
+u_registers.u_frames_gate          1      5.231      u_reset_sync.second_stage
+u_cfg.u_wdata_gate                 1      5.388      u_tracker.head_pointer[0]
+u_sequencer.gen_close[*].u_gate    8      5.595      u_reset_sync.second_stage
+u_tracker.u_best_gate              1      6.290      u_tracker.stage_value[1]
+u_tracker.u_entry_gate             1      7.726      u_tracker.releasing
+gen_link[*].u_link.u_gate          4      7.994      gen_link[2].u_link.fl_ready
+u_tracker.u_move_gate              1      8.075      u_tracker.releasing
+u_tracker.u_zone_gate              1      8.807      u_sequencer.drain_start
+u_tracker.gen_result[*].u_gate     4      9.400      u_tracker.result_valid
+=================================  =====  =========  ============================
+
+Worst setup at the enables of the clock gates, mode shift, ss_100C_1v60:
+
+=================================  =====  =========  ============================
+Gates                              Count  Slack, ns  Startpoint of the worst path
+=================================  =====  =========  ============================
+gen_bank[*].u_arbiter.u_word_gate  8      10.102     rst_n
+u_tracker.u_stage_gate             1      10.777     rst_n
+u_tracker.u_pair_gate              1      11.127     rst_n
+u_registers.u_settings_gate        1      11.399     rst_n
+u_registers.u_frames_gate          1      14.307     rst_n
+u_sequencer.gen_close[*].u_gate    8      14.728     rst_n
+u_skid.u_spare_gate                1      29.746     ro_ready
+gen_bank[*].u_pipe.u_clock_gate    8      30.698     u_sequencer.clear_start[7]
+u_cfg.u_wdata_gate                 1      32.588     u_tracker.head_pointer[0]
+u_tracker.u_best_gate              1      33.490     u_tracker.stage_value[1]
+u_tracker.u_entry_gate             1      34.927     u_tracker.releasing
+gen_link[*].u_link.u_gate          4      35.194     gen_link[2].u_link.fl_ready
+u_tracker.u_move_gate              1      35.275     u_tracker.releasing
+u_tracker.u_zone_gate              1      36.007     u_sequencer.drain_start
+u_tracker.gen_result[*].u_gate     4      36.600     u_tracker.result_valid
+=================================  =====  =========  ============================
 
 8 of these 8 paths also stand in the run's own path reports with the same slack to 1 ps.
 
-func setup 1, ss_100C_1v60, group clk, gen_bank[0].u_pipe.read1[16]$_DFF_P_ to u_bank0.u_sram/din0[21]:
+func setup 1, ss_100C_1v60, group clk, gen_bank[0].u_pipe.read1[16]$_DFF_P_ to u_bank0.u_sram/din0[29]:
 
 ::
 
-      4.461          launch clock at gen_bank[0].u_pipe.read1[16]$_DFF_P_/CLK
-      5.205  +0.744  gen_bank[0].u_pipe.read1[16]$_DFF_P_/Q (sdfxtp_2)
-      5.648  +0.443  2 repeaters, rebuffer4144 to rebuffer4145
-      5.835  +0.187  _10563_/Y (nand2_4)
-      5.909  +0.074  rebuffer13283/Y (inv_2)
-     13.709  +7.800  10 x fa_2, _10568_/COUT to _10577_/COUT
-     14.021  +0.312  _10578_/X (xor2_2)
-     14.365  +0.344  _10580_/X (and3_1)
-     14.643  +0.278  _10582_/X (and2_4)
-     14.753  +0.110  _10584_/Y (nand2_2)
-     14.839  +0.086  _10585_/Y (nor2_2)
-     15.392  +0.553  _10586_/X (or2_4)
-     15.703  +0.311  _10599_/Y (o21ai_0)
-     16.058  +0.355  rebuffer11277/X (clkbuf_2)
-     16.060  +0.002  wire to u_bank0.u_sram/din0[21]
-     16.060          data arrival at u_bank0.u_sram/din0[21]
-     16.761          capture clock at u_bank0.u_sram/clk0 (clk (rise edge))
+      4.761          launch clock at gen_bank[0].u_pipe.read1[16]$_DFF_P_/CLK
+      5.500  +0.739  gen_bank[0].u_pipe.read1[16]$_DFF_P_/Q (sdfxtp_2)
+      6.063  +0.563  4 repeaters, rebuffer3697 to rebuffer17254
+      6.174  +0.111  _09863_/Y (nand2_8)
+      6.243  +0.069  rebuffer11594/Y (inv_4)
+     13.805  +7.562  10 x fa_2, _09870_/COUT to _09879_/COUT
+     14.077  +0.272  2 repeaters, rebuffer13514 to rebuffer13515
+     14.321  +0.244  _09880_/Y (xnor2_4)
+     14.566  +0.245  _09881_/Y (nor2b_4)
+     14.721  +0.155  _09882_/Y (nand2_4)
+     14.990  +0.269  rebuffer18114/X (buf_2)
+     15.260  +0.270  _09915_/X (xor2_1)
+     15.430  +0.170  rebuffer11747/X (buf_1)
+     15.945  +0.515  _09921_/X (or2_1)
+     16.100  +0.155  _09922_/Y (nand2_2)
+     16.101  +0.001  wire to u_bank0.u_sram/din0[29]
+     16.101          data arrival at u_bank0.u_sram/din0[29]
+     16.841          capture clock at u_bank0.u_sram/clk0 (clk (rise edge))
              -0.380  clock uncertainty
-             +0.302  clock reconvergence pessimism
+             +0.189  clock reconvergence pessimism
              -0.103  library setup time
-     16.580          data required
-      0.519          slack
+     16.548          data required
+      0.447          slack
 
-func setup 2, ss_100C_1v60, group clk, gen_bank[0].u_pipe.read1[16]$_DFF_P_ to u_bank0.u_sram/din0[19]:
+func setup 2, ss_100C_1v60, group clk, gen_bank[1].u_pipe.read1[16]$_DFF_P_ to u_bank1.u_sram/din0[31]:
 
 ::
 
-     15.392          as func setup 1 up to _10586_/X
-     15.685  +0.293  _10595_/Y (o21ai_0)
-     16.042  +0.357  rebuffer12152/X (clkbuf_2)
-     16.043  +0.001  wire to u_bank0.u_sram/din0[19]
-     16.043          data arrival at u_bank0.u_sram/din0[19]
-     16.761          capture clock at u_bank0.u_sram/clk0 (clk (rise edge))
+      5.175          launch clock at gen_bank[1].u_pipe.read1[16]$_DFF_P_/CLK
+      5.858  +0.683  gen_bank[1].u_pipe.read1[16]$_DFF_P_/Q (sdfxtp_2)
+      6.515  +0.657  4 repeaters, rebuffer3896 to rebuffer3898
+      6.613  +0.098  _09505_/Y (nand2_4)
+      6.692  +0.079  rebuffer5992/Y (inv_2)
+     14.184  +7.492  10 x fa_2, _09510_/COUT to _09522_/COUT
+     14.722  +0.538  _09524_/X (o31a_1)
+     15.986  +1.264  _09589_/X (or4b_1)
+     16.278  +0.292  _09590_/Y (xnor2_1)
+     16.631  +0.353  _09591_/X (and2_4)
+     16.631          data arrival at u_bank1.u_sram/din0[31]
+     17.229          capture clock at u_bank1.u_sram/clk0 (clk (rise edge))
              -0.380  clock uncertainty
-             +0.302  clock reconvergence pessimism
+             +0.350  clock reconvergence pessimism
              -0.103  library setup time
-     16.580          data required
-      0.536          slack
+     17.096          data required
+      0.465          slack
 
-func setup 3, ss_100C_1v60, group clk, gen_bank[0].u_pipe.read1[16]$_DFF_P_ to u_bank0.u_sram/din0[23]:
+func setup 3, ss_100C_1v60, group clk, gen_bank[0].u_pipe.read1[0]$_DFF_P_ to u_bank0.u_sram/din0[6]:
 
 ::
 
-     15.392          as func setup 1 up to _10586_/X
-     15.683  +0.291  _10603_/Y (o21ai_0)
-     16.033  +0.350  rebuffer11279/X (clkbuf_2)
-     16.034  +0.001  wire to u_bank0.u_sram/din0[23]
-     16.034          data arrival at u_bank0.u_sram/din0[23]
-     16.761          capture clock at u_bank0.u_sram/clk0 (clk (rise edge))
+      4.735          launch clock at gen_bank[0].u_pipe.read1[0]$_DFF_P_/CLK
+      5.450  +0.715  gen_bank[0].u_pipe.read1[0]$_DFF_P_/Q (sdfxtp_2)
+      5.948  +0.498  4 repeaters, rebuffer3665 to rebuffer17250
+      6.031  +0.083  _09803_/Y (nand2_4)
+      6.097  +0.066  rebuffer6018/Y (inv_2)
+     13.681  +7.584  10 x fa_2, _09810_/COUT to _09819_/COUT
+     13.952  +0.271  2 repeaters, rebuffer10526 to rebuffer10527
+     14.220  +0.268  _09822_/Y (xnor2_4)
+     14.339  +0.119  _09823_/Y (nor2_4)
+     14.440  +0.101  _09824_/Y (nand2_2)
+     14.514  +0.074  _09825_/Y (nor2_2)
+     14.874  +0.360  _09827_/X (and3b_1)
+     15.466  +0.592  _09828_/X (or2_4)
+     15.847  +0.381  _09842_/Y (nand2b_1)
+     16.042  +0.195  _09843_/Y (nand2_2)
+     16.043  +0.001  wire to u_bank0.u_sram/din0[6]
+     16.043          data arrival at u_bank0.u_sram/din0[6]
+     16.841          capture clock at u_bank0.u_sram/clk0 (clk (rise edge))
              -0.380  clock uncertainty
-             +0.302  clock reconvergence pessimism
+             +0.189  clock reconvergence pessimism
              -0.103  library setup time
-     16.580          data required
-      0.546          slack
+     16.548          data required
+      0.504          slack
 
-func hold 1, ff_n40C_1v95, group clk, gen_bank[4].u_pipe.clear_done$_DFF_PP0_ to gen_bank[0].u_pipe.add_sums[6]$_DFF_P_/SCD:
+func hold 1, ff_n40C_1v95, group clk, gen_bank[2].u_pipe.memory_sums[10]$_DFF_P_ to gen_bank[2].u_pipe.add_sums[10]$_DFF_P_/D:
 
 ::
 
-      1.404          launch clock at gen_bank[4].u_pipe.clear_done$_DFF_PP0_/CLK
-      1.616  +0.212  gen_bank[4].u_pipe.clear_done$_DFF_PP0_/Q (sdfrtp_1)
-      1.617  +0.001  wire to gen_bank[0].u_pipe.add_sums[6]$_DFF_P_/SCD
-      1.617          data arrival at gen_bank[0].u_pipe.add_sums[6]$_DFF_P_/SCD
-      1.574          capture clock at gen_bank[0].u_pipe.add_sums[6]$_DFF_P_/CLK (clk (rise edge))
+      1.561          launch clock at gen_bank[2].u_pipe.memory_sums[10]$_DFF_P_/CLK
+      1.758  +0.197  gen_bank[2].u_pipe.memory_sums[10]$_DFF_P_/Q (sdfxtp_1)
+      1.758          data arrival at gen_bank[2].u_pipe.add_sums[10]$_DFF_P_/D
+      1.784          capture clock at gen_bank[2].u_pipe.add_sums[10]$_DFF_P_/CLK (clk (rise edge))
              +0.050  clock uncertainty
-             -0.073  clock reconvergence pessimism
-             -0.063  library hold time
-      1.488          data required
-      0.129          slack
+             -0.140  clock reconvergence pessimism
+             -0.040  library hold time
+      1.654          data required
+      0.104          slack
 
-shift setup 1, ss_100C_1v60, group path delay, rst_n to gen_bank[3].u_arbiter.word_valid$_DFFE_PP0P_/RESET_B:
+shift setup 1, ss_100C_1v60, group path delay, rst_n to gen_bank[2].u_arbiter.u_word_gate.u_cell/GATE:
 
 ::
 
       0.000          input delay at rst_n
       0.030  +0.030  rst_n (in)
-      0.316  +0.286  input466/X (buf_1)
-      0.715  +0.399  _10024_/X (mux2_4)
-      8.725  +8.010  25 repeaters, rebuffer11500 to rebuffer11493
-      8.727  +0.002  wire to gen_bank[3].u_arbiter.word_valid$_DFFE_PP0P_/RESET_B
-      8.727          data arrival at gen_bank[3].u_arbiter.word_valid$_DFFE_PP0P_/RESET_B
+      0.261  +0.231  input426/X (buf_2)
+      0.555  +0.294  _09275_/X (mux2_1)
+      9.159  +8.604  31 repeaters, load_slew14208 to rebuffer11298
+      9.433  +0.274  _11208_/Y (nand3_2)
+      9.433          data arrival at gen_bank[2].u_arbiter.u_word_gate.u_cell/GATE
             +20.000  max_delay
-             +0.333  library recovery time
-     20.333          data required
-     11.606          slack
+             -0.464  library setup time
+     19.536          data required
+     10.102          slack
 
-shift setup 2, ss_100C_1v60, group path delay, rst_n to gen_bank[3].u_arbiter.word_index[3]$_DFFE_PP0P_/RESET_B:
+shift setup 2, ss_100C_1v60, group path delay, rst_n to gen_bank[6].u_arbiter.u_word_gate.u_cell/GATE:
 
 ::
 
-      8.725          as shift setup 1 up to rebuffer11493/X
-      8.728  +0.003  wire to gen_bank[3].u_arbiter.word_index[3]$_DFFE_PP0P_/RESET_B
-      8.728          data arrival at gen_bank[3].u_arbiter.word_index[3]$_DFFE_PP0P_/RESET_B
+      9.022          as shift setup 1 up to rebuffer17953/Y
+      9.203  +0.181  _11204_/Y (nand3_1)
+      9.203          data arrival at gen_bank[6].u_arbiter.u_word_gate.u_cell/GATE
             +20.000  max_delay
-             +0.344  library recovery time
-     20.344          data required
-     11.617          slack
+             -0.281  library setup time
+     19.719          data required
+     10.516          slack
 
-shift setup 3, ss_100C_1v60, group path delay, rst_n to gen_bank[3].u_arbiter.word_index[2]$_DFFE_PP0P_/RESET_B:
+shift setup 3, ss_100C_1v60, group path delay, rst_n to gen_bank[7].u_arbiter.u_word_gate.u_cell/GATE:
 
 ::
 
-      8.725          as shift setup 1 up to rebuffer11493/X
-      8.728  +0.003  wire to gen_bank[3].u_arbiter.word_index[2]$_DFFE_PP0P_/RESET_B
-      8.728          data arrival at gen_bank[3].u_arbiter.word_index[2]$_DFFE_PP0P_/RESET_B
+      8.324          as shift setup 1 up to rebuffer17949/Y
+      8.748  +0.424  2 repeaters, rebuffer17950 to rebuffer17954
+      8.962  +0.214  _11218_/Y (nand3_1)
+      8.962          data arrival at gen_bank[7].u_arbiter.u_word_gate.u_cell/GATE
             +20.000  max_delay
-             +0.344  library recovery time
-     20.344          data required
-     11.617          slack
+             -0.442  library setup time
+     19.558          data required
+     10.596          slack
 
 shift hold 1, ff_n40C_1v95: the path of func hold 1.
 
 What limits the top's paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The worst setup path is the flush add of bank 0: port 1's read register,
-  the ten-stage carry chain of the 32-bit add and the SRAM's ``din0``, with
-  the SRAM timed on its typical-only view, so its slack is an estimate.
-  Release 1.1's worst path, ``ro_ready`` into the readout skid buffer, no
-  longer leads.
-- The worst hold path is a scan hop between two bank pipelines, whose
-  capture clock comes 0.17 ns after the launch.
+- The worst setup path is still the flush add of a bank: port 1's read
+  register, the ten-stage carry chain of the 32-bit add and the SRAM's
+  ``din0``, with the SRAM timed on its typical-only view, so its slack is an
+  estimate. It lost 72 ps against release 1.2, mostly to the later launch
+  clock of the read register (4.76 ns).
+- The worst hold path is a bank pipeline's own hop from ``memory_sums`` to
+  ``add_sums``, whose capture clock comes 0.22 ns after the launch.
 - In shift mode ``rst_n`` reaches every register through the bypass and the
-  reset tree, bounded to 20 ns.
+  reset tree, bounded to 20 ns; the latest ends are now the enables of the
+  arbiters' word gates, 8.8 ns down the reset tree.
+- The clock gates' enables: the worst is 1.317 ns, at the bank arbiters' word
+  gates, from the reset synchroniser; every gate's enable starts from a
+  register or a port, and the skid's spare gate from ``ro_ready`` has
+  2.546 ns (review row 43).
 
-corr_quad (quad_record_6)
--------------------------
+corr_quad (quad_record_12)
+--------------------------
 
 Timed by ``scripts/worst_paths.py`` from the final netlist and parasitics of the sign-off run in
 ``build/signoff/corr_quad``, with OpenSTA, one session for each mode and corner. Times are in ns
@@ -236,6 +305,28 @@ shift  setup  7.873      32.856       scan_in[0]                        u_accumu
 shift  setup  8.254      3.216        u_zone_table.g_row[34].stored[0]  scan_out[1]                                            output budget at scan_out[1]
 shift  hold   0.098      0.799        cfg_wdata[8]                      u_code_store.g_word[5].chips[8]$_DFF_PN0_/D            input budget at cfg_wdata[8]
 =====  =====  =========  ===========  ================================  =====================================================  =================================================
+
+Worst setup at the enables of the clock gates, mode func, ss_100C_1v60:
+
+==============================  =====  =========  ============================
+Gates                           Count  Slack, ns  Startpoint of the worst path
+==============================  =====  =========  ============================
+u_zone_table.g_row[*].u_gate    64     0.618      rst_n
+u_code_store.g_word[*].u_gate   16     1.090      rst_n
+u_accumulator.g_slot[*].u_gate  2      7.276      u_pipeline.tag[4][5]
+u_flush.u_gate                  1      9.598      u_pipeline.tag[4][6]
+==============================  =====  =========  ============================
+
+Worst setup at the enables of the clock gates, mode shift, ss_100C_1v60:
+
+==============================  =====  =========  ============================
+Gates                           Count  Slack, ns  Startpoint of the worst path
+==============================  =====  =========  ============================
+u_zone_table.g_row[*].u_gate    64     9.343      rst_n
+u_code_store.g_word[*].u_gate   16     10.004     rst_n
+u_accumulator.g_slot[*].u_gate  2      34.476     u_pipeline.tag[4][5]
+u_flush.u_gate                  1      36.798     u_pipeline.tag[4][6]
+==============================  =====  =========  ============================
 
 8 of these 8 paths also stand in the run's own path reports with the same slack to 1 ps.
 

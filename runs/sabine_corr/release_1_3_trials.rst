@@ -359,3 +359,17 @@ row only. The tap stage now puts a tap at such a place all the same, lets
 detailed placement make room and routes the nets of the moved cells again:
 two taps moved three cells and eight nets, and a run of sign-off's
 ``placement`` check alone then passed.
+
+``make signoff --record`` at commit ``ab33f2d`` then gave, on the layout that
+the release keeps (``quad_record_12``, ``top_record_12``):
+
+::
+
+   SIGNOFF PASS corr_quad: 29 passed; not applicable: frozen, macros, rebuilt, levels, record
+   SIGNOFF PASS sabine_corr: 32 passed; not applicable: frozen, record
+   figures: ... cell_area_um2=2.5746e+05 wire_length_um=2.6818e+06 power_mw=122.58 period_ns=12.8 setup_slack_ns=0.44671 hold_slack_ns=0.10408 ...
+
+Every own check passed on it (``make own-checks``, 8 of 8), each own check
+failed on its bad input (``make own-checks-cases``, 10 of 10), and the
+hand-off views and their consumer check passed. ``make top-analysis`` gave
+the figures of the README's release 1.3 table.
