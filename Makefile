@@ -81,7 +81,7 @@ quad-image: quad-final
 # table without the top's enable gates and the DUTY lines of the workload run, the clock gates'
 # table adds the planned and measured savings.
 # runs/sabine_corr/baseline_1_1.rst gives release 1.0's figures.
-.PHONY: top-analysis top-clock-wire
+.PHONY: top-analysis top-clock-wire top-tree-latency
 ANALYSIS_DIR := $(BUILD)/analysis
 GATE_BASELINE_POWER ?=
 GATE_DUTY_LOG ?=
@@ -94,6 +94,16 @@ ANALYSIS_LIBS_SLOW := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_SR
   $(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS))
 ANALYSIS_LIBS_TYPICAL := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib \
   $(filter %_tt_025C_1v80.lib,$(QUAD_VIEW_LIBS))
+
+# The tree stage's latency of a layout before routing, with the wires estimated from the placement
+# (release 1.3 trials of the tree). It reads the layout tool's own database, so that tool runs it.
+top-tree-latency:
+	mkdir -p $(ANALYSIS_DIR)/latency
+	set -o pipefail; LATENCY_LIBERTY="$(ANALYSIS_LIBS_SLOW)" LATENCY_ODB=$(TOP_DIR)/results/4_1_cts.odb \
+	  LATENCY_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl LATENCY_SDC=$(ROOT)/$(TOP_SDC_FUNC) \
+	  LATENCY_OUTPUT=$(ANALYSIS_DIR)/latency/sabine_corr_tree.txt LATENCY_QUAD=corr_quad LATENCY_SRAM=$(TOP_SRAM) \
+	  $(QUAD_PNR_TOOL) -no_init -exit scripts/clock_latency.tcl 2>&1 | tee $(ANALYSIS_DIR)/latency/sabine_corr_tree.log
+	cat $(ANALYSIS_DIR)/latency/sabine_corr_tree.txt
 
 top-clock-wire:
 	python3 scripts/clock_wire.py $(CLOCK_WIRE_SOURCE) --output $(ANALYSIS_DIR)/clock_wire/sabine_corr.rst

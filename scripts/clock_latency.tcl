@@ -4,7 +4,9 @@
 # tree stages (buffers and inverters) from the clk port to each. OpenROAD, one corner a session.
 #
 # Environment: LATENCY_LIBERTY (files), LATENCY_ODB, LATENCY_SPEF, LATENCY_SDC, LATENCY_OUTPUT,
-# LATENCY_QUAD (partition master), LATENCY_SRAM (SRAM master).
+# LATENCY_QUAD (partition master), LATENCY_SRAM (SRAM master). Without LATENCY_SPEF the wires are
+# estimated from the placement with the layer values of LATENCY_RC, as the flow estimates them
+# at the tree stage, which reads the tree of a trial before it is routed.
 if {[info exists ::env(LATENCY_LIBERTY)]} {
   foreach library $::env(LATENCY_LIBERTY) {
     read_liberty $library
@@ -12,7 +14,12 @@ if {[info exists ::env(LATENCY_LIBERTY)]} {
 }
 if {[info exists ::env(LATENCY_ODB)]} {
   read_db $::env(LATENCY_ODB)
-  read_spef $::env(LATENCY_SPEF)
+  if {[info exists ::env(LATENCY_SPEF)] && $::env(LATENCY_SPEF) ne ""} {
+    read_spef $::env(LATENCY_SPEF)
+  } else {
+    source $::env(LATENCY_RC)
+    estimate_parasitics -placement
+  }
   set ::clock_tree_built 1
   read_sdc $::env(LATENCY_SDC)
   set_propagated_clock [all_clocks]
