@@ -70,12 +70,14 @@ export QUAD_SDC_FILE = $(PROJECT_DIR)/constraints/corr_quad.func.sdc
 export BUDGET_MARGIN = 0.4
 export BUDGET_PASS_PORTS = ev_valid[*] ev_data[*] scan_in[*]
 export SETUP_SLACK_MARGIN = 0.05
-# Hold is repaired at the tree and global-route stages with this margin over the estimates, and
-# again by the ECO on the extracted layout with 0.03 ns. At 0.1 ns the routed top of release 1.3
-# came to sign-off with 0.104 ns of hold and 774 hold buffers (top_record_12); at 0.05 ns the
-# trials kept every hold end above 0.1 ns by the ECO's extraction with fewer buffers
-# (runs/sabine_corr/release_1_3_trials.rst, Repeaters and clock latency).
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+# Hold repair after the tree (post_cts.tcl) keeps a margin of its own over the placement's
+# estimates; global route's repair keeps HOLD_SLACK_MARGIN, and the ECO 0.03 ns on the extracted
+# layout. With 0.1 ns at both stages the routed top of release 1.3 had 774 hold buffers and 0.104 ns
+# of hold at sign-off (top_record_12). With 0.05 ns after the tree the trial top_t13rc had 456, and
+# 0.118 ns of hold at sign-off; with 0.05 ns at global route too, the flow put 590 in (release 1.3
+# trials, Repeaters and clock latency).
+export TREE_HOLD_SLACK_MARGIN = 0.05
 # The tree's upper levels, which carry no register or macro clock pin, are routed on met4 and met5
 # (pre_cts.tcl sets the same range for the tree builder's estimates).
 export MIN_CLK_ROUTING_LAYER = met4
@@ -93,8 +95,8 @@ export MIN_CLK_ROUTING_LAYER = met4
 # early, and hold repair put 256 buffers on fl_data (top_record_12). Each aim is now 0.15 ns
 # later: u_quad0 to u_quad2 take a clkdlybuf4s50_2, which adds 0.91 to 0.95 ns at the tree
 # stage, and u_quad3 keeps its clkdlybuf4s25_2, whose 0.51 ns falls within 0.15 ns of the aim.
-# The trial put no hold buffer on a partition's output (release 1.3 trials, Repeaters and clock
-# latency).
+# The trial top_t13rc put no hold buffer on a partition's output (release 1.3 trials, Repeaters
+# and clock latency).
 export QUAD_CLOCK_DELAY = u_quad0 0.85 u_quad1 0.75 u_quad2 0.70 u_quad3 0.65
 
 # GLOBAL ROUTE

@@ -219,13 +219,16 @@ report_worst_slack -min -digits 3 >> $reports/4_cts_slack_before.txt
 # scan_en and test_mode are constant in this mode, so repair would leave their nets as they are,
 # but sign-off holds those nets to the slew limit too. They are repaired free of the case
 # analysis, which the SDC then sets again. Setup is repaired at ss_100C_1v60 and hold at both
-# corners, with the margins of config.mk.
+# corners, with the margins of config.mk (TREE_HOLD_SLACK_MARGIN for hold).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $budgets
+set stage_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_SLACK_MARGIN)
 repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $stage_margin
 detailed_placement
 check_placement -verbose
 

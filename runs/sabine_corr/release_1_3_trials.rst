@@ -373,3 +373,98 @@ Every own check passed on it (``make own-checks``, 8 of 8), each own check
 failed on its bad input (``make own-checks-cases``, 10 of 10), and the
 hand-off views and their consumer check passed. ``make top-analysis`` gave
 the figures of the README's release 1.3 table.
+
+Repeaters and clock latency
+---------------------------
+
+``top_record_12`` met the top's power bar but missed two others of release
+1.3: 12,463 inserted repeaters against at most 11,953, and a mean clock
+latency of the top's flops of 4.681 ns at ss_100C_1v60 against 4.5 ns. The
+trials below start from its placement (commit ``114ba8e``) in build folders of
+their own, at 8 threads where a repeater count is compared and 4 where only
+the tree is.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The tree pads its branches to one level. Traced at ss_100C_1v60 on the
+routed top, the last five stages of a FIFO entry's clock path take 1.57 ns
+over 130 um, a sequencer register's path has two ``clkbuf_16`` 3 um apart
+(0.36 ns), and the paths to the SRAM clock pins and to the bank gates have
+such pairs too. The level is the tree builder's, so the trials changed what
+the builder is given. ``make top-tree-latency`` reads each trial's tree
+stage (``4_1_cts.odb``) with the wires estimated from the placement; on the
+record layout it gives 4.047 ns for the mean, against 4.681 ns after routing:
+
+=================  =======================================================  ============  ======
+Trial              Change                                                   Mean, ns      Stages
+=================  =======================================================  ============  ======
+record layout      none                                                     4.047         13-18
+``top_t13la``      each gate's ``clkbuf_2`` put in before the tree, so      4.498         15-19
+                   that the builder balances the gated branches with it
+``top_t13lb``      the builder's estimates from the kit's RC rules of the   4.671         17-21
+                   maximum corner, which extraction uses, in place of the
+                   platform's wire values (the tree stage reads the record
+                   layout's tree 0.63 ns early)
+``top_t13lc``      ``-max_skew 0.44``, which the builder's own message      4.162         12-17
+                   (CTS-0911) names as leaving room for skew on purpose
+``top_t13ld``      ``-max_skew 0.1``                                        4.047         13-18
+``top_t13le``      ``-no_timing``                                           4.623         16-21
+``top_t13lf``      ``-max_slew 0.12``                                       4.778         19-23
+``top_t13lg``      ``-load_ratio 0.4``                                      7.206         24-25
+``top_t13lh``      ``-sink_clustering_size 32``                             4.711         12-14
+``top_t13li``      partition views whose clock tree paths are 0.6 ns        4.224         15-19
+                   shorter (run-time copies), so that the builder balances
+                   against the lanes, not the latest registers
+``top_t13lj``      partition clock pins off the tree while it is built      6.988         15-18
+=================  =======================================================  ============  ======
+
+None came earlier than the record layout. The builder times the data paths
+as it builds: without that (``-no_timing``) the tree came 0.58 ns later, and
+with the partitions off the tree, which leaves the paths to them unclocked,
+2.9 ns later. The level follows from the timing of the whole block, not from
+one latest branch, and the three trials that each addressed a cause seen on
+the record layout (``top_t13la`` to ``top_t13lc``) all raised it. The bar
+stays missed with 4.681 ns, the figure of the layout that the release keeps
+(``signoff/pending``, ``targets:latency``).
+
+Repeaters
+~~~~~~~~~
+
+Of the 12,463 repeaters of ``top_record_12``, 9,506 are the buffers and
+inverters that global placement puts in as it places by timing (``rebuffer``,
+``GPL-0107 Timing-driven: repair_design delta area +44%``), and 774 are hold
+buffers (331 in release 1.2), 256 of them on the partitions' flush data into
+the gated link entries. The trials ran from the placement to the final stage;
+the counts below are read from the flow's final netlist by instance name
+against the synthesized netlist, which gives 12,468 on the record layout:
+
+=================  ==================================================  =========  =====  =========================
+Trial              Change                                              Repeaters  Hold   Flow's final setup, hold
+=================  ==================================================  =========  =====  =========================
+record layout      none                                                12,468     774    0.476, 0.116 ns
+``top_t13ra``      hold repair margin 0.05 ns after the tree           12,413     716    0.480, 0.124 ns
+``top_t13rb``      partition clock aims 0.15 ns later                  12,190     556    0.202, 0.084 ns
+``top_t13rc``      both                                                12,094     456    0.469, 0.120 ns
+``top_t13rd``      both, with no hold margin after the tree            12,411     466    0.375, 0.089 ns
+``top_t13re``      placement and setup repair spend slack on area      ECO stopped: setup -1.263 ns after round 2;
+                   (``-spend_slack 1``)                                placement repair unchanged (10,104)
+``top_t13rf``      global placement not driven by timing               5,678 after placement; global route 92 gcell
+                                                                       edges over, detailed route stopped at over
+                                                                       10,368 violations
+``top_t13rg``      as ``top_t13rf``, density 0.36                      5,825 after placement; global route 112
+                                                                       edges over
+``top_t13rh``      placement driven by timing, keeping none of its     6,410 after placement; global route 2,403
+                   repair buffers                                      edges over, 201% in the middle channel
+``top_t13ri``      keeping only its last repair pass                   11,330 after placement; tree latency mean
+                                                                       5.4 ns at the ECO, which stopped on setup
+=================  ==================================================  =========  =====  =========================
+
+``top_t13rc`` took the hold buffers off the partitions' outputs and a sign-off
+run of ``slack``, ``clocks``, ``electrical``, ``parasitics`` and ``corners`` on
+it passed with 0.446 ns of setup and 0.118 ns of hold. The flow now holds both
+changes in its settings (commit ``2513bdf``), where the margin also applies to
+the repair after global route; the flow's count is then 12,223 with 590 hold
+buffers. Placement's repair buffers are what keeps the count above the bar:
+without them the placement did not route in this floorplan, and spending slack
+on area left setup missed.
