@@ -81,7 +81,7 @@ quad-image: quad-final
 # table without the top's enable gates and the DUTY lines of the workload run, the clock gates'
 # table adds the planned and measured savings.
 # runs/sabine_corr/baseline_1_1.rst gives release 1.0's figures.
-.PHONY: top-analysis top-clock-wire top-tree-latency
+.PHONY: top-analysis top-clock-wire top-tree-latency doc-figures
 ANALYSIS_DIR := $(BUILD)/analysis
 GATE_BASELINE_POWER ?=
 GATE_DUTY_LOG ?=
@@ -94,6 +94,14 @@ ANALYSIS_LIBS_SLOW := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(TOP_SR
   $(filter %_ss_100C_1v60.lib,$(QUAD_VIEW_LIBS))
 ANALYSIS_LIBS_TYPICAL := $(QUAD_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_TT_1p8V_25C.lib \
   $(filter %_tt_025C_1v80.lib,$(QUAD_VIEW_LIBS))
+
+# The figures of the own checks and of the hand-off views in doc/checks.rst and
+# doc/integration.rst, written from the records in build/checks after a record or release run.
+# FIGURE_RUNS names the sign-off runs for the text.
+FIGURE_RUNS ?= the last sign-off runs
+doc-figures:
+	python3 scripts/release_figures.py --records $(CHECKS_DIR) --runs '$(FIGURE_RUNS)' \
+	  --checks doc/checks.rst --integration doc/integration.rst
 
 # The tree stage's latency of a layout before routing, with the wires estimated from the placement
 # (release 1.3 trials of the tree). It reads the layout tool's own database, so that tool runs it.

@@ -11,17 +11,15 @@ a pass. Each prints a PASS or FAIL line with its figures and adds them, with
 the time and the commit, to ``build/checks/<check>.json`` under the level's
 name.
 
-Release 1.3: every check passed on the record runs ``quad_record_12`` and
-``top_record_12`` (commit ``ab33f2d``), and each failed on its bad input
-(``make own-checks-cases``, 10 of 10). Their figures there: flat timing met
-every budget, smallest margins 0.686 ns (maximum, ``fl_valid`` of
-``u_quad3``) and 0.026 ns (minimum, ``fl_data`` of ``u_quad0`` at
-ss_100C_1v60); port skew 0.258 ns at ss_100C_1v60 (partition 0.089 ns); IR
-drop 0.517% at the top and 0.522% together; 2.11% of the routed wire off the
-tracks; metal density at most 30.24% (partition met1); 16,004 flops on the ten
-chains. The tables further down are those of release 1.2 unless they say
-otherwise. The record of the release 1.3 attempts that failed these checks
-is in ``runs/sabine_corr/release_1_3_trials.rst``.
+Release 1.3: every check passed on the record runs ``quad_record_13`` and
+``top_record_13`` (commit ``46e50af``), and each failed on its bad input
+(``make own-checks-cases``, 10 of 10). Their figures are in Figures of
+release 1.3 at the end, written from the checks' records by
+``scripts/release_figures.py``; the sections in between describe each check,
+with the figures of the release that first ran it where they say so, and
+Figures of release 1.2 keeps that release's results. The record of the
+release 1.3 attempts that failed these checks is in
+``runs/sabine_corr/release_1_3_trials.rst``.
 
 The make rules are in ``tools/checks.mk``::
 
@@ -470,8 +468,126 @@ arc of ``scan_in[3]`` out of the typical shift view, and the fast shift view
 left out. OpenROAD linked that copy with warnings only, and the check
 reported the pins and the arc missing and the view absent.
 
-Last figures
-------------
+Figures of release 1.3
+----------------------
+
+.. figures: begin checks
+
+Figures of the own checks on the sign-off runs ``quad_record_13`` and ``top_record_13`` at commit ``46e50af``, written by
+``scripts/release_figures.py`` from the records in ``build/checks``.
+
+Scan shift, chains traced in the routed netlists:
+
+===========  ======  =============  ======  ==============  ==========
+Level        Chains  Flops a chain  Flops   Off the chains  Bits wrong
+===========  ======  =============  ======  ==============  ==========
+corr_quad    2       1551           3,102   0               0
+sabine_corr  10      1551 to 1798   16,004  0               0
+===========  ======  =============  ======  ==============  ==========
+
+Flat timing of the top with the partitions' netlists against the levels' own timing,
+worst slacks in ns:
+
+=====  ============  ==========  =============  =========  ============
+Mode   Corner        Flat setup  Levels' setup  Flat hold  Levels' hold
+=====  ============  ==========  =============  =========  ============
+func   ff_n40C_1v95  4.661       1.931          0.118      0.098
+func   ss_100C_1v60  0.447       0.417          0.447      0.447
+shift  ff_n40C_1v95  16.795      8.808          0.118      0.098
+shift  ss_100C_1v60  10.881      7.668          0.447      0.447
+=====  ============  ==========  =============  =========  ============
+
+Partition budgets path by path in the functional mode, the smallest margin of each
+port group over the four partitions (maximum budgets at ss_100C_1v60, minimum budgets at
+each corner), in ns:
+
+=============================  =======  ============  ========  =====================  ==========  ========  ======
+Group                          Budget   Corner        Instance  Pin                    Budget, ns  Top side  Margin
+=============================  =======  ============  ========  =====================  ==========  ========  ======
+``cfg_ inputs``                maximum  ss_100C_1v60  u_quad0   ``cfg_addr[5]``        3.70        2.655     1.045
+``cfg_ inputs``                minimum  ff_n40C_1v95  u_quad2   ``cfg_wdata[19]``      0.00        0.166     0.166
+``cfg_ inputs``                minimum  ss_100C_1v60  u_quad2   ``cfg_wdata[19]``      0.00        0.602     0.602
+``cfg_rdata, cfg_lane_error``  maximum  ss_100C_1v60  u_quad0   ``cfg_rdata[4]``       7.00        4.150     2.850
+``cfg_rdata, cfg_lane_error``  minimum  ff_n40C_1v95  u_quad2   ``cfg_rdata[5]``       -0.30       0.173     0.473
+``cfg_rdata, cfg_lane_error``  minimum  ss_100C_1v60  u_quad3   ``cfg_lane_error[1]``  -0.45       0.295     0.745
+``ev_ready``                   maximum  ss_100C_1v60  u_quad2   ``ev_ready[1]``        7.50        5.904     1.596
+``ev_ready``                   minimum  ff_n40C_1v95  u_quad3   ``ev_ready[0]``        -0.25       -0.026    0.224
+``ev_ready``                   minimum  ss_100C_1v60  u_quad0   ``ev_ready[1]``        -0.25       -0.029    0.221
+``ev_valid, ev_data``          maximum  ss_100C_1v60  u_quad0   ``ev_data[45]``        7.50        5.699     1.801
+``ev_valid, ev_data``          minimum  ff_n40C_1v95  u_quad2   ``ev_data[44]``        -0.50       -0.214    0.286
+``ev_valid, ev_data``          minimum  ss_100C_1v60  u_quad2   ``ev_data[44]``        -0.50       -0.486    0.014
+``fl_ outputs``                maximum  ss_100C_1v60  u_quad1   ``fl_valid``           10.00       8.512     1.488
+``fl_ outputs``                minimum  ff_n40C_1v95  u_quad3   ``fl_data[36]``        -0.10       -0.011    0.089
+``fl_ outputs``                minimum  ss_100C_1v60  u_quad0   ``fl_data[16]``        -0.10       -0.001    0.099
+``fl_ready``                   maximum  ss_100C_1v60  u_quad3   ``fl_ready``           5.20        2.979     2.221
+``fl_ready``                   minimum  ff_n40C_1v95  u_quad1   ``fl_ready``           0.00        0.137     0.137
+``fl_ready``                   minimum  ss_100C_1v60  u_quad1   ``fl_ready``           0.00        0.668     0.668
+``rst_n``                      maximum  ss_100C_1v60  u_quad3   ``rst_n``              6.80        4.253     2.547
+``rst_n``                      minimum  ff_n40C_1v95  u_quad0   ``rst_n``              0.00        0.404     0.404
+``rst_n``                      minimum  ss_100C_1v60  u_quad0   ``rst_n``              0.00        1.320     1.320
+``scan_in``                    maximum  ss_100C_1v60  u_quad3   ``scan_in[1]``         9.90        8.454     1.446
+``scan_in``                    minimum  ff_n40C_1v95  u_quad1   ``scan_in[1]``         -0.10       -0.054    0.046
+``scan_in``                    minimum  ss_100C_1v60  u_quad1   ``scan_in[1]``         -0.10       -0.034    0.066
+``scan_out``                   maximum  ss_100C_1v60  u_quad2   ``scan_out[1]``        9.60        8.420     1.180
+``scan_out``                   minimum  ff_n40C_1v95  u_quad0   ``scan_out[0]``        -0.10       0.065     0.165
+``scan_out``                   minimum  ss_100C_1v60  u_quad0   ``scan_out[0]``        -0.10       0.124     0.224
+=============================  =======  ============  ========  =====================  ==========  ========  ======
+
+Port registers' clock arrival against the mean of the level's own registers, partitions
+traced, in ns (the bar is 0.5 ns at ss_100C_1v60 for the top):
+
+===========  ============  ==============  =====  ========  ======  ========  ====
+Level        Corner        Port registers  Mean   Earliest  Latest  Farthest  Bar
+===========  ============  ==============  =====  ========  ======  ========  ====
+corr_quad    ss_100C_1v60  1,645           1.762  1.704     1.851   0.089     0.30
+corr_quad    tt_025C_1v80  1,645           0.972  0.949     1.018   0.046     0.30
+corr_quad    ff_n40C_1v95  1,645           0.652  0.638     0.688   0.036     0.30
+sabine_corr  ss_100C_1v60  624             4.473  4.184     4.808   0.322     0.50
+sabine_corr  tt_025C_1v80  624             2.456  2.321     2.675   0.207     0.50
+sabine_corr  ff_n40C_1v95  624             1.639  1.564     1.800   0.152     0.50
+===========  ============  ==============  =====  ========  ======  ========  ====
+
+At the top, ss_100C_1v60, by group:
+
+===========  =========  ========  ======  ======================  ======================================================
+Group        Registers  Earliest  Latest  Farthest from the mean  Register
+===========  =========  ========  ======  ======================  ======================================================
+sabine_corr  148        4.184     4.531   -0.303                  ``u_skid.ro_data[5]$_DFFE_PP_``
+u_quad0      119        4.489     4.592   0.106                   ``u_quad0/u_zone_table.g_row[54].stored[0]$_DFF_PN0_``
+u_quad1      119        4.696     4.799   0.313                   ``u_quad1/u_zone_table.g_row[54].stored[0]$_DFF_PN0_``
+u_quad2      119        4.705     4.808   0.322                   ``u_quad2/u_zone_table.g_row[54].stored[0]$_DFF_PN0_``
+u_quad3      119        4.357     4.460   -0.130                  ``u_quad3/g_lane[1].u_ingress.head_word[9]$_DFFE_PP_``
+===========  =========  ========  ======  ======================  ======================================================
+
+Static IR drop at the workload's power: 0.005% in the partition (limit 1.0%), 0.517% at
+the top (limit 2.0%), 0.522% together (limit 3.0%).
+
+Metal density of the GDS files, in percent:
+
+===========  =====  =====  =====  =====  =====  =====
+Level        li1    met1   met2   met3   met4   met5
+===========  =====  =====  =====  =====  =====  =====
+corr_quad    28.54  30.24  10.68  12.13  13.17  0.00
+sabine_corr  18.48  24.35  13.72  9.55   9.14   14.92
+===========  =====  =====  =====  =====  =====  =====
+
+The top's routed wire off its layer's tracks (limit 10%):
+
+=====  ========  ==================  ========
+Layer  Wire, mm  Off the tracks, mm  Share, %
+=====  ========  ==================  ========
+met1   911.5     10.1                1.11
+met2   629.1     20.4                3.24
+met3   779.6     8.5                 1.09
+met4   244.5     16.6                6.79
+met5   105.1     0.3                 0.26
+all    2669.8    55.9                2.09
+=====  ========  ==================  ========
+
+.. figures: end checks
+
+Figures of release 1.2
+----------------------
 
 Run by the own-checks step of ``make signoff`` with ``--record`` at commit
 ``6d9f23c`` (release 1.2), on the sign-off runs ``quad_record_6`` and

@@ -703,16 +703,16 @@ Status of rows 32 to 38 in release 1.2
 Status of rows 26, 27, 32 and 39 to 43 in release 1.3
 ------------------------------------------------------
 
-The release 1.3 layout was signed off in ``top_record_12`` (commit
-``ab33f2d``), with every own check passing on it.
+The release 1.3 layout was signed off in ``top_record_13`` (commit
+``46e50af``), with every own check passing on it.
 
 - Row 26 is fixed on the gated tree. The ruled nets carry ``CLK_TRUNK`` and
-  run 94% on met4 and met5 (12.61 of 13.40 mm), against 34% in release 1.2,
-  and the upper levels 91% (``doc/floorplan.rst``, Clock tree, with the
+  run 93% on met4 and met5 (12.41 of 13.34 mm), against 34% in release 1.2,
+  and the upper levels 90% (``doc/floorplan.rst``, Clock tree, with the
   wire by layer).
 - Row 27 is fixed. Every clock gate's ``CLK`` pin has a ``clkbuf_2`` of its
   own, and ``make top-analysis`` reads the 42 gates' slew at tt_025C_1v80:
-  at most 0.049 ns against 150 ps.
+  at most 0.050 ns against 150 ps.
 - Row 32 changes: the bounds keep 0.4 ns back instead of 0.5 ns, because the
   trunk rule shares the link strip's met5 with the ``cfg_`` bus. The flat
   check holds the budgets themselves.
@@ -724,8 +724,9 @@ The release 1.3 layout was signed off in ``top_record_12`` (commit
   Power by clock gate).
 - Row 41 is fixed by keeping the spread groups (FIFO entries, drain walk) on
   the free clock, moving stray gated registers to their group's row, and the
-  port-skew check on the release layout (0.258 ns from the mean at
-  ss_100C_1v60, ``top_record_12``).
+  port-skew check on the release layout (0.322 ns from the mean at
+  ss_100C_1v60, ``top_record_13``; the partitions' clocks came 0.15 ns later
+  than on ``top_record_12``, which had 0.258 ns).
 - Row 42 is fixed in the plan's Reset bullet. ``doc/interface.rst`` says
   nothing of these internal registers, so it is unchanged.
 - Row 43 stands as a low finding. No port register is behind a gate, and

@@ -391,10 +391,19 @@ clock arrival at the top's flops rose from 4.424 to 4.502 ns (below).
   ``top_record_6`` (``reports/4_cts_partition_clock.txt``). The delays are a
   little under the measured offsets, because every tenth of a nanosecond moves
   the lanes' hold at ff_n40C_1v95 by about 30 ps and costs hold buffers.
+  Release 1.3 aims at 0.85, 0.75, 0.70 and 0.65 ns: behind the gated link
+  entries the flush data of the partitions needed hold buffers (256 on
+  ``top_record_12``), and the later aims take those off. The cells add 0.95,
+  0.91, 0.91 and 0.51 ns at the tree stage (``u_quad3``'s
+  ``clkdlybuf4s25_2`` lies within 0.15 ns of its aim, so it takes no second
+  cell). The lanes' hold then needs more delay on the top's side, and the
+  flat check's smallest margin is 0.014 ns on ``ev_data[44]`` of ``u_quad2``
+  against its minimum budget (``top_record_13``).
 - The SDC is read again once the tree is built, with ``::clock_tree_built``
   set, so the port budgets count from the mean clock arrival on the tree.
   Repair then runs at ss_100C_1v60 for setup and at both corners for hold,
-  with 0.05 ns and 0.1 ns of margin.
+  with 0.05 ns and 0.1 ns of margin; since release 1.3 hold keeps 0.05 ns
+  here (``TREE_HOLD_SLACK_MARGIN``) and 0.1 ns at global route.
 - Before that repair, each budgeted partition input that a top register
   drives (``cfg_``, ``fl_ready``, ``rst_n``) gets a path delay bound equal to
   its budget from the partition's SDC less 0.3 ns (``budgets.tcl``). Without
@@ -469,33 +478,38 @@ the SRAM clock pins at 4.32 to 4.65 and the partitions' ``clk`` pins at 2.71
 to 2.84 ns: about 0.06 to 0.08 ns later than release 1.2 throughout, and the
 mean of the flops is 2 ps over the 4.5 ns bar.
 
-Release 1.3 (``top_record_12``, commit ``ab33f2d``, the same script): the
-top's flops are reached at 4.36 to 5.35 ns, mean 4.68 (13 to 18 stages), the
-42 clock gates at 3.28 to 4.54 ns (11 to 15), the SRAM clock pins at 4.30 to
-4.90 ns and the partitions' ``clk`` pins at 2.73 to 2.86 ns. The mean of the
-flops is 0.26 ns later than release 1.2 and 0.18 ns over the 4.5 ns bar
-(``signoff/pending``): the tree builder clocks each gate ahead of its
-registers by its subtree's depth and balances the free registers against
-that, and the gated subtrees and the trunk rule's upper levels on met4 and
-met5 lengthened the tree from 87 to 103 mm of wire. The port-skew check puts
-the farthest port register 0.258 ns from the mean at ss_100C_1v60.
+Release 1.3 (``top_record_13``, commit ``46e50af``, the same script): the
+top's flops are reached at 4.39 to 5.21 ns, mean 4.70 (13 to 18 stages), the
+42 clock gates at 3.34 to 4.50 ns (11 to 15), the SRAM clock pins at 4.36 to
+4.88 ns and the partitions' ``clk`` pins at 2.85 to 3.21 ns. The mean of the
+flops is 0.27 ns later than release 1.2 and 0.20 ns over the 4.5 ns bar
+(``signoff/pending``; 4.68 ns on ``top_record_12``, whose tree is the same up
+to the partitions' delay cells). The tree pads every branch to one level:
+traced at ss_100C_1v60, the last five stages of a FIFO entry's clock path
+take 1.57 ns over 130 um. Ten trials of what the tree builder is given,
+among them each gate's buffer placed before the tree, estimates from the
+extraction rules and more room for skew, all came later
+(``runs/sabine_corr/release_1_3_trials.rst``, Clock latency). The gated
+subtrees and the trunk rule's upper levels on met4 and met5 lengthened the
+tree from 87 to 103 mm of wire. The port-skew check puts the farthest port
+register 0.322 ns from the mean at ss_100C_1v60.
 
 Clock wire by layer, from ``make top-clock-wire`` (``scripts/clock_wire.py``)
 on the routed release 1.2 top (commit ``5378cbf`` rebuilt) and on
-``top_record_12``:
+``top_record_13``:
 
 ===============================================  ====================  ====================
 Nets                                             Release 1.2           Release 1.3
 ===============================================  ====================  ====================
-all clock nets: count, wire, met4 and met5       554, 86.96 mm, 48%    865, 103.47 mm, 64%
-upper levels (no register, gate or macro pin)    235, 51.27 mm, 78%    309, 63.20 mm, 91%
-leaves                                           319, 35.69 mm, 6%     556, 40.27 mm, 21%
-ruled nets (``CTS_NDR_0``, ``CLK_TRUNK``)        43, 11.48 mm, 34%     33, 13.40 mm, 94%
+all clock nets: count, wire, met4 and met5       554, 86.96 mm, 48%    864, 102.84 mm, 63%
+upper levels (no register, gate or macro pin)    235, 51.27 mm, 78%    305, 61.36 mm, 90%
+leaves                                           319, 35.69 mm, 6%     559, 41.48 mm, 23%
+ruled nets (``CTS_NDR_0``, ``CLK_TRUNK``)        43, 11.48 mm, 34%     33, 13.34 mm, 93%
 ===============================================  ====================  ====================
 
-Under ``CLK_TRUNK`` the ruled nets now run 6.20 mm on met4 and 6.41 mm on
+Under ``CLK_TRUNK`` the ruled nets now run 6.09 mm on met4 and 6.32 mm on
 met5, against 3.66 and 0.21 mm (6.71 mm on met3) in release 1.2 (review row
-26). Every clock gate's ``CLK`` pin sees at most 0.049 ns of slew at
+26). Every clock gate's ``CLK`` pin sees at most 0.050 ns of slew at
 tt_025C_1v80 (``scripts/gate_slew.tcl``), against 150 ps (review row 27).
 
 Routing

@@ -13,19 +13,20 @@ Hand-off views
 
 ``make handoff`` rebuilds the views from the routed databases of both levels
 and writes them into ``build/handoff/``, and ``make check-views`` then reads
-them as the SoC will (see Consumer check). The figures below were read on
-the record runs ``quad_record_6`` and ``top_record_6`` at commit
-``6d9f23c`` (``runs/runs.csv``), whose ``make handoff`` and ``check-views``
-steps wrote and read the views of release 1.2. Release 1.3 changed the top's
-clock tree and placement; its views were written and read by the same steps
-of ``quad_record_12`` and ``top_record_12`` at commit ``ab33f2d``, and the
-consumer check passed on all 374 ports in both modes at the three corners,
-with the worst setup 1.591 ns (``ro_`` at ss_100C_1v60) and the worst hold
-0.148 ns (``reg_`` at ff_n40C_1v95). The tables below that give insertion
-delays and port timing are release 1.2's and were not read again; an SoC
-must take the release 1.3 views themselves. Both levels changed in
-release 1.2: the partition was laid out again on its new budgets, and the
-top's clock reaches the partitions through delay cells.
+them as the SoC will (see Consumer check). Release 1.3's views were written and read
+by the ``make handoff`` and ``check-views`` steps of the record runs
+``quad_record_13`` and ``top_record_13`` at commit ``46e50af``
+(``runs/runs.csv``): the consumer check passed on all 374 ports in both
+modes at the three corners. Their insertion delays and each port group's
+worst slack are in Figures of the release 1.3 views, near the end, written
+from the check's record by ``scripts/release_figures.py``. The other tables
+of these notes give release 1.2's views (``quad_record_6`` and
+``top_record_6``, commit ``6d9f23c``) where they say so and were not read
+again; an SoC must take the release 1.3 views themselves. Release 1.3
+changed the top's clock tree, its placement and the partitions' clock
+delays, so the block's insertion delay and port timing moved. Both levels
+changed in release 1.2: the partition was laid out again on its new budgets,
+and the top's clock reaches the partitions through delay cells.
 
 ==================================  =================  ======================================
 File                                Make step          Content
@@ -272,7 +273,7 @@ Metal fill
 The block's GDS holds no metal fill. In ``top_record_6`` its metal density
 over the whole die is at most 24.4% on met1 and 14.8% on met2 to met5, the
 highest on met5, within the kit's density deck. The partition's is at most
-30.2% (Own sign-off checks, Last figures). Fill is left
+30.2% (Own sign-off checks, Figures of release 1.2). Fill is left
 to the chip's finishing. Fill adds coupling capacitance that the block's views
 and SPEF do not hold, so the block's timing should be checked again on the
 filled layout.
@@ -376,6 +377,63 @@ OpenROAD links the broken views with warnings only. The check fails on
 them, reporting the missing pins and arcs, the warnings and the missing view,
 as ``tests/cases/check_views/expected.txt`` lists. It did so at commit
 ``edcf21f``.
+
+Figures of the release 1.3 views
+--------------------------------
+
+.. figures: begin integration
+
+Figures of the hand-off views of the sign-off runs ``quad_record_13`` and ``top_record_13`` at commit ``46e50af``, as the
+consumer check read them, written by ``scripts/release_figures.py`` from its record.
+
+Clock insertion delay on ``clk`` in the functional views (rising edge, no slew at the pin):
+
+============  ============  ==========
+Corner        Earliest, ns  Latest, ns
+============  ============  ==========
+ss_100C_1v60  3.88          4.68
+tt_025C_1v80  2.14          2.58
+ff_n40C_1v95  1.43          1.72
+============  ============  ==========
+
+Worst slack of each port group in the consumer check, every port timed, in ns:
+
+=====  ============  =========  =====  ======  ======
+Mode   Corner        Group      Ports  Setup   Hold
+=====  ============  =========  =====  ======  ======
+func   ss_100C_1v60  ``ev_``    208    2.037   1.325
+func   ss_100C_1v60  ``reg_``   75     3.697   0.456
+func   ss_100C_1v60  ``ro_``    67     1.755   0.830
+func   ss_100C_1v60  ``rst_n``  1      5.512   no arc
+func   ss_100C_1v60  ``scan_``  21     2.069   0.595
+func   tt_025C_1v80  ``ev_``    208    4.592   0.628
+func   tt_025C_1v80  ``reg_``   75     5.088   0.216
+func   tt_025C_1v80  ``ro_``    67     3.790   0.378
+func   tt_025C_1v80  ``rst_n``  1      5.710   no arc
+func   tt_025C_1v80  ``scan_``  21     3.896   0.269
+func   ff_n40C_1v95  ``ev_``    208    5.567   0.372
+func   ff_n40C_1v95  ``reg_``   75     5.642   0.107
+func   ff_n40C_1v95  ``ro_``    67     4.634   0.229
+func   ff_n40C_1v95  ``rst_n``  1      5.800   no arc
+func   ff_n40C_1v95  ``scan_``  21     4.668   0.136
+shift  ss_100C_1v60  ``ev_``    208    29.237  1.325
+shift  ss_100C_1v60  ``reg_``   75     30.897  0.456
+shift  ss_100C_1v60  ``ro_``    67     28.955  0.830
+shift  ss_100C_1v60  ``rst_n``  1      9.441   no arc
+shift  ss_100C_1v60  ``scan_``  21     15.669  0.595
+shift  tt_025C_1v80  ``ev_``    208    31.792  0.628
+shift  tt_025C_1v80  ``reg_``   75     32.288  0.216
+shift  tt_025C_1v80  ``ro_``    67     30.990  0.378
+shift  tt_025C_1v80  ``rst_n``  1      14.121  no arc
+shift  tt_025C_1v80  ``scan_``  21     17.496  0.269
+shift  ff_n40C_1v95  ``ev_``    208    32.767  0.372
+shift  ff_n40C_1v95  ``reg_``   75     32.842  0.107
+shift  ff_n40C_1v95  ``ro_``    67     31.834  0.229
+shift  ff_n40C_1v95  ``rst_n``  1      16.039  no arc
+shift  ff_n40C_1v95  ``scan_``  21     18.268  0.136
+=====  ============  =========  =====  ======  ======
+
+.. figures: end integration
 
 Figures that rest on typical-only SRAM models
 ---------------------------------------------

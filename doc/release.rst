@@ -23,8 +23,12 @@ Changes
   clock. The tracker's result queue is a packed array.
 - Clock tree: the trunk's nets carry ``CLK_TRUNK``, each gate's ``CLK`` pin
   has a ``clkbuf_2`` of its own, stray gated registers move to their group's
-  row after global placement, gap buffers are kept off the trunk, and
-  ``u_quad0``'s clock pin takes a second delay cell.
+  row after global placement, gap buffers are kept off the trunk, and the
+  partitions' clock pins aim at 0.85, 0.75, 0.70 and 0.65 ns of added delay
+  (each 0.15 ns more than on ``top_record_12``), which takes the hold
+  buffers off the flush data into the gated link entries.
+- Repair: hold after the tree keeps a margin of 0.05 ns
+  (``TREE_HOLD_SLACK_MARGIN``), global route 0.1 ns and the ECO 0.03 ns.
 - Placement: the partition channels are blocked for every cell, their rows
   and taps removed, the register port's channel mouth kept clear, and link
   entry cells that global placement puts above the partitions are moved into
@@ -32,11 +36,12 @@ Changes
 - ECO: up to four rounds, the partition pins' gate area read on met2 and
   met3 as sign-off reads it, a last antenna pass, and the database kept when
   it stops.
+- ``make top-tree-latency`` reads a trial's tree before routing.
 
 Sign-off
 ~~~~~~~~
 
-``make signoff`` with ``--record`` at commit ``ab33f2d`` rebuilt both levels
+``make signoff`` with ``--record`` at commit ``46e50af`` rebuilt both levels
 and gave:
 
 ::
@@ -45,25 +50,26 @@ and gave:
    SIGNOFF PASS sabine_corr: 32 passed; not applicable: frozen, record
 
 Every own check, its bad-input case, the hand-off views and their consumer
-check passed on the same layouts. The release run with ``--release`` from a
-fresh clone with an empty build folder was not made for this release (see
-Known limits).
+check passed on the same layouts (``quad_record_13``, ``top_record_13``).
+The release run with ``--release`` from a fresh clone with an empty build
+folder is recorded apart (see Known limits).
 
 ==============================================  ============  ============
 Figure of the top                               Release 1.2   Release 1.3
 ==============================================  ============  ============
-setup slack, ss_100C_1v60                       0.519 ns      0.447 ns
-hold slack, ff_n40C_1v95                        0.129 ns      0.104 ns
-farthest port register from the mean            0.150 ns      0.258 ns
-mean clock latency of the flops, ss_100C_1v60   4.424 ns      4.681 ns
-top's own workload power                        16.18 mW      12.58 mW
-clock tree with the gates, registers            6.87, 7.78    6.38, 4.56
+setup slack, ss_100C_1v60                       0.519 ns      0.446 ns
+hold slack, ff_n40C_1v95                        0.129 ns      0.118 ns
+farthest port register from the mean            0.150 ns      0.322 ns
+mean clock latency of the flops, ss_100C_1v60   4.424 ns      4.697 ns
+top's own workload power                        16.18 mW      12.56 mW
+clock tree with the gates, registers            6.87, 7.78    6.37, 4.56
 block workload power (estimate)                 126.2 mW      122.6 mW
-inserted repeaters outside the clock tree       11,953        12,463
-placed cells                                    24,885        24,956
-cell area                                       253,210 um2   257,460 um2
-global route, tracks over the reduced capacity  536           10
-routed wire off the tracks                      2.44%         2.11%
+inserted repeaters outside the clock tree       11,953        12,089
+hold buffers among them                         331           456
+placed cells                                    24,885        24,585
+cell area                                       253,210 um2   256,245 um2
+global route, tracks over the reduced capacity  536           89
+routed wire off the tracks                      2.44%         2.09%
 partition setup, hold slack                     0.418, 0.098  0.418, 0.098
 ==============================================  ============  ============
 
@@ -71,26 +77,30 @@ For the SoC
 ~~~~~~~~~~~
 
 - Ports, pin order, outline, supply pins and the partition are unchanged.
-  The block's clock insertion moved with the new tree, so an SoC timed on
-  release 1.2's views must be timed again on the new ones (``make
-  handoff``).
+  The block's clock insertion moved with the new tree (3.88 to 4.68 ns at
+  ss_100C_1v60 in the functional views), so an SoC timed on release 1.2's
+  views must be timed again on the new ones (``make handoff``;
+  ``doc/integration.rst``, Figures of the release 1.3 views).
 - ``scan_en`` now also drives the test enable of the top's 34 new gates, so
   scan shift clocks every register as before.
 
 Known limits
 ~~~~~~~~~~~~
 
-- The mean clock latency of the top's flops (4.681 ns) misses the 4.5 ns bar,
-  and the inserted repeaters (12,463) rose above release 1.2's 11,953; both
-  stand in ``signoff/pending``, beside the release 1.1 target of 7,000
-  repeaters.
+- The mean clock latency of the top's flops (4.697 ns; 4.681 ns on
+  ``top_record_12``) misses the 4.5 ns bar, and the inserted repeaters
+  (12,089) stay above release 1.2's 11,953; both stand in
+  ``signoff/pending`` with the trials made on each
+  (``runs/sabine_corr/release_1_3_trials.rst``), beside the release 1.1
+  target of 7,000 repeaters.
+- The lanes into the partitions keep 0.014 ns over their minimum budget at
+  ss_100C_1v60 in the flat check (``ev_data[44]`` of ``u_quad2``), since
+  the partitions are clocked later; no bound in the top's flow holds them
+  (review row 34).
 - One partition mutant on a gate enable survived the top's mutant run of
   ``top_record_7`` (``tb/README.rst``, Mutants); the run of
-  ``top_record_12`` killed every mutant it drew. The testbench is locked for
+  ``top_record_13`` killed every mutant it drew. The testbench is locked for
   this release.
-- The release run from a fresh clone with an empty build folder and
-  ``--release`` was not made; the record run above rebuilt both levels from
-  the committed files in this repository's build folder.
 - The limits and estimates of release 1.2 below still hold.
 
 Release 1.2

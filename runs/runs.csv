@@ -5,7 +5,7 @@ quad_signoff_1,corr_quad,9297268,signoff,0.486,0.000,0.090,0,0,156324,11552,comm
 quad_route_2,corr_quad,0dc734b,signoff,0.486,0.000,0.090,1,0,156324,11552,rebuilt with the ECO antenna loop; DEF unchanged; scratch configuration; 23 checks pass; bench reset test and gate-level runs fail in the top's RTL
 quad_route_3,corr_quad,aa1250b,final,0.362,0.000,0.082,1,0,156324,11552,ECO and views on the kit's RC rules; figures are the ECO's own reading; DEF unchanged
 quad_signoff_2,corr_quad,32da3f2,signoff,0.486,0.000,0.090,1,0,156324,11552,scratch configuration on the routed partition of quad_route_3; 23 checks pass; power 6.83 mW; bench reset test and gate-level runs fail in the top's RTL
-quad_route_4,corr_quad,a73add1,signoff,0.353,0.000,0.093,1,0,157809,12070,rebuilt for the lane change (10,777 cells); scratch configuration; 26 checks pass; gate-level runs stop at 7 ns before the reset is seen
+quad_route_4,corr_quad,a73add1,signoff,0.353,0.000,0.093,1,0,157809,12070,"rebuilt for the lane change (10,777 cells); scratch configuration; 26 checks pass; gate-level runs stop at 7 ns before the reset is seen"
 top_fp_base,sabine_corr,60181f2,global route,0.538,0.000,0.042,31729,,259269,26904,first floorplan; wide buses; partition routed views
 top_fp_gaps,sabine_corr,60181f2,global route,0.655,0.000,0.054,31526,,261033,27011,SRAM columns spread to 138 um gaps
 top_fp_strips,sabine_corr,60181f2,global route,1.149,0.000,0.043,17782,,258160,26426,link strip 80 um and band 193 um
@@ -40,7 +40,7 @@ top_route_3,sabine_corr,7e5c9ff,global route,,,,222,,,,rebuilt on the new partit
 top_route_4,sabine_corr,ed83b30,final,0.709,0.000,0.137,695,0,252171,23919,outline 3200 x 1690 um with 10 um of routing above the core; no edge short of tracks; no router violation
 top_signoff_4,sabine_corr,9cf049c,signoff,0.638,0.000,0.131,695,0,252171,23919,SIGNOFF PASS with --record: 30 checks pass; IR 0.53%; power 127.7 mW
 quad_signoff_5,corr_quad,9cf049c,signoff,1.189,0.000,0.098,2,0,159151,11627,SIGNOFF PASS without --record: 28 checks pass; the record holds
-top_signoff_5,sabine_corr,9cf049c,signoff,0.638,0.000,0.131,695,0,252171,23919,FAIL: run beside the partition's sign-off while that rewrote its report folder (lvs inside corr_quad, levels, record power); not a design fault; runs are sequential since
+top_signoff_5,sabine_corr,9cf049c,signoff,0.638,0.000,0.131,695,0,252171,23919,"FAIL: run beside the partition's sign-off while that rewrote its report folder (lvs inside corr_quad, levels, record power); not a design fault; runs are sequential since"
 quad_signoff_6,corr_quad,f7013fc,signoff,1.189,0.000,0.098,2,0,159151,11627,clean rebuild of every stage on a new build folder; same figures; SIGNOFF PASS 28 checks
 top_signoff_6,sabine_corr,f7013fc,signoff,0.638,0.000,0.131,695,0,252171,23919,clean rebuild after the partition's sign-off; same figures; SIGNOFF PASS 31 checks; own checks failed flat timing and flat port skew as before
 quad_signoff_7,corr_quad,48dcd7f,signoff,1.189,0.000,0.098,2,0,159151,11627,shift bound on rst_n 13.6 ns from the flat reset path; --record; SIGNOFF PASS; mutant tag[2] without reset still survives
@@ -81,7 +81,7 @@ quad_record_4,corr_quad,8fc19ba,signoff,0.305,0.000,0.086,,0,157465,11677,make s
 top_record_4,sabine_corr,8fc19ba,signoff,0.716,0.000,0.113,,0,255765,25135,make signoff --record; SIGNOFF PASS 32 checks; check-flat-top failed on minimum budgets only (lanes of u_quad3 0.290 ns before the partition's mean against -0.2; cfg_lane_error of u_quad2 and ev_ready of u_quad0 held 0.236 and 0.047 ns short of 0 at ss_100C_1v60); every maximum budget held with 0.64 ns or more
 quad_record_5,corr_quad,48ad771,signoff,,,,,,,,make signoff --record with the lower minimum budgets; SIGNOFF PASS; its layout is the one signed off in quad_record_6
 top_record_5,sabine_corr,48ad771,global route,,,,943,,,,make signoff --record stopped at the top's global route: 5 gcell edges short of tracks in the east partition channel; fixed by less reserve on met2 and met4 (6d9f23c)
-top_t12n,sabine_corr,48ad771,final,0.519,0.000,0.129,536,0,,,release 1.2 trial: met2 reserve 0.15 and met4 0.0 at density 0.42; sign-off slack check; flat budgets (maximum and minimum), port skew and tracks (2.44%) pass; same figures at 6 and 8 threads
+top_t12n,sabine_corr,48ad771,final,0.519,0.000,0.129,536,0,,,"release 1.2 trial: met2 reserve 0.15 and met4 0.0 at density 0.42; sign-off slack check; flat budgets (maximum and minimum), port skew and tracks (2.44%) pass; same figures at 6 and 8 threads"
 top_t12o,sabine_corr,48ad771,final,0.300,0.000,0.114,246,0,,,release 1.2 trial: as top_t12n at density 0.40; all own checks above pass
 quad_record_6,corr_quad,6d9f23c,signoff,0.418,0.000,0.098,,0,159718,11836,release 1.2 record: make signoff --record; partition on the budgets split again with minimums below 0; SIGNOFF PASS 29 checks; runs/signoff.csv renewed
 top_record_6,sabine_corr,6d9f23c,signoff,0.519,0.000,0.129,536,0,253210,24885,release 1.2 record: make signoff --record; SIGNOFF PASS 32 checks; every own check passes (flat budgets path by path with 0.92 ns and 0.11 ns of smallest margin; port skew 0.150 ns traced into the partitions; 2.44% of wire off tracks); own-checks-cases 9 of 9; views in both modes pass; 11953 repeaters; top's own power 16.18 mW of 126.18; flop latency mean 4.424 ns
@@ -117,7 +117,7 @@ top_t13h1,sabine_corr,e5f3476,eco,0.423,0.000,0.086,10,0,,,release 1.3 trial: pa
 top_t13h2,sabine_corr,e5f3476,place,,,,,,,,release 1.3 trial: spine open only in its top 120 um; stopped at detailed placement; not kept
 quad_record_8,corr_quad,e5f3476,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record attempt: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
 top_record_8,sabine_corr,e5f3476,signoff,0.471,0.000,0.066,10,0,260104,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and placement failed (11 cells at the channel ends 27.6 um from a tap once the channel rows were removed); block power 122.64 mW; own checks: port skew failed (u_quad0 0.68 ns before the mean of 4.774 ns: gap buffers on two trunk nets delayed the other partitions) and flat failed (u_quad0 ev_ready minimum -0.739 ns against -0.250 ns)
-top_t13z,sabine_corr,e5f3476,eco,,,,,,,,release 1.3 trial: two rows at each end of the channel blockages left to global placement only; placement moved, global route 459 tracks over and the ECO stopped; not kept
+top_t13z,sabine_corr,e5f3476,eco,,,,,,,,"release 1.3 trial: two rows at each end of the channel blockages left to global placement only; placement moved, global route 459 tracks over and the ECO stopped; not kept"
 top_t13h3,sabine_corr,e5f3476,eco,0.435,0.000,0.107,10,,,,release 1.3 trial: no gap buffers on trunk nets and taps at the channel ends; the ECO's third round left u_bank2.u_sram/dout0[0] 1 fF over its 0.03 pF limit; with four rounds it ended with no miss (bf09adb)
 quad_record_9,corr_quad,bf09adb,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record attempt: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
 top_record_9,sabine_corr,bf09adb,signoff,0.522,0.000,0.101,10,0,258560,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and antenna failed (u_quad3/scan_in[0] met3 side-area ratio 618.63 against 400: the partition's abstract gives that pin's gate area on met4 alone so the layout tool's check skipped the met3 wire); block power 122.61 mW; own checks not reached
@@ -126,4 +126,26 @@ top_record_10,sabine_corr,3d7d106,signoff,0.522,0.000,0.101,10,0,258560,,release
 quad_record_11,corr_quad,64bf148,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record attempt: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
 top_record_11,sabine_corr,64bf148,signoff,0.447,0.000,,10,0,257460,,release 1.3 record attempt: SIGNOFF FAIL 31 passed and placement failed (rebuffer6040 at the spine's blockage edge 20.7 um from a tap; no filler near it in its row); block power 122.58 mW; own checks not reached
 quad_record_12,corr_quad,ab33f2d,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
-top_record_12,sabine_corr,ab33f2d,signoff,0.447,0.000,0.104,10,0,257460,24956,release 1.3 record: SIGNOFF PASS 32 checks; own checks 8 of 8 and their bad inputs 10 of 10, hand-off and consumer check pass; block power 122.58 mW, top's own 12.58 mW; mean clock latency of the top's flops 4.681 ns (bar 4.5 missed); port skew 0.258 ns; 12463 inserted repeaters (bar 11953 missed); smallest flat margin 0.026 ns (minimum, u_quad0 fl_ outputs)
+top_record_12,sabine_corr,ab33f2d,signoff,0.447,0.000,0.104,10,0,257460,24956,"release 1.3 record: SIGNOFF PASS 32 checks; own checks 8 of 8 and their bad inputs 10 of 10, hand-off and consumer check pass; block power 122.58 mW, top's own 12.58 mW; mean clock latency of the top's flops 4.681 ns (bar 4.5 missed); port skew 0.258 ns; 12463 inserted repeaters (bar 11953 missed); smallest flat margin 0.026 ns (minimum, u_quad0 fl_ outputs)"
+top_t13la,sabine_corr,114ba8e,cts,,,,,,,,release 1.3 latency trial: each gate's clkbuf_2 put in before the tree; mean clock latency of the top's flops at the tree stage 4.498 ns against 4.047 on the record layout (make top-tree-latency); not kept
+top_t13lb,sabine_corr,114ba8e,cts,,,,,,,,release 1.3 latency trial: tree builder's estimates from the kit's maximum RC rules; tree 17 to 21 stages and mean 4.671 ns at the tree stage against 4.047; not kept
+top_t13lc,sabine_corr,114ba8e,cts,,,,,,,,release 1.3 latency trial: -max_skew 0.44 (CTS-0911's room for skew on purpose); mean 4.162 ns at the tree stage against 4.047; not kept
+top_t13ld,sabine_corr,114ba8e,cts,,,,,,,,release 1.3 latency trial: -max_skew 0.1; the same tree as the record layout (4.047 ns); not kept
+top_t13le,sabine_corr,114ba8e,cts,,,,,,,,release 1.3 latency trial: -no_timing; mean 4.623 ns at the tree stage; not kept
+top_t13lf,sabine_corr,114ba8e,cts,,,,,,,,release 1.3 latency trial: -max_slew 0.12; mean 4.778 ns at the tree stage; not kept
+top_t13lg,sabine_corr,114ba8e,cts,,,,,,,,release 1.3 latency trial: -load_ratio 0.4; mean 7.206 ns at the tree stage; not kept
+top_t13lh,sabine_corr,114ba8e,cts,,,,,,,,release 1.3 latency trial: -sink_clustering_size 32; mean 4.711 ns at the tree stage; not kept
+top_t13li,sabine_corr,114ba8e,cts,,,,,,,,release 1.3 latency trial: run-time partition views with clock tree paths 0.6 ns shorter; mean 4.224 ns at the tree stage; not kept
+top_t13lj,sabine_corr,114ba8e,cts,,,,,,,,release 1.3 latency trial: partition clock pins off the tree while it is built; mean 6.988 ns at the tree stage; not kept
+top_t13ra,sabine_corr,114ba8e,final,0.480,0.000,0.124,,,,24799,release 1.3 repeater trial: hold margin 0.05 ns after the tree; 12413 repeaters by the flow's count (716 hold buffers) against 12468 on the record layout; not kept alone
+top_t13rb,sabine_corr,114ba8e,final,0.202,0.000,0.084,,,,24579,release 1.3 repeater trial: partition clock aims 0.15 ns later; 12190 repeaters by the flow's count (556 hold buffers); not kept alone
+top_t13rc,sabine_corr,114ba8e,final,0.469,0.000,0.120,,,,24483,release 1.3 repeater trial: both; 12094 repeaters by the flow's count (456 hold buffers); sign-off's slack clocks electrical parasitics and corners passed (setup 0.446 ns hold 0.118 ns) and the own port skew (0.322 ns) and flat checks passed; committed as 46e50af
+top_t13rd,sabine_corr,114ba8e,final,0.375,0.000,0.089,,,,24794,release 1.3 repeater trial: both with no hold margin after the tree; 12411 repeaters by the flow's count; not kept
+top_t13re,sabine_corr,114ba8e,eco,,,,,,,,release 1.3 repeater trial: placement and setup repair spend slack on area (-spend_slack 1); placement repair unchanged (10104 buffers) and the ECO stopped with setup at -1.263 ns; not kept
+top_t13rf,sabine_corr,114ba8e,route,,,,92,,,,release 1.3 repeater trial: global placement not driven by timing; 5678 repeaters after placement; global route 92 gcell edges over and detailed route stopped at over 10368 violations; the same with routability-driven placement; not kept
+top_t13rg,sabine_corr,114ba8e,grt,,,,112,,,,release 1.3 repeater trial: as top_t13rf at density 0.36; global route 112 gcell edges over; not kept
+top_t13rh,sabine_corr,114ba8e,grt,,,,2403,,,,release 1.3 repeater trial: timing-driven placement keeping none of its repair buffers; 6410 repeaters after placement; global route 2403 gcell edges over; not kept
+top_t13ri,sabine_corr,114ba8e,eco,,,,37,,,,release 1.3 repeater trial: timing-driven placement keeping its last repair pass only; 11330 repeaters after placement; tree mean latency 5.4 ns at the ECO which stopped on setup; not kept
+top_t13r2,sabine_corr,2513bdf,final,0.482,0.000,0.113,,,,24612,release 1.3 repeater trial: both changes with the 0.05 ns hold margin at global route too; 12223 repeaters by the flow's count (590 hold buffers); replaced by 46e50af
+quad_record_13,corr_quad,46e50af,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
+top_record_13,sabine_corr,46e50af,signoff,0.446,0.000,0.118,89,0,256245,24585,"release 1.3 record: SIGNOFF PASS 32 checks; own checks 8 of 8 and their bad inputs 10 of 10, hand-off and consumer check pass; block power 122.56 mW, top's own 12.56 mW (clock tree and gates 6.37, registers 4.56); mean clock latency of the top's flops 4.697 ns (bar 4.5 missed); port skew 0.322 ns; 12089 inserted repeaters, 456 hold buffers (bar 11953 missed); smallest flat margins 1.045 ns max and 0.014 ns min (ev_data[44] of u_quad2 at ss_100C_1v60); 2.09% of wire off the tracks"

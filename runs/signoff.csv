@@ -16,16 +16,16 @@ corr_quad,timed_endpoints,15852
 corr_quad,wire_length_um,556268
 sabine_corr,bench_drain_cycles,2048
 sabine_corr,bench_photons_per_cycle,2
-sabine_corr,cell_area_um2,257459
+sabine_corr,cell_area_um2,256245
 sabine_corr,core_area_um2,5.34332e+06
 sabine_corr,die_area_um2,5.408e+06
 sabine_corr,excepted_endpoints,1610
 sabine_corr,exceptions,8
-sabine_corr,hold_slack_ns,0.104076
+sabine_corr,hold_slack_ns,0.118063
 sabine_corr,max_delays_ns,26.4
 sabine_corr,period_ns,12.8
-sabine_corr,power_mw,122.581
-sabine_corr,setup_slack_ns,0.446713
+sabine_corr,power_mw,122.561
+sabine_corr,setup_slack_ns,0.446143
 sabine_corr,synth_cells,11780
 sabine_corr,timed_endpoints,17866
-sabine_corr,wire_length_um,2.6818e+06
+sabine_corr,wire_length_um,2.66982e+06

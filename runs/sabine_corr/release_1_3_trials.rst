@@ -425,7 +425,8 @@ with the partitions off the tree, which leaves the paths to them unclocked,
 2.9 ns later. The level follows from the timing of the whole block, not from
 one latest branch, and the three trials that each addressed a cause seen on
 the record layout (``top_t13la`` to ``top_t13lc``) all raised it. The bar
-stays missed with 4.681 ns, the figure of the layout that the release keeps
+stays missed: 4.697 ns on the layout that the release keeps
+(``top_record_13``, below) and 4.681 ns on ``top_record_12``
 (``signoff/pending``, ``targets:latency``).
 
 Repeaters
@@ -439,18 +440,19 @@ the gated link entries. The trials ran from the placement to the final stage;
 the counts below are read from the flow's final netlist by instance name
 against the synthesized netlist, which gives 12,468 on the record layout:
 
-=================  ==================================================  =========  =====  =========================
-Trial              Change                                              Repeaters  Hold   Flow's final setup, hold
-=================  ==================================================  =========  =====  =========================
-record layout      none                                                12,468     774    0.476, 0.116 ns
-``top_t13ra``      hold repair margin 0.05 ns after the tree           12,413     716    0.480, 0.124 ns
-``top_t13rb``      partition clock aims 0.15 ns later                  12,190     556    0.202, 0.084 ns
-``top_t13rc``      both                                                12,094     456    0.469, 0.120 ns
-``top_t13rd``      both, with no hold margin after the tree            12,411     466    0.375, 0.089 ns
+=================  ==================================================  ==================================================
+Trial              Change                                              Result: repeaters (hold buffers), flow's final
+                                                                       setup and hold; or where it stopped
+=================  ==================================================  ==================================================
+record layout      none                                                12,468 (774); 0.476 and 0.116 ns
+``top_t13ra``      hold repair margin 0.05 ns after the tree           12,413 (716); 0.480 and 0.124 ns
+``top_t13rb``      partition clock aims 0.15 ns later                  12,190 (556); 0.202 and 0.084 ns
+``top_t13rc``      both                                                12,094 (456); 0.469 and 0.120 ns
+``top_t13rd``      both, with no hold margin after the tree            12,411 (466); 0.375 and 0.089 ns
 ``top_t13re``      placement and setup repair spend slack on area      ECO stopped: setup -1.263 ns after round 2;
                    (``-spend_slack 1``)                                placement repair unchanged (10,104)
-``top_t13rf``      global placement not driven by timing               5,678 after placement; global route 92 gcell
-                                                                       edges over, detailed route stopped at over
+``top_t13rf``      global placement not driven by timing (the same     5,678 after placement; global route 92 gcell
+                   with routability-driven placement)                  edges over, detailed route stopped at over
                                                                        10,368 violations
 ``top_t13rg``      as ``top_t13rf``, density 0.36                      5,825 after placement; global route 112
                                                                        edges over
@@ -458,13 +460,42 @@ record layout      none                                                12,468   
                    repair buffers                                      edges over, 201% in the middle channel
 ``top_t13ri``      keeping only its last repair pass                   11,330 after placement; tree latency mean
                                                                        5.4 ns at the ECO, which stopped on setup
-=================  ==================================================  =========  =====  =========================
+=================  ==================================================  ==================================================
 
-``top_t13rc`` took the hold buffers off the partitions' outputs and a sign-off
-run of ``slack``, ``clocks``, ``electrical``, ``parasitics`` and ``corners`` on
-it passed with 0.446 ns of setup and 0.118 ns of hold. The flow now holds both
-changes in its settings (commit ``2513bdf``), where the margin also applies to
-the repair after global route; the flow's count is then 12,223 with 590 hold
-buffers. Placement's repair buffers are what keeps the count above the bar:
-without them the placement did not route in this floorplan, and spending slack
-on area left setup missed.
+``top_t13rc`` took the hold buffers off the partitions' outputs, and a
+sign-off run of ``slack``, ``clocks``, ``electrical``, ``parasitics`` and
+``corners`` on it passed with 0.446 ns of setup and 0.118 ns of hold, as did
+the own port-skew (0.322 ns) and flat checks. A first commit of both changes
+(``2513bdf``, ``top_t13r2``) put the 0.05 ns margin on global route's repair
+too, and the flow then put in 12,223 repeaters with 590 hold buffers. The
+flow now keeps 0.05 ns after the tree only (``TREE_HOLD_SLACK_MARGIN``,
+commit ``46e50af``), which rebuilds the layout of ``top_t13rc`` exactly.
+Placement's repair buffers are what keeps the count above the bar: without
+them the placement did not route in this floorplan, and spending slack on
+area left setup missed.
+
+Record run ``top_record_13``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff --record`` at commit ``46e50af`` rebuilt both levels and gave:
+
+::
+
+   SIGNOFF PASS corr_quad: 29 passed; not applicable: frozen, macros, rebuilt, levels, record
+   SIGNOFF PASS sabine_corr: 32 passed; not applicable: frozen, record
+   figures: ... cell_area_um2=2.5624e+05 wire_length_um=2.6698e+06 power_mw=122.56 period_ns=12.8 setup_slack_ns=0.44614 hold_slack_ns=0.11806 ...
+
+Every own check passed (8 of 8), each failed on its bad input (``make
+own-checks-cases``, 10 of 10), and the hand-off views and their consumer
+check passed. ``make top-analysis`` counted 12,089 inserted repeaters (456
+hold buffers, none on a partition's output) against 12,463 on
+``top_record_12``, still 136 over the bar, and a mean clock latency of the
+top's flops of 4.697 ns (4.681 ns on ``top_record_12``): the tree is the same
+up to the partitions' delay cells, and the ECO sized it a little
+differently. The partitions' port registers now lie 0.322 ns from the mean
+at most (0.258 ns), and the flat check's smallest margin moved from a
+partition output to an input: 0.014 ns on ``ev_data[44]`` of ``u_quad2``
+against its minimum budget at ss_100C_1v60 (0.026 ns on ``fl_data[47]`` of
+``u_quad0`` before). Global route ended 89 tracks over the reduced capacity
+on 80 gcell edges, all with free tracks (10 on ``top_record_12``). This is
+the layout that release 1.3 keeps.

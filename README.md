@@ -14,59 +14,63 @@ moves its center toward the peak. The block runs at 78.125 MHz in sky130
 
 ![Routed layout of sabine_corr](doc/images/sabine_corr.png)
 
-The routed top of release 1.3 (`top_record_12`, commit `ab33f2d`), drawn by `make top-final-image`.
+The routed top of release 1.3 (`top_record_13`, commit `46e50af`), drawn by `make top-final-image`.
 
 ## Status
 
 **Release 1.3: both levels give SIGNOFF PASS in the record run; two of the
-release's targets are missed, and its release run is not made.** Release 1.3
-adds 34 clock gates on the top's enable registers for the top's power target
-(`doc/plan.rst`, Clock gates of the top; review rows 39 to 43). `make signoff
---record` at commit `ab33f2d` rebuilt both levels to GDS and gave `SIGNOFF PASS
-corr_quad` (29 checks, `quad_record_12`, every figure equal to release 1.2's:
-the partition is unchanged) and `SIGNOFF PASS sabine_corr` (32 checks,
-`top_record_12`). On the same layouts every own check passed (8 of 8), each
-failed on its bad input (`make own-checks-cases`, 10 of 10), and the hand-off
-views and their consumer check passed. Release notes are in
-`doc/release.rst`; the trials that got the gated top through global route are
-in `runs/sabine_corr/release_1_3_trials.rst`.
+release's targets are missed after the trials below, and the release run is
+still to be made.** Release 1.3 adds 34 clock gates on the top's enable
+registers for the top's power target (`doc/plan.rst`, Clock gates of the top;
+review rows 39 to 43). `make signoff --record` at commit `46e50af` rebuilt both
+levels to GDS and gave `SIGNOFF PASS corr_quad` (29 checks, `quad_record_13`,
+every figure equal to release 1.2's: the partition is unchanged) and `SIGNOFF
+PASS sabine_corr` (32 checks, `top_record_13`). On the same layouts every own
+check passed (8 of 8), each failed on its bad input (`make own-checks-cases`,
+10 of 10), and the hand-off views and their consumer check passed. Release
+notes are in `doc/release.rst`; the trials that got the gated top through
+global route, and those on the clock latency and the repeaters, are in
+`runs/sabine_corr/release_1_3_trials.rst`.
 
 What is open in release 1.3:
 
-- The mean clock latency of the top's flops at ss_100C_1v60 is 4.681 ns
-  against the 4.5 ns bar, and the inserted repeaters outside the clock tree
-  are 12,463 against the bar of not above 11,953. Both stand in
-  `signoff/pending` with their causes, beside the release 1.1 target of 7,000
-  repeaters.
+- The mean clock latency of the top's flops at ss_100C_1v60 is 4.697 ns
+  (best 4.681 ns on `top_record_12`) against the 4.5 ns bar, and the inserted
+  repeaters outside the clock tree are 12,089 against the bar of not above
+  11,953. Both stand in `signoff/pending` with their causes and the trials
+  made on each, beside the release 1.1 target of 7,000 repeaters.
 - The release run (`make signoff` with `--release` in a fresh clone with an
-  empty build folder) was not made for this release; the figures come from
-  the record run, which rebuilt both levels from the committed files.
+  empty build folder) is not yet recorded here; the figures come from the
+  record run, which rebuilt both levels from the committed files.
 - One partition mutant on a gate enable survived the top's mutant run of
   `top_record_7` (`tb/README.rst`, Mutants, with the test that would catch
-  it); the run of `top_record_12` killed every mutant it drew. The testbench
+  it); the run of `top_record_13` killed every mutant it drew. The testbench
   is locked for this release, so that test is not added.
 - Still open from release 1.2: partition outputs and the lanes have no budget
-  bound in the top's flow, so only the flat check holds them (review row 34);
-  the SRAM has a typical-only timing view, so setup and hold at its pins and
-  its share of power and IR drop are estimates; no metal fill is added.
+  bound in the top's flow, so only the flat check holds them (review row 34),
+  and with the partitions' later clocks the lanes' smallest margin against
+  their minimum budget is 0.014 ns; the SRAM has a typical-only timing view,
+  so setup and hold at its pins and its share of power and IR drop are
+  estimates; no metal fill is added.
 
 The figures that release 1.3 moved, 1.2 (`top_record_6`) against 1.3
-(`top_record_12`):
+(`top_record_13`):
 
 | Figure | 1.2 | 1.3 | Release 1.3 bar |
 |---|---|---|---|
-| Top's own workload power | 16.18 mW | 12.58 mW | 15.0 mW or less, met |
-| Block workload power (estimate) | 126.18 mW | 122.58 mW | 125.0 mW or less, met |
-| Clock tree with the gates, registers | 6.87, 7.78 mW | 6.38, 4.56 mW | both lower, met; the gates saved 4.96 mW against a plan of 4.66 mW (`runs/sabine_corr/repeaters.rst`) |
-| Mean clock latency of the top's flops, ss_100C_1v60 | 4.424 ns | 4.681 ns | 4.5 ns or less, missed |
-| Farthest port register from the mean, partitions traced, ss_100C_1v60 | 0.150 ns | 0.258 ns | 0.5 ns or less, met |
-| Inserted repeaters outside the clock tree | 11,953 | 12,463 | not above 11,953, missed; 7,000 stays listed |
-| Clock slew at the gates' `CLK` pins, tt_025C_1v80 | 0.265 ns (bank 5) | 0.049 ns | 0.150 ns or less, met |
-| Ruled clock nets on met4 and met5 | 34% | 94% | review row 26, met |
-| Setup, hold slack of the top | 0.519, 0.129 ns | 0.447, 0.104 ns | 0 or more |
-| Global route, tracks over the reduced capacity | 536 | 10 | none short of real tracks |
-| Routed wire off the tracks | 2.44% | 2.11% | 10% or less |
-| Placed cells, cell area of the top | 24,885, 253,210 um2 | 24,956, 257,460 um2 | reported |
+| Top's own workload power | 16.18 mW | 12.56 mW | 15.0 mW or less, met |
+| Block workload power (estimate) | 126.18 mW | 122.56 mW | 125.0 mW or less, met |
+| Clock tree with the gates, registers | 6.87, 7.78 mW | 6.37, 4.56 mW | both lower, met; the gates saved 4.96 mW against a plan of 4.66 mW (`runs/sabine_corr/repeaters.rst`) |
+| Mean clock latency of the top's flops, ss_100C_1v60 | 4.424 ns | 4.697 ns | 4.5 ns or less, missed |
+| Farthest port register from the mean, partitions traced, ss_100C_1v60 | 0.150 ns | 0.322 ns | 0.5 ns or less, met |
+| Inserted repeaters outside the clock tree | 11,953 | 12,089 | not above 11,953, missed; 7,000 stays listed |
+| Hold buffers among them | 331 | 456 | reported |
+| Clock slew at the gates' `CLK` pins, tt_025C_1v80 | 0.265 ns (bank 5) | 0.050 ns | 0.150 ns or less, met |
+| Ruled clock nets on met4 and met5 | 34% | 93% | review row 26, met |
+| Setup, hold slack of the top | 0.519, 0.129 ns | 0.446, 0.118 ns | 0 or more |
+| Global route, tracks over the reduced capacity | 536 | 89 | none short of real tracks |
+| Routed wire off the tracks | 2.44% | 2.09% | 10% or less |
+| Placed cells, cell area of the top | 24,885, 253,210 um2 | 24,585, 256,245 um2 | reported |
 
 The RTL is frozen (`doc/plan.rst`, RTL freeze) with a 684.94 x 446.08 um
 partition and a 3,200 x 1,690 um die, which the locked goals hold. Release
@@ -75,16 +79,16 @@ partition and a 3,200 x 1,690 um die, which the locked goals hold. Release
 ## Targets and results
 
 Figures from the record run of release 1.3, `make signoff --record` at commit
-`ab33f2d` (`quad_record_12`, `top_record_12`), with the own checks and
+`46e50af` (`quad_record_13`, `top_record_13`), with the own checks and
 `make top-analysis` on its folders. No release run repeated it. Figures marked (estimate) rest on the SRAM's typical-only view.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Clock | 12.8 ns (78.125 MHz); shift 40 ns | met in both modes at both levels | sign-off `slack` |
-| Setup, ss_100C_1v60, 5% OCV, 380 ps uncertainty | 0 ns or more | top 0.447 ns, partition 0.418 ns | `top_record_12`, `quad_record_12` |
-| Hold, ss and ff, 50 ps uncertainty | 0 ns or more | top 0.104 ns, partition 0.098 ns (ff_n40C_1v95) | same |
+| Setup, ss_100C_1v60, 5% OCV, 380 ps uncertainty | 0 ns or more | top 0.446 ns, partition 0.418 ns | `top_record_13`, `quad_record_13` |
+| Hold, ss and ff, 50 ps uncertainty | 0 ns or more | top 0.118 ns, partition 0.098 ns (ff_n40C_1v95) | same |
 | Port budgets of the top | lanes 5.1 ns, register 5.8 ns, readout 6.4 ns | in the SDC and met | sign-off `sdc`, `slack` |
-| Partition budgets against flat timing, path by path | every budgeted pin, maximum and minimum, both modes | met at every pin; smallest margin 0.686 ns (maximum, `fl_valid` of `u_quad3`) and 0.026 ns (minimum, `fl_data` of `u_quad0` at ss_100C_1v60) | own check `flat` |
+| Partition budgets against flat timing, path by path | every budgeted pin, maximum and minimum, both modes | met at every pin; smallest margin 1.045 ns (maximum, `cfg_addr[5]` of `u_quad0`) and 0.014 ns (minimum, `ev_data[44]` of `u_quad2` at ss_100C_1v60) | own check `flat` |
 | Partition starting utilization | 50% | 50.06% | own check `floorplan` |
 | Channels between partitions | 40 um or less | 39.10 um | own check `floorplan` |
 | Static IR drop, 6 mW per SRAM | 3% per rail (top 2.0%, partition 1.0%) | top 0.517% (estimate), partition 0.005%, 0.522% together | own check `ir` |
@@ -92,25 +96,25 @@ Figures from the record run of release 1.3, `make signoff --record` at commit
 | Full drain | 2,048 cycles | 2,048 | bench `backpressure` |
 | Drain latency | 6 cycles or less, every bank alike | 6 at every bank, RTL and final netlists (timing at the SRAM edges an estimate) | latency bench, own check |
 | Flush latency | 6 cycles or less, every bank alike | 5 at every bank, RTL and final netlists | latency bench, own check |
-| Cells as placed, block | about 73,000 | 72,300 (24,956 + 4 x 11,836) | sign-off `placement` |
+| Cells as placed, block | about 73,000 | 71,929 (24,585 + 4 x 11,836) | sign-off `placement` |
 | Cells as placed, partition | about 11,600 (corrected from 15,000, `doc/plan.rst`) | 11,836 | sign-off `placement` |
-| Cells as placed, top's own | about 24,600 (corrected from 13,000, `doc/plan.rst`) | 24,956, of which 11,780 synthesized | sign-off `placement`, `size` |
-| Port register skew | within 3% or 500 ps of the mean | 0.258 ns with the partitions' lane registers traced (slow), 0.125 ns (typical), 0.077 ns (fast); partition 0.089 ns | sign-off `clocks`, own check `port skew` |
-| Global route | on the track grid, no gcell edge short of real tracks | met, 10 tracks over the reduced capacity, each edge with free tracks | route stage |
-| Routed wire off the tracks | 10% or less | 2.11% | own check `tracks` |
-| Mean clock latency of the top's flops, ss_100C_1v60 | 4.5 ns or less | 4.681 ns, missed (`signoff/pending`) | `make top-analysis` |
+| Cells as placed, top's own | about 24,600 (corrected from 13,000, `doc/plan.rst`) | 24,585, of which 11,780 synthesized | sign-off `placement`, `size` |
+| Port register skew | within 3% or 500 ps of the mean | 0.322 ns with the partitions' lane registers traced (slow), 0.207 ns (typical), 0.152 ns (fast); partition 0.089 ns | sign-off `clocks`, own check `port skew` |
+| Global route | on the track grid, no gcell edge short of real tracks | met, 89 tracks over the reduced capacity on 80 gcell edges, each with free tracks | route stage |
+| Routed wire off the tracks | 10% or less | 2.09% | own check `tracks` |
+| Mean clock latency of the top's flops, ss_100C_1v60 | 4.5 ns or less | 4.697 ns, missed (`signoff/pending`) | `make top-analysis` |
 | Block workload power | 125.0 mW or less (release 1.3) | 122.6 mW (estimate) | sign-off `power` |
-| Top's own workload power | 15.0 mW or less | 12.58 mW | `make top-analysis` |
-| Inserted repeaters outside the clock tree | 7,000 (release 1.1), not above 11,953 (release 1.3) | 12,463, missed (`signoff/pending`) | `make top-analysis` |
+| Top's own workload power | 15.0 mW or less | 12.56 mW | `make top-analysis` |
+| Inserted repeaters outside the clock tree | 7,000 (release 1.1), not above 11,953 (release 1.3) | 12,089, missed (`signoff/pending`) | `make top-analysis` |
 | DRC, LVS, antennas | clean | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | Outline | partition 684.94 x 446.08 um, die 3,200 x 1,690 um (locked goals) | 305,538 and 5,408,000 um2 | sign-off `goals` |
 | Review findings | a fault for each high-severity finding | 11 of 11 caught by their bench runs | sign-off `faults` |
-| Hand-off views | load, link and time in both modes at every corner | all 374 ports, 6 of 6 views (two modes, three corners), worst setup 1.591 ns (`ro_`), worst hold 0.148 ns (`reg_`) | own check `views` |
+| Hand-off views | load, link and time in both modes at every corner | all 374 ports, 6 of 6 views (two modes, three corners), worst setup 1.755 ns (`ro_`), worst hold 0.107 ns (`reg_`) | own check `views` |
 | Metal density | kit's density deck | passes, at most 30.2% (partition met1) | own check `density` |
 | Coverage | 90% of lines and branches | 100% and 99.7% (top), 100% and 99.0% (partition) | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% (top), 96.7% and 100% (partition) | sign-off `mutants` |
 | Scan | full scan, 10 chains | 16,004 flops on 10 chains, shifted through | own check `scan` |
-| Power (workload) | figure | 122.6 mW (estimate), of which 110.0 mW in partitions and SRAMs and 12.58 mW in the top's own cells | sign-off `power` |
+| Power (workload) | figure | 122.6 mW (estimate), of which 110.0 mW in partitions and SRAMs and 12.56 mW in the top's own cells | sign-off `power` |
 
 ## Building and testing
 
@@ -128,6 +132,8 @@ never committed.
 | `make signoff-record` | sign-off of both levels without the release bars, renewing `runs/signoff.csv` |
 | `make own-checks-cases` | every own check on its bad input, after `make signoff` |
 | `make top-analysis` | the top's repeaters by the nets they drive, its power split, its power by clock gate and its clock latency by pin group, read from the sign-off run's folders (`runs/sabine_corr/baseline_1_1.rst`). With `GATE_BASELINE_POWER` (a release's power table without the enable gates) and `GATE_DUTY_LOG` (the workload run's DUTY lines), the clock gates' table adds the planned and measured savings |
+| `make doc-figures FIGURE_RUNS=...` | the generated figures of `doc/checks.rst` (Figures of release 1.3) and `doc/integration.rst` (Figures of the release 1.3 views), from the own checks' records after a sign-off run (`scripts/release_figures.py`) |
+| `make top-tree-latency` | the clock latency by pin group of the top's tree stage (`4_1_cts.odb`) before routing, with wires estimated from the placement, for trials of the tree (`runs/sabine_corr/release_1_3_trials.rst`) |
 | `make handoff` | GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC, pin order and partition budgets in `build/handoff` (`doc/integration.rst`) |
 | `make model` | the protocol models in Murphi (`doc/protocol_model.rst`); needs Debian's `rumur`, outside CI |
 | `make bench`, `make latency`, `make xcheck` | the testbench runs, the latency bench and the four-state check in the simulator |
