@@ -10,7 +10,8 @@ for the top's power target (plan, Clock gates of the top; review rows 39 to
 strap gaps (review row 26), and keeps the partition channels free of cells
 so that the gated top routes. The partition, the testbench, the limits, the
 outline, the pin order, the port budgets and the power grid are those of
-release 1.2, which stays commit ``5378cbf``.
+release 1.2, which stays commit ``5378cbf``. Release 1.3 is commit
+``988b5f6``.
 
 Changes
 ~~~~~~~
@@ -51,8 +52,12 @@ and gave:
 
 Every own check, its bad-input case, the hand-off views and their consumer
 check passed on the same layouts (``quad_record_13``, ``top_record_13``).
-The release run with ``--release`` from a fresh clone with an empty build
-folder is recorded apart (see Known limits).
+The release is commit ``988b5f6``. Its release run, ``make signoff`` with
+``--release`` in a fresh clone with an empty build folder, rebuilt the same
+layouts and gave ``SIGNOFF PASS corr_quad`` (30 checks) and ``SIGNOFF PASS
+sabine_corr`` (33 checks) with the lock equal and every recorded figure
+within its bounds; the own checks, their bad inputs, the hand-off views and
+the consumer check passed in the same clone (``runs/release_1_3.rst``).
 
 ==============================================  ============  ============
 Figure of the top                               Release 1.2   Release 1.3

@@ -149,3 +149,5 @@ top_t13ri,sabine_corr,114ba8e,eco,,,,37,,,,release 1.3 repeater trial: timing-dr
 top_t13r2,sabine_corr,2513bdf,final,0.482,0.000,0.113,,,,24612,release 1.3 repeater trial: both changes with the 0.05 ns hold margin at global route too; 12223 repeaters by the flow's count (590 hold buffers); replaced by 46e50af
 quad_record_13,corr_quad,46e50af,signoff,0.418,0.000,0.098,,0,159718,,release 1.3 record: make signoff --record; SIGNOFF PASS 29 checks; every figure equal to quad_record_6 (partition unchanged)
 top_record_13,sabine_corr,46e50af,signoff,0.446,0.000,0.118,89,0,256245,24585,"release 1.3 record: SIGNOFF PASS 32 checks; own checks 8 of 8 and their bad inputs 10 of 10, hand-off and consumer check pass; block power 122.56 mW, top's own 12.56 mW (clock tree and gates 6.37, registers 4.56); mean clock latency of the top's flops 4.697 ns (bar 4.5 missed); port skew 0.322 ns; 12089 inserted repeaters, 456 hold buffers (bar 11953 missed); smallest flat margins 1.045 ns max and 0.014 ns min (ev_data[44] of u_quad2 at ss_100C_1v60); 2.09% of wire off the tracks"
+quad_release_4,corr_quad,988b5f6,signoff,0.418,0.000,0.098,,0,159718,11836,release 1.3: make signoff in a fresh clone from an empty build folder; --release; SIGNOFF PASS 30 checks; 7 of 7 faults caught; record 17 of 17; same layout as quad_record_13
+top_release_4,sabine_corr,988b5f6,signoff,0.446,0.000,0.118,89,0,256245,24585,release 1.3: same make signoff run after the partition's; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; own checks and own-checks-cases (10 of 10) pass; same layout as top_record_13

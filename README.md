@@ -18,18 +18,21 @@ The routed top of release 1.3 (`top_record_13`, commit `46e50af`), drawn by `mak
 
 ## Status
 
-**Release 1.3: both levels give SIGNOFF PASS in the record run; two of the
-release's targets are missed after the trials below, and the release run is
-still to be made.** Release 1.3 adds 34 clock gates on the top's enable
+**Release 1.3 is commit `988b5f6`: both levels give SIGNOFF PASS with
+`--release` in its release run; two of the release's targets are missed
+after the trials below.** Release 1.3 adds 34 clock gates on the top's enable
 registers for the top's power target (`doc/plan.rst`, Clock gates of the top;
-review rows 39 to 43). `make signoff --record` at commit `46e50af` rebuilt both
-levels to GDS and gave `SIGNOFF PASS corr_quad` (29 checks, `quad_record_13`,
-every figure equal to release 1.2's: the partition is unchanged) and `SIGNOFF
-PASS sabine_corr` (32 checks, `top_record_13`). On the same layouts every own
-check passed (8 of 8), each failed on its bad input (`make own-checks-cases`,
-10 of 10), and the hand-off views and their consumer check passed. Release
-notes are in `doc/release.rst`; the trials that got the gated top through
-global route, and those on the clock latency and the repeaters, are in
+review rows 39 to 43). `make signoff` in a fresh clone of `988b5f6` with an
+empty build folder rebuilt both levels to GDS and gave `SIGNOFF PASS
+corr_quad` (30 checks, `quad_release_4`, every figure equal to release 1.2's:
+the partition is unchanged) and `SIGNOFF PASS sabine_corr` (33 checks,
+`top_release_4`), with the lock equal; every own check passed (8 of 8), each
+failed on its bad input (`make own-checks-cases`, 10 of 10), and the hand-off
+views and their consumer check passed (`runs/release_1_3.rst`). Its layouts
+and figures are those of the record runs `quad_record_13` and `top_record_13`
+at commit `46e50af`, from which the figures below come. Release notes are in
+`doc/release.rst`; the trials that got the gated top through global route,
+and those on the clock latency and the repeaters, are in
 `runs/sabine_corr/release_1_3_trials.rst`.
 
 What is open in release 1.3:
@@ -39,9 +42,6 @@ What is open in release 1.3:
   repeaters outside the clock tree are 12,089 against the bar of not above
   11,953. Both stand in `signoff/pending` with their causes and the trials
   made on each, beside the release 1.1 target of 7,000 repeaters.
-- The release run (`make signoff` with `--release` in a fresh clone with an
-  empty build folder) is not yet recorded here; the figures come from the
-  record run, which rebuilt both levels from the committed files.
 - One partition mutant on a gate enable survived the top's mutant run of
   `top_record_7` (`tb/README.rst`, Mutants, with the test that would catch
   it); the run of `top_record_13` killed every mutant it drew. The testbench
@@ -74,13 +74,16 @@ The figures that release 1.3 moved, 1.2 (`top_record_6`) against 1.3
 
 The RTL is frozen (`doc/plan.rst`, RTL freeze) with a 684.94 x 446.08 um
 partition and a 3,200 x 1,690 um die, which the locked goals hold. Release
-1.2 is commit `5378cbf`, release 1.1 `74753ee` and release 1.0 `14af7da`.
+1.3 is commit `988b5f6`, release 1.2 `5378cbf`, release 1.1 `74753ee` and
+release 1.0 `14af7da`.
 
 ## Targets and results
 
 Figures from the record run of release 1.3, `make signoff --record` at commit
 `46e50af` (`quad_record_13`, `top_record_13`), with the own checks and
-`make top-analysis` on its folders. No release run repeated it. Figures marked (estimate) rest on the SRAM's typical-only view.
+`make top-analysis` on its folders. The release run at `988b5f6`
+(`quad_release_4`, `top_release_4`) rebuilt the same layouts and gave the same
+figures. Figures marked (estimate) rest on the SRAM's typical-only view.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
