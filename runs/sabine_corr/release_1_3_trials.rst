@@ -392,9 +392,11 @@ routed top, the last five stages of a FIFO entry's clock path take 1.57 ns
 over 130 um, a sequencer register's path has two ``clkbuf_16`` 3 um apart
 (0.36 ns), and the paths to the SRAM clock pins and to the bank gates have
 such pairs too. The level is the tree builder's, so the trials changed what
-the builder is given. ``make top-tree-latency`` reads each trial's tree
-stage (``4_1_cts.odb``) with the wires estimated from the placement; on the
-record layout it gives 4.047 ns for the mean, against 4.681 ns after routing:
+the builder is given. Each trial's tree stage (``4_1_cts.odb``) was read
+by ``scripts/clock_latency.tcl`` in the layout tool with the wires estimated
+from the placement, the reading that ``make top-tree-latency`` now makes; on
+the record layout it gives 4.047 ns for the mean, against 4.681 ns after
+routing:
 
 =================  =======================================================  ============  ======
 Trial              Change                                                   Mean, ns      Stages
@@ -437,8 +439,10 @@ inverters that global placement puts in as it places by timing (``rebuffer``,
 ``GPL-0107 Timing-driven: repair_design delta area +44%``), and 774 are hold
 buffers (331 in release 1.2), 256 of them on the partitions' flush data into
 the gated link entries. The trials ran from the placement to the final stage;
-the counts below are read from the flow's final netlist by instance name
-against the synthesized netlist, which gives 12,468 on the record layout:
+the counts below were read from the flow's final netlist by instance name
+against the synthesized netlist, a count made outside the repository's
+scripts that gives 12,468 on the record layout, where
+``repeater_breakdown.py`` gives 12,463:
 
 =================  ==================================================  ==================================================
 Trial              Change                                              Result: repeaters (hold buffers), flow's final
