@@ -393,7 +393,7 @@ clock arrival at the top's flops rose from 4.424 to 4.502 ns (below).
   the lanes' hold at ff_n40C_1v95 by about 30 ps and costs hold buffers.
   Release 1.3 aims at 0.85, 0.75, 0.70 and 0.65 ns: behind the gated link
   entries the flush data of the partitions needed hold buffers (256 on
-  ``top_record_12``), and the later aims take those off. The cells add 0.95,
+  ``top_record_12``), and with the later aims 14 remain (``top_record_13``). The cells add 0.95,
   0.91, 0.91 and 0.51 ns at the tree stage (``u_quad3``'s
   ``clkdlybuf4s25_2`` lies within 0.15 ns of its aim, so it takes no second
   cell). The lanes' hold then needs more delay on the top's side, and the

@@ -26,8 +26,8 @@ Changes
   has a ``clkbuf_2`` of its own, stray gated registers move to their group's
   row after global placement, gap buffers are kept off the trunk, and the
   partitions' clock pins aim at 0.85, 0.75, 0.70 and 0.65 ns of added delay
-  (each 0.15 ns more than on ``top_record_12``), which takes the hold
-  buffers off the flush data into the gated link entries.
+  (each 0.15 ns more than on ``top_record_12``), which takes all but 14 of
+  the 256 hold buffers off the flush data into the gated link entries.
 - Repair: hold after the tree keeps a margin of 0.05 ns
   (``TREE_HOLD_SLACK_MARGIN``), global route 0.1 ns and the ECO 0.03 ns.
 - Placement: the partition channels are blocked for every cell, their rows

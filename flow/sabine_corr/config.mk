@@ -95,8 +95,8 @@ export MIN_CLK_ROUTING_LAYER = met4
 # early, and hold repair put 256 buffers on fl_data (top_record_12). Each aim is now 0.15 ns
 # later: u_quad0 to u_quad2 take a clkdlybuf4s50_2, which adds 0.91 to 0.95 ns at the tree
 # stage, and u_quad3 keeps its clkdlybuf4s25_2, whose 0.51 ns falls within 0.15 ns of the aim.
-# The trial top_t13rc put no hold buffer on a partition's output (release 1.3 trials, Repeaters
-# and clock latency).
+# On the trial top_t13rc 14 hold buffers stayed on the partitions' flush data (release 1.3
+# trials, Repeaters and clock latency).
 export QUAD_CLOCK_DELAY = u_quad0 0.85 u_quad1 0.75 u_quad2 0.70 u_quad3 0.65
 
 # GLOBAL ROUTE

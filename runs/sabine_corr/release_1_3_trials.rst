@@ -466,7 +466,8 @@ record layout      none                                                12,468 (7
                                                                        5.4 ns at the ECO, which stopped on setup
 =================  ==================================================  ==================================================
 
-``top_t13rc`` took the hold buffers off the partitions' outputs, and a
+``top_t13rc`` took all but 14 hold buffers off the partitions' flush data
+(256 on the record layout), and a
 sign-off run of ``slack``, ``clocks``, ``electrical``, ``parasitics`` and
 ``corners`` on it passed with 0.446 ns of setup and 0.118 ns of hold, as did
 the own port-skew (0.322 ns) and flat checks. A first commit of both changes
@@ -492,7 +493,7 @@ Record run ``top_record_13``
 Every own check passed (8 of 8), each failed on its bad input (``make
 own-checks-cases``, 10 of 10), and the hand-off views and their consumer
 check passed. ``make top-analysis`` counted 12,089 inserted repeaters (456
-hold buffers, none on a partition's output) against 12,463 on
+hold buffers, 14 of them on the partitions' flush data) against 12,463 on
 ``top_record_12``, still 136 over the bar, and a mean clock latency of the
 top's flops of 4.697 ns (4.681 ns on ``top_record_12``): the tree is the same
 up to the partitions' delay cells, and the ECO sized it a little

@@ -238,10 +238,10 @@ Notes
   256 of them on the flush words from the partitions into the link entries,
   whose gate clocks them later than the free registers. With the partitions'
   clocks aimed 0.15 ns later and hold repaired after the tree with a 0.05 ns
-  margin, no hold buffer stands on a partition's output and 456 remain, the
-  most on the FIFO's entries (76), the bank pipelines' own hops (70) and the
-  readout skid (47). Against release 1.2 the drain return rose by 39 and the rest by
-  204; this note does not trace those to a cause. The flush links fell by 148
+  margin, 14 hold buffers stay on the partitions' flush data and 456 remain
+  in all, the most on the FIFO's entries (76), the bank pipelines' own hops
+  (70) and the readout skid (47). Against release 1.2 the drain return rose
+  by 39 and the rest by 204; this note does not trace those to a cause. The flush links fell by 148
   and the ``cfg_`` bus by 84. The count stands in ``signoff/pending`` with the
   trials that did not bring it under the bar
   (``runs/sabine_corr/release_1_3_trials.rst``, Repeaters).
