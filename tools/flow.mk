@@ -65,10 +65,6 @@ TOP_CTS_ARGS := -apply_ndr half -max_skew 0.2
 TOP_TOOL_TCL := $(ROOT)/tools/top_layout.tcl
 TOP_LAYER_TCL := $(ROOT)/tools/top_layers.tcl
 TOP_PLACE_TCL := $(ROOT)/tools/top_placement.tcl
-# The ECO's hold repair pads no end that already meets its 0.03 ns margin. Without this laypnr
-# pads ends that meet hold narrowly against crosstalk (RSZ-9495), which no sign-off limit asks
-# for: 29 hold buffers on top_record_13, 114 on top_t14b and 109 on top_t14c.
-TOP_ECO_HOLD_ARGS := -hold_missed_only
 # The global router keeps to the track grid. Left to itself, it routes the upper layers off the
 # tracks once its passes stop converging (GRT-9013), which leaves the detailed route no room.
 TOP_GRT_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
