@@ -128,15 +128,13 @@ proc report_state {stage} {
 
 # TREE CELLS
 # Repair leaves the tree's nets alone. A tree cell that drives a net over 85% of the slew limit
-# is made one size larger, within its family, once over all rounds, and again in a later round
-# only while its net is still over the limit itself: one step took a gated subtree's net from
-# 0.726 to 0.564 ns and left it there (top_t14c). Returns the next master, or an empty master
-# and the reason why the driver stays.
+# is made one size larger, within its family, once over all rounds. Returns the next master, or
+# an empty master and the reason why the driver stays.
 set tree_sizes {clkbuf {1 2 4 8 16} clkinv {1 2 4 8 16} inv {1 2 4 6 8 12 16} buf {1 2 4 6 8 12 16}}
 set sized [dict create]
-proc next_size {driver slew} {
+proc next_size {driver} {
   if {$driver eq ""} { return {"" "driven by the port"} }
-  if {[dict exists $::sized [$driver getName]] && $slew <= 0.5} {
+  if {[dict exists $::sized [$driver getName]]} {
     return [list "" "sized in round [dict get $::sized [$driver getName] round]"]
   }
   set master [[$driver getMaster] getName]
@@ -240,9 +238,6 @@ set misses [count_misses]
 puts [format "ECO: setup %.3f ns, hold %.3f ns, misses %s" [expr {$setup_slack * 1e9}] \
   [expr {$hold_slack * 1e9}] $misses]
 
-# Options of hold repair that the layout tool's settings add (TOP_ECO_HOLD_ARGS)
-set ::eco_hold_args [expr {[info exists ::env(TOP_ECO_HOLD_ARGS)] ? $::env(TOP_ECO_HOLD_ARGS) : ""}]
-
 set kinds {setup hold slew capacitance fanout clock_slew}
 set summary [open $reports/5_4_eco_rounds.txt w]
 puts $summary [format "Before the ECO: worst setup slack %.3f ns, worst hold slack %.3f ns" \
@@ -261,7 +256,7 @@ while {$round < 4} {
   set clock_nets [clock_slew_nets]
   set sizable 0
   foreach entry $clock_nets {
-    if {[lindex [next_size [lindex $entry 1] [lindex $entry 2]] 0] ne ""} { incr sizable }
+    if {[lindex [next_size [lindex $entry 1]] 0] ne ""} { incr sizable }
   }
   if {$setup_slack >= 0 && $hold_slack >= 0 && [signoff_misses $misses] == 0 && $sizable == 0} {
     break
@@ -283,7 +278,7 @@ while {$round < 4} {
   set round_sized {}
   foreach entry $clock_nets {
     lassign $entry net driver slew
-    lassign [next_size $driver $slew] next reason
+    lassign [next_size $driver] next reason
     if {$driver eq ""} {
       set driver_text "port"
     } else {
@@ -315,7 +310,7 @@ while {$round < 4} {
   repair_design -slew_margin 15
   read_constraints
   repair_timing -setup -setup_margin 0.03 -skip_pin_swap
-  repair_timing -hold -hold_margin 0.03 {*}$::eco_hold_args
+  repair_timing -hold -hold_margin 0.03
 
   # Hold repair puts small buffers on output ports, which then break the slew limit at the pin.
   # A second pass of repair sizes them up.

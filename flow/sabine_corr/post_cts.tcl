@@ -215,9 +215,6 @@ report_clock_skew -hold -digits 3 >> $reports/4_cts_skew.txt
 report_worst_slack -max -digits 3 > $reports/4_cts_slack_before.txt
 report_worst_slack -min -digits 3 >> $reports/4_cts_slack_before.txt
 
-# SCAN ENABLE
-source [file join [file dirname [info script]] scan_enable_tree.tcl]
-
 # REPAIR
 # scan_en and test_mode are constant in this mode, so repair would leave their nets as they are,
 # but sign-off holds those nets to the slew limit too. They are repaired free of the case

@@ -38,10 +38,10 @@ TOP_VIEWS_KEY := $(call quad_key,flow/sabine_corr/views.py,$(TOP_SRAM))
 TOP_SYNTH_KEY := $(call quad_key,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl,$(QUAD_VIEWS_KEY) $(TOP_VIEWS_KEY) $(shell $(QUAD_SYNTH_TOOL) --version))
 TOP_FLOORPLAN_KEY := $(call quad_key,flow/sabine_corr/config.mk flow/sabine_corr/floorplan.tcl flow/sabine_corr/pins.tcl flow/sabine_corr/tapcell.tcl flow/sabine_corr/pdn.tcl flow/sabine_corr/post_floorplan.tcl flow/sabine_corr/regions.tcl flow/corr_quad/scan_swap.tcl,$(TOP_SYNTH_KEY) $(shell $(QUAD_PNR_TOOL) -version))
 TOP_PLACE_KEY := $(call quad_key,flow/sabine_corr/pre_global_place.tcl flow/sabine_corr/post_global_place.tcl $(TOP_LAYER_TCL) $(TOP_PLACE_TCL) flow/corr_quad/scan_stitch.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/post_detail_place.tcl $(TOP_TOOL_TCL),$(TOP_FLOORPLAN_KEY))
-TOP_CTS_KEY := $(call quad_key,flow/sabine_corr/pre_cts.tcl flow/sabine_corr/post_cts.tcl flow/sabine_corr/scan_enable_tree.tcl flow/sabine_corr/budgets.tcl $(TOP_SDC_FUNC),$(TOP_PLACE_KEY) $(TOP_CTS_ARGS))
+TOP_CTS_KEY := $(call quad_key,flow/sabine_corr/pre_cts.tcl flow/sabine_corr/post_cts.tcl flow/sabine_corr/budgets.tcl $(TOP_SDC_FUNC),$(TOP_PLACE_KEY) $(TOP_CTS_ARGS))
 TOP_GRT_KEY := $(call quad_key,flow/sabine_corr/pre_global_route.tcl flow/sabine_corr/post_global_route.tcl,$(TOP_CTS_KEY) $(TOP_GRT_ARGS))
 TOP_ROUTE_KEY := $(call quad_key,flow/sabine_corr/config.mk,$(TOP_GRT_KEY))
-TOP_ECO_KEY := $(call quad_key,flow/sabine_corr/extract.tcl flow/sabine_corr/eco.tcl flow/sabine_corr/budgets.tcl,$(TOP_ROUTE_KEY) $(shell $(QUAD_EXTRACT_TOOL) -version) $(TOP_ECO_HOLD_ARGS))
+TOP_ECO_KEY := $(call quad_key,flow/sabine_corr/extract.tcl flow/sabine_corr/eco.tcl flow/sabine_corr/budgets.tcl,$(TOP_ROUTE_KEY) $(shell $(QUAD_EXTRACT_TOOL) -version))
 TOP_TAPS_KEY := $(call quad_key,flow/sabine_corr/taps.tcl,$(TOP_ECO_KEY))
 TOP_FINAL_KEY := $(call quad_key,flow/sabine_corr/final_reports.tcl flow/sabine_corr/block_gds.py,$(TOP_TAPS_KEY))
 TOP_STAMPS := $(TOP_DIR)/stamps
@@ -161,7 +161,7 @@ $(TOP_STAMPS)/eco-$(TOP_ECO_KEY): | $(TOP_STAMPS)/route-$(TOP_ROUTE_KEY)
 	  TOP_SDC_FILE=$(ROOT)/$(TOP_SDC_FUNC) TOP_LIBS_SLOW="$(TOP_LIBS_SLOW)" TOP_LIBS_FAST="$(TOP_LIBS_FAST)" \
 	  QUAD_SDC_FILE=$(ROOT)/$(QUAD_SDC_FUNC) BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) BUDGET_PASS_PORTS="$(TOP_BUDGET_PASS)" \
 	  TOP_RCX_DIR=$(QUAD_RCX_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd QUAD_MASTER=corr_quad \
-	  TOP_ECO_HOLD_ARGS="$(TOP_ECO_HOLD_ARGS)" FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(QUAD_PNR_TOOL) -exit -no_init -threads $(THREADS) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_DIR)/logs/5_4_eco.log
 	$(call top_route_on_grid,$(TOP_DIR)/logs/5_4_eco.log)
 	rm -f $(TOP_STAMPS)/eco-* && touch $@
