@@ -758,3 +758,21 @@ input fell from 0.92 to 0.42 ns (``cfg_addr[3]`` of ``u_quad0``, top side
 3.28 ns against 3.7), and the ECO's worst bound on those inputs from 0.269 to
 0.065 ns. The trunk now takes met5 tracks in the link strip, which the
 ``cfg_`` bus shares; that cause is likely but not yet shown net by net.
+
+Row 34 after release 1.3
+------------------------
+
+Row 34 named the maximum side. The record run ``top_record_14`` showed the
+minimum side of the same gap. Its layout rebuilt ``scan_en`` as a tree by
+location after the clock tree (``runs/sabine_corr/release_1_3_trials.rst``,
+The scan enable tree), which moved every later repair, and the flat check
+then found the lanes of ``u_quad1`` and ``u_quad2`` 26 and 37 ps under
+their minimum budget at ss_100C_1v60, where ``top_record_13`` had kept
+0.014 ns over it. The flow holds no lane to a minimum budget, so such a
+layout change shows only after sign-off. A bound tried on the trial
+``top_t14g`` (partition view copies whose inputs add the partition's own
+hold slack to their hold constraints) read the lanes about 0.5 ns worse at
+the tree stage than the flat check did, and was not kept. The layout was
+not kept either, and release 1.3's layout stands. Row 34 stays open, now for
+the lanes' minimum side too: a bound that matches the flat check is the
+work it asks for.

@@ -107,6 +107,12 @@ Known limits
   ``top_record_13`` killed every mutant it drew. The testbench is locked for
   this release.
 - The limits and estimates of release 1.2 below still hold.
+- After the release, a tree by location on ``scan_en`` took the top's
+  inserted repeaters to 11,701 (``top_record_14``, SIGNOFF PASS at both
+  levels), but the own flat check failed on the lanes' minimum budgets of
+  ``u_quad1`` and ``u_quad2``, so that layout is not a release and its
+  commits were reverted (``runs/sabine_corr/release_1_3_trials.rst``, The
+  scan enable tree; ``doc/design_review.rst``, Row 34 after release 1.3).
 
 Release 1.2
 -----------

@@ -419,9 +419,18 @@ record layout      none                                                     4.04
                    shorter (run-time copies), so that the builder balances
                    against the lanes, not the latest registers
 ``top_t13lj``      partition clock pins off the tree while it is built      6.988         15-18
+``top_t14la``      ``-clone_clock_gates``: the builder may copy the gates   4.696         17-22
+                   beside their registers (21 copies), so that no gated
+                   subtree spans its whole group (commit ``1a5b061``,
+                   whose own tree reads 4.039)
 =================  =======================================================  ============  ======
 
-None came earlier than the record layout. The builder times the data paths
+None came earlier than the record layout. ``top_t14la``, made after the
+release on the layout of ``top_t14d`` (below), tested the one cause not tried
+before, the depth of the gated subtrees (CTS-0927: the clock reaches a gate
+1.25 ns before its last register): with 63 gates the clock still reached
+a gate 1.48 ns before its last register, the gates' mean came 0.80 ns later
+and the flops' 0.66 ns later, with four more stages. The builder times the data paths
 as it builds: without that (``-no_timing``) the tree came 0.58 ns later, and
 with the partitions off the tree, which leaves the paths to them unclocked,
 2.9 ns later. The level follows from the timing of the whole block, not from
@@ -504,3 +513,129 @@ against its minimum budget at ss_100C_1v60 (0.026 ns on ``fl_data[47]`` of
 ``u_quad0`` before). Global route ended 89 tracks over the reduced capacity
 on 80 gcell edges, all with free tracks (10 on ``top_record_12``). This is
 the layout that release 1.3 keeps.
+
+The scan enable tree
+--------------------
+
+After the release, we tried once more for the repeater bar, on its largest
+single source. ``top_record_13`` kept 12,089 inserted repeaters, 136 over the
+bar, and read by the nets that they drive (``runs/sabine_corr/repeaters.rst``)
+598 of them, with 81.6 mm of wire, hang on the port ``scan_en``. Traced from
+the port on the flow's netlists, the net was one chain along its Steiner
+tree, up to 35 cells deep, mostly ``buf_4`` and ``inv_2`` to ``inv_8``.
+Timing-driven global placement had put in 448 of them (``rebuffer``, up to 32
+deep in ``3_place.v``) and the repairs after the tree the rest. ``scan_en``
+is held constant in both modes, so it is buffered for slew alone. Its 3,642
+pins (the scan enables of 3,600 flops and 42 clock gates) lie spread over the
+core, some 90 mm of wire and 28 pF at ss_100C_1v60, and a ``buf_16`` drives
+0.18 pF there at a slew of about 0.3 ns (Liberty), so about 200 cells should
+suffice at the leaves.
+
+A script of ours, ``scan_enable_tree.tcl``, takes the chain out, splits the
+pins in halves along the longer side until a part's load (its pins, and its
+wire estimated from its box as the larger of the half-perimeter and the
+square root of the pin count times the box's area) is at most a limit, drives
+each part with a ``buf_16`` at the pin nearest its centre, and splits the
+buffers' inputs the same way, level by level, while a level takes the count
+down by a third; a ``buf_16`` beside the port drives what is left. The limit
+was chosen on the record layout's placement, whose chain the script replaced
+in a session of its own with the wires estimated from the placement: at
+0.22 pF 64 leaf pins were over 0.425 ns of slew (85% of the limit, the ECO's
+mark), at 0.18 pF 5, at 0.13 pF 3 with 310 leaves.
+
+The trials started from the record layout's placement (commit ``ddeac73``),
+ran to the end of the flow at 8 threads, each in a build folder of its own,
+and are kept on the branch ``trial-scan-enable``. Repeaters are counted here
+from the flow's final netlist by instance name against the synthesized
+netlist, a count made outside the repository's scripts that gives 12,156 on
+the record layout (``repeater_breakdown.py``: 12,089):
+
+=================  ===================================================  =====================================================
+Trial              Change                                               Result
+=================  ===================================================  =====================================================
+``top_t14a``       tree after global placement, parts of at most 24     3,642 pins under 454 leaf and 92 branch buffers. The
+                   pins within 160 um                                   placement moved: tree latency 2.59 to 4.51 ns (1.89 to
+                                                                        3.81 on the record layout), 638 hold buffers at the
+                                                                        tree and global route, and the ECO stopped on setup
+                                                                        (-0.087 ns after round 3).
+``top_t14b``       tree after the clock tree, before repair, parts of   Levels of 199, 48, 20, 13 and 8 buffers and a root.
+                   at most 0.18 pF                                      Setup repair took out 160 of the 289 as buffers on no
+                                                                        timed path, and the later repairs put 304 back for
+                                                                        slew: 434 cells on the net at the end, 12,172
+                                                                        repeaters.
+``top_t14c``       as ``top_t14b``, the tree's cells held               The ECO stopped after four rounds with one gated
+                   (``dont_touch``)                                     subtree net at 0.565 ns, its driver sized one step
+                                                                        (``inv_6`` to ``inv_8``) and then no more; its hold
+                                                                        repair padded 109 buffers on ends that met its
+                                                                        0.03 ns margin (RSZ-9495, against crosstalk).
+``top_t14d``       as ``top_t14c``; the ECO sizes a tree driver again   The ECO ended after two rounds with no miss (setup
+                   while its net is over the 0.5 ns limit, and its      0.394 ns against the bounds, hold 0.096 ns) and added
+                   hold repair pads no end that meets its margin        no hold buffer: 350 cells on ``scan_en``, 11,768
+                   (commits ``b1e5dcc``, ``13083fc``, ``1a5b061``)      repeaters (409 hold buffers). Record run below.
+``top_t14e``       as ``top_t14d`` with the ECO's padding back          ECO clean after two rounds, 11,870 repeaters (513 hold
+                   (branch commit ``89e2e33``)                          buffers). Sign-off's ``slack`` and ``parasitics``
+                                                                        alone: setup 0.456 ns, hold 0.113 ns. The own flat
+                                                                        check still failed on the lanes of ``u_quad1`` and
+                                                                        ``u_quad2`` (-0.524 and -0.535 ns against -0.500 ns at
+                                                                        ss_100C_1v60, 3 and 6 pins); ``scan_in`` and flat hold
+                                                                        passed.
+``top_t14f``       the tree built in the ECO's first round instead, on  The layout up to routing is the record's. The round
+                   the routed layout, with the padding                  took out 546 repeaters and 2 diodes, and its repair
+                                                                        put 201 slew buffers on the tree's routed nets (478
+                                                                        cells on ``scan_en``); 120 hold buffers padded, 12,137
+                                                                        repeaters: nothing saved.
+``top_t14g``       as ``top_t14e``, and the tree stage, global route    The tree stage read the lanes up to 0.340 ns short
+                   and the ECO repair on copies of the partition's      (``u_quad0/ev_data[44]``), where the flat check of
+                   views whose inputs ask for their minimum budgets     ``top_t14e`` left that partition's lanes 0.176 ns to
+                   (``quad_port_holds.tcl``, ``quad_budget_views.py``,  spare; 724 hold buffers and 12,149 repeaters.
+                   branch commit ``eeb4010``)
+=================  ===================================================  =====================================================
+
+Record run ``top_record_14``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` with ``--record`` at commit ``1a5b061`` (``top_t14d``)
+rebuilt the top, whose final DEF equalled that of ``top_t14d``:
+
+::
+
+   SIGNOFF PASS corr_quad: 29 passed; not applicable: frozen, macros, rebuilt, levels, record
+   SIGNOFF PASS sabine_corr: 32 passed; not applicable: frozen, record
+   figures: ... cell_area_um2=2.5983e+05 wire_length_um=2.7243e+06 power_mw=122.57 period_ns=12.8 setup_slack_ns=0.44987 hold_slack_ns=0.10491 ...
+   FAIL check-flat-top
+     func_ss_100C_1v60: flat hold 0.268 ns against 0.427 by the levels, worse by more than 0.05 ns
+     ss_100C_1v60 func u_quad1 ev_valid, ev_data: earliest top side -0.526 ns against a minimum budget of -0.500 ns at ev_data[44] (5 of 50 pins under)
+     ss_100C_1v60 func u_quad1 scan_in: earliest top side -0.196 ns against a minimum budget of -0.100 ns at scan_in[0] (1 of 2 pins under)
+     ss_100C_1v60 func u_quad2 ev_valid, ev_data: earliest top side -0.537 ns against a minimum budget of -0.500 ns at ev_data[44] (6 of 50 pins under)
+     func_ff_n40C_1v95: flat hold 0.038 ns against 0.098 by the levels, worse by more than 0.05 ns
+     ff_n40C_1v95 func u_quad1 scan_in: earliest top side -0.112 ns against a minimum budget of -0.100 ns at scan_in[0] (1 of 2 pins under)
+
+The other twelve own checks, the hand-off views and their consumer check
+passed. ``repeater_breakdown.py`` on the run's database counted 11,701
+inserted repeaters (409 hold buffers; 350 cells and 107.5 mm of wire on
+``scan_en``), under the bar. The layout was not kept: the flat check holds
+the partition budgets that the release keeps.
+
+What failed is the margin of review row 34. The flow bounds no partition
+input that comes from a top pin, and on ``top_record_13`` the lanes of
+``u_quad2`` kept only 0.014 ns over their minimum budget. The tree moved
+every repair after the clock tree, and we did not trace the lanes' loss of
+about 0.05 ns to one cause. What we read: the ECO's sizing report put the
+mean of the 542 sinks under ``clknet_4_1_0_clk`` 0.09 ns earlier than on the
+record layout (4.586 against 4.676 ns), the ports' delays count from the
+mean clock of the top's flops, and the two partitions whose lanes failed are
+those whose clock cells overshoot their aims (0.91 ns for 0.75 and 0.70 ns,
+``reports/4_cts_partition_clock.txt``). Without the ECO's padding,
+``scan_in`` of ``u_quad1`` and the flat hold failed too; ``top_t14e`` has
+the padding back. A bound made from the partition's own hold slack through
+each input (``top_t14g``) read the lanes at the tree stage about 0.5 ns worse
+than the flat check of ``top_t14e`` found them, so it asked for hold delay
+that the budget does not; we did not find where the view's reading and the
+flat one part, and the bound was not kept.
+
+Commits ``b1e5dcc``, ``13083fc`` and ``1a5b061`` were reverted; the flow
+equals that of release 1.3 again and builds the layout of ``top_record_13``.
+The bar stays missed (``signoff/pending``, ``targets:repeaters``). What the
+trials leave for the next release: the tree by location takes about 390
+repeaters off ``scan_en``, once the lanes have a bound in the flow that
+matches the flat check, or the partitions' clock cells land on their aims.

@@ -41,13 +41,22 @@ What is open in release 1.3:
   (best 4.681 ns on `top_record_12`) against the 4.5 ns bar, and the inserted
   repeaters outside the clock tree are 12,089 against the bar of not above
   11,953. Both stand in `signoff/pending` with their causes and the trials
-  made on each, beside the release 1.1 target of 7,000 repeaters.
+  made on each, beside the release 1.1 target of 7,000 repeaters. After the
+  release, a tree by location on `scan_en` (598 repeaters in one chain on
+  the release layout) took the count to 11,701 in the record run
+  `top_record_14`, which gave SIGNOFF PASS at both levels, but the own flat
+  check then failed: the lanes of `u_quad1` and `u_quad2` came 26 and 37 ps
+  under their minimum budget. That layout was not kept, its commits were
+  reverted, and the flow on `main` builds the release layout again
+  (`runs/sabine_corr/release_1_3_trials.rst`, The scan enable tree, with an
+  eleventh latency trial in Clock latency).
 - One partition mutant on a gate enable survived the top's mutant run of
   `top_record_7` (`tb/README.rst`, Mutants, with the test that would catch
   it); the run of `top_record_13` killed every mutant it drew. The testbench
   is locked for this release, so that test is not added.
 - Still open from release 1.2: partition outputs and the lanes have no budget
-  bound in the top's flow, so only the flat check holds them (review row 34),
+  bound in the top's flow, so only the flat check holds them (review row 34,
+  and its section Row 34 after release 1.3 for the lanes' minimum side),
   and with the partitions' later clocks the lanes' smallest margin against
   their minimum budget is 0.014 ns; the SRAM has a typical-only timing view,
   so setup and hold at its pins and its share of power and IR drop are
