@@ -161,3 +161,5 @@ top_t14f,sabine_corr,89e2e33,final,0.355,0.000,0.118,,,,,"repeater trial after r
 top_t14g,sabine_corr,eeb4010,final,0.408,0.000,0.119,,,,,"trial after release 1.3 (branch trial-scan-enable): top_t14e with repair on partition view copies whose inputs ask for their minimum budgets; tree stage read the lanes up to 0.340 ns short; 724 hold buffers, 12149 repeaters by the flow's count; not kept"
 quad_record_14,corr_quad,1a5b061,signoff,0.418,0.000,0.098,,0,159718,,make signoff --record with the top of top_t14d; SIGNOFF PASS 29 checks; every figure equal to quad_record_13 (partition unchanged)
 top_record_14,sabine_corr,1a5b061,signoff,0.450,0.000,0.105,,0,259834,,"make signoff --record: SIGNOFF PASS 32 checks; power 122.57 mW; 11701 inserted repeaters (409 hold buffers, 350 cells on scan_en); own check flat FAILED (lanes of u_quad1 and u_quad2 under their minimum budget at ss_100C_1v60, scan_in[0] of u_quad1, flat hold 0.038 ns at ff_n40C_1v95); other own checks, hand-off and consumer check pass; layout not kept, commits reverted"
+top_t14h,sabine_corr,89e2e33,eco,0.434,,0.123,,,,,"trial after release 1.3 (uncommitted, on the branch trial-aims): top_t14e with the partitions' clock cells in pairs, u_quad1 and u_quad2 aiming at 0.83 and 0.82 ns (0.836 and 0.807 ns reached); ECO stopped after 4 rounds with 2 slew misses on the scan enable tree's root net; not kept"
+top_t14i,sabine_corr,6b0a3f2,final,0.456,0.000,0.109,,,,,"trial after release 1.3 (branch trial-aims): top_t14h with the tree's nets over 400 um held to met2-met5; ECO clean after 2 rounds; sign-off slack and parasitics alone; own flat check passed (lanes of u_quad1 and u_quad2 0.048 and 0.058 ns over their minimum budget); 12333 repeaters by the flow's count (587 hold buffers, 493 more rebuffer cells than top_t14e); not kept"

@@ -544,8 +544,8 @@ in a session of its own with the wires estimated from the placement: at
 mark), at 0.18 pF 5, at 0.13 pF 3 with 310 leaves.
 
 The trials started from the record layout's placement (commit ``ddeac73``),
-ran to the end of the flow at 8 threads, each in a build folder of its own,
-and are kept on the branch ``trial-scan-enable``. Repeaters are counted here
+ran to the end of the flow at 6 to 8 threads, each in a build folder of its
+own, and are kept on the branches ``trial-scan-enable`` and ``trial-aims``. Repeaters are counted here
 from the flow's final netlist by instance name against the synthesized
 netlist, a count made outside the repository's scripts that gives 12,156 on
 the record layout (``repeater_breakdown.py``: 12,089):
@@ -589,6 +589,21 @@ Trial              Change                                               Result
                    views whose inputs ask for their minimum budgets     ``top_t14e`` left that partition's lanes 0.176 ns to
                    (``quad_port_holds.tcl``, ``quad_budget_views.py``,  spare; 724 hold buffers and 12,149 repeaters.
                    branch commit ``eeb4010``)
+``top_t14h``       as ``top_t14e``; the partitions' clock cells in      ``u_quad1`` and ``u_quad2`` got 0.836 and 0.807 ns
+                   pairs where the best single cell misses its aim by   (0.908 and 0.907 before). The ECO stopped after four
+                   more than 0.05 ns, ``u_quad1`` and ``u_quad2``       rounds with two slew misses on the tree's root net,
+                   aiming at 0.83 and 0.82 ns                           which repair had buffered along the pin strip and
+                                                                        which dropped 466 um across a partition's edge
+                                                                        (0.75 ns at ``load_slew20885/A``).
+``top_t14i``       as ``top_t14h``, the tree's nets over 400 um held    ECO clean after two rounds; on a partial sign-off
+                   to met2 to met5 as the long nets of global           (``slack``, ``parasitics``: setup 0.456 ns, hold
+                   placement are (branch ``trial-aims``, commit         0.109 ns) the own flat check passed, the lanes of
+                   ``6b0a3f2``)                                         ``u_quad1`` and ``u_quad2`` 0.048 and 0.058 ns over
+                                                                        their minimum budget at ss_100C_1v60 and their
+                                                                        ``fl_`` outputs 0.115 and 0.112 ns over theirs at
+                                                                        ff_n40C_1v95. But setup repair after the tree put in
+                                                                        493 more ``rebuffer`` cells than on ``top_t14e``:
+                                                                        12,333 repeaters (587 hold buffers).
 =================  ===================================================  =====================================================
 
 Record run ``top_record_14``
@@ -633,9 +648,21 @@ than the flat check of ``top_t14e`` found them, so it asked for hold delay
 that the budget does not; we did not find where the view's reading and the
 flat one part, and the bound was not kept.
 
-Commits ``b1e5dcc``, ``13083fc`` and ``1a5b061`` were reverted; the flow
-equals that of release 1.3 again and builds the layout of ``top_record_13``.
-The bar stays missed (``signoff/pending``, ``targets:repeaters``). What the
-trials leave for the next release: the tree by location takes about 390
-repeaters off ``scan_en``, once the lanes have a bound in the flow that
-matches the flat check, or the partitions' clock cells land on their aims.
+``top_t14h`` and ``top_t14i`` then moved the clocks of ``u_quad1`` and
+``u_quad2`` about 0.08 ns earlier, with pairs of delay cells that reach
+aims between the single cells' 0.51 and 0.91 ns; the lanes and the outputs
+of both partitions then all kept margin in the flat check. But the move
+changed what setup repair did after the tree, and the count went from
+11,870 (``top_t14e``) to 12,333: from one layout to the next the repairs
+after the tree put in some 400 repeaters more or fewer, as much as the tree
+takes off ``scan_en``, so no layout of these trials was both within the bar
+and clean in the flat check.
+
+Commits ``b1e5dcc``, ``13083fc`` and ``1a5b061`` were reverted on ``main``;
+the flow equals that of release 1.3 again and builds the layout of
+``top_record_13``. The bar stays missed (``signoff/pending``,
+``targets:repeaters``). What the trials leave for the next release, on the
+branches ``trial-scan-enable`` and ``trial-aims``: the tree by location, the
+paired clock cells, and the finding that the count of repeaters after the
+tree's repair varies by about as much as the tree saves, so that a bar this
+close needs the repair after the tree held steady first.

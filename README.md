@@ -46,8 +46,10 @@ What is open in release 1.3:
   the release layout) took the count to 11,701 in the record run
   `top_record_14`, which gave SIGNOFF PASS at both levels, but the own flat
   check then failed: the lanes of `u_quad1` and `u_quad2` came 26 and 37 ps
-  under their minimum budget. That layout was not kept, its commits were
-  reverted, and the flow on `main` builds the release layout again
+  under their minimum budget. With the partitions' clocks moved to keep the
+  lanes, the repairs after the tree put in some 460 repeaters more (12,333
+  by the flow's count on the trial `top_t14i`, against 11,870 on `top_t14e`). Neither layout was kept, the
+  commits were reverted, and the flow on `main` builds the release layout again
   (`runs/sabine_corr/release_1_3_trials.rst`, The scan enable tree, with an
   eleventh latency trial in Clock latency).
 - One partition mutant on a gate enable survived the top's mutant run of
