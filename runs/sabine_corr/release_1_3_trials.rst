@@ -538,15 +538,18 @@ square root of the pin count times the box's area) is at most a limit, drives
 each part with a ``buf_16`` at the pin nearest its centre, and splits the
 buffers' inputs the same way, level by level, while a level takes the count
 down by a third; a ``buf_16`` beside the port drives what is left. The limit
-was chosen on the record layout's placement, whose chain the script replaced
-in a session of its own with the wires estimated from the placement: at
-0.22 pF 64 leaf pins were over 0.425 ns of slew (85% of the limit, the ECO's
-mark), at 0.18 pF 5, at 0.13 pF 3 with 310 leaves.
+and the estimate were chosen on the record layout's placement, whose chain
+the script replaced in a session of its own with the wires estimated from
+the placement. With 0.75 times that square root, the usual length of a
+Steiner tree over many points, 64 leaf pins were over 0.425 ns of slew (85%
+of the limit, the ECO's mark) at 0.22 pF, 30 at 0.16 pF and 3 at 0.13 pF
+with 310 leaves; small parts need more wire than that, and with the whole
+square root 44 were over at 0.20 pF and 5 at 0.18 pF, with 199 leaves.
 
 The trials started from the record layout's placement (commit ``ddeac73``),
 ran to the end of the flow at 6 to 8 threads, each in a build folder of its
-own, and are kept on the branches ``trial-scan-enable`` and ``trial-aims``. Repeaters are counted here
-from the flow's final netlist by instance name against the synthesized
+own, and are kept on the branches ``trial-scan-enable`` and ``trial-aims``.
+Repeaters are counted here from the flow's final netlist by instance name against the synthesized
 netlist, a count made outside the repository's scripts that gives 12,156 on
 the record layout (``repeater_breakdown.py``: 12,089):
 
