@@ -10,8 +10,10 @@ for the top's power target (plan, Clock gates of the top; review rows 39 to
 strap gaps (review row 26), and keeps the partition channels free of cells
 so that the gated top routes. The partition, the testbench, the limits, the
 outline, the pin order, the port budgets and the power grid are those of
-release 1.2, which stays commit ``5378cbf``. Release 1.3 is commit
-``988b5f6``.
+release 1.2, which stays commit ``5378cbf``; after release 1.3 a release
+run of ``5378cbf`` in a fresh clone again gave SIGNOFF PASS at both levels
+with release 1.2's figures (``runs/release_1_2.rst``, Rebuilt after release
+1.3). Release 1.3 is commit ``988b5f6``.
 
 Changes
 ~~~~~~~

@@ -123,3 +123,35 @@ Nothing of ``make signoff`` was skipped. The analysis scripts (``make
 top-analysis``, ``scripts/worst_paths.py``) ran on the record run's folders,
 whose layouts the release run rebuilt unchanged, and not again on the
 release run's. Commit ``74753ee`` was not rebuilt in this session.
+
+Rebuilt after release 1.3
+-------------------------
+
+Release 1.3 asked that commit ``5378cbf`` still build release 1.2. After
+release 1.3 we cloned ``5378cbf`` into a new folder and ran ``make signoff``
+with 8 threads on an empty build folder, as above, with the lock of the
+day:
+
+::
+
+   PASS quad-final (30 s)
+   PASS quad-views (16 s)
+   PASS top-final (260 s)
+   PASS signoff-quad (456 s)
+   PASS signoff-top (917 s)
+   PASS own-checks (120 s)
+   PASS handoff (54 s)
+   PASS check-views (7 s)
+   8 passed, 0 failed
+
+   SIGNOFF PASS corr_quad: 30 passed; not applicable: frozen, macros, rebuilt, levels
+   SIGNOFF PASS sabine_corr: 33 passed; not applicable: frozen
+   figures: ... cell_area_um2=2.5321e+05 wire_length_um=2.6589e+06 power_mw=126.18 period_ns=12.8 setup_slack_ns=0.51944 hold_slack_ns=0.1285 ...
+
+The lock check passed (3 of 3), the faults check caught 4 of 4 in the top,
+and the ``record`` check found all 17 recorded figures of the top within
+their bounds. ``make own-checks-cases`` then passed on every bad input of
+that commit (9 of 9). Both levels' final DEFs are the same files as those of
+the rebuild of ``5378cbf`` made for release 1.3's power comparison. The
+whole run took 31 minutes. The runs are ``quad_release_5`` and
+``top_release_5`` of ``runs/runs.csv``.

@@ -163,3 +163,5 @@ quad_record_14,corr_quad,1a5b061,signoff,0.418,0.000,0.098,,0,159718,,make signo
 top_record_14,sabine_corr,1a5b061,signoff,0.450,0.000,0.105,,0,259834,,"make signoff --record: SIGNOFF PASS 32 checks; power 122.57 mW; 11701 inserted repeaters (409 hold buffers, 350 cells on scan_en); own check flat FAILED (lanes of u_quad1 and u_quad2 under their minimum budget at ss_100C_1v60, scan_in[0] of u_quad1, flat hold 0.038 ns at ff_n40C_1v95); other own checks, hand-off and consumer check pass; layout not kept, commits reverted"
 top_t14h,sabine_corr,89e2e33,eco,0.434,,0.123,,,,,"trial after release 1.3 (uncommitted, on the branch trial-aims): top_t14e with the partitions' clock cells in pairs, u_quad1 and u_quad2 aiming at 0.83 and 0.82 ns (0.836 and 0.807 ns reached); ECO stopped after 4 rounds with 2 slew misses on the scan enable tree's root net; not kept"
 top_t14i,sabine_corr,6b0a3f2,final,0.456,0.000,0.109,,,,,"trial after release 1.3 (branch trial-aims): top_t14h with the tree's nets over 400 um held to met2-met5; ECO clean after 2 rounds; sign-off slack and parasitics alone; own flat check passed (lanes of u_quad1 and u_quad2 0.048 and 0.058 ns over their minimum budget); 12333 repeaters by the flow's count (587 hold buffers, 493 more rebuffer cells than top_t14e); not kept"
+quad_release_5,corr_quad,5378cbf,signoff,0.418,0.000,0.098,,0,159718,11836,release 1.2 rebuilt after release 1.3: make signoff in a fresh clone of 5378cbf from an empty build folder; --release; SIGNOFF PASS 30 checks; figures equal to quad_release_3
+top_release_5,sabine_corr,5378cbf,signoff,0.519,0.000,0.129,,0,253210,24885,"release 1.2 rebuilt after release 1.3: same make signoff run; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; own checks, hand-off, consumer check and own-checks-cases (9 of 9) pass; power 126.18 mW"

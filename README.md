@@ -86,7 +86,10 @@ The figures that release 1.3 moved, 1.2 (`top_record_6`) against 1.3
 The RTL is frozen (`doc/plan.rst`, RTL freeze) with a 684.94 x 446.08 um
 partition and a 3,200 x 1,690 um die, which the locked goals hold. Release
 1.3 is commit `988b5f6`, release 1.2 `5378cbf`, release 1.1 `74753ee` and
-release 1.0 `14af7da`.
+release 1.0 `14af7da`. After release 1.3, `5378cbf` was rebuilt by `make
+signoff` in a fresh clone on an empty build folder and gave SIGNOFF PASS at
+both levels with release 1.2's figures (`quad_release_5`, `top_release_5`;
+`runs/release_1_2.rst`, Rebuilt after release 1.3).
 
 ## Targets and results
 
