@@ -153,9 +153,9 @@ quad_release_4,corr_quad,988b5f6,signoff,0.418,0.000,0.098,,0,159718,11836,relea
 top_release_4,sabine_corr,988b5f6,signoff,0.446,0.000,0.118,89,0,256245,24585,release 1.3: same make signoff run after the partition's; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; own checks and own-checks-cases (10 of 10) pass; same layout as top_record_13
 top_t14a,sabine_corr,ddeac73,eco,-0.087,,0.117,,,,,"repeater trial after release 1.3: scan_en rebuilt as a tree after global placement (parts of 24 pins within 160 um; 454 leaf and 92 branch buffers); placement moved, tree latency 2.59 to 4.51 ns, 638 hold buffers at the tree and global route; ECO stopped on setup after round 3; not kept"
 top_t14b,sabine_corr,ddeac73,final,0.052,0.000,0.112,,,,,repeater trial after release 1.3: scan_en tree after the clock tree in parts of 0.18 pF (289 buf_16); setup repair took out 160 of them and later repairs put 304 back: 434 cells on scan_en; 12172 repeaters by the flow's count (12156 on top_record_13); not kept
-top_t14c,sabine_corr,ddeac73,eco,0.395,,0.122,,,,,repeater trial after release 1.3: top_t14b with the tree's cells held; ECO stopped after 4 rounds with one gated subtree net at 0.565 ns (driver sized once); 109 hold buffers padded against crosstalk (RSZ-9495); not kept
+top_t14c,sabine_corr,ddeac73,eco,0.395,,0.122,,,,,repeater trial after release 1.3: top_t14b with the tree's cells held; ECO stopped after 4 rounds with one gated subtree net at 0.565 ns (driver sized once); 109 hold buffers padded against crosstalk on ends that met the margin; not kept
 top_t14d,sabine_corr,1a5b061,final,0.394,0.000,0.096,,,,,repeater trial after release 1.3: top_t14c with a second sizing step for tree drivers over the limit and no hold padding of ends that meet the ECO's margin; ECO clean after 2 rounds; 350 cells on scan_en; 11768 repeaters by the flow's count (409 hold buffers); final DEF equal to that of the next record run
-top_t14la,sabine_corr,1a5b061,cts,,,,,,,,"latency trial after release 1.3: -clone_clock_gates (21 gate copies, 63 gates); tree-stage mean clock latency of the top's flops 4.696 ns against 4.039 on the same commit's own tree (make top-tree-latency); not kept"
+top_t14la,sabine_corr,1a5b061,cts,,,,,,,,"latency trial after release 1.3: tree builder allowed to copy the clock gates (21 gate copies, 63 gates); tree-stage mean clock latency of the top's flops 4.696 ns against 4.039 on the same commit's own tree (make top-tree-latency); not kept"
 top_t14e,sabine_corr,89e2e33,final,0.456,0.000,0.113,,,,,repeater trial after release 1.3 (branch trial-scan-enable): top_t14d with the ECO's hold padding back; 11870 repeaters by the flow's count (513 hold buffers); sign-off slack and parasitics alone (setup and hold from them); own flat check failed on the lanes of u_quad1 and u_quad2 (-0.524 and -0.535 ns against -0.500 ns at ss_100C_1v60); not kept
 top_t14f,sabine_corr,89e2e33,final,0.355,0.000,0.118,,,,,"repeater trial after release 1.3 (uncommitted, on the branch's 89e2e33): scan_en tree built in the ECO's first round on the routed record layout; 201 slew buffers on its routed nets, 120 hold buffers padded; 12137 repeaters by the flow's count; nothing saved; not kept"
 top_t14g,sabine_corr,eeb4010,final,0.408,0.000,0.119,,,,,"trial after release 1.3 (branch trial-scan-enable): top_t14e with repair on partition view copies whose inputs ask for their minimum budgets; tree stage read the lanes up to 0.340 ns short; 724 hold buffers, 12149 repeaters by the flow's count; not kept"

@@ -419,16 +419,16 @@ record layout      none                                                     4.04
                    shorter (run-time copies), so that the builder balances
                    against the lanes, not the latest registers
 ``top_t13lj``      partition clock pins off the tree while it is built      6.988         15-18
-``top_t14la``      ``-clone_clock_gates``: the builder may copy the gates   4.696         17-22
-                   beside their registers (21 copies), so that no gated
+``top_t14la``      the builder allowed to copy the clock gates beside       4.696         17-22
+                   their registers (21 copies), so that no gated
                    subtree spans its whole group (commit ``1a5b061``,
                    whose own tree reads 4.039)
 =================  =======================================================  ============  ======
 
 None came earlier than the record layout. ``top_t14la``, made after the
 release on the layout of ``top_t14d`` (below), tested the one cause not tried
-before, the depth of the gated subtrees (CTS-0927: the clock reaches a gate
-1.25 ns before its last register): with 63 gates the clock still reached
+before, the depth of the gated subtrees (the tree builder reported that the
+clock reaches a gate 1.25 ns before its last register): with 63 gates the clock still reached
 a gate 1.48 ns before its last register, the gates' mean came 0.80 ns later
 and the flops' 0.66 ns later, with four more stages. The builder times the data paths
 as it builds: without that (``-no_timing``) the tree came 0.58 ns later, and
@@ -570,7 +570,7 @@ Trial              Change                                               Result
                    (``dont_touch``)                                     subtree net at 0.565 ns, its driver sized one step
                                                                         (``inv_6`` to ``inv_8``) and then no more; its hold
                                                                         repair padded 109 buffers on ends that met its
-                                                                        0.03 ns margin (RSZ-9495, against crosstalk).
+                                                                        0.03 ns margin, against crosstalk.
 ``top_t14d``       as ``top_t14c``; the ECO sizes a tree driver again   The ECO ended after two rounds with no miss (setup
                    while its net is over the 0.5 ns limit, and its      0.394 ns against the bounds, hold 0.096 ns) and added
                    hold repair pads no end that meets its margin        no hold buffer: 350 cells on ``scan_en``, 11,768
