@@ -120,9 +120,17 @@ Not run
 -------
 
 Nothing of ``make signoff`` was skipped. The analysis scripts (``make
-top-analysis``, ``scripts/worst_paths.py``) ran on the record run's folders,
-whose layouts the release run rebuilt unchanged, and not again on the
-release run's. Commit ``5378cbf`` (release 1.2) was rebuilt during this
+top-analysis``, ``scripts/worst_paths.py``) made the committed tables from
+the record run's folders, whose layouts the release run rebuilt unchanged.
+Later, in the release run's clone at ``988b5f6``, they ran again on the
+folders of ``top_release_4`` and ``quad_release_4``: ``make top-analysis``
+without the gates' baseline (repeaters, power split, clock latency, gate
+slew and clock wire) and ``scripts/worst_paths.py`` at both levels, given
+the record runs' names so that the files compare byte for byte, wrote files
+equal to those made from the record run's folders by the same commands: the
+worst paths byte for byte, the other tables but for the folder paths that
+their first lines name. The gates' table with the release 1.2 baseline was
+not made again on the release run's folders. Commit ``5378cbf`` (release 1.2) was rebuilt during this
 release's work for the power table of its gates' baseline (``make
 top-final`` and a sign-off run of its ``power`` check); its full release run
 is ``runs/release_1_2.rst``.
