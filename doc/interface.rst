@@ -254,22 +254,28 @@ Register port (``reg_``)
 Register map
 ~~~~~~~~~~~~
 
-========  ============  ======  ===============  =============================================
-Address   Name          Access  Reset            Fields
-========  ============  ======  ===============  =============================================
-0x00      CTRL          RW      0                [0] enable
-0x01      STATUS        RO      0                [0] bank clear after reset done, [8:1] armed zones, [14:9] next zone to drain, [31:16] frames read out
-0x02      THRESHOLD     RW      32               [15:0] peak threshold, unsigned
-0x03      LANE_ERR      RW1C    0                [7:0] lane ``i`` broke the lane rule
-0x04      ZONE_SEL      RW      0                [7:0] global zone ``g``
-0x05      ZONE_DATA     RW      0                [10:0] center, [12:11] lock, [13] armed (read only)
-0x10-1F   CODE          RW      0                code word ``addr-0x10``, as the ``cfg_`` code words
-========  ============  ======  ===============  =============================================
+========  ==============  ======  ===============  =============================================
+Address   Name            Access  Reset            Fields
+========  ==============  ======  ===============  =============================================
+0x00      CTRL            RW      0                [0] enable
+0x01      STATUS          RO      0                [0] bank clear after reset done, [8:1] armed zones, [14:9] next zone to drain, [31:16] frames read out
+0x02      THRESHOLD       RW      32               [15:0] peak threshold, unsigned
+0x03      LANE_ERR        RW1C    0                [7:0] lane ``i`` broke the lane rule
+0x04      ZONE_SEL        RW      0                [7:0] global zone ``g``
+0x05      ZONE_DATA       RW      0                [10:0] center, [12:11] lock, [13] armed (read only)
+0x06      HOLD_THRESHOLD  RW      32               [15:0] peak threshold for locks 2 and 3, unsigned (from ECO 1)
+0x10-1F   CODE            RW      0                code word ``addr-0x10``, as the ``cfg_`` code words
+========  ==============  ======  ===============  =============================================
 
 - Other addresses, and bits that the map does not name, read 0 and ignore
   writes. Every access is acknowledged.
-- ``THRESHOLD`` is unsigned and the peak count signed, so a threshold of
-  32,768 or more never detects a peak.
+- ``THRESHOLD`` and ``HOLD_THRESHOLD`` are unsigned and the peak count
+  signed, so a threshold of 32,768 or more never detects a peak.
+- From ECO 1 (release 1.4) on, a record of a zone in lock 0 or 1 is
+  detected against ``THRESHOLD`` and one of a zone in lock 2 or 3 against
+  ``HOLD_THRESHOLD`` (the plan's Peak tracker section). The lock is the one
+  that the zone's release reads. ``HOLD_THRESHOLD`` may be above
+  ``THRESHOLD``. In release 1.3 address 0x06 reads 0 and ignores writes.
 - ``CTRL.enable`` set lets the sequencer arm zones. While it is clear, no
   zone is armed or released, so every lane stops at the first zone that has
   not been released yet. Drains and clears go on, so that
@@ -302,6 +308,24 @@ Lane error and its clear on one lane, one     The new error wins and the flag st
 cycle
 ``LANE_ERR`` write and a read straight after  The write is acknowledged once the clear has reached
                                               every partition's flag, so the read sees it.
+``THRESHOLD`` or ``HOLD_THRESHOLD`` write     From ECO 1 on. Each record is compared with both
+and a record's compare                        registers in one cycle, no later than the cycle after
+                                              its last beat first shows on ``ro_data``. Which value
+                                              a record meets is otherwise free, so a write
+                                              acknowledged two or more edges after that beat does not
+                                              apply to the record. The same holds for ``THRESHOLD``
+                                              in release 1.3. Software that needs every record of a
+                                              frame on one value writes while ``CTRL.enable`` is
+                                              clear and ``STATUS.armed_zones`` is 0.
+``THRESHOLD`` or ``HOLD_THRESHOLD`` write     From ECO 1 on. The release applies the two results
+and the record's release                      that the compare stored, so a write between a record's
+                                              compare and its release does not change that release.
+``ZONE_DATA`` lock write and a release        From ECO 1 on. The lock that picks ``THRESHOLD`` or
+                                              ``HOLD_THRESHOLD`` is the one that the release reads.
+                                              A lock written before the release's first read
+                                              therefore decides which result applies, although the
+                                              compare came earlier. A write that meets the release
+                                              lands after it, as in the first row.
 Register write to a zone that is counting     Acts from the zone's next opening; the counting zone
                                               keeps the center it latched.
 Register access during a drain                Independent. The drain does not use the ``cfg_`` port.

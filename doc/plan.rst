@@ -68,6 +68,42 @@ peak shows, jumps to it in whole chips, and then follows it in quarter chips.
 The release that carries the new center and lock also arms the zone for the
 next frame.
 
+Hold threshold (from ECO 1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 detects every record against ``THRESHOLD``, so a zone that
+follows a weak return drops from lock 3 to 2 on one frame whose peak falls
+just short, and from lock 1 back into search on the next. From ECO 1
+(release 1.4) on, the lock table reads detected as follows, and its moves
+are unchanged:
+
+=========  ====================================================
+Lock       Detected when the largest count, signed, is at least
+=========  ====================================================
+0, 1       ``THRESHOLD``
+2, 3       ``HOLD_THRESHOLD``
+=========  ====================================================
+
+The lock is the zone's lock as its release reads it over ``cfg_``, which
+is after the compare. The tracker therefore compares each record's peak with
+both registers in one cycle and keeps both results in the record's queue
+entry, and the release picks one by the lock that it reads. The track move
+is kept as the offset ``o`` and added only when the picked result is
+detected, since the two results can differ. This adds 36 flops:
+
+=========================  =====  ===========================================
+Register                   Flops  Clocked as
+=========================  =====  ===========================================
+``hold_threshold``         16     ``threshold``, behind the settings gate
+``queue_hold_detected``    16     ``queue_detected``, one gate per entry
+``head_hold_found``        4      ``head_found``, behind the move gate
+=========================  =====  ===========================================
+
+``HOLD_THRESHOLD`` resets to 32, as ``THRESHOLD`` does. With both at their
+reset values, or at any one value, the two results are equal, so the
+function is exactly that of release 1.3. ``HOLD_THRESHOLD`` may be set
+above ``THRESHOLD``, and a value of 32,768 or more never detects.
+
 Partition (``corr_quad``)
 -------------------------
 
