@@ -12,6 +12,7 @@ all: test
 -include tools/flow.mk
 -include tools/sim.mk
 -include flow/sabine_corr/top.mk
+-include flow/sabine_corr/eco_1.mk
 -include formal/model.mk
 -include tools/checks.mk
 -include tools/handoff.mk
