@@ -5,7 +5,7 @@
 ECO_NAME := sabine_corr_eco1
 ECO_DIR := $(BUILD)/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/eco_1_rtl.patch eco/eco_1_model.patch eco/eco_1_tb.patch
+ECO_PATCHES := eco/eco_1_rtl.patch eco/eco_1_model.patch eco/eco_1_tests.patch eco/eco_1_tb.patch
 ECO_COPIED := rtl model tb tests design.json
 ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_NETLIST := $(ECO_DIR)/synth/sabine_corr.v
@@ -49,8 +49,9 @@ $(ECO_STAMPS)/sources-$(ECO_SOURCES_KEY):
 	! find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
 	rm -f $(ECO_STAMPS)/sources-* && touch $@
 
+# The patched model's tests compare it with the frozen model at the registers' reset values.
 eco-model-test: eco-sources
-	cd $(ECO_SRC) && python3 -m pytest -q -p no:cacheprovider model
+	cd $(ECO_SRC) && FROZEN_MODEL=$(ROOT)/model/sabine_corr.py python3 -m pytest -q -p no:cacheprovider model
 
 # SYNTHESIS
 # As the top's, with the partitions' routed views and the SRAMs' run-time view.
