@@ -57,20 +57,20 @@ cone is new.
 
 On the patched synthesis this finds 36 new registers and 57 changed inputs,
 all of them in the registers that the plan names (Hold threshold). No other
-register input computes a new function. It took 4,421 proofs.
+register input computes a new function. It took 4,668 proofs.
 
-==================  ==========  ==============  ==============================================
-Unit                New flops   New logic       Changed registers
-==================  ==========  ==============  ==============================================
-``top_registers``   16          97              ``reg_rdata[15:0]`` (read data of 0x06)
-``top_peak_tracker`` 20         262             ``track_move`` (28 bits), ``release_entry`` (13)
-both                0           6
-Total               36          365
-==================  ==========  ==============  ==============================================
+====================  ==========  ==========  ===============================================
+Unit                  New flops   New logic   Changed registers
+====================  ==========  ==========  ===============================================
+``top_registers``     16          94          ``reg_rdata[15:0]`` (read data of 0x06)
+``top_peak_tracker``  20          257         ``track_move`` (28 bits), ``release_entry`` (13)
+both                  0           4
+Total                 36          355
+====================  ==========  ==========  ===============================================
 
-So the estimate is 401 cells added, and the frozen logic that fed the old
-inputs of the changed registers and that nothing else reads, 286 cells, is
-removed. The logic is larger than the change itself, about 40 gates,
+So the estimate is 391 cells added (one of them a clock leaf driver, below),
+and the frozen logic that fed the old inputs of the changed registers and
+that nothing else reads, 278 cells, is removed. The logic is larger than the change itself, about 40 gates,
 because each changed register's cone is copied whole where synthesis
 restructured it.
 
@@ -87,12 +87,22 @@ their groups:
 Register                   Flops  Clock gate and leaf nets
 =========================  =====  ============================================
 ``hold_threshold``         16     ``u_registers.u_settings_gate``, leaf
-                                  ``clknet_leaf_0__00887_``
+                                  ``clknet_leaf_0__00887_`` (8) and a new
+                                  leaf (8)
 ``queue_hold_detected``    16     ``u_tracker.gen_result[*].u_gate``, leaves of
                                   ``_00890_`` to ``_00893_``
 ``head_hold_found``        4      ``u_tracker.u_move_gate``, leaves of
                                   ``_00889_``
 =========================  =====  ============================================
+
+The settings gate has a single leaf, which held 25 flops at 0.112 ns of clock
+slew at tt_025C_1v80 (``top_record_13``). With the 16 new flops on it the slew
+reached 0.169 ns, over the 0.150 ns limit, on the first ECO layout. A leaf
+may therefore gain at most eight sinks. The other new flops of that group
+get a leaf of their own, ``eco1_clock_10``, a copy of the full leaf's
+driver (``inv_16``) on the same input net, so they stay behind the settings
+gate at the same depth of the tree. It is the only cell that the ECO adds
+to the tree.
 
 New logic starts at the mean place of the cells that it drives, worked back
 from the registers that take it, so it stands where the frozen cone stood.
@@ -144,10 +154,12 @@ compared with the built one by sign-off's ``rebuilt`` check. It starts from
 the frozen top's final DEF and keeps ports, pins, pin order, outline,
 placement and the clock tree. Its ``except`` list holds:
 
-- the 286 removed cells, because ``placement`` counts a removed start cell
+- the 278 removed cells, because ``placement`` counts a removed start cell
   as a change, and their logic is replaced by the new cones;
 - the 36 new registers, because ``clock_tree`` counts a new sink as a
-  change of the tree. The tree's own cells and places do not change.
+  change of the tree;
+- the new leaf driver ``eco1_clock_10``, because ``clock_tree`` counts a
+  new tree cell. No other cell of the tree changes or moves.
 
 Targets
 -------
@@ -155,7 +167,7 @@ Targets
 =====================================  ===========  ===========================================
 Target                                 Bar          Derivation
 =====================================  ===========  ===========================================
-``cells_added``                        802          twice the estimate of 401
+``cells_added``                        782          twice the estimate of 391
 Start cells moved                      0            ``[frozen] placement``
 ``nets_rerouted``                      7,600        see below
 Setup and hold slack                   0 ns         the locked limits, unchanged
@@ -167,9 +179,9 @@ Release 1.3 bars                       as before    port skew, flat timing, IR s
 
 A net counts as rerouted when its wire changed. Nets whose pins change are
 those of the new cells and of the cells that left, about two for each added
-cell, or 1,604 at the bound of 802 cells. The router also redoes wires of
+cell, or 1,564 at the bound of 782 cells. The router also redoes wires of
 neighbouring nets in the gcells that it opens. The frozen flow's own ECO
 round redid 1,049 such nets for 280 with changed pins, 3.75 for each, so
-the bound is 1,604 times 4.75, or 7,600. The power bar is in the ECO's
+the bound is 1,564 times 4.75, or 7,400. The power bar is in the ECO's
 configuration as a goal on sign-off's power less that of the macros, the SRAMs and
 partitions, as in release 1.3's table.

@@ -159,13 +159,11 @@ except = [
   "rebuffer11405",
   "rebuffer12032",
   "rebuffer12033",
-  "rebuffer12034",
   "rebuffer12036",
   "rebuffer12037",
   "rebuffer12038",
   "rebuffer12039",
   "rebuffer12193",
-  "rebuffer12194",
   "rebuffer12195",
   "rebuffer12196",
   "rebuffer13184",
@@ -181,7 +179,6 @@ except = [
   "rebuffer13448",
   "rebuffer13467",
   "rebuffer13490",
-  "rebuffer13765",
   "rebuffer13786",
   "rebuffer13787",
   "rebuffer16281",
@@ -203,14 +200,11 @@ except = [
   "rebuffer17900",
   "rebuffer17942",
   "rebuffer18051",
-  "rebuffer2492",
-  "rebuffer2493",
   "rebuffer2503",
   "rebuffer2504",
   "rebuffer2507",
   "rebuffer2508",
   "rebuffer2509",
-  "rebuffer2510",
   "rebuffer2511",
   "rebuffer2512",
   "rebuffer2542",
@@ -247,12 +241,10 @@ except = [
   "rebuffer9914",
   "rebuffer9915",
   "rebuffer9917",
-  "remap18239",
   "remap18240",
   "remap18260",
   "remap18261",
   "remap18262",
-  "remap18273",
   "remap18295",
   "remap18296",
   "remap18297",
@@ -325,5 +317,6 @@ except = [
   "u_tracker.queue_hold_detected[7]$_DFFE_PP_",
   "u_tracker.queue_hold_detected[8]$_DFFE_PP_",
   "u_tracker.queue_hold_detected[9]$_DFFE_PP_",
+  "eco1_clock_10",
 ]
-reason = "ECO 1 removes 286 frozen cells whose logic the patch replaced and nothing else reads, and adds 36 registers to the gated clock nets of their groups"
+reason = "ECO 1 removes 278 frozen cells whose logic the patch replaced and nothing else reads, adds 36 registers to the gated clock nets of their groups, and adds 1 leaf driver beside a leaf that the new registers would fill past the clock slew limit"

@@ -88,16 +88,16 @@ modes = ["func"]
 reason = "rst_n asserts asynchronously; reset_sync releases it two edges after the pin rises, and the partitions and the top's registers take the released reset"
 
 # ECO TARGETS
-# The plan's estimate is 401 cells from the patched synthesis (doc/eco_1.rst, Cells); the ECO may
+# The plan's estimate is 391 cells from the patched synthesis (doc/eco_1.rst, Cells); the ECO may
 # add at most twice that, repair buffers included.
 [[goal]]
 figure = "cells_added"
-max = 802
+max = 782
 
 # Nets rerouted, as doc/eco_1.rst derives the bound
 [[goal]]
 figure = "nets_rerouted"
-max = 7600
+max = 7400
 
 # The top's own workload power: release 1.3's 12.56 mW plus 0.30 mW
 [[goal]]

@@ -19,11 +19,14 @@ ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_REGISTERS := u_registers\.hold_threshold u_registers\.reg_rdata u_tracker\.queue_hold_detected \
   u_tracker\.head_hold_found u_tracker\.track_move u_tracker\.release_entry
 
+# The frozen flow's clock routing layers
+ECO_CLOCK_LAYERS := $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER = //p' flow/sabine_corr/config.mk)-met5
+
 # STAGE KEYS
 ECO_SOURCES_KEY := $(call quad_key,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),eco sources)
 ECO_SYNTH_KEY := $(call quad_key,tools/synth.tcl $(TOP_SDC_FUNC),$(ECO_SOURCES_KEY) $(TOP_SYNTH_KEY))
 ECO_PATCH_KEY := $(call quad_key,flow/sabine_corr/eco_patch.py scripts/netlist.py,$(ECO_SYNTH_KEY) $(TOP_FINAL_KEY) $(ECO_REGISTERS))
-ECO_LAYOUT_KEY := $(call quad_key,flow/sabine_corr/eco_1.tcl flow/sabine_corr/extract.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/budgets.tcl,$(ECO_PATCH_KEY) $(shell $(QUAD_EXTRACT_TOOL) -version))
+ECO_LAYOUT_KEY := $(call quad_key,flow/sabine_corr/eco_1.tcl flow/sabine_corr/extract.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/budgets.tcl flow/sabine_corr/pre_global_route.tcl flow/sabine_corr/config.mk,$(ECO_PATCH_KEY) $(shell $(QUAD_EXTRACT_TOOL) -version))
 ECO_FINAL_KEY := $(call quad_key,flow/sabine_corr/final_reports.tcl,$(ECO_LAYOUT_KEY))
 
 ECO_ORFS = $(subst $(TOP_DIR)/results,$(ECO_RESULTS),$(subst $(TOP_DIR)/logs,$(ECO_DIR)/logs,$(subst \
@@ -67,7 +70,7 @@ $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY): | $(ECO_STAMPS)/sources-$(ECO_SOURCES_KEY)
 # top's final netlist and placement.
 $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY): | $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
 	mkdir -p $(ECO_DIR)/patch
-	python3 flow/sabine_corr/eco_patch.py --frozen-synth $(TOP_NETLIST) --patched-synth $(ECO_NETLIST) \
+	python3 flow/sabine_corr/eco_patch.py --patched-synth $(ECO_NETLIST) \
 	  --liberty $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --routed $(TOP_FINAL_NETLIST) --def $(TOP_FINAL_DEF) $(addprefix --lef ,$(TOP_LEFS)) \
 	  $(addprefix --expect ,$(ECO_REGISTERS)) --work $(ECO_DIR)/patch \
 	  --frozen-table $(ECO_DIR)/patch/frozen.toml --start build/sabine_corr/results/6_final.def --output $(ECO_DIR)/patch/edits.tcl --report $(ECO_DIR)/patch/patch.txt
@@ -88,6 +91,7 @@ $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY): | $(ECO_STAMPS)/patch-$(ECO_PATCH_KEY)
 	done
 	set -o pipefail; cd $(ECO_DIR) && RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_DIR)/reports \
 	  ECO_START_DB=$(TOP_DIR)/results/6_final.odb ECO_EDITS=$(ECO_DIR)/patch/edits.tcl \
+	  ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) \
 	  ECO_SPEF_SLOW=$(ECO_RESULTS)/eco1_start_slow.spef ECO_SPEF_FAST=$(ECO_RESULTS)/eco1_start_fast.spef \
 	  TOP_SDC_FILE=$(ROOT)/$(TOP_SDC_FUNC) TOP_LIBS_SLOW="$(TOP_LIBS_SLOW)" TOP_LIBS_FAST="$(TOP_LIBS_FAST)" \
 	  QUAD_SDC_FILE=$(ROOT)/$(QUAD_SDC_FUNC) BUDGET_MARGIN=$(TOP_BUDGET_MARGIN) BUDGET_PASS_PORTS="$(TOP_BUDGET_PASS)" \

@@ -190,6 +190,15 @@ proc release_start_cells {} {
   set ::held {}
 }
 
+# ROUTING LAYERS
+# As the frozen flow's global route set them: clock nets on met4 and met5, and the layer
+# adjustments of its pre-route hook. Without them the rerouted leaf nets of the new registers'
+# clocks took met1 and met2.
+set_global_routing_layer_adjustment met1-met5 0.2
+set_routing_layers -clock $::env(ECO_CLOCK_LAYERS)
+set_routing_layers -signal met1-met5
+source [file join [file dirname [info script]] pre_global_route.tcl]
+
 # LOGIC PATCH
 # The new registers and the new logic of the changed registers, from the patched synthesis,
 # and the sweep of the frozen logic that nothing reads any more (eco_patch.py).

@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import netlist  # noqa: E402
 
-FLOP = re.compile(r"__s?(df|dl)\w*_\d+$")
+FLOP = re.compile(r"__s?(df|dlx|dlr)\w*_\d+$")
 CLOCK_GATE = re.compile(r"__(s?dlclkp)\w*_\d+$")
 BUFFER = netlist.BUFFER
 PHYSICAL = re.compile(r"__(fill|tap|decap|diode)\w*_\d+$")
@@ -383,7 +383,6 @@ def tcl_name(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--frozen-synth", required=True)
     parser.add_argument("--patched-synth", required=True)
     parser.add_argument("--routed", required=True, help="netlist written from the routed database")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed database as DEF")
@@ -393,6 +392,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the solver's files")
     parser.add_argument("--top", default="sabine_corr")
     parser.add_argument("--chains", default="8,9", help="scan chains of this level")
+    parser.add_argument("--leaf-growth", type=int, default=8, help="sinks that a leaf clock net may gain")
+    parser.add_argument("--inserted-ports", nargs="*", default=["scan_out"], help="outputs that the layout drives")
     parser.add_argument("--expect", action="append", default=[],
                         help="register name pattern that the change may touch; others fail")
     parser.add_argument("--output", required=True, help="Tcl edits")
@@ -402,10 +403,12 @@ def main():
     args = parser.parse_args()
 
     directions = read_directions(args.lef)
-    frozen = Graph(args.frozen_synth, args.top, directions)
+    # The frozen design is read as routed: repair renames, inverts and rebuffers nets, so the
+    # frozen synthesis does not tell what a routed net carries.
+    routed = Graph(args.routed, args.top, directions)
+    frozen = routed
     patched = Graph(args.patched_synth, args.top, directions)
     rename_registers(frozen, patched)
-    routed = Graph(args.routed, args.top, directions)
     locations = read_locations(args.def_file)
     signatures = Signatures(read_functions(args.liberty), "eco")
     frozen_memo = {}
@@ -414,11 +417,14 @@ def main():
 
     # FROZEN NETS BY SIGNATURE
     frozen_by_signature = {}
-    for net in sorted(set(frozen.driver) | frozen.inputs):
-        driver = frozen.driver.get(net)
-        if driver is not None and BUFFER.search(frozen.cells[driver[0]]):
-            continue
-        frozen_by_signature.setdefault(signatures.of(frozen, frozen_memo, net), net)
+    # Nets of logic cells first, then those of inverters; a buffer's net equals its input's.
+    for inverters in (False, True):
+        for net in sorted(set(frozen.driver) | frozen.inputs):
+            driver = frozen.driver.get(net)
+            cell = frozen.cells[driver[0]] if driver else ""
+            if BUFFER.search(cell) or bool(netlist.INVERTER.search(cell)) != inverters:
+                continue
+            frozen_by_signature.setdefault(signatures.of(frozen, frozen_memo, net), net)
 
     # Different patterns show a different function at once; equal ones are proved.
     prover = Prover(signatures.functions, args.solver, args.work)
@@ -453,7 +459,10 @@ def main():
             old = frozen.pins[name].get(pin)
             if old is None or not same_function(net, old):
                 changed.append((name, pin))
+    # Scan outputs come from the chains that the layout stitched, not from the RTL.
     for bit in sorted(patched.outputs):
+        if bit.split("[")[0] in args.inserted_ports:
+            continue
         if not same_function(bit, bit):
             changed.append(("", bit))
     removed_registers = sorted(n for n in frozen.cells if frozen.is_boundary(n) and n not in patched.cells)
@@ -561,6 +570,37 @@ def main():
     # NEW REGISTERS
     # Made as scan flops under their synthesized names, on the clock, reset and scan enable nets
     # of their sibling in the routed database.
+    # A leaf of the clock tree takes at most LEAF_GROWTH sinks more than it had, to keep its
+    # slew. Flops beyond that get a leaf of their own: a copy of the full leaf's driver on the
+    # same input net, so they stay on their group's gated clock at the same depth of the tree.
+    leaf_sinks = {}
+    new_leaves = {}
+
+    def clock_net(leaf, name):
+        start = len([l for l in routed.loads.get(leaf, []) if l[0]])
+        count = leaf_sinks.setdefault(leaf, start)
+        if count < start + args.leaf_growth:
+            leaf_sinks[leaf] += 1
+            return ("old", leaf)
+        if leaf not in new_leaves:
+            driver, pin = routed.driver[leaf]
+            cell = routed.cells[driver]
+            if not (PLAIN_BUFFER.search(cell) or PLAIN_INVERTER.search(cell)):
+                raise SystemExit("leaf %s of %s is full and driven by %s" % (leaf, name, cell))
+            counter[0] += 1
+            copy = "%s_clock_%d" % (PREFIX, counter[0])
+            created_cells.append((copy, cell, driver))
+            clock_cells.append(copy)
+            lines.append("set inst(%s) [odb::dbInst_create $block [$db findMaster %s] %s]" % (copy, cell, copy))
+            output = new_net("%s_net_%d" % (PREFIX, counter[0]))
+            lines.append("[$inst(%s) findITerm %s] connect $net(%s)" % (copy, pin, output[1]))
+            lines.append("$net(%s) setSigType CLOCK" % output[1])
+            connect(copy, "A", ("old", routed.pins[driver]["A"]))
+            new_leaves[leaf] = output[1]
+            report.append("new leaf %s (%s) beside %s, for the flops over %s's room" % (copy, cell, driver, leaf))
+        return ("new", new_leaves[leaf])
+
+    clock_cells = []
     placements = {}
     from_sibling = set()
     for name in new_flops:
@@ -585,6 +625,8 @@ def main():
             source = routed_net(other, pin)
             if source is None:
                 raise SystemExit("sibling %s has no %s net" % (other, pin))
+            if pin == "CLK":
+                source = clock_net(source[1], name)
             connect(name, pin, source)
             if pin != "SCE":
                 from_sibling.add((name, pin))
@@ -788,7 +830,8 @@ def main():
     moved_taps = 0
     for index, line in enumerate(lines):
         match = re.match(r"(\[\$inst\((\S+)\) findITerm \S+\] connect )\[\$block findNet \{(.*)\}\]$", line)
-        if not match or match.group(2) not in placements or match.group(2) in new_flops:
+        if not match or match.group(2) not in placements or match.group(2) in new_flops \
+                or match.group(2) in clock_cells:
             continue
         root = match.group(3).replace("\\[", "[").replace("\\]", "]")
         x, y = placements[match.group(2)]
@@ -824,7 +867,7 @@ def main():
                       .replace("$net(", "$eco_net(").replace("set inst(", "set eco_inst(")
                       .replace("set net(", "set eco_net(") + "\n")
     if args.frozen_table:
-        names = sorted(removed_cells) + sorted(new_flops)
+        names = sorted(removed_cells) + sorted(new_flops) + sorted(clock_cells)
         with open(args.frozen_table, "w") as out:
             out.write("# Written by flow/sabine_corr/eco_patch.py (make eco-patch) from the patched synthesis.\n")
             out.write("[frozen]\n")
@@ -832,8 +875,9 @@ def main():
             out.write('keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]\n')
             out.write("except = [\n%s]\n" % "".join('  "%s",\n' % n for n in names))
             out.write('reason = "ECO 1 removes %d frozen cells whose logic the patch replaced and nothing '
-                      'else reads, and adds %d registers to the gated clock nets of their groups"\n'
-                      % (len(removed_cells), len(new_flops)))
+                      'else reads, adds %d registers to the gated clock nets of their groups, and adds %d '
+                      'leaf driver%s beside a leaf that the new registers would fill past the clock slew limit"\n'
+                      % (len(removed_cells), len(new_flops), len(clock_cells), "" if len(clock_cells) == 1 else "s"))
     with open(args.report, "w") as out:
         out.write("Registers added: %d\n" % len(new_flops))
         out.write("Register inputs changed: %d\n" % len([c for c in changed if c[0]]))
