@@ -13,6 +13,7 @@ all: test
 -include tools/sim.mk
 -include flow/sabine_corr/top.mk
 -include flow/sabine_corr/eco_1.mk
+-include tools/eco.mk
 -include formal/model.mk
 -include tools/checks.mk
 -include tools/handoff.mk
@@ -35,6 +36,11 @@ signoff-quad-early: quad-early
 
 signoff-top-early: top-synth
 	signoff run signoff/sabine_corr.toml --early $(TOP_DIR)/synth/sabine_corr.v -D quad_views=build/corr_quad/abstract --out $(SIGNOFF_OUT)/early_sabine_corr
+
+# ECO 1's top, with the full sign-off's flags
+.PHONY: signoff-eco
+signoff-eco:
+	signoff run signoff/sabine_corr_eco1.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_OUT)/sabine_corr_eco1
 
 # CI
 TEST_STEPS := model-test signoff-quad-function signoff-top-function latency xcheck \
