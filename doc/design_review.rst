@@ -22,7 +22,14 @@ plan) was reviewed by a fresh reader on its RTL and its first routed layout,
 and gave rows 39 to 43. The reader ran the bench, the latency and four-state
 runs and a probe that compares each gated group with a free-clock copy under
 the release 1.2 enables, and found no lost or repeated value. None of these
-rows is high.
+rows is high. ECO 1 (``doc/eco_1.rst``) was reviewed by a fresh reader given
+only the requirements, the plan, the interface notes and the ECO's notes,
+who worked the lock table across frames, register writes meeting compares
+and releases, resets in mid-traffic, scan through the new flops and the
+clock at the new flops, and gave rows 44 to 49. None is high. The reader
+also asked whether the settings gate opens for writes to 0x06: its enable
+is any local write, and the patch script compares clock gate enables too,
+so an unplanned change there would have stopped it.
 
 Each high-severity row names a fault in ``tests/faults/``, a patch that puts
 the finding back into the RTL. Sign-off's faults check plants it in a copy of
@@ -636,6 +643,65 @@ testbench notes (``tb/README.rst``) say how each run fails.
        budgets" row, next to the ``ro_ready`` exception.
      - Gating slack at ``u_skid.u_spare_gate`` at ss_100C_1v60 on the
        release layout.
+   * - 44
+     - Written entries after ``CTRL.enable`` is cleared. The enable is
+       cleared while the lanes count zone 10, with zones 0 to 9 already
+       released for the next frame. The lanes stop at zone 10 of the next
+       frame, zones 10 to 13 drain and wait in the tracker, and
+       ``STATUS.armed_zones`` reads 0. Every zone still has one release to
+       come. An entry written now (center 1,000, lock 0) is moved by that
+       release, whose record was counted at the old center, so it counts at
+       1,032 or at 1,004 in lock 1. From ECO 1 the written lock also picks
+       the stored result. The interface notes' recipe (write while the
+       enable is clear and no zone is armed) never lets an entry stand.
+     - medium
+     - The interface notes (Where requests meet) now say that every zone
+       keeps one release, and that entries and thresholds that must stand
+       are written after a reset and before ``CTRL.enable`` is first set.
+       No RTL change; the behaviour is release 1.3's.
+     - ECO bench run ``recipe`` (patched testbench), against the
+       scoreboard.
+   * - 45
+     - The ECO's power bar, 0.30 mW over release 1.3, is not derived. The
+       36 gated flops draw about 0.012 mW and the new logic at most
+       0.026 mW, so the change should cost about 0.04 mW.
+     - medium
+     - The derivation is in ``doc/eco_1.rst`` (Targets). The bar stays the
+       specification's 12.86 mW, and the measured increase is in the
+       release record.
+     - ``goals`` of ``signoff/sabine_corr_eco1.toml`` (top's own power).
+   * - 46
+     - The row for a threshold write meeting a compare bounded one side
+       only. A design that applies the write a frame late, or never,
+       would pass a bench written from it.
+     - low
+     - The row now also says that a write acknowledged before a lane takes
+       the zone's first word of the frame applies to the record.
+     - ECO bench run ``hold_meet``, writes at several distances from a
+       zone's drain.
+   * - 47
+     - The ``nets_rerouted`` bar read 7,400 in the text and 7,600 in the
+       table, and 1,564 times 4.75 is 7,429.
+     - low
+     - One bar of 7,430 in ``doc/eco_1.rst`` and in the configuration.
+     - ``goals`` (``nets_rerouted``).
+   * - 48
+     - The cell estimate of 391 is said to come from synthesis, yet one of
+       its cells is the clock leaf driver that the patch script adds.
+     - low
+     - ``doc/eco_1.rst`` now counts 390 cells from synthesis and the leaf
+       driver apart; the bar stays twice 391.
+     - ``goals`` (``cells_added``), and the added cells by origin in the
+       release record.
+   * - 49
+     - Software written for release 1.3 sets ``THRESHOLD`` to 200 and never
+       writes 0x06. A zone in lock 3 with peaks of 100 dropped to search in
+       release 1.3 and stays locked from ECO 1 on, and 0x06 reads 32, not 0.
+     - low
+     - The register map now tells software to write ``HOLD_THRESHOLD`` with
+       ``THRESHOLD`` to keep release 1.3's lock rule.
+     - ECO bench runs ``registers`` (0x06 reads 32 after reset) and
+       ``hold`` (a tracked zone with ``THRESHOLD`` above its peaks).
 
 Status of rows 21 to 31 in release 1.1
 --------------------------------------

@@ -68,7 +68,8 @@ both                  0           4
 Total                 36          355
 ====================  ==========  ==========  ===============================================
 
-So the estimate is 391 cells added (one of them a clock leaf driver, below),
+So the estimate is 391 cells added, 390 from the patched synthesis and the
+clock leaf driver that the patch script adds (below),
 and the frozen logic that fed the old inputs of the changed registers and
 that nothing else reads, 278 cells, is removed. The logic is larger than the change itself, about 40 gates,
 because each changed register's cone is copied whole where synthesis
@@ -169,7 +170,7 @@ Target                                 Bar          Derivation
 =====================================  ===========  ===========================================
 ``cells_added``                        782          twice the estimate of 391
 Start cells moved                      0            ``[frozen] placement``
-``nets_rerouted``                      7,600        see below
+``nets_rerouted``                      7,430        see below
 Setup and hold slack                   0 ns         the locked limits, unchanged
 Top's own workload power               12.86 mW     release 1.3's 12.56 mW plus 0.30 mW
 Release 1.3 bars                       as before    port skew, flat timing, IR split, tracks,
@@ -182,6 +183,10 @@ those of the new cells and of the cells that left, about two for each added
 cell, or 1,564 at the bound of 782 cells. The router also redoes wires of
 neighbouring nets in the gcells that it opens. The frozen flow's own ECO
 round redid 1,049 such nets for 280 with changed pins, 3.75 for each, so
-the bound is 1,564 times 4.75, or 7,400. The power bar is in the ECO's
+the bound is 1,564 times 4.75, or 7,430. The change itself should cost about 0.04 mW: 36 gated flops at the
+plan's gated register power (about 0.012 mW) and 355 small cells that
+switch with register traffic (at most 0.026 mW). The bar of 0.30 mW more
+than release 1.3 is the specification's allowance, and it would still
+hold with the new flops on the free clock (about 0.19 mW more). The power bar is in the ECO's
 configuration as a goal on sign-off's power less that of the macros, the SRAMs and
 partitions, as in release 1.3's table.

@@ -276,6 +276,8 @@ Address   Name            Access  Reset            Fields
   ``HOLD_THRESHOLD`` (the plan's Peak tracker section). The lock is the one
   that the zone's release reads. ``HOLD_THRESHOLD`` may be above
   ``THRESHOLD``. In release 1.3 address 0x06 reads 0 and ignores writes.
+  Software written for release 1.3 that sets ``THRESHOLD`` must also write
+  ``HOLD_THRESHOLD`` with the same value to keep release 1.3's lock rule.
 - ``CTRL.enable`` set lets the sequencer arm zones. While it is clear, no
   zone is armed or released, so every lane stops at the first zone that has
   not been released yet. Drains and clears go on, so that
@@ -301,22 +303,27 @@ same cycle                                    a later cycle, so the register's c
                                               ``CTRL.enable`` is cleared meanwhile.
 Register write between a zone's opening and   The release moves the entry as it stands at the
 its release                                   release's first read, so the written center is the
-                                              base that the release's offset is added to. Software
-                                              that sets centers writes them while no zone counts
-                                              (``CTRL.enable`` clear and ``STATUS.armed_zones`` 0).
+                                              base that the release's offset is added to. Clearing
+                                              ``CTRL.enable`` does not avoid this: every zone still
+                                              has one release to come, which moves the written entry
+                                              once. Entries that must stand as written are written
+                                              after a reset and before ``CTRL.enable`` is first set,
+                                              since the arming after reset keeps center and lock.
 Lane error and its clear on one lane, one     The new error wins and the flag stays set.
 cycle
 ``LANE_ERR`` write and a read straight after  The write is acknowledged once the clear has reached
                                               every partition's flag, so the read sees it.
 ``THRESHOLD`` or ``HOLD_THRESHOLD`` write     From ECO 1 on. Each record is compared with both
-and a record's compare                        registers in one cycle, no later than the cycle after
-                                              its last beat first shows on ``ro_data``. Which value
-                                              a record meets is otherwise free, so a write
-                                              acknowledged two or more edges after that beat does not
-                                              apply to the record. The same holds for ``THRESHOLD``
-                                              in release 1.3. Software that needs every record of a
-                                              frame on one value writes while ``CTRL.enable`` is
-                                              clear and ``STATUS.armed_zones`` is 0.
+and a record's compare                        registers in one cycle, after every lane has left the
+                                              zone in that frame and no later than the cycle after
+                                              the record's last beat first shows on ``ro_data``. A
+                                              write acknowledged before a lane takes the zone's first
+                                              word of the frame applies to the record, and one
+                                              acknowledged two or more edges after that beat does
+                                              not. Between the two the order is free. The same holds
+                                              for ``THRESHOLD`` in release 1.3. Software that needs
+                                              every record on one value writes both registers after
+                                              a reset and before ``CTRL.enable`` is first set.
 ``THRESHOLD`` or ``HOLD_THRESHOLD`` write     From ECO 1 on. The release applies the two results
 and the record's release                      that the compare stored, so a write between a record's
                                               compare and its release does not change that release.

@@ -97,7 +97,7 @@ max = 782
 # Nets rerouted, as doc/eco_1.rst derives the bound
 [[goal]]
 figure = "nets_rerouted"
-max = 7400
+max = 7430
 
 # The top's own workload power: release 1.3's 12.56 mW plus 0.30 mW
 [[goal]]
