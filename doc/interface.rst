@@ -319,11 +319,12 @@ and a record's compare                        registers in one cycle, after ever
                                               the record's last beat first shows on ``ro_data``. A
                                               write acknowledged before a lane takes the zone's first
                                               word of the frame applies to the record, and one
-                                              acknowledged two or more edges after that beat does
-                                              not. Between the two the order is free. The same holds
-                                              for ``THRESHOLD`` in release 1.3. Software that needs
-                                              every record on one value writes both registers after
-                                              a reset and before ``CTRL.enable`` is first set.
+                                              acknowledged two or more edges after the first edge at
+                                              which that beat can be taken does not. Between the two
+                                              the order is free. The same holds for ``THRESHOLD`` in
+                                              release 1.3. Software that needs every record on one
+                                              value writes both registers after a reset and before
+                                              ``CTRL.enable`` is first set.
 ``THRESHOLD`` or ``HOLD_THRESHOLD`` write     From ECO 1 on. The release applies the two results
 and the record's release                      that the compare stored, so a write between a record's
                                               compare and its release does not change that release.

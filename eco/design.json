@@ -63,7 +63,10 @@
       "+test=dark +seed=8",
       "+test=collide +seed=9",
       "+test=vectors +seed=10",
-      "+test=order +seed=12"
+      "+test=order +seed=12",
+      "+test=hold +seed=13",
+      "+test=hold_above +seed=14",
+      "+test=hold_meet +seed=15"
     ]
   },
   "spec": "doc/plan.rst",
