@@ -24,7 +24,8 @@ def violations(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, help="name of the level's records")
+    parser.add_argument("--top", help="the GDS's top cell, when its name is not the level's")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--deck", required=True, help="the kit's density deck")
     parser.add_argument("--klayout", default="klayout")
@@ -45,7 +46,7 @@ def main():
         if os.path.exists(report_path):
             os.remove(report_path)
         command = [args.klayout, "-b", "-r", args.deck, "-rd", "input=" + os.path.abspath(args.gds),
-                   "-rd", "top_cell=" + args.level, "-rd", "report=" + os.path.abspath(report_path)]
+                   "-rd", "top_cell=" + (args.top or args.level), "-rd", "report=" + os.path.abspath(report_path)]
         with open(log_path, "w") as log:
             try:
                 status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout).returncode

@@ -170,7 +170,8 @@ def level_inputs(args, build=None):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, help="name of the level's sign-off runs and records")
+    parser.add_argument("--top", help="the level's module, when its name is not the level's")
     parser.add_argument("--config", required=True)
     parser.add_argument("--partition", action="append", default=[],
                         help="NAME:CONFIG:INSTANCE,INSTANCE for each hardened partition")
@@ -210,7 +211,7 @@ def main():
                 environment = {
                     "CHECK_LIBERTY": " ".join(path.format(corner=corner) for path in args.liberty),
                     "CHECK_NETLISTS": " ".join(os.path.abspath(path) for path in netlists),
-                    "CHECK_TOP": args.level,
+                    "CHECK_TOP": args.top or args.level,
                     "CHECK_SPEF": " ".join(path if index % 2 == 0 else os.path.abspath(path)
                                            for index, path in enumerate(spef[corner])),
                     "CHECK_SDC": " ".join(os.path.abspath(path) for path in mode["sdc"]),

@@ -87,7 +87,8 @@ def write_table(path, level, corners):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, help="name of the level's sign-off runs and records")
+    parser.add_argument("--top", help="the level's module, when its name is not the level's")
     parser.add_argument("--config", required=True)
     parser.add_argument("--partition", action="append", default=[])
     parser.add_argument("--signoff", action="append", required=True)
@@ -125,7 +126,7 @@ def main():
             environment = {
                 "CHECK_LIBERTY": " ".join(path.format(corner=corner) for path in args.liberty),
                 "CHECK_NETLISTS": " ".join(os.path.abspath(path) for path in netlists),
-                "CHECK_TOP": args.level,
+                "CHECK_TOP": args.top or args.level,
                 "CHECK_SPEF": " ".join(path if index % 2 == 0 else os.path.abspath(path)
                                        for index, path in enumerate(spef[corner])),
                 "CHECK_SDC": " ".join(os.path.abspath(path) for path in mode["sdc"]),

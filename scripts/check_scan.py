@@ -246,10 +246,10 @@ def judge_command(args):
                                                               first_bad, measured))
     figures["passed"] = not problems
     figures["problems"] = problems
-    record(args.output, traced["level"] or args.level, figures)
+    record(args.output, args.level, figures)
     lengths = " ".join("%d:%d" % (c["index"], c["length"]) for c in figures["chains"])
     print("%s scan %s: chains %s, %d flops, %d off the chains, %d cycles at %.0f ns" % (
-        "PASS" if not problems else "FAIL", traced["level"], lengths, traced["flops"],
+        "PASS" if not problems else "FAIL", args.level, lengths, traced["flops"],
         traced["flops_off_chains"], len(rows), args.period))
     for problem in problems:
         print("  " + problem)
@@ -273,7 +273,7 @@ def main():
     judging.add_argument("--chains-json", required=True)
     judging.add_argument("--log", required=True)
     judging.add_argument("--output", required=True)
-    judging.add_argument("--level", required=True)
+    judging.add_argument("--level", required=True, help="name of the level's record")
     judging.add_argument("--status", type=int, default=0)
     judging.add_argument("--stamp", action="append", default=[], help="flow stamp that must exist")
     judging.add_argument("--period", type=float, default=40.0)

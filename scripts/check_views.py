@@ -68,9 +68,10 @@ def insertion(path):
 
 def mode_settings(config, mode):
     """Clock, port budgets, held inputs and inputs under a maximum delay of one mode, from the
-    sign-off configuration with its include and from the mode's SDC."""
+    sign-off configuration with its included files and from the mode's SDC."""
     settings = read_config(config)
-    tables = [settings] + ([read_config(settings["include"])] if "include" in settings else [])
+    included = settings.get("include", [])
+    tables = [settings] + [read_config(path) for path in ([included] if isinstance(included, str) else included)]
     entries = {kind: [entry for table in tables for entry in table.get("timing", {}).get(kind, [])
                       if mode in entry.get("modes", [])] for kind in ("clock", "port")}
     if len(entries["clock"]) != 1:
