@@ -41,7 +41,8 @@ own-checks-cases:
 # SCAN SHIFT
 # Trace every chain in the netlists, shift a random pattern through all of them at once in shift
 # mode, and compare each scan_out with its scan_in one chain length earlier.
-# Arguments: level, chain count, netlists, work folder, record, extra judge options.
+# Arguments: level, chain count, netlists, work folder, record, extra judge options, and the
+# record's level where it is not the netlists' top.
 define check_scan_run
 	rm -rf $(4) && mkdir -p $(4)
 	python3 scripts/check_scan.py trace --top $(1) --chains $(2) $(addprefix --netlist ,$(3)) \
@@ -49,7 +50,7 @@ define check_scan_run
 	status=-1; if [ -f $(4)/scan_tb.sv ]; then \
 	  printf '%s\n' $(SIM_DEFINES) $(CELL_MODELS) $(SRAM_MODEL) $(3) $(4)/scan_tb.sv > $(4)/files.f; \
 	  $(CHECK_SIM) -f $(4)/files.f --top scan_tb --seed 1 > $(4)/sim.log 2>&1; status=$$?; fi; \
-	python3 scripts/check_scan.py judge --level $(1) --chains-json $(4)/chains.json --log $(4)/sim.log \
+	python3 scripts/check_scan.py judge --level $(or $(7),$(1)) --chains-json $(4)/chains.json --log $(4)/sim.log \
 	  --status $$status --output $(5) $(6)
 endef
 
@@ -82,9 +83,19 @@ check-flat-top:
 	  --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --build $(BUILD) --work $(CHECKS_DIR)/flat \
 	  --output $(CHECKS_DIR)/flat.json
 
+# The case runs a second time from a copy of its sign-off run named flat_case_eco, with the module
+# given apart, as the ECO's top is timed.
 check-flat-cases:
 	python3 scripts/check_flat.py --level flat_case --config tests/cases/check_flat/flat_case.toml \
 	  --partition case_part:tests/cases/check_flat/case_part.toml:u_part --signoff tests/cases/check_flat/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
+	  --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/cases/flat --output $(CHECKS_DIR)/cases/flat.json \
+	  --expect tests/cases/check_flat/expected.txt
+	rm -rf $(CHECKS_DIR)/cases/flat-runs && mkdir -p $(CHECKS_DIR)/cases/flat-runs
+	cp -r tests/cases/check_flat/signoff/flat_case $(CHECKS_DIR)/cases/flat-runs/flat_case_eco
+	sed -i 's/"name": "flat_case"/"name": "flat_case_eco"/' $(CHECKS_DIR)/cases/flat-runs/flat_case_eco/report.json
+	python3 scripts/check_flat.py --level flat_case_eco --top flat_case --config tests/cases/check_flat/flat_case.toml \
+	  --partition case_part:tests/cases/check_flat/case_part.toml:u_part --signoff $(CHECKS_DIR)/cases/flat-runs \
+	  --signoff tests/cases/check_flat/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
 	  --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/cases/flat --output $(CHECKS_DIR)/cases/flat.json \
 	  --expect tests/cases/check_flat/expected.txt
 
@@ -132,6 +143,8 @@ check-port-skew-top:
 	  --bar 3 0.5 --offsets --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(CHECKS_DIR)/port-skew \
 	  --output $(CHECKS_DIR)/port-skew.json
 
+# The partition case runs a second time from a copy of its sign-off run named lane_case_eco, with
+# the module given apart, as the ECO's top is timed.
 PORT_SKEW_CASE := tests/cases/check_port_skew
 check-port-skew-cases:
 	python3 scripts/check_port_skew.py --level skew_case --config $(PORT_SKEW_CASE)/skew_case.toml \
@@ -143,14 +156,23 @@ check-port-skew-cases:
 	  --signoff $(PORT_SKEW_CASE)/partition/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
 	  --bar 2 0.3 --offsets --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/cases/port-skew \
 	  --output $(CHECKS_DIR)/cases/port-skew.json --expect $(PORT_SKEW_CASE)/partition/expected.txt
+	rm -rf $(CHECKS_DIR)/cases/port-skew-runs && mkdir -p $(CHECKS_DIR)/cases/port-skew-runs
+	cp -r $(PORT_SKEW_CASE)/partition/signoff/lane_case $(CHECKS_DIR)/cases/port-skew-runs/lane_case_eco
+	sed -i 's/"name": "lane_case"/"name": "lane_case_eco"/' $(CHECKS_DIR)/cases/port-skew-runs/lane_case_eco/report.json
+	python3 scripts/check_port_skew.py --level lane_case_eco --top lane_case --config $(PORT_SKEW_CASE)/partition/lane_case.toml \
+	  --partition lane_part:$(PORT_SKEW_CASE)/partition/lane_part.toml:u_lane --signoff $(CHECKS_DIR)/cases/port-skew-runs \
+	  --signoff $(PORT_SKEW_CASE)/partition/signoff --corners $(CHECK_CORNERS) --liberty '$(CHECK_CELL_LIBERTY)' \
+	  --bar 2 0.3 --offsets --timer '$(CHECK_TIMER)' --work $(CHECKS_DIR)/cases/port-skew \
+	  --output $(CHECKS_DIR)/cases/port-skew.json --expect $(PORT_SKEW_CASE)/partition/expected.txt
 
 # LATENCY ON NETLISTS
 # The latency bench on the top's RTL around the routed partition, and on both routed netlists.
 # The top's netlist gets the bench's probes on the nets that carry them.
-# Arguments: level, design files, work folder, record, extra judge options.
+# Arguments: level, design files, work folder, record, extra judge options, and options of the
+# bench's make.
 define latency_netlist_run
 	rm -rf $(3) && mkdir -p $(3)
-	status=0; timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory latency SIM_BUILD=$(abspath $(3)) \
+	status=0; timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory $(6) latency SIM_BUILD=$(abspath $(3)) \
 	  SIM_RTL="$(2)" > $(3)/make.log 2>&1 || status=$$?; \
 	python3 scripts/check_latency.py --level $(1) --netlists "$(2)" --log $(3)/latency.log --status $$status \
 	  --output $(4) $(5)
@@ -167,11 +189,16 @@ latency-netlist-top:
 	  --output $(CHECKS_DIR)/latency-netlist/probes/sabine_corr.v || true
 	$(call latency_netlist_run,sabine_corr,rtl/corr_pkg.sv $(CHECKS_DIR)/latency-netlist/probes/sabine_corr.v $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/latency-netlist/sabine_corr,$(CHECKS_DIR)/latency-netlist.json,--stamp $(CHECK_QUAD_STAMP) --require $(TOP_FINAL_NETLIST))
 
+# The return stage is also patched into the ECO's copy, whose bench then runs there.
 latency-netlist-cases:
 	rm -rf $(CHECKS_DIR)/cases/latency-rtl && mkdir -p $(CHECKS_DIR)/cases/latency-rtl
 	cp $(TOP_RTL) $(CHECKS_DIR)/cases/latency-rtl/
 	patch -d $(CHECKS_DIR)/cases/latency-rtl -p2 < tests/cases/latency_netlist/return_stage.patch
 	$(call latency_netlist_run,latency_case,$(addprefix $(CHECKS_DIR)/cases/latency-rtl/,$(notdir $(TOP_RTL))) $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/cases/latency,$(CHECKS_DIR)/cases/latency.json,--expect tests/cases/latency_netlist/expected.txt)
+	rm -rf $(CHECKS_DIR)/cases/latency-eco-rtl && mkdir -p $(CHECKS_DIR)/cases/latency-eco-rtl
+	cp $(ECO_TOP_RTL) $(CHECKS_DIR)/cases/latency-eco-rtl/
+	patch -d $(CHECKS_DIR)/cases/latency-eco-rtl -p2 < tests/cases/latency_netlist/return_stage.patch
+	$(call latency_netlist_run,latency_case_eco,$(addprefix $(CHECKS_DIR)/cases/latency-eco-rtl/,$(notdir $(TOP_RTL))) $(QUAD_FINAL_NETLIST),$(CHECKS_DIR)/cases/latency-eco,$(CHECKS_DIR)/cases/latency.json,--expect tests/cases/latency_netlist/expected.txt,$(ECO_BENCH))
 
 # POWER BY CLOCK GATE
 # Bad input, made at run time: the top's sign-off power table without the row of one register
@@ -183,7 +210,6 @@ gate-split-cases:
 	python3 scripts/repeater_breakdown.py --odb $(TOP_SIGNOFF_DIR)/layout/final.odb --synth $(TOP_NETLIST) \
 	  --power $(CHECKS_DIR)/cases/gate-split/instances.tsv --report $(TOP_SIGNOFF_DIR)/report.json \
 	  --output $(CHECKS_DIR)/cases/gate-split/sabine_corr.rst --expect tests/cases/gate_split/expected.txt
-endif
 
 # ROUTED WIRE ON THE TRACKS
 # The share of the top's routed signal wire whose centre line lies off its layer's tracks, read
@@ -215,8 +241,70 @@ check-density-quad:
 check-density-top:
 	$(call check_density_run,sabine_corr,$(TOP_FINAL_GDS),$(CHECKS_DIR)/density,$(CHECKS_DIR)/density.json)
 
+# The case is checked a second time under a level name of its own, with its top cell given apart.
 check-density-cases:
 	mkdir -p $(CHECKS_DIR)/cases/density
 	$(PYTHON_EXE) tests/cases/check_density/make_gds.py $(CHECKS_DIR)/cases/density/density_case.gds
 	$(call check_density_run,density_case,$(CHECKS_DIR)/cases/density/density_case.gds,$(CHECKS_DIR)/cases/density,\
 	  $(CHECKS_DIR)/cases/density.json,--expect tests/cases/check_density/expected.txt)
+	$(call check_density_run,density_case_eco,$(CHECKS_DIR)/cases/density/density_case.gds,$(CHECKS_DIR)/cases/density,\
+	  $(CHECKS_DIR)/cases/density.json,--top density_case --expect tests/cases/check_density/expected_level.txt)
+
+# OWN CHECKS ON ECO 1
+# The top's checks on the ECO's top, with its sign-off configuration and run and the frozen
+# partition. The records stand under the level sabine_corr_eco1 in a folder of their own, apart
+# from the frozen top's.
+ECO_CHECKS_DIR = $(CHECKS_DIR)/$(ECO_NAME)
+ECO_CONFIG := signoff/sabine_corr_eco1.toml
+OWN_CHECKS_ECO := check-scan-eco check-flat-eco check-port-skew-eco check-ir-eco latency-netlist-eco \
+  xcheck-eco check-density-eco check-tracks-eco
+
+# The benches run in the patched copy, so that its tb/ is simulated with its RTL.
+ECO_BENCH = -C $(ECO_SRC) -f $(ROOT)/tools/sim.mk SHELL=$(SHELL)
+ECO_SIM_RTL = $(ECO_SRC)/rtl/corr_pkg.sv $(filter-out %/corr_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+.PHONY: own-checks-eco $(OWN_CHECKS_ECO)
+
+own-checks-eco:
+	MAKEFILES=$(abspath tools/checks.mk) LOG_DIR=$(ECO_CHECKS_DIR)/logs scripts/run_steps.sh $(OWN_CHECKS_ECO)
+
+check-scan-eco:
+	$(call check_scan_run,sabine_corr,10,$(ECO_FINAL_NETLIST) $(QUAD_FINAL_NETLIST),$(ECO_CHECKS_DIR)/scan,$(ECO_CHECKS_DIR)/scan.json,--stamp $(CHECK_QUAD_STAMP),$(ECO_NAME))
+
+check-flat-eco:
+	python3 scripts/check_flat.py --level $(ECO_NAME) --top sabine_corr --config $(ECO_CONFIG) \
+	  --partition $(CHECK_PARTITIONS) $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(CHECK_CORNERS) \
+	  --liberty '$(CHECK_CELL_LIBERTY)' --liberty $(CHECK_SRAM_LIBERTY) \
+	  --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --build $(BUILD) --work $(ECO_CHECKS_DIR)/flat \
+	  --output $(ECO_CHECKS_DIR)/flat.json
+
+check-port-skew-eco:
+	python3 scripts/check_port_skew.py --level $(ECO_NAME) --top sabine_corr --config $(ECO_CONFIG) --build $(BUILD) \
+	  --partition $(CHECK_PARTITIONS) $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) --corners $(PORT_SKEW_CORNERS) \
+	  --liberty '$(CHECK_CELL_LIBERTY)' --liberty $(CHECK_SRAM_LIBERTY) --macros 'sky130_sram_*' \
+	  --bar 3 0.5 --offsets --timer '$(CHECK_TIMER)' --timeout $(CHECK_TIMEOUT) --work $(ECO_CHECKS_DIR)/port-skew \
+	  --output $(ECO_CHECKS_DIR)/port-skew.json
+
+check-ir-eco:
+	python3 scripts/check_ir.py --level $(ECO_NAME):$(ECO_CONFIG):2.0 \
+	  --level corr_quad:signoff/corr_quad.toml:1.0 --total 3.0 $(addprefix --signoff ,$(CHECK_SIGNOFF_RUNS)) \
+	  --output $(ECO_CHECKS_DIR)/ir.json
+
+latency-netlist-eco:
+	rm -rf $(ECO_CHECKS_DIR)/latency-netlist/probes && mkdir -p $(ECO_CHECKS_DIR)/latency-netlist/probes
+	python3 scripts/latency_probes.py --netlist $(ECO_FINAL_NETLIST) \
+	  --output $(ECO_CHECKS_DIR)/latency-netlist/probes/sabine_corr.v || true
+	$(call latency_netlist_run,$(ECO_NAME),$(ECO_SRC)/rtl/corr_pkg.sv $(ECO_CHECKS_DIR)/latency-netlist/probes/sabine_corr.v $(QUAD_FINAL_NETLIST),$(ECO_CHECKS_DIR)/latency-netlist/sabine_corr,$(ECO_CHECKS_DIR)/latency-netlist.json,--stamp $(CHECK_QUAD_STAMP) --require $(ECO_FINAL_NETLIST),$(ECO_BENCH))
+
+# FOUR STATES
+xcheck-eco:
+	rm -rf $(ECO_CHECKS_DIR)/xcheck && mkdir -p $(ECO_CHECKS_DIR)/xcheck
+	timeout $(CHECK_TIMEOUT) $(MAKE) --no-print-directory $(ECO_BENCH) xcheck SIM_BUILD=$(ECO_CHECKS_DIR)/xcheck \
+	  SIM_RTL="$(ECO_SIM_RTL)"
+
+check-density-eco:
+	$(call check_density_run,$(ECO_NAME),$(ECO_FINAL_GDS),$(ECO_CHECKS_DIR)/density,$(ECO_CHECKS_DIR)/density.json,--top sabine_corr)
+
+check-tracks-eco:
+	$(call check_tracks_run,$(ECO_NAME),$(ECO_FINAL_DEF),$(TOP_LEFS),$(ECO_NAME)/tracks)
+endif
