@@ -23,13 +23,17 @@ clean:
 
 # SIGN-OFF
 SIGNOFF_OUT := $(BUILD)/signoff
-.PHONY: signoff-quad-function signoff-top-function signoff-quad-early signoff-top-early
+.PHONY: signoff-quad-function signoff-top-function signoff-eco-function signoff-quad-early signoff-top-early
 
 signoff-quad-function:
 	signoff run signoff/corr_quad.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_corr_quad
 
 signoff-top-function:
 	signoff run signoff/sabine_corr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_sabine_corr
+
+# The ECO's patched copy, with its bench, coverage and mutants
+signoff-eco-function: eco-sources
+	signoff run signoff/sabine_corr_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_sabine_corr_eco1
 
 signoff-quad-early: quad-early
 	signoff run signoff/corr_quad.toml --early $(QUAD_EARLY_DEF) --out $(SIGNOFF_OUT)/early_corr_quad
@@ -44,7 +48,8 @@ signoff-eco:
 
 # CI
 TEST_STEPS := model-test signoff-quad-function signoff-top-function latency xcheck \
-  quad-gpl quad-equiv signoff-quad-early quad-check quad-check-cases signoff-top-early
+  quad-gpl quad-equiv signoff-quad-early quad-check quad-check-cases signoff-top-early \
+  eco-model-test signoff-eco-function
 
 test:
 	scripts/run_steps.sh $(TEST_STEPS)
@@ -66,9 +71,11 @@ signoff-top:
 signoff-record:
 	signoff run signoff/corr_quad.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/record_corr_quad
 	signoff run signoff/sabine_corr.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/record_sabine_corr
+	signoff run signoff/sabine_corr_eco1.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/record_sabine_corr_eco1
 
 signoff:
-	LOG_DIR=build/signoff-steps scripts/run_steps.sh quad-final quad-views top-final signoff-quad signoff-top own-checks handoff check-views
+	LOG_DIR=build/signoff-steps scripts/run_steps.sh quad-final quad-views top-final eco-final eco-equiv eco-model-test \
+	  signoff-quad signoff-top signoff-eco own-checks own-checks-eco handoff-frozen check-views-frozen handoff check-views
 
 # LAYOUT PICTURES
 # doc/images/corr_quad.png is this picture reduced to 64 colours.

@@ -24,7 +24,8 @@ ECO_CLOCK_LAYERS := $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER = //p' flow/
 
 # STAGE KEYS
 ECO_SOURCES_KEY := $(call quad_key,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort),eco sources)
-ECO_SYNTH_KEY := $(call quad_key,tools/synth.tcl $(TOP_SDC_FUNC),$(ECO_SOURCES_KEY) $(TOP_SYNTH_KEY))
+# Synthesis reads only the RTL, so only the RTL patch and the frozen RTL key it.
+ECO_SYNTH_KEY := $(call quad_key,eco/eco_1_rtl.patch $(TOP_RTL) tools/synth.tcl $(TOP_SDC_FUNC),$(TOP_SYNTH_KEY))
 ECO_PATCH_KEY := $(call quad_key,flow/sabine_corr/eco_patch.py scripts/netlist.py,$(ECO_SYNTH_KEY) $(TOP_FINAL_KEY) $(ECO_REGISTERS))
 ECO_LAYOUT_KEY := $(call quad_key,flow/sabine_corr/eco_1.tcl flow/sabine_corr/extract.tcl flow/sabine_corr/padding.tcl flow/sabine_corr/budgets.tcl flow/sabine_corr/pre_global_route.tcl flow/sabine_corr/config.mk,$(ECO_PATCH_KEY) $(shell $(QUAD_EXTRACT_TOOL) -version))
 ECO_FINAL_KEY := $(call quad_key,flow/sabine_corr/final_reports.tcl,$(ECO_LAYOUT_KEY))
