@@ -110,3 +110,21 @@ $(ECO_STAMPS)/final-$(ECO_FINAL_KEY): | $(ECO_STAMPS)/layout-$(ECO_LAYOUT_KEY)
 	cp $(TOP_DIR)/results/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	rm -f $(ECO_STAMPS)/final-* && touch $@
+
+# BAD INPUTS
+# The patch script must stop when the change reaches a register that the plan does not name
+# (here reg_rdata left off the list), and the sources step when a patch does not apply exactly
+# (here the RTL patch with one context line changed).
+ECO_CASES := $(ECO_DIR)/cases
+.PHONY: eco-cases
+eco-cases: | $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) $(TOP_STAMPS)/final-$(TOP_FINAL_KEY)
+	rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)/src
+	! python3 flow/sabine_corr/eco_patch.py --patched-synth $(ECO_NETLIST) \
+	  --liberty $(QUAD_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --routed $(TOP_FINAL_NETLIST) --def $(TOP_FINAL_DEF) \
+	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --expect ,$(filter-out u_registers\.reg_rdata,$(ECO_REGISTERS))) \
+	  --work $(ECO_CASES) --output $(ECO_CASES)/edits.tcl --report $(ECO_CASES)/patch.txt > $(ECO_CASES)/patch.log 2>&1
+	grep 'outside the expected change compute a new function: u_registers.reg_rdata' $(ECO_CASES)/patch.log
+	cp -r rtl $(ECO_CASES)/src/
+	sed '0,/^ .*threshold;$$/s//  logic [15:0]     threshold_value;/' eco/eco_1_rtl.patch > $(ECO_CASES)/bad.patch
+	! patch -d $(ECO_CASES)/src -p1 -F0 -N --dry-run -s < $(ECO_CASES)/bad.patch
+	echo "eco-cases: both bad inputs failed as they should"
