@@ -27,7 +27,7 @@ OWN_CHECKS := check-scan-quad check-scan-top check-flat-quad check-flat-top chec
   check-density-top check-tracks-top
 OWN_CHECK_CASES := check-scan-cases check-flat-cases check-floorplan-top-cases check-ir-cases \
   check-port-skew-cases latency-netlist-cases check-density-cases check-views-cases check-tracks-cases \
-  gate-split-cases
+  gate-split-cases eco-cases
 
 .PHONY: own-checks own-checks-cases check-scan check-flat check-port-skew latency-netlist check-density
 .PHONY: $(OWN_CHECKS) $(OWN_CHECK_CASES)
