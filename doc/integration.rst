@@ -11,9 +11,15 @@ interfaces).
 Hand-off views
 --------------
 
-``make handoff`` rebuilds the views from the routed databases of both levels
-and writes them into ``build/handoff/``, and ``make check-views`` then reads
-them as the SoC will (see Consumer check). Release 1.3's views were written and read
+From release 1.4 the block is release 1.3 with ECO 1 (``doc/eco_1.rst``).
+``make handoff`` rebuilds the views from the ECO's routed top and the
+partition's routed database and writes them into ``build/handoff/``, and
+``make check-views`` then reads them as the SoC will, with the ECO's
+configuration (see Consumer check). Release 1.3's views stay buildable by
+``make handoff-frozen`` into ``build/handoff-frozen/``, and
+``make check-views-frozen`` reads those. ECO 1 keeps every port, pin and
+budget, so the tables below hold for both; only the timing figures of the
+views can move, and those of release 1.4 are in its release record. Release 1.3's views were written and read
 by the ``make handoff`` and ``check-views`` steps of the record runs
 ``quad_record_13`` and ``top_record_13`` at commit ``46e50af``
 (``runs/runs.csv``): the consumer check passed on all 374 ports in both

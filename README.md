@@ -144,14 +144,14 @@ never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: the model's tests; sign-off's lock, design, bench, coverage and mutants at both levels; the latency bench and the four-state check; the partition's flow to global placement, its equivalence with the RTL and its early sign-off; the floorplan and scan check with its bad input; the top's early sign-off on its synthesized netlist |
-| `make signoff` | both levels rebuilt to GDS, then the whole sign-off of the partition and of the top with the release bars, the project's own checks (`doc/checks.rst`), the hand-off views and their consumer check |
-| `make signoff-record` | sign-off of both levels without the release bars, renewing `runs/signoff.csv` |
+| `make test` | CI: the model's tests, also the ECO's patched model; sign-off's lock, design, bench, coverage and mutants at both levels and on the ECO's configuration; the latency bench and the four-state check; the partition's flow to global placement, its equivalence with the RTL and its early sign-off; the floorplan and scan check with its bad input; the top's early sign-off on its synthesized netlist |
+| `make signoff` | both levels and ECO 1 rebuilt to GDS, the ECO's equivalence and patched model tests, then the whole sign-off of the partition, the frozen top and the ECO's top with the release bars, the project's own checks on both tops (`doc/checks.rst`), the hand-off views of both tops and their consumer checks |
+| `make signoff-record` | sign-off of both levels and the ECO's top without the release bars, renewing `runs/signoff.csv` |
 | `make own-checks-cases` | every own check on its bad input, after `make signoff` |
 | `make top-analysis` | the top's repeaters by the nets they drive, its power split, its power by clock gate and its clock latency by pin group, read from the sign-off run's folders (`runs/sabine_corr/baseline_1_1.rst`). With `GATE_BASELINE_POWER` (a release's power table without the enable gates) and `GATE_DUTY_LOG` (the workload run's DUTY lines), the clock gates' table adds the planned and measured savings |
 | `make doc-figures FIGURE_RUNS=...` | the generated figures of `doc/checks.rst` (Figures of release 1.3) and `doc/integration.rst` (Figures of the release 1.3 views), from the own checks' records after a sign-off run (`scripts/release_figures.py`) |
 | `make top-tree-latency` | the clock latency by pin group of the top's tree stage (`4_1_cts.odb`) before routing, with wires estimated from the placement, for trials of the tree (`runs/sabine_corr/release_1_3_trials.rst`) |
-| `make handoff` | GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC, pin order and partition budgets in `build/handoff` (`doc/integration.rst`) |
+| `make handoff` | GDS, LEF, Liberty of both modes at three corners, netlists, SPEF, SDC, pin order and partition budgets of the ECO's top in `build/handoff`; `make handoff-frozen` gives release 1.3's in `build/handoff-frozen` (`doc/integration.rst`) |
 | `make model` | the protocol models in Murphi (`doc/protocol_model.rst`); needs Debian's `rumur`, outside CI |
 | `make bench`, `make latency`, `make xcheck` | the testbench runs, the latency bench and the four-state check in the simulator |
 
@@ -160,6 +160,7 @@ never committed.
 | Document | Content |
 |---|---|
 | `doc/plan.rst` | the specification: function, units, fixed latency, frame sequence, floorplan and clocking, sizes and margins, RTL freeze |
+| `doc/eco_1.rst` | ECO 1: the hold threshold as a functional ECO on release 1.3's routed top, its cells, clocks, scan, script, frozen table and targets |
 | `doc/interface.rst` | ports, protocols, registers, and the outcome where requests meet |
 | `doc/floorplan.rst` | the top's floorplan, pins, power grid, clock tree and routing as built |
 | `doc/budgets.rst` | the partition's outline, grid, chains and port budgets |
@@ -169,6 +170,7 @@ never committed.
 | `doc/design_review.rst` | the review findings, their fixes, and the tests and faults (`tests/faults/`) that cover them |
 | `doc/protocol_model.rst` | the Murphi models of the zone lifecycle and of one bank |
 | `doc/checks.rst` | the project's own checks beside sign-off |
-| `tb/README.rst` | the testbench and its runs |
+| `tb/README.rst` | the testbench and its runs (release 1.3's; `eco/eco_1_tb.patch` gives ECO 1's) |
+| `eco/` | ECO 1's patches to the RTL, model, test case and testbench, and its design file for sign-off |
 | `runs/` | the table of runs (`runs/runs.csv`) and a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
