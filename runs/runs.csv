@@ -165,3 +165,7 @@ top_t14h,sabine_corr,89e2e33,eco,0.434,,0.123,,,,,"trial after release 1.3 (unco
 top_t14i,sabine_corr,6b0a3f2,final,0.456,0.000,0.109,,,,,"trial after release 1.3 (branch trial-aims): top_t14h with the tree's nets over 400 um held to met2-met5; ECO clean after 2 rounds; sign-off slack and parasitics alone; own flat check passed (lanes of u_quad1 and u_quad2 0.048 and 0.058 ns over their minimum budget); 12333 repeaters by the flow's count (587 hold buffers, 493 more rebuffer cells than top_t14e); not kept"
 quad_release_5,corr_quad,5378cbf,signoff,0.418,0.000,0.098,,0,159718,11836,release 1.2 rebuilt after release 1.3: make signoff in a fresh clone of 5378cbf from an empty build folder; --release; SIGNOFF PASS 30 checks; figures equal to quad_release_3
 top_release_5,sabine_corr,5378cbf,signoff,0.519,0.000,0.129,,0,253210,24885,"release 1.2 rebuilt after release 1.3: same make signoff run; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; own checks, hand-off, consumer check and own-checks-cases (9 of 9) pass; power 126.18 mW"
+eco1_try1,sabine_corr_eco1,efaf7bb,signoff,,,,,,,,"first ECO 1 layout (401 cells patched, 286 removed); equiv and rtl FAILED on 61 registers (a routed net's polarity changed by repair, read from the frozen synthesis); clocks FAILED at 0.168 ns on the settings gate's leaf (41 sinks); frozen tb fails the new lock rule; run stopped before report"
+eco1_clock_b,sabine_corr_eco1,bc7fef4,eco,,,,,,,,trial: flops over the settings leaf's room hung on the gate's output; ECO stopped after 3 rounds with 14 slew misses of 0.51 ns on that net; not kept
+eco1_try2,sabine_corr_eco1,bc7fef4,signoff,0.446,0.000,0.118,,0,259830,25052,"ECO layout with the patch read against the routed netlist and a new leaf driver; every layout, timing, logic and deck check passed (frozen: 730 cells added, 278 removed, 3585 nets rerouted; clock slew 0.147 ns; own power 12.61 mW); bench, coverage, mutants failed with the frozen testbench; record not yet written"
+eco1_function_1,sabine_corr_eco1,0a85803,signoff,,,,,,,,"lock, design, bench, coverage, mutants with the patched testbench: design FAILED (15 bench runs, at most 12); bench 15 of 15, coverage 100/99.7%, mutants 100/90% with two control survivors (queue_hold_detected write condition; bank 1 fl_final select)"
