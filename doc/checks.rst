@@ -46,6 +46,20 @@ Each target has a ``-quad`` and a ``-top`` part where the levels are run
 apart. The top's parts fail until the top is routed
 (``build/sabine_corr/results/6_final.v`` and ``6_final.def``).
 
+From release 1.4 the top's checks also run on ECO 1's top
+(``doc/eco_1.rst``), which ``make own-checks-eco`` judges with its own
+configuration (``signoff/sabine_corr_eco1.toml``) and sign-off run. Its
+records go to ``build/checks/sabine_corr_eco1/`` under the level name
+``sabine_corr_eco1``, so the frozen top's records stay as they are:
+``check-scan-eco``, ``check-flat-eco``, ``check-port-skew-eco``,
+``check-ir-eco`` (with the partition's run), ``check-density-eco``,
+``check-tracks-eco``, and the latency bench and four-state check
+(``latency-netlist-eco``, ``xcheck-eco``) in the patched copy, whose
+testbench they read. ``make check-views`` reads the ECO's hand-off views and
+``make check-views-frozen`` release 1.3's. ``make own-checks-cases`` also
+runs ``eco-cases``, in which the patch script and the sources step must
+stop on bad input. The figures of release 1.4 are in its release record.
+
 Inputs
 ------
 

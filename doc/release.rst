@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ECO 1 (``doc/eco_1.rst``). ECO 1 gives
+zones in track and locked a peak threshold of their own, so that a zone that
+follows a weak return stays locked through frames whose peak falls a little
+short of ``THRESHOLD``. It is made on release 1.3's routed top, which stays
+frozen: ``rtl/``, ``tb/`` and ``model/`` are those of release 1.3, and
+``make top-final`` still builds its database. Release 1.3 stays commit
+``988b5f6``. The partition is not changed.
+
+Software-visible change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- New register ``HOLD_THRESHOLD`` at 0x06, read and write, reset 32, bits
+  15 to 0: the peak threshold for zones in lock 2 and 3. In release 1.3 this
+  address read 0 and ignored writes.
+- A record of a zone in lock 0 or 1 is detected against ``THRESHOLD``, and
+  one of a zone in lock 2 or 3 against ``HOLD_THRESHOLD``, by the lock that
+  the zone's release reads (interface notes, Register map and Where requests
+  meet).
+- With both registers at one value, the reset value included, the function
+  is that of release 1.3. Software written for release 1.3 that sets
+  ``THRESHOLD`` must write ``HOLD_THRESHOLD`` with the same value to keep
+  release 1.3's lock rule.
+- The interface notes now say that clearing ``CTRL.enable`` leaves every
+  zone one release to come, so entries and thresholds that must stand are
+  written after a reset and before ``CTRL.enable`` is first set (review row
+  44). This holds for release 1.3 too.
+
+Changes
+~~~~~~~
+
+- ``eco/``: patches to the top's RTL (register block, tracker and their
+  wiring), the reference model, the vector case's set-up and the testbench,
+  applied by ``make`` to a copy in ``build/sabine_corr_eco1/src``.
+- ``flow/sabine_corr/eco_patch.py`` and ``eco_1.tcl``: the ECO stage on the
+  frozen top's final database. 36 registers and the logic of 57 changed
+  register inputs come from the patched synthesis, 278 frozen cells that
+  nothing reads any more are removed, and one clock leaf driver is added
+  where the settings gate's leaf would pass the clock slew limit. Every start
+  cell stays in place and at its size.
+- ``signoff/sabine_corr_eco1.toml``: the ECO's sign-off with the top's
+  locked limits, its ``[frozen]`` table and its targets. ``make signoff``
+  signs off the partition, the frozen top and the ECO's top, runs the own
+  checks on both tops, and writes the hand-off views from the ECO's top.
+
 Release 1.3
 -----------
 
