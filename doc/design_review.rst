@@ -659,8 +659,11 @@ testbench notes (``tb/README.rst``) say how each run fails.
        keeps one release, and that entries and thresholds that must stand
        are written after a reset and before ``CTRL.enable`` is first set.
        No RTL change; the behaviour is release 1.3's.
-     - ECO bench run ``recipe`` (patched testbench), against the
-       scoreboard.
+     - The ``recipe`` part of ECO bench run ``enable`` (patched
+       testbench), against the scoreboard: the lanes stop at zone 10 of
+       frame 1, and each of the 40 entries written before the stop is
+       moved by its zone's release. Its second part writes thresholds and
+       entries after a reset and before the first enable.
    * - 45
      - The ECO's power bar, 0.30 mW over release 1.3, is not derived. The
        36 gated flops draw about 0.012 mW and the new logic at most
@@ -677,8 +680,8 @@ testbench notes (``tb/README.rst``) say how each run fails.
      - low
      - The row now also says that a write acknowledged before a lane takes
        the zone's first word of the frame applies to the record.
-     - ECO bench run ``hold_meet``, writes at several distances from a
-       zone's drain.
+     - The ``hold_meet`` part of ECO bench run ``hold``, writes at
+       several distances from a zone's drain.
    * - 47
      - The ``nets_rerouted`` bar read 7,400 in the text and 7,600 in the
        table, and 1,564 times 4.75 is 7,429.

@@ -60,13 +60,10 @@
       "+test=registers +seed=6",
       "+test=enable +seed=11",
       "+test=short +seed=7",
-      "+test=dark +seed=8",
       "+test=collide +seed=9",
       "+test=vectors +seed=10",
       "+test=order +seed=12",
-      "+test=hold +seed=13",
-      "+test=hold_above +seed=14",
-      "+test=hold_meet +seed=15"
+      "+test=hold +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -16,7 +16,29 @@
  
  The bench samples the outputs at the falling edge, and changes the inputs at
  the falling edge or by nonblocking assignment at the rising edge, so a
-@@ -45,14 +48,18 @@
+@@ -19,7 +22,11 @@
+ ----
+ 
+ The runs are listed in ``tb/bench_runs.txt``. The clock period comes last on
+-the command line as ``+period_ns``.
++the command line as ``+period_ns``. A bench has at most twelve runs, so from
++ECO 1 on three runs have parts, with a reset asserted between edges before
++each later part: ``enable`` then ``recipe``, ``short`` then ``dark``, and
++``hold`` then ``hold_above`` and ``hold_meet``. Each part can also be run
++alone by its own name.
+ 
+ ==============  =================================================================
+ Run             What it drives and checks
+@@ -41,38 +48,81 @@
+                 split on both lanes of quadrant 2, and 37,299 photons on one lane
+                 alone in zone 10 of quadrant 3 and zone 11 of quadrant 2. The
+                 taps saturate on one phase and come back on another, so the
+-                records show where every split fell.
++                records show where every split fell. In frame 1 lane 0 carries
++                2,100 photons in zone 33, so quadrant 0 splits at bank 1 while
++                the drain waits for it and quadrant 1's link still shows the
++                final flag of its last flush: only the final flush may close
++                the zone.
  reset           First two sweeps of short resets, the first in the functional
                  mode and the second with ``test_mode`` high (see below). Then
                  quadrants 0 and 1 in the next frame and 2 and 3 near the end of
@@ -43,7 +65,26 @@
                  ``LANE_ERR`` write-one-to-clear, a stream of ``ZONE_DATA`` writes
                  across a zone's release, and a write to a zone while it counts.
  enable          ``CTRL.enable`` set for a few cycles after the bank clear, so the
-@@ -67,12 +74,36 @@
+                 lanes pass the zones armed by then and stop at the next until
+                 ``STATUS`` shows no armed zone. Later the enable is cleared
+                 mid-frame until no zone is armed, then a new code and the enable
+-                again.
++                again. Then the ``recipe`` part.
++recipe          Entries written with ``CTRL.enable`` clear and no zone armed:
++                the enable is cleared once zones 0 to 15 of frame 0 have
++                drained, the lanes stop at the first zone of frame 1 that is not
++                released (zone 10), and every entry is written with center
++                1,000 and lock 0. The bench takes the zones from that one on as
++                held, since releases come in zone order. Each zone's release to
++                come must move the written entry, and no zone before the stop
++                may end with it. Then a reset, and thresholds and entries written
++                before ``CTRL.enable`` is first set, which must read back and
++                stand for the zones' first records.
+ short           Zones of zero to three photons and loose markers, so the lanes
+-                wait on the flush sender.
++                wait on the flush sender. Then the ``dark`` part.
+ dark            Lane 3 sends markers only, lane 6 breaks the lane rule with wrong
+                 zone fields and lane 2 with one loose marker.
  collide         The readout held for long stretches and released briefly, so
                  drains and clears meet flushes at their banks.
  vectors         The model's vector case (``tests/cases/vectors``). Each beat is
@@ -57,7 +98,8 @@
                  inside the drain of zone 7 until every lane has stopped on a
                  flush to bank 7. Once the bank is free the partitions must go on
                  in round-robin order.
-+hold            Four frames with ``THRESHOLD`` 160 and ``HOLD_THRESHOLD`` 48.
++hold            Four frames with ``THRESHOLD`` 160 and ``HOLD_THRESHOLD`` 48,
++                then the ``hold_above`` and ``hold_meet`` parts.
 +                Zones in lock 2 or 3 with peaks of 80 to 120 must end in lock 3,
 +                and zones that start in lock 1 with the same peaks in lock 0.
 +                Tracked zones with peaks below 30 drop, and peaks of exactly 48
@@ -81,7 +123,7 @@
  ==============  =================================================================
  
  Short resets
-@@ -137,7 +168,8 @@
+@@ -137,7 +187,8 @@
  - Apart from the short resets of the reset run, every run writes all 256
    zone entries before it sets the enable, so only those short resets depend
    on the entries' reset values. After its long reset the reset run sends
@@ -91,7 +133,7 @@
  - A zone's center is the entry in the table when the zone opens. The peak
    tracker moves the entry as it stands at the release, so a register write to
    a counting zone is the base of that zone's next center.
-@@ -154,6 +186,25 @@
+@@ -154,6 +205,25 @@
    serves first after a reset is free.
  - ``STATUS`` is checked only when the lanes, the readout and the releases are
    quiet.
@@ -117,15 +159,44 @@
  - A record is the saturating sum of its flushes. The bench cuts a zone's
    photons into flushes of 2,047 in the order taken. Where two lanes carry
    photons the split can hold 2,046, so taps of both signs are saturated only
+@@ -253,6 +323,26 @@
+   enable in the bench); the bench is locked for this release, so that test
+   comes in the next one.
+ 
++In the ECO 1 configuration (``signoff/sabine_corr_eco1.toml``, run
++``eco1_function_2``) the check caught 30 of 30 mutants and 19 of 20 in
++control logic, with lines at 100% and branches at 99.70%. One survived:
++
++- ``top_peak_tracker.sv`` line 282, the write condition
++  ``result_quadrant == 3`` of one queue entry's ``queue_hold_detected`` stuck
++  at 1 (ECO mutant 102). That entry's quadrant 3 bit then also loads the
++  results of quadrants 0 to 2. The drain reads a zone's four records in
++  quadrant order, so the results reach the entry in that order, the fill
++  pointer moves on only with quadrant 3's result, and the release reads the
++  entry only once all four are in. Quadrant 3's own result is therefore the
++  last one written before any read, and no output changes in the functional
++  mode. This is an argument from the design, not a proof: sign-off's proof
++  left the mutant undecided, so it counts as a survivor. No test through the
++  ports can catch it.
++
++The select of ``fl_final[winner]`` at bank 1 stuck on the odd partition (ECO
++mutant 106) survived the first run of that configuration; the split of zone
++33 in frame 1 of the overflow run now catches it.
++
+ Two mutants that lose a reset are caught only by the short resets of the reset
+ run.
+ 
 --- a/tb/bench_runs.txt
 +++ b/tb/bench_runs.txt
-@@ -10,3 +10,6 @@
+@@ -6,7 +6,7 @@
+ +test=registers +seed=6
+ +test=enable +seed=11
+ +test=short +seed=7
+-+test=dark +seed=8
  +test=collide +seed=9
  +test=vectors +seed=10
  +test=order +seed=12
 ++test=hold +seed=13
-++test=hold_above +seed=14
-++test=hold_meet +seed=15
 --- a/tb/corr_score_pkg.sv
 +++ b/tb/corr_score_pkg.sv
 @@ -13,6 +13,7 @@
@@ -592,7 +663,24 @@
      end
    endtask
  
-@@ -990,7 +1027,7 @@
+@@ -850,7 +887,15 @@
+         else
+           add_zone(lane, zone, random_range(0, 30));
+       end
+-    add_random_frame(0, 30);
++    // In frame 1 quadrant 0 splits zone 33 at bank 1 once the drain waits for it, while the link of
++    // quadrant 1 still shows the final flag of its last flush. Only the final flush may close the zone,
++    // or the drain would read the record without the photons after the split.
++    for (int zone = 0; zone < 64; zone++)
++      for (int lane = 0; lane < LANES; lane++)
++        if (lane == 0 && zone == 33)
++          add_zone(lane, zone, 2100);
++        else
++          add_zone(lane, zone, random_range(0, 30), random_range(0, 9) == 0 ? 1 : 0);
+     configure();
+     allow_all();
+     lanes_stopped = 1'b0;
+@@ -990,7 +1035,7 @@
        for (int lane = 0; lane < LANES; lane++)
          add_zone(lane, zone, (lane >= 4 && zone >= 50) ? 300 : random_range(2, 8));
      add_random_frame(2, 8);
@@ -601,7 +689,7 @@
      allow_all();
      lanes_stopped = 1'b0;
      while (!(lane_frame[0] == 1 && lane_zone[0] >= 4 && lane_zone[4] >= 56))
-@@ -1041,6 +1078,7 @@
+@@ -1041,6 +1086,7 @@
          rst_n = 1'b1;
        end
      join_none
@@ -609,7 +697,7 @@
      reg_expect(THRESHOLD, 32, "THRESHOLD after reset");
      write_code(m_sequence());
      reg_write(CTRL, 1);
-@@ -1054,6 +1092,7 @@
+@@ -1054,6 +1100,7 @@
      repeat (300) @(posedge clk);
      for (int g = 0; g < 256; g += 64) begin
        reg_write(ZONE_SEL, g);
@@ -617,7 +705,7 @@
        reg_write(ZONE_DATA, {19'h0, 2'(random_range(0, 3)), 11'(random_range(0, PERIOD - 1))});
      end
      allow_all();
-@@ -1092,12 +1131,17 @@
+@@ -1092,12 +1139,17 @@
      if (data !== 32'h0)
        fail($sformatf("STATUS %h right after reset, expected 0", data));
      reg_expect(THRESHOLD, 32, "THRESHOLD reset");
@@ -635,7 +723,7 @@
      reg_write(ZONE_SEL, 32'h0000_01FF);
      reg_expect(ZONE_SEL, 32'hFF, "ZONE_SEL width");
      reg_write(CODE_BASE + 15, 32'hFFFF_FFFF);
-@@ -1107,19 +1151,20 @@
+@@ -1107,19 +1159,20 @@
      reg_write(STATUS, 32'hFFFF_FFFF);
      reg_write(ZONE_SEL, 77);
      reg_write(ZONE_DATA, 32'hFFFF_FFFE);
@@ -659,7 +747,7 @@
      reg_expect(CODE_BASE + 3, 32'hA5C3_0F96, "code word 3 after the unused addresses");
      reg_expect(CODE_BASE + 4, 0, "code word 4 after the unused addresses");
      reg_write(CTRL, 32'hFFFF_FFFE);
-@@ -1156,7 +1201,7 @@
+@@ -1156,7 +1209,7 @@
        reg_write(ZONE_DATA, held_entry);
      repeat (300)
        reg_write(ZONE_DATA, held_entry);
@@ -668,7 +756,7 @@
      reg_write(LANE_ERR, 32'h20);
      reg_expect(LANE_ERR, 0, "LANE_ERR cleared");
  
-@@ -1168,7 +1213,7 @@
+@@ -1168,7 +1221,7 @@
      reg_write(ZONE_DATA, {19'h0, 2'd3, 11'd100});
      final_checks();
      reg_write(ZONE_SEL, 64 + 50);
@@ -677,7 +765,95 @@
    endtask
  
    // enable set for a few cycles after the bank clear: the lanes pass the zones armed by then and stop
-@@ -1323,6 +1368,223 @@
+@@ -1211,6 +1264,87 @@
+     final_checks();
+   endtask
+ 
++  // A reset between two parts of one run, asserted between edges
++  task automatic next_part();
++    @(posedge clk);
++    #(period_ns * 0.3);
++    reset_block();
++  endtask
++
++  // Entries written while CTRL.enable is clear and no zone is armed. The enable is cleared once zones 0
++  // to 15 of frame 0 have drained, so the first of them are released for frame 1 and the lanes stop in
++  // frame 1 at the first zone that is not, with every zone's record of frame 0 or 1 still to be released. An entry written now
++  // (center 1,000, lock 0) is moved by that release, so it never stands. After a reset, entries and
++  // thresholds written before CTRL.enable is first set stand, and each zone's first record is counted
++  // at the written center and released by the written lock and thresholds.
++  task automatic run_recipe();
++    int stop_zone;
++    int moved_search;
++    int moved_acquire;
++    gap_percent = 0;
++    for (int frame = 0; frame < 2; frame++)
++      add_random_frame(10, 40);
++    configure(16, 1'b1, 24);
++    allow_all();
++    lanes_stopped = 1'b0;
++    while (drained_to() < 16)
++      @(posedge clk);
++    reg_write(CTRL, 0);
++    wait_armed(0);
++    repeat (300) @(posedge clk);
++    // Releases come in zone order and a lane stops only at a zone that is not released, so no zone from
++    // the first one at which a lane stopped has been released, and none will be while the enable is clear.
++    stop_zone = 128;
++    for (int lane = 0; lane < LANES; lane++)
++      if (lane_position(lane) < stop_zone)
++        stop_zone = lane_position(lane);
++    if (stop_zone < 64)
++      fail($sformatf("recipe: a lane stopped in frame 0, %s", lane_state()));
++    for (int g = 0; g < 256; g++)
++      if (g % 64 >= stop_zone - 64 && entries.pending(g))
++        entries.release_held[g] = 1'b1;
++    $display("recipe: enable cleared at zone %0d drained, lanes stopped from zone %0d of frame 1, %s",
++             drained_to(), stop_zone - 64, lane_state());
++    for (int g = 0; g < 256; g++) begin
++      reg_write(ZONE_SEL, g);
++      reg_write(ZONE_DATA, {19'h0, 2'd0, 11'd1000});
++      zone_expect(1'b0, $sformatf("zone %0d written with CTRL.enable clear", g));
++    end
++    reg_write(CTRL, 1);
++    final_checks();
++    // Zones before the stop have had one release since the write, that of frame 1's record.
++    moved_search = 0;
++    moved_acquire = 0;
++    for (int g = 0; g < 256; g++)
++      if (g % 64 < stop_zone - 64) begin
++        if (entries.lock(g) == 0 && entries.center(g) == 1000)
++          fail($sformatf("recipe: zone %0d still holds the entry written with no zone armed", g));
++        else if (entries.lock(g) == 0)
++          moved_search++;
++        else
++          moved_acquire++;
++      end
++    $display("recipe: of the %0d zones written after their last release, %0d moved on in search and %0d went to lock 1",
++             4 * (stop_zone - 64), moved_search, moved_acquire);
++    if (stop_zone - 64 < 4)
++      fail($sformatf("recipe: lanes stopped at zone %0d of frame 1, too early for the case", stop_zone - 64));
++
++    // the recipe: after a reset, before the first enable
++    next_part();
++    add_random_frame(10, 40);
++    configure(60, 1'b0, 30);
++    reg_expect(THRESHOLD, 60, "THRESHOLD written before the first enable");
++    reg_expect(HOLD_THRESHOLD, 30, "HOLD_THRESHOLD written before the first enable");
++    for (int g = 0; g < 256; g++) begin
++      reg_write(ZONE_SEL, g);
++      zone_expect(1'b0, $sformatf("zone %0d written before the first enable", g));
++    end
++    reg_write(CTRL, 1);
++    allow_all();
++    lanes_stopped = 1'b0;
++    final_checks();
++  endtask
++
+   task automatic run_short();
+     gap_percent = 30;
+     for (int frame = 0; frame < 2; frame++)
+@@ -1323,6 +1457,221 @@
      final_checks();
    endtask
  
@@ -758,9 +934,7 @@
 +  task automatic run_hold_above();
 +    run_lock_kinds("hold_above", 3, 48, 160, 4, '{3, 1, 0, 4, 0}, '{100, 100, 100, 200, 0},
 +                   '{10, 10, 10, 10, 0}, '{2, 2, 1, 3, 0});
-+    @(posedge clk);
-+    #(period_ns * 0.3);
-+    reset_block();
++    next_part();
 +    run_lock_kinds("hold_above", 2, 20, 32'h8000, 4, '{3, 2, 1, 0, 0}, '{200, 200, 100, 100, 0},
 +                   '{10, 10, 10, 10, 0}, '{1, 2, 1, 2, 0});
 +  endtask
@@ -901,7 +1075,7 @@
    // replay of the model's vector case
    logic [43:0] vector_setup [0:2047];
    logic [43:0] vector_final [0:255];
-@@ -1332,7 +1594,12 @@
+@@ -1332,7 +1681,12 @@
    task automatic vector_command(logic [43:0] command, output bit stop);
      stop = 1'b0;
      case (command[43:40])
@@ -915,11 +1089,34 @@
        4'h2: reg_expect(command[39:32], command[31:0], "vector case register");
        4'h3: if (command[31:0] != TAPS) fail($sformatf("vector case made for %0d taps", command[31:0]));
        default: stop = 1'b1;
-@@ -1397,6 +1664,9 @@
+@@ -1392,11 +1746,30 @@
+       "overflow": run_overflow();
+       "reset": run_reset();
+       "registers": run_registers();
+-      "enable": run_enable();
+-      "short": run_short();
++      // Runs of two or three parts with a reset between them, since a bench has at most twelve runs
++      "enable": begin
++        run_enable();
++        next_part();
++        run_recipe();
++      end
++      "short": begin
++        run_short();
++        next_part();
++        run_dark();
++      end
        "dark": run_dark();
++      "recipe": run_recipe();
        "collide": run_collide();
        "order": run_order();
-+      "hold": run_hold();
++      "hold": begin
++        run_hold();
++        next_part();
++        run_hold_above();
++        next_part();
++        run_hold_meet();
++      end
 +      "hold_above": run_hold_above();
 +      "hold_meet": run_hold_meet();
        "vectors": run_vectors();
