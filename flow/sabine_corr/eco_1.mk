@@ -128,3 +128,15 @@ eco-cases: | $(ECO_STAMPS)/synth-$(ECO_SYNTH_KEY) $(TOP_STAMPS)/final-$(TOP_FINA
 	sed '0,/^ .*threshold;$$/s//  logic [15:0]     threshold_value;/' eco/eco_1_rtl.patch > $(ECO_CASES)/bad.patch
 	! patch -d $(ECO_CASES)/src -p1 -F0 -N --dry-run -s < $(ECO_CASES)/bad.patch
 	echo "eco-cases: both bad inputs failed as they should"
+
+# PICTURE
+# The ECO's routed top with a red square on each cell that it added; doc/images/sabine_corr_eco1.png
+# is this picture reduced to 64 colours.
+ECO_FINAL_IMAGE := $(ECO_DIR)/reports/final_eco.png
+.PHONY: eco-final-image
+eco-final-image: eco-final
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$(ECO_FINAL_DEF) LAYOUT_WIDTH=900 \
+	  LAYOUT_ADDED=$(ECO_DIR)/reports/eco1_changes.txt LAYOUT_MARKS=$(ECO_DIR)/reports/final_eco_marks.mvg \
+	  LAYOUT_IMAGE=$(ECO_DIR)/reports/final_plain.png openroad -no_init -exit flow/sabine_corr/eco_image.tcl
+	convert $(ECO_DIR)/reports/final_plain.png -draw "$$(cat $(ECO_DIR)/reports/final_eco_marks.mvg)" $(ECO_FINAL_IMAGE)
+	convert $(ECO_FINAL_IMAGE) -colors 64 -strip doc/images/sabine_corr_eco1.png
