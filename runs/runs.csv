@@ -169,3 +169,7 @@ eco1_try1,sabine_corr_eco1,efaf7bb,signoff,,,,,,,,"first ECO 1 layout (401 cells
 eco1_clock_b,sabine_corr_eco1,bc7fef4,eco,,,,,,,,trial: flops over the settings leaf's room hung on the gate's output; ECO stopped after 3 rounds with 14 slew misses of 0.51 ns on that net; not kept
 eco1_try2,sabine_corr_eco1,bc7fef4,signoff,0.446,0.000,0.118,,0,259830,25052,"ECO layout with the patch read against the routed netlist and a new leaf driver; every layout, timing, logic and deck check passed (frozen: 730 cells added, 278 removed, 3585 nets rerouted; clock slew 0.147 ns; own power 12.61 mW); bench, coverage, mutants failed with the frozen testbench; record not yet written"
 eco1_function_1,sabine_corr_eco1,0a85803,signoff,,,,,,,,"lock, design, bench, coverage, mutants with the patched testbench: design FAILED (15 bench runs, at most 12); bench 15 of 15, coverage 100/99.7%, mutants 100/90% with two control survivors (queue_hold_detected write condition; bank 1 fl_final select)"
+eco1_function_2,sabine_corr_eco1,4bc5a75,signoff,,,,,,,,"lock, design, bench, coverage, mutants with the second testbench patch (12 runs, three in parts): all passed; coverage 100/99.70%, mutants 100/95% with one control survivor (the quadrant 3 hold bit of a queue entry, written last by its own result); bank 1 select mutant caught by overflow"
+quad_record_15,corr_quad,4bc5a75,signoff,0.418,0.000,0.098,,0,159718,,"release 1.4 record: make signoff --record from an empty build folder; SIGNOFF PASS 29 checks; every figure equal to quad_record_13 (partition unchanged)"
+top_record_15,sabine_corr,4bc5a75,signoff,0.446,0.000,0.118,89,0,256245,24585,"release 1.4 record of the frozen top: SIGNOFF PASS 32 checks; every figure equal to top_record_13; own checks 8 of 8, hand-off views of the frozen top and their consumer check pass"
+eco1_record_1,sabine_corr_eco1,4bc5a75,signoff,0.446,0.000,0.118,,0,259825,25052,"release 1.4 record of ECO 1: SIGNOFF PASS 32 checks (faults N/A); frozen: 730 cells added, 278 removed, 0 resized, 0 moved, 3585 nets rerouted (stage: 3060, 1919 with pins unchanged); top's own power 12.614 mW; clock slew 0.147 ns; mutants 100/95% (one survivor); own checks on the ECO top 8 of 8 and own-checks-cases 11 of 11; hand-off views from the ECO top pass"

@@ -110,3 +110,114 @@ write condition of ``queue_hold_detected`` (new logic), and the select of
 ``fl_final[winner]`` at bank 1 (frozen logic). The second round of the
 testbench patch folds the new scenarios into the run list's limit and adds
 the tests that catch both.
+
+``eco1_function_2`` (commit ``4bc5a75``) ran the same checks with the second
+round of the testbench patch. Three runs now have parts with a reset between
+them (``enable`` then ``recipe``, ``short`` then ``dark``, ``hold`` then
+``hold_above`` and ``hold_meet``), so the bench has twelve runs; their run
+times on Verilator add up to about 28 s. Every check passed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 60 s
+   PASS  coverage     3 of 3 items passed, 68 s
+   PASS  mutants      2 of 2 items passed, 213 s
+         note: survivor 102 (control): ...top_peak_tracker.sv:282:
+         'result_quadrant == 2'(q)' stuck at 1 ... in the logic of
+         u_tracker.queue_hold_detected
+   figures: bench_photons_per_cycle=2 bench_drain_cycles=2048
+
+Coverage is 100% of lines and 99.70% of branches, and the mutants 100% and
+95% (19 of 20 in control logic). The bank 1 select mutant (106) is caught by
+the overflow run, whose frame 1 now splits zone 33 of quadrant 0 at bank 1
+while the drain waits for it; on the first try the split was in frame 0,
+where the drain was still far behind the lanes and the early close showed
+nothing. Mutant 102 survives: it is the quadrant 3 bit of one queue entry,
+which the drain's quadrant order always writes last with its own result
+before the entry is read (``tb/README.rst`` in the patched copy, Mutants).
+That argument is not a proof, and sign-off's proof left the mutant
+undecided. The recipe part reached review row 44's case exactly: the lanes
+stopped at zone 10 of frame 1, and all 40 entries written before the stop
+were moved by their zone's release (6 on in search, 34 to lock 1).
+
+Record run
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit ``4bc5a75`` on this
+machine, with every level rebuilt from an empty build folder (partition 27 s
+and top 250 s to GDS, the ECO stage 207 s, its equivalence EQUIVALENT).
+Every step passed, and ``make own-checks-cases`` gave 11 of 11. The runs are
+``quad_record_15`` (``SIGNOFF PASS corr_quad``, 29 checks, every figure equal
+to ``quad_record_13``), ``top_record_15`` (``SIGNOFF PASS sabine_corr``, 32
+checks, every figure equal to ``top_record_13``) and ``eco1_record_1``::
+
+   PASS  frozen       7 of 7 items passed, 125 s
+         note: placement: frozen.except allows 278 changes
+         note: clock_tree: frozen.except allows 37 changes
+   PASS  mutants      2 of 2 items passed, 507 s
+         note: survivor 102 (control): ...top_peak_tracker.sv:282 ...
+   PASS  goals        7 of 7 items passed, 0 s
+   figures: ... power_mw=122.61 period_ns=12.8 setup_slack_ns=0.44604
+   hold_slack_ns=0.11755 ... top_own_power_mw=12.614
+   SIGNOFF PASS sabine_corr_eco1: 32 passed; not applicable: faults, record
+
+``faults`` is not applicable because the ECO's review rows hold no
+high-severity finding, so its configuration lists no fault.
+
+Frozen report lines (``frozen`` and ``goals`` of ``eco1_record_1``):
+
+========================  ==========  =======  =================================
+Figure                    Sign-off    Bar      The ECO stage's change list
+========================  ==========  =======  =================================
+cells added               730         782      745, of which 15 antenna diodes
+cells removed             278         ..       278
+cells resized             0           ..       0
+cells moved               0           0        0
+nets rerouted             3,585       7,430    3,060 of the final layout
+========================  ==========  =======  =================================
+
+The stage's list (``reports/eco1_changes.txt``) counts the nets of the final
+layout whose wire differs from the start: 1,141 whose pins changed (727 of
+them new) and 1,919 whose pins did not. Those 1,919 are not on the change:
+the router redid them in the gcells that it opened for the new and changed
+nets. 1,388 of them are repair buffer nets (``net*``), 339 synthesized
+nets (``_*_``), 30 clock leaf nets (``clknet_*``, wire only; the tree's
+cells and sinks are unchanged, as ``frozen`` clock_tree shows) and 162
+named register nets, the most in ``u_fifo.entries`` (40). 286 nets of the
+start layout no longer exist. Sign-off counts 525 more than the stage's list
+and does not break its figure down; both are under the bar.
+
+Slack against ``top_record_13`` at the same limits:
+
+=====================================  ===============  ===============  ========
+Figure                                 top_record_13    eco1_record_1    Change
+=====================================  ===============  ===============  ========
+setup slack, ss_100C_1v60              0.446 ns         0.446 ns         -0.000
+hold slack, ff_n40C_1v95               0.118 ns         0.118 ns         -0.001
+worst clock slew, tt_025C_1v80         0.127 ns         0.147 ns         +0.020
+port skew, partitions traced (own)     0.322 ns         0.324 ns         +0.002
+top's own workload power               12.56 mW         12.61 mW         +0.05
+block workload power (estimate)        122.56 mW        122.61 mW        +0.05
+=====================================  ===============  ===============  ========
+
+The worst setup and hold paths are those of the frozen layout
+(``gen_bank[0].u_pipe.read1[0]`` into ``u_bank0.u_sram/din0[6]``, and
+``gen_bank[6].u_pipe.memory_sums[0]`` into a scan input), which the ECO does
+not touch. The stage's own timing, with the flow's extraction, went from
+0.446 to -1.688 ns of setup after the patch (18 misses, 961 slew misses) and
+to 0.358 ns after its first repair round; three rounds cleared every slew
+miss. The clock slew at the new ``hold_threshold[15]`` flop, 0.147 ns
+against 0.150 ns, is the closest figure to its bar.
+
+Own checks on the ECO's top (``make own-checks-eco``, 8 of 8 passed): flat
+timing path by path with the smallest margins 1.044 ns (maximum,
+``cfg_addr[5]`` of ``u_quad0``) and 0.035 ns (minimum, ``ev_data[44]`` of
+``u_quad2`` at ss_100C_1v60; 0.014 ns on the frozen top); port skew 0.324 ns
+from the mean with the partitions traced (ss_100C_1v60); IR drop 0.517% at
+the top and 0.005% in the partition, 0.522% together; 2.18% of the routed
+wire off the tracks; drain latency 6 and flush latency 5 cycles at every
+bank on the final netlists; scan shift through all 10 chains (1,551 flops on
+chains 0 to 7 and 1,816 on chains 8 and 9, 16,040 in all, 2,016 cycles at
+40 ns); the four-state check on the patched copy; density at most 24.4%
+(met1). The hand-off views from the ECO's top and from the frozen top both
+passed their consumer check.
