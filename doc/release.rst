@@ -47,6 +47,25 @@ Changes
   locked limits, its ``[frozen]`` table and its targets. ``make signoff``
   signs off the partition, the frozen top and the ECO's top, runs the own
   checks on both tops, and writes the hand-off views from the ECO's top.
+- The testbench patch adds the hold runs, the register and reset cases
+  of 0x06 and the written-entry case of review row 44, and keeps the bench at
+  twelve runs by running ``enable``, ``short`` and ``hold`` in parts with a
+  reset between them. The frozen testbench still passes on the frozen top.
+
+Sign-off
+~~~~~~~~
+
+Release 1.4 is commit ``493080b``. Its release run, ``make signoff`` in a
+fresh clone on an empty build folder, gave ``SIGNOFF PASS`` with
+``--release`` for the partition (``quad_release_6``), the frozen top
+(``top_release_6``) and the ECO's top (``eco1_release_1``), with the own
+checks on both tops (``runs/release_1_4.rst``). The figures come from the
+record run at ``4bc5a75`` (``eco1_record_1``): 730 cells added, 278 removed,
+none resized or moved, 3,585 nets rerouted; setup 0.446 ns and hold
+0.118 ns, as on ``top_record_13``; the top's own workload power 12.61 mW
+(release 1.3: 12.56 mW); clock slew 0.147 ns at the new flops against
+0.150 ns. The partition and the frozen top rebuilt with release 1.3's
+figures.
 
 Release 1.3
 -----------

@@ -173,3 +173,6 @@ eco1_function_2,sabine_corr_eco1,4bc5a75,signoff,,,,,,,,"lock, design, bench, co
 quad_record_15,corr_quad,4bc5a75,signoff,0.418,0.000,0.098,,0,159718,,"release 1.4 record: make signoff --record from an empty build folder; SIGNOFF PASS 29 checks; every figure equal to quad_record_13 (partition unchanged)"
 top_record_15,sabine_corr,4bc5a75,signoff,0.446,0.000,0.118,89,0,256245,24585,"release 1.4 record of the frozen top: SIGNOFF PASS 32 checks; every figure equal to top_record_13; own checks 8 of 8, hand-off views of the frozen top and their consumer check pass"
 eco1_record_1,sabine_corr_eco1,4bc5a75,signoff,0.446,0.000,0.118,,0,259825,25052,"release 1.4 record of ECO 1: SIGNOFF PASS 32 checks (faults N/A); frozen: 730 cells added, 278 removed, 0 resized, 0 moved, 3585 nets rerouted (stage: 3060, 1919 with pins unchanged); top's own power 12.614 mW; clock slew 0.147 ns; mutants 100/95% (one survivor); own checks on the ECO top 8 of 8 and own-checks-cases 11 of 11; hand-off views from the ECO top pass"
+quad_release_6,corr_quad,493080b,signoff,0.418,0.000,0.098,,0,159718,11836,"release 1.4: make signoff in a fresh clone from an empty build folder; --release; SIGNOFF PASS 30 checks; 7 of 7 faults caught; record 17 of 17; same layout as quad_record_13 and quad_record_15"
+top_release_6,sabine_corr,493080b,signoff,0.446,0.000,0.118,89,0,256245,24585,"release 1.4, frozen top: same make signoff run; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; own checks pass; same layout as top_record_13"
+eco1_release_1,sabine_corr_eco1,493080b,signoff,0.446,0.000,0.118,,0,259825,25052,"release 1.4, ECO 1 top: same make signoff run; --release; SIGNOFF PASS 33 checks (faults N/A); record 18 of 18; own checks on the ECO top, hand-off views from it and their consumer check pass; own-checks-cases 11 of 11; same layout as eco1_record_1; whole run 47.6 min"

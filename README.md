@@ -12,11 +12,90 @@ cycle each, and the top (`sabine_corr`) adds their partial sums into eight
 moves its center toward the peak. The block runs at 78.125 MHz in sky130
 (sky130_fd_sc_hd) on a 3,200 x 1,690 um die.
 
-![Routed layout of sabine_corr](doc/images/sabine_corr.png)
+![Routed layout of sabine_corr with ECO 1](doc/images/sabine_corr_eco1.png)
 
-The routed top of release 1.3 (`top_record_13`, commit `46e50af`), drawn by `make top-final-image`.
+The routed top of release 1.4 (`eco1_record_1`, commit `4bc5a75`): release
+1.3's layout with ECO 1, a red square on each of the 745 cells that the ECO
+added, drawn by `make eco-final-image`. Release 1.3's top alone is
+`doc/images/sabine_corr.png` (`make top-final-image`).
 
 ## Status
+
+**Release 1.4 is commit `493080b`: release 1.3 with ECO 1, signed off at
+all three configurations.** ECO 1 (`doc/eco_1.rst`) adds `HOLD_THRESHOLD`
+at 0x06, a peak threshold of their own for zones in lock 2 and 3, as a
+functional ECO on release 1.3's routed top: the frozen RTL, model,
+testbench and scripts are unchanged (`rtl/` and `tb/` are in the lock),
+the RTL, model, test case and testbench changes are patches in `eco/` that
+`make` applies to a copy, and the ECO is a scripted stage on the frozen
+top's final database with every start cell locked. `make signoff` in a
+fresh clone of `493080b` with an empty build folder rebuilt the partition,
+the frozen top and the ECO's top to GDS and gave `SIGNOFF PASS corr_quad`,
+`SIGNOFF PASS sabine_corr` and `SIGNOFF PASS sabine_corr_eco1` with
+`--release` in the release run (`quad_release_6`, `top_release_6`,
+`eco1_release_1`, 47.6 minutes; `runs/release_1_4.rst`). Every own check passed on both tops, each failed on its bad input
+(`make own-checks-cases`), and the hand-off views, now written from the
+ECO's top, passed their consumer check, as did the frozen top's
+(`make handoff-frozen`). The partition is not changed: its layout and
+figures equal those of `quad_record_13`. The figures below come from the
+record run at commit `4bc5a75` (`quad_record_15`, `top_record_15`,
+`eco1_record_1`; `runs/sabine_corr/eco_1.rst`, Record run), whose
+partition and frozen top equal `quad_record_13` and `top_record_13`.
+Release notes, with the software-visible change, are in `doc/release.rst`.
+
+| Figure | Frozen top (`top_record_15`) | ECO 1 top (`eco1_record_1`) | ECO 1 target |
+|---|---|---|---|
+| Cells added, removed, resized, moved (sign-off `frozen`) | .. | 730, 278, 0, 0 | added 782 or fewer (twice the plan's 391), none moved: met |
+| Nets rerouted | .. | 3,585 (the stage's list: 3,060, of which 1,919 not on the change) | 7,430 or fewer: met |
+| Ports, pins, pin order, outline, placement, clock tree | .. | unchanged beyond the `except` list | `[frozen]`: met |
+| Setup, hold slack | 0.446, 0.118 ns | 0.446, 0.118 ns (change -0.000, -0.001) | 0 or more: met |
+| Top's own workload power | 12.56 mW | 12.61 mW | 12.86 mW or less: met |
+| Block workload power (estimate) | 122.56 mW | 122.61 mW | reported |
+| Placed cells, cell area of the top | 24,585, 256,245 um2 | 25,052, 259,825 um2 | reported |
+| Worst clock slew, tt_025C_1v80 | 0.127 ns | 0.147 ns (new `hold_threshold[15]` flop) | 0.150 ns or less: met, 3 ps to spare |
+| Port skew, partitions traced, ss_100C_1v60 | 0.322 ns | 0.324 ns | 0.5 ns or less: met |
+| Flat timing, smallest margin (maximum, minimum) | 1.045, 0.014 ns | 1.044, 0.035 ns | 0 or more at every budgeted pin: met |
+| IR drop, top and partition | 0.517% + 0.005% | 0.517% + 0.005% | 2.0% + 1.0%, 3% together: met |
+| Routed wire off the tracks | 2.09% | 2.18% | 10% or less: met |
+| Drain and flush latency, final netlists | 6 and 5 at every bank | 6 and 5 at every bank | 6 or less, every bank alike: met |
+| Throughput, full drain (bench) | 2.0000, 2,048 | 2.0000, 2,048 | unchanged: met |
+| Scan chains | 10, 1,551 and 1,798 flops | 10, 1,551 and 1,816 flops, shifted through | within the plan's balance: met |
+| Coverage, mutants (sign-off) | 100%, 99.7%; 100%, 100% | 100%, 99.7%; 100%, 95% | 90%; 85% and 70%: met |
+| Equivalence with the patched RTL | .. | EQUIVALENT (equivalence tool), sign-off `equiv` and `rtl` pass | met |
+
+What is open in release 1.4:
+
+- Two release 1.3 targets stay missed on the frozen top, as
+  `signoff/pending` lists them unchanged: the mean clock latency of the
+  top's flops at ss_100C_1v60 (4.697 ns against 4.5 ns) and the inserted
+  repeaters outside the clock tree (12,089 against not above 11,953, and
+  the release 1.1 target of 7,000). `make top-analysis`, which measures
+  both, was not run on the ECO's top; sign-off's own clock latency figure
+  went from 4.473 to 4.498 ns with the ECO.
+- The `[frozen]` table's `except` list names the 278 removed cells and the
+  36 added flops, and one entry more: the new clock leaf driver
+  `eco1_clock_10`, a copy of the settings gate's leaf driver, without which
+  the leaf's clock slew was 0.168 ns against 0.150 ns
+  (`runs/sabine_corr/eco_1.rst`, Clock slew at the settings gate). With it
+  the slew is 0.147 ns, the closest figure to its bar in this release.
+- One control mutant survives in the ECO's configuration: the quadrant 3
+  hold bit of a tracker queue entry written by every result (ECO mutant
+  102). The drain's quadrant order always writes that bit last with its own
+  result before the entry is read, so no test through the ports can catch
+  it; this is an argument, not a proof, and sign-off's proof left it
+  undecided (`tb/README.rst` in the patched copy, Mutants).
+- The ECO's review rows 44 to 49 (`doc/design_review.rst`) are medium and
+  low. Row 44 is fixed in the interface notes and covered by the `recipe`
+  part of the ECO bench's `enable` run; rows 45 to 49 are fixed in the
+  ECO's notes, its configuration and its bench.
+- Still open from releases 1.2 and 1.3: partition outputs and the lanes
+  have no budget bound in the top's flow, so only the flat check holds them
+  (review row 34); the SRAM has a typical-only timing view, so setup and
+  hold at its pins and its share of power and IR drop are estimates; no
+  metal fill is added; and the partition mutant that no port test reaches
+  (`tb/README.rst`, Mutants).
+
+### Release 1.3
 
 **Release 1.3 is commit `988b5f6`: both levels give SIGNOFF PASS with
 `--release` in its release run; two of the release's targets are missed
@@ -93,9 +172,13 @@ both levels with release 1.2's figures (`quad_release_5`, `top_release_5`;
 
 ## Targets and results
 
-Figures from the record run of release 1.3, `make signoff --record` at commit
-`46e50af` (`quad_record_13`, `top_record_13`), with the own checks and
-`make top-analysis` on its folders. The release run at `988b5f6`
+The targets of the frozen top and the partition, unchanged by ECO 1 (the
+ECO's figures are in the release 1.4 table above). Figures from the record
+run of release 1.3, `make signoff --record` at commit `46e50af`
+(`quad_record_13`, `top_record_13`), with the own checks and `make
+top-analysis` on its folders; the release 1.4 record run
+(`quad_record_15`, `top_record_15`) rebuilt both layouts with the same
+figures. The release run at `988b5f6`
 (`quad_release_4`, `top_release_4`) rebuilt the same layouts and gave the same
 figures. Figures marked (estimate) rest on the SRAM's typical-only view.
 
@@ -147,6 +230,7 @@ never committed.
 | `make test` | CI: the model's tests, also the ECO's patched model; sign-off's lock, design, bench, coverage and mutants at both levels and on the ECO's configuration; the latency bench and the four-state check; the partition's flow to global placement, its equivalence with the RTL and its early sign-off; the floorplan and scan check with its bad input; the top's early sign-off on its synthesized netlist |
 | `make signoff` | both levels and ECO 1 rebuilt to GDS, the ECO's equivalence and patched model tests, then the whole sign-off of the partition, the frozen top and the ECO's top with the release bars, the project's own checks on both tops (`doc/checks.rst`), the hand-off views of both tops and their consumer checks |
 | `make signoff-record` | sign-off of both levels and the ECO's top without the release bars, renewing `runs/signoff.csv` |
+| `make eco-final-image` | the picture of the ECO's routed top with the cells it added marked (`doc/images/sabine_corr_eco1.png`) |
 | `make own-checks-cases` | every own check on its bad input, after `make signoff` |
 | `make top-analysis` | the top's repeaters by the nets they drive, its power split, its power by clock gate and its clock latency by pin group, read from the sign-off run's folders (`runs/sabine_corr/baseline_1_1.rst`). With `GATE_BASELINE_POWER` (a release's power table without the enable gates) and `GATE_DUTY_LOG` (the workload run's DUTY lines), the clock gates' table adds the planned and measured savings |
 | `make doc-figures FIGURE_RUNS=...` | the generated figures of `doc/checks.rst` (Figures of release 1.3) and `doc/integration.rst` (Figures of the release 1.3 views), from the own checks' records after a sign-off run (`scripts/release_figures.py`) |
@@ -166,7 +250,7 @@ never committed.
 | `doc/budgets.rst` | the partition's outline, grid, chains and port budgets |
 | `doc/integration.rst` | notes for chip integration and the hand-off views |
 | `doc/pin_order.txt` | the north-edge pin order, written by the top's pin script |
-| `doc/release.rst` | release notes of releases 1.3, 1.2, 1.1 and 1.0 |
+| `doc/release.rst` | release notes of releases 1.4, 1.3, 1.2, 1.1 and 1.0 |
 | `doc/design_review.rst` | the review findings, their fixes, and the tests and faults (`tests/faults/`) that cover them |
 | `doc/protocol_model.rst` | the Murphi models of the zone lifecycle and of one bank |
 | `doc/checks.rst` | the project's own checks beside sign-off |
