@@ -227,7 +227,7 @@ never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: the model's tests, also the ECO's patched model; sign-off's lock, design, bench, coverage and mutants at both levels and on the ECO's configuration; the latency bench and the four-state check; the partition's flow to global placement, its equivalence with the RTL and its early sign-off; the floorplan and scan check with its bad input; the top's early sign-off on its synthesized netlist |
+| `make test` | CI: the model's tests, also the ECO's patched model; sign-off's lock, design, bench, coverage and mutants at both levels and on the ECO's configuration; the latency bench and the four-state check; the partition's flow to global placement, its equivalence with the RTL and its early sign-off; the floorplan and scan check with its bad input; the top's early sign-off on its synthesized netlist. In a clean clone of `493080b` with an empty HOME, `.ci/run` took 11.9 minutes, the ECO's function checks 4.4 of them, within CI's 20-minute aim |
 | `make signoff` | both levels and ECO 1 rebuilt to GDS, the ECO's equivalence and patched model tests, then the whole sign-off of the partition, the frozen top and the ECO's top with the release bars, the project's own checks on both tops (`doc/checks.rst`), the hand-off views of both tops and their consumer checks |
 | `make signoff-record` | sign-off of both levels and the ECO's top without the release bars, renewing `runs/signoff.csv` |
 | `make eco-final-image` | the picture of the ECO's routed top with the cells it added marked (`doc/images/sabine_corr_eco1.png`) |
