@@ -8,7 +8,7 @@
    logic [7:0]      final_event;
    logic [7:0][5:0] final_zone;
    logic [7:0][1:0] final_quadrant;
-@@ -515,6 +516,7 @@
+@@ -516,6 +517,7 @@
      .scan_en            (scan_en),
      .enable             (enable),
      .threshold          (threshold),
@@ -16,7 +16,7 @@
      .return_valid       (return_valid),
      .return_data        (return_data),
      .return_quadrant    (return_quadrant),
-@@ -586,6 +588,7 @@
+@@ -587,6 +589,7 @@
      .reg_rdata        (reg_rdata),
      .enable           (enable),
      .threshold        (threshold),

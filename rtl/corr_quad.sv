@@ -75,6 +75,7 @@ module corr_quad (
     quad_ingress u_ingress (
       .clk         (clk),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
       .ev_valid    (ev_valid[lane]),
       .ev_ready    (ev_ready[lane]),
       .ev_data     (ev_data[24*lane +: 24]),
@@ -148,6 +149,7 @@ module corr_quad (
   quad_issue u_issue (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_last       (head_last),
     .head_photon     (head_photon),
@@ -184,6 +186,7 @@ module corr_quad (
   quad_pipeline u_pipeline (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .code          (code),
     .phase         (head_phase),
     .center        (lane_center),

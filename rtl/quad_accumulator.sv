@@ -15,6 +15,23 @@ module quad_accumulator (
 
   import corr_pkg::*;
 
+  // CHECK ENABLE
+  // In shift every clock gate is open and the registers leave the function's state, which a
+  // capture edge then starts from. The checks are off from the first shift edge until the
+  // next reset, and synthesis drops the flag with them.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || scan_en || shifted;
+
   // TAP CHIPS
   // Tap 4m+q takes window chip TAPS/4-m, or the one below when the residue is under q.
   logic [TAPS-1:0] chip_on [2];
@@ -64,7 +81,7 @@ module quad_accumulator (
       assign sums[slot][tap] = sum;
 
       // CHECKS
-      no_sum_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      no_sum_overflow : assert property (@(posedge clk) disable iff (checks_off)
         ((|use_lane) & ~add_restart[slot]) |-> ($signed({base[SUM_BITS-1], base}) + $signed({{(SUM_BITS-2){step[2]}}, step}) == $signed({total[SUM_BITS-1], total})));
     end
   end

@@ -111,7 +111,23 @@ module quad_flush (
   end
 
   // CHECKS
-  copy_into_free_staging : assert property (@(posedge clk) disable iff (!rst_n)
+  // In shift every clock gate is open and the registers leave the function's state, which a
+  // capture edge then starts from. The checks are off from the first shift edge until the
+  // next reset, and synthesis drops the flag with them.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || scan_en || shifted;
+
+  copy_into_free_staging : assert property (@(posedge clk) disable iff (checks_off)
     add_copy |-> ~staged_full);
 
 endmodule

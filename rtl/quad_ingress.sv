@@ -2,6 +2,7 @@
 module quad_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        ev_valid,
   output logic        ev_ready,
@@ -115,13 +116,29 @@ module quad_ingress (
   assign head_phase = {chip, timestamp[1:0]};
 
   // CHECKS
-  pop_from_head : assert property (@(posedge clk) disable iff (!rst_n)
+  // In shift every clock gate is open and the registers leave the function's state, which a
+  // capture edge then starts from. The checks are off from the first shift edge until the
+  // next reset, and synthesis drops the flag with them.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || scan_en || shifted;
+
+  pop_from_head : assert property (@(posedge clk) disable iff (checks_off)
     pop |-> head_full);
 
-  take_when_armed : assert property (@(posedge clk) disable iff (!rst_n)
+  take_when_armed : assert property (@(posedge clk) disable iff (checks_off)
     take |-> armed[port_zone]);
 
-  armed_until_left : assert property (@(posedge clk) disable iff (!rst_n)
+  armed_until_left : assert property (@(posedge clk) disable iff (checks_off)
     zone_armed |-> armed[port_zone]);
 
 endmodule

@@ -2,6 +2,7 @@
 module quad_issue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // lane heads
   input  logic [1:0]  head_valid,
@@ -36,6 +37,23 @@ module quad_issue (
 
   import corr_pkg::*;
 
+  // CHECK ENABLE
+  // In shift every clock gate is open and the registers leave the function's state, which a
+  // capture edge then starts from. The checks are off from the first shift edge until the
+  // next reset, and synthesis drops the flag with them.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || scan_en || shifted;
+
   localparam logic [10:0] LAST_COUNT = 11'(PHOTON_LIMIT);
 
   // SLOT STATE
@@ -64,10 +82,10 @@ module quad_issue (
     assign lane_fresh[lane] = ~slot_open[side] & ~slot_closed[side] & next_valid[side] & next_armed[side];
     assign lane_center[lane] = slot_open[side] ? slot_center[side] : next_center[side];
 
-    hit_in_zone : assert property (@(posedge clk) disable iff (!rst_n)
+    hit_in_zone : assert property (@(posedge clk) disable iff (checks_off)
       lane_hit[lane] |-> (slot_zone[side] == position[lane][5:1]));
 
-    fresh_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+    fresh_in_order : assert property (@(posedge clk) disable iff (checks_off)
       lane_fresh[lane] |-> (next_zone[side] == position[lane][5:1]));
   end
 
@@ -179,7 +197,7 @@ module quad_issue (
     end
 
     // CHECKS
-    no_count_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    no_count_overflow : assert property (@(posedge clk) disable iff (checks_off)
       (slot_open[slot] & ~over[slot]) |-> (count_up <= 12'(PHOTON_LIMIT)));
   end
 
@@ -188,13 +206,13 @@ module quad_issue (
 
   assign lane_distance = position[0] - position[1];
 
-  lanes_near : assert property (@(posedge clk) disable iff (!rst_n)
+  lanes_near : assert property (@(posedge clk) disable iff (checks_off)
     (lane_distance <= 6'd2) | (lane_distance >= 6'd62));
 
-  open_zones_adjacent : assert property (@(posedge clk) disable iff (!rst_n)
+  open_zones_adjacent : assert property (@(posedge clk) disable iff (checks_off)
     (&(slot_open | slot_closed)) |-> ((slot_zone[0] == slot_zone[1]) | (slot_zone[0] == slot_zone[1] + 5'd1)));
 
-  release_when_busy : assert property (@(posedge clk) disable iff (!rst_n)
+  release_when_busy : assert property (@(posedge clk) disable iff (checks_off)
     staging_release |-> staging_busy);
 
 endmodule

@@ -2,6 +2,7 @@
 module quad_pipeline (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [510:0] code,
 
   // issue stage
@@ -24,6 +25,23 @@ module quad_pipeline (
 );
 
   import corr_pkg::*;
+
+  // CHECK ENABLE
+  // In shift every clock gate is open and the registers leave the function's state, which a
+  // capture edge then starts from. The checks are off from the first shift edge until the
+  // next reset, and synthesis drops the flag with them.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || scan_en || shifted;
 
   localparam int STAGES = 5;
 
@@ -84,7 +102,7 @@ module quad_pipeline (
       residue[lane] <= residue_4;
     end
 
-    lag_in_period : assert property (@(posedge clk) disable iff (!rst_n)
+    lag_in_period : assert property (@(posedge clk) disable iff (checks_off)
       tag[1][lane] |-> (lag < 13'(PERIOD_QUARTERS)));
 
     quad_window u_window (

@@ -476,6 +476,7 @@ module sabine_corr
   top_readout_fifo u_fifo (
     .clk       (clk),
     .rst_n     (rst_sync_n),
+    .scan_en   (scan_en),
     .push      (return_valid),
     .push_data (return_data),
     .push_last (return_frame_last),
@@ -610,7 +611,8 @@ module sabine_corr
   // so neither a run from an unknown state nor a short reset pulse inside
   // the window fails on its history. The edges are counted on the
   // asynchronous reset, because with test_mode high a pulse can come and go
-  // between two edges. Synthesis drops the counter with the checks.
+  // between two edges. Synthesis drops the counter and the shift flag below
+  // with the checks.
   logic [2:0] edges_out_of_reset;
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
@@ -621,15 +623,31 @@ module sabine_corr
     end
   end
 
-  drain_read_at_edge_3 : assert property (@(posedge clk) disable iff (!rst_sync_n)
+  // In shift every clock gate is open and the registers leave the function's state, which a
+  // capture edge then starts from, so the checks are off from the first shift edge until the
+  // next reset.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_sync_n || scan_en || shifted;
+
+  drain_read_at_edge_3 : assert property (@(posedge clk) disable iff (checks_off)
     (edges_out_of_reset >= 3'd3) |-> ((|read_valid) == $past(issue_valid, 3)));
 
-  drain_return_at_edge_4 : assert property (@(posedge clk) disable iff (!rst_sync_n)
+  drain_return_at_edge_4 : assert property (@(posedge clk) disable iff (checks_off)
     (edges_out_of_reset >= 3'd4) |-> (return_valid == $past(issue_valid, 4)));
 
   // Flush: the grant raises fl_ready at edge 0, the link entry takes the
   // beat at 1, and port 0 writes the beat's two words at 5 and 6.
-  flush_ready_held : assert property (@(posedge clk) disable iff (!rst_sync_n)
+  flush_ready_held : assert property (@(posedge clk) disable iff (checks_off)
     |(fl_ready & ~fl_valid) == 1'b0);
 
   logic [7:0] beat_taken;
@@ -644,7 +662,7 @@ module sabine_corr
   end
 
   for (genvar k = 0; k < 8; k++) begin : gen_flush_check
-    flush_writes_at_edges_5_and_6 : assert property (@(posedge clk) disable iff (!rst_sync_n)
+    flush_writes_at_edges_5_and_6 : assert property (@(posedge clk) disable iff (checks_off)
       (edges_out_of_reset >= 3'd5) |-> ((bank_port0_write[k] && !clear_busy[k]) == ($past(beat_taken[k], 4) || $past(beat_taken[k], 5))));
   end
 

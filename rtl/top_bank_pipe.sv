@@ -173,10 +173,26 @@ module top_bank_pipe
   assign return_out = return_in | ({64{read_valid}} & {read1, read0});
 
   // CHECKS
-  port0_single_owner : assert property (@(posedge clk) disable iff (!rst_n)
+  // In shift every clock gate is open and the registers leave the function's state, which a
+  // capture edge then starts from. The checks are off from the first shift edge until the
+  // next reset, and synthesis drops the flag with them.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || scan_en || shifted;
+
+  port0_single_owner : assert property (@(posedge clk) disable iff (checks_off)
     !(add_valid && (clear_busy || request_drain)) && !(clear_busy && request_drain));
 
-  port1_single_owner : assert property (@(posedge clk) disable iff (!rst_n)
+  port1_single_owner : assert property (@(posedge clk) disable iff (checks_off)
     !(request_flush && request_drain));
 
 endmodule

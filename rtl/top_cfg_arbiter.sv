@@ -103,7 +103,23 @@ module top_cfg_arbiter (
   end
 
   // CHECKS
-  read_single_target : assert property (@(posedge clk) disable iff (!rst_n)
+  // In shift every clock gate is open and the registers leave the function's state, which a
+  // capture edge then starts from. The checks are off from the first shift edge until the
+  // next reset, and synthesis drops the flag with them.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || scan_en || shifted;
+
+  read_single_target : assert property (@(posedge clk) disable iff (checks_off)
     (cfg_valid != 4'd0 && !cfg_write && !cfg_arm) |-> $onehot(cfg_valid));
 
 endmodule

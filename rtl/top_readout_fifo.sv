@@ -4,6 +4,7 @@ module top_readout_fifo #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // FROM THE RETURN REGISTER
   input  logic        push,
@@ -54,12 +55,28 @@ module top_readout_fifo #(
   end
 
   // CHECKS
+  // In shift every clock gate is open and the registers leave the function's state, which a
+  // capture edge then starts from. The checks are off from the first shift edge until the
+  // next reset, and synthesis drops the flag with them.
+  logic shifted;
+  logic checks_off;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= 1'b0;
+    end else if (scan_en) begin
+      shifted <= 1'b1;
+    end
+  end
+
+  assign checks_off = !rst_n || scan_en || shifted;
+
   // A beat written into an empty FIFO leaves at the next edge unless the
   // pin stage is full.
-  read_through : assert property (@(posedge clk) disable iff (!rst_n)
+  read_through : assert property (@(posedge clk) disable iff (checks_off)
     (push && empty) |=> (pop || !space));
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow : assert property (@(posedge clk) disable iff (checks_off)
     push |-> ((count != (POINTER_BITS+1)'(DEPTH)) || pop));
 
 endmodule
