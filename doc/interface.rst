@@ -210,8 +210,8 @@ Operations on a zone entry:
 - Arming a zone that is already armed changes nothing.
 - A code write takes effect at once. Photons already in the pipeline may
   see the old or the new word. The code must be written while no zone is
-  armed (after reset, or after clearing ``CTRL.enable`` and waiting for
-  ``STATUS.armed_zones`` to reach zero).
+  armed (after reset, or after clearing ``CTRL.enable`` and waiting, with
+  the readout taken, for ``STATUS.armed_zones`` to reach zero).
 - Chip 511 does not exist: bit 31 of code word 15 reads 0 and is not stored.
 
 Readout stream (``ro_``)
@@ -241,11 +241,13 @@ Register port (``reg_``)
 - For a read, ``reg_rdata`` is valid while ``reg_ack`` is high. It is zero
   at other times.
 - An access takes at least two cycles: the earliest ``reg_ack`` is at the
-  second edge after the one that first sees ``reg_req`` high. A zone access
-  (``ZONE_DATA``) takes longer and waits while the peak tracker writes a
-  release.
+  second edge after the one that first sees ``reg_req`` high.
+  ``ZONE_DATA`` and ``CODE`` accesses and ``LANE_ERR`` writes go over
+  ``cfg_``, so they take longer: they wait while the sequencer arms zones
+  after ``CTRL.enable`` is set and while the peak tracker writes a release.
 - The first edge that sees ``reg_req`` after a reset is the third edge after
-  ``rst_n`` rises, so the earliest ``reg_ack`` is at the fifth.
+  ``rst_n`` rises, so the earliest ``reg_ack`` is at the fifth. In scan
+  capture these are the first and the third edge.
 - ``reg_req`` may stay high after ``reg_ack`` to start the next access in
   the following cycle.
 - While ``rst_n`` is low ``reg_ack`` is low, from the first edge after
@@ -258,7 +260,7 @@ Register map
 Address   Name            Access  Reset            Fields
 ========  ==============  ======  ===============  =============================================
 0x00      CTRL            RW      0                [0] enable
-0x01      STATUS          RO      0                [0] bank clear after reset done, [8:1] armed zones, [14:9] next zone to drain, [31:16] frames read out
+0x01      STATUS          RO      0                [0] bank clear after reset done, [8:1] armed zones, [14:9] zone that the drain is reading or reads next, [31:16] frames read out, counted at the edge after the frame's last beat is taken
 0x02      THRESHOLD       RW      32               [15:0] peak threshold, unsigned
 0x03      LANE_ERR        RW1C    0                [7:0] lane ``i`` broke the lane rule
 0x04      ZONE_SEL        RW      0                [7:0] global zone ``g``
@@ -281,8 +283,10 @@ Address   Name            Access  Reset            Fields
 - ``CTRL.enable`` set lets the sequencer arm zones. While it is clear, no
   zone is armed or released, so every lane stops at the first zone that has
   not been released yet. Drains and clears go on, so that
-  ``STATUS.armed_zones`` falls to zero once the lanes have stopped.
-  Clearing it never discards a count.
+  ``STATUS.armed_zones`` falls to zero once the lanes have stopped, while
+  the readout is taken. Clearing it never discards a count. A clear during
+  the arming after reset holds the arming, which goes on from the next zone
+  when the bit is set again.
 - ``STATUS.armed_zones`` counts armed zones over the four quadrants, held at
   255 when all 256 are armed.
 - A ``CODE`` write goes to all four partitions. A ``CODE`` read comes from
@@ -315,16 +319,16 @@ cycle
                                               every partition's flag, so the read sees it.
 ``THRESHOLD`` or ``HOLD_THRESHOLD`` write     From ECO 1 on. Each record is compared with both
 and a record's compare                        registers in one cycle, after every lane has left the
-                                              zone in that frame and no later than the cycle after
-                                              the record's last beat first shows on ``ro_data``. A
-                                              write acknowledged before a lane takes the zone's first
-                                              word of the frame applies to the record, and one
-                                              acknowledged two or more edges after the first edge at
-                                              which that beat can be taken does not. Between the two
-                                              the order is free. The same holds for ``THRESHOLD`` in
-                                              release 1.3. Software that needs every record on one
-                                              value writes both registers after a reset and before
-                                              ``CTRL.enable`` is first set.
+                                              zone in that frame and no later than the cycle after the
+                                              record's last beat first shows on ``ro_data``. A write
+                                              acknowledged before either lane of the record's quadrant
+                                              takes its first word of the zone in that frame applies
+                                              to the record, and one acknowledged two or more edges
+                                              after the first edge at which that beat can be taken
+                                              does not. Between the two the order is free. The same
+                                              holds for ``THRESHOLD`` in release 1.3. Software that
+                                              needs every record on one value writes both registers
+                                              after a reset and before ``CTRL.enable`` is first set.
 ``THRESHOLD`` or ``HOLD_THRESHOLD`` write     From ECO 1 on. The release applies the two results
 and the record's release                      that the compare stored, so a write between a record's
                                               compare and its release does not change that release.

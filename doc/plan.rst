@@ -127,8 +127,10 @@ One partition serves a quadrant of 64 zones and two lanes. It contains:
 The slot and lane rules are in the interface notes. Two consequences matter
 for the design. The lanes of a partition never count more than one zone
 apart, since a lane that would need a third open zone waits. Their positions
-can differ by two: a lane that has ended the next zone waits at the one after,
-because its slot still holds the other lane's zone. And since every lane
+at the issue stage can differ by two: a lane that has ended the next zone
+waits at the one after, because its slot still holds the other lane's zone.
+At the ports they can differ by four, since the skid buffer can hold two
+single-word zones more. And since every lane
 ends every zone with its own ``last`` word, neither lane can wait on a word
 that the other lane holds back.
 
@@ -582,6 +584,9 @@ power target that release 1.2 missed (``signoff/pending``): 34 clock gates on
 the top's enable registers (commits ``bf93bd9`` and ``a02cc92``, section Clock
 gates of the top), and the tracker's result arrays written at constant
 indices (commit ``8abf6ac``, for sign-off's RTL check). The partition's RTL is
-unchanged. The die grew from 1,680 to 1,690 um
+unchanged in release 1.3. The die grew from 1,680 to 1,690 um
 after the first change, because the rebuilt top's global route was short of
-tracks in the pin strip (see the floorplan notes).
+tracks in the pin strip (see the floorplan notes). After release 1.4 the
+assertions of both levels are off from a scan shift until the next reset
+(commit ``67ef62f``, for the bench's scan part), and synthesis gives the same
+netlists.
