@@ -74,7 +74,7 @@ signoff-record:
 	signoff run signoff/sabine_corr_eco1.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/record_sabine_corr_eco1
 
 signoff:
-	LOG_DIR=build/signoff-steps scripts/run_steps.sh quad-final quad-views top-final eco-final eco-equiv eco-model-test \
+	LOG_DIR=build/signoff-steps scripts/run_steps.sh quad-final quad-views quad-equiv-final top-final top-equiv-final eco-final eco-equiv eco-model-test \
 	  signoff-quad signoff-top signoff-eco own-checks own-checks-eco handoff-frozen check-views-frozen handoff check-views
 
 # LAYOUT PICTURES
