@@ -227,7 +227,10 @@ Readout stream (``ro_``)
 - ``ro_data`` and ``ro_valid`` come from a register at the pins. With
   ``ro_ready`` held high the readout gives one beat a cycle while zones
   close ahead of the drain, so a frame leaves in ``256 TAPS/4`` cycles
-  (2,048 at 32 taps).
+  (2,048 at 32 taps). A zone has closed at most 272 cycles (at 32 taps)
+  after every lane has taken its last word of it, while ``ro_ready`` is
+  held high and ``CTRL.enable`` stays set. With ``ro_ready`` low until that
+  last word the bound is 323 cycles.
 - ``ro_ready`` may fall at any cycle. No beat is lost or repeated.
 - While ``rst_n`` is low ``ro_valid`` is low.
 
