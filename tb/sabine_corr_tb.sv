@@ -322,6 +322,7 @@ module sabine_corr_tb;
   int          lane_offered [LANES];
   int          gap_percent = 0;
   bit          lanes_stopped = 1'b1;
+  bit          scan_active = 1'b0;       // the scan part drives the lanes and ro_ready
 
   initial
     for (int lane = 0; lane < LANES; lane++) begin
@@ -333,7 +334,7 @@ module sabine_corr_tb;
     logic [7:0] valid_next;
     valid_next = ev_valid;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (rst_n && ev_valid[lane] && ev_ready_s[lane] === 1'b1) begin
+      if (rst_n && !scan_active && ev_valid[lane] && ev_ready_s[lane] === 1'b1) begin
         take_word(lane, ev_data[24 * lane +: 24]);
         valid_next[lane] = 1'b0;
         last_progress = cycle;
@@ -347,7 +348,8 @@ module sabine_corr_tb;
         lane_offered[lane]++;
       end
     end
-    ev_valid <= valid_next;
+    if (!scan_active)
+      ev_valid <= valid_next;
     drain_closed_zones();
   end
 
@@ -403,11 +405,12 @@ module sabine_corr_tb;
   int          last_beat_cycle = -1;
 
   always @(posedge clk) begin
-    case (ready_mode)
-      READY_HIGH: ro_ready <= 1'b1;
-      READY_LOW: ro_ready <= 1'b0;
-      default: ro_ready <= random_range(0, 99) < ready_percent;
-    endcase
+    if (!scan_active)
+      case (ready_mode)
+        READY_HIGH: ro_ready <= 1'b1;
+        READY_LOW: ro_ready <= 1'b0;
+        default: ro_ready <= random_range(0, 99) < ready_percent;
+      endcase
   end
 
   // PORT CHECKS
@@ -1060,6 +1063,82 @@ module sabine_corr_tb;
     final_checks();
   endtask
 
+  // random inputs from this falling edge to the next
+  task automatic scan_cycle(bit shift);
+    logic [31:0] word;
+    word = random_word();
+    scan_en = shift;
+    scan_in = word[9:0];
+    ev_valid = word[17:10];
+    ro_ready = word[18];
+    for (int i = 0; i < 6; i++)
+      ev_data[32 * i +: 32] = random_word();
+    @(negedge clk);
+  endtask
+
+  // a light frame stopped by scan shift and capture, then a reset and a checked frame
+  task automatic run_scan();
+    real run_period_ns;
+    realtime shift_start;
+    int shifts;
+    int captures;
+    gap_percent = 0;
+    ready_mode = READY_HIGH;
+    add_random_frame(0, 5);
+    configure();
+    allow_all();
+    lanes_stopped = 1'b0;
+    repeat (1500) @(posedge clk);
+
+    // The outputs mean nothing from the first shift edge on, so the port checks stop here and
+    // start again with the next reset.
+    @(negedge clk);
+    judge = 1'b0;
+    lanes_stopped = 1'b1;
+    scan_active = 1'b1;
+    test_mode = 1'b1;
+    run_period_ns = period_ns;
+    period_ns = 40.0;
+    shift_start = $realtime;
+
+    // plain shift
+    shifts = 200;
+    captures = 0;
+    repeat (200)
+      scan_cycle(1'b1);
+
+    // capture edges between shifts
+    repeat (10) begin
+      int count;
+      count = random_range(20, 60);
+      shifts += count;
+      repeat (count)
+        scan_cycle(1'b1);
+      count = random_range(1, 2);
+      captures += count;
+      repeat (count)
+        scan_cycle(1'b0);
+    end
+    repeat (random_range(20, 60)) begin
+      scan_cycle(1'b1);
+      shifts++;
+    end
+    $display("scan: %0d shift and %0d capture edges from %0.1f ns to %0.1f ns, done at cycle %0d", shifts,
+             captures, shift_start, $realtime, cycle);
+
+    // functional mode after a reset
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    period_ns = run_period_ns;
+    scan_active = 1'b0;
+    reset_block();
+    add_random_frame(0, 5);
+    configure();
+    allow_all();
+    lanes_stopped = 1'b0;
+    final_checks();
+  endtask
+
   // how many of a lane's queued words come before zone `zone` of frame `frame`
   function automatic int words_before(int lane, int frame, int zone);
     int at_frame;
@@ -1390,7 +1469,16 @@ module sabine_corr_tb;
       "backpressure": run_backpressure();
       "wrap": run_wrap();
       "overflow": run_overflow();
-      "reset": run_reset();
+      "reset": begin
+        run_reset();
+
+        // rst_n falls between edges, so that the outputs sampled before the first edge in reset
+        // have seen it
+        @(posedge clk);
+        #(period_ns * 0.3);
+        reset_block();
+        run_scan();
+      end
       "registers": run_registers();
       "enable": run_enable();
       "short": run_short();
@@ -1398,6 +1486,7 @@ module sabine_corr_tb;
       "collide": run_collide();
       "order": run_order();
       "vectors": run_vectors();
+      "scan": run_scan();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     finish_bench();
