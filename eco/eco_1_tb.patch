@@ -29,7 +29,7 @@
  
  ==============  =================================================================
  Run             What it drives and checks
-@@ -41,38 +48,81 @@
+@@ -41,39 +48,82 @@
                  split on both lanes of quadrant 2, and 37,299 photons on one lane
                  alone in zone 10 of quadrant 3 and zone 11 of quadrant 2. The
                  taps saturate on one phase and come back on another, so the
@@ -48,7 +48,8 @@
 -                copies on their way. Every port is used in the first cycle after
 -                the reset ends, and that register access may not complete before
 -                the fifth edge after ``rst_n`` rises. No word may be taken before
--                the enable and the bank clear.
+-                the enable and the bank clear. After the final checks the block
+-                is reset again for the scan part (see below).
 -registers       Reset values, field widths, every address outside the map,
 +                this one with ``HOLD_THRESHOLD`` at 100, the readout held until
 +                every lane stops and then released. Reset is asserted between
@@ -58,7 +59,8 @@
 +                with a read of ``HOLD_THRESHOLD``, which must be 32 again, and
 +                that access may not complete before the fifth edge after
 +                ``rst_n`` rises. No word may be taken before the enable and the
-+                bank clear.
++                bank clear. After the final checks the block is reset again for
++                the scan part (see below).
 +registers       Reset values, field widths (``HOLD_THRESHOLD`` written with
 +                ``0xFFFF8123`` reads ``0x8123``), every address outside the map
 +                (0x06 is now ``HOLD_THRESHOLD`` and left out),
@@ -123,7 +125,7 @@
  ==============  =================================================================
  
  Short resets
-@@ -137,7 +187,8 @@
+@@ -172,7 +222,8 @@
  - Apart from the short resets of the reset run, every run writes all 256
    zone entries before it sets the enable, so only those short resets depend
    on the entries' reset values. After its long reset the reset run sends
@@ -133,7 +135,7 @@
  - A zone's center is the entry in the table when the zone opens. The peak
    tracker moves the entry as it stands at the release, so a register write to
    a counting zone is the base of that zone's next center.
-@@ -154,6 +205,25 @@
+@@ -189,6 +240,25 @@
    serves first after a reset is free.
  - ``STATUS`` is checked only when the lanes, the readout and the releases are
    quiet.
@@ -159,7 +161,7 @@
  - A record is the saturating sum of its flushes. The bench cuts a zone's
    photons into flushes of 2,047 in the order taken. Where two lanes carry
    photons the split can hold 2,046, so taps of both signs are saturated only
-@@ -253,6 +323,26 @@
+@@ -288,6 +358,26 @@
    enable in the bench); the bench is locked for this release, so that test
    comes in the next one.
  
@@ -526,7 +528,7 @@
    endtask
  
    task automatic take_word(int lane, logic [23:0] word);
-@@ -470,6 +473,8 @@
+@@ -473,6 +476,8 @@
        ro_valid_held <= ro_valid_s && !ro_ready;
        ro_held <= {ro_last_s, ro_data_s};
  
@@ -535,7 +537,7 @@
        if (ro_valid_s && ro_ready)
          check_beat();
      end else begin
-@@ -477,6 +482,14 @@
+@@ -480,6 +485,14 @@
      end
    end
  
@@ -550,7 +552,7 @@
    task automatic check_beat();
      logic [64:0] expected;
      last_progress = cycle;
-@@ -494,6 +507,7 @@
+@@ -497,6 +510,7 @@
        return;
      end
      expected = expected_beats.pop_front();
@@ -558,7 +560,7 @@
      if ({ro_last_s, ro_data_s} !== expected)
        fail($sformatf("beat %0d (frame %0d zone %0d quadrant %0d beat %0d): got %h last %b, expected %h last %b",
                       beats_checked, stream_beats / FRAME_BEATS, (stream_beats % FRAME_BEATS) / (4 * BEATS),
-@@ -536,6 +550,8 @@
+@@ -539,6 +553,8 @@
  
    // REGISTER PORT
    // requests change at the falling edge, away from the sampling edge
@@ -567,7 +569,7 @@
    task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] rdata);
      int edges;
      reg_busy = 1'b1;
-@@ -560,6 +576,7 @@
+@@ -563,6 +579,7 @@
      rdata = reg_rdata_s;
      reg_busy = 1'b0;
      last_progress = cycle;
@@ -575,7 +577,7 @@
      if (write)
        note_write(address, data);
      fork
-@@ -573,19 +590,21 @@
+@@ -576,19 +593,21 @@
  
    task automatic note_write(logic [7:0] address, logic [31:0] data);
      case (address)
@@ -607,7 +609,7 @@
      endcase
    endtask
  
-@@ -612,9 +631,23 @@
+@@ -615,9 +634,23 @@
      return word;
    endfunction
  
@@ -634,7 +636,7 @@
  
    // SEQUENCES
    task automatic discard_traffic();
-@@ -675,13 +708,17 @@
+@@ -678,13 +711,17 @@
      end while (status[8:1] != count);
    endtask
  
@@ -654,7 +656,7 @@
      write_entries();
      if (enable)
        reg_write(CTRL, 1);
-@@ -724,7 +761,7 @@
+@@ -727,7 +764,7 @@
      // every zone entry against the tracker's results
      for (int g = 0; g < 256; g++) begin
        reg_write(ZONE_SEL, g);
@@ -663,7 +665,7 @@
      end
    endtask
  
-@@ -850,7 +887,15 @@
+@@ -853,7 +890,15 @@
          else
            add_zone(lane, zone, random_range(0, 30));
        end
@@ -680,7 +682,7 @@
      configure();
      allow_all();
      lanes_stopped = 1'b0;
-@@ -990,7 +1035,7 @@
+@@ -993,7 +1038,7 @@
        for (int lane = 0; lane < LANES; lane++)
          add_zone(lane, zone, (lane >= 4 && zone >= 50) ? 300 : random_range(2, 8));
      add_random_frame(2, 8);
@@ -689,7 +691,7 @@
      allow_all();
      lanes_stopped = 1'b0;
      while (!(lane_frame[0] == 1 && lane_zone[0] >= 4 && lane_zone[4] >= 56))
-@@ -1041,6 +1086,7 @@
+@@ -1044,6 +1089,7 @@
          rst_n = 1'b1;
        end
      join_none
@@ -697,7 +699,7 @@
      reg_expect(THRESHOLD, 32, "THRESHOLD after reset");
      write_code(m_sequence());
      reg_write(CTRL, 1);
-@@ -1054,6 +1100,7 @@
+@@ -1057,6 +1103,7 @@
      repeat (300) @(posedge clk);
      for (int g = 0; g < 256; g += 64) begin
        reg_write(ZONE_SEL, g);
@@ -705,7 +707,7 @@
        reg_write(ZONE_DATA, {19'h0, 2'(random_range(0, 3)), 11'(random_range(0, PERIOD - 1))});
      end
      allow_all();
-@@ -1092,12 +1139,17 @@
+@@ -1171,12 +1218,17 @@
      if (data !== 32'h0)
        fail($sformatf("STATUS %h right after reset, expected 0", data));
      reg_expect(THRESHOLD, 32, "THRESHOLD reset");
@@ -723,7 +725,7 @@
      reg_write(ZONE_SEL, 32'h0000_01FF);
      reg_expect(ZONE_SEL, 32'hFF, "ZONE_SEL width");
      reg_write(CODE_BASE + 15, 32'hFFFF_FFFF);
-@@ -1107,19 +1159,20 @@
+@@ -1186,19 +1238,20 @@
      reg_write(STATUS, 32'hFFFF_FFFF);
      reg_write(ZONE_SEL, 77);
      reg_write(ZONE_DATA, 32'hFFFF_FFFE);
@@ -747,7 +749,7 @@
      reg_expect(CODE_BASE + 3, 32'hA5C3_0F96, "code word 3 after the unused addresses");
      reg_expect(CODE_BASE + 4, 0, "code word 4 after the unused addresses");
      reg_write(CTRL, 32'hFFFF_FFFE);
-@@ -1156,7 +1209,7 @@
+@@ -1235,7 +1288,7 @@
        reg_write(ZONE_DATA, held_entry);
      repeat (300)
        reg_write(ZONE_DATA, held_entry);
@@ -756,7 +758,7 @@
      reg_write(LANE_ERR, 32'h20);
      reg_expect(LANE_ERR, 0, "LANE_ERR cleared");
  
-@@ -1168,7 +1221,7 @@
+@@ -1247,7 +1300,7 @@
      reg_write(ZONE_DATA, {19'h0, 2'd3, 11'd100});
      final_checks();
      reg_write(ZONE_SEL, 64 + 50);
@@ -765,7 +767,7 @@
    endtask
  
    // enable set for a few cycles after the bank clear: the lanes pass the zones armed by then and stop
-@@ -1211,6 +1264,87 @@
+@@ -1290,6 +1343,87 @@
      final_checks();
    endtask
  
@@ -853,7 +855,7 @@
    task automatic run_short();
      gap_percent = 30;
      for (int frame = 0; frame < 2; frame++)
-@@ -1323,6 +1457,221 @@
+@@ -1402,6 +1536,221 @@
      final_checks();
    endtask
  
@@ -1075,7 +1077,7 @@
    // replay of the model's vector case
    logic [43:0] vector_setup [0:2047];
    logic [43:0] vector_final [0:255];
-@@ -1332,7 +1681,12 @@
+@@ -1411,7 +1760,12 @@
    task automatic vector_command(logic [43:0] command, output bit stop);
      stop = 1'b0;
      case (command[43:40])
@@ -1089,9 +1091,9 @@
        4'h2: reg_expect(command[39:32], command[31:0], "vector case register");
        4'h3: if (command[31:0] != TAPS) fail($sformatf("vector case made for %0d taps", command[31:0]));
        default: stop = 1'b1;
-@@ -1392,11 +1746,30 @@
-       "overflow": run_overflow();
-       "reset": run_reset();
+@@ -1480,11 +1834,30 @@
+         run_scan();
+       end
        "registers": run_registers();
 -      "enable": run_enable();
 -      "short": run_short();
@@ -1120,5 +1122,5 @@
 +      "hold_above": run_hold_above();
 +      "hold_meet": run_hold_meet();
        "vectors": run_vectors();
+       "scan": run_scan();
        default: fail($sformatf("unknown run '%s'", test_name));
-     endcase
