@@ -1,6 +1,50 @@
 Release notes
 =============
 
+After release 1.4
+-----------------
+
+The RTL's assertions, the bench and the interface notes change after release
+1.4. The netlists, the layouts and every sign-off figure stay those of
+release 1.4.
+
+Assertions in scan
+~~~~~~~~~~~~~~~~~~
+
+- Every concurrent assertion of the partition and the top is off from the
+  first shift edge until the next reset, and checks as before in ``func`` and
+  in scan capture after a reset. Before, they fired on a correct block in
+  shift, where every clock gate is open, and at capture edges between
+  shifts, in any simulation of the RTL that raised ``scan_en``.
+- Synthesis gives the same netlists as release 1.4, and the routed netlists
+  of the partition, the frozen top and ECO 1's top are equivalent to the new
+  RTL (``make quad-equiv-final top-equiv-final eco-equiv``, also steps of
+  ``make signoff``).
+- The bench's ``reset`` run ends with a scan part: a light frame, shift with
+  capture edges between the shifts, a reset and a checked frame
+  (``tb/README.rst``, Scan shift and capture). ECO 1's patched bench has it
+  too.
+
+Interface notes and plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design is unchanged in each of these. The notes now state:
+
+- which lanes a threshold write must come before to apply to a record (the
+  two lanes of the record's quadrant);
+- when ``STATUS`` moves its drain zone and counts a frame;
+- that a ``CTRL.enable`` clear during the arming after reset holds the
+  arming;
+- that ``ZONE_DATA`` and ``CODE`` accesses and ``LANE_ERR`` writes wait for
+  the arming of zones as well as for a release;
+- that armed zones fall to zero after an enable clear only while the readout
+  is taken;
+- that a zone closes at most 272 cycles after the last of its lanes' last
+  words, with ``ro_ready`` high and ``CTRL.enable`` set;
+- the first register edges after a reset in scan capture;
+- and, in the plan, that a partition's lanes can be four zones apart at the
+  ports, two at the issue stage.
+
 Release 1.4
 -----------
 
