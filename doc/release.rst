@@ -45,6 +45,15 @@ The design is unchanged in each of these. The notes now state:
 - and, in the plan, that a partition's lanes can be four zones apart at the
   ports, two at the issue stage.
 
+Sign-off
+~~~~~~~~
+
+``make signoff`` in a fresh clone of ``63443ee`` on an empty build folder
+gave ``SIGNOFF PASS`` with ``--release`` for the partition
+(``quad_release_7``), the frozen top (``top_release_7``) and ECO 1's top
+(``eco1_release_2``), with release 1.4's layouts rebuilt byte for byte and
+every layout, timing and power figure unchanged (``runs/scan_assertions.rst``).
+
 Release 1.4
 -----------
 

@@ -176,3 +176,6 @@ eco1_record_1,sabine_corr_eco1,4bc5a75,signoff,0.446,0.000,0.118,,0,259825,25052
 quad_release_6,corr_quad,493080b,signoff,0.418,0.000,0.098,,0,159718,11836,"release 1.4: make signoff in a fresh clone from an empty build folder; --release; SIGNOFF PASS 30 checks; 7 of 7 faults caught; record 17 of 17; same layout as quad_record_13 and quad_record_15"
 top_release_6,sabine_corr,493080b,signoff,0.446,0.000,0.118,89,0,256245,24585,"release 1.4, frozen top: same make signoff run; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; own checks pass; same layout as top_record_13"
 eco1_release_1,sabine_corr_eco1,493080b,signoff,0.446,0.000,0.118,,0,259825,25052,"release 1.4, ECO 1 top: same make signoff run; --release; SIGNOFF PASS 33 checks (faults N/A); record 18 of 18; own checks on the ECO top, hand-off views from it and their consumer check pass; own-checks-cases 11 of 11; same layout as eco1_record_1; whole run 47.6 min"
+quad_release_7,corr_quad,63443ee,signoff,0.418,0.000,0.098,,0,159718,11836,"release 1.4 with the assertions off from a scan shift until the next reset: make signoff in a fresh clone from an empty build folder; --release; SIGNOFF PASS 30 checks; 7 of 7 faults caught; record 17 of 17; routed netlist EQUIVALENT to the new RTL; same layout as quad_release_6; branch coverage 99.1%"
+top_release_7,sabine_corr,63443ee,signoff,0.446,0.000,0.118,89,0,256245,24585,"same make signoff run; --release; SIGNOFF PASS 33 checks; 4 of 4 faults caught; record 17 of 17; routed netlist EQUIVALENT to the new RTL (make top-equiv-final); own checks pass; same layout as top_release_6"
+eco1_release_2,sabine_corr_eco1,63443ee,signoff,0.446,0.000,0.118,,0,259825,25052,"same make signoff run; --release; SIGNOFF PASS 33 checks (faults N/A); record 18 of 18; EQUIVALENT to the patched new RTL; own checks, hand-off views and their consumer check pass; own-checks-cases 11 of 11; same layout as eco1_release_1; whole run 73.0 min"

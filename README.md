@@ -21,6 +21,33 @@ added, drawn by `make eco-final-image`. Release 1.3's top alone is
 
 ## Status
 
+**`main` at commit `63443ee` is release 1.4 with the RTL's assertions off
+from a scan shift until the next reset, signed off again at all three
+configurations.** In shift every clock gate is open, so the registers leave
+the function's state, and the assertions fired there and at capture edges
+between shifts on a correct block. They now rest from the first shift edge
+until the next reset, and check as before in `func` and in scan capture
+after a reset (`doc/release.rst`, After release 1.4). The bench's `reset`
+run ends with a scan part that failed on the old RTL and passes on the new
+(`tb/README.rst`, Scan shift and capture), and ECO 1's patched bench has it
+too. Synthesis gives the same netlists, so release 1.4's layouts stand: the
+three final DEFs were rebuilt byte for byte, and the routed netlists of the
+partition, the frozen top and ECO 1's top are equivalent to the new RTL.
+`make signoff` in a fresh clone of `63443ee` on an empty build folder gave
+`SIGNOFF PASS` with `--release` for `corr_quad` (30 checks,
+`quad_release_7`), `sabine_corr` (33, `top_release_7`) and
+`sabine_corr_eco1` (33, `eco1_release_2`), with every layout, timing and
+power figure equal to release 1.4's (73.0 minutes;
+`runs/scan_assertions.rst`). The flags add branches that the bench covers,
+so the partition's branch coverage is 99.1% (99.0% before). The
+interface notes and the plan also state nine things that a reader verifying
+from the ports had to guess, such as the 272-cycle bound on a zone's close
+after its lanes' last words, which comes from case analysis and a directed
+simulation probe that reached it, not from a proof. The figures and open
+items below are release 1.4's and hold unchanged.
+
+### Release 1.4
+
 **Release 1.4 is commit `493080b`: release 1.3 with ECO 1, signed off at
 all three configurations.** ECO 1 (`doc/eco_1.rst`) adds `HOLD_THRESHOLD`
 at 0x06, a peak threshold of their own for zones in lock 2 and 3, as a
@@ -211,7 +238,7 @@ figures. Figures marked (estimate) rest on the SRAM's typical-only view.
 | Review findings | a fault for each high-severity finding | 11 of 11 caught by their bench runs | sign-off `faults` |
 | Hand-off views | load, link and time in both modes at every corner | all 374 ports, 6 of 6 views (two modes, three corners), worst setup 1.755 ns (`ro_`), worst hold 0.107 ns (`reg_`) | own check `views` |
 | Metal density | kit's density deck | passes, at most 30.2% (partition met1) | own check `density` |
-| Coverage | 90% of lines and branches | 100% and 99.7% (top), 100% and 99.0% (partition) | sign-off `coverage` |
+| Coverage | 90% of lines and branches | 100% and 99.7% (top), 100% and 99.1% (partition; 99.0% before the assertion change) | sign-off `coverage`, `quad_release_7` for the partition |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% (top), 96.7% and 100% (partition) | sign-off `mutants` |
 | Scan | full scan, 10 chains | 16,004 flops on 10 chains, shifted through | own check `scan` |
 | Power (workload) | figure | 122.6 mW (estimate), of which 110.0 mW in partitions and SRAMs and 12.56 mW in the top's own cells | sign-off `power` |
@@ -227,8 +254,8 @@ never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: the model's tests, also the ECO's patched model; sign-off's lock, design, bench, coverage and mutants at both levels and on the ECO's configuration; the latency bench and the four-state check; the partition's flow to global placement, its equivalence with the RTL and its early sign-off; the floorplan and scan check with its bad input; the top's early sign-off on its synthesized netlist. In a clean clone of `493080b` with an empty HOME, `.ci/run` took 11.9 minutes, the ECO's function checks 4.4 of them, within CI's 20-minute aim |
-| `make signoff` | both levels and ECO 1 rebuilt to GDS, the ECO's equivalence and patched model tests, then the whole sign-off of the partition, the frozen top and the ECO's top with the release bars, the project's own checks on both tops (`doc/checks.rst`), the hand-off views of both tops and their consumer checks |
+| `make test` | CI: the model's tests, also the ECO's patched model; sign-off's lock, design, bench, coverage and mutants at both levels and on the ECO's configuration; the latency bench and the four-state check; the partition's flow to global placement, its equivalence with the RTL and its early sign-off; the floorplan and scan check with its bad input; the top's early sign-off on its synthesized netlist. In a clean clone of `e51146c` with an empty HOME, `.ci/run` took 14.7 minutes, the ECO's function checks 5.1 of them, within CI's 20-minute aim |
+| `make signoff` | both levels and ECO 1 rebuilt to GDS, the equivalence of the three routed netlists with their RTL, the ECO's patched model tests, then the whole sign-off of the partition, the frozen top and the ECO's top with the release bars, the project's own checks on both tops (`doc/checks.rst`), the hand-off views of both tops and their consumer checks |
 | `make signoff-record` | sign-off of both levels and the ECO's top without the release bars, renewing `runs/signoff.csv` |
 | `make eco-final-image` | the picture of the ECO's routed top with the cells it added marked (`doc/images/sabine_corr_eco1.png`) |
 | `make own-checks-cases` | every own check on its bad input, after `make signoff` |
@@ -254,7 +281,7 @@ never committed.
 | `doc/design_review.rst` | the review findings, their fixes, and the tests and faults (`tests/faults/`) that cover them |
 | `doc/protocol_model.rst` | the Murphi models of the zone lifecycle and of one bank |
 | `doc/checks.rst` | the project's own checks beside sign-off |
-| `tb/README.rst` | the testbench and its runs (release 1.3's; `eco/eco_1_tb.patch` gives ECO 1's) |
+| `tb/README.rst` | the testbench and its runs, with the scan part of the `reset` run (`eco/eco_1_tb.patch` gives ECO 1's) |
 | `eco/` | ECO 1's patches to the RTL, model, test case and testbench, and its design file for sign-off |
 | `runs/` | the table of runs (`runs/runs.csv`) and a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
